@@ -28,7 +28,7 @@ package transpose_pkg;
 
   // idle line cycles that the top leaves after a load's last line when
   // that load ends inside a chunk, so that the write combiner can flush
-  localparam int FLUSH_GAP = 2;
+  localparam int FLUSH_GAP = 3;
 
   // scan chains
   localparam int PART_CHAINS = 4;
