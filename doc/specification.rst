@@ -1,0 +1,945 @@
+===============================
+Transpose buffer specification
+===============================
+
+The transpose buffer sits beside a core's vector load unit. It takes the
+512-bit response lines of segmented and strided vector loads from the L2,
+puts them back in request order, cuts the segments apart and writes each
+field into its own vector register. A load has one to eight fields of 8-,
+16-, 32- or 64-bit elements, and every register holds VLEN = 8,192 bits
+(1,024 bytes, 32 chunks of 32 bytes).
+
+The block has two levels. The top, ``transpose_buffer``, takes commands and
+beats, reorders and aligns the lines, computes faults and reports vector
+lengths. It feeds four copies of one hardened partition,
+``transpose_partition``, which store the fields in their banks and drain them
+to the register file. Partition p owns fields p and p + 4 of every load.
+
+What is seen at the ports and registers is specified in the *Transpose
+buffer interface*. This document gives the design behind it, its floorplan and
+clocking, and derives the main sizes and margins.
+
+Sizes and rate
+==============
+
+The largest load has eight fields of a full register each, which is 8 KB
+or 128 lines of 64 bytes. The banks hold two such loads, so one load can
+fill while the previous one drains. Each partition has four banks of
+128 words of 64 bits (4 KB), and the sixteen banks together hold 16 KB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Largest load
+     - 8 KB
+     - 8 fields x 1,024 bytes
+   * - Bank capacity
+     - 16 KB
+     - 16 banks x 128 words x 8 bytes, two loads
+   * - Bank word address
+     - 7 bits
+     - {slot, h, chunk}: 1 + 1 + 5 bits, h = 0 for field p, 1 for p + 4
+   * - Fill
+     - 128 cycles
+     - 128 lines at one line a cycle
+   * - Drain
+     - 64 cycles
+     - each partition writes 2 fields x 32 chunks, one 256-bit write a cycle
+   * - Drain rate
+     - 1,024 bits a cycle
+     - four partitions x 256 bits
+   * - Steady rate
+     - one load per 128 cycles
+     - the fill bounds it, because the drain (64) overlaps the next fill
+   * - Reorder buffer
+     - 64 lines (4 KB)
+     - eight 64x64 macros, one 64-bit slice of the line each
+
+The drain of a load starts a few cycles after its last line and takes 64
+cycles, so it ends long before the next load has filled. The slot that it
+frees is needed again only two loads later, which leaves about 60 cycles to
+spare in the steady state. The requester sees one line a cycle only if the
+round trip from a credit to its beat stays under 64 cycles, because the
+reorder buffer has 64 slots.
+
+A partition takes at most LANES x 8 bytes of its own fields a cycle, which is
+32 bytes with the four lanes of the package (``LANES`` = 4). An eight-field
+line gives a partition 16 bytes and a two-field line 32, so both run at a line
+a cycle. A one-field line gives partition 0 all 64 bytes, so it is sent as
+two half lines and takes two cycles. The size estimate allows three lanes
+instead if the trial placement comes nearer the planned size with them. The
+drain then takes 4/3 as many cycles, and one-, two- and five-field loads
+take more than a cycle a line.
+
+Units
+=====
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Unit
+     - Instance
+     - Function
+   * - Command queue
+     - ``u_cmd``
+     - Holds four load descriptors. A command with ``cmd_vl`` = 0 completes on
+       acceptance with one final report of length 0 and takes no beat, slot
+       or write.
+   * - Reorder buffer
+     - ``u_rob``
+     - Eight 64x64 macros (``u_ram0`` to ``u_ram7``), written at
+       ``rsp_tag`` and read in order at the head. The valid bit and the two
+       fault bits of each slot are flops. One ``rsp_credit`` pulse is sent for
+       each slot freed.
+   * - Fault unit
+     - ``u_fault``
+     - Computes the first faulting element of each faulting beat and keeps,
+       for each load, the fault with the lowest beat number.
+   * - Aligner
+     - ``u_align``
+     - Packs the in-order beats into a dense segment stream, 64 bytes a cycle,
+       with a byte rotator and a merge with the held partial line.
+   * - Chain driver
+     - ``u_chain``
+     - Registers the dense line, its descriptor and the completion marker and
+       sends them to partition 0. Holds the slot table and collects
+       ``drain_done``.
+   * - Report unit
+     - ``u_report``
+     - Drives the ``vl_*`` port with fault reports and final reports.
+   * - AHB unit
+     - ``u_ahb``
+     - AHB-Lite slave with the configuration and status registers in the
+       fabric domain, and the handshake crossings to the core domain.
+   * - Reset synchronizers
+     - ``u_core_reset``, ``u_fabric_reset``
+     - One two-flop synchronizer for each reset input.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Unit
+     - Instance
+     - Function
+   * - Line register
+     - ``u_line``
+     - Registers the whole line bus and forwards the registered copy east.
+   * - Skew crossbar
+     - ``u_skew``
+     - Picks the bytes of fields p and p + 4 out of the line and rotates each
+       element into its bank and byte position.
+   * - Write combiner
+     - ``u_combine``
+     - One 64-bit word with byte valids for each bank and h, and one pending
+       write for each bank.
+   * - Banks
+     - ``u_bank0`` to ``u_bank3``
+     - Four 128x64 macros, one write and one read port each.
+   * - Drain sequencer
+     - ``u_drain``
+     - Reads one word from each bank for each chunk of field p, then of field
+       p + 4, and pulses ``drain_done`` for the slot.
+   * - De-skew and merge
+     - ``u_deskew``
+     - Puts the four bank words back into register byte order and applies the
+       element mask. It closes in one cycle with the bank read.
+   * - Write port
+     - ``u_write``
+     - Registers the ``vrf_wr_*`` outputs.
+
+How a load flows
+================
+
+We follow one load through the block: eight fields of 8-bit elements, vl =
+1,024, ``cmd_offset`` = 5, unit stride, registers v8 to v15. Its segment size
+is S = nf x eb = 8 bytes, so the load covers 8,192 bytes of the stream.
+
+Command and beats
+-----------------
+
+The command is accepted into the command queue. Counted from the start of
+its first line, the load's bytes run from byte 5 to byte 8,196, so it has
+ceil((5 + 8,192) / 64) = 129 beats. Beat s is line s of that range. If this
+load follows a reset and one earlier one-beat load, its beats take sequence
+numbers 1 to 129, and their tags are those numbers mod 64 (1 to 63, 0 to
+63, then 0 and 1).
+
+Reorder buffer
+--------------
+
+Each beat is written at its tag, whatever order it arrives in. The head
+pointer reads the slots in sequence order once their valid bits are set, one
+line a cycle, and each read frees the slot and pulses ``rsp_credit``. The
+requester started with 64 credits, so a beat's slot is always free when the
+beat arrives, and ``rsp_ready`` never depends on the tag.
+
+Aligner
+-------
+
+The aligner turns the beats into dense lines. Dense line L is stream bytes
+64L to 64L + 63, and stream byte b is address byte b + 5. Line L is therefore
+bytes 5 to 63 of beat L followed by bytes 0 to 4 of beat L + 1. The aligner
+rotates each beat by five bytes, keeps its upper 59 bytes and completes the
+line with the next beat. The 129 beats give 128 dense lines. Each dense line
+holds elements 8L to 8L + 7, and its first element unit is field 0 (phase 0).
+
+Chain and line bus
+------------------
+
+The chain driver sends each dense line with its slot, element index, phase
+and descriptor to partition 0. Every partition registers the bus and sends
+its copy on to the next one, one cycle a hop, so partition p sees the line
+p + 1 cycles after the top sent it. The bus has 553 wires: 512 data bits,
+the line's valid, slot, half and last flags, element index (10 bits), phase
+(3), field count (3), element width (2) and register (5), and the marker's
+valid, slot, vector length (11) and trap flag.
+
+Skew crossbar and banks
+-----------------------
+
+Partition 2 takes fields 2 and 6 (registers v10 and v14). In each dense line
+those are bytes j with j mod 8 equal to 2 or 6, 16 bytes in all. The skew
+crossbar has 32 byte slots. A load of up to four fields has only field p in
+this partition and gives it all 32, and a load of five or more fields gives
+16 to each of the two fields. Field f of
+element e goes to bank (e + h) mod 4, with h = f div 4, at word address
+{slot, h, chunk}, where chunk = (e x eb) div 32. Inside the word, the element
+sits at byte ((e mod (32 / eb)) div 4) x eb. A drain read of one chunk thus
+touches each bank once, and the two fields of one segment go to different
+banks.
+
+For 8-bit elements, word {slot, 0, c} of bank b holds elements 32c + 4k + b
+of field p in its byte k:
+
+.. list-table:: Chunk 0 of field p, 8-bit elements (element numbers)
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Bank
+     - Byte 0
+     - Byte 1
+     - Byte 2
+     - Byte 3
+     - Byte 4
+     - Byte 5
+     - Byte 6
+     - Byte 7
+   * - 0
+     - 0
+     - 4
+     - 8
+     - 12
+     - 16
+     - 20
+     - 24
+     - 28
+   * - 1
+     - 1
+     - 5
+     - 9
+     - 13
+     - 17
+     - 21
+     - 25
+     - 29
+   * - 2
+     - 2
+     - 6
+     - 10
+     - 14
+     - 18
+     - 22
+     - 26
+     - 30
+   * - 3
+     - 3
+     - 7
+     - 11
+     - 15
+     - 19
+     - 23
+     - 27
+     - 31
+
+Field p + 4 uses the same layout shifted by one bank, so bank 1 holds
+elements 0, 4, 8 and so on of that field. With 64-bit elements each word is
+one element, and chunk c holds elements 4c to 4c + 3, element e in bank
+e mod 4 for field p and in bank (e + 1) mod 4 for field p + 4.
+
+Write combiner
+--------------
+
+In our example each line gives every one of the partition's eight combiner
+words (four banks, two values of h) two bytes, so a word is full after four
+lines. After dense line 3 all eight words of chunk 0 are full in the same
+cycle. Each bank writes one of its two words directly and parks the other
+in its pending entry, which is written in the next cycle. The next set of
+words is full four lines later, so the pending entries are always empty
+again in time. A word is written when all its bytes are valid, and bytes of
+the next chunk force a full word out of its register. After the load's last
+line every partly filled word is written with the macro's bit mask, in the
+idle cycles that follow.
+
+The combiner has one register for each bank and h, not one for each slot.
+A load that ends inside a chunk therefore leaves partly filled words that
+must reach the banks before the next load's bytes arrive. In the worst case
+one bank then has four writes to make through its one port: a pending
+write, a word that the last line completed, and two partly filled words, one
+for each h. The flush thus needs the last line's cycle and three more, and
+the top leaves ``FLUSH_GAP`` (3) idle line cycles after such a load. A load
+that ends on a chunk boundary fills every word completely, gets no gap, and
+keeps the 128-cycle rate.
+
+Drain and de-skew
+-----------------
+
+The top sends the load's completion marker down the chain after its last
+line. The marker carries the final vector length and the trap flag, and the
+partition latches them for the slot. The drain starts once the marker has
+arrived and the combiner and pending writes hold nothing of the slot.
+
+The sequencer then reads the four banks at {slot, 0, c} for chunks c = 0 to
+31 of field 2, and at {slot, 1, c} for field 6. For each chunk the de-skew
+puts the words in register order. Output byte j belongs to element unit
+ec = j div eb, which comes from bank (ec + h) mod 4 at word byte
+(ec div 4) x eb + j mod eb. The merge sets the byte enables of elements below
+the final length, and the write port registers the result as one write of
+register 10 (then 14), chunk c. The partition makes 64 writes, one a cycle,
+and pulses ``drain_done`` for the slot after its last bank read.
+
+A fault in the example
+----------------------
+
+Had beat 40 of our load faulted with a page fault, and the load been
+fault-only-first, the fault unit would compute the first faulting element
+as max(0, floor((64 x 40 - 5) / 8)) = 319. Element 319 starts in beat 39 and
+ends in beat 40. The report unit sends a report with length 319 and cause 1
+within five cycles of the beat's handshake. Every partition then writes
+chunks 0 to 9 of each field, the last one with the byte enables of elements
+288 to 318 only.
+
+Fault unit
+==========
+
+The fault unit turns a faulting beat s into its first faulting element,
+max(0, floor((64s - offset) / S)) for a unit-stride load and floor(s / 2) for
+a strided one. The max() matters because beat 0 of a load with a nonzero
+offset gives a negative quotient. A strided load's second beat of an element
+carries no data when ((offset + e x stride) mod 64) + S <= 64, and its fault
+bits are then ignored, so a load never traps on a line that it does not read.
+
+For each load the unit keeps the fault with the lowest beat number and its
+cause. A fault-only-first load (honoured only on unit-stride loads while
+``CTRL.FF_EN`` is set) whose kept element k is above 0 is truncated to length
+k. Any other fault is a trap at element k. Elements at or past k are never
+written, and elements below k are written.
+
+The fault must reach the ``vl_*`` report within five cycles of the response
+port, and the division by S, which is not always a power of two, sets the
+pipeline. The beat is registered at the port. The first stage rebuilds its
+sequence number from the tag and the head, and the second finds its load
+and forms 64s - offset. S is the odd factor of nf times a power of two, so
+the third stage multiplies by the rounded-up reciprocal of the odd factor
+and a shift does the rest. The fourth compares the element with the kept one
+and raises the report, which the report unit registers onto ``vl_*``. The
+report is thus sampled at the fifth edge after the beat's handshake.
+
+The index reaches the partitions only in the marker. No write of a load can
+start before its marker, so writes at or past the fault are squashed from the
+cycle the faulting beat is accepted. The marker of a load is sent at least
+five cycles after its last beat, when the kept fault can no longer change.
+
+Ordering rules
+==============
+
+Most of the block's ordering follows from the slots and the chain. The
+rules below close the cases where it does not.
+
+Slots and markers
+  Loads alternate between slots 0 and 1, and loads with vl = 0 are skipped.
+  A load's first line is sent only when every partition has pulsed
+  ``drain_done`` for the slot's previous load. At most one line or half line
+  is sent a cycle. Markers are sent once for each load, in load order. A
+  load's marker follows its last line, at least five cycles after its last
+  beat, and only when the other slot has no marker out (a marker sent whose
+  ``drain_done`` has not yet come back from all four partitions). The slot is
+  freed and the final report is sent when all four partitions have pulsed
+  ``drain_done`` for it.
+
+Combiner flush (S1)
+  Each partition flushes its combiner on the line that carries
+  ``line_in_last``. When the load's vector length ends inside a chunk
+  ((vl x eb) mod 32 is not 0), the top leaves ``FLUSH_GAP`` idle line cycles
+  before the next load's first line. Without this, a one-line load (eight
+  8-bit fields, vl = 8) followed at once by another load would have its
+  partly filled words overwritten by the second load's bytes and drain stale
+  data.
+
+Writes in load order (S2)
+  The partitions drain independently, so an older load's late write could
+  land after a younger load's write to the same register. The marker rule
+  above prevents it, so a load's writes begin only after every write of the
+  previous load has been made in all four partitions. Both parts of the rule
+  are needed (*Protocol models*, section Findings). Without the load order, a
+  short younger load whose marker is ready first drains ahead of the older
+  one. Waiting instead until the other slot holds no undrained load
+  deadlocks two back-to-back loads, each waiting for the other.
+
+AHB access after fabric reset (S3)
+  An address phase in the first cycles after ``fabric_rst_n`` rises is
+  captured while the synchronizer still holds the internal reset.
+  ``ahb_hreadyout`` stays low until the reset ends, and the transfer is then
+  carried out.
+
+Fault cause (S4)
+  Two beats can fault on the same element with different causes. The fault
+  with the lower beat number is kept, whatever the arrival order, and a report
+  is sent for each change of length or cause.
+
+Bank ports
+  A read and a write of the same bank address never fall in one cycle. A
+  slot's words are written only by lines of its current load and read only
+  after its marker, when every write has been made, and the slot's next load
+  starts only after the last read.
+
+Reorder slots
+  The head reads a slot only in a cycle after its beat was written. A slot is
+  written again only after its credit has returned, which follows its read.
+
+The reorder, credit, slot and marker rules are checked in two Murphi
+models, one of the messages and one of the pipeline cycle by cycle. What
+they check, what they found and what they leave out is described in the
+*Protocol models* document.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - Reorder slices
+     - ``fakeregfile_64x64``
+     - 8 (top)
+     - 8.36 x 28.0
+     - 1,873
+   * - Banks
+     - ``fakeregfile_128x64``
+     - 4 a partition
+     - 8.36 x 33.6
+     - 1,124 a partition
+
+Both macros have synchronous reads (address sampled at ``rclk``) and
+bit-masked writes at ``wclk``, and both clock pins get ``core_clk``. Each sits
+behind a wrapper (``reorder_ram``, ``bank_ram``). Their Liberty view is
+typical only (0.7 V, 218 ps clock to output, 50 ps setup and hold), so the
+timing carries a 10% derate on them, and every figure below that rests on
+them is marked as an estimate.
+
+The bank read path is the tightest fixed path. The bank read, the de-skew
+and the merge must close in one cycle, from the macro's clock pin to the
+``vrf_wr_*`` register. Of the 882 ps left after the setup uncertainty, the
+derated clock to output takes 240 ps, so about 640 ps remain for the wire to
+the logic above the banks, the 4:1 word select, the byte rotation, the mask
+and the register's setup (estimate, typical-only SRAM model).
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Clock
+     - Use
+   * - ``core_clk``
+     - 909 ps (1.1 GHz). Every partition register, the macros and most of
+       the top.
+   * - ``fabric_clk``
+     - 2.5 ns (400 MHz), asynchronous to ``core_clk``. The AHB unit's
+       fabric side only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - functional periods
+   * - ``shift``
+     - 1
+     - 1
+     - both ports at 10 ns (100 MHz)
+   * - ``capture``
+     - 0
+     - 1
+     - both ports at 10 ns
+
+Test clocks enter on the functional clock ports, so there is no clock mux.
+
+Each reset input goes into its own two-flop synchronizer (asynchronous
+assertion, synchronous release), built from two ``DFFASRHQNx1_ASAP7_75t_R``
+cells behind the ``reset_sync`` wrapper and kept out of the scan chains. In
+``test_mode`` the synchronizer passes its input through, so that the tester
+controls the reset. Every other register has a synchronous reset or none,
+because ASAP7 has no scan flop with an asynchronous reset.
+
+The core synchronizer's output is registered once for the top's own logic
+and, in parallel, once for each partition, where it enters on
+``core_rst_n``. Each partition registers it once more before it fans out.
+The two ready outputs (``cmd_ready``, ``rsp_ready``) are their registered
+value ANDed with the synchronizer's output, so they fall in the cycle the
+reset asserts and no handshake completes on the edge that applies it. That
+path from ``core_rst_n`` is bounded by the specification's 0.9 ns limit on
+asynchronous inputs. The fabric domain uses its synchronizer's output
+directly, and ``ahb_hreadyout`` is ANDed with it the same way.
+
+Minimum reset lengths
+---------------------
+
+A reset must last until every pipeline, handshake and link that it clears
+has settled. The needs of one reset run in parallel, so the longest one sets
+the length, and the minimum adds a margin to it. Each minimum is given in
+cycles of both clocks, and a reset must meet both figures.
+
+.. list-table:: Core reset (``core_rst_n``)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Need
+     - ``core_clk``
+     - ``fabric_clk``
+   * - The reset reaches every register (synchronizer output, the top's
+       reset register, the partition's own reset register, then the flops)
+     - 3
+     -
+   * - Beats already on the response link arrive while ``rsp_ready`` is low
+       (link latency up to 16 cycles, and one for the sender's own reset)
+     - 17
+     -
+   * - The fabric side sees the core reset (two synchronizer stages and the
+       status handshake's register)
+     -
+     - 3
+   * - **Minimum**
+     - **32**
+     - **4**
+
+.. list-table:: Fabric reset (``fabric_rst_n``)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Need
+     - ``core_clk``
+     - ``fabric_clk``
+   * - The fabric registers and the address-phase capture take the reset
+     -
+     - 1
+   * - The CTRL handshake returns to idle. The core side sees the request drop
+       and lowers its acknowledge, then the fabric side sees the acknowledge
+       low through its two stages.
+     - 3
+     - 2
+   * - **Minimum**
+     - **16**
+     - **8**
+
+The CTRL handshake matters because the fabric side's synchronizer is reset
+to 0. A fabric reset shorter than the acknowledge's way back would let the
+fabric side start a new transfer while the core side still holds the old
+acknowledge, and the core side would miss it.
+
+At the functional clocks the core minimum is 29.1 ns (32 core cycles, about
+12 fabric cycles), and the fabric minimum is 20 ns (8 fabric cycles, 22 core
+cycles). In the test modes both clocks run at 10 ns, so the core reset needs
+32 cycles and the fabric reset 16.
+
+Floorplan
+=========
+
+The outline is a long rectangle of about 4:1. The top's logic and its eight
+macros fill a column at the west end, full height. The four partitions sit
+east of it in a row along the north edge in lane order, partition 0 in the
+west and partition 3 in the northeast. A strip along the south edge runs
+under the partitions. Register writes leave on the north edge, the response
+link and the commands enter on the south edge under the column, and AHB-Lite,
+status, scan and the fabric clock sit on the west edge. The core clock
+enters at the southwest corner.
+
+Outline
+-------
+
+The first outline comes from the size estimates, with about 0.125 um2 an
+instance, scan flops included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Partition
+     - Top column
+   * - Instances (estimate)
+     - 22,000
+     - 14,000 and 1,900 port buffers
+   * - Cell area
+     - 2,800 um2
+     - 2,100 um2
+   * - Macro area
+     - 1,124 um2
+     - 1,873 um2
+   * - Utilization target
+     - 46%
+     - 52%
+   * - Area at the target
+     - 8,500 um2
+     - 7,640 um2
+   * - Outline
+     - 85 x 100 um
+     - 71 x 108 um
+
+The top's cell area allows a little for repair beyond its 15,900 instances.
+The partition's utilization is low because its byte crossbars are
+wire-bound. The die height is the partition's 100 um plus a 2 um margin to
+the north edge and the 6 um strip, 108 um. The width is the 71 um column,
+four partitions of 85 um and four 3 um channels, with a 2 um margin at the
+east edge, about 425 um. That is 3.9:1, and the die is about 45,900 um2.
+
+These figures are replaced by those of the trial synthesis and placement.
+Utilization counts cells and macros over the core, and for the top over the
+column only, leaving out the partitions, the strip and the channels.
+
+.. list-table:: Measured sizes (trial synthesis and placement)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Partition
+     - Top
+   * - Instances after synthesis
+     - not yet run
+     - not yet run
+   * - Instances after placement and repair
+     - not yet run
+     - not yet run
+   * - Cell area
+     - not yet run
+     - not yet run
+   * - Utilization
+     - not yet run
+     - not yet run
+   * - SLVT share
+     - not yet run
+     - not yet run
+   * - Outline chosen
+     - not yet run
+     - not yet run
+   * - Longest scan chain
+     - not yet run
+     - not yet run
+   * - ``LANES``
+     - 4, until the trial placement
+     -
+
+Partition floorplan
+-------------------
+
+The top routes only M7 over a partition, and M7 is vertical, so no top-level
+bus can cross a partition from west to east. The line bus therefore runs as a
+chain through the partitions. It enters each partition on the west edge and
+leaves on the east edge at the same height, in a corridor about 20 um tall
+across the lower part of the partition with no macro in it. The corridor's
+20 um hold 416 M4 and 312 M6 tracks, enough for the 553 pins on each side.
+The line register sits in the corridor, and the skew crossbar taps the line
+on its way east.
+
+The banks stand above the corridor with their pins facing the logic. Pairs
+are mirrored so that two banks share one pin channel. A gap beside a bank is
+either at least 15 um of placement rows, so that every row gets taps, or it
+is blocked. The combiner sits between the corridor and the banks. The de-skew,
+merge and write registers sit above the banks, with the 299 ``vrf_wr_*`` pins
+spread along the north edge in bit order above their lanes. The clock,
+reset, ``drain_done``, ``part_index`` and scan pins are on the south edge,
+the clock pin at its middle.
+
+Top floorplan
+-------------
+
+In the column, the ``rsp_`` and ``cmd_`` pins sit on the south edge directly
+under their input registers, with the ``vl_*`` pins beside them. These are
+585 pins along the column's 71 um, which use about 40% of its 1,480 M5
+tracks. The aligner and the chain driver sit in the column's southeast, at
+the height of partition 0's line pins, with no macro between them and the
+partition. The eight reorder
+macros stand above them in two rows of four, paired so that their pins face
+shared channels. The AHB unit, its synchronizers and the status registers
+sit in the northwest corner, next to their pins. The south strip carries the
+clock trunk, the partitions' reset, ``drain_done``, ``scan_en``,
+``test_mode`` and the scan wires.
+
+Timing budgets
+==============
+
+Every budget is at SS, 0.63 V and 100 C with 27 ps of setup and 8 ps of hold
+uncertainty, and hold is also checked at FF. Port budgets count from the mean
+clock arrival at the port registers. A core-clock path thus has 882 ps, and a
+fabric-clock path 2,473 ps, to share between the two sides of a port.
+
+Top-level ports
+---------------
+
+The budgets at the top are the specification's targets. The minimum delay is
+0 ps on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside (ps)
+     - Inside (ps)
+   * - ``cmd_*``, ``rsp_*`` in
+     - core
+     - 450
+     - 432
+   * - ``cmd_ready``, ``rsp_ready``, ``rsp_credit``
+     - core
+     - 450
+     - 432
+   * - ``vl_*``
+     - core
+     - 410
+     - 472
+   * - ``vrf_wr_*``
+     - core
+     - 360
+     - 522
+   * - ``ahb_*`` in and out, ``status_*``
+     - fabric
+     - 1,100
+     - 1,373
+   * - every port in ``shift`` and ``capture``
+     - test
+     - 4,000 (40% of 10 ns)
+     - 5,973
+
+Partition ports
+---------------
+
+The partition's budgets follow from the top's and from the chain. Each hop of
+the line bus is a register-to-register path from one block's line register
+(or the chain driver) to the next one's, and it has 882 ps. Up to 100 ps of
+that can go to the difference of mean clock arrivals between two blocks,
+which the clock budget allows, and about 10 ps to the 3 um channel. We give
+each side 40% of the period (364 ps) and set the outside budget of both line
+ports to the rest of the period, 545 ps. After the uncertainty each side then
+has 337 ps inside, and the two sides, the channel and the skew take 784 ps of
+the 882. Either side can carry the line across the partition's 85 um in that
+time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 46
+
+   * - Ports
+     - Outside (ps)
+     - Inside (ps)
+     - Derivation
+   * - ``line_in_*``, ``line_out_*``
+     - 545
+     - 337
+     - register to register over one hop, as above
+   * - ``vrf_wr_*``
+     - 400
+     - 482
+     - the top's 360 ps, about 15 ps of wire over the 2 um to the die edge
+       and 25 ps for the top's port buffer
+   * - ``drain_done``
+     - 545
+     - 337
+     - register to register. The top needs the outside share for up to
+       350 um of strip from partition 3 to the chain driver's register.
+   * - ``core_rst_n``
+     - 364
+     - 518
+     - register to register from the top's reset register for the partition,
+       which sits in the strip near it, to the partition's own reset
+       register, which fans the reset out in the next cycle
+   * - ``part_index``
+     - 91
+     - 791
+     - tied to a constant at the top, 10% of the period
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 364
+     - 518
+     - in ``func`` only. ``scan_en`` is held at 0 there.
+   * - every port in ``shift`` and ``capture``
+     - 4,000
+     - 5,973
+     - as at the top
+
+Flat timing across both levels is checked by a script of our own, because
+each level is timed alone with the other's budgets.
+
+Power grid and IR drop
+======================
+
+Partitions route M1 to M6, and their grid ends on M6 (M1 and M2 rails, M5
+vertical and M6 horizontal straps, and macro grids on M5 and M6 over the
+banks). The top routes to M7. Its grid adds M7 straps, which drop onto the
+partitions' M6 straps, and M8 and M9 straps for power alone.
+
+The static drop budget is 2% per rail at SS (12.6 mV of 0.63 V). Because
+the drops of the two levels add, it is split into 1.5% (9.45 mV) for the top
+and 0.5% (3.15 mV) inside a partition. Each level is fed where its supply
+really enters, so that no strap's own drop goes uncounted. The top is fed at
+the chip's bump sites, taken as one 16 um pad for each rail every 50 um, with
+feed points on the M9 straps under each pad. That is about 16 pads a rail
+over the die. A partition is fed at the points where the top's M7 straps
+cross its M6 straps. The bump pitch is an assumption for chip integration to
+confirm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Current at 0.63 V
+   * - 128x64 bank
+     - 3.5 mW
+     - 5.6 mA
+   * - 64x64 reorder slice
+     - 3.0 mW
+     - 4.8 mA
+   * - Banks of one partition
+     - 14 mW
+     - 22 mA
+   * - All 24 macros
+     - 80 mW
+     - 127 mA
+
+The macros alone come to about 1.7 W/mm2 over the die. Cell power comes from
+the activity of the testbench's workload run.
+
+Clock tree
+==========
+
+The core clock has a budget of 595 ps insertion delay and 100 ps skew at SS
+over every sink of both levels, macro clock pins included, so that it matches
+the register file. It enters at the southwest corner and runs as a trunk
+along the south strip on M6, at double width and spacing. Each partition's
+clock pin sits at the middle of its south edge. The taps are balanced so that
+all four pins see the same arrival as the longest path, the one to partition
+3 in the northeast. The top's own registers and macros get a delayed branch
+that matches the partitions' sinks. The macro clock pins are balanced as
+sinks of the register tree, not on a tree of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Insertion (ps)
+     - Skew (ps)
+   * - Trunk, from the clock port to each partition's pin
+     - 270
+     - 20 between the four pins
+   * - Inside a partition, from its pin to every sink
+     - 300
+     - 60
+   * - Top's own sinks, set to the partitions' mean arrival
+     - 570
+     - 20 around that mean
+   * - Margin
+     - 25
+     -
+   * - Total
+     - 595
+     - 100
+
+The sign-off timing counts each level's own registers only, so the
+insertion and skew over both levels, macro pins included, are measured by
+our flat timing script. The macro clock pins' load comes from the
+typical-only SRAM model, so every clock figure that includes them is an
+estimate.
+
+Scan and clock gating
+=====================
+
+Every register but the two synchronizer cells of each reset is a scan flop
+(``SDFH*``). These flops have only a QN output, so the data inverts at every
+flop of a chain. The
+chains are stitched by location by our own placement script, because
+``scan_replace`` does not work on ASAP7. No chain crosses a clock domain or a
+level, and none ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Top ports
+     - Domain
+   * - Partition p
+     - 4
+     - ``scan_in[4p+i]``, ``scan_out[4p+i]``, i = 0 to 3
+     - core
+   * - Top
+     - 4
+     - ``scan_in[19:16]``, ``scan_out[19:16]``
+     - core
+   * - Top
+     - 1
+     - ``scan_in[20]``, ``scan_out[20]``
+     - fabric
+
+The chains of a level are balanced in length, and their lengths are listed
+with the measured sizes.
+
+Clock gates are ``ICGx*`` cells with their test enable on ``scan_en``. They
+are inferred in synthesis after every synchronous reset has been folded into
+its flop's enable, because a gate that opened only on the functional enable
+would stop the reset.
+
+Cell list
+=========
+
+A script derives the approved cell list from the installed kit. It removes
+every ``xp25`` and ``xp33`` drive strength, ``NAND4`` and ``NOR4``, and every
+SLVT flop, latch and clock gate. The list feeds synthesis and every repair
+step. A second script counts, at each level and for every netlist of every
+stage (ECO included), the instances outside the list, of which there must be
+none, and the SLVT instances, which must stay at or under 25%.
+
+Verification
+============
+
+A behavioural reference model, written from this specification and the
+*Transpose buffer interface*, computes the register writes, byte enables and
+vector-length reports of any load descriptor, beat order and fault pattern.
+The top-level testbench checks the RTL and the netlists against it. Its
+workload run streams aligned eight-field unit-stride loads and measures the
+mean cycles per load (at most 128). The fault runs measure the worst cycles
+from a faulting beat's handshake to its report (at most 5). The protocol
+models run under ``make model``, outside CI, and each of their
+counterexamples is a directed test. The findings of the design review and
+the runs that cover them are listed in the *Design review* document.
