@@ -1,0 +1,33 @@
+// One partition bank: 128 words of 64 bits, one read and one write port
+module bank_ram (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic [7:0]  write_bytes
+);
+
+  logic [63:0] write_mask;
+
+  // byte enables to the macro's bit mask
+  always_comb begin
+    for (int i = 0; i < 8; i++)
+      write_mask[8*i +: 8] = {8{write_bytes[i]}};
+  end
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (read_data),
+    .wclk      (clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  (write_mask)
+  );
+
+endmodule
