@@ -1,0 +1,89 @@
+{
+  "top": "transpose_partition",
+  "files": [
+    "rtl/transpose_pkg.sv",
+    "rtl/common/bank_ram.sv",
+    "rtl/partition/line_register.sv",
+    "rtl/partition/skew_crossbar.sv",
+    "rtl/partition/write_combiner.sv",
+    "rtl/partition/drain_sequencer.sv",
+    "rtl/partition/deskew_merge.sv",
+    "rtl/partition/write_port.sv",
+    "rtl/partition/transpose_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "transpose_buffer_tb",
+    "files": [
+      "rtl/common/sync_cell.sv",
+      "rtl/common/reset_sync.sv",
+      "rtl/common/reorder_ram.sv",
+      "rtl/top/handshake_sender.sv",
+      "rtl/top/handshake_receiver.sv",
+      "rtl/top/config_crossing.sv",
+      "rtl/top/status_crossing.sv",
+      "rtl/top/status_counters.sv",
+      "rtl/top/ahb_slave.sv",
+      "rtl/top/ahb_unit.sv",
+      "rtl/top/command_queue.sv",
+      "rtl/top/reorder_buffer.sv",
+      "rtl/top/fault_unit.sv",
+      "rtl/top/aligner.sv",
+      "rtl/top/chain_driver.sv",
+      "rtl/top/report_unit.sv",
+      "rtl/top/transpose_buffer.sv",
+      "tb/reference_model.sv",
+      "tb/transpose_buffer_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_partition_0",
+    "plusargs": [
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=workload",
+      "+test=faults",
+      "+test=unaligned",
+      "+test=strided",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=both_resets",
+      "+test=ahb"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/reference_model.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/transpose_partition/config.mk",
+    "sdc": [
+      "constraints/transpose_partition/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_load_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

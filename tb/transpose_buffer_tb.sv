@@ -1,0 +1,2163 @@
+// Self-checking testbench of the transpose buffer
+module transpose_buffer_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import transpose_reference::*;
+
+  localparam real FABRIC_PERIOD_NS = 2.5;
+  localparam int CORE_RESET_CYCLES = 32;
+  localparam int FABRIC_RESET_FABRIC_CYCLES = 8;
+  localparam int FABRIC_RESET_CORE_CYCLES = 16;
+  // Outputs sampled at the second edge after core_rst_n falls belong to work
+  // that the reset cuts off and are ignored. From the third edge they are 0.
+  localparam int RESET_OUTPUT_CYCLES = 2;
+  // the partitions' writes stop one edge later, behind their own reset register
+  localparam int RESET_WRITE_CYCLES = 3;
+  localparam int READY_SETTLE_CYCLES = 8;
+  localparam int ZERO_REPORT_CYCLES = 16;
+  localparam int STALL_CYCLES = 2000;
+  localparam int MAX_ERRORS = 8;
+  localparam real INPUT_DELAY_NS = 0.05;
+
+  // AHB register map
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_CTRL = 12'h004;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h008;
+  localparam logic [11:0] ADDRESS_IRQ = 12'h00C;
+  localparam logic [11:0] ADDRESS_LOADS = 12'h010;
+  localparam logic [11:0] ADDRESS_TRAPS = 12'h014;
+  localparam logic [11:0] ADDRESS_LAST_TRAP = 12'h018;
+  localparam logic [31:0] ID_VALUE = 32'h5442_0001;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_0001;
+
+  // clocks and resets
+  real period_ns = 0.909;
+  realtime core_edge_time = 0.0;
+  realtime fabric_edge_time = 0.0;
+  logic core_clk;
+  logic fabric_clk;
+  logic core_rst_n;
+  logic fabric_rst_n;
+
+  // command port
+  logic cmd_valid;
+  wire cmd_ready;
+  logic [3:0] cmd_id;
+  logic [2:0] cmd_nf;
+  logic [1:0] cmd_eew;
+  logic [10:0] cmd_vl;
+  logic [4:0] cmd_vd;
+  logic [5:0] cmd_offset;
+  logic cmd_strided;
+  logic [5:0] cmd_stride;
+  logic cmd_ff;
+
+  // response port
+  logic rsp_valid;
+  wire rsp_ready;
+  logic [5:0] rsp_tag;
+  logic [1:0] rsp_fault;
+  logic [511:0] rsp_data;
+  wire rsp_credit;
+
+  // vector-length report
+  wire vl_valid;
+  wire [3:0] vl_id;
+  wire [10:0] vl_length;
+  wire vl_fault;
+  wire vl_trap;
+  wire [1:0] vl_cause;
+  wire vl_final;
+
+  // register-file writes
+  wire [3:0] vrf_wr_valid;
+  wire [19:0] vrf_wr_reg;
+  wire [19:0] vrf_wr_chunk;
+  wire [127:0] vrf_wr_be;
+  wire [1023:0] vrf_wr_data;
+
+  // AHB-Lite and status
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  wire ahb_hready;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  wire [31:0] ahb_hrdata;
+  wire status_irq;
+  wire status_busy;
+
+  // scan
+  logic scan_en;
+  logic test_mode;
+  logic [20:0] scan_in;
+  wire [20:0] scan_out;
+
+  // The bus ready is this slave's own only in its data phases, as behind an
+  // AHB-Lite interconnect with a default slave.
+  logic bus_data_phase = 1'b0;
+  assign ahb_hready = bus_data_phase ? ahb_hreadyout : 1'b1;
+
+  always @(posedge fabric_clk) begin
+    logic data_phase;
+    data_phase = ahb_hready ? (ahb_hsel && ahb_htrans[1]) : bus_data_phase;
+    #(INPUT_DELAY_NS);
+    bus_data_phase = data_phase;
+  end
+
+  transpose_buffer dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .fabric_clk(fabric_clk),
+    .fabric_rst_n(fabric_rst_n),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_id(cmd_id),
+    .cmd_nf(cmd_nf),
+    .cmd_eew(cmd_eew),
+    .cmd_vl(cmd_vl),
+    .cmd_vd(cmd_vd),
+    .cmd_offset(cmd_offset),
+    .cmd_strided(cmd_strided),
+    .cmd_stride(cmd_stride),
+    .cmd_ff(cmd_ff),
+    .rsp_valid(rsp_valid),
+    .rsp_ready(rsp_ready),
+    .rsp_tag(rsp_tag),
+    .rsp_fault(rsp_fault),
+    .rsp_data(rsp_data),
+    .rsp_credit(rsp_credit),
+    .vl_valid(vl_valid),
+    .vl_id(vl_id),
+    .vl_length(vl_length),
+    .vl_fault(vl_fault),
+    .vl_trap(vl_trap),
+    .vl_cause(vl_cause),
+    .vl_final(vl_final),
+    .vrf_wr_valid(vrf_wr_valid),
+    .vrf_wr_reg(vrf_wr_reg),
+    .vrf_wr_chunk(vrf_wr_chunk),
+    .vrf_wr_be(vrf_wr_be),
+    .vrf_wr_data(vrf_wr_data),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hready(ahb_hready),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .status_irq(status_irq),
+    .status_busy(status_busy),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run control
+  bit ahb_aborted;
+  bit trace;
+  longint fabric_cycle = 0;
+  longint fabric_release_cycle = 0;
+  string test_name;
+  int seed;
+  int errors;
+  longint unsigned random_state;
+
+  // requester and L2 model, and the values that they drive after the next edge
+  logic next_cmd_valid;
+  logic [3:0] next_cmd_id;
+  logic [2:0] next_cmd_nf;
+  logic [1:0] next_cmd_eew;
+  logic [10:0] next_cmd_vl;
+  logic [4:0] next_cmd_vd;
+  logic [5:0] next_cmd_offset;
+  logic next_cmd_strided;
+  logic [5:0] next_cmd_stride;
+  logic next_cmd_ff;
+  logic next_rsp_valid;
+  logic [5:0] next_rsp_tag;
+  logic [1:0] next_rsp_fault;
+  logic [511:0] next_rsp_data;
+  load_reference pending_commands[$];
+  load_reference loads[$];
+  // beats to send first, in this order, across loads
+  load_reference order_loads[$];
+  int order_beats[$];
+  beat_record issue_queue[$];
+  beat_record in_flight[$];
+  beat_record presented;
+  load_reference presented_command;
+  int credits;
+  int stream_number;
+  int serial_counter;
+  int next_id;
+  int command_gap;
+  int next_slot;
+  bit hold_commands;
+  bit hold_beats;
+  int latency_min;
+  int latency_max;
+  bit reorder;
+  int beat_idle_percent;
+  int command_gap_max;
+
+  // core reset tracking
+  bit powered_up = 1'b0;
+  longint cycle;
+  bit core_in_reset;
+  longint reset_assert_cycle;
+  longint release_cycle;
+  longint last_progress_cycle;
+
+  // fault-only-first enable held by the core domain, as the bench knows it
+  bit ff_enable_model;
+  bit ff_settled;
+
+  // counters seen through the status registers
+  int loads_completed;
+  int traps_completed;
+  int last_trap_length;
+  int last_trap_cause;
+  int last_trap_id;
+
+  // figures
+  int worst_fault_cycles;
+  int fault_reports;
+  longint final_cycles[$];
+  int beats_accepted;
+  bit check_one_beat_a_cycle;
+  int beat_gaps;
+
+  // register file seen at vrf_wr_* and the one that the model expects
+  logic [7:0] register_file [REGISTERS][REGISTER_BYTES];
+  logic [7:0] expected_file [REGISTERS][REGISTER_BYTES];
+
+  // ---------------------------------------------------------------------
+  // reporting
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL: cycle %0d time %0t: %s", cycle, $realtime, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL: %0d errors, stopping", errors);
+      $finish;
+    end
+  endfunction
+
+  task automatic start_case(string name);
+    $display("CASE %s (cycle %0d)", name, cycle);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // bench random numbers (own generator, independent of $urandom)
+
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[47:16];
+  endfunction
+
+  function automatic int random_below(int limit);
+    if (limit <= 1) return 0;
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // clocks
+
+  initial begin
+    period_ns = 0.909;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+      if (core_clk) core_edge_time = $realtime;
+    end
+  end
+
+  initial begin
+    fabric_clk = 1'b0;
+    #0.37;
+    forever begin
+      #(FABRIC_PERIOD_NS / 2.0);
+      fabric_clk = ~fabric_clk;
+      if (fabric_clk) fabric_edge_time = $realtime;
+    end
+  end
+
+  // Reset inputs never change within 30 ps of a rising edge of either
+  // clock, because the bench samples the ports at those edges.
+  function automatic bit near_edge();
+    real since_core;
+    real since_fabric;
+    since_core = $realtime - core_edge_time;
+    since_fabric = $realtime - fabric_edge_time;
+    return since_core < 0.03 || period_ns - since_core < 0.03 || since_fabric < 0.03 || FABRIC_PERIOD_NS - since_fabric < 0.03;
+  endfunction
+
+  task automatic set_core_reset(bit value);
+    while (near_edge()) #0.02;
+    core_rst_n = value;
+  endtask
+
+  task automatic set_fabric_reset(bit value);
+    while (near_edge()) #0.02;
+    fabric_rst_n = value;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // load construction
+
+  function automatic load_reference new_load(int fields, int eew, int vl, int vd, int offset,
+                                             bit strided, int stride, bit ff);
+    load_reference load;
+    load = new(next_id, fields, eew, vl, vd, offset, strided, stride, ff);
+    next_id = (next_id + 1) % 16;
+    return load;
+  endfunction
+
+  function automatic int vl_max(int eew);
+    return REGISTER_BYTES >> eew;
+  endfunction
+
+  function automatic void queue_load(load_reference load);
+    pending_commands.push_back(load);
+  endfunction
+
+  // slot that the next queued load with vl > 0 will take
+  function automatic int slot_of_next();
+    int slot;
+    slot = next_slot;
+    foreach (pending_commands[i])
+      if (pending_commands[i].vl > 0) slot ^= 1;
+    return slot;
+  endfunction
+
+  function automatic bit bench_idle();
+    return pending_commands.size() == 0 && loads.size() == 0 && issue_queue.size() == 0 &&
+           in_flight.size() == 0 && presented == null && presented_command == null;
+  endfunction
+
+  function automatic void describe_state();
+    $display("  pending commands %0d, loads %0d, beats to issue %0d, in flight %0d, credits %0d",
+             pending_commands.size(), loads.size(), issue_queue.size(), in_flight.size(), credits);
+    foreach (loads[i]) begin
+      if (i >= 3) break;
+      $display("  load %s", loads[i].image());
+      $display("    %s; beats arrived %0d of %0d; writes left %0d (partitions %0d %0d %0d %0d made); reports due %0d",
+               loads[i].fault_image(), loads[i].arrived_count, loads[i].beats(), loads[i].writes_left,
+               loads[i].write_index[0], loads[i].write_index[1], loads[i].write_index[2], loads[i].write_index[3],
+               loads[i].pending_reports.size());
+    end
+  endfunction
+
+  task automatic wait_idle(int max_cycles = 30000);
+    int waited;
+    waited = 0;
+    while (!bench_idle()) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > max_cycles) begin
+        fail($sformatf("watchdog: loads not complete after %0d cycles", max_cycles));
+        describe_state();
+        return;
+      end
+    end
+    repeat (8) @(posedge core_clk);
+    if (credits != CREDITS && !core_in_reset)
+      fail($sformatf("idle with %0d credits, expected %0d", credits, CREDITS));
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // register file
+
+  function automatic void reset_register_files();
+    for (int r = 0; r < REGISTERS; r++)
+      for (int b = 0; b < REGISTER_BYTES; b++) begin
+        register_file[r][b] = poison_byte(r, b);
+        expected_file[r][b] = poison_byte(r, b);
+      end
+  endfunction
+
+  function automatic void check_registers(load_reference load);
+    int length;
+    int register_index;
+    int bytes;
+    length = load.final_length();
+    bytes = length * load.element_bytes();
+    for (int f = 0; f < load.fields; f++) begin
+      register_index = load.register_of(f);
+      for (int b = 0; b < bytes; b++)
+        expected_file[register_index][b] = load.register_byte(f, b);
+      for (int b = 0; b < REGISTER_BYTES; b++)
+        if (register_file[register_index][b] !== expected_file[register_index][b]) begin
+          fail($sformatf("register v%0d byte %0d is %02h, expected %02h (%s) after %s", register_index, b,
+                         register_file[register_index][b], expected_file[register_index][b],
+                         b < bytes ? "load data" : "must keep its old value", load.image()));
+          break;
+        end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // write monitor
+
+  function automatic load_reference writing_load();
+    foreach (loads[i])
+      if (loads[i].writes_left > 0) return loads[i];
+    return null;
+  endfunction
+
+  function automatic void check_write(int partition, int register_index, int chunk, logic [31:0] be, logic [255:0] data);
+    load_reference load;
+    int expected_register;
+    int expected_chunk;
+    logic [31:0] expected_be;
+    logic [255:0] expected_data;
+    logic [255:0] mask;
+    string where;
+    string bad_bytes;
+    where = $sformatf("partition %0d write v%0d chunk %0d be %08h", partition, register_index, chunk, be);
+    if (be == '0) fail({where, ": byte enables all 0"});
+    load = writing_load();
+    if (load == null) begin
+      fail({where, ": no load has a write outstanding"});
+      return;
+    end
+    if (load.write_index[partition] >= load.write_count(partition)) begin
+      fail({where, $sformatf(": partition has made all %0d writes of the oldest load, whose other partitions are not done (writes in load order): %s",
+                             load.write_count(partition), load.image())});
+      return;
+    end
+    load.expected_write(partition, load.write_index[partition], expected_register, expected_chunk, expected_be, expected_data);
+    for (int j = 0; j < CHUNK_BYTES; j++) mask[8*j +: 8] = {8{expected_be[j]}};
+    if (register_index != expected_register || chunk != expected_chunk || be != expected_be ||
+        (data & mask) != expected_data) begin
+      bad_bytes = "";
+      for (int j = 0; j < CHUNK_BYTES; j++)
+        if (expected_be[j] && data[8*j +: 8] != expected_data[8*j +: 8])
+          bad_bytes = {bad_bytes, $sformatf(" %0d:%02h/%02h", j, data[8*j +: 8], expected_data[8*j +: 8])};
+      fail({where, $sformatf(": expected write %0d of the partition, v%0d chunk %0d be %08h, for %s; %s",
+                             load.write_index[partition], expected_register, expected_chunk, expected_be,
+                             load.image(), load.fault_image())});
+      if (bad_bytes != "") $display("  wrong bytes (byte:seen/expected):%s", bad_bytes);
+    end
+    for (int j = 0; j < CHUNK_BYTES; j++)
+      if (be[j]) register_file[register_index][CHUNK_BYTES * chunk + j] = data[8*j +: 8];
+    load.write_index[partition]++;
+    load.writes_left--;
+    load.last_write_cycle = cycle;
+    last_progress_cycle = cycle;
+    if (load.writes_left == 0) check_registers(load);
+  endfunction
+
+  function automatic void monitor_writes();
+    int registers[PARTITIONS];
+    for (int p = 0; p < PARTITIONS; p++) begin
+      registers[p] = -1;
+      if (vrf_wr_valid[p]) begin
+        registers[p] = vrf_wr_reg[5*p +: 5];
+        check_write(p, vrf_wr_reg[5*p +: 5], vrf_wr_chunk[5*p +: 5], vrf_wr_be[32*p +: 32], vrf_wr_data[256*p +: 256]);
+      end
+    end
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int q = p + 1; q < PARTITIONS; q++)
+        if (registers[p] >= 0 && registers[p] == registers[q])
+          fail($sformatf("partitions %0d and %0d write v%0d in one cycle", p, q, registers[p]));
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // report monitor
+
+  function automatic void complete_load(load_reference load, report_value value);
+    if (load.vl > 0)
+      foreach (loads[i]) begin
+        if (loads[i] == load) break;
+        if (loads[i].vl > 0 && !loads[i].cut)
+          fail($sformatf("final report of %s before that of the older %s", load.image(), loads[i].image()));
+      end
+    load.done = 1;
+    load.final_cycle = cycle;
+    if (load.vl > 0) final_cycles.push_back(cycle);
+    loads_completed = (loads_completed + 1) % 65536;
+    if (value.trap) begin
+      traps_completed = (traps_completed + 1) % 65536;
+      last_trap_length = value.length;
+      last_trap_cause = value.cause;
+      last_trap_id = load.id;
+    end
+    foreach (loads[i])
+      if (loads[i] == load) begin
+        loads.delete(i);
+        break;
+      end
+  endfunction
+
+  function automatic void monitor_reports();
+    report_value value;
+    report_value expected;
+    load_reference load;
+    load_reference first;
+    int latency;
+    if (!vl_valid) return;
+    last_progress_cycle = cycle;
+    value = new;
+    value.length = vl_length;
+    value.fault = vl_fault;
+    value.trap = vl_trap;
+    value.cause = vl_cause;
+    value.final_report = vl_final;
+    load = null;
+    first = null;
+    if (!vl_final) begin
+      foreach (loads[i])
+        if (loads[i].id == vl_id && loads[i].pending_reports.size() > 0) begin
+          load = loads[i];
+          break;
+        end
+      if (load == null) begin
+        fail($sformatf("fault report id %0d (%s) that no load expects", vl_id, value.image()));
+        return;
+      end
+      expected = load.pending_reports.pop_front();
+      latency = int'(cycle - expected.beat_cycle);
+      if (latency > worst_fault_cycles) worst_fault_cycles = latency;
+      fault_reports++;
+      if (!value.same(expected))
+        fail($sformatf("fault report id %0d: %s, expected %s, for %s; %s", vl_id, value.image(),
+                       expected.image(), load.image(), load.fault_image()));
+      return;
+    end
+    foreach (loads[i])
+      if (loads[i].id == vl_id) begin
+        if (first == null) first = loads[i];
+        if (loads[i].pending_reports.size() == 0 && loads[i].writes_left == 0 &&
+            loads[i].arrived_count == loads[i].beats() && loads[i].final_value().same(value)) begin
+          load = loads[i];
+          break;
+        end
+      end
+    if (load == null) begin
+      if (first == null)
+        fail($sformatf("final report id %0d (%s) for no outstanding load", vl_id, value.image()));
+      else begin
+        expected = first.final_value();
+        fail($sformatf("final report id %0d: %s, expected %s with %0d beats arrived of %0d, %0d writes and %0d fault reports outstanding, for %s; %s",
+                       vl_id, value.image(), expected.image(), first.arrived_count, first.beats(),
+                       first.writes_left, first.pending_reports.size(), first.image(), first.fault_image()));
+        complete_load(first, expected);
+      end
+      return;
+    end
+    complete_load(load, value);
+  endfunction
+
+  function automatic void check_deadlines();
+    foreach (loads[i]) begin
+      if (loads[i].cut) continue;
+      if (loads[i].pending_reports.size() > 0 && loads[i].pending_reports[0].deadline < cycle) begin
+        fail($sformatf("fault report (%s) not sent within %0d cycles of its beat, for %s; %s",
+                       loads[i].pending_reports[0].image(), FAULT_REPORT_CYCLES, loads[i].image(), loads[i].fault_image()));
+        void'(loads[i].pending_reports.pop_front());
+      end
+      if (loads[i].vl == 0 && cycle > loads[i].accept_cycle + ZERO_REPORT_CYCLES) begin
+        fail($sformatf("no final report within %0d cycles for %s", ZERO_REPORT_CYCLES, loads[i].image()));
+        loads[i].accept_cycle = cycle;
+      end
+    end
+    if (loads.size() > 0 && cycle > last_progress_cycle + STALL_CYCLES) begin
+      fail($sformatf("watchdog: no beat, write or report for %0d cycles", STALL_CYCLES));
+      describe_state();
+      last_progress_cycle = cycle;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // requester: commands
+
+  function automatic void accept_command(load_reference load);
+    beat_record record;
+    serial_counter++;
+    load.serial = serial_counter;
+    load.accepted = 1;
+    load.accept_cycle = cycle;
+    load.ff_effective = load.ff && !load.strided && ff_enable_model;
+    if (load.ff && !load.strided && !ff_settled && load.final_fault_beat() >= 0)
+      fail({"bench sequence error: fault-only-first load with a fault accepted while FF_EN is changing: ", load.image()});
+    load.start_writes();
+    loads.push_back(load);
+    if (trace) $display("ACCEPT cycle %0d slot %0d %s; %s", cycle, load.vl > 0 ? next_slot : -1, load.image(), load.fault_image());
+    last_progress_cycle = cycle;
+    if (load.vl > 0) begin
+      next_slot ^= 1;
+      for (int s = 0; s < load.beats(); s++) begin
+        record = new;
+        record.load = load;
+        record.beat = s;
+        record.stream_number = 0;
+        record.issued_cycle = 0;
+        record.ready_cycle = 0;
+        issue_queue.push_back(record);
+      end
+    end
+  endfunction
+
+  task automatic drive_command();
+    load_reference load;
+    if (presented_command == null && pending_commands.size() > 0 && !hold_commands) begin
+      if (command_gap > 0) command_gap--;
+      else presented_command = pending_commands[0];
+    end
+    load = presented_command;
+    if (load != null) begin
+      next_cmd_valid = 1'b1;
+      next_cmd_id = load.id[3:0];
+      next_cmd_nf = 3'(load.fields - 1);
+      next_cmd_eew = load.eew[1:0];
+      next_cmd_vl = load.vl[10:0];
+      next_cmd_vd = load.vd[4:0];
+      next_cmd_offset = load.offset[5:0];
+      next_cmd_strided = load.strided;
+      next_cmd_stride = load.stride[5:0];
+      next_cmd_ff = load.ff;
+    end else begin
+      next_cmd_valid = 1'b0;
+      next_cmd_id = 4'(random32());
+      next_cmd_nf = 3'(random32());
+      next_cmd_eew = 2'(random32());
+      next_cmd_vl = 11'(random32());
+      next_cmd_vd = 5'(random32());
+      next_cmd_offset = 6'(random32());
+      next_cmd_strided = 1'(random32());
+      next_cmd_stride = 6'(random32());
+      next_cmd_ff = 1'(random32());
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // requester and L2: beats
+
+  function automatic bit may_send(beat_record record);
+    load_reference load;
+    load = record.load;
+    if (record.ready_cycle > cycle) return 0;
+    if (order_loads.size() > 0)
+      return order_loads[0] == load && order_beats[0] == record.beat;
+    if (load.send_order.size() == 0) return 1;
+    return load.send_order[load.send_index] == record.beat;
+  endfunction
+
+  function automatic beat_record choose_beat();
+    int candidates[$];
+    int pick;
+    beat_record record;
+    foreach (in_flight[i])
+      if (may_send(in_flight[i])) begin
+        candidates.push_back(i);
+        if (!reorder) break;
+      end
+    if (candidates.size() == 0) return null;
+    pick = candidates[random_below(candidates.size())];
+    record = in_flight[pick];
+    in_flight.delete(pick);
+    if (record.load.send_order.size() > 0) record.load.send_index++;
+    if (order_loads.size() > 0) begin
+      void'(order_loads.pop_front());
+      void'(order_beats.pop_front());
+    end
+    return record;
+  endfunction
+
+  function automatic void accept_beat(beat_record record);
+    report_value report;
+    if (record.issued_cycle <= release_cycle)
+      fail($sformatf("beat with tag %0d issued at cycle %0d accepted after the core reset released at cycle %0d",
+                     record.stream_number % CREDITS, record.issued_cycle, release_cycle));
+    report = record.load.arrive(record.beat, cycle);
+    if (report != null) record.load.pending_reports.push_back(report);
+    beats_accepted++;
+    last_progress_cycle = cycle;
+  endfunction
+
+  task automatic drive_beats();
+    beat_record record;
+    if (issue_queue.size() > 0 && credits > 0) begin
+      record = issue_queue.pop_front();
+      record.stream_number = stream_number;
+      record.issued_cycle = cycle;
+      record.ready_cycle = cycle + random_range(latency_min, latency_max);
+      stream_number++;
+      credits--;
+      in_flight.push_back(record);
+    end
+    if (presented == null && !hold_beats && !chance(beat_idle_percent)) presented = choose_beat();
+    record = presented;
+    if (record != null) begin
+      next_rsp_valid = 1'b1;
+      next_rsp_tag = 6'(record.stream_number % CREDITS);
+      next_rsp_fault = record.load.fault_code[record.beat][1:0];
+      next_rsp_data = record.load.beat_data(record.beat);
+    end else begin
+      next_rsp_valid = 1'b0;
+      next_rsp_tag = 6'(random32());
+      next_rsp_fault = 2'(random32());
+      next_rsp_data = {16{random32()}};
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // core reset as the requester and the checkers see it
+
+  function automatic void enter_core_reset();
+    core_in_reset = 1;
+    reset_assert_cycle = cycle;
+    foreach (loads[i]) loads[i].cut = 1;
+  endfunction
+
+  function automatic void requester_reset();
+    foreach (pending_commands[i]) pending_commands[i].cut = 1;
+    pending_commands.delete();
+    issue_queue.delete();
+    in_flight.delete();
+    order_loads.delete();
+    order_beats.delete();
+    presented = null;
+    presented_command = null;
+    command_gap = 0;
+    credits = CREDITS;
+    stream_number = 0;
+    next_slot = 0;
+  endfunction
+
+  function automatic void leave_core_reset();
+    core_in_reset = 0;
+    powered_up = 1;
+    release_cycle = cycle;
+    loads.delete();
+    loads_completed = 0;
+    traps_completed = 0;
+    last_trap_length = 0;
+    last_trap_cause = 0;
+    last_trap_id = 0;
+    for (int r = 0; r < REGISTERS; r++)
+      for (int b = 0; b < REGISTER_BYTES; b++)
+        expected_file[r][b] = register_file[r][b];
+    last_progress_cycle = cycle;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // core clock: requester, L2 and checkers
+
+  initial begin
+    cycle = 0;
+  end
+
+  always @(posedge core_clk) begin
+    cycle++;
+    if (!core_rst_n && !core_in_reset) enter_core_reset();
+    if (core_rst_n && core_in_reset) leave_core_reset();
+
+    if (!powered_up) begin
+      // nothing is judged before the first reset has acted
+    end else if (core_in_reset && cycle - reset_assert_cycle >= RESET_OUTPUT_CYCLES) begin
+      if (vl_valid) fail($sformatf("vl_valid at edge %0d after core_rst_n fell (id %0d)", cycle - reset_assert_cycle + 1, vl_id));
+      if (rsp_credit) fail($sformatf("rsp_credit at edge %0d after core_rst_n fell", cycle - reset_assert_cycle + 1));
+      if (vrf_wr_valid != 0 && cycle - reset_assert_cycle >= RESET_WRITE_CYCLES)
+        fail($sformatf("vrf_wr_valid %b at edge %0d after core_rst_n fell", vrf_wr_valid, cycle - reset_assert_cycle + 1));
+    end else if (!core_in_reset || cycle == reset_assert_cycle) begin
+      monitor_writes();
+      monitor_reports();
+    end
+
+    if (core_in_reset) begin
+      if (powered_up && cmd_ready) fail("cmd_ready high while core_rst_n is low");
+      if (powered_up && rsp_ready) fail("rsp_ready high while core_rst_n is low");
+      requester_reset();
+      next_cmd_valid = 1'b0;
+      next_rsp_valid = 1'b0;
+    end else begin
+      if (powered_up && cycle - release_cycle > READY_SETTLE_CYCLES && !rsp_ready) fail("rsp_ready low outside core reset");
+      if (cmd_valid && cmd_ready) begin
+        accept_command(presented_command);
+        void'(pending_commands.pop_front());
+        presented_command = null;
+        if (pending_commands.size() > 0) command_gap = pending_commands[0].gap_before;
+      end
+      if (rsp_valid && rsp_ready) begin
+        accept_beat(presented);
+        presented = null;
+      end else if (check_one_beat_a_cycle && rsp_valid) beat_gaps++;
+      if (rsp_credit && powered_up) begin
+        credits++;
+        if (credits > CREDITS) begin
+          fail($sformatf("rsp_credit pulse with all %0d credits at the requester", CREDITS));
+          credits = CREDITS;
+        end
+      end
+      check_deadlines();
+      drive_command();
+      drive_beats();
+    end
+  end
+
+  // Inputs change a little after each edge, so that no order of processes
+  // at the edge can decide what the design samples.
+  always @(posedge core_clk) begin
+    #(INPUT_DELAY_NS);
+    cmd_valid = next_cmd_valid;
+    cmd_id = next_cmd_id;
+    cmd_nf = next_cmd_nf;
+    cmd_eew = next_cmd_eew;
+    cmd_vl = next_cmd_vl;
+    cmd_vd = next_cmd_vd;
+    cmd_offset = next_cmd_offset;
+    cmd_strided = next_cmd_strided;
+    cmd_stride = next_cmd_stride;
+    cmd_ff = next_cmd_ff;
+    rsp_valid = next_rsp_valid;
+    rsp_tag = next_rsp_tag;
+    rsp_fault = next_rsp_fault;
+    rsp_data = next_rsp_data;
+  end
+
+  // ---------------------------------------------------------------------
+  // AHB-Lite master
+
+  always @(posedge fabric_clk) begin
+    fabric_cycle++;
+    if (!fabric_rst_n) fabric_release_cycle = fabric_cycle;
+    if (powered_up && fabric_rst_n && ahb_hresp !== 1'b0) fail("ahb_hresp is not OKAY");
+  end
+
+  // The master is in the fabric reset domain: a reset ends its transfer at once.
+  always @(negedge fabric_rst_n) begin
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+  end
+
+  // at_once drives the address phase now rather than after the next edge
+  task automatic ahb_transfer(bit write, logic [11:0] address, logic [2:0] size, logic [31:0] write_data,
+                              output logic [31:0] read_data, input bit at_once = 0);
+    int waited;
+    longint address_cycle;
+    read_data = '0;
+    ahb_aborted = 0;
+    if (!at_once) begin
+      do @(posedge fabric_clk); while (!fabric_rst_n);
+      #(INPUT_DELAY_NS);
+    end
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    waited = 0;
+    do begin
+      @(posedge fabric_clk);
+      waited++;
+      if (!fabric_rst_n) begin
+        ahb_abort();
+        return;
+      end
+    end while (ahb_hready !== 1'b1 && waited < 200);
+    address_cycle = fabric_cycle;
+    #(INPUT_DELAY_NS);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_haddr = 12'(random32());
+    ahb_hwrite = 1'(random32());
+    ahb_hsize = 3'b010;
+    ahb_hwdata = write ? write_data : random32();
+    waited = 0;
+    do begin
+      @(posedge fabric_clk);
+      waited++;
+      if (!fabric_rst_n) begin
+        ahb_abort();
+        return;
+      end
+    end while (ahb_hready !== 1'b1 && waited < 200);
+    if (waited >= 200) fail($sformatf("AHB transfer at %03h never completed", address));
+    if (waited > 1 && address_cycle > fabric_release_cycle + 4)
+      fail($sformatf("AHB transfer at %03h took %0d wait states", address, waited - 1));
+    read_data = ahb_hrdata;
+    #(INPUT_DELAY_NS);
+    ahb_hwdata = random32();
+  endtask
+
+  task automatic ahb_abort();
+    ahb_aborted = 1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    while (!fabric_rst_n) @(posedge fabric_clk);
+  endtask
+
+  task automatic ahb_write(logic [11:0] address, logic [31:0] data, logic [2:0] size = 3'b010, bit at_once = 0);
+    logic [31:0] unused;
+    ahb_transfer(1'b1, address, size, data, unused, at_once);
+  endtask
+
+  task automatic ahb_read(logic [11:0] address, output logic [31:0] data, input bit at_once = 0);
+    ahb_transfer(1'b0, address, 3'b010, 32'h0, data, at_once);
+  endtask
+
+  task automatic ahb_expect(logic [11:0] address, logic [31:0] expected, string what, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("AHB read %03h (%s) gave %08h, expected %08h under mask %08h", address, what, data, expected, mask));
+  endtask
+
+  task automatic ahb_idle_cycles(int count);
+    repeat (count) @(posedge fabric_clk);
+  endtask
+
+  // status snapshot as the core domain should show it once it has crossed
+  task automatic expect_status_counters(string what);
+    ahb_expect(ADDRESS_LOADS, 32'(loads_completed), {what, ": LOADS"}, 32'h0000_FFFF);
+    ahb_expect(ADDRESS_TRAPS, 32'(traps_completed), {what, ": TRAPS"}, 32'h0000_FFFF);
+  endtask
+
+  task automatic expect_last_trap(string what);
+    ahb_expect(ADDRESS_LAST_TRAP, 32'(last_trap_length) | (32'(last_trap_cause) << 12) | (32'(last_trap_id) << 16),
+               {what, ": LAST_TRAP"}, 32'h000F_37FF);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // resets
+
+  // releases land between clock edges, away from either clock's edges
+  task automatic pulse_core_reset(int cycles);
+    set_core_reset(1'b0);
+    repeat (cycles) @(posedge core_clk);
+    #(period_ns * 0.3);
+    set_core_reset(1'b1);
+  endtask
+
+  task automatic pulse_fabric_reset(int fabric_cycles);
+    set_fabric_reset(1'b0);
+    repeat (fabric_cycles) @(posedge fabric_clk);
+    #(FABRIC_PERIOD_NS * 0.3);
+    set_fabric_reset(1'b1);
+  endtask
+
+  function automatic int fabric_reset_fabric_minimum();
+    int by_core;
+    by_core = int'($ceil(FABRIC_RESET_CORE_CYCLES * period_ns / FABRIC_PERIOD_NS));
+    return by_core > FABRIC_RESET_FABRIC_CYCLES ? by_core : FABRIC_RESET_FABRIC_CYCLES;
+  endfunction
+
+  task automatic settle_after_reset();
+    wait_cycles(READY_SETTLE_CYCLES + 4);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // random loads
+
+  function automatic int random_vl(int eew);
+    int choice;
+    choice = random_below(100);
+    if (choice < 6) return 0;
+    if (choice < 50) return random_range(1, 16);
+    if (choice < 80) return random_range(1, vl_max(eew) / 4);
+    if (choice < 92) return random_range(1, vl_max(eew));
+    return vl_max(eew);
+  endfunction
+
+  function automatic int random_stride(int fields, int eew);
+    int element;
+    element = 1 << eew;
+    case (random_below(6))
+      0: return 0;
+      1: return element % 64;
+      2: return (fields * element) % 64;
+      3: return (fields * element + 1) % 64;
+      4: return 63;
+      default: return random_below(64);
+    endcase
+  endfunction
+
+  function automatic void add_random_faults(load_reference load, int count);
+    for (int i = 0; i < count && load.beats() > 0; i++)
+      load.set_fault(random_below(load.beats()), random_range(1, 3));
+  endfunction
+
+  function automatic load_reference random_load(int fault_percent, int strided_percent);
+    load_reference load;
+    int fields;
+    int eew;
+    bit strided;
+    fields = random_range(1, 8);
+    eew = random_below(4);
+    strided = chance(strided_percent);
+    load = new_load(fields, eew, random_vl(eew), random_below(32), random_below(64), strided,
+                    strided ? random_stride(fields, eew) : 0, ff_settled ? chance(50) : 1'b0);
+    if (chance(fault_percent)) add_random_faults(load, chance(70) ? 1 : random_range(2, 3));
+    return load;
+  endfunction
+
+  task automatic random_traffic(int count, int fault_percent, int strided_percent, int gap_percent);
+    load_reference load;
+    for (int i = 0; i < count; i++) begin
+      load = random_load(fault_percent, strided_percent);
+      load.label = "random";
+      if (chance(gap_percent)) load.gap_before = random_range(1, 40);
+      queue_load(load);
+    end
+  endtask
+
+  task automatic set_link(int minimum, int maximum, bit shuffle, int idle_percent);
+    latency_min = minimum;
+    latency_max = maximum;
+    reorder = shuffle;
+    beat_idle_percent = idle_percent;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // directed run
+
+  function automatic int offset_of_class(int offset_class, int fields, int eew);
+    int element;
+    element = 1 << eew;
+    case (offset_class)
+      0: return 0;
+      1: return element * random_range(1, 64 / element - 1);
+      2: begin
+        if (element > 1) return element * random_range(0, 64 / element - 1) + random_range(1, element - 1);
+        return (fields > 1) ? (fields * random_range(0, 63 / fields) + random_range(1, fields - 1)) % 64 : random_range(1, 62);
+      end
+      default: return 63;
+    endcase
+  endfunction
+
+  task automatic case_shapes();
+    load_reference load;
+    start_case("shapes_nf_eew_offsets");
+    set_link(0, 15, 1, 10);
+    for (int fields = 1; fields <= 8; fields++)
+      for (int eew = 0; eew < 4; eew++)
+        for (int offset_class = 0; offset_class < 4; offset_class++) begin
+          load = new_load(fields, eew, random_range(1, vl_max(eew) / 8), random_below(32),
+                          offset_of_class(offset_class, fields, eew), 0, 0, chance(50));
+          load.label = "shapes";
+          queue_load(load);
+        end
+    load = new_load(8, 3, vl_max(3), 3, 0, 0, 0, 0);
+    load.label = "shapes_full";
+    queue_load(load);
+    load = new_load(3, 1, vl_max(1), 30, 17, 0, 0, 0);
+    load.label = "shapes_full";
+    queue_load(load);
+    load = new_load(5, 0, vl_max(0), 9, 63, 0, 0, 0);
+    load.label = "shapes_full";
+    queue_load(load);
+    wait_idle();
+  endtask
+
+  task automatic case_r6_short_loads();
+    load_reference load;
+    start_case("r6_short_loads");
+    set_link(0, 3, 1, 0);
+    for (int fields = 1; fields <= 8; fields++)
+      for (int eew = 0; eew < 4; eew++)
+        for (int vl = 1; vl <= 8; vl++) begin
+          load = new_load(fields, eew, vl, random_below(32), 0, 0, 0, 0);
+          load.label = "r6_short_loads";
+          queue_load(load);
+        end
+    wait_idle();
+    start_case("r6_vl1000_8bit");
+    set_link(0, 15, 1, 0);
+    for (int i = 0; i < 3; i++) begin
+      load = new_load(i == 0 ? 8 : i == 1 ? 1 : 3, 0, 1000, 8 * i, 0, 0, 0, 0);
+      load.label = "r6_vl1000_8bit";
+      queue_load(load);
+    end
+    wait_idle();
+  endtask
+
+  task automatic case_r9_zero_length();
+    load_reference load;
+    start_case("r9_zero_length");
+    set_link(0, 15, 1, 0);
+    load = new_load(8, 0, 1024, 0, 0, 0, 0, 0);
+    queue_load(load);
+    load = new_load(4, 1, 0, 8, 0, 0, 0, 0);
+    queue_load(load);
+    load = new_load(8, 2, 256, 16, 0, 0, 0, 0);
+    queue_load(load);
+    for (int i = 0; i < 6; i++) begin
+      load = new_load(random_range(1, 8), random_below(4), 0, random_below(32), random_below(64), chance(30), random_below(64), 0);
+      queue_load(load);
+    end
+    load = new_load(2, 3, 40, 4, 8, 0, 0, 1);
+    load.set_fault(5, 1);
+    queue_load(load);
+    load = new_load(1, 0, 0, 1, 0, 0, 0, 0);
+    queue_load(load);
+    load = new_load(3, 2, 20, 12, 4, 0, 0, 0);
+    load.set_fault(2, 2);
+    queue_load(load);
+    foreach (pending_commands[i]) pending_commands[i].label = "r9_zero_length";
+    wait_idle();
+  endtask
+
+  task automatic case_r1_beat0_faults();
+    load_reference load;
+    int fields;
+    int eew;
+    start_case("r1_beat0_faults");
+    set_link(0, 15, 1, 0);
+    for (int offset = 1; offset < 64; offset++) begin
+      fields = 1 + offset % 8;
+      eew = (offset / 8) % 4;
+      load = new_load(fields, eew, (128 + fields * (1 << eew) - 1) / (fields * (1 << eew)) + 1,
+                      random_below(32), offset, 0, 0, offset % 4 != 0);
+      load.set_fault(0, 1 + offset % 3);
+      if (offset % 5 == 0) load.set_fault(load.beats() - 1, 2);
+      load.label = "r1_beat0_faults";
+      queue_load(load);
+    end
+    wait_idle();
+  endtask
+
+  task automatic case_r2_page_edge();
+    load_reference load;
+    start_case("r2_page_edge");
+    set_link(0, 15, 1, 0);
+    // segments in bytes 56 to 63: the next line is never read
+    load = new_load(2, 2, 16, 6, 56, 1, 0, 0);
+    for (int e = 0; e < 16; e++) load.set_fault(2 * e + 1, 1);
+    load.label = "r2_page_edge";
+    queue_load(load);
+    // one byte further: every segment reaches the faulting line
+    load = new_load(2, 2, 16, 6, 57, 1, 0, 0);
+    for (int e = 0; e < 16; e++) load.set_fault(2 * e + 1, 1);
+    load.label = "r2_page_edge_reaching";
+    queue_load(load);
+    // only element 5 reaches its second line
+    load = new_load(2, 2, 8, 20, 0, 1, 12, 0);
+    for (int e = 0; e < 8; e++) load.set_fault(2 * e + 1, 2);
+    load.label = "r2_page_edge_element5";
+    queue_load(load);
+    wait_idle();
+  endtask
+
+  function automatic load_reference one_line_load(int vd);
+    return new_load(8, 0, 8, vd, 0, 0, 0, 0);
+  endfunction
+
+  task automatic case_r5_three_loads();
+    load_reference load;
+    start_case("r5_three_loads");
+    set_link(0, 0, 0, 0);
+    wait_idle();
+    if (slot_of_next() != 1) begin
+      load = one_line_load(24);
+      load.label = "r5_filler";
+      queue_load(load);
+    end
+    load = one_line_load(0);
+    load.label = "r5_z_slot1";
+    queue_load(load);
+    load = one_line_load(8);
+    load.label = "r5_a_slot0";
+    queue_load(load);
+    load = one_line_load(16);
+    load.set_fault(0, 1);
+    load.label = "r5_b_slot1_trap";
+    queue_load(load);
+    wait_idle();
+  endtask
+
+  task automatic case_c1_flush_gap();
+    load_reference load;
+    int fields;
+    int eew;
+    int vl;
+    start_case("c1_flush_gap");
+    set_link(0, 0, 0, 0);
+    for (int i = 0; i < 24; i++) begin
+      fields = random_range(1, 8);
+      eew = random_below(4);
+      do vl = random_range(1, vl_max(eew) / 4); while ((vl << eew) % 32 == 0);
+      load = new_load(fields, eew, vl, random_below(32), i < 12 ? 0 : random_below(64), 0, 0, 0);
+      load.label = "c1_ends_inside_chunk";
+      queue_load(load);
+      load = new_load(random_range(1, 8), random_below(4), random_range(8, 64), random_below(32), 0, 0, 0, 0);
+      load.label = "c1_next_load";
+      queue_load(load);
+    end
+    wait_idle();
+  endtask
+
+  task automatic case_c2_register_overlap();
+    load_reference load;
+    start_case("c2_register_overlap");
+    set_link(0, 2, 0, 0);
+    load = new_load(8, 0, 1024, 0, 0, 0, 0, 0);
+    load.label = "c2_long_older";
+    queue_load(load);
+    load = new_load(8, 0, 1, 0, 0, 0, 0, 0);
+    load.label = "c2_short_younger_same_registers";
+    queue_load(load);
+    load = new_load(8, 0, 1024, 0, 0, 0, 0, 0);
+    load.label = "c2_long_older";
+    queue_load(load);
+    load = new_load(8, 1, 3, 4, 0, 0, 0, 0);
+    load.label = "c2_short_younger_overlapping";
+    queue_load(load);
+    load = new_load(1, 3, 128, 12, 0, 0, 0, 0);
+    load.label = "c2_long_older";
+    queue_load(load);
+    load = new_load(1, 3, 1, 12, 0, 0, 0, 0);
+    load.label = "c2_short_younger_same_register";
+    queue_load(load);
+    wait_idle();
+  endtask
+
+  task automatic case_c4_cause_order();
+    load_reference load;
+    start_case("c4_cause_order");
+    set_link(0, 0, 0, 0);
+    // higher beat first: length and cause change twice
+    load = new_load(1, 0, 512, 2, 0, 0, 0, 0);
+    load.set_fault(5, 2);
+    load.set_fault(3, 1);
+    load.send_order = '{5, 0, 1, 2, 4, 6, 7, 3};
+    load.label = "c4_lower_beat_last";
+    queue_load(load);
+    // same element from both beats of a strided element: only the cause changes
+    load = new_load(2, 2, 8, 10, 60, 1, 0, 0);
+    load.set_fault(7, 2);
+    load.set_fault(6, 1);
+    load.send_order = '{7, 0, 1, 2, 3, 4, 5, 6, 8, 9, 10, 11, 12, 13, 14, 15};
+    load.label = "c4_same_element_cause_changes";
+    queue_load(load);
+    // same element and cause: no second report
+    load = new_load(2, 2, 8, 14, 60, 1, 0, 0);
+    load.set_fault(7, 3);
+    load.set_fault(6, 3);
+    load.send_order = '{7, 6, 0, 1, 2, 3, 4, 5, 8, 9, 10, 11, 12, 13, 14, 15};
+    load.label = "c4_same_element_same_cause";
+    queue_load(load);
+    // fault-only-first truncation, lower beat last
+    load = new_load(4, 1, 128, 18, 3, 0, 0, 1);
+    load.set_fault(14, 3);
+    load.set_fault(6, 1);
+    load.send_order = '{14, 0, 1, 2, 3, 4, 5, 7, 8, 9, 10, 11, 12, 13, 15, 16, 6};
+    load.label = "c4_truncation_lower_beat_last";
+    queue_load(load);
+    // lower beat first: no report for the later, higher one
+    load = new_load(4, 1, 128, 22, 3, 0, 0, 1);
+    load.set_fault(6, 1);
+    load.set_fault(14, 3);
+    load.send_order = '{6, 14, 0, 1, 2, 3, 4, 5, 7, 8, 9, 10, 11, 12, 13, 15, 16};
+    load.label = "c4_truncation_lower_beat_first";
+    queue_load(load);
+    wait_idle();
+  endtask
+
+  // The younger one-beat load's beat arrives first and the older load's last
+  // beat last, so the younger marker is ready first.
+  task automatic case_c2_marker_order();
+    load_reference older;
+    load_reference younger;
+    start_case("c2_marker_order");
+    set_link(0, 0, 0, 0);
+    for (int i = 0; i < 4; i++) begin
+      older = new_load(8, 0, 24, 8 + 2 * (i % 2), 0, 0, 0, 0);
+      older.label = "c2_marker_order_older";
+      younger = new_load(8, 0, 8, 8, 0, 0, 0, 0);
+      younger.label = "c2_marker_order_younger";
+      order_loads = '{younger, older, older, older};
+      order_beats = '{0, 0, 1, 2};
+      queue_load(older);
+      queue_load(younger);
+      wait_idle();
+    end
+  endtask
+
+  task automatic case_repeated_ids();
+    load_reference load;
+    start_case("repeated_ids");
+    set_link(0, 15, 1, 5);
+    for (int i = 0; i < 8; i++) begin
+      load = new_load(random_range(1, 8), random_below(4), i % 3 == 1 ? 0 : random_range(1, 40), random_below(32), random_below(64), 0, 0, 0);
+      load.id = 7;
+      if (i == 4) load.set_fault(1, 2);
+      load.label = "repeated_ids";
+      queue_load(load);
+    end
+    wait_idle();
+  endtask
+
+  task automatic run_directed();
+    case_shapes();
+    case_r6_short_loads();
+    case_r9_zero_length();
+    case_r1_beat0_faults();
+    case_r2_page_edge();
+    case_r5_three_loads();
+    case_c1_flush_gap();
+    case_c2_register_overlap();
+    case_c4_cause_order();
+    case_c2_marker_order();
+    case_repeated_ids();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // random run
+
+  task automatic run_random();
+    start_case($sformatf("random_seed_%0d", seed));
+    set_link(0, 15, 1, 15);
+    random_traffic(90, 30, 30, 20);
+    wait_idle();
+    start_case($sformatf("random_dense_seed_%0d", seed));
+    set_link(0, 15, 1, 0);
+    random_traffic(60, 30, 30, 0);
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // workload and unaligned runs
+
+  function automatic int mean_final_interval(int skip);
+    longint span;
+    int count;
+    count = final_cycles.size() - 1 - skip;
+    if (count < 1) return -1;
+    span = final_cycles[final_cycles.size() - 1] - final_cycles[skip];
+    return int'((span + count - 1) / count);
+  endfunction
+
+  task automatic stream_eight_field_loads(string name, int count, int offset_choice);
+    load_reference load;
+    int eew;
+    final_cycles.delete();
+    for (int i = 0; i < count; i++) begin
+      eew = i % 4;
+      load = new_load(8, eew, vl_max(eew), 8 * (i % 4), offset_choice < 0 ? random_range(1, 63) : offset_choice, 0, 0, 0);
+      load.label = name;
+      queue_load(load);
+    end
+    wait_idle();
+  endtask
+
+  task automatic run_workload();
+    int mean;
+    start_case("workload_aligned_stream");
+    set_link(8, 8, 0, 0);
+    stream_eight_field_loads("workload_aligned_stream", 16, 0);
+    mean = mean_final_interval(3);
+    $display("FIGURE load_cycles %0d", mean);
+    if (mean < 0 || mean > 128)
+      fail($sformatf("aligned eight-field loads take %0d cycles each, the specification allows 128", mean));
+  endtask
+
+  task automatic run_unaligned();
+    int mean;
+    int eew;
+    load_reference load;
+    start_case("r12_unaligned_stream");
+    set_link(4, 4, 0, 0);
+    check_one_beat_a_cycle = 1;
+    beat_gaps = 0;
+    stream_eight_field_loads("r12_unaligned_stream", 12, -1);
+    check_one_beat_a_cycle = 0;
+    mean = mean_final_interval(3);
+    $display("FIGURE unaligned_load_cycles %0d", mean);
+    if (mean < 0 || mean > 129)
+      fail($sformatf("unaligned eight-field loads take %0d cycles each, expected 129", mean));
+    if (beat_gaps != 0) fail($sformatf("%0d beats offered were not taken in their cycle", beat_gaps));
+    start_case("unaligned_other_shapes");
+    set_link(0, 15, 1, 0);
+    for (int i = 0; i < 24; i++) begin
+      eew = random_below(4);
+      load = new_load(random_range(1, 8), eew, random_range(1, vl_max(eew)), random_below(32), random_range(1, 63), 0, 0, 0);
+      load.label = "unaligned_other_shapes";
+      queue_load(load);
+    end
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // fault and strided runs
+
+  function automatic int beat_of_element(load_reference load, int element);
+    if (load.strided) return 2 * element;
+    return (load.offset + element * load.segment_bytes()) / LINE_BYTES;
+  endfunction
+
+  task automatic run_faults();
+    load_reference load;
+    int element;
+    int eew;
+    bit strided;
+    start_case("faults_first_middle_last");
+    set_link(0, 15, 1, 0);
+    for (int i = 0; i < 48; i++) begin
+      eew = random_below(4);
+      strided = i % 4 == 3;
+      load = new_load(random_range(1, 8), eew, random_range(4, vl_max(eew) / 2), random_below(32), random_below(64), strided,
+                      strided ? random_below(64) : 0, i % 2 == 0);
+      case ((i / 2) % 3)
+        0: element = 0;
+        1: element = load.vl / 2;
+        default: element = load.vl - 1;
+      endcase
+      load.set_fault(beat_of_element(load, element), random_range(1, 3));
+      if (element == 0) load.label = "fault_element_first";
+      else if (element == load.vl - 1) load.label = "fault_element_last";
+      else load.label = "fault_element_middle";
+      queue_load(load);
+    end
+    wait_idle();
+    start_case("faults_two_in_one_load");
+    for (int i = 0; i < 24; i++) begin
+      eew = random_below(4);
+      strided = i % 3 == 2;
+      load = new_load(random_range(1, 8), eew, random_range(8, vl_max(eew) / 2), random_below(32), random_below(64), strided,
+                      strided ? random_below(64) : 0, i % 2 == 0);
+      add_random_faults(load, 2);
+      load.label = "faults_two_in_one_load";
+      queue_load(load);
+    end
+    wait_idle();
+    start_case("faults_both_slots");
+    set_link(0, 2, 1, 0);
+    for (int i = 0; i < 24; i++) begin
+      load = new_load(random_range(1, 8), random_below(4), random_range(2, 24), random_below(32), random_below(64), 0, 0, i % 4 < 2);
+      load.set_fault(random_below(load.beats()), random_range(1, 3));
+      load.label = "faults_both_slots";
+      queue_load(load);
+    end
+    wait_idle();
+    start_case("faults_random");
+    set_link(0, 15, 1, 5);
+    random_traffic(40, 80, 30, 10);
+    wait_idle();
+    $display("FIGURE fault_cycles %0d", worst_fault_cycles);
+    if (fault_reports == 0) fail("no fault report was seen");
+  endtask
+
+  task automatic run_strided();
+    load_reference load;
+    int fields;
+    int eew;
+    start_case("strided_classes");
+    set_link(0, 15, 1, 5);
+    for (int i = 0; i < 96; i++) begin
+      fields = 1 + i % 8;
+      eew = (i / 8) % 4;
+      load = new_load(fields, eew, random_range(1, 24), random_below(32), random_below(64), 1, random_stride(fields, eew), chance(50));
+      if (chance(35)) add_random_faults(load, random_range(1, 2));
+      load.label = "strided_classes";
+      queue_load(load);
+    end
+    wait_idle();
+    start_case("strided_no_data_beats_fault");
+    for (int i = 0; i < 16; i++) begin
+      load = new_load(random_range(1, 4), random_below(3), random_range(4, 32), random_below(32), random_below(16), 1, random_below(64), 0);
+      for (int s = 1; s < load.beats(); s += 2)
+        if (!load.carries_data(s)) load.set_fault(s, random_range(1, 3));
+      load.label = "strided_no_data_beats_fault";
+      queue_load(load);
+    end
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // core reset run
+
+  task automatic reset_and_check_recovery(string name);
+    load_reference load;
+    settle_after_reset();
+    for (int i = 0; i < 3; i++) begin
+      load = random_load(20, 20);
+      load.label = {name, "_after"};
+      queue_load(load);
+    end
+    wait_idle();
+  endtask
+
+  task automatic case_r4_stale_beats();
+    load_reference load;
+    start_case("r4_stale_beats");
+    set_link(16, 16, 1, 70);
+    load = new_load(8, 0, 1024, 0, 0, 0, 0, 0);
+    load.label = "r4_cut_load";
+    queue_load(load);
+    while (beats_accepted < 20 && errors == 0) @(posedge core_clk);
+    $display("  reset with %0d beats requested and %0d accepted", stream_number, beats_accepted);
+    #(period_ns * 0.4);
+    pulse_core_reset(CORE_RESET_CYCLES);
+    set_link(0, 15, 1, 5);
+    reset_and_check_recovery("r4_stale_beats");
+  endtask
+
+  // Presents one command or beat from the cycle that starts at the edge
+  // after the next falling edge, and asserts core reset (offset + phase)
+  // cycles after that edge.
+  task automatic reset_in_handshake(bit response, int offset, real phase);
+    load_reference load;
+    wait_idle();
+    if (response) hold_beats = 1;
+    else hold_commands = 1;
+    load = new_load(2, 1, 20, random_below(32), 0, 0, 0, 0);
+    load.label = response ? "r7_response_handshake" : "r7_command_handshake";
+    queue_load(load);
+    if (response) begin
+      while (in_flight.size() < 2) @(posedge core_clk);
+      wait_cycles(2);
+    end
+    @(negedge core_clk);
+    fork
+      begin
+        #(period_ns);
+        hold_beats = 0;
+        hold_commands = 0;
+      end
+      begin
+        #((1.5 + offset + phase) * period_ns);
+        set_core_reset(1'b0);
+      end
+    join
+    hold_beats = 0;
+    hold_commands = 0;
+    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+    #(period_ns * 0.3);
+    set_core_reset(1'b1);
+    settle_after_reset();
+  endtask
+
+  task automatic case_r7_reset_in_handshake();
+    load_reference load;
+    for (int k = 0; k < 2; k++) begin
+      start_case(k == 0 ? "r7_reset_in_command_handshake" : "r7_reset_in_response_handshake");
+      set_link(0, 0, 0, 0);
+      for (int offset = -1; offset <= 1; offset++)
+        for (int i = 0; i < 3; i++) reset_in_handshake(k == 1, offset, i == 0 ? 0.05 : i == 1 ? 0.5 : 0.95);
+      set_link(0, 15, 1, 0);
+      reset_and_check_recovery(k == 0 ? "r7_reset_in_command_handshake" : "r7_reset_in_response_handshake");
+    end
+  endtask
+
+  task automatic case_core_reset_mid_traffic();
+    start_case("core_reset_mid_traffic");
+    set_link(0, 15, 1, 5);
+    for (int i = 0; i < 4; i++) begin
+      random_traffic(12, 30, 30, 10);
+      wait_cycles(random_range(20, 600));
+      #(period_ns * (0.1 + 0.8 * random_below(100) / 100.0));
+      pulse_core_reset(CORE_RESET_CYCLES + random_below(3) * 8);
+      reset_and_check_recovery("core_reset_mid_traffic");
+    end
+  endtask
+
+  task automatic case_first_cycle_after_core_reset();
+    load_reference load;
+    start_case("core_reset_first_cycle_after");
+    set_link(0, 0, 0, 0);
+    random_traffic(6, 0, 0, 0);
+    wait_cycles(60);
+    set_core_reset(1'b0);
+    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+    #(period_ns * 0.5);
+    set_core_reset(1'b1);
+    // presented from the first edge after the release
+    load = new_load(8, 0, 64, 3, 9, 0, 0, 0);
+    load.label = "core_reset_first_cycle_after";
+    queue_load(load);
+    wait_idle();
+  endtask
+
+  task automatic run_core_reset();
+    case_r4_stale_beats();
+    case_r7_reset_in_handshake();
+    case_core_reset_mid_traffic();
+    case_first_cycle_after_core_reset();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // fabric reset run
+
+  task automatic wait_ctrl_synced();
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    ahb_idle_cycles(12);
+    do begin
+      ahb_read(ADDRESS_STATUS, status);
+      tries++;
+    end while (!status[2] && tries < 40);
+    ahb_idle_cycles(4);
+    ahb_read(ADDRESS_STATUS, status);
+    if (!status[2]) fail("STATUS.CTRL_SYNCED never set");
+  endtask
+
+  task automatic set_ctrl(logic [31:0] value);
+    ff_settled = 0;
+    ahb_write(ADDRESS_CTRL, value);
+    wait_ctrl_synced();
+    ff_enable_model = value[0];
+    ff_settled = 1;
+  endtask
+
+  // one fault-only-first load with a mid fault shows the core copy of FF_EN
+  task automatic check_ff_behaviour(string name);
+    load_reference load;
+    load = new_load(4, 0, 64, 5, 0, 0, 0, 1);
+    load.set_fault(2, 1);
+    load.label = name;
+    queue_load(load);
+    wait_idle();
+  endtask
+
+  task automatic run_fabric_reset();
+    load_reference load;
+    logic [31:0] data;
+    start_case("fabric_reset_mid_traffic");
+    set_link(0, 15, 1, 5);
+    ahb_write(ADDRESS_CTRL, 32'h3);
+    random_traffic(30, 30, 30, 10);
+    wait_cycles(300);
+    @(negedge fabric_clk);
+    #0.4;
+    pulse_fabric_reset(fabric_reset_fabric_minimum());
+    ahb_idle_cycles(4);
+    ahb_expect(ADDRESS_CTRL, CTRL_RESET, "CTRL after fabric reset");
+    ahb_expect(ADDRESS_IRQ, 32'h0, "IRQ after fabric reset");
+    ahb_expect(ADDRESS_ID, ID_VALUE, "ID after fabric reset");
+    wait_idle();
+    wait_cycles(60);
+    expect_status_counters("after fabric reset in mid-traffic");
+
+    start_case("c3_access_after_fabric_reset");
+    ff_settled = 0;
+    for (int k = 0; k < 3; k++) begin
+      set_fabric_reset(1'b0);
+      repeat (fabric_reset_fabric_minimum()) @(posedge fabric_clk);
+      #(FABRIC_PERIOD_NS * 0.4);
+      set_fabric_reset(1'b1);
+      // address phase from the release itself, sampled at the first edge,
+      // from that edge, sampled at the second, or in the first cycle after
+      // ahb_hreadyout returns
+      if (k == 2) begin
+        do @(posedge fabric_clk); while (ahb_hreadyout !== 1'b1);
+        #(INPUT_DELAY_NS);
+      end
+      ahb_write(ADDRESS_CTRL, 32'h2, 3'b010, k != 1);
+      ahb_expect(ADDRESS_CTRL, 32'h2, "CTRL written in the first cycle after fabric reset");
+      pulse_fabric_reset(fabric_reset_fabric_minimum());
+      ahb_read(ADDRESS_ID, data, 1'b1);
+      if (data !== ID_VALUE) fail($sformatf("ID read in the first cycle after fabric reset gave %08h", data));
+    end
+    wait_ctrl_synced();
+    ff_settled = 1;
+    ff_enable_model = 1;
+
+    start_case("fabric_reset_restores_ff_enable");
+    set_ctrl(32'h0);
+    check_ff_behaviour("ff_disabled");
+    ff_settled = 0;
+    pulse_fabric_reset(fabric_reset_fabric_minimum());
+    ahb_idle_cycles(2);
+    wait_ctrl_synced();
+    ff_enable_model = 1;
+    ff_settled = 1;
+    check_ff_behaviour("ff_enabled_by_fabric_reset");
+
+    start_case("command_during_fabric_reset");
+    set_fabric_reset(1'b0);
+    for (int i = 0; i < 4; i++) begin
+      load = new_load(random_range(1, 8), random_below(4), random_range(1, 30), random_below(32), random_below(64), 0, 0, 0);
+      load.label = "command_during_fabric_reset";
+      queue_load(load);
+    end
+    while (pending_commands.size() > 0) @(posedge core_clk);
+    #(FABRIC_PERIOD_NS * 0.4);
+    set_fabric_reset(1'b1);
+    wait_idle();
+    ahb_idle_cycles(4);
+    wait_cycles(60);
+    expect_status_counters("after commands during fabric reset");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // both resets run
+
+  task automatic check_quiet_after_reset(string name, int cycles);
+    logic [31:0] data;
+    for (int i = 0; i < cycles; i++) begin
+      @(posedge core_clk);
+      if (vl_valid || vrf_wr_valid != 0 || rsp_credit) fail({name, ": output active with no input after reset"});
+      if (i > READY_SETTLE_CYCLES && (!cmd_ready || !rsp_ready)) fail({name, ": ready low after reset"});
+    end
+    if (status_irq !== 1'b0) fail({name, ": status_irq set after reset"});
+    if (status_busy !== 1'b0) fail({name, ": status_busy set after reset with no load"});
+    ahb_expect(ADDRESS_ID, ID_VALUE, {name, ": ID"});
+    ahb_expect(ADDRESS_CTRL, CTRL_RESET, {name, ": CTRL"});
+    ahb_expect(ADDRESS_STATUS, 32'hC, {name, ": STATUS"}, 32'hF);
+    ahb_expect(ADDRESS_IRQ, 32'h0, {name, ": IRQ"});
+    ahb_expect(ADDRESS_LOADS, 32'h0, {name, ": LOADS"}, 32'h0000_FFFF);
+    ahb_expect(ADDRESS_TRAPS, 32'h0, {name, ": TRAPS"}, 32'h0000_FFFF);
+    ahb_expect(ADDRESS_LAST_TRAP, 32'h0, {name, ": LAST_TRAP"}, 32'h000F_37FF);
+  endtask
+
+  task automatic both_resets_together(int core_cycles, int fabric_cycles);
+    fork
+      pulse_core_reset(core_cycles);
+      begin
+        #(period_ns * random_below(8) + 0.1);
+        pulse_fabric_reset(fabric_cycles);
+      end
+    join
+  endtask
+
+  task automatic run_both_resets();
+    logic [31:0] value;
+    start_case("resets_minimum_length");
+    set_link(0, 15, 1, 5);
+    for (int i = 0; i < 3; i++) begin
+      ahb_write(ADDRESS_CTRL, 32'h3);
+      random_traffic(10, 30, 30, 10);
+      wait_cycles(random_range(50, 400));
+      #(period_ns * random_range(5, 95) / 100.0);
+      case (i)
+        0: begin
+          pulse_core_reset(CORE_RESET_CYCLES);
+          reset_and_check_recovery("core_reset_minimum");
+          ahb_expect(ADDRESS_CTRL, 32'h3, "CTRL kept over core reset");
+        end
+        1: begin
+          pulse_fabric_reset(fabric_reset_fabric_minimum());
+          ahb_idle_cycles(2);
+          ahb_expect(ADDRESS_CTRL, CTRL_RESET, "CTRL after fabric reset");
+          wait_idle();
+        end
+        default: begin
+          both_resets_together(CORE_RESET_CYCLES, fabric_reset_fabric_minimum());
+          reset_and_check_recovery("both_resets_minimum");
+          ahb_expect(ADDRESS_CTRL, CTRL_RESET, "CTRL after both resets");
+        end
+      endcase
+      wait_cycles(60);
+      expect_status_counters("after minimum-length reset");
+    end
+
+    start_case("r8_reset_random_start");
+    for (int i = 0; i < 2; i++) begin
+      ff_settled = 0;
+      ahb_write(ADDRESS_CTRL, 32'h2);
+      random_traffic(8, 50, 30, 0);
+      wait_cycles(random_range(30, 300));
+      #(period_ns * random_below(100) / 100.0);
+      both_resets_together(CORE_RESET_CYCLES, fabric_reset_fabric_minimum());
+      ff_enable_model = 1;
+      check_quiet_after_reset("r8_reset_random_start", 120);
+      ff_settled = 1;
+      reset_and_check_recovery("r8_reset_random_start");
+    end
+
+    start_case("reset_in_crossing_cycles");
+    for (int step = 0; step < 18; step++) begin
+      value = (step % 2 == 0) ? 32'h0 : 32'h3;
+      ff_settled = 0;
+      fork
+        ahb_write(ADDRESS_CTRL, value);
+        begin
+          @(posedge fabric_clk);
+          #(period_ns * step * 1.4 + 0.13);
+          case (step % 3)
+            0: pulse_core_reset(CORE_RESET_CYCLES);
+            1: pulse_fabric_reset(fabric_reset_fabric_minimum());
+            default: both_resets_together(CORE_RESET_CYCLES, fabric_reset_fabric_minimum());
+          endcase
+        end
+      join
+      settle_after_reset();
+      ahb_idle_cycles(2);
+      ahb_read(ADDRESS_CTRL, value);
+      if (value !== 32'h0 && value !== 32'h3 && value !== CTRL_RESET)
+        fail($sformatf("CTRL reads %08h after a reset during its crossing", value));
+      if (step % 3 == 0 && !(value === ((step % 2 == 0) ? 32'h0 : 32'h3)))
+        fail($sformatf("CTRL reads %08h after a core reset alone, written %08h", value, (step % 2 == 0) ? 32'h0 : 32'h3));
+      if (step % 3 != 0 && value !== CTRL_RESET)
+        fail($sformatf("CTRL reads %08h after a fabric reset", value));
+      wait_ctrl_synced();
+      ff_enable_model = value[0];
+      ff_settled = 1;
+      check_ff_behaviour("reset_in_crossing_cycles");
+      wait_cycles(40);
+      expect_status_counters("after reset in crossing");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // AHB run
+
+  task automatic trapping_load(string name);
+    load_reference load;
+    load = new_load(2, 0, 40, random_below(32), 0, 0, 0, 0);
+    load.set_fault(1, 2);
+    load.label = name;
+    queue_load(load);
+    wait_idle();
+    wait_cycles(60);
+  endtask
+
+  task automatic run_ahb();
+    logic [11:0] unmapped;
+    logic [31:0] data;
+    load_reference load;
+    start_case("ahb_register_map");
+    ahb_expect(ADDRESS_ID, ID_VALUE, "ID");
+    ahb_expect(ADDRESS_CTRL, CTRL_RESET, "CTRL reset value");
+    ahb_expect(ADDRESS_STATUS, 32'hC, "STATUS after reset, snapshot and CTRL crossed");
+    ahb_expect(ADDRESS_IRQ, 32'h0, "IRQ reset value");
+    ahb_expect(ADDRESS_LOADS, 32'h0, "LOADS reset value");
+    ahb_expect(ADDRESS_TRAPS, 32'h0, "TRAPS reset value");
+    ahb_expect(ADDRESS_LAST_TRAP, 32'h0, "LAST_TRAP reset value");
+    for (int i = 0; i < 5; i++) begin
+      unmapped = i == 0 ? 12'h01C : i == 1 ? 12'h020 : i == 2 ? 12'h100 : i == 3 ? 12'h804 : 12'hFFC;
+      ahb_write(unmapped, 32'hFFFF_FFFF);
+      ahb_expect(unmapped, 32'h0, "unmapped address");
+    end
+    ahb_expect(ADDRESS_CTRL, CTRL_RESET, "CTRL after writes elsewhere");
+    ahb_write(ADDRESS_ID, 32'h0);
+    ahb_write(ADDRESS_STATUS, 32'hFFFF_FFFF);
+    ahb_write(ADDRESS_LOADS, 32'hFFFF_FFFF);
+    ahb_write(ADDRESS_TRAPS, 32'hFFFF_FFFF);
+    ahb_write(ADDRESS_LAST_TRAP, 32'hFFFF_FFFF);
+    ahb_expect(ADDRESS_ID, ID_VALUE, "ID after a write");
+    ahb_expect(ADDRESS_LOADS, 32'h0, "LOADS after a write");
+    ahb_expect(ADDRESS_TRAPS, 32'h0, "TRAPS after a write");
+    ahb_expect(ADDRESS_LAST_TRAP, 32'h0, "LAST_TRAP after a write");
+    ff_settled = 0;
+    ahb_write(ADDRESS_CTRL, 32'hFFFF_FFFF);
+    ahb_expect(ADDRESS_CTRL, 32'h3, "CTRL after writing all ones");
+    ahb_write(ADDRESS_CTRL, 32'h0000_0000, 3'b000);
+    ahb_expect(ADDRESS_CTRL, 32'h0, "CTRL after a byte write of 0");
+    ahb_write(ADDRESS_CTRL + 12'd1, 32'h0000_FF00, 3'b000);
+    ahb_expect(ADDRESS_CTRL, 32'h0, "CTRL after a byte write to byte 1");
+    ahb_write(ADDRESS_CTRL + 12'd2, 32'h0003_0000, 3'b001);
+    ahb_expect(ADDRESS_CTRL, 32'h0, "CTRL after a halfword write to the upper half");
+    ahb_write(ADDRESS_CTRL, 32'hFFFF_0002, 3'b001);
+    ahb_expect(ADDRESS_CTRL, 32'h2, "CTRL after a halfword write to the lower half");
+    ahb_write(ADDRESS_CTRL, 32'h0000_0001, 3'b000);
+    ahb_expect(ADDRESS_CTRL, 32'h1, "CTRL after a byte write of 1");
+    wait_ctrl_synced();
+    ff_enable_model = 1;
+    ff_settled = 1;
+
+    start_case("ahb_status_counters");
+    set_link(0, 15, 1, 5);
+    random_traffic(12, 40, 30, 0);
+    wait_idle();
+    wait_cycles(60);
+    expect_status_counters("after random loads");
+    expect_last_trap("after random loads");
+
+    start_case("ahb_irq_w1c");
+    ahb_write(ADDRESS_IRQ, 32'h1);
+    ahb_idle_cycles(4);
+    ahb_expect(ADDRESS_IRQ, 32'h0, "IRQ after clearing");
+    set_ctrl(32'h1);
+    trapping_load("ahb_irq_disabled");
+    ahb_expect(ADDRESS_IRQ, 32'h1, "IRQ.TRAP after a trap");
+    if (status_irq !== 1'b0) fail("status_irq set while IRQ_EN is 0");
+    expect_last_trap("after a trap");
+    set_ctrl(32'h3);
+    ahb_idle_cycles(2);
+    if (status_irq !== 1'b1) fail("status_irq low with IRQ.TRAP and IRQ_EN set");
+    ahb_write(ADDRESS_IRQ, 32'h0);
+    ahb_idle_cycles(2);
+    ahb_expect(ADDRESS_IRQ, 32'h1, "IRQ after writing 0");
+    if (status_irq !== 1'b1) fail("status_irq cleared by writing 0 to IRQ");
+    ahb_write(ADDRESS_IRQ, 32'h1);
+    ahb_idle_cycles(2);
+    ahb_expect(ADDRESS_IRQ, 32'h0, "IRQ after writing 1");
+    if (status_irq !== 1'b0) fail("status_irq still set after clearing IRQ.TRAP");
+    trapping_load("ahb_irq_enabled");
+    ahb_idle_cycles(2);
+    if (status_irq !== 1'b1) fail("status_irq low after a trap with IRQ_EN set");
+    ahb_expect(ADDRESS_IRQ, 32'h1, "IRQ.TRAP after a second trap");
+    ahb_write(ADDRESS_IRQ, 32'h1);
+    ahb_idle_cycles(2);
+    if (status_irq !== 1'b0) fail("status_irq still set after clearing IRQ.TRAP");
+    expect_status_counters("after traps");
+
+    start_case("ahb_ctrl_write_during_load");
+    set_link(2, 6, 1, 40);
+    load = new_load(8, 0, 1024, 0, 0, 0, 0, 1);
+    load.set_fault(120, 1);
+    load.label = "ahb_ctrl_write_during_load";
+    queue_load(load);
+    while (!load.accepted) @(posedge core_clk);
+    ff_settled = 0;
+    ahb_write(ADDRESS_CTRL, 32'h0);
+    ahb_idle_cycles(10);
+    ahb_read(ADDRESS_STATUS, data);
+    if (!data[0]) fail("STATUS.BUSY low while a load runs");
+    if (status_busy !== 1'b1) fail("status_busy low while a load runs");
+    wait_idle();
+    wait_ctrl_synced();
+    ff_enable_model = 0;
+    ff_settled = 1;
+    set_link(0, 15, 1, 5);
+    check_ff_behaviour("ahb_ff_disabled_after_write");
+    ahb_idle_cycles(8);
+    ahb_read(ADDRESS_STATUS, data);
+    if (data[0]) fail("STATUS.BUSY set with no load");
+    if (status_busy !== 1'b0) fail("status_busy set with no load");
+
+    start_case("ahb_during_core_reset");
+    set_ctrl(32'h2);
+    set_core_reset(1'b0);
+    ahb_idle_cycles(6);
+    ahb_expect(ADDRESS_STATUS, 32'h2, "STATUS during core reset", 32'hE);
+    ahb_expect(ADDRESS_CTRL, 32'h2, "CTRL during core reset");
+    ahb_expect(ADDRESS_LOADS, 32'h0, "LOADS during core reset");
+    ahb_expect(ADDRESS_TRAPS, 32'h0, "TRAPS during core reset");
+    ahb_expect(ADDRESS_LAST_TRAP, 32'h0, "LAST_TRAP during core reset");
+    ahb_write(ADDRESS_CTRL, 32'h1);
+    ahb_expect(ADDRESS_CTRL, 32'h1, "CTRL written during core reset");
+    ahb_expect(ADDRESS_ID, ID_VALUE, "ID during core reset");
+    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+    #(period_ns * 0.3);
+    set_core_reset(1'b1);
+    ff_enable_model = 1;
+    settle_after_reset();
+    wait_ctrl_synced();
+    ahb_expect(ADDRESS_STATUS, 32'hC, "STATUS after core reset", 32'hE);
+    expect_status_counters("after core reset");
+    check_ff_behaviour("ahb_after_core_reset");
+    wait_cycles(60);
+    expect_status_counters("after a load following core reset");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // one load from plusargs, repeated, for reproducing a failure
+
+  task automatic run_one();
+    load_reference load;
+    int fields = 8;
+    int eew = 0;
+    int vl = 8;
+    int vd = 0;
+    int offset = 0;
+    int strided = 0;
+    int stride = 0;
+    int ff = 0;
+    int fault_beat = -1;
+    int fault_code = 1;
+    int count = 1;
+    int start;
+    string list;
+    string item;
+    void'($value$plusargs("nf=%d", fields));
+    void'($value$plusargs("eew=%d", eew));
+    void'($value$plusargs("vl=%d", vl));
+    void'($value$plusargs("vd=%d", vd));
+    void'($value$plusargs("offset=%d", offset));
+    void'($value$plusargs("strided=%d", strided));
+    void'($value$plusargs("stride=%d", stride));
+    void'($value$plusargs("ff=%d", ff));
+    void'($value$plusargs("fault_beat=%d", fault_beat));
+    void'($value$plusargs("fault_code=%d", fault_code));
+    void'($value$plusargs("count=%d", count));
+    start_case("one");
+    set_link(0, 0, 0, 0);
+    void'($value$plusargs("latency_max=%d", latency_max));
+    if ($test$plusargs("reorder")) reorder = 1;
+    void'($value$plusargs("idle=%d", beat_idle_percent));
+    // +loads=nf/eew/vl/vd/offset/strided/stride/ff/fault_beat/fault_code,... queues those loads first
+    if ($value$plusargs("loads=%s", list)) begin
+      start = 0;
+      for (int i = 0; i <= list.len(); i++)
+        if (i == list.len() || list[i] == ",") begin
+          item = list.substr(start, i - 1);
+          start = i + 1;
+          fault_beat = -1;
+          void'($sscanf(item, "%d/%d/%d/%d/%d/%d/%d/%d/%d/%d", fields, eew, vl, vd, offset, strided, stride, ff, fault_beat, fault_code));
+          load = new_load(fields, eew, vl, vd, offset, strided, stride, ff);
+          if (fault_beat >= 0) load.set_fault(fault_beat, fault_code);
+          load.label = "one";
+          queue_load(load);
+        end
+      count = 0;
+    end
+    for (int i = 0; i < count; i++) begin
+      load = new_load(fields, eew, vl, vd, offset, strided, stride, ff);
+      if (fault_beat >= 0) load.set_fault(fault_beat, fault_code);
+      load.label = "one";
+      queue_load(load);
+    end
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // main sequence
+
+  initial begin
+    errors = 0;
+    ahb_aborted = 0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    seed = 1;
+    test_name = "directed";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'hBF58_476D_1CE4_E5B9);
+    if (random_state == 0) random_state = 1;
+    for (int i = 0; i < 8; i++) void'(random32());
+
+    // Both resets start high and fall at 1 ns, so that the synchronizers see
+    // a falling edge whatever state the design starts in.
+    core_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
+    cmd_valid = 1'b0;
+    cmd_id = '0;
+    cmd_nf = '0;
+    cmd_eew = '0;
+    cmd_vl = '0;
+    cmd_vd = '0;
+    cmd_offset = '0;
+    cmd_strided = 1'b0;
+    cmd_stride = '0;
+    cmd_ff = 1'b0;
+    rsp_valid = 1'b0;
+    rsp_tag = '0;
+    rsp_fault = '0;
+    rsp_data = '0;
+    next_cmd_valid = 1'b0;
+    next_cmd_id = '0;
+    next_cmd_nf = '0;
+    next_cmd_eew = '0;
+    next_cmd_vl = '0;
+    next_cmd_vd = '0;
+    next_cmd_offset = '0;
+    next_cmd_strided = 1'b0;
+    next_cmd_stride = '0;
+    next_cmd_ff = 1'b0;
+    next_rsp_valid = 1'b0;
+    next_rsp_tag = '0;
+    next_rsp_fault = '0;
+    next_rsp_data = '0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'b010;
+    ahb_hwdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+
+    presented = null;
+    presented_command = null;
+    credits = CREDITS;
+    stream_number = 0;
+    serial_counter = 0;
+    next_id = 0;
+    command_gap = 0;
+    next_slot = 0;
+    hold_commands = 0;
+    hold_beats = 0;
+    latency_min = 0;
+    latency_max = 15;
+    reorder = 1;
+    beat_idle_percent = 0;
+    command_gap_max = 0;
+    core_in_reset = 0;
+    reset_assert_cycle = 0;
+    release_cycle = 0;
+    last_progress_cycle = 0;
+    ff_enable_model = 1;
+    ff_settled = 1;
+    loads_completed = 0;
+    traps_completed = 0;
+    last_trap_length = 0;
+    last_trap_cause = 0;
+    last_trap_id = 0;
+    worst_fault_cycles = 0;
+    fault_reports = 0;
+    beats_accepted = 0;
+    check_one_beat_a_cycle = 0;
+    beat_gaps = 0;
+    reset_register_files();
+
+    $display("RUN test=%s seed=%0d period_ns=%0.3f", test_name, seed, period_ns);
+
+    // both resets from power-up, the core one released first
+    #1.0;
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES + 4) @(posedge core_clk);
+    #(period_ns * 0.3);
+    set_core_reset(1'b1);
+    repeat (3) @(posedge fabric_clk);
+    #(FABRIC_PERIOD_NS * 0.3);
+    set_fabric_reset(1'b1);
+    settle_after_reset();
+
+    case (test_name)
+      "directed": run_directed();
+      "random": run_random();
+      "workload": run_workload();
+      "faults": run_faults();
+      "unaligned": run_unaligned();
+      "strided": run_strided();
+      "core_reset": run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "both_resets": run_both_resets();
+      "ahb": run_ahb();
+      "one": run_one();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    wait_idle();
+    $display("SUMMARY test=%s cycles %0d loads %0d beats %0d fault reports %0d worst fault cycles %0d errors %0d",
+             test_name, cycle, serial_counter, beats_accepted, fault_reports, worst_fault_cycles, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  // overall watchdog in simulated time
+  initial begin
+    longint limit_ns;
+    limit_ns = 400000;
+    void'($value$plusargs("limit_ns=%d", limit_ns));
+    #(limit_ns * 1.0);
+    fail($sformatf("watchdog: run longer than %0d ns", limit_ns));
+    describe_state();
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
