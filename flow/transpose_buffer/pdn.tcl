@@ -1,0 +1,47 @@
+# Top power grid, up to M9
+source flow/common/platform.tcl
+set_thread_count 4
+
+read_db $::env(BUILD_DIR)/2_4_pins.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Standard cell grid of the column and the south strip, with M7 straps
+# over the whole die and M8 and M9 straps for power alone. The M6 to M7
+# vias need a wider cut pitch than pdngen's default to keep the kit's V6
+# spacing, and the M8 to M9 vias alike for V8.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Reorder macros: M5 straps across their M4 supply rails.
+define_pdn_grid -name slice -macro -cells fakeregfile_64x64 -voltage_domains CORE \
+  -halo {2.0 1.0 2.0 1.0} -grid_over_boundary
+add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid slice -layers {M4 M5}
+add_pdn_connect -grid slice -layers {M5 M6}
+
+# Partitions: the M7 straps land on each partition's M6 straps.
+define_pdn_grid -name partition -macro -cells transpose_partition -voltage_domains CORE \
+  -halo {0 0 0 0} -grid_over_boundary
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(BUILD_DIR)/2_5_pdn.odb

@@ -1,0 +1,105 @@
+# Clock tree, post-tree timing repair at both corners and legal placement
+source flow/common/platform.tcl
+source flow/common/reports.tcl
+set_thread_count 4
+
+read_db $::env(BUILD_DIR)/3_place.odb
+read_kit_corners {SS FF}
+read_sdc constraints/transpose_partition/func.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M6 -clock M4-M6
+apply_cell_list flow/cells/approved_cells.txt
+set report_dir $::env(BUILD_DIR)/reports
+file mkdir $report_dir
+set block [ord::get_db_block]
+
+# Bank clock pins off the tree
+# The tree builder would put the banks on a macro tree of their own, clocked
+# well ahead of the registers. They are hung on the register tree afterwards.
+set clock_net [[$block findBTerm core_clk] getNet]
+set bank_pins {}
+set plain_flops {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lappend bank_pins $iterm
+  } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend plain_flops $inst
+  }
+}
+foreach iterm $bank_pins {
+  $iterm disconnect
+}
+
+# Tree
+repair_clock_inverters
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# Bank clock buffers
+# Each bank gets its own leaf buffer, driven from the parent of the nearest
+# leaf of the ungated register tree. Its two clock pins load 50 fF, which
+# would make a shared leaf 40 ps late.
+set leaves {}
+foreach inst $plain_flops {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq $clock_net || [lsearch -exact $leaves $net] >= 0} continue
+  lappend leaves $net
+}
+set bank_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+foreach bank [lsort -unique [lmap iterm $bank_pins {[$iterm getInst]}]] {
+  lassign [[$bank findITerm rclk] getAvgXY] found x y
+  set best ""
+  foreach net $leaves {
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      lassign [[$driver getInst] getLocation] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [$driver getInst]
+        set best_distance $distance
+      }
+    }
+  }
+  set name [string map {. _} [$bank getName]]
+  set buffer [odb::dbInst_create $block $bank_buffer clkbuf_$name]
+  $buffer setLocation {*}[$best getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set leaf [odb::dbNet_create $block clknet_$name]
+  $leaf setSigType CLOCK
+  [$buffer findITerm Y] connect $leaf
+  foreach pin {rclk wclk} {
+    [$bank findITerm $pin] connect $leaf
+  }
+  puts [format "cts: %s clocked by clkbuf_%s beside %s" [$bank getName] $name [$best getName]]
+}
+detailed_placement
+
+# Timing with the built tree
+set ::clock_tree_built 1
+read_sdc constraints/transpose_partition/func.sdc
+estimate_parasitics -placement
+report_clock_figures 4_cts_tree $report_dir
+report_corner_figures 4_cts_tree $report_dir
+
+# Repair at both corners. The scan enable is released so that the shift
+# paths (QN to SI) get hold repair too.
+unset_case_analysis [get_ports scan_en]
+repair_timing -setup -hold -setup_margin 5 -hold_margin 8 -repair_tns 100 -verbose
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+check_constraints
+estimate_parasitics -placement
+
+report_cell_figures 4_cts
+report_clock_figures 4_cts $report_dir
+report_setup_figures 4_cts $report_dir
+report_corner_figures 4_cts $report_dir
+
+write_db $::env(BUILD_DIR)/4_cts.odb

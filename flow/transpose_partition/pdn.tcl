@@ -1,0 +1,35 @@
+# Partition power grid, ending on M6
+source flow/common/platform.tcl
+set_thread_count 4
+
+read_db $::env(BUILD_DIR)/2_4_pins.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Standard cell grid. The M6 straps are the partition's supply pins, where
+# the top's M7 straps land.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Bank grid: M5 straps across the banks' M4 supply rails, joined to the M6
+# straps above
+define_pdn_grid -name bank -macro -cells fakeregfile_128x64 -voltage_domains CORE \
+  -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid bank -layers {M4 M5}
+add_pdn_connect -grid bank -layers {M5 M6}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $::env(BUILD_DIR)/2_5_pdn.odb

@@ -1,0 +1,70 @@
+# Global route with repair at both corners, then antenna repair and detailed route
+source flow/common/platform.tcl
+source flow/common/reports.tcl
+set_thread_count 4
+
+read_db $::env(BUILD_DIR)/4_cts.odb
+read_kit_corners {SS FF}
+set ::clock_tree_built 1
+read_sdc constraints/transpose_partition/func.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+apply_cell_list flow/cells/approved_cells.txt
+set report_dir $::env(BUILD_DIR)/reports
+file mkdir $report_dir
+
+# Global route
+# The partition routes up to M6, and its clock stays on M4 to M6.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M4-M6 0.15
+pin_access
+set route_options {}
+if {[info exists ::env(ALLOW_CONGESTION)]} {
+  lappend route_options -allow_congestion
+}
+global_route -congestion_iterations 100 {*}$route_options \
+  -congestion_report_file $report_dir/5_1_grt_congestion.rpt
+estimate_parasitics -global_routing
+report_corner_figures 5_1_grt_before_repair $report_dir
+
+# Repair on the global-route parasitics. The scan enable is released, as
+# after the tree, so that shift paths keep their hold repair.
+unset_case_analysis [get_ports scan_en]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -hold -setup_margin 5 -hold_margin 8 -repair_tns 100 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_repair_timing.rpt
+set_case_analysis 0 [get_ports scan_en]
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_cell_figures 5_1_grt
+report_setup_figures 5_1_grt $report_dir
+report_corner_figures 5_1_grt $report_dir
+write_db $::env(BUILD_DIR)/5_1_grt.odb
+if {[info exists ::env(GLOBAL_ONLY)]} {
+  exit
+}
+
+# Detailed route
+detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -droute_end_iter 64 -verbose 1 \
+  -output_drc $report_dir/5_route_drc.rpt -drc_report_iter_step 10
+
+# Antennas. The kit's technology LEF has no antenna rules, so this normally
+# finds nothing; any violation is repaired with jumpers and routed again.
+if {[check_antennas -report_file $report_dir/5_route_antennas.rpt]} {
+  repair_antennas -jumper_only
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -droute_end_iter 64 -verbose 1 \
+    -output_drc $report_dir/5_route_drc.rpt
+  check_antennas -report_file $report_dir/5_route_antennas.rpt
+}
+
+write_db $::env(BUILD_DIR)/5_route.odb

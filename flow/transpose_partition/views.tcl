@@ -1,0 +1,26 @@
+# Views of the routed partition for the top: VIEW is abstract, or SS, TT or FF
+source flow/common/platform.tcl
+set_thread_count 4
+
+read_db $::env(BUILD_DIR)/6_final.odb
+set view $::env(VIEW)
+
+# Abstract and the extracted parasitics that the timing models read
+if {$view eq "abstract"} {
+  write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/transpose_partition.lef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $::env(BUILD_DIR)/6_final.spef
+  exit
+}
+
+# Timing model
+# One corner a session, because with several loaded every view gets the slow
+# clock-to-output. The views SDC has no driving cell, since write_timing_model
+# would count it into every arc.
+read_kit_libs $view
+set ::clock_tree_built 1
+read_sdc constraints/transpose_partition/views.sdc
+read_spef $::env(BUILD_DIR)/6_final.spef
+write_timing_model -library_name transpose_partition_$view -cell_name transpose_partition \
+  $::env(BUILD_DIR)/transpose_partition_$view.lib
