@@ -81,7 +81,8 @@
   "model": "tb/reference_model.sv",
   "macros": [
     "fakeregfile_64x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "transpose_partition"
   ],
   "platform": "asap7",
   "flow": {

@@ -103,7 +103,8 @@ Testbench runs and cases are named as the testbench prints them, run first.
      - At 0.11 to 0.125 um2 an instance, 94 x 110 um partitions come out
        near 40%, and the height stack did not fit the die.
      - The outline follows from the trial synthesis, first estimated at
-       85 x 100 um partitions in a 425 x 108 um die.
+       85 x 100 um partitions in a 425 x 108 um die, and now 93.7 x 107.5 um
+       partitions in a 461.5 x 115.8 um die (3.98:1).
      - Trial synthesis areas in the specification, and the utilization
        check in CI
    * - R12
@@ -120,7 +121,9 @@ Testbench runs and cases are named as the testbench prints them, run first.
        count chosen on synthesis counts overshoots the placed target.
      - ``LANES`` is set on the trial's placed and repaired count, level by
        level.
-     - Trial placement cell counts in the run records
+     - Trial placement cell counts in the specification's measured sizes.
+       Three lanes would change the write port and the line pacing, so
+       ``LANES`` stays 4.
    * - S1
      - high
      - Load A (slot 0, eight 8-bit fields, vl 8) leaves partly filled
@@ -138,8 +141,8 @@ Testbench runs and cases are named as the testbench prints them, run first.
      - Markers are sent in load order, and a load's marker only when the
        other slot's drain is done in all four partitions. The protocol model
        showed that both parts are needed.
-     - ``directed``: ``c2_register_overlap``, the load-order check in every
-       run, and the protocol message model
+     - ``directed``: ``c2_register_overlap``, ``c2_marker_order``, the
+       load-order check in every run, and the protocol message model
    * - S3
      - medium
      - An AHB write whose address phase falls in the first cycle after

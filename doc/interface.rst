@@ -290,7 +290,7 @@ test clock). Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with
      - out
      - fabric
      - 1,100
-     - Read data, the whole word
+     - Read data, the whole word, 0 outside a read's data phase
    * - ``status_irq``
      - 1
      - out
@@ -542,7 +542,9 @@ read as 0.
      - RO
      - 0
      - [0] BUSY: a load is in flight. [1] CORE_IN_RESET. [2] CTRL_SYNCED:
-       the core domain holds the current CTRL. [3] SNAPSHOT_VALID: a status
+       the core copy of FF_EN equals CTRL.FF_EN (IRQ_EN does not cross), 0
+       after a reset of either domain until the first transfer completes.
+       [3] SNAPSHOT: a status
        snapshot has arrived since the last reset of either domain.
    * - 0x00C
      - IRQ
@@ -574,16 +576,42 @@ STATUS.BUSY, both registered. The counters wrap at 16 bits.
 
 The counters and BUSY live in the core domain. They reach the fabric domain
 together as one snapshot over a handshake that repeats continuously, so a
-read returns the latest complete snapshot, a few cycles of both clocks old.
-LOADS, TRAPS and LAST_TRAP read as 0 during a core reset and until a
-snapshot has arrived since the last reset of either domain. Two reads can see
-different snapshots.
+read returns the latest complete snapshot. LOADS, TRAPS and LAST_TRAP read
+as 0 until a snapshot has arrived since the last reset of either domain.
+Two reads can see different snapshots.
 
-CTRL is sent to the core domain over a handshake that also repeats
-continuously. A write therefore reaches the core copy within two handshake
-rounds, and CTRL_SYNCED reads 1 once the core copy holds the current value.
-The core copy of FF_EN is 1 after a core reset until the first transfer
-arrives.
+CTRL.FF_EN is the only bit that the core domain holds. It is sent there over
+a handshake that also repeats continuously. A write that changes FF_EN makes
+CTRL_SYNCED read 0 from the next access on, until the core copy holds the
+new value, and never 1 before. A write that leaves FF_EN alone leaves
+CTRL_SYNCED at 1.
+
+The crossings bound the time until a change is seen on the other side. The
+bounds hold when each synchronizer takes its extra cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - From
+     - Seen in
+     - Within
+   * - The ``core_clk`` edge that samples a final report, or a change of
+       the core's busy state
+     - LOADS, TRAPS, LAST_TRAP, STATUS.BUSY, IRQ.TRAP, ``status_busy``
+     - 16 ``fabric_clk`` cycles
+   * - The same edge
+     - ``status_irq``
+     - 17 ``fabric_clk`` cycles
+   * - The ``fabric_clk`` edge that ends a CTRL write's data phase
+     - the core copy of FF_EN
+     - 36 ``core_clk`` cycles
+   * - The same edge
+     - STATUS.CTRL_SYNCED = 1
+     - 17 ``fabric_clk`` cycles
+   * - The end of a core reset
+     - the core copy of FF_EN equals CTRL.FF_EN
+     - 10 ``core_clk`` cycles
 
 Resets
 ======
@@ -632,14 +660,22 @@ takes an extra cycle.
      - ``vrf_wr_valid`` is 0 when sampled from the fourth edge
      - unchanged
    * - ``ahb_*``
-     - accesses complete as usual. STATUS.CORE_IN_RESET reads 1,
-       CTRL_SYNCED and SNAPSHOT_VALID read 0, and LOADS, TRAPS and
-       LAST_TRAP read 0 until a snapshot arrives after the reset.
+     - accesses complete as usual. STATUS.CORE_IN_RESET reads 1, and
+       CTRL_SYNCED and SNAPSHOT read 0. LOADS, TRAPS and LAST_TRAP read 0
+       from one fabric cycle after CORE_IN_RESET reads 1 until a snapshot
+       arrives, at most 16 fabric cycles after CORE_IN_RESET reads 0 again.
+       A final report in the last 16 fabric cycles before the reset may
+       never reach the status registers or IRQ.TRAP.
      - ``ahb_hreadyout`` is 0. An address phase of this slave that completes
        on the bus (``ahb_hready`` = 1) while the fabric logic is still in
        reset, at the first ``fabric_clk`` edge after ``fabric_rst_n`` rises
        or later, is captured. Its data phase is held with ``ahb_hreadyout``
-       = 0 until the reset ends, and the transfer is then carried out.
+       = 0 until the reset ends, and the transfer is then carried out. One
+       that completes while ``fabric_rst_n`` is still low is either carried
+       out or dropped, and the order is free. A dropped access, and one whose
+       data phase is under way when ``fabric_rst_n`` falls, ends its data
+       phase with OKAY once ``ahb_hreadyout`` returns. A write then has no
+       effect, and a read returns 0.
    * - ``status_*``
      - ``status_busy`` falls a few fabric cycles after ``core_rst_n``
        falls, when the fabric side sees the reset. IRQ.TRAP is not set by the
@@ -672,7 +708,7 @@ Minimum reset lengths
      - At the functional clocks
    * - ``core_rst_n``
      - 32
-     - 4
+     - 6
      - 29.1 ns
    * - ``fabric_rst_n``
      - 16
@@ -960,10 +996,10 @@ Requests that meet
        and a load's writes start only after every write of the previous load
        has been made in all four partitions, even if their registers overlap.
    * - An AHB write to CTRL while a load runs
-     - The load keeps the FF_EN value it sampled at acceptance. Later
-       commands see the new value once it has crossed, and a command accepted
-       while it crosses may see either. IRQ_EN acts on ``status_irq`` in the
-       cycle after the write's data phase.
+     - The load keeps the FF_EN value it sampled at acceptance. Commands
+       accepted 36 core cycles after the write's data phase see the new
+       value, and a command accepted earlier may see either. IRQ_EN acts on
+       ``status_irq`` in the cycle after the write's data phase.
    * - An AHB write that clears IRQ.TRAP as a new trap arrives
      - The new trap wins and TRAP stays 1.
    * - An AHB read of the status as a new snapshot arrives

@@ -70,10 +70,12 @@ A partition takes at most LANES x 8 bytes of its own fields a cycle, which is
 32 bytes with the four lanes of the package (``LANES`` = 4). An eight-field
 line gives a partition 16 bytes and a two-field line 32, so both run at a line
 a cycle. A one-field line gives partition 0 all 64 bytes, so it is sent as
-two half lines and takes two cycles. The size estimate allows three lanes
-instead if the trial placement comes nearer the planned size with them. The
-drain then takes 4/3 as many cycles, and one-, two- and five-field loads
-take more than a cycle a line.
+two half lines and takes two cycles. Three lanes were considered to bring
+the partition nearer its planned size, but they change the write port and
+the pacing of the line bus, so they have not been built and ``LANES`` stays
+4. With three lanes the drain would take 4/3 as many cycles, and one-, two-
+and five-field loads would take more than a cycle a line. This remains an
+open point.
 
 Units
 =====
@@ -519,58 +521,52 @@ Minimum reset lengths
 
 A reset must last until every pipeline, handshake and link that it clears
 has settled. The needs of one reset run in parallel, so the longest one sets
-the length, and the minimum adds a margin to it. Each minimum is given in
-cycles of both clocks, and a reset must meet both figures.
+the length, and the minimum adds a margin to it. Some needs count periods of
+both clocks. Each minimum is therefore given in cycles of both clocks, and a
+reset must meet both figures.
 
 .. list-table:: Core reset (``core_rst_n``)
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 60 40
 
    * - Need
-     - ``core_clk``
-     - ``fabric_clk``
+     - Periods
    * - The reset reaches every register (synchronizer output, the top's
        reset register, the partition's own reset register, then the flops)
-     - 3
-     -
+     - 3 core
    * - Beats already on the response link arrive while ``rsp_ready`` is low
        (link latency up to 16 cycles, and one for the sender's own reset)
-     - 17
-     -
-   * - The fabric side sees the core reset (two synchronizer stages and the
-       status handshake's register)
-     -
-     - 3
+     - 17 core
+   * - The fabric side sees the core reset, and the status and CTRL
+       handshakes drop to idle on both sides
+     - 4 fabric and 3 core (12.7 ns)
    * - **Minimum**
-     - **32**
-     - **4**
+     - **32 core and 6 fabric**
 
 .. list-table:: Fabric reset (``fabric_rst_n``)
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 60 40
 
    * - Need
-     - ``core_clk``
-     - ``fabric_clk``
+     - Periods
    * - The fabric registers and the address-phase capture take the reset
-     -
-     - 1
-   * - The CTRL handshake returns to idle. The core side sees the request drop
-       and lowers its acknowledge, then the fabric side sees the acknowledge
-       low through its two stages.
-     - 3
-     - 2
+     - 1 fabric
+   * - The CTRL and status handshakes drop to idle on both sides
+     - 3 fabric and 4 core (11.1 ns)
    * - **Minimum**
-     - **16**
-     - **8**
+     - **8 fabric and 16 core**
 
-The CTRL handshake matters because the fabric side's synchronizer is reset
-to 0. A fabric reset shorter than the acknowledge's way back would let the
-fabric side start a new transfer while the core side still holds the old
-acknowledge, and the core side would miss it.
+A handshake must be idle on both sides when the reset ends. Otherwise the
+side that was reset could start a new transfer while the other side still
+holds the old request or acknowledge, and the new transfer would be missed.
 
-At the functional clocks the core minimum is 29.1 ns (32 core cycles, about
-12 fabric cycles), and the fabric minimum is 20 ns (8 fabric cycles, 22 core
+The pairs hold whatever the ratio of the two clocks. If the fabric clock is
+at least 1.5 times slower, 6 fabric cycles cover 4 fabric and 3 core
+periods, and otherwise 32 core cycles do. Likewise 8 fabric cycles cover
+3 fabric and 4 core periods unless the fabric clock is faster than the core
+clock by more than a quarter, and 16 core cycles cover them then. At the
+functional clocks the core minimum is 29.1 ns (32 core cycles, about 12
+fabric cycles), and the fabric minimum is 20 ns (8 fabric cycles, 22 core
 cycles). In the test modes both clocks run at 10 ns, so the core reset needs
 32 cycles and the fabric reset 16.
 
@@ -623,9 +619,19 @@ The partition's utilization is low because its byte crossbars are
 wire-bound. The die height is the partition's 100 um plus a 2 um margin to
 the north edge and the 6 um strip, 108 um. The width is the 71 um column,
 four partitions of 85 um and four 3 um channels, with a 2 um margin at the
-east edge, about 425 um. That is 3.9:1, and the die is about 45,900 um2.
+east edge, about 425 um. That is 3.9:1.
 
-These figures are replaced by those of the trial synthesis and placement.
+The trial synthesis and placement replaced these estimates. The partition
+came out at about 30,000 cells and 3,306 um2 of cells with their scan flops,
+18% more area than estimated from 36% more cells, each of them smaller. Two
+thirds of it is the skew crossbar. Its first floorplan, 103.7 x 99.8 um at
+46%, made the die about 508 x 108 um (4.7:1), too far from 4:1. The
+partition therefore keeps that area but is taller and narrower, 93.7 x
+107.5 um. The die height is then the 6.1 um strip, the partition's 107.5 um
+and a 2.2 um margin, 115.8 um. The top's cells and macros fill a column
+71.2 um wide at 51.9%, the partitions follow every 96.8 um with 3 um
+channels, and the die is 461.5 x 115.8 um (3.98:1, about 53,400 um2).
+
 Utilization counts cells and macros over the core, and for the top over the
 column only, leaving out the partitions, the strip and the channels.
 
@@ -637,28 +643,28 @@ column only, leaving out the partitions, the strip and the channels.
      - Partition
      - Top
    * - Instances after synthesis
-     - not yet run
-     - not yet run
-   * - Instances after placement and repair
-     - not yet run
-     - not yet run
-   * - Cell area
-     - not yet run
-     - not yet run
-   * - Utilization
-     - not yet run
-     - not yet run
-   * - SLVT share
-     - not yet run
-     - not yet run
-   * - Outline chosen
-     - not yet run
-     - not yet run
+     - 29,935
+     - 19,584 (own cells, partitions as black boxes)
+   * - Cell area after synthesis
+     - 3,306 um2
+     - not yet measured
+   * - Instances after placement and repair (port buffers included)
+     - 31,167
+     - 21,598 (20,872 in the column)
+   * - Utilization at the start and placed
+     - 45.9%, 48.6%
+     - 51.9%, 53.6% (column)
+   * - SLVT share after synthesis
+     - 16.2%
+     - 11.0%
+   * - Outline
+     - 93.7 x 107.5 um
+     - die 461.5 x 115.8 um, column 71.2 um wide
    * - Longest scan chain
      - not yet run
      - not yet run
    * - ``LANES``
-     - 4, until the trial placement
+     - 4
      -
 
 Partition floorplan
@@ -687,7 +693,7 @@ Top floorplan
 
 In the column, the ``rsp_`` and ``cmd_`` pins sit on the south edge directly
 under their input registers, with the ``vl_*`` pins beside them. These are
-585 pins along the column's 71 um, which use about 40% of its 1,480 M5
+585 pins along the column's 71.2 um, which use about 40% of its 1,480 M5
 tracks. The aligner and the chain driver sit in the column's southeast, at
 the height of partition 0's line pins, with no macro between them and the
 partition. The eight reorder
@@ -754,7 +760,7 @@ which the clock budget allows, and about 10 ps to the 3 um channel. We give
 each side 40% of the period (364 ps) and set the outside budget of both line
 ports to the rest of the period, 545 ps. After the uncertainty each side then
 has 337 ps inside, and the two sides, the channel and the skew take 784 ps of
-the 882. Either side can carry the line across the partition's 85 um in that
+the 882. Either side can carry the line across the partition's 94 um in that
 time.
 
 .. list-table::
@@ -814,7 +820,7 @@ the drops of the two levels add, it is split into 1.5% (9.45 mV) for the top
 and 0.5% (3.15 mV) inside a partition. Each level is fed where its supply
 really enters, so that no strap's own drop goes uncounted. The top is fed at
 the chip's bump sites, taken as one 16 um pad for each rail every 50 um, with
-feed points on the M9 straps under each pad. That is about 16 pads a rail
+feed points on the M9 straps under each pad. That is about 18 pads a rail
 over the die. A partition is fed at the points where the top's M7 straps
 cross its M6 straps. The bump pitch is an assumption for chip integration to
 confirm.
@@ -838,7 +844,7 @@ confirm.
      - 80 mW
      - 127 mA
 
-The macros alone come to about 1.7 W/mm2 over the die. Cell power comes from
+The macros alone come to about 1.5 W/mm2 over the die. Cell power comes from
 the activity of the testbench's workload run.
 
 Clock tree

@@ -23,7 +23,7 @@ def fail(message):
 
 
 def verilog_masters(path):
-    """Return a Counter of masters over every module not excluded by the caller."""
+    """Map each module of a structural netlist to the masters of its instances."""
     text = path.read_text()
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.DOTALL)
     text = re.sub(r"//[^\n]*", " ", text)

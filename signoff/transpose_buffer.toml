@@ -3,9 +3,13 @@ include = "signoff/transpose_buffer.limits.toml"
 design = "design.json"
 patience = 4
 
+# the routed database; -D stage=3_place judges the placed one while the later stages are built
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/transpose_buffer/1_synth.v"
-odb = "build/transpose_buffer/6_final.odb"
+odb = "build/transpose_buffer/$stage.odb"
 gds = "build/transpose_buffer/6_final.gds"
 
 # modes
@@ -79,13 +83,13 @@ reason = "asynchronous reset inputs, each released through its own two-flop sync
 # AHB-Lite configuration and status handshakes
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.u_*.u_sender.request", "u_ahb.u_*.u_receiver.acknowledge", "u_core_reset.u_second"]
+from = ["u_ahb.u_config.request", "u_ahb.u_config.acknowledge", "u_ahb.u_status.request", "u_ahb.u_status.acknowledge", "u_core_reset.u_second"]
 reason = "four-phase request and acknowledge of the configuration and status handshakes, and the core reset seen from the fabric domain, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb.u_*.u_sender.held_data*"]
-reason = "data held by the sender from request to acknowledge and captured once the synchronized request is seen"
+from = ["u_ahb.u_config.sent_ff_enable", "u_ahb.u_status.sent_snapshot"]
+reason = "data held by the sender from request to acknowledge and captured once, when the synchronized request is first seen"
 
 # scan
 [[inserted]]
@@ -94,7 +98,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the clock gates' test enables are added after synthesis"
 
+# AHB-Lite register map
 [[allow]]
 what = "constant_output"
 names = ["ahb_hresp"]
 reason = "the slave answers every transfer with OKAY"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "no register of the map has these bits, and the ID value has them at 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ both have htrans[1] set, and the slave treats them alike"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the only writable fields are CTRL[1:0] and IRQ[0]"
+
+# Feed points on the M9 straps under the bumps: one 16 um pad for each rail
+# every 50 um, VDD and VSS in a checkerboard of two rows at y = 29 and 79 um
+[power]
+sources.VDD = [["M9", 26.680, 29.000], ["M9", 69.880, 29.000], ["M9", 80.680, 29.000], ["M9", 123.880, 29.000], ["M9", 167.080, 29.000], ["M9", 177.880, 29.000], ["M9", 221.080, 29.000], ["M9", 231.880, 29.000], ["M9", 275.080, 29.000], ["M9", 318.280, 29.000], ["M9", 329.080, 29.000], ["M9", 372.280, 29.000], ["M9", 426.280, 29.000], ["M9", 469.480, 29.000], ["M9", 480.280, 29.000], ["M9", 48.280, 79.000], ["M9", 102.280, 79.000], ["M9", 145.480, 79.000], ["M9", 156.280, 79.000], ["M9", 199.480, 79.000], ["M9", 242.680, 79.000], ["M9", 253.480, 79.000], ["M9", 296.680, 79.000], ["M9", 307.480, 79.000], ["M9", 350.680, 79.000], ["M9", 393.880, 79.000], ["M9", 404.680, 79.000], ["M9", 447.880, 79.000]]
+sources.VSS = [["M9", 46.280, 29.000], ["M9", 57.080, 29.000], ["M9", 100.280, 29.000], ["M9", 143.480, 29.000], ["M9", 154.280, 29.000], ["M9", 197.480, 29.000], ["M9", 251.480, 29.000], ["M9", 294.680, 29.000], ["M9", 305.480, 29.000], ["M9", 348.680, 29.000], ["M9", 402.680, 29.000], ["M9", 445.880, 29.000], ["M9", 456.680, 29.000], ["M9", 24.680, 79.000], ["M9", 67.880, 79.000], ["M9", 78.680, 79.000], ["M9", 121.880, 79.000], ["M9", 132.680, 79.000], ["M9", 175.880, 79.000], ["M9", 219.080, 79.000], ["M9", 229.880, 79.000], ["M9", 273.080, 79.000], ["M9", 327.080, 79.000], ["M9", 370.280, 79.000], ["M9", 381.080, 79.000], ["M9", 424.280, 79.000], ["M9", 467.480, 79.000], ["M9", 478.280, 79.000]]

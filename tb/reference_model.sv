@@ -76,7 +76,6 @@ package transpose_reference;
     longint accept_cycle;
     bit accepted;
     bit cut;
-    bit done;
 
     // progress at the ports
     int kept_beat;
@@ -85,9 +84,8 @@ package transpose_reference;
     int arrived_count;
     report_value pending_reports[$];
     int write_index[PARTITIONS];
+    longint partition_write_cycle[PARTITIONS];
     int writes_left;
-    longint last_write_cycle;
-    longint final_cycle;
 
     function new(int id, int fields, int eew, int vl, int vd, int offset, bit strided, int stride, bit ff);
       this.id = id;
@@ -109,7 +107,6 @@ package transpose_reference;
       accept_cycle = 0;
       accepted = 0;
       cut = 0;
-      done = 0;
       kept_beat = -1;
       kept_cause = 0;
       arrived = new[beats()];
@@ -117,8 +114,6 @@ package transpose_reference;
       arrived_count = 0;
       foreach (write_index[p]) write_index[p] = 0;
       writes_left = 0;
-      last_write_cycle = 0;
-      final_cycle = 0;
     endfunction
 
     // shape

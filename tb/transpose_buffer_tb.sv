@@ -162,7 +162,6 @@ module transpose_buffer_tb;
   );
 
   // run control
-  bit ahb_aborted;
   bit trace;
   longint fabric_cycle = 0;
   longint fabric_release_cycle = 0;
@@ -207,9 +206,13 @@ module transpose_buffer_tb;
   int latency_max;
   bit reorder;
   int beat_idle_percent;
-  int command_gap_max;
 
   // core reset tracking
+  logic [19:0] held_reg;
+  logic [19:0] held_chunk;
+  logic [127:0] held_be;
+  logic [1023:0] held_data;
+  logic [19:0] held_vl;
   bit powered_up = 1'b0;
   longint cycle;
   bit core_in_reset;
@@ -466,9 +469,13 @@ module transpose_buffer_tb;
     end
     for (int j = 0; j < CHUNK_BYTES; j++)
       if (be[j]) register_file[register_index][CHUNK_BYTES * chunk + j] = data[8*j +: 8];
+    // a partition drains a load at one write a cycle once it has started
+    if (load.write_index[partition] > 0 && cycle != load.partition_write_cycle[partition] + 1)
+      fail({where, $sformatf(": %0d cycles after the partition's previous write of the load, expected the next cycle, for %s",
+                             cycle - load.partition_write_cycle[partition], load.image())});
+    load.partition_write_cycle[partition] = cycle;
     load.write_index[partition]++;
     load.writes_left--;
-    load.last_write_cycle = cycle;
     last_progress_cycle = cycle;
     if (load.writes_left == 0) check_registers(load);
   endfunction
@@ -498,8 +505,6 @@ module transpose_buffer_tb;
         if (loads[i].vl > 0 && !loads[i].cut)
           fail($sformatf("final report of %s before that of the older %s", load.image(), loads[i].image()));
       end
-    load.done = 1;
-    load.final_cycle = cycle;
     if (load.vl > 0) final_cycles.push_back(cycle);
     loads_completed = (loads_completed + 1) % 65536;
     if (value.trap) begin
@@ -779,6 +784,20 @@ module transpose_buffer_tb;
     if (!core_rst_n && !core_in_reset) enter_core_reset();
     if (core_rst_n && core_in_reset) leave_core_reset();
 
+    // outputs other than the valids hold their values between reports and writes
+    if (powered_up && !core_in_reset && cycle - release_cycle > 2) begin
+      for (int p = 0; p < PARTITIONS; p++)
+        if (!vrf_wr_valid[p] && (vrf_wr_reg[5*p +: 5] != held_reg[5*p +: 5] || vrf_wr_chunk[5*p +: 5] != held_chunk[5*p +: 5] ||
+            vrf_wr_be[32*p +: 32] != held_be[32*p +: 32] || vrf_wr_data[256*p +: 256] != held_data[256*p +: 256]))
+          fail($sformatf("vrf_wr_* of partition %0d change while vrf_wr_valid[%0d] is 0", p, p));
+      if (!vl_valid && {vl_id, vl_length, vl_fault, vl_trap, vl_cause, vl_final} != held_vl)
+        fail("vl_* change while vl_valid is 0");
+    end
+    held_reg = vrf_wr_reg;
+    held_chunk = vrf_wr_chunk;
+    held_be = vrf_wr_be;
+    held_data = vrf_wr_data;
+    held_vl = {vl_id, vl_length, vl_fault, vl_trap, vl_cause, vl_final};
     if (!powered_up) begin
       // nothing is judged before the first reset has acted
     end else if (core_in_reset && cycle - reset_assert_cycle >= RESET_OUTPUT_CYCLES) begin
@@ -863,7 +882,6 @@ module transpose_buffer_tb;
     int waited;
     longint address_cycle;
     read_data = '0;
-    ahb_aborted = 0;
     if (!at_once) begin
       do @(posedge fabric_clk); while (!fabric_rst_n);
       #(INPUT_DELAY_NS);
@@ -908,7 +926,6 @@ module transpose_buffer_tb;
   endtask
 
   task automatic ahb_abort();
-    ahb_aborted = 1;
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     while (!fabric_rst_n) @(posedge fabric_clk);
@@ -923,9 +940,10 @@ module transpose_buffer_tb;
     ahb_transfer(1'b0, address, 3'b010, 32'h0, data, at_once);
   endtask
 
-  task automatic ahb_expect(logic [11:0] address, logic [31:0] expected, string what, logic [31:0] mask = 32'hFFFF_FFFF);
+  task automatic ahb_expect(logic [11:0] address, logic [31:0] expected, string what, logic [31:0] mask = 32'hFFFF_FFFF,
+                            bit at_once = 0);
     logic [31:0] data;
-    ahb_read(address, data);
+    ahb_read(address, data, at_once);
     if ((data & mask) !== (expected & mask))
       fail($sformatf("AHB read %03h (%s) gave %08h, expected %08h under mask %08h", address, what, data, expected, mask));
   endtask
@@ -1300,6 +1318,38 @@ module transpose_buffer_tb;
     end
   endtask
 
+  // A long load holds slot 0 while a one-line load C waits for it. The load
+  // between them in slot 1 traps at element 0 and drains at once, so C's
+  // marker can follow C's line closely through the partitions.
+  task automatic case_late_line_marker();
+    load_reference load;
+    int fields;
+    int eew;
+    start_case("late_line_marker");
+    set_link(0, 0, 0, 0);
+    for (int i = 0; i < 12; i++) begin
+      wait_idle();
+      if (slot_of_next() != 0) begin
+        load = one_line_load(24);
+        load.label = "late_line_filler";
+        queue_load(load);
+      end
+      load = new_load(8, 0, 256, 0, 0, 0, 0, 0);
+      load.label = "late_line_long";
+      queue_load(load);
+      load = one_line_load(16);
+      load.set_fault(0, 1);
+      load.label = "late_line_trap_at_0";
+      queue_load(load);
+      fields = 1 + i % 8;
+      eew = i % 4;
+      load = new_load(fields, eew, random_range(1, 64 / (fields << eew) > 0 ? 64 / (fields << eew) : 1), 8, 0, 0, 0, 0);
+      load.label = "late_line_short";
+      queue_load(load);
+    end
+    wait_idle();
+  endtask
+
   task automatic case_repeated_ids();
     load_reference load;
     start_case("repeated_ids");
@@ -1325,6 +1375,7 @@ module transpose_buffer_tb;
     case_c2_register_overlap();
     case_c4_cause_order();
     case_c2_marker_order();
+    case_late_line_marker();
     case_repeated_ids();
   endtask
 
@@ -1619,9 +1670,17 @@ module transpose_buffer_tb;
     if (!status[2]) fail("STATUS.CTRL_SYNCED never set");
   endtask
 
+  // A changed FF_EN, the only bit that the core domain holds, cannot have
+  // crossed by the cycle after its write.
   task automatic set_ctrl(logic [31:0] value);
+    logic [31:0] previous;
+    logic [31:0] status;
     ff_settled = 0;
+    ahb_read(ADDRESS_CTRL, previous);
     ahb_write(ADDRESS_CTRL, value);
+    ahb_read(ADDRESS_STATUS, status, 1'b1);
+    if (previous[0] != value[0] && status[2])
+      fail($sformatf("STATUS.CTRL_SYNCED set in the cycle after CTRL changed from %08h to %08h", previous, value));
     wait_ctrl_synced();
     ff_enable_model = value[0];
     ff_settled = 1;
@@ -1671,7 +1730,7 @@ module transpose_buffer_tb;
         #(INPUT_DELAY_NS);
       end
       ahb_write(ADDRESS_CTRL, 32'h2, 3'b010, k != 1);
-      ahb_expect(ADDRESS_CTRL, 32'h2, "CTRL written in the first cycle after fabric reset");
+      ahb_expect(ADDRESS_CTRL, 32'h2, "CTRL written in the first cycle after fabric reset", 32'hFFFF_FFFF, 1'b1);
       pulse_fabric_reset(fabric_reset_fabric_minimum());
       ahb_read(ADDRESS_ID, data, 1'b1);
       if (data !== ID_VALUE) fail($sformatf("ID read in the first cycle after fabric reset gave %08h", data));
@@ -1911,6 +1970,20 @@ module transpose_buffer_tb;
     if (status_irq !== 1'b0) fail("status_irq still set after clearing IRQ.TRAP");
     expect_status_counters("after traps");
 
+    start_case("ahb_last_trap_kept");
+    trapping_load("ahb_last_trap_kept");
+    load = new_load(4, 0, 64, 5, 0, 0, 0, 1);
+    load.set_fault(2, 3);
+    load.label = "ahb_truncated_not_trap";
+    queue_load(load);
+    load = new_load(2, 1, 30, 9, 7, 0, 0, 0);
+    load.label = "ahb_clean_load";
+    queue_load(load);
+    wait_idle();
+    wait_cycles(60);
+    expect_last_trap("after a truncated and a clean load");
+    expect_status_counters("after a truncated and a clean load");
+
     start_case("ahb_ctrl_write_during_load");
     set_link(2, 6, 1, 40);
     load = new_load(8, 0, 1024, 0, 0, 0, 0, 1);
@@ -2021,11 +2094,32 @@ module transpose_buffer_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // exhaustive shapes, for searching a failure
+
+  task automatic run_sweep();
+    load_reference load;
+    int vl_choice;
+    int strided = 0;
+    void'($value$plusargs("strided=%d", strided));
+    start_case("sweep");
+    set_link(0, 3, 1, 0);
+    for (int fields = 1; fields <= 8; fields++)
+      for (int eew = 0; eew < 4; eew++)
+        for (int offset = 0; offset < 64; offset += 1 + (eew == 0 ? 0 : 2)) begin
+          vl_choice = random_range(1, vl_max(eew) / 4);
+          load = new_load(fields, eew, vl_choice, random_below(32), offset, strided, random_below(64), 0);
+          load.label = "sweep";
+          queue_load(load);
+          if (pending_commands.size() > 16) wait_idle();
+        end
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------------
   // main sequence
 
   initial begin
     errors = 0;
-    ahb_aborted = 0;
     void'($value$plusargs("period_ns=%f", period_ns));
     seed = 1;
     test_name = "directed";
@@ -2092,7 +2186,6 @@ module transpose_buffer_tb;
     latency_max = 15;
     reorder = 1;
     beat_idle_percent = 0;
-    command_gap_max = 0;
     core_in_reset = 0;
     reset_assert_cycle = 0;
     release_cycle = 0;
@@ -2137,6 +2230,7 @@ module transpose_buffer_tb;
       "both_resets": run_both_resets();
       "ahb": run_ahb();
       "one": run_one();
+      "sweep": run_sweep();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -1,8 +1,8 @@
 // Skew crossbar: picks the bytes of fields p and p + 4 out of a line and
-// moves them to their position in the chunk. The first stage works out which
-// line byte each of the 32 output slots takes, the second muxes the bytes and
-// rotates them by the chunk position of the field's first element. With five
-// or more fields each of the two fields gets 16 slots.
+// moves them to their bank and word position. The first stage works out which
+// line byte each of the 32 output slots takes, in the order of the field's
+// elements; the second muxes the bytes, turns the groups of elements to their
+// banks and rotates the bytes inside each bank word.
 module skew_crossbar (
   input  logic          clk,
   input  logic          rst_n,
@@ -22,44 +22,68 @@ module skew_crossbar (
   output logic          skew_slot,
   output logic          skew_last,
   output logic          skew_wide,
-  output logic [1:0]    skew_eew,
+  output logic          skew_double,
   output logic [9:0]    skew_chunk,
   output logic [255:0]  skew_data,
+  output logic [23:0]   skew_shift,
   output logic [63:0]   skew_current,
   output logic [63:0]   skew_next,
 
   output logic [1:0]    busy
 );
 
-  // Line bytes that output slot s can take for some field count and width.
+  // Output slot s holds byte k of the word for bank b. Up to four fields:
+  // slot 16 * (k / 4) + 4 * b + k % 4. Five or more fields give field h the
+  // slots 16 * h + 4 * g + k % 4 with a tag bit k / 4; the group g is b, or
+  // with 64-bit elements (b + 2 * (k / 4)) mod 4. In the first stage the
+  // group is the element offset d mod 4 instead of the bank.
+
+  // element offset and byte of the element that slot s takes in stage 1
+  function automatic int slot_element(int slot, int fields_m1, int width);
+    int group;
+    int low;
+    int position;
+    group = (slot / 4) % 4;
+    low = slot % 4;
+    if (fields_m1 < 4) begin
+      position = 4 * (slot / 16) + low;
+      return 4 * (position >> width) + group;
+    end else if (width == 3) begin
+      return group % 2;
+    end else begin
+      return 4 * (low >> width) + group;
+    end
+  endfunction
+
+  function automatic int slot_byte(int slot, int fields_m1, int width);
+    int group;
+    int low;
+    group = (slot / 4) % 4;
+    low = slot % 4;
+    if (fields_m1 < 4)
+      return (4 * (slot / 16) + low) % (1 << width);
+    else if (width == 3)
+      return 4 * (group / 2) + low;
+    else
+      return low % (1 << width);
+  endfunction
+
+  // Line bytes that slot s can take for some field count and width.
   // Only these get a term in the byte mux.
   function automatic logic [63:0] source_mask(int slot);
     logic [63:0] mask;
     mask = '0;
     for (int fields_m1 = 0; fields_m1 < 8; fields_m1++) begin
       for (int width = 0; width < 4; width++) begin
-        int fields;
-        int position;
-        int element;
         int unit;
-        fields = fields_m1 + 1;
-        position = (fields_m1 >= 4) ? slot % 16 : slot;
-        element = position >> width;
-        for (int first = 0; first < fields; first++) begin
-          unit = first + element * fields;
+        for (int first = 0; first <= fields_m1; first++) begin
+          unit = first + slot_element(slot, fields_m1, width) * (fields_m1 + 1);
           if (unit < (64 >> width))
-            mask[(unit << width) + position % (1 << width)] = 1'b1;
+            mask[(unit << width) + slot_byte(slot, fields_m1, width)] = 1'b1;
         end
       end
     end
     return mask;
-  endfunction
-
-  // Chunk position of byte k of the word for bank b, field h.
-  function automatic int chunk_position(int bank, int field, int k, int width);
-    int bytes;
-    bytes = 1 << width;
-    return (4 * (k / bytes) + ((bank - field + 4) % 4)) * bytes + k % bytes;
   endfunction
 
   // stage 1: field geometry
@@ -96,18 +120,23 @@ module skew_crossbar (
   always_comb begin
     for (int s = 0; s < 32; s++) begin
       logic       h;
-      logic [4:0] position;
-      logic [4:0] element;
       logic [7:0] unit;
       logic [5:0] offset;
-      logic [4:0] byte_mask;
       h = wide & s[4];
-      position = wide ? 5'(s % 16) : 5'(s);
-      element = position >> line_eew;
-      byte_mask = 5'((1 << line_eew) - 1);
-      unit = 8'(first_unit[h]) + 8'(element) * 8'(fields);
-      offset = 6'(unit << line_eew) | 6'(position & byte_mask);
-      source[s] = offset;
+      unit = '0;
+      offset = '0;
+      for (int width = 0; width < 4; width++) begin
+        if (line_eew == 2'(width)) begin
+          if (wide) begin
+            unit = 8'(first_unit[h]) + 8'(slot_element(s, 4, width)) * 8'(fields);
+            offset = 6'(slot_byte(s, 4, width));
+          end else begin
+            unit = 8'(first_unit[h]) + 8'(slot_element(s, 0, width)) * 8'(fields);
+            offset = 6'(slot_byte(s, 0, width));
+          end
+        end
+      end
+      source[s] = 6'(unit << line_eew) | offset;
       source_valid[s] = line_valid & present[h] & (unit < 8'(units));
     end
   end
@@ -118,7 +147,7 @@ module skew_crossbar (
   logic         select_last;
   logic         select_wide;
   logic [1:0]   select_eew;
-  logic [4:0]   select_base [2];
+  logic [4:0]   select_first [2];
   logic [4:0]   select_chunk [2];
   logic [511:0] select_data;
   logic [5:0]   select_source [32];
@@ -142,7 +171,7 @@ module skew_crossbar (
       select_eew <= line_eew;
       select_data <= line_data;
       for (int h = 0; h < 2; h++) begin
-        select_base[h] <= first_byte[h][4:0];
+        select_first[h] <= first_elem[h][4:0];
         select_chunk[h] <= first_byte[h][9:5];
       end
       for (int s = 0; s < 32; s++)
@@ -164,61 +193,79 @@ module skew_crossbar (
     end
   end
 
-  // stage 2: rotate to chunk position; five or more fields rotate each half alone
-  logic [7:0]  rotated [32];
-  logic [31:0] rotated_valid;
+  // stage 2: position of the field's first element in its chunk
+  logic       double;
+  logic [4:0] first_in_chunk [2];
+  logic [1:0] group_shift [2];
+  logic [2:0] word_shift [2][4];
+
+  assign double = select_wide & (select_eew == 2'd3);
 
   always_comb begin
-    logic [7:0]  stage [32];
-    logic [7:0]  shifted [32];
-    logic [31:0] stage_valid;
-    logic [31:0] shifted_valid;
-    stage = field_byte;
-    stage_valid = select_source_valid;
-    for (int i = 0; i < 5; i++) begin
-      for (int s = 0; s < 32; s++) begin
-        logic [4:0] whole;
-        logic [4:0] split;
-        logic       amount;
-        whole = 5'((s - (1 << i) + 32) % 32);
-        split = 5'((s / 16) * 16 + ((s % 16) - (1 << i) + 16) % 16);
-        if (select_wide)
-          amount = (i < 4) ? select_base[s / 16][i] : 1'b0;
-        else
-          amount = select_base[0][i];
-        if (!amount) begin
-          shifted[s] = stage[s];
-          shifted_valid[s] = stage_valid[s];
-        end else if (select_wide) begin
-          shifted[s] = stage[split];
-          shifted_valid[s] = stage_valid[split];
-        end else begin
-          shifted[s] = stage[whole];
-          shifted_valid[s] = stage_valid[whole];
-        end
+    for (int h = 0; h < 2; h++)
+      first_in_chunk[h] = select_first[h] & (5'h1F >> select_eew);
+    group_shift[0] = select_first[0][1:0];
+    group_shift[1] = select_wide ? select_first[1][1:0] + 2'd1 : select_first[0][1:0];
+    for (int h = 0; h < 2; h++) begin
+      for (int b = 0; b < 4; b++) begin
+        logic [1:0] group;
+        logic       carry;
+        logic [1:0] element_low;
+        logic [2:0] element_high;
+        element_low = select_wide ? first_in_chunk[h][1:0] : first_in_chunk[0][1:0];
+        element_high = select_wide ? first_in_chunk[h][4:2] : first_in_chunk[0][4:2];
+        // the bank's element passes a multiple of four within the chunk
+        group = 2'(b) - group_shift[select_wide ? h : 0];
+        carry = (3'(element_low) + 3'(group)) >= 3'd4;
+        word_shift[h][b] = 3'((element_high + 3'(carry)) << select_eew);
       end
-      stage = shifted;
-      stage_valid = shifted_valid;
     end
-    rotated = stage;
-    rotated_valid = stage_valid;
   end
 
-  // stage 2: which half and which chunk each rotated slot holds
-  logic [31:0] upper;
-  logic [31:0] wrapped;
+  // stage 2: element groups to their banks
+  logic [7:0]  grouped [32];
+  logic [31:0] grouped_valid;
 
   always_comb begin
     for (int s = 0; s < 32; s++) begin
-      logic over;
-      over = 1'b0;
-      if (select_wide) begin
-        over = (4'(s % 16) < select_base[s / 16][3:0]);
-        upper[s] = select_base[s / 16][4] ^ over;
-        wrapped[s] = select_base[s / 16][4] & over;
-      end else begin
-        upper[s] = s[4];
-        wrapped[s] = (5'(s) < select_base[0]);
+      logic [1:0] group;
+      group = 2'(s / 4) - group_shift[s / 16];
+      grouped[s] = field_byte[16 * (s / 16) + 4 * group + s % 4];
+      grouped_valid[s] = select_source_valid[16 * (s / 16) + 4 * group + s % 4];
+    end
+  end
+
+  // stage 2: byte valids at their word position. Up to four fields, the bank
+  // word is the pair of slots 4b + i and 16 + 4b + i; five or more fields
+  // rotate each field's four slots alone and keep the word half in a tag.
+  // The bytes themselves are rotated the same way in the write combiner, so
+  // that the byte mux and this rotation are not in one cycle.
+  logic [31:0] placed_valid;
+  logic [31:0] tag;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 8; k++) begin
+        logic [2:0] source_k;
+        logic [1:0] source_i;
+        logic [2:0] shift;
+        logic [4:0] whole;
+        logic [4:0] split;
+        shift = word_shift[k / 4][b];
+        source_k = 3'(k) - word_shift[0][b];
+        source_i = 2'(k % 4) - shift[1:0];
+        whole = {source_k[2], 2'(b), source_k[1:0]};
+        split = {1'(k / 4), 2'(b), source_i};
+        if (select_wide) begin
+          placed_valid[16 * (k / 4) + 4 * b + k % 4] = grouped_valid[split];
+          if (double)
+            tag[16 * (k / 4) + 4 * b + k % 4] = (2'(b) - group_shift[k / 4]) >= 2'd2;
+          else
+            tag[16 * (k / 4) + 4 * b + k % 4] = 1'((3'(source_i) + shift) >> 2);
+        end else begin
+          placed_valid[16 * (k / 4) + 4 * b + k % 4] = grouped_valid[whole];
+          tag[16 * (k / 4) + 4 * b + k % 4] = k >= 4;
+        end
       end
     end
   end
@@ -228,33 +275,26 @@ module skew_crossbar (
   logic [63:0] next;
 
   always_comb begin
-    current = '0;
-    next = '0;
     for (int b = 0; b < 4; b++) begin
       for (int h = 0; h < 2; h++) begin
         for (int k = 0; k < 8; k++) begin
-          for (int width = 0; width < 4; width++) begin
-            int         position;
-            logic [4:0] s;
-            logic       hit;
-            position = chunk_position(b, h, k, width);
-            hit = 1'b0;
-            if (select_eew == 2'(width)) begin
-              if (select_wide) begin
-                s = 5'(16 * h + position % 16);
-                hit = rotated_valid[s] & (upper[s] == position[4]);
-              end else if (h == 0) begin
-                s = 5'(position);
-                hit = rotated_valid[s];
-              end else begin
-                s = 0;
-              end
-            end else begin
-              s = 0;
-            end
-            current[16*b + 8*h + k] = current[16*b + 8*h + k] | (hit & ~wrapped[s]);
-            next[16*b + 8*h + k] = next[16*b + 8*h + k] | (hit & wrapped[s]);
+          logic [4:0] s;
+          logic       hit;
+          logic [4:0] element;
+          if (!select_wide) begin
+            s = 5'(16 * (k / 4) + 4 * b + k % 4);
+            hit = (h == 0) & placed_valid[s];
+          end else begin
+            if (double)
+              s = 5'(16 * h + 4 * ((b + 2 * (k / 4)) % 4) + k % 4);
+            else
+              s = 5'(16 * h + 4 * b + k % 4);
+            hit = placed_valid[s] & (tag[s] == (k >= 4));
           end
+          // elements before the field's first one belong to the next chunk
+          element = 5'(4 * (k >> select_eew) + (b - h + 4) % 4);
+          current[16*b + 8*h + k] = hit & (element >= first_in_chunk[h]);
+          next[16*b + 8*h + k] = hit & (element < first_in_chunk[h]);
         end
       end
     end
@@ -278,10 +318,13 @@ module skew_crossbar (
       skew_slot <= select_slot;
       skew_last <= select_last;
       skew_wide <= select_wide;
-      skew_eew <= select_eew;
+      skew_double <= double;
       skew_chunk <= {select_chunk[1], select_chunk[0]};
       for (int s = 0; s < 32; s++)
-        skew_data[8*s +: 8] <= rotated[s];
+        skew_data[8*s +: 8] <= grouped[s];
+      for (int h = 0; h < 2; h++)
+        for (int b = 0; b < 4; b++)
+          skew_shift[3*(4*h + b) +: 3] <= word_shift[h][b];
     end
   end
 

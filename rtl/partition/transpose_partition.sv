@@ -60,6 +60,13 @@ module transpose_partition
   always_ff @(posedge core_clk)
     rst_n <= core_rst_n;
 
+  // Partition number, registered so that the crossbar's select logic starts
+  // at a register instead of the tie cells at the top.
+  logic [1:0] index;
+
+  always_ff @(posedge core_clk)
+    index <= part_index;
+
   // the scan stage stitches the chains
   assign scan_out = '0;
 
@@ -122,9 +129,10 @@ module transpose_partition
   logic         skew_slot;
   logic         skew_last;
   logic         skew_wide;
-  logic [1:0]   skew_eew;
+  logic         skew_double;
   logic [9:0]   skew_chunk;
   logic [255:0] skew_data;
+  logic [23:0]  skew_shift;
   logic [63:0]  skew_current;
   logic [63:0]  skew_next;
   logic [1:0]   skew_busy;
@@ -132,7 +140,7 @@ module transpose_partition
   skew_crossbar u_skew (
     .clk          (core_clk),
     .rst_n        (rst_n),
-    .part_index   (part_index),
+    .part_index   (index),
     .line_valid   (tap_valid),
     .line_data    (line_out_data),
     .line_slot    (tap_slot),
@@ -146,9 +154,10 @@ module transpose_partition
     .skew_slot    (skew_slot),
     .skew_last    (skew_last),
     .skew_wide    (skew_wide),
-    .skew_eew     (skew_eew),
+    .skew_double  (skew_double),
     .skew_chunk   (skew_chunk),
     .skew_data    (skew_data),
+    .skew_shift   (skew_shift),
     .skew_current (skew_current),
     .skew_next    (skew_next),
     .busy         (skew_busy)
@@ -168,9 +177,10 @@ module transpose_partition
     .skew_slot     (skew_slot),
     .skew_last     (skew_last),
     .skew_wide     (skew_wide),
-    .skew_eew      (skew_eew),
+    .skew_double   (skew_double),
     .skew_chunk    (skew_chunk),
     .skew_data     (skew_data),
+    .skew_shift    (skew_shift),
     .skew_current  (skew_current),
     .skew_next     (skew_next),
     .write_enable  (write_enable),
@@ -199,7 +209,7 @@ module transpose_partition
   drain_sequencer u_drain (
     .clk          (core_clk),
     .rst_n        (rst_n),
-    .part_index   (part_index),
+    .part_index   (index),
     .line_valid   (tap_valid),
     .line_slot    (tap_slot),
     .line_nf      (tap_nf),

@@ -11,9 +11,10 @@ module write_combiner (
   input  logic          skew_slot,
   input  logic          skew_last,
   input  logic          skew_wide,
-  input  logic [1:0]    skew_eew,
+  input  logic          skew_double,
   input  logic [9:0]    skew_chunk,
   input  logic [255:0]  skew_data,
+  input  logic [23:0]   skew_shift,
   input  logic [63:0]   skew_current,
   input  logic [63:0]   skew_next,
 
@@ -24,13 +25,6 @@ module write_combiner (
 
   output logic [1:0]    busy
 );
-
-  // Chunk position of byte k of the word for bank b, field h.
-  function automatic int chunk_position(int bank, int field, int k, int width);
-    int bytes;
-    bytes = 1 << width;
-    return (4 * (k / bytes) + ((bank - field + 4) % 4)) * bytes + k % bytes;
-  endfunction
 
   // Bytes of a word taken from the skewed line where take is set, else stored.
   function automatic logic [63:0] word_bytes(logic [63:0] stored, logic [63:0] arriving, logic [7:0] take);
@@ -51,23 +45,42 @@ module write_combiner (
   logic [63:0] pending_data [4];
   logic [6:0]  pending_address [4];
 
-  // skewed bytes for every word byte
+  // Bytes to their word position, as the skew crossbar did for the valids:
+  // up to four fields rotate the bank word made of slots 4b + i and
+  // 16 + 4b + i, five or more fields rotate each field's four slots alone.
+  logic [7:0] placed [32];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 8; k++) begin
+        logic [2:0] source_k;
+        logic [1:0] source_i;
+        source_k = 3'(k) - skew_shift[3*b +: 3];
+        source_i = 2'(k % 4) - skew_shift[3*(4*(k / 4) + b) +: 2];
+        if (skew_wide)
+          placed[16*(k / 4) + 4*b + k % 4] = skew_data[8*{1'(k / 4), 2'(b), source_i} +: 8];
+        else
+          placed[16*(k / 4) + 4*b + k % 4] = skew_data[8*{source_k[2], 2'(b), source_k[1:0]} +: 8];
+      end
+    end
+  end
+
+  // skewed bytes for every word byte (slot layout as in the skew crossbar)
   logic [63:0] incoming [8];
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
-      incoming[w] = '0;
       for (int k = 0; k < 8; k++) begin
-        for (int width = 0; width < 4; width++) begin
-          int position;
-          position = chunk_position(w / 2, w % 2, k, width);
-          if (skew_eew == 2'(width)) begin
-            if (skew_wide)
-              incoming[w][8*k +: 8] = incoming[w][8*k +: 8] | skew_data[8*(16*(w % 2) + position % 16) +: 8];
-            else if (w % 2 == 0)
-              incoming[w][8*k +: 8] = incoming[w][8*k +: 8] | skew_data[8*position +: 8];
-          end
-        end
+        int bank;
+        int field;
+        bank = w / 2;
+        field = w % 2;
+        if (!skew_wide)
+          incoming[w][8*k +: 8] = (field == 0) ? placed[16*(k / 4) + 4*bank + k % 4] : 8'h00;
+        else if (skew_double)
+          incoming[w][8*k +: 8] = placed[16*field + 4*((bank + 2*(k / 4)) % 4) + k % 4];
+        else
+          incoming[w][8*k +: 8] = placed[16*field + 4*bank + k % 4];
       end
     end
   end

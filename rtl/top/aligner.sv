@@ -65,6 +65,8 @@ module aligner
 
   // current element: rotation, segment start in the beat, stream position in the line
   logic [5:0]            rotation;
+  logic [2:0][3:0]       rotation_select;
+  logic [5:0]            next_rotation;
   logic [5:0]            source;
   logic [5:0]            place;
   logic [6:0]            place_end;
@@ -90,17 +92,18 @@ module aligner
   logic [6:0]            take_size;
   logic                  take_half;
 
-  // byte j of the rotated beat is byte (j + rotation) mod 64, two rotation bits a step
+  // byte j of the rotated beat is byte (j + rotation) mod 64, two rotation bits a
+  // step; the selects are kept decoded in flops, as they fan out to every line bit
   always_comb begin
     logic [LINE_BITS-1:0] stage;
-    logic [1:0]           digit;
+    logic [3:0]           select;
     stage = beat_data;
     for (int k = 0; k < 3; k++) begin
-      digit = rotation[2*k +: 2];
-      stage = ({LINE_BITS{digit == 2'd0}} & stage)
-            | ({LINE_BITS{digit == 2'd1}} & ((stage >> (8 << (2*k))) | (stage << (LINE_BITS - (8 << (2*k))))))
-            | ({LINE_BITS{digit == 2'd2}} & ((stage >> (16 << (2*k))) | (stage << (LINE_BITS - (16 << (2*k))))))
-            | ({LINE_BITS{digit == 2'd3}} & ((stage >> (24 << (2*k))) | (stage << (LINE_BITS - (24 << (2*k))))));
+      select = rotation_select[k];
+      stage = ({LINE_BITS{select[0]}} & stage)
+            | ({LINE_BITS{select[1]}} & ((stage >> (8 << (2*k))) | (stage << (LINE_BITS - (8 << (2*k))))))
+            | ({LINE_BITS{select[2]}} & ((stage >> (16 << (2*k))) | (stage << (LINE_BITS - (16 << (2*k))))))
+            | ({LINE_BITS{select[3]}} & ((stage >> (24 << (2*k))) | (stage << (LINE_BITS - (24 << (2*k))))));
     end
     rotated = stage;
   end
@@ -208,6 +211,18 @@ module aligner
     end
   end
 
+  function automatic logic [2:0][3:0] decoded(input logic [5:0] amount);
+    logic [2:0][3:0] select;
+    for (int k = 0; k < 3; k++) begin
+      select[k] = 4'd1 << amount[2*k +: 2];
+    end
+    return select;
+  endfunction
+
+  // a half line restarts at 0 where the full line would go on at 32
+  assign next_rotation = align_take ? entry_offset[take_index]
+                       : rotation + delta + {line_half && place_end[5], 5'd0};
+
   // element position, modulo 32 for half lines
   assign next_place_end = (line_half ? 7'(place_end[4:0]) : 7'(place_end[5:0])) + size;
   assign next_place = line_half ? 6'(place_end[4:0]) : place_end[5:0];
@@ -234,7 +249,8 @@ module aligner
       first_beat <= 1'b1;
       odd_beat <= 1'b0;
       no_line_yet <= 1'b1;
-      rotation <= entry_offset[take_index];
+      rotation <= next_rotation;
+      rotation_select <= decoded(next_rotation);
       source <= entry_offset[take_index];
       place <= '0;
       place_end <= take_size;
@@ -257,7 +273,8 @@ module aligner
         no_line_yet <= 1'b0;
       end
       if (beat_consume && strided && odd_beat) begin
-        rotation <= rotation + delta + {line_half && place_end[5], 5'd0};
+        rotation <= next_rotation;
+        rotation_select <= decoded(next_rotation);
         source <= next_source;
         place <= next_place;
         place_end <= next_place_end;
@@ -268,10 +285,19 @@ module aligner
     end
   end
 
+  logic checks_on;
+
+  check_enable u_checks (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checks_on)
+  );
+
   // strided loads have whole elements, and half lines never wrap
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on) begin
       strided_even_beats: assert (!(load_valid && strided && last_beat && beat_consume) || odd_beat);
+      rotation_decoded: assert (!load_valid || (rotation_select == decoded(rotation)));
       half_line_no_wrap: assert (!(load_valid && strided && line_half) || (place_end <= 7'd32));
     end
   end

@@ -298,9 +298,17 @@ module chain_driver
     end
   end
 
+  logic checks_on;
+
+  check_enable u_checks (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checks_on)
+  );
+
   // slot protocol
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on) begin
       marker_after_drain: assert (!mark_send || !slot_marked[!mark_turn] || slot_drained[!mark_turn]);
       for (int s = 0; s < SLOTS; s++) begin
         assert ((drain_by_slot[s] == '0) || (slot_marked[s] && ((slot_done[s] & drain_by_slot[s]) == '0)));

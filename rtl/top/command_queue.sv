@@ -176,43 +176,20 @@ module command_queue
   // the last field line ends in its second half
   assign tail_half = (stage2_field_tail - 6'd1) > 6'd31;
 
-  // element units per line split into whole elements and fields (half lines for one field)
-  always_comb begin
-    case ({stage2_nf, stage2_eew})
-      5'b000_00: {step_elem, step_phase} = {7'd32, 3'd0};
-      5'b000_01: {step_elem, step_phase} = {7'd16, 3'd0};
-      5'b000_10: {step_elem, step_phase} = {7'd8, 3'd0};
-      5'b000_11: {step_elem, step_phase} = {7'd4, 3'd0};
-      5'b001_00: {step_elem, step_phase} = {7'd32, 3'd0};
-      5'b001_01: {step_elem, step_phase} = {7'd16, 3'd0};
-      5'b001_10: {step_elem, step_phase} = {7'd8, 3'd0};
-      5'b001_11: {step_elem, step_phase} = {7'd4, 3'd0};
-      5'b010_00: {step_elem, step_phase} = {7'd21, 3'd1};
-      5'b010_01: {step_elem, step_phase} = {7'd10, 3'd2};
-      5'b010_10: {step_elem, step_phase} = {7'd5, 3'd1};
-      5'b010_11: {step_elem, step_phase} = {7'd2, 3'd2};
-      5'b011_00: {step_elem, step_phase} = {7'd16, 3'd0};
-      5'b011_01: {step_elem, step_phase} = {7'd8, 3'd0};
-      5'b011_10: {step_elem, step_phase} = {7'd4, 3'd0};
-      5'b011_11: {step_elem, step_phase} = {7'd2, 3'd0};
-      5'b100_00: {step_elem, step_phase} = {7'd12, 3'd4};
-      5'b100_01: {step_elem, step_phase} = {7'd6, 3'd2};
-      5'b100_10: {step_elem, step_phase} = {7'd3, 3'd1};
-      5'b100_11: {step_elem, step_phase} = {7'd1, 3'd3};
-      5'b101_00: {step_elem, step_phase} = {7'd10, 3'd4};
-      5'b101_01: {step_elem, step_phase} = {7'd5, 3'd2};
-      5'b101_10: {step_elem, step_phase} = {7'd2, 3'd4};
-      5'b101_11: {step_elem, step_phase} = {7'd1, 3'd2};
-      5'b110_00: {step_elem, step_phase} = {7'd9, 3'd1};
-      5'b110_01: {step_elem, step_phase} = {7'd4, 3'd4};
-      5'b110_10: {step_elem, step_phase} = {7'd2, 3'd2};
-      5'b110_11: {step_elem, step_phase} = {7'd1, 3'd1};
-      5'b111_00: {step_elem, step_phase} = {7'd8, 3'd0};
-      5'b111_01: {step_elem, step_phase} = {7'd4, 3'd0};
-      5'b111_10: {step_elem, step_phase} = {7'd2, 3'd0};
-      5'b111_11: {step_elem, step_phase} = {7'd1, 3'd0};
-    endcase
-  end
+  // Element units per line (per half line for one field) as whole elements and
+  // leftover fields, indexed by {nf, eew}, from {nf, eew} = 31 down to 0
+  localparam logic [31:0][9:0] LINE_STEP = {
+    {7'd1, 3'd0}, {7'd2, 3'd0}, {7'd4, 3'd0}, {7'd8, 3'd0},
+    {7'd1, 3'd1}, {7'd2, 3'd2}, {7'd4, 3'd4}, {7'd9, 3'd1},
+    {7'd1, 3'd2}, {7'd2, 3'd4}, {7'd5, 3'd2}, {7'd10, 3'd4},
+    {7'd1, 3'd3}, {7'd3, 3'd1}, {7'd6, 3'd2}, {7'd12, 3'd4},
+    {7'd2, 3'd0}, {7'd4, 3'd0}, {7'd8, 3'd0}, {7'd16, 3'd0},
+    {7'd2, 3'd2}, {7'd5, 3'd1}, {7'd10, 3'd2}, {7'd21, 3'd1},
+    {7'd4, 3'd0}, {7'd8, 3'd0}, {7'd16, 3'd0}, {7'd32, 3'd0},
+    {7'd4, 3'd0}, {7'd8, 3'd0}, {7'd16, 3'd0}, {7'd32, 3'd0}
+  };
+
+  assign {step_elem, step_phase} = LINE_STEP[{stage2_nf, stage2_eew}];
 
   assign load_start = last_start + SEQ_BITS'(last_beats);
 
@@ -327,9 +304,17 @@ module command_queue
 
   assign busy = occupancy != 3'd0;
 
+  logic checks_on;
+
+  check_enable u_checks (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checks_on)
+  );
+
   // queue invariants
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on) begin
       entry_write_free: assert (!stage2_valid || !entry_valid[write_index]);
       retire_valid: assert (!retire || entry_valid[entry_oldest]);
       occupancy_bound: assert (occupancy <= 3'd4);

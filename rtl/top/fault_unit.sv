@@ -172,20 +172,18 @@ module fault_unit
   logic [CMD_DEPTH-1:0][6:0]           entry_size;
   logic [CMD_DEPTH-1:0]                entry_spans;
 
-  // 21846, 13108 and 9363 are 2^16 / 3, 5 and 7 rounded up; the product's bits from
-  // 16 + shift upward are the exact quotient for every dividend below 8192
+  // Field count as {odd factor is one, reciprocal of the odd factor, power of two},
+  // indexed by nf from 7 down to 0. 21846, 13108 and 9363 are 2^16 / 3, 5 and 7
+  // rounded up; the product's bits from 16 + shift upward are the exact quotient
+  // for every dividend below 8192.
+  localparam logic [7:0][18:0] FIELD_FACTOR = {
+    {1'b1, 15'd0, 3'd3}, {1'b0, 15'd9363, 3'd0}, {1'b0, 15'd21846, 3'd1}, {1'b0, 15'd13108, 3'd0},
+    {1'b1, 15'd0, 3'd2}, {1'b0, 15'd21846, 3'd0}, {1'b1, 15'd0, 3'd1}, {1'b1, 15'd0, 3'd0}
+  };
+
   always_comb begin
     for (int i = 0; i < CMD_DEPTH; i++) begin
-      case (entry_nf[i])
-        3'd0: {entry_odd_one[i], entry_reciprocal[i], entry_shift[i]} = {1'b1, 15'd0, 3'd0};
-        3'd1: {entry_odd_one[i], entry_reciprocal[i], entry_shift[i]} = {1'b1, 15'd0, 3'd1};
-        3'd2: {entry_odd_one[i], entry_reciprocal[i], entry_shift[i]} = {1'b0, 15'd21846, 3'd0};
-        3'd3: {entry_odd_one[i], entry_reciprocal[i], entry_shift[i]} = {1'b1, 15'd0, 3'd2};
-        3'd4: {entry_odd_one[i], entry_reciprocal[i], entry_shift[i]} = {1'b0, 15'd13108, 3'd0};
-        3'd5: {entry_odd_one[i], entry_reciprocal[i], entry_shift[i]} = {1'b0, 15'd21846, 3'd1};
-        3'd6: {entry_odd_one[i], entry_reciprocal[i], entry_shift[i]} = {1'b0, 15'd9363, 3'd0};
-        default: {entry_odd_one[i], entry_reciprocal[i], entry_shift[i]} = {1'b1, 15'd0, 3'd3};
-      endcase
+      {entry_odd_one[i], entry_reciprocal[i], entry_shift[i]} = FIELD_FACTOR[entry_nf[i]];
       entry_shift[i] = entry_shift[i] + 3'(entry_eew[i]);
       entry_size[i] = 7'(4'(entry_nf[i]) + 4'd1) << entry_eew[i];
       entry_spans[i] = (7'(entry_offset[i]) + entry_size[i]) > 7'd64;
@@ -399,9 +397,17 @@ module fault_unit
     end
   end
 
+  logic checks_on;
+
+  check_enable u_checks (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checks_on)
+  );
+
   // every faulting beat belongs to a load in the queue, and faults below its length
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on) begin
       beat_has_load: assert (!f1_valid || (match != '0));
       element_in_range: assert (!update || (element < entry_vl[f3_entry]));
       alloc_not_busy: assert (!(entry_alloc && update && (entry_alloc_index == f3_entry)));

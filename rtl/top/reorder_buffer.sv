@@ -180,9 +180,17 @@ module reorder_buffer
     .write_data    (in_data[7*64 +: 64])
   );
 
+  logic checks_on;
+
+  check_enable u_checks (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checks_on)
+  );
+
   // slot protocol
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on) begin
       beat_slot_free: assert (!in_valid || !slot_valid[in_tag]);
       head_valid_copy: assert (head_valid == slot_valid[head_address]);
       read_write_apart: assert (!(read_enable && in_valid && (head_address == in_tag)));

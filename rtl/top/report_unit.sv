@@ -83,9 +83,17 @@ module report_unit
     end
   end
 
+  logic checks_on;
+
+  check_enable u_checks (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checks_on)
+  );
+
   // one report per cycle
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on) begin
       one_report: assert (32'(fault_valid) + 32'(final_ack) + 32'(zero_ack) <= 32'd1);
       report_while_pending: assert (!fault_valid || fault_pending);
     end
