@@ -13,6 +13,7 @@
     "rtl/partition/deskew_merge.sv",
     "rtl/partition/write_port.sv",
     "rtl/partition/transpose_partition.sv",
+    "rtl/top/check_enable.sv",
     "rtl/top/handshake_sender.sv",
     "rtl/top/handshake_receiver.sv",
     "rtl/top/config_crossing.sv",
@@ -61,12 +62,13 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=directed",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=workload",
       "+test=faults",
       "+test=unaligned",

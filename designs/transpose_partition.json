@@ -30,6 +30,7 @@
       "rtl/common/sync_cell.sv",
       "rtl/common/reset_sync.sv",
       "rtl/common/reorder_ram.sv",
+      "rtl/top/check_enable.sv",
       "rtl/top/handshake_sender.sv",
       "rtl/top/handshake_receiver.sv",
       "rtl/top/config_crossing.sv",
@@ -49,13 +50,14 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "instance": "dut.u_partition_0",
     "plusargs": [
       "+test=directed",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=workload",
       "+test=faults",
       "+test=unaligned",

@@ -234,11 +234,17 @@ Writing the models forced these choices, which the specification adopts:
 1. A beat's load and beat number follow from its distance to the reorder head,
    (tag - head) mod 64, counted over the queued loads' unread beats in command
    order. The fault unit needs this at the handshake.
-2. A command's queue entry holds the load until its last line is read. Its
-   kept fault then moves to the slot table, which takes any later fault update
-   of that load.
-3. A load with vl = 0 takes a queue entry, is reported and removed out of
-   order, and is skipped by the head read. It needs no label, slot or beat.
+2. A load owns exactly one place where its kept fault lives until its final
+   report. The model moves it from the queue entry to the slot table when the
+   last line is read. The RTL keeps the queue entry, and the fault unit's
+   result for it, until the final report retires the load, and the slot table
+   holds only the entry's index. Both keep one owner at a time, which is what
+   the model checks.
+3. A load with vl = 0 takes no slot, label or beat and is skipped by the head
+   read. The model gives it a queue entry that is removed out of order. The RTL
+   holds it in a one-entry register of its own until its report is sent, with
+   ``cmd_ready`` low meanwhile. Either way it completes without waiting for
+   older loads.
 4. The slot table is written by the same head read that checks it, so a first
    line two cycles after the previous first line sees the slot busy. No bypass
    is needed.

@@ -660,9 +660,9 @@ column only, leaving out the partitions, the strip and the channels.
    * - Outline
      - 93.7 x 107.5 um
      - die 461.5 x 115.8 um, column 71.2 um wide
-   * - Longest scan chain
-     - not yet run
-     - not yet run
+   * - Scan chains (flops, from the stitch stage)
+     - 4 x 846
+     - core 673, 673, 673 and 674, fabric 94
    * - ``LANES``
      - 4
      -

@@ -18,7 +18,8 @@ partition_views := $(partition_dir)/transpose_partition.lef $(partition_dir)/tra
 # One stage: its script reads the previous database and writes
 # $(dir)/$(stage).odb. The hash file is rewritten only when the content of an
 # input changes, and the stage runs again only then.
-# $(1) level, $(2) stage, $(3) script, $(4) inputs, $(5) output
+# $(1) level, $(2) stage, $(3) script, $(4) inputs, $(5) output if not
+# the database, $(6) environment settings of the run
 define pnr_stage
 .PRECIOUS: $(PNR_BUILD)/$(1)/$(2).hash
 $(PNR_BUILD)/$(1)/$(2).hash: FORCE $(3) $(4) $(call pnr_common,$(3))

@@ -124,7 +124,7 @@ names = ["test_mode"]
 reason = "the partition has no reset synchronizer, the only reader of test_mode"
 
 # Feed points where the top's M7 straps cross the partition's M6 straps, taken
-# at partition 0, whose origin is x = 80.64 um in the top's floorplan
+# at partition 0, whose origin is x = 75.456 um in the top's floorplan
 [power]
-sources.VDD = [["M6", 9.512, 1.977], ["M6", 9.512, 7.377], ["M6", 9.512, 12.777], ["M6", 9.512, 18.177], ["M6", 9.512, 23.577], ["M6", 9.512, 28.977], ["M6", 9.512, 34.377], ["M6", 9.512, 39.777], ["M6", 9.512, 45.177], ["M6", 9.512, 50.577], ["M6", 9.512, 55.977], ["M6", 9.512, 61.377], ["M6", 9.512, 66.777], ["M6", 9.512, 72.177], ["M6", 9.512, 77.577], ["M6", 9.512, 82.977], ["M6", 9.512, 88.377], ["M6", 9.512, 93.777], ["M6", 20.312, 1.977], ["M6", 20.312, 7.377], ["M6", 20.312, 12.777], ["M6", 20.312, 18.177], ["M6", 20.312, 23.577], ["M6", 20.312, 28.977], ["M6", 20.312, 34.377], ["M6", 20.312, 39.777], ["M6", 20.312, 45.177], ["M6", 20.312, 50.577], ["M6", 20.312, 55.977], ["M6", 20.312, 61.377], ["M6", 20.312, 66.777], ["M6", 20.312, 72.177], ["M6", 20.312, 77.577], ["M6", 20.312, 82.977], ["M6", 20.312, 88.377], ["M6", 20.312, 93.777], ["M6", 31.112, 1.977], ["M6", 31.112, 7.377], ["M6", 31.112, 12.777], ["M6", 31.112, 18.177], ["M6", 31.112, 23.577], ["M6", 31.112, 28.977], ["M6", 31.112, 34.377], ["M6", 31.112, 39.777], ["M6", 31.112, 45.177], ["M6", 31.112, 50.577], ["M6", 31.112, 55.977], ["M6", 31.112, 61.377], ["M6", 31.112, 66.777], ["M6", 31.112, 72.177], ["M6", 31.112, 77.577], ["M6", 31.112, 82.977], ["M6", 31.112, 88.377], ["M6", 31.112, 93.777], ["M6", 41.912, 1.977], ["M6", 41.912, 7.377], ["M6", 41.912, 12.777], ["M6", 41.912, 18.177], ["M6", 41.912, 23.577], ["M6", 41.912, 28.977], ["M6", 41.912, 34.377], ["M6", 41.912, 39.777], ["M6", 41.912, 45.177], ["M6", 41.912, 50.577], ["M6", 41.912, 55.977], ["M6", 41.912, 61.377], ["M6", 41.912, 66.777], ["M6", 41.912, 72.177], ["M6", 41.912, 77.577], ["M6", 41.912, 82.977], ["M6", 41.912, 88.377], ["M6", 41.912, 93.777], ["M6", 52.712, 1.977], ["M6", 52.712, 7.377], ["M6", 52.712, 12.777], ["M6", 52.712, 18.177], ["M6", 52.712, 23.577], ["M6", 52.712, 28.977], ["M6", 52.712, 34.377], ["M6", 52.712, 39.777], ["M6", 52.712, 45.177], ["M6", 52.712, 50.577], ["M6", 52.712, 55.977], ["M6", 52.712, 61.377], ["M6", 52.712, 66.777], ["M6", 52.712, 72.177], ["M6", 52.712, 77.577], ["M6", 52.712, 82.977], ["M6", 52.712, 88.377], ["M6", 52.712, 93.777], ["M6", 63.512, 1.977], ["M6", 63.512, 7.377], ["M6", 63.512, 12.777], ["M6", 63.512, 18.177], ["M6", 63.512, 23.577], ["M6", 63.512, 28.977], ["M6", 63.512, 34.377], ["M6", 63.512, 39.777], ["M6", 63.512, 45.177], ["M6", 63.512, 50.577], ["M6", 63.512, 55.977], ["M6", 63.512, 61.377], ["M6", 63.512, 66.777], ["M6", 63.512, 72.177], ["M6", 63.512, 77.577], ["M6", 63.512, 82.977], ["M6", 63.512, 88.377], ["M6", 63.512, 93.777], ["M6", 74.312, 1.977], ["M6", 74.312, 7.377], ["M6", 74.312, 12.777], ["M6", 74.312, 18.177], ["M6", 74.312, 23.577], ["M6", 74.312, 28.977], ["M6", 74.312, 34.377], ["M6", 74.312, 39.777], ["M6", 74.312, 45.177], ["M6", 74.312, 50.577], ["M6", 74.312, 55.977], ["M6", 74.312, 61.377], ["M6", 74.312, 66.777], ["M6", 74.312, 72.177], ["M6", 74.312, 77.577], ["M6", 74.312, 82.977], ["M6", 74.312, 88.377], ["M6", 74.312, 93.777], ["M6", 85.112, 1.977], ["M6", 85.112, 7.377], ["M6", 85.112, 12.777], ["M6", 85.112, 18.177], ["M6", 85.112, 23.577], ["M6", 85.112, 28.977], ["M6", 85.112, 34.377], ["M6", 85.112, 39.777], ["M6", 85.112, 45.177], ["M6", 85.112, 50.577], ["M6", 85.112, 55.977], ["M6", 85.112, 61.377], ["M6", 85.112, 66.777], ["M6", 85.112, 72.177], ["M6", 85.112, 77.577], ["M6", 85.112, 82.977], ["M6", 85.112, 88.377], ["M6", 85.112, 93.777], ["M6", 95.912, 1.977], ["M6", 95.912, 7.377], ["M6", 95.912, 12.777], ["M6", 95.912, 18.177], ["M6", 95.912, 23.577], ["M6", 95.912, 28.977], ["M6", 95.912, 34.377], ["M6", 95.912, 39.777], ["M6", 95.912, 45.177], ["M6", 95.912, 50.577], ["M6", 95.912, 55.977], ["M6", 95.912, 61.377], ["M6", 95.912, 66.777], ["M6", 95.912, 72.177], ["M6", 95.912, 77.577], ["M6", 95.912, 82.977], ["M6", 95.912, 88.377], ["M6", 95.912, 93.777]]
-sources.VSS = [["M6", 8.840, 1.593], ["M6", 8.840, 6.993], ["M6", 8.840, 12.393], ["M6", 8.840, 17.793], ["M6", 8.840, 23.193], ["M6", 8.840, 28.593], ["M6", 8.840, 33.993], ["M6", 8.840, 39.393], ["M6", 8.840, 44.793], ["M6", 8.840, 50.193], ["M6", 8.840, 55.593], ["M6", 8.840, 60.993], ["M6", 8.840, 66.393], ["M6", 8.840, 71.793], ["M6", 8.840, 77.193], ["M6", 8.840, 82.593], ["M6", 8.840, 87.993], ["M6", 8.840, 93.393], ["M6", 19.640, 1.593], ["M6", 19.640, 6.993], ["M6", 19.640, 12.393], ["M6", 19.640, 17.793], ["M6", 19.640, 23.193], ["M6", 19.640, 28.593], ["M6", 19.640, 33.993], ["M6", 19.640, 39.393], ["M6", 19.640, 44.793], ["M6", 19.640, 50.193], ["M6", 19.640, 55.593], ["M6", 19.640, 60.993], ["M6", 19.640, 66.393], ["M6", 19.640, 71.793], ["M6", 19.640, 77.193], ["M6", 19.640, 82.593], ["M6", 19.640, 87.993], ["M6", 19.640, 93.393], ["M6", 30.440, 1.593], ["M6", 30.440, 6.993], ["M6", 30.440, 12.393], ["M6", 30.440, 17.793], ["M6", 30.440, 23.193], ["M6", 30.440, 28.593], ["M6", 30.440, 33.993], ["M6", 30.440, 39.393], ["M6", 30.440, 44.793], ["M6", 30.440, 50.193], ["M6", 30.440, 55.593], ["M6", 30.440, 60.993], ["M6", 30.440, 66.393], ["M6", 30.440, 71.793], ["M6", 30.440, 77.193], ["M6", 30.440, 82.593], ["M6", 30.440, 87.993], ["M6", 30.440, 93.393], ["M6", 41.240, 1.593], ["M6", 41.240, 6.993], ["M6", 41.240, 12.393], ["M6", 41.240, 17.793], ["M6", 41.240, 23.193], ["M6", 41.240, 28.593], ["M6", 41.240, 33.993], ["M6", 41.240, 39.393], ["M6", 41.240, 44.793], ["M6", 41.240, 50.193], ["M6", 41.240, 55.593], ["M6", 41.240, 60.993], ["M6", 41.240, 66.393], ["M6", 41.240, 71.793], ["M6", 41.240, 77.193], ["M6", 41.240, 82.593], ["M6", 41.240, 87.993], ["M6", 41.240, 93.393], ["M6", 52.040, 1.593], ["M6", 52.040, 6.993], ["M6", 52.040, 12.393], ["M6", 52.040, 17.793], ["M6", 52.040, 23.193], ["M6", 52.040, 28.593], ["M6", 52.040, 33.993], ["M6", 52.040, 39.393], ["M6", 52.040, 44.793], ["M6", 52.040, 50.193], ["M6", 52.040, 55.593], ["M6", 52.040, 60.993], ["M6", 52.040, 66.393], ["M6", 52.040, 71.793], ["M6", 52.040, 77.193], ["M6", 52.040, 82.593], ["M6", 52.040, 87.993], ["M6", 52.040, 93.393], ["M6", 62.840, 1.593], ["M6", 62.840, 6.993], ["M6", 62.840, 12.393], ["M6", 62.840, 17.793], ["M6", 62.840, 23.193], ["M6", 62.840, 28.593], ["M6", 62.840, 33.993], ["M6", 62.840, 39.393], ["M6", 62.840, 44.793], ["M6", 62.840, 50.193], ["M6", 62.840, 55.593], ["M6", 62.840, 60.993], ["M6", 62.840, 66.393], ["M6", 62.840, 71.793], ["M6", 62.840, 77.193], ["M6", 62.840, 82.593], ["M6", 62.840, 87.993], ["M6", 62.840, 93.393], ["M6", 73.640, 1.593], ["M6", 73.640, 6.993], ["M6", 73.640, 12.393], ["M6", 73.640, 17.793], ["M6", 73.640, 23.193], ["M6", 73.640, 28.593], ["M6", 73.640, 33.993], ["M6", 73.640, 39.393], ["M6", 73.640, 44.793], ["M6", 73.640, 50.193], ["M6", 73.640, 55.593], ["M6", 73.640, 60.993], ["M6", 73.640, 66.393], ["M6", 73.640, 71.793], ["M6", 73.640, 77.193], ["M6", 73.640, 82.593], ["M6", 73.640, 87.993], ["M6", 73.640, 93.393], ["M6", 84.440, 1.593], ["M6", 84.440, 6.993], ["M6", 84.440, 12.393], ["M6", 84.440, 17.793], ["M6", 84.440, 23.193], ["M6", 84.440, 28.593], ["M6", 84.440, 33.993], ["M6", 84.440, 39.393], ["M6", 84.440, 44.793], ["M6", 84.440, 50.193], ["M6", 84.440, 55.593], ["M6", 84.440, 60.993], ["M6", 84.440, 66.393], ["M6", 84.440, 71.793], ["M6", 84.440, 77.193], ["M6", 84.440, 82.593], ["M6", 84.440, 87.993], ["M6", 84.440, 93.393], ["M6", 95.240, 1.593], ["M6", 95.240, 6.993], ["M6", 95.240, 12.393], ["M6", 95.240, 17.793], ["M6", 95.240, 23.193], ["M6", 95.240, 28.593], ["M6", 95.240, 33.993], ["M6", 95.240, 39.393], ["M6", 95.240, 44.793], ["M6", 95.240, 50.193], ["M6", 95.240, 55.593], ["M6", 95.240, 60.993], ["M6", 95.240, 66.393], ["M6", 95.240, 71.793], ["M6", 95.240, 77.193], ["M6", 95.240, 82.593], ["M6", 95.240, 87.993], ["M6", 95.240, 93.393]]
+sources.VDD = [["M6", 3.896, 1.977], ["M6", 14.696, 1.977], ["M6", 25.496, 1.977], ["M6", 36.296, 1.977], ["M6", 47.096, 1.977], ["M6", 57.896, 1.977], ["M6", 68.696, 1.977], ["M6", 79.496, 1.977], ["M6", 90.296, 1.977], ["M6", 3.896, 7.377], ["M6", 14.696, 7.377], ["M6", 25.496, 7.377], ["M6", 36.296, 7.377], ["M6", 47.096, 7.377], ["M6", 57.896, 7.377], ["M6", 68.696, 7.377], ["M6", 79.496, 7.377], ["M6", 90.296, 7.377], ["M6", 3.896, 12.777], ["M6", 14.696, 12.777], ["M6", 25.496, 12.777], ["M6", 36.296, 12.777], ["M6", 47.096, 12.777], ["M6", 57.896, 12.777], ["M6", 68.696, 12.777], ["M6", 79.496, 12.777], ["M6", 90.296, 12.777], ["M6", 3.896, 18.177], ["M6", 14.696, 18.177], ["M6", 25.496, 18.177], ["M6", 36.296, 18.177], ["M6", 47.096, 18.177], ["M6", 57.896, 18.177], ["M6", 68.696, 18.177], ["M6", 79.496, 18.177], ["M6", 90.296, 18.177], ["M6", 3.896, 23.577], ["M6", 14.696, 23.577], ["M6", 25.496, 23.577], ["M6", 36.296, 23.577], ["M6", 47.096, 23.577], ["M6", 57.896, 23.577], ["M6", 68.696, 23.577], ["M6", 79.496, 23.577], ["M6", 90.296, 23.577], ["M6", 3.896, 28.977], ["M6", 14.696, 28.977], ["M6", 25.496, 28.977], ["M6", 36.296, 28.977], ["M6", 47.096, 28.977], ["M6", 57.896, 28.977], ["M6", 68.696, 28.977], ["M6", 79.496, 28.977], ["M6", 90.296, 28.977], ["M6", 3.896, 34.377], ["M6", 14.696, 34.377], ["M6", 25.496, 34.377], ["M6", 36.296, 34.377], ["M6", 47.096, 34.377], ["M6", 57.896, 34.377], ["M6", 68.696, 34.377], ["M6", 79.496, 34.377], ["M6", 90.296, 34.377], ["M6", 3.896, 39.777], ["M6", 14.696, 39.777], ["M6", 25.496, 39.777], ["M6", 36.296, 39.777], ["M6", 47.096, 39.777], ["M6", 57.896, 39.777], ["M6", 68.696, 39.777], ["M6", 79.496, 39.777], ["M6", 90.296, 39.777], ["M6", 3.896, 45.177], ["M6", 14.696, 45.177], ["M6", 25.496, 45.177], ["M6", 36.296, 45.177], ["M6", 47.096, 45.177], ["M6", 57.896, 45.177], ["M6", 68.696, 45.177], ["M6", 79.496, 45.177], ["M6", 90.296, 45.177], ["M6", 3.896, 50.577], ["M6", 14.696, 50.577], ["M6", 25.496, 50.577], ["M6", 36.296, 50.577], ["M6", 47.096, 50.577], ["M6", 57.896, 50.577], ["M6", 68.696, 50.577], ["M6", 79.496, 50.577], ["M6", 90.296, 50.577], ["M6", 3.896, 55.977], ["M6", 14.696, 55.977], ["M6", 25.496, 55.977], ["M6", 36.296, 55.977], ["M6", 47.096, 55.977], ["M6", 57.896, 55.977], ["M6", 68.696, 55.977], ["M6", 79.496, 55.977], ["M6", 90.296, 55.977], ["M6", 3.896, 61.377], ["M6", 14.696, 61.377], ["M6", 25.496, 61.377], ["M6", 36.296, 61.377], ["M6", 47.096, 61.377], ["M6", 57.896, 61.377], ["M6", 68.696, 61.377], ["M6", 79.496, 61.377], ["M6", 90.296, 61.377], ["M6", 3.896, 66.777], ["M6", 14.696, 66.777], ["M6", 25.496, 66.777], ["M6", 36.296, 66.777], ["M6", 47.096, 66.777], ["M6", 57.896, 66.777], ["M6", 68.696, 66.777], ["M6", 79.496, 66.777], ["M6", 90.296, 66.777], ["M6", 3.896, 72.177], ["M6", 14.696, 72.177], ["M6", 25.496, 72.177], ["M6", 36.296, 72.177], ["M6", 47.096, 72.177], ["M6", 57.896, 72.177], ["M6", 68.696, 72.177], ["M6", 79.496, 72.177], ["M6", 90.296, 72.177], ["M6", 3.896, 77.577], ["M6", 14.696, 77.577], ["M6", 25.496, 77.577], ["M6", 36.296, 77.577], ["M6", 47.096, 77.577], ["M6", 57.896, 77.577], ["M6", 68.696, 77.577], ["M6", 79.496, 77.577], ["M6", 90.296, 77.577], ["M6", 3.896, 82.977], ["M6", 14.696, 82.977], ["M6", 25.496, 82.977], ["M6", 36.296, 82.977], ["M6", 47.096, 82.977], ["M6", 57.896, 82.977], ["M6", 68.696, 82.977], ["M6", 79.496, 82.977], ["M6", 90.296, 82.977], ["M6", 3.896, 88.377], ["M6", 14.696, 88.377], ["M6", 25.496, 88.377], ["M6", 36.296, 88.377], ["M6", 47.096, 88.377], ["M6", 57.896, 88.377], ["M6", 68.696, 88.377], ["M6", 79.496, 88.377], ["M6", 90.296, 88.377], ["M6", 3.896, 93.777], ["M6", 14.696, 93.777], ["M6", 25.496, 93.777], ["M6", 36.296, 93.777], ["M6", 47.096, 93.777], ["M6", 57.896, 93.777], ["M6", 68.696, 93.777], ["M6", 79.496, 93.777], ["M6", 90.296, 93.777], ["M6", 3.896, 99.177], ["M6", 14.696, 99.177], ["M6", 25.496, 99.177], ["M6", 36.296, 99.177], ["M6", 47.096, 99.177], ["M6", 57.896, 99.177], ["M6", 68.696, 99.177], ["M6", 79.496, 99.177], ["M6", 90.296, 99.177], ["M6", 3.896, 104.577], ["M6", 14.696, 104.577], ["M6", 25.496, 104.577], ["M6", 36.296, 104.577], ["M6", 47.096, 104.577], ["M6", 57.896, 104.577], ["M6", 68.696, 104.577], ["M6", 79.496, 104.577], ["M6", 90.296, 104.577]]
+sources.VSS = [["M6", 3.224, 1.593], ["M6", 14.024, 1.593], ["M6", 24.824, 1.593], ["M6", 35.624, 1.593], ["M6", 46.424, 1.593], ["M6", 57.224, 1.593], ["M6", 68.024, 1.593], ["M6", 78.824, 1.593], ["M6", 89.624, 1.593], ["M6", 3.224, 6.993], ["M6", 14.024, 6.993], ["M6", 24.824, 6.993], ["M6", 35.624, 6.993], ["M6", 46.424, 6.993], ["M6", 57.224, 6.993], ["M6", 68.024, 6.993], ["M6", 78.824, 6.993], ["M6", 89.624, 6.993], ["M6", 3.224, 12.393], ["M6", 14.024, 12.393], ["M6", 24.824, 12.393], ["M6", 35.624, 12.393], ["M6", 46.424, 12.393], ["M6", 57.224, 12.393], ["M6", 68.024, 12.393], ["M6", 78.824, 12.393], ["M6", 89.624, 12.393], ["M6", 3.224, 17.793], ["M6", 14.024, 17.793], ["M6", 24.824, 17.793], ["M6", 35.624, 17.793], ["M6", 46.424, 17.793], ["M6", 57.224, 17.793], ["M6", 68.024, 17.793], ["M6", 78.824, 17.793], ["M6", 89.624, 17.793], ["M6", 3.224, 23.193], ["M6", 14.024, 23.193], ["M6", 24.824, 23.193], ["M6", 35.624, 23.193], ["M6", 46.424, 23.193], ["M6", 57.224, 23.193], ["M6", 68.024, 23.193], ["M6", 78.824, 23.193], ["M6", 89.624, 23.193], ["M6", 3.224, 28.593], ["M6", 14.024, 28.593], ["M6", 24.824, 28.593], ["M6", 35.624, 28.593], ["M6", 46.424, 28.593], ["M6", 57.224, 28.593], ["M6", 68.024, 28.593], ["M6", 78.824, 28.593], ["M6", 89.624, 28.593], ["M6", 3.224, 33.993], ["M6", 14.024, 33.993], ["M6", 24.824, 33.993], ["M6", 35.624, 33.993], ["M6", 46.424, 33.993], ["M6", 57.224, 33.993], ["M6", 68.024, 33.993], ["M6", 78.824, 33.993], ["M6", 89.624, 33.993], ["M6", 3.224, 39.393], ["M6", 14.024, 39.393], ["M6", 24.824, 39.393], ["M6", 35.624, 39.393], ["M6", 46.424, 39.393], ["M6", 57.224, 39.393], ["M6", 68.024, 39.393], ["M6", 78.824, 39.393], ["M6", 89.624, 39.393], ["M6", 3.224, 44.793], ["M6", 14.024, 44.793], ["M6", 24.824, 44.793], ["M6", 35.624, 44.793], ["M6", 46.424, 44.793], ["M6", 57.224, 44.793], ["M6", 68.024, 44.793], ["M6", 78.824, 44.793], ["M6", 89.624, 44.793], ["M6", 3.224, 50.193], ["M6", 14.024, 50.193], ["M6", 24.824, 50.193], ["M6", 35.624, 50.193], ["M6", 46.424, 50.193], ["M6", 57.224, 50.193], ["M6", 68.024, 50.193], ["M6", 78.824, 50.193], ["M6", 89.624, 50.193], ["M6", 3.224, 55.593], ["M6", 14.024, 55.593], ["M6", 24.824, 55.593], ["M6", 35.624, 55.593], ["M6", 46.424, 55.593], ["M6", 57.224, 55.593], ["M6", 68.024, 55.593], ["M6", 78.824, 55.593], ["M6", 89.624, 55.593], ["M6", 3.224, 60.993], ["M6", 14.024, 60.993], ["M6", 24.824, 60.993], ["M6", 35.624, 60.993], ["M6", 46.424, 60.993], ["M6", 57.224, 60.993], ["M6", 68.024, 60.993], ["M6", 78.824, 60.993], ["M6", 89.624, 60.993], ["M6", 3.224, 66.393], ["M6", 14.024, 66.393], ["M6", 24.824, 66.393], ["M6", 35.624, 66.393], ["M6", 46.424, 66.393], ["M6", 57.224, 66.393], ["M6", 68.024, 66.393], ["M6", 78.824, 66.393], ["M6", 89.624, 66.393], ["M6", 3.224, 71.793], ["M6", 14.024, 71.793], ["M6", 24.824, 71.793], ["M6", 35.624, 71.793], ["M6", 46.424, 71.793], ["M6", 57.224, 71.793], ["M6", 68.024, 71.793], ["M6", 78.824, 71.793], ["M6", 89.624, 71.793], ["M6", 3.224, 77.193], ["M6", 14.024, 77.193], ["M6", 24.824, 77.193], ["M6", 35.624, 77.193], ["M6", 46.424, 77.193], ["M6", 57.224, 77.193], ["M6", 68.024, 77.193], ["M6", 78.824, 77.193], ["M6", 89.624, 77.193], ["M6", 3.224, 82.593], ["M6", 14.024, 82.593], ["M6", 24.824, 82.593], ["M6", 35.624, 82.593], ["M6", 46.424, 82.593], ["M6", 57.224, 82.593], ["M6", 68.024, 82.593], ["M6", 78.824, 82.593], ["M6", 89.624, 82.593], ["M6", 3.224, 87.993], ["M6", 14.024, 87.993], ["M6", 24.824, 87.993], ["M6", 35.624, 87.993], ["M6", 46.424, 87.993], ["M6", 57.224, 87.993], ["M6", 68.024, 87.993], ["M6", 78.824, 87.993], ["M6", 89.624, 87.993], ["M6", 3.224, 93.393], ["M6", 14.024, 93.393], ["M6", 24.824, 93.393], ["M6", 35.624, 93.393], ["M6", 46.424, 93.393], ["M6", 57.224, 93.393], ["M6", 68.024, 93.393], ["M6", 78.824, 93.393], ["M6", 89.624, 93.393], ["M6", 3.224, 98.793], ["M6", 14.024, 98.793], ["M6", 24.824, 98.793], ["M6", 35.624, 98.793], ["M6", 46.424, 98.793], ["M6", 57.224, 98.793], ["M6", 68.024, 98.793], ["M6", 78.824, 98.793], ["M6", 89.624, 98.793], ["M6", 3.224, 104.193], ["M6", 14.024, 104.193], ["M6", 24.824, 104.193], ["M6", 35.624, 104.193], ["M6", 46.424, 104.193], ["M6", 57.224, 104.193], ["M6", 68.024, 104.193], ["M6", 78.824, 104.193], ["M6", 89.624, 104.193]]

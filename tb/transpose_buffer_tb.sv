@@ -6,7 +6,8 @@ module transpose_buffer_tb;
   import transpose_reference::*;
 
   localparam real FABRIC_PERIOD_NS = 2.5;
-  localparam int CORE_RESET_CYCLES = 32;
+  localparam int CORE_RESET_CORE_CYCLES = 32;
+  localparam int CORE_RESET_FABRIC_CYCLES = 6;
   localparam int FABRIC_RESET_FABRIC_CYCLES = 8;
   localparam int FABRIC_RESET_CORE_CYCLES = 16;
   // Outputs sampled at the second edge after core_rst_n falls belong to work
@@ -981,6 +982,13 @@ module transpose_buffer_tb;
     set_fabric_reset(1'b1);
   endtask
 
+  // The specification's minimum core reset, in core cycles, meeting both of its clock counts.
+  function automatic int core_reset_cycles();
+    int by_fabric;
+    by_fabric = int'($ceil(CORE_RESET_FABRIC_CYCLES * FABRIC_PERIOD_NS / period_ns));
+    return by_fabric > CORE_RESET_CORE_CYCLES ? by_fabric : CORE_RESET_CORE_CYCLES;
+  endfunction
+
   function automatic int fabric_reset_fabric_minimum();
     int by_core;
     by_core = int'($ceil(FABRIC_RESET_CORE_CYCLES * period_ns / FABRIC_PERIOD_NS));
@@ -1305,11 +1313,15 @@ module transpose_buffer_tb;
     load_reference younger;
     start_case("c2_marker_order");
     set_link(0, 0, 0, 0);
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 6; i++) begin
       older = new_load(8, 0, 24, 8 + 2 * (i % 2), 0, 0, 0, 0);
       older.label = "c2_marker_order_older";
       younger = new_load(8, 0, 8, 8, 0, 0, 0, 0);
       younger.label = "c2_marker_order_younger";
+      if (i >= 2) begin
+        older.set_fault(2, 1);
+        older.label = "c2_marker_order_older_fault";
+      end
       order_loads = '{younger, older, older, older};
       order_beats = '{0, 0, 1, 2};
       queue_load(older);
@@ -1350,6 +1362,34 @@ module transpose_buffer_tb;
     wait_idle();
   endtask
 
+  // Four one-line loads at a time, the command queue's depth, with their
+  // beats delivered youngest first, so that every beat is in before the
+  // first head read.
+  task automatic case_back_to_back_markers();
+    load_reference round[4];
+    int fields;
+    int eew;
+    start_case("back_to_back_markers");
+    set_link(0, 0, 0, 0);
+    for (int i = 0; i < 12; i++) begin
+      wait_idle();
+      for (int k = 0; k < 4; k++) begin
+        fields = random_range(1, 8);
+        eew = random_below(4);
+        while ((fields << eew) > 64) eew--;
+        round[k] = new_load(fields, eew, random_range(1, 64 / (fields << eew)), random_below(32), 0, 0, 0, 0);
+        if (chance(25)) round[k].set_fault(0, random_range(1, 3));
+        round[k].label = "back_to_back_markers";
+      end
+      for (int k = 3; k >= 0; k--) begin
+        order_loads.push_back(round[k]);
+        order_beats.push_back(0);
+      end
+      for (int k = 0; k < 4; k++) queue_load(round[k]);
+    end
+    wait_idle();
+  endtask
+
   task automatic case_repeated_ids();
     load_reference load;
     start_case("repeated_ids");
@@ -1376,6 +1416,7 @@ module transpose_buffer_tb;
     case_c4_cause_order();
     case_c2_marker_order();
     case_late_line_marker();
+    case_back_to_back_markers();
     case_repeated_ids();
   endtask
 
@@ -1555,19 +1596,25 @@ module transpose_buffer_tb;
     wait_idle();
   endtask
 
+  // The link is slow, so that most of the 64 issued beats are still on it
+  // when the reset comes.
   task automatic case_r4_stale_beats();
     load_reference load;
+    int accepted_before;
     start_case("r4_stale_beats");
-    set_link(16, 16, 1, 70);
-    load = new_load(8, 0, 1024, 0, 0, 0, 0, 0);
-    load.label = "r4_cut_load";
-    queue_load(load);
-    while (beats_accepted < 20 && errors == 0) @(posedge core_clk);
-    $display("  reset with %0d beats requested and %0d accepted", stream_number, beats_accepted);
-    #(period_ns * 0.4);
-    pulse_core_reset(CORE_RESET_CYCLES);
-    set_link(0, 15, 1, 5);
-    reset_and_check_recovery("r4_stale_beats");
+    for (int i = 0; i < 3; i++) begin
+      set_link(16, 16, 1, 70);
+      accepted_before = beats_accepted;
+      load = new_load(8, 0, 1024, 0, 0, 0, 0, 0);
+      load.label = "r4_cut_load";
+      queue_load(load);
+      while (beats_accepted < accepted_before + 5 + 15 * i && errors == 0) @(posedge core_clk);
+      $display("  reset at stream beat %0d with %0d beats of the load accepted", stream_number, beats_accepted - accepted_before);
+      #(period_ns * 0.4);
+      pulse_core_reset(core_reset_cycles());
+      set_link(0, 15, 1, 5);
+      reset_and_check_recovery("r4_stale_beats");
+    end
   endtask
 
   // Presents one command or beat from the cycle that starts at the edge
@@ -1599,7 +1646,7 @@ module transpose_buffer_tb;
     join
     hold_beats = 0;
     hold_commands = 0;
-    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+    repeat (core_reset_cycles()) @(posedge core_clk);
     #(period_ns * 0.3);
     set_core_reset(1'b1);
     settle_after_reset();
@@ -1624,7 +1671,7 @@ module transpose_buffer_tb;
       random_traffic(12, 30, 30, 10);
       wait_cycles(random_range(20, 600));
       #(period_ns * (0.1 + 0.8 * random_below(100) / 100.0));
-      pulse_core_reset(CORE_RESET_CYCLES + random_below(3) * 8);
+      pulse_core_reset(core_reset_cycles() + random_below(3) * 8);
       reset_and_check_recovery("core_reset_mid_traffic");
     end
   endtask
@@ -1636,7 +1683,7 @@ module transpose_buffer_tb;
     random_traffic(6, 0, 0, 0);
     wait_cycles(60);
     set_core_reset(1'b0);
-    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+    repeat (core_reset_cycles()) @(posedge core_clk);
     #(period_ns * 0.5);
     set_core_reset(1'b1);
     // presented from the first edge after the release
@@ -1808,7 +1855,7 @@ module transpose_buffer_tb;
       #(period_ns * random_range(5, 95) / 100.0);
       case (i)
         0: begin
-          pulse_core_reset(CORE_RESET_CYCLES);
+          pulse_core_reset(core_reset_cycles());
           reset_and_check_recovery("core_reset_minimum");
           ahb_expect(ADDRESS_CTRL, 32'h3, "CTRL kept over core reset");
         end
@@ -1819,7 +1866,7 @@ module transpose_buffer_tb;
           wait_idle();
         end
         default: begin
-          both_resets_together(CORE_RESET_CYCLES, fabric_reset_fabric_minimum());
+          both_resets_together(core_reset_cycles(), fabric_reset_fabric_minimum());
           reset_and_check_recovery("both_resets_minimum");
           ahb_expect(ADDRESS_CTRL, CTRL_RESET, "CTRL after both resets");
         end
@@ -1835,7 +1882,7 @@ module transpose_buffer_tb;
       random_traffic(8, 50, 30, 0);
       wait_cycles(random_range(30, 300));
       #(period_ns * random_below(100) / 100.0);
-      both_resets_together(CORE_RESET_CYCLES, fabric_reset_fabric_minimum());
+      both_resets_together(core_reset_cycles(), fabric_reset_fabric_minimum());
       ff_enable_model = 1;
       check_quiet_after_reset("r8_reset_random_start", 120);
       ff_settled = 1;
@@ -1852,9 +1899,9 @@ module transpose_buffer_tb;
           @(posedge fabric_clk);
           #(period_ns * step * 1.4 + 0.13);
           case (step % 3)
-            0: pulse_core_reset(CORE_RESET_CYCLES);
+            0: pulse_core_reset(core_reset_cycles());
             1: pulse_fabric_reset(fabric_reset_fabric_minimum());
-            default: both_resets_together(CORE_RESET_CYCLES, fabric_reset_fabric_minimum());
+            default: both_resets_together(core_reset_cycles(), fabric_reset_fabric_minimum());
           endcase
         end
       join
@@ -2020,7 +2067,7 @@ module transpose_buffer_tb;
     ahb_write(ADDRESS_CTRL, 32'h1);
     ahb_expect(ADDRESS_CTRL, 32'h1, "CTRL written during core reset");
     ahb_expect(ADDRESS_ID, ID_VALUE, "ID during core reset");
-    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+    repeat (core_reset_cycles()) @(posedge core_clk);
     #(period_ns * 0.3);
     set_core_reset(1'b1);
     ff_enable_model = 1;
@@ -2210,7 +2257,7 @@ module transpose_buffer_tb;
     #1.0;
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
-    repeat (CORE_RESET_CYCLES + 4) @(posedge core_clk);
+    repeat (core_reset_cycles() + 4) @(posedge core_clk);
     #(period_ns * 0.3);
     set_core_reset(1'b1);
     repeat (3) @(posedge fabric_clk);

@@ -174,6 +174,9 @@ proc order_chains {insts chains} {
 # last QN to the scan output port. Returns the chain's instance names.
 proc stitch_chain {insts in_port out_port domains} {
   set block [ord::get_db_block]
+
+  # A chain must not end on a synchronizer's first stage, so such a last
+  # flop trades places with the nearest one before it that is not.
   if {[is_first_sync_stage [lindex $insts end] $domains]} {
     for {set i [expr {[llength $insts] - 2}]} {$i > 0} {incr i -1} {
       if {![is_first_sync_stage [lindex $insts $i] $domains]} break

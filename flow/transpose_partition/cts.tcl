@@ -49,7 +49,7 @@ foreach inst $plain_flops {
   lappend leaves $net
 }
 set bank_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-foreach bank [lsort -unique [lmap iterm $bank_pins {[$iterm getInst]}]] {
+foreach bank [lsort -unique [lmap iterm $bank_pins {$iterm getInst}]] {
   lassign [[$bank findITerm rclk] getAvgXY] found x y
   set best ""
   foreach net $leaves {

@@ -24,3 +24,8 @@ read_sdc constraints/transpose_partition/views.sdc
 read_spef $::env(BUILD_DIR)/6_final.spef
 write_timing_model -library_name transpose_partition_$view -cell_name transpose_partition \
   $::env(BUILD_DIR)/transpose_partition_$view.lib
+
+# Mean insertion of the registers, which the top's clock trunk balances against
+set insertion [open $::env(BUILD_DIR)/transpose_partition_$view.insertion w]
+puts $insertion [format %.1f [mean_clock_arrival core_clk]]
+close $insertion

@@ -5,6 +5,7 @@
 module drain_sequencer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         checks,
   input  logic [1:0]   part_index,
 
   input  logic         line_valid,
@@ -160,7 +161,7 @@ module drain_sequencer (
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks) begin
       // the top never has markers of both slots outstanding
       assert (marked != 2'b11);
       assert (!mark_valid || !marked[mark_slot]);

@@ -1,8 +1,9 @@
 // Skew crossbar: picks the bytes of fields p and p + 4 out of a line and
-// moves them to their bank and word position. The first stage works out which
-// line byte each of the 32 output slots takes, in the order of the field's
-// elements; the second muxes the bytes, turns the groups of elements to their
-// banks and rotates the bytes inside each bank word.
+// moves them towards their bank and word position. The first stage works out
+// which line byte each of the 32 output slots takes, in the order of the
+// field's elements; the second muxes the bytes and turns the groups of
+// elements to their banks. The rotation inside each bank word is applied to
+// the byte valids here and to the bytes at the write combiner's input.
 module skew_crossbar (
   input  logic          clk,
   input  logic          rst_n,

@@ -67,6 +67,21 @@ module transpose_partition
   always_ff @(posedge core_clk)
     index <= part_index;
 
+  // Assertions wait for a reset, because a simulation may start from random
+  // register contents; the 16-bit code keeps a random start from enabling
+  // them early. Only the assertions read it.
+  localparam logic [15:0] ARMED = 16'hC3A5;
+
+  logic [15:0] check_state;
+  logic        checks;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n)
+      check_state <= ARMED;
+  end
+
+  assign checks = rst_n && (check_state == ARMED);
+
   // the scan stage stitches the chains
   assign scan_out = '0;
 
@@ -173,6 +188,7 @@ module transpose_partition
   write_combiner u_combine (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .checks        (checks),
     .skew_valid    (skew_valid),
     .skew_slot     (skew_slot),
     .skew_last     (skew_last),
@@ -209,6 +225,7 @@ module transpose_partition
   drain_sequencer u_drain (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .checks       (checks),
     .part_index   (index),
     .line_valid   (tap_valid),
     .line_slot    (tap_slot),
@@ -310,7 +327,7 @@ module transpose_partition
 
   // a drain read never meets a write of the same word
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (checks) begin
       for (int b = 0; b < 4; b++)
         assert (!(read_enable && write_enable[b] && read_address == write_address[b]));
     end

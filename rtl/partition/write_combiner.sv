@@ -6,6 +6,7 @@
 module write_combiner (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          checks,
 
   input  logic          skew_valid,
   input  logic          skew_slot,
@@ -310,7 +311,7 @@ module write_combiner (
 
   // checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks) begin
       for (int b = 0; b < 4; b++) begin
         // a word forced out always finds the write port or the pending entry
         assert (left_over[b][2:1] == 2'b00);

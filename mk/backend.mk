@@ -1,0 +1,62 @@
+# Physical flow of both levels from the placed database: clock tree, routing,
+# final database with its GDS, and the partition's views for the top
+BACKEND_LEVELS := transpose_partition transpose_buffer
+BACKEND_BUILD ?= build
+backend_common = $(if $(wildcard $(1)),$(sort $(shell grep -o 'flow/common/[a-z_]*\.tcl' $(1))))
+BACKEND_RUN := openroad -no_init -exit -threads $(THREADS)
+
+.PHONY: $(foreach level,$(BACKEND_LEVELS),cts-$(level) route-$(level) final-$(level)) \
+	backend-pictures FORCE
+
+# One stage, as in the placement flow: the hash file changes only when the
+# content of an input, the tool or the stage's variables change, and the
+# stage runs again only then.
+# $(1) level, $(2) stage, $(3) script, $(4) inputs, $(5) output, $(6) variables
+define backend_stage
+.PRECIOUS: $(BACKEND_BUILD)/$(1)/$(2).hash
+$(BACKEND_BUILD)/$(1)/$(2).hash: FORCE $(3) $(4) $(call backend_common,$(3))
+	@mkdir -p $$(@D)
+	@{ openroad -version; echo "$(6)"; sha256sum $(3) $(4) $(call backend_common,$(3)); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(or $(5),$(BACKEND_BUILD)/$(1)/$(2).odb): $(BACKEND_BUILD)/$(1)/$(2).hash
+	@echo "backend: $(1) $(2)"
+	@start=$$$$(date +%s); \
+	if ! BUILD_DIR=$(BACKEND_BUILD)/$(1) $(6) $(BACKEND_RUN) $(3) > $(BACKEND_BUILD)/$(1)/$(2).log 2>&1; then \
+		grep -v 'STA-1212\|STA-1111' $(BACKEND_BUILD)/$(1)/$(2).log | tail -20; echo "backend: $(1) $(2) failed"; exit 1; fi; \
+	if grep -E 'WARNING STA-[0-9]+\] .* not found' $(BACKEND_BUILD)/$(1)/$(2).log; then \
+		echo "backend: $(1) $(2): a constraint matches nothing"; exit 1; fi; \
+	grep '^figures\|^cts:' $(BACKEND_BUILD)/$(1)/$(2).log || true; \
+	echo "$(2) $$$$(( $$$$(date +%s) - start )) s" >> $(BACKEND_BUILD)/$(1)/runtimes.txt; \
+	echo "backend: $(1) $(2) took $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+cells := flow/cells/approved_cells.txt
+level_sdc = constraints/$(1)/func.sdc
+partition_build := $(BACKEND_BUILD)/transpose_partition
+partition_libs := $(foreach corner,SS TT FF,$(partition_build)/transpose_partition_$(corner).lib)
+
+# both levels; the top also reads the partition's views
+backend_views_transpose_partition :=
+backend_views_transpose_buffer := $(partition_build)/transpose_partition.lef $(partition_libs)
+$(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_stage,$(level),4_cts,flow/$(level)/cts.tcl,\
+	$(BACKEND_BUILD)/$(level)/3_place.odb $(call level_sdc,$(level)) $(cells) $(backend_views_$(level)))))
+$(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_stage,$(level),5_route,flow/$(level)/route.tcl,\
+	$(BACKEND_BUILD)/$(level)/4_cts.odb $(call level_sdc,$(level)) $(cells) $(backend_views_$(level)))))
+$(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_stage,$(level),6_final,flow/$(level)/finish.tcl,\
+	$(BACKEND_BUILD)/$(level)/5_route.odb)))
+$(foreach level,$(BACKEND_LEVELS),$(eval $(BACKEND_BUILD)/$(level)/6_final.gds: $(BACKEND_BUILD)/$(level)/6_final.odb ;))
+
+$(foreach level,$(BACKEND_LEVELS),$(eval cts-$(level): $(BACKEND_BUILD)/$(level)/4_cts.odb))
+$(foreach level,$(BACKEND_LEVELS),$(eval route-$(level): $(BACKEND_BUILD)/$(level)/5_route.odb))
+$(foreach level,$(BACKEND_LEVELS),$(eval final-$(level): $(BACKEND_BUILD)/$(level)/6_final.gds))
+
+# layout pictures of the routed levels
+backend-pictures:
+	mkdir -p $(BACKEND_BUILD)/backend
+	for level in $(BACKEND_LEVELS); do \
+		if [ -f $(BACKEND_BUILD)/$$level/6_final.odb ]; then \
+			PICTURE_DB=$(BACKEND_BUILD)/$$level/6_final.odb PICTURE_FILE=$(BACKEND_BUILD)/backend/$$level.png \
+			PICTURE_VIEW=placement QT_QPA_PLATFORM=offscreen $(BACKEND_RUN) flow/common/picture.tcl \
+			> $(BACKEND_BUILD)/backend/picture_$$level.log 2>&1; fi; \
+	done
