@@ -285,9 +285,12 @@ Each counterexample is a directed test of the testbench:
   and load B of one line (eight 8-bit fields, vl = 8, vd = 8) back to back.
   B's beat is delivered first and A's last beat last, with a fault-free run
   and a run where A's beat 2 faults. Elements 0 to 7 of v8 to v15 must hold
-  B's data, and A's final report must come before B's.
+  B's data, and A's final report must come before B's. This is case
+  ``c2_marker_order`` of run ``directed``.
 * Back-to-back markers. Many one-line loads with all beats delivered before
   the first head read. Every load must complete, which the deadlocking
-  reading fails at once.
+  reading fails at once. This is case ``back_to_back_markers`` of run
+  ``directed``.
 * Stale beats. Core reset with beats on the link, then new loads. No tag may
-  be taken twice, and the new loads must complete with their own data.
+  be taken twice, and the new loads must complete with their own data. This
+  is case ``r4_stale_beats`` of run ``core_reset``.

@@ -22,7 +22,7 @@ $(BACKEND_BUILD)/$(1)/$(2).hash: FORCE $(3) $(4) $(call backend_common,$(3))
 $(or $(5),$(BACKEND_BUILD)/$(1)/$(2).odb): $(BACKEND_BUILD)/$(1)/$(2).hash
 	@echo "backend: $(1) $(2)"
 	@start=$$$$(date +%s); \
-	if ! BUILD_DIR=$(BACKEND_BUILD)/$(1) $(6) $(BACKEND_RUN) $(3) > $(BACKEND_BUILD)/$(1)/$(2).log 2>&1; then \
+	if ! BUILD_DIR=$(BACKEND_BUILD)/$(1) PARTITION_DIR=$(partition_build) $(6) $(BACKEND_RUN) $(3) > $(BACKEND_BUILD)/$(1)/$(2).log 2>&1; then \
 		grep -v 'STA-1212\|STA-1111' $(BACKEND_BUILD)/$(1)/$(2).log | tail -20; echo "backend: $(1) $(2) failed"; exit 1; fi; \
 	if grep -E 'WARNING STA-[0-9]+\] .* not found' $(BACKEND_BUILD)/$(1)/$(2).log; then \
 		echo "backend: $(1) $(2): a constraint matches nothing"; exit 1; fi; \
@@ -38,13 +38,16 @@ partition_libs := $(foreach corner,SS TT FF,$(partition_build)/transpose_partiti
 
 # both levels; the top also reads the partition's views
 backend_views_transpose_partition :=
-backend_views_transpose_buffer := $(partition_build)/transpose_partition.lef $(partition_libs)
+backend_views_transpose_buffer := $(partition_build)/transpose_partition.lef $(partition_libs) \
+	$(partition_build)/transpose_partition_SS.insertion
+backend_layout_transpose_partition :=
+backend_layout_transpose_buffer := $(partition_build)/transpose_partition.lef $(partition_build)/6_final.gds
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_stage,$(level),4_cts,flow/$(level)/cts.tcl,\
 	$(BACKEND_BUILD)/$(level)/3_place.odb $(call level_sdc,$(level)) $(cells) $(backend_views_$(level)))))
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_stage,$(level),5_route,flow/$(level)/route.tcl,\
 	$(BACKEND_BUILD)/$(level)/4_cts.odb $(call level_sdc,$(level)) $(cells) $(backend_views_$(level)))))
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_stage,$(level),6_final,flow/$(level)/finish.tcl,\
-	$(BACKEND_BUILD)/$(level)/5_route.odb)))
+	$(BACKEND_BUILD)/$(level)/5_route.odb $(backend_layout_$(level)))))
 $(foreach level,$(BACKEND_LEVELS),$(eval $(BACKEND_BUILD)/$(level)/6_final.gds: $(BACKEND_BUILD)/$(level)/6_final.odb ;))
 
 $(foreach level,$(BACKEND_LEVELS),$(eval cts-$(level): $(BACKEND_BUILD)/$(level)/4_cts.odb))

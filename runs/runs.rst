@@ -66,7 +66,27 @@ Liberty view and is an estimate. Areas are cell area without taps and macros.
      - not run
      - not run
      - 3,804 um2, 33,418 cells
+   * - 06
+     - partition, 70bc23e
+     - global placement
+     - +11.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,516 um2, 31,608 cells, 92.9 x 107.5 um
+   * - 07
+     - top, 70bc23e
+     - global placement
+     - +0.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,399 um2, 19,733 cells, die 457.2 x 115.8 um
 
-Records: *Partition outline and the crossbar's wiring* (runs 01 to 03),
-*Top placement* (run 04), *Partition clock tree* (run 05) and *Testbench and
-mutants*.
+Runs 06 and 07 are the placements of the landed RTL and flow, which
+``make place-transpose_partition place-transpose_buffer`` repeats exactly at a
+fixed thread count. Records: *Partition outline and the crossbar's wiring*
+(runs 01 to 03), *Top placement* (runs 04 and 07), *Partition clock tree*
+(run 05) and *Testbench and mutants*.

@@ -24,3 +24,20 @@ input, aligner and chain driver account for most of the difference.
 Not run yet: the top's clock tree (the trunk along the south strip is
 written but untested), routing, and everything after. Flat timing across the
 hierarchy has not been run.
+
+Run 07 repeats the placement on the landed RTL, whose top netlist is smaller
+(18,205 cells at synthesis), so the column shrinks to 69.6 um and the die to
+457.2 x 115.8 um (3.95:1). Placed timing meets with almost no margin::
+
+    figures 3_place_column: cells 19153 (2757 buffers, 2734 flops, 90 clock gates), taps 1295, macros 8
+    figures 3_place: setup WNS 0.7 ps, TNS 0.0 ps
+
+The worst paths run from a reorder macro's read data through the aligner's
+byte rotator and merge into the line register: the macro's 218 ps
+clock-to-output plus its 10% derate, then 15 levels. Without setup repair at
+placement the same paths missed by 72 ps. Registering the read data before
+the rotator, or splitting the rotator over two stages, would give the clock
+tree room; it is the first RTL change that the top's timing asks for. The
+fabric scan chain (94 flops) and the four core chains (676 or 677 flops) are
+stitched so that none ends on a synchronizer's first stage, and signoff's
+crossings check passes on this database.

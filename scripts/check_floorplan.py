@@ -35,6 +35,7 @@ UTILIZATION_TOLERANCE = 2.0
 CORRIDOR_HEIGHT = 20.0
 CORRIDOR_TOLERANCE = 1.0
 HALO = 2.0
+HALO_X = {PARTITION: 2.0, TOP: 1.0}
 HALO_Y = {PARTITION: 2.0, TOP: 1.0}
 MIN_ROW_GAP = 15.0
 CHANNEL = 3.0
@@ -188,15 +189,21 @@ def check_macros_legal(layout, macros):
     check("macros_legal", not problems, "; ".join(problems) or f"{len(macros)} macros inside the core, on grid, fixed, apart")
 
 
-def check_macro_gaps_and_halos(layout, macros, halo_y):
+def check_macro_gaps_and_halos(layout, macros, halo_x, halo_y):
     problems = []
     narrow = []
+    row_boxes = [layout.box(row.getBBox()) for row in layout.block.getRows()]
     for inst in macros:
+        box = layout.box(inst.getBBox())
         for side, (gap, other) in horizontal_neighbours(layout, inst, macros).items():
-            blocked = gap <= (2 * HALO if other else HALO) + 1e-3
-            if not blocked and gap < MIN_ROW_GAP - 1e-3:
-                narrow.append(f"{inst.getName()} {side} {gap:.2f} um")
-    check("macro_gaps", not narrow, "; ".join(narrow) or f"every gap beside a macro is blocked or at least {MIN_ROW_GAP} um")
+            if side == "west":
+                region = [box[0] - gap, box[1], box[0], box[3]]
+            else:
+                region = [box[2], box[1], box[2] + gap, box[3]]
+            widths = [r[2] - r[0] for r in row_boxes if overlaps(r, region)]
+            if widths and min(widths) < MIN_ROW_GAP - 1e-3:
+                narrow.append(f"{inst.getName()} {side}: a row of {min(widths):.2f} um in a {gap:.2f} um gap")
+    check("macro_gaps", not narrow, "; ".join(narrow) or f"every gap beside a macro is blocked or holds at least {MIN_ROW_GAP} um of rows")
 
     boxes = [layout.box(m.getBBox()) for m in macros]
     for inst in layout.block.getInsts():
@@ -205,12 +212,12 @@ def check_macro_gaps_and_halos(layout, macros, halo_y):
             continue
         cell = layout.box(inst.getBBox())
         for box in boxes:
-            halo = [box[0] - HALO + 1e-3, box[1] - halo_y + 1e-3, box[2] + HALO - 1e-3, box[3] + halo_y - 1e-3]
+            halo = [box[0] - halo_x + 1e-3, box[1] - halo_y + 1e-3, box[2] + halo_x - 1e-3, box[3] + halo_y - 1e-3]
             if overlaps(cell, halo):
                 problems.append(inst.getName())
                 break
-    check("halos", not problems, f"{len(problems)} cells inside a {HALO} um halo, first {problems[:5]}" if problems
-          else f"no cell within {HALO} um beside or {halo_y} um above or below a macro")
+    check("halos", not problems, f"{len(problems)} cells inside a macro halo, first {problems[:5]}" if problems
+          else f"no cell within {halo_x} um beside or {halo_y} um above or below a macro")
 
 
 def check_taps(layout):
@@ -429,7 +436,7 @@ def check_partition(layout, start, build_dir):
 
     check("bank_count", len(banks) == 4, f"{len(banks)} banks")
     check_macros_legal(layout, macros)
-    check_macro_gaps_and_halos(layout, macros, HALO_Y[PARTITION])
+    check_macro_gaps_and_halos(layout, macros, HALO_X[PARTITION], HALO_Y[PARTITION])
 
     corridor_top = min(layout.box(m.getBBox())[1] for m in macros)
     corridor = corridor_top - layout.core[1]
@@ -540,7 +547,7 @@ def check_top(layout, start, build_dir):
     cells, taps, macro_area, area = area_figures(layout, column)
     figure("placed_column_utilization_pct", f"{100 * (cells + taps + macro_area) / area:.1f}")
 
-    check_macro_gaps_and_halos(layout, macros, HALO_Y[TOP])
+    check_macro_gaps_and_halos(layout, macros, HALO_X[TOP], HALO_Y[TOP])
     problems = []
     for inst in reorder:
         box = layout.box(inst.getBBox())

@@ -133,6 +133,12 @@ proc is_first_sync_stage {inst domains} {
     if {[dict exists $domains $name]} {
       return [expr {[dict get $domains $name] ne $own}]
     }
+
+    # A plain flop outside the chains is a reset synchronizer cell, so
+    # what it drives counts as a first stage too.
+    if {[string match DFF* [[$driver_inst getMaster] getName]]} {
+      return 1
+    }
     if {![regexp {^(BUF|HB|INV)} [[$driver_inst getMaster] getName]]} {
       return 0
     }

@@ -173,18 +173,30 @@ set pin_arrival 0.0
 foreach pin $pins {
   set iterm [lindex $pin 1]
   set name "[[$iterm getInst] getName]/core_clk"
-  set pin_arrival [expr {max($pin_arrival, [sta::time_sta_ui [get_property [get_pins $name] arrival_max_rise]])}]
+  set pin_arrival [expr {max($pin_arrival, [get_property [get_pins $name] arrival_max_rise])}]
 }
 set target [expr {$pin_arrival + $partition_insertion}]
+
+# Delay cells at the head of the column branch, one at a time and timed
+# after each, because a new cell also changes the drive of the ones behind it
 set delay_cells 0
-while {1} {
-  set column_arrival [mean_clock_arrival core_clk SS]
+set column_arrival [mean_clock_arrival core_clk SS]
+puts [format "cts: column branch %.1f ps before delay, target %.1f ps" $column_arrival $target]
+while {$delay_cells < 16} {
   set shortfall [expr {$target - $column_arrival}]
-  if {$shortfall < 12.0} break
-  set cell [expr {$shortfall > 45.0 ? "HB4xp67_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+  if {$shortfall < 15.0} break
+  if {$shortfall > 90.0} {
+    set cell HB4xp67_ASAP7_75t_L
+  } elseif {$shortfall > 40.0} {
+    set cell HB2xp67_ASAP7_75t_L
+  } else {
+    set cell HB1xp67_ASAP7_75t_L
+  }
   insert_buffer -buffer_cell $cell -net [$column_net getName] -buffer_name clkdelay_column$delay_cells
   incr delay_cells
   estimate_parasitics -placement
+  set column_arrival [mean_clock_arrival core_clk SS]
+  puts [format "cts: %s, column at %.1f ps" $cell $column_arrival]
 }
 puts [format "cts: partition pins %.1f ps, partition insertion %.1f ps, column %.1f ps after %d delay cells" \
   $pin_arrival $partition_insertion $column_arrival $delay_cells]

@@ -62,9 +62,10 @@ for {set index 0} {$index < 8} {incr index} {
     -orientation [lindex $slice_orientation $position]
 }
 
-# Rows are cut 2 um beside and 1 um above and below each macro. The rows
-# left in the 3 um channels are too short for taps and are dropped.
-cut_rows -halo_width_x 2.0 -halo_width_y 1.0 -row_min_width 14.0
+# Rows are cut 1 um around each macro, so that the reorder pin channels
+# keep at least 15 um of rows for taps. The rows left in the 3 um channels
+# beside the partitions are too short for taps and are dropped.
+cut_rows -halo_width_x 1.0 -halo_width_y 1.0 -row_min_width 14.0
 
 foreach inst [concat [dict values $partitions] [dict values $slices]] {
   set box [$inst getBBox]

@@ -30,7 +30,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Reorder macros: M5 straps across their M4 supply rails.
 define_pdn_grid -name slice -macro -cells fakeregfile_64x64 -voltage_domains CORE \
-  -halo {2.0 1.0 2.0 1.0} -grid_over_boundary
+  -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
 add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid slice -layers {M4 M5}
 add_pdn_connect -grid slice -layers {M5 M6}

@@ -11,7 +11,7 @@ tapcell \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
   -distance 25 \
-  -halo_width_x 2.0 \
+  -halo_width_x 1.0 \
   -halo_width_y 1.0 \
   -row_min_width 14.0
 

@@ -20,11 +20,20 @@ set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.2
 set_global_routing_layer_adjustment M4-M6 0.15
 pin_access
+
+# The tree builder gives the root nets a non-default rule, and the global
+# router then drops such rules one net at a time, restarting its congestion
+# iterations for each. The partition's tree is short enough without them.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 set route_options {}
 if {[info exists ::env(ALLOW_CONGESTION)]} {
   lappend route_options -allow_congestion
 }
-global_route -congestion_iterations 100 {*}$route_options \
+global_route -congestion_iterations 30 -verbose {*}$route_options \
   -congestion_report_file $report_dir/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 report_corner_figures 5_1_grt_before_repair $report_dir
@@ -32,15 +41,11 @@ report_corner_figures 5_1_grt_before_repair $report_dir
 # Repair on the global-route parasitics. The scan enable is released, as
 # after the tree, so that shift paths keep their hold repair.
 unset_case_analysis [get_ports scan_en]
+global_route -start_incremental
 repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_repair_design.rpt
-estimate_parasitics -global_routing
 repair_timing -setup -hold -setup_margin 5 -hold_margin 8 -repair_tns 100 -verbose
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_repair_timing.rpt
+global_route -end_incremental -congestion_report_file $report_dir/5_1_grt_congestion_repair.rpt
 set_case_analysis 0 [get_ports scan_en]
 global_connect
 check_placement -verbose
@@ -55,14 +60,14 @@ if {[info exists ::env(GLOBAL_ONLY)]} {
 }
 
 # Detailed route
-detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -droute_end_iter 64 -verbose 1 \
+detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -droute_end_iter 30 -verbose 1 \
   -output_drc $report_dir/5_route_drc.rpt -drc_report_iter_step 10
 
 # Antennas. The kit's technology LEF has no antenna rules, so this normally
 # finds nothing; any violation is repaired with jumpers and routed again.
 if {[check_antennas -report_file $report_dir/5_route_antennas.rpt]} {
   repair_antennas -jumper_only
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -droute_end_iter 64 -verbose 1 \
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -droute_end_iter 30 -verbose 1 \
     -output_drc $report_dir/5_route_drc.rpt
   check_antennas -report_file $report_dir/5_route_antennas.rpt
 }

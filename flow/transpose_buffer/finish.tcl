@@ -1,0 +1,49 @@
+# Filler cells, final database and DEF, and the GDS stream of the top
+source flow/common/platform.tcl
+source flow/common/reports.tcl
+set_thread_count 4
+
+set partition_dir $::env(PARTITION_DIR)
+read_db $::env(BUILD_DIR)/5_route.odb
+set report_dir $::env(BUILD_DIR)/reports
+file mkdir $report_dir
+
+# Fill every free site
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+global_connect
+check_supplies
+report_cell_figures 6_final
+
+set final $::env(BUILD_DIR)/6_final
+write_db $final.odb
+write_def $final.def
+
+# GDS stream
+# The technology file is written next to the DEF, because KLayout reads its
+# LEF paths relative to the DEF's folder and otherwise drops the vias with a
+# warning only. The memories have no layout, so they stay empty cells, and
+# the partitions come in as their own routed GDS.
+set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+foreach suffix $cell_suffixes {
+  lappend lefs $platform_dir/lef/asap7sc7p5t_28_${suffix}_1x_220121a.lef
+}
+foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
+  lappend lefs $platform_dir/lef/$macro.lef
+}
+lappend lefs $partition_dir/transpose_partition.lef
+set gds_files {}
+foreach suffix $cell_suffixes {
+  lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${suffix}_220121a.gds
+}
+lappend gds_files $partition_dir/6_final.gds
+exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template $platform_dir/KLayout/asap7.lyt --output $::env(BUILD_DIR)/klayout.lyt \
+  --lef-files {*}$lefs --reference-dir $::env(BUILD_DIR)
+set ::env(GDS_ALLOW_EMPTY) {fakeregfile_.*}
+exec klayout -zz -rd design_name=[[ord::get_db_block] getName] -rd in_def=$final.def \
+  -rd in_files=[join $gds_files " "] -rd seal_file= -rd out_file=$final.gds \
+  -rd tech_file=$::env(BUILD_DIR)/klayout.lyt -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py > $::env(BUILD_DIR)/6_final_gds.log 2>@1
+puts "figures 6_final: GDS [file size $final.gds] bytes"
