@@ -622,20 +622,22 @@ four partitions of 85 um and four 3 um channels, with a 2 um margin at the
 east edge, about 425 um. That is 3.9:1.
 
 The trial synthesis and placement replaced these estimates. The partition
-came out at about 30,000 cells and 3,306 um2 of cells with their scan flops,
-18% more area than estimated from 36% more cells, each of them smaller. Two
+came out at 29,420 cells and 3,266 um2 of cells with their scan flops,
+17% more area than estimated from 34% more cells, each of them smaller. Two
 thirds of it is the skew crossbar. Its first floorplan, 103.7 x 99.8 um at
 46%, made the die about 508 x 108 um (4.7:1), too far from 4:1. The
-partition therefore keeps that area but is taller and narrower, 93.7 x
-107.5 um. The die height is then the 6.1 um strip, the partition's 107.5 um
-and a 2.2 um margin, 115.8 um. The top's cells and macros fill a column
-71.2 um wide at 51.9%, the partitions follow every 96.8 um with 3 um
-channels, and the die is 461.5 x 115.8 um (3.98:1, about 53,400 um2).
+partition therefore keeps that area but is taller and narrower: its height
+is fixed at 107.52 um and its width follows from the area at 46%, 92.9 um
+with the landed RTL. The die height is then the 6.1 um strip, the
+partition's 107.5 um and a 2.2 um margin, 115.8 um. The top's cells and
+macros fill a column 69.6 um wide at 51.9%, the partitions follow every
+96.2 um with 3 um channels, and the die is 457.2 x 115.8 um (3.95:1, about
+52,960 um2).
 
 Utilization counts cells and macros over the core, and for the top over the
 column only, leaving out the partitions, the strip and the channels.
 
-.. list-table:: Measured sizes (trial synthesis and placement)
+.. list-table:: Measured sizes (synthesis and placement of the landed RTL)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -643,26 +645,26 @@ column only, leaving out the partitions, the strip and the channels.
      - Partition
      - Top
    * - Instances after synthesis
-     - 29,935
-     - 19,584 (own cells, partitions as black boxes)
-   * - Cell area after synthesis
-     - 3,306 um2
-     - not yet measured
+     - 29,420
+     - 18,205 (own cells, partitions as black boxes)
+   * - Cell area after global placement
+     - 3,345 um2
+     - 2,307 um2
    * - Instances after placement and repair (port buffers included)
-     - 31,167
-     - 21,598 (20,872 in the column)
+     - 31,608
+     - 19,733 (19,153 in the column)
    * - Utilization at the start and placed
-     - 45.9%, 48.6%
-     - 51.9%, 53.6% (column)
+     - 46.0%, 49.0%
+     - 51.9%, 53.7% (column)
    * - SLVT share after synthesis
-     - 16.2%
-     - 11.0%
+     - 11.3%
+     - 4.5%
    * - Outline
-     - 93.7 x 107.5 um
-     - die 461.5 x 115.8 um, column 71.2 um wide
+     - 92.9 x 107.5 um
+     - die 457.2 x 115.8 um, column 69.6 um wide
    * - Scan chains (flops, from the stitch stage)
      - 4 x 846
-     - core 673, 673, 673 and 674, fabric 94
+     - core 676, 676, 676 and 677, fabric 94
    * - ``LANES``
      - 4
      -
