@@ -27,5 +27,8 @@ The mask is never seen at a port, because every bank word is written once per
 load and bytes past the length are masked again at the drain. The other three
 (the combiner's byte valids losing their reset, one pending-data select, and
 the crossbar's busy flag) need a core reset in the middle of a load followed
-at once by a load that fills every bank word each line. That test is the
-next step. The design was not changed for any survivor.
+at once by a load that fills every bank word each line. A case of that shape
+(``core_reset_partial_words``, 24 core resets in mid-load, then dense loads)
+was added to run ``core_reset`` and caught none of them, so the miss stands
+as an open row in ``signoff/pending`` and a better test is still owed. The
+design was not changed for any survivor.

@@ -1693,8 +1693,40 @@ module transpose_buffer_tb;
     wait_idle();
   endtask
 
+  // Core reset a few lines into an eight-field load, while the partitions'
+  // combiner words are partly filled, then dense loads that fill every word
+  // on every line.
+  task automatic case_reset_partial_words();
+    load_reference load;
+    int accepted_before;
+    start_case("core_reset_partial_words");
+    for (int i = 0; i < 24; i++) begin
+      set_link(0, 0, 0, 0);
+      accepted_before = beats_accepted;
+      load = new_load(8, 0, 1024, 0, 0, 0, 0, 0);
+      load.label = "partial_words_cut";
+      queue_load(load);
+      // cut in chunk 0, or in a later chunk than the next load's first line
+      while (beats_accepted < accepted_before + (i < 8 ? 1 + i : 25 + i) && errors == 0) @(posedge core_clk);
+      wait_cycles(i % 3);
+      #(period_ns * 0.4);
+      pulse_core_reset(core_reset_cycles());
+      settle_after_reset();
+      for (int k = 0; k < 3; k++) begin
+        load = new_load(2, 0, 512, 4 * k, 0, 0, 0, 0);
+        load.label = "partial_words_dense";
+        queue_load(load);
+      end
+      load = new_load(8, 0, 64, 16, 0, 0, 0, 0);
+      load.label = "partial_words_after";
+      queue_load(load);
+      wait_idle();
+    end
+  endtask
+
   task automatic run_core_reset();
     case_r4_stale_beats();
+    case_reset_partial_words();
     case_r7_reset_in_handshake();
     case_core_reset_mid_traffic();
     case_first_cycle_after_core_reset();

@@ -61,9 +61,14 @@ line pacing and has not been built, so `LANES` stays 4.
 - The partition overflows at global route (crossbar wiring over the line
   corridor), so detailed routing has not started. The run records say what was
   tried and what comes next.
-- The partition's control mutants are one short of the bar (13 of 20). The
-  survivors are listed in the `.ci/run` output; four of them change only the
-  banks' write mask or their idle address pins, which no port shows.
+- The partition's control mutants are one short of the bar (13 of 20), which
+  stands as an open row in `signoff/pending`. The survivors are listed in the
+  `.ci/run` output; four of them change only the banks' write mask or their
+  idle address pins, which no port shows, and a test that reaches the other
+  three is still owed.
+- Gate-level simulation of the synthesized netlists passes with assertions
+  off; one AHB handshake assertion still fires before reset from a random
+  start. The final netlists do not exist yet.
 - The top meets placed timing by only 0.7 ps: the reorder read data runs
   through the aligner's rotator in one cycle. Registering it first is the next
   RTL change.
