@@ -2,7 +2,7 @@
 Testbench and mutants
 =====================
 
-The clean-checkout run of ``.ci/run`` on commit 70bc23e ran the testbench's
+The clean-checkout runs of ``.ci/run`` on commits 70bc23e and 677442c ran the testbench's
 twelve runs at both levels (the partition is tested where it stands, as the
 four instances in the top) and drew the mutants::
 
@@ -12,6 +12,9 @@ four instances in the top) and drew the mutants::
     FAIL  mutants      1 of 2 items passed, 118 s          (partition)
             fail control: 65 % (at least 70), 13 of 20 caught (2 others proved equivalent)
     figures: bench_load_cycles=128 bench_fault_cycles=5 bench_unaligned_load_cycles=129
+
+On 677442c the top caught 26 of 30 and 17 of 20 control mutants, and the
+partition 28 of 30 and 13 of 20, with its miss listed as open.
 
 The testbench found three faults in the RTL while it was written: the write
 combiner's assertion failing on odd field counts with elements of 16 bits and

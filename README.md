@@ -22,9 +22,12 @@ partition's clock tree is built; nothing is routed yet.
 
 ## Targets and results
 
-Figures from commit 70bc23e unless a run is named: the testbench and mutant
-figures are from the clean-checkout run of `.ci/run` on that commit, the
-layout figures from the runs listed in [runs/runs.rst](runs/runs.rst).
+The testbench, mutant, synthesis and partition placement figures are from the
+clean-checkout run of `.ci/run` on commit 677442c (16 minutes, passed). The
+top's placement and the partition's global route and clock tree are from the
+runs listed in [runs/runs.rst](runs/runs.rst), on the same RTL except runs 01
+to 05, which used earlier trees. Later commits change only documents and run
+records.
 
 | Target (specification) | Goal | Result | Source | State |
 |---|---|---|---|---|
@@ -35,8 +38,8 @@ layout figures from the runs listed in [runs/runs.rst](runs/runs.rst).
 | Load rate, aligned eight-field loads | at most 128 cycles a load | 128 | bench run `workload` | met |
 | Fault to vector-length report | at most 5 cycles | 5 | bench run `faults` | met |
 | Unaligned eight-field loads | one beat a cycle | 129 cycles a load | bench run `unaligned` | met |
-| Mutants, top | 26 of 30, 14 of 20 control | passed | `.ci/run` | met |
-| Mutants, partition | 26 of 30, 14 of 20 control | 13 of 20 control | `.ci/run` | open |
+| Mutants, top | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 control | `.ci/run` | met |
+| Mutants, partition | 26 of 30, 14 of 20 control | 28 of 30, 13 of 20 control | `.ci/run` | open, in `signoff/pending` |
 | Partition size | about 22,000 instances | 29,420 at synthesis, 31,608 placed and repaired | synthesis, run 06 | over plan |
 | Top's own size | about 14,000 instances | 18,205 at synthesis, 19,733 placed and repaired | synthesis, run 07 | over plan |
 | SRAM macros | 24 | 24 (8 at the top, 4 in each partition) | netlists | met |
@@ -48,6 +51,7 @@ layout figures from the runs listed in [runs/runs.rst](runs/runs.rst).
 | Clock insertion and skew through the hierarchy | 595 ps, 100 ps at SS | partition alone 313 ps mean, 290 to 346 ps | run 05 | not measured |
 | Static IR drop | 1.5% top, 0.5% partition | not run | | open |
 | Routing layers | partition M6, top M7, M8 and M9 power | grids built to M6 and M9; no signal routed | | open |
+| Constraints and taps before routing | `signoff run --early` | PARTIAL with nothing failing at both levels | `.ci/run` | met |
 | Sign-off at both levels | SIGNOFF PASS | not run past `--early` | | open |
 
 The sizes are over the plan because the partition's skew crossbar (a byte
