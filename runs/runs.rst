@@ -89,4 +89,6 @@ Runs 06 and 07 are the placements of the landed RTL and flow, which
 ``make place-transpose_partition place-transpose_buffer`` repeats exactly at a
 fixed thread count. Records: *Partition outline and the crossbar's wiring*
 (runs 01 to 03), *Top placement* (runs 04 and 07), *Partition clock tree*
-(run 05) and *Testbench and mutants*.
+(run 05), *Top clock tree, trial* (a scratch run on run 07's database, not
+in the table because it reached no timing figure) and *Testbench and
+mutants*.
