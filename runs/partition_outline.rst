@@ -57,6 +57,17 @@ at the end of a buffer chain. Placed timing went from -30.2 to +31.4 ps.
      - -951
      - -463
 
+A later global route of the partition after its clock tree (placement of
+the landed RTL) overflowed 3,227 times, about 2,500 of them within 20 um of
+the west edge. There the 553 ``line_in`` pins sit on M4 and M6 between
+y = 1.5 and 19.5 um and take about 84% of the corridor's M4 and M6 tracks
+for their escapes, and bank 0 stands flush on the west edge above the
+corridor, so nothing can spread upward. The east edge shows the same on a
+smaller scale (about 350). Lower layer adjustments made it worse (2,678
+against 1,102 at 0.25 on every layer). The fix belongs to the pins and the
+floorplan: a third pin layer (M2), a corridor about 30 um tall, or bank 0
+moved off the edge.
+
 Still open: the partition does not yet route without overflow. Detailed
 routing was not started, as the flow's rule for it (no overflow, timing nearly
 met) is not met. The next steps are a lower placement density over the

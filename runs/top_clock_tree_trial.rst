@@ -15,7 +15,10 @@ in the views' SDC). The partition's registers then sit at about
 297 + 269 = 566 ps, under the specification's 595 ps, with the top's own
 sinks 14 ps earlier. Skew over all sinks of both levels was not measured.
 
-Global route of the top after the tree had no overflow, but timing repair
-stopped in its incremental route with GRT-0228 (edge usage 65535), so no
-setup or hold figure exists for this stage. The cause was not found this
-session.
+After the tree and its repair the top read SS setup WNS -99.6 ps (TNS
+-908 ps) and hold +12.2 ps at SS and +7.3 ps at FF. The worst setup paths are
+the scan ports to and from partition 3 in func mode, about 400 um of wire
+against a 364 ps budget. Global route of the top had no overflow, but timing
+repair then stopped in its incremental route with GRT-0228 (edge usage
+65535), so no figure on global-route parasitics exists. The cause was not
+found this session.
