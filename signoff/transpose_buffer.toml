@@ -126,7 +126,3 @@ reason = "the only writable fields are CTRL[1:0] and IRQ[0]"
 sources.VDD = [["M9", 26.680, 32.915], ["M9", 69.880, 32.915], ["M9", 80.680, 32.915], ["M9", 123.880, 32.915], ["M9", 167.080, 32.915], ["M9", 177.880, 32.915], ["M9", 221.080, 32.915], ["M9", 231.880, 32.915], ["M9", 275.080, 32.915], ["M9", 318.280, 32.915], ["M9", 329.080, 32.915], ["M9", 372.280, 32.915], ["M9", 426.280, 32.915], ["M9", 48.280, 82.915], ["M9", 102.280, 82.915], ["M9", 145.480, 82.915], ["M9", 156.280, 82.915], ["M9", 199.480, 82.915], ["M9", 242.680, 82.915], ["M9", 253.480, 82.915], ["M9", 296.680, 82.915], ["M9", 307.480, 82.915], ["M9", 350.680, 82.915], ["M9", 393.880, 82.915], ["M9", 404.680, 82.915], ["M9", 447.880, 82.915]]
 sources.VSS = [["M9", 46.280, 32.915], ["M9", 57.080, 32.915], ["M9", 100.280, 32.915], ["M9", 143.480, 32.915], ["M9", 154.280, 32.915], ["M9", 197.480, 32.915], ["M9", 251.480, 32.915], ["M9", 294.680, 32.915], ["M9", 305.480, 32.915], ["M9", 348.680, 32.915], ["M9", 402.680, 32.915], ["M9", 445.880, 32.915], ["M9", 456.680, 32.915], ["M9", 24.680, 82.915], ["M9", 67.880, 82.915], ["M9", 78.680, 82.915], ["M9", 121.880, 82.915], ["M9", 132.680, 82.915], ["M9", 175.880, 82.915], ["M9", 219.080, 82.915], ["M9", 229.880, 82.915], ["M9", 273.080, 82.915], ["M9", 327.080, 82.915], ["M9", 370.280, 82.915], ["M9", 381.080, 82.915], ["M9", 424.280, 82.915]]
 
-# outline goal from RTL freeze (specification, section Outline)
-[[goal]]
-figure = "die_area_um2"
-max = 53360
