@@ -5,7 +5,7 @@ LAYOUT_REPORTS ?= build/check_layout
 # an ECO built in a folder of its own is added here
 CELL_CHECK_FOLDERS ?= $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level))
 
-.PHONY: check-layout check-layout-faults check-stage-cells check-stage-cells-faults
+.PHONY: check-layout check-layout-faults check-stage-cells check-stage-cells-faults check-cell-list
 
 # Every check must fail on a known fault before its verdict on the real
 # layout counts. The faults are put into the loaded databases in memory.
@@ -27,8 +27,9 @@ check-layout-faults:
 			{ tail -3 $$report; echo "check_layout missed the fault $$fault on $$level"; exit 1; }; \
 	done
 
-# one swapped cell in the partition's final database, and a netlist of
-# approved cells that is over the SLVT share
+# one swapped cell in the partition's final database, a netlist of
+# approved cells that is over the SLVT share, and a netlist with a
+# four-input NAND and an SLVT flop
 check-stage-cells-faults:
 	mkdir -p $(LAYOUT_REPORTS)
 	if python3 scripts/check_cells.py --fault unapproved_swap $(LAYOUT_BUILD)/transpose_partition/6_final.odb \
@@ -39,11 +40,40 @@ check-stage-cells-faults:
 	if python3 scripts/check_cells.py tests/cases/slvt_heavy.v > $(LAYOUT_REPORTS)/cells_slvt_heavy.txt 2>&1; then \
 		echo "check_cells passed tests/cases/slvt_heavy.v"; exit 1; fi
 	grep "FAIL tests/cases/slvt_heavy.v: 17 cells, 0 unapproved, SLVT 4 of 15 " $(LAYOUT_REPORTS)/cells_slvt_heavy.txt
+	if python3 scripts/check_cells.py tests/cases/unapproved_cell.v > $(LAYOUT_REPORTS)/cells_unapproved.txt 2>&1; then \
+		echo "check_cells passed tests/cases/unapproved_cell.v"; exit 1; fi
+	grep "FAIL tests/cases/unapproved_cell.v: 2 cells, 2 unapproved" $(LAYOUT_REPORTS)/cells_unapproved.txt
 
-# every netlist and database of every stage that exists, ECO included
-check-stage-cells: check-stage-cells-faults
+# The approved list itself. Its rules must first fail a list with one cell
+# of each forbidden kind, then the committed list must pass them and equal
+# a fresh derivation from the installed kit, since every stage's check
+# reads it.
+check-cell-list:
+	mkdir -p $(LAYOUT_REPORTS)/cell_list
+	if python3 scripts/cell_list.py --check tests/cases/forbidden_cells.txt \
+		> $(LAYOUT_REPORTS)/cell_list_forbidden.txt 2>&1; then \
+		cat $(LAYOUT_REPORTS)/cell_list_forbidden.txt; echo "cell_list passed tests/cases/forbidden_cells.txt"; exit 1; fi
+	grep "FAIL tests/cases/forbidden_cells.txt: 12 cells, 8 against the rules" $(LAYOUT_REPORTS)/cell_list_forbidden.txt
+	python3 scripts/cell_list.py --check $(cells_approved)
+	python3 scripts/cell_list.py --out $(LAYOUT_REPORTS)/cell_list
+	diff $(cells_approved) $(LAYOUT_REPORTS)/cell_list/approved_cells.txt
+	diff flow/cells/dont_use.txt $(LAYOUT_REPORTS)/cell_list/dont_use.txt
+
+# Every stage of the main flow must have left its netlist or database, so
+# that a stage that is missing fails instead of being passed over. Stages
+# beyond these (an ECO among them) are found by their number.
+cells_approved := flow/cells/approved_cells.txt
+cell_stage_files := 1_synth.v 2_1_scan.odb 2_2_floorplan.odb 2_3_macros.odb 2_4_pins.odb 2_5_pdn.odb 2_6_taps.odb \
+	3_1_gplace.odb 3_2_stitch.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb 6_final.def 6_final.v
+
+# every netlist and database of every stage, ECO included
+check-stage-cells: check-stage-cells-faults check-cell-list
 	mkdir -p $(LAYOUT_REPORTS)
-	status=0; python3 scripts/check_cells.py --stages $(CELL_CHECK_FOLDERS) \
+	status=0; \
+	for level in $(LAYOUT_LEVELS); do for file in $(cell_stage_files); do \
+		test -f $(LAYOUT_BUILD)/$$level/$$file || { echo "check_cells: FAIL: no $$file of $$level"; status=1; }; \
+	done; done; \
+	python3 scripts/check_cells.py --stages $(CELL_CHECK_FOLDERS) \
 		> $(LAYOUT_REPORTS)/cells.txt 2>&1 || status=1; cat $(LAYOUT_REPORTS)/cells.txt; exit $$status
 
 # Both levels are checked before the verdict, so that every figure is printed.

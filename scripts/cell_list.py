@@ -1,5 +1,12 @@
 #!/usr/bin/env python3
-"""Derive the approved ASAP7 cell list and the flow's dont-use list from the installed kit."""
+"""Derive the approved ASAP7 cell list and the flow's dont-use list from the installed kit.
+
+A kit cell is approved unless it has an xp25 or xp33 drive strength, is a
+four-input NAND or NOR, or is an SLVT flop, latch or clock gate (any cell
+whose Liberty group holds state). Cells that the platform characterises at
+one corner only are never approved. With --check, a given list is held to
+the same rules instead, and every name on it must be a kit cell.
+"""
 
 import argparse
 import gzip
@@ -54,13 +61,9 @@ def removal_reason(name, flavour, sequential):
     return None
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
-    parser.add_argument("--out", default="flow/cells")
-    args = parser.parse_args()
-
-    platform = Path(args.platform)
+def kit_cells(platform):
+    """Map every cell of the installed kit to its threshold flavour (None for
+    the single-corner cells) and whether it holds state."""
     lib_dir = platform / "lib" / "NLDM"
     if not lib_dir.is_dir():
         sys.exit(f"error: no Liberty folder at {lib_dir}")
@@ -103,6 +106,41 @@ def main():
     for path in sorted(lib_dir.glob("asap7sc7p5t_DFFHQN*_FAKE.lib")):
         for name in liberty_cells(path):
             cells.setdefault(name, (None, True))
+    return cells, physical
+
+
+def check_list(path, cells):
+    """Hold a cell list to the rules; True when every name on it passes."""
+    names = [line.split("#")[0].strip() for line in path.read_text().splitlines()]
+    names = [name for name in names if name]
+    if not names:
+        print(f"cell_list: FAIL {path}: no cell")
+        return False
+    failed = 0
+    for name in names:
+        if name not in cells:
+            reason = "not a cell of the installed kit"
+        elif cells[name][0] is None:
+            reason = "characterised at one corner only"
+        else:
+            reason = removal_reason(name, *cells[name])
+        if reason:
+            failed += 1
+            print(f"cell_list: FAIL {path}: {name}: {reason}")
+    print(f"cell_list: {'FAIL' if failed else 'PASS'} {path}: {len(names)} cells, {failed} against the rules")
+    return failed == 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
+    parser.add_argument("--out", default="flow/cells")
+    parser.add_argument("--check", type=Path, metavar="LIST", help="hold this cell list to the rules and write nothing")
+    args = parser.parse_args()
+
+    cells, physical = kit_cells(Path(args.platform))
+    if args.check:
+        sys.exit(0 if check_list(args.check, cells) else 1)
 
     approved = []
     removed = []
@@ -126,6 +164,8 @@ def main():
 
     slvt = sum(1 for name in approved if name.endswith("_SL"))
     print(f"cell_list: {len(approved)} approved ({slvt} SLVT, {len(physical)} physical), {len(removed)} removed")
+    if not check_list(out / "approved_cells.txt", cells):
+        sys.exit(1)
 
 
 if __name__ == "__main__":
