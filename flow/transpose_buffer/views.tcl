@@ -1,0 +1,36 @@
+# Hand-off views of the routed top: VIEW is abstract, or SS, TT or FF
+source flow/common/platform.tcl
+
+read_db $::env(BUILD_DIR)/6_final.odb
+set view $::env(VIEW)
+set partition_dir $::env(PARTITION_DIR)
+
+# Abstract
+if {$view eq "abstract"} {
+  write_abstract_lef -bloat_occupied_layers $::env(BUILD_DIR)/transpose_buffer.lef
+  exit
+}
+
+# Timing model, one corner a session
+# With several corners loaded every view gets the slow clock-to-output.
+read_kit_libs $view [list $partition_dir/transpose_partition_$view.lib]
+set ::clock_tree_built 1
+set ::views_without_driver 1
+
+# The functional SDC sets a driving cell on every input, and
+# write_timing_model would count that cell into every arc, so the model
+# is written without it. The SDC is read in the global namespace.
+rename ::set_driving_cell ::functional_set_driving_cell
+proc ::set_driving_cell {args} {}
+read_sdc constraints/transpose_buffer/func.sdc
+rename ::set_driving_cell {}
+rename ::functional_set_driving_cell ::set_driving_cell
+
+read_spef $::env(BUILD_DIR)/6_final.spef
+write_timing_model -library_name transpose_buffer_$view -cell_name transpose_buffer \
+  $::env(BUILD_DIR)/transpose_buffer_$view.lib
+
+# Mean insertion of the top's own registers and macros
+set insertion [open $::env(BUILD_DIR)/transpose_buffer_$view.insertion w]
+puts $insertion [format %.1f [mean_clock_arrival core_clk]]
+close $insertion
