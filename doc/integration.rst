@@ -100,8 +100,9 @@ fail on a copy of a partition view with a known fault. Their reports are in
      - one pin moved by 1 um along its edge and the M4 obstruction dropped,
        and the banks' empty cells with no empty cell allowed
    * - ``checks/views/check_liberty.py``
-     - the model's clock pins (flag and insertion) and the clock of every
-       check and output arc, then the worst setup and hold slack of the
+     - the model's clock pins (flag and insertion, whose figures are
+       recorded beside the flat registers' clock arrival) and the clock of
+       every check and output arc, then the worst setup and hold slack of the
        paths from every input and to every output, timed through the model
        and flat on the routed database with its SPEF, at each corner. Both
        sessions read the functional SDC without input drivers, with the port
@@ -365,9 +366,10 @@ port, and each port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a
      - 1,000
      - ``scan_in[20]``, ``scan_out[20]``, ``scan_en``, ``test_mode``
    * - Resets
-     - none
-     - 900 inside
-     - ``core_rst_n``, ``fabric_rst_n``
+     - async
+     -
+     - ``core_rst_n``, ``fabric_rst_n``, whose paths inside are bounded to
+       900 ps
    * - Every port in ``shift`` and ``capture``
      - test
      - 4,000

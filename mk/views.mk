@@ -9,7 +9,8 @@ views_clocks_transpose_partition := core_clk
 views_clocks_transpose_buffer := core_clk fabric_clk
 
 # A timing model may differ from flat timing of its own database by this
-# much at any port, which is about the interpolation error of its tables.
+# much at any port. The outputs' setup, which rests on the model's delay
+# tables alone, agrees to 2 ps on runs 12 and 16.
 VIEWS_SLACK_TOLERANCE_PS := 5
 
 .PHONY: views pin-table check-views check-views-faults $(foreach level,$(VIEWS_LEVELS),views-$(level))

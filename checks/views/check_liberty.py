@@ -62,6 +62,18 @@ def read_liberty(path):
     return cells
 
 
+def cell_values(path, pin):
+    """The min and max clock tree path of a clock pin, rise then fall, as text."""
+    text = path.read_text()
+    start = text.find(f'pin("{pin}")')
+    found = []
+    for kind in ("min_clock_tree_path", "max_clock_tree_path"):
+        at = text.find(f"timing_type : {kind};", start)
+        values = re.findall(r'values\("([-\d.]+)"\)', text[at:at + 400])[:2] if at >= 0 else []
+        found.append(f"{kind.split('_')[0]} {'/'.join(f'{float(value):.1f}' for value in values)}")
+    return ", ".join(found)
+
+
 def model_cell(path, level):
     cells = read_liberty(path)
     if list(cells) != [level]:
@@ -96,19 +108,22 @@ def read_slacks(path):
     """Direction, setup and hold slack of each port, and the supply ports."""
     ports = {}
     supplies = set()
+    insertions = {}
     if not path.is_file():
         sys.exit(f"check_liberty: FAIL read: no timing report {path}")
     for line in path.read_text().splitlines():
         words = line.split()
         if words[:1] == ["supply"] and len(words) == 3:
             supplies.add(words[1])
+        elif words[:1] == ["insertion"] and len(words) == 6:
+            insertions[words[1]] = tuple(float(word) for word in words[2:5]) + (int(words[5]),)
         elif words[:1] == ["port"] and len(words) == 5:
             ports[words[1]] = (words[2],) + tuple(None if word == "none" else float(word) for word in words[3:])
         else:
             sys.exit(f"check_liberty: FAIL read: {path}: unparsed line: {line}")
     if not ports:
         sys.exit(f"check_liberty: FAIL read: {path} has no port")
-    return ports, supplies
+    return ports, supplies, insertions
 
 
 def bus_name(port):
@@ -145,8 +160,14 @@ def compare(args):
                 fail("arcs", f"{name} {arc['timing_type']} relates to {arc['related_pin']}")
 
     # flat slack against the model's
-    flat, supplies = read_slacks(args.flat)
-    model, _ = read_slacks(args.model)
+    flat, supplies, insertions = read_slacks(args.flat)
+    model, _, _ = read_slacks(args.model)
+    # clock insertion, recorded and not judged
+    for name in args.clocks:
+        if name in insertions and name in clocks:
+            low, high, mean, count = insertions[name]
+            print(f"{name} insertion: model {cell_values(args.liberty, name)} ps; flat {low:.1f} to {high:.1f} ps, "
+                  f"mean {mean:.1f} ps over {count} registers")
     unmatched = (set(flat) ^ set(model)) - supplies
     if unmatched:
         fail("ports", f"{len(unmatched)} ports differ between the flat design and the model, first {sorted(unmatched)[:4]}")

@@ -41,6 +41,23 @@ if {$role eq "flat"} {
 }
 
 set out [open $::env(CHECK_OUT) w]
+
+# clock arrival at the registers, macros left out, for the model's insertion
+if {$role eq "flat"} {
+  foreach clock [all_clocks] {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set times {}
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        lappend times [expr {$time * 1e12}]
+      }
+    }
+    if {[llength $times]} {
+      puts $out [format "insertion %s %.1f %.1f %.1f %d" $name [tcl::mathfunc::min {*}$times] \
+        [tcl::mathfunc::max {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
+    }
+  }
+}
 # Worst setup and hold slack of the paths from each input and to each
 # output, none where no path passes. Clock ports are left out, since the
 # paths through them include the level's internal paths, which a model lacks.
