@@ -267,7 +267,7 @@ macro clock pins included, lines up with the register file's own clock.
      - 154.1
      - ``check-timing``, runs 12 and 16
    * - Top's timing model, clock tree path
-     - 155.9 to 591.0
+     - 155.9 (min, rise) to 591.0 (max, fall)
      -
      - ``transpose_buffer_SS.lib``, run 16
 
@@ -301,17 +301,22 @@ controls the reset. The paths from the reset ports are bounded to 900 ps.
      - Minimum length
      - At the functional clocks
    * - ``core_rst_n``
-     - every core register of the top and the partitions, the reorder
-       buffer, the credits (64 again, next tag 0) and the status counters.
-       ``cmd_ready`` and ``rsp_ready`` are 0 from the cycle it falls.
+     - every core register of both levels, so the loads in flight, the
+       reorder buffer and the counters behind LOADS, TRAPS and LAST_TRAP.
+       CTRL and IRQ keep their values. ``cmd_ready`` and ``rsp_ready`` are
+       0 from the cycle it falls.
      - 32 ``core_clk`` and 6 ``fabric_clk`` cycles
      - 29.1 ns
    * - ``fabric_rst_n``
-     - every AHB register to its reset value, and the fabric side of the
-       configuration and status handshakes. ``ahb_hreadyout`` is 0 until it
-       ends.
+     - every AHB register to its reset value (FF_EN = 1 then reaches the
+       core), and the fabric side of the configuration and status
+       handshakes. ``ahb_hreadyout`` is 0 until it ends.
      - 16 ``core_clk`` and 8 ``fabric_clk`` cycles
      - 20 ns
+
+The core reset also resets the response link's flow control. The
+requester must drop every beat that is outstanding, restore its 64 credits
+and send the next beat as tag 0.
 
 A reset must meet both of its cycle counts, so that the handshakes between
 the clocks are idle on both sides when it ends. In the test modes both

@@ -151,6 +151,6 @@ check-views: $(foreach level,$(VIEWS_LEVELS),$(call views_files,$(level)))
 	$(foreach level,$(VIEWS_LEVELS),$(call views_level_checks,$(level)))
 	$(MAKE) check-views-faults || touch $(VIEWS_CHECKS)/failed
 	cat $(VIEWS_CHECKS)/*_lef_gds.txt $(VIEWS_CHECKS)/*_netlist.txt $(VIEWS_CHECKS)/*_sdc.txt
-	grep -H '^check_liberty\|^FAIL\|^worst\|^model slack\|^note' $(foreach level,$(VIEWS_LEVELS),$(foreach corner,$(VIEWS_CORNERS),\
+	grep -H '^check_liberty\|^FAIL\|^worst\|^model slack\|^note\|insertion:' $(foreach level,$(VIEWS_LEVELS),$(foreach corner,$(VIEWS_CORNERS),\
 		$(VIEWS_CHECKS)/$(level)_$(corner).txt))
 	test ! -e $(VIEWS_CHECKS)/failed

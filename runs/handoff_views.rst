@@ -25,6 +25,19 @@ its own database, at every corner:
 The figures of every corner are in the *Transpose buffer integration*
 notes, section Checks of the views.
 
+The clock insertion of each model is recorded beside the clock arrival at
+the flat registers, macros left out, and is not judged:
+
+.. code-block:: text
+
+   core_clk insertion: model min 214.1/229.1, max 293.0/325.2 ps; flat 219.4 to 288.1 ps, mean 253.5 ps over 3384 registers
+   core_clk insertion: model min 155.9/167.4, max 548.4/591.0 ps; flat 446.1 to 540.1 ps, mean 483.5 ps over 3222 registers
+   fabric_clk insertion: model min 116.2/134.2, max 142.3/154.0 ps; flat 117.6 to 138.2 ps, mean 129.5 ps over 96 registers
+
+The first line is the partition at SS and the others the top. The top's
+model gives a minimum far below its earliest register (155.9 against
+446.1 ps), which was not traced.
+
 Three causes were found. First, ``write_timing_model`` writes its arcs
 without the SDC's 5% derates. The delay arcs get them back when the model is
 timed, since a derate applies to a cell's delays, but the setup and hold
