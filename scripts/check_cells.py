@@ -15,7 +15,8 @@ SLVT_LIMIT_PCT = 25.0
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 KEYWORDS = {"input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1",
             "tri", "wand", "wor", "parameter", "localparam", "defparam", "genvar"}
-STAGE_FILES = ["[1-6]_*.v", "[1-6]_*.odb", "[1-6]_*.def"]
+# numbered stages, and an ECO's netlist or database whatever its number
+STAGE_FILES = ["[1-6]_*.v", "[1-6]_*.odb", "[1-6]_*.def", "*eco*.v", "*eco*.odb", "*eco*.def"]
 INSTANCE = re.compile(r"^([A-Za-z_][\w$]*)\s+(?:#\s*\(.*\)\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*(\[[^\]]*\]\s*)?\(", re.DOTALL)
 
 
