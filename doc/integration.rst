@@ -271,7 +271,10 @@ macro clock pins included, lines up with the register file's own clock.
      -
      - ``transpose_buffer_SS.lib``, run 16
 
-The insertion is met through the hierarchy, but the skew is not (154.1 ps
+The top's model takes the partitions' clock pins (about 160 ps) as sinks
+and leaves out the partitions' own trees, so its minimum clock tree path is
+no register's. The insertion is met through the hierarchy, but the skew is
+not (154.1 ps
 against 100 ps, between partition 2's registers and the column's latest line
 register). The macro clock pins' load comes from a typical-only model, so
 every figure that includes them is an estimate.

@@ -36,7 +36,10 @@ the flat registers, macros left out, and is not judged:
 
 The first line is the partition at SS and the others the top. The top's
 model gives a minimum far below its earliest register (155.9 against
-446.1 ps), which was not traced.
+446.1 ps). A probe on the same session's clock pins, partitions included,
+puts it at the four partitions' clock pins (158.4 to 165.9 ps at SS), so
+the top's model counts a partition's pin as a sink and leaves out the
+partition's own tree behind it.
 
 Three causes were found. First, ``write_timing_model`` writes its arcs
 without the SDC's 5% derates. The delay arcs get them back when the model is
