@@ -13,7 +13,7 @@ views_clocks_transpose_buffer := core_clk fabric_clk
 # tables alone, agrees to 2 ps on runs 12 and 16.
 VIEWS_SLACK_TOLERANCE_PS := 5
 
-.PHONY: views pin-table check-views check-views-faults $(foreach level,$(VIEWS_LEVELS),views-$(level))
+.PHONY: views pin-table check-views check-views-faults $(foreach level,$(VIEWS_LEVELS),handoff-$(level))
 
 # top: abstract and a timing model a corner, as the partition's views
 $(eval $(call backend_stage,transpose_buffer,6_abstract,flow/transpose_buffer/views.tcl,\
@@ -48,9 +48,9 @@ $(foreach level,$(VIEWS_LEVELS),\
 
 views_files = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .lef .v $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef) \
 	$(foreach mode,$(VIEWS_MODES),_$(mode).sdc))
-$(foreach level,$(VIEWS_LEVELS),$(eval views-$(level): $(call views_files,$(level))))
+$(foreach level,$(VIEWS_LEVELS),$(eval handoff-$(level): $(call views_files,$(level))))
 
-views: $(foreach level,$(VIEWS_LEVELS),views-$(level)) check-views
+views: $(foreach level,$(VIEWS_LEVELS),handoff-$(level)) check-views
 
 # pin tables of the integration notes, from the hand-off abstracts
 pin-table: $(foreach level,$(VIEWS_LEVELS),$(VIEWS_DIR)/$(level)/$(level).lef)
