@@ -9,8 +9,8 @@ hardened ``transpose_partition`` (92.88 x 107.52 um) sit in a row along the
 north edge. Integration places the top and needs the partition's views only
 to time or verify the block flat.
 
-The block is not signed off yet (see the README), and every figure here
-comes from the current routed databases: partition run 12 and top run 16 in
+The block is not signed off yet, and every figure here comes from the
+current routed databases: partition run 12 and top run 16 in
 the *Runs* table. The views will be built again from the final databases
 with the same commands.
 
