@@ -778,13 +778,13 @@ every port 4,000 ps.
      - in
      - west
      - 545
-     - Only bytes 0 to 31 carry data (one-field loads)
+     - The line is a piece, and only its first 32 or 16 bytes carry units
    * - ``line_in_last``
      - 1
      - in
      - west
      - 545
-     - Last line or half line of its load
+     - Last line or piece of its load
    * - ``line_in_elem``
      - 10
      - in
@@ -913,13 +913,18 @@ field U mod nf of element U div nf. For a full line L,
 Byte j of ``line_in_data`` then belongs to unit u = j div eb, which is field
 (phase + u) mod nf of element elem + (phase + u) div nf, byte j mod eb.
 
-One-field loads are sent as two half lines. The first carries bytes 0 to 31
-of the line with ``line_in_elem`` = 64L / eb, the second carries bytes 32 to
-63 moved to bytes 0 to 31 with ``line_in_elem`` = 64L / eb + 32 / eb. Both
-have ``line_in_half`` = 1 and bytes 32 to 63 at 0. A partition thus never
-receives more than 32 bytes of its own fields in a cycle. Units of elements at
-or past the vector length may appear in the last line, and they are written
-into the banks and masked at the drain.
+A line that would give a partition more of its own fields than its lanes
+take is sent as pieces of P = 32 or 16 bytes. P follows from ``LANES``,
+the field count and the element width as the *Transpose buffer
+specification* gives it (section Sizes and rate, Line pacing). Piece k of
+line L carries stream bytes 64L + kP to 64L + kP + P - 1 in bytes 0 to
+P - 1, has ``line_in_half`` = 1, and has the ``line_in_elem`` and
+``line_in_phase`` of its first unit. With four lanes only one-field loads
+are split, into two halves. Bytes P to 63 of a piece carry nothing of it and
+may hold any value. The last line of a load is sent only up to the piece
+that holds its last stream byte. Units of elements at or past the vector
+length may appear in the last line or piece, and they are written into the
+banks and masked at the drain.
 
 Every partition registers the whole bus and drives ``line_out_*`` from that
 register, so partition p sees what the top sends p + 1 cycles later. The
@@ -932,7 +937,7 @@ The top sends lines by these rules:
   A load's first line is sent only when every partition has pulsed
   ``drain_done`` for the slot's previous load, or the slot has not been used
   since the reset.
-* At most one line or half line is sent a cycle.
+* At most one line or piece is sent a cycle.
 * After a load's last line, if (vl x eb) mod 32 is not 0, ``FLUSH_GAP`` (3)
   idle line cycles follow before the next load's first line.
 * Markers are sent once for each load, in load order, with

@@ -66,16 +66,144 @@ spare in the steady state. The requester sees one line a cycle only if the
 round trip from a credit to its beat stays under 64 cycles, because the
 reorder buffer has 64 slots.
 
-A partition takes at most LANES x 8 bytes of its own fields a cycle, which is
-32 bytes with the four lanes of the package (``LANES`` = 4). An eight-field
-line gives a partition 16 bytes and a two-field line 32, so both run at a line
-a cycle. A one-field line gives partition 0 all 64 bytes, so it is sent as
-two half lines and takes two cycles. Three lanes were considered to bring
-the partition nearer its planned size, but they change the write port and
-the pacing of the line bus, so they have not been built and ``LANES`` stays
-4. With three lanes the drain would take 4/3 as many cycles, and one-, two-
-and five-field loads would take more than a cycle a line. This remains an
-open point.
+Lanes and line pacing
+---------------------
+
+A partition has ``LANES`` 64-bit lanes on its intake side. ``LANES`` is a
+package parameter, and both 3 and 4 build. The lanes bound what the skew
+crossbar takes from one line: LANES x 8 bytes of the partition's own fields,
+and LANES x 4 bytes of each field when a load of five or more fields gives
+the partition two fields. Four lanes take 32 and 16 bytes, three lanes 24
+and 12.
+
+A line that would give a partition more than that is sent in pieces, as
+half lines (32 bytes) or quarter lines (16 bytes). The piece size depends
+only on the field count, the element width and ``LANES``, so the top and
+every partition derive it from the descriptor that travels with the line.
+The table gives the pieces and the cycles of a load that fills one register
+per field (vl = 1,024 / eb, aligned, unit stride, 16 lines a field). A load
+that ends inside a line sends only the pieces up to its last stream byte.
+
+.. list-table:: Line pacing
+   :header-rows: 1
+   :widths: 10 16 12 12 12 12 26
+
+   * - Fields
+     - Element width
+     - Piece, 4 lanes
+     - Piece, 3 lanes
+     - Fill, 4 lanes (cycles)
+     - Fill, 3 lanes (cycles)
+     - Largest share of a partition, 3 lanes (bytes)
+   * - 1
+     - every
+     - half
+     - quarter
+     - 32
+     - 64
+     - 16
+   * - 2
+     - every
+     - line
+     - half
+     - 32
+     - 64
+     - 16
+   * - 3
+     - every
+     - line
+     - line
+     - 48
+     - 48
+     - 24 (22 at 8 and 16 bits)
+   * - 4
+     - every
+     - line
+     - line
+     - 64
+     - 64
+     - 16
+   * - 5
+     - every
+     - line
+     - half
+     - 80
+     - 160
+     - 16, 8 a field
+   * - 6
+     - 8 to 32 bits
+     - line
+     - line
+     - 96
+     - 96
+     - 24, 12 a field
+   * - 6
+     - 64 bits
+     - line
+     - half
+     - 96
+     - 192
+     - 16, 8 a field
+   * - 7
+     - 8 to 32 bits
+     - line
+     - line
+     - 112
+     - 112
+     - 20, 12 a field
+   * - 7
+     - 64 bits
+     - line
+     - half
+     - 112
+     - 224
+     - 16, 8 a field
+   * - 8
+     - every
+     - line
+     - line
+     - 128
+     - 128
+     - 16, 8 a field
+
+The shares come from counting, for every partition and every phase of the
+line, the units of the partition's fields in a piece. A one-field line gives
+partition 0 all 64 bytes, which is more than two pieces of 24 can carry, so
+it goes as four quarters. Two fields give partitions 0 and 1 32 bytes a
+line, and five fields give partition 0 up to 32 bytes of fields 0 and 4.
+Six and seven fields of 64-bit elements stay within 24 bytes a partition,
+but one field can have two elements (16 bytes) in a line, more than its 12,
+so those lines are halved too. Three, six and seven fields of narrower
+elements and every eight-field load fit in one cycle a line. With four lanes only the
+one-field line exceeds 32 bytes, and it goes as two halves.
+
+Pieces are halves and quarters, not thirds, for two reasons. The top makes
+every piece after the first by shifting its bus register down by a power of
+two, and a piece always starts at byte 0 of the bus, so the crossbar's
+sources for a one-field load stay within the first 16 bytes.
+
+The drain does not narrow with the lanes. Every chunk of a register is one
+word from each of the four banks, because the bank mapping spreads a chunk's
+elements over all four, and it leaves as one 256-bit write. A three-lane
+drain would still read the same four words, and it would need a 256-bit
+register to assemble each write, so it would save no de-skew logic and add
+flops. Both values therefore drain one chunk a cycle, 32 cycles a field, and
+the drain rate that the plan allowed to fall with three lanes stays as it
+is.
+
+What narrows is the skew crossbar. Its slots are bank words (four banks of
+eight bytes for one field, four banks of four bytes for each of two fields),
+and a bank word can take eight bytes of one 64-bit element with either lane
+count, so three lanes remove few slots. They do cut the line bytes that each
+slot can select, because a slot now holds only elements within the smaller
+share and one-, two- and five-field pieces cover only part of the line. The
+write combiner, the banks, the drain sequencer, the de-skew and the write
+port are the same for both values. The top's chain driver gains the quarter
+pieces. The measured sizes of both values are in section Outline.
+
+An aligned eight-field load takes 128 cycles with either value, and the
+fault path does not depend on the pacing, so the block still meets one load
+per 128 cycles and the five-cycle fault report.
 
 Units
 =====
@@ -143,8 +271,9 @@ Partition
      - Registers the whole line bus and forwards the registered copy east.
    * - Skew crossbar
      - ``u_skew``
-     - Picks the bytes of fields p and p + 4 out of the line and rotates each
-       element into its bank and byte position.
+     - Picks the bytes of fields p and p + 4 out of the line, at most
+       LANES x 8 a cycle, and rotates each element into its bank and byte
+       position.
    * - Write combiner
      - ``u_combine``
      - One 64-bit word with byte valids for each bank and h, and one pending
@@ -214,14 +343,28 @@ the line's valid, slot, half and last flags, element index (10 bits), phase
 (3), field count (3), element width (2) and register (5), and the marker's
 valid, slot, vector length (11) and trap flag.
 
+A line that the pacing table splits goes out as consecutive pieces, one a
+cycle, each with the half flag set and the element index and phase of its
+own first unit. The first piece is the line itself, whose first P bytes
+form the piece. For each further piece the chain driver shifts its bus
+register down by P bytes, while the aligner holds the line until the last
+piece has gone. Bytes past the first P of a piece are not cleared, and the
+partitions ignore them. In our example every line fits, so each of the 128
+lines takes one cycle.
+
 Skew crossbar and banks
 -----------------------
 
 Partition 2 takes fields 2 and 6 (registers v10 and v14). In each dense line
 those are bytes j with j mod 8 equal to 2 or 6, 16 bytes in all. The skew
-crossbar has 32 byte slots. A load of up to four fields has only field p in
-this partition and gives it all 32, and a load of five or more fields gives
-16 to each of the two fields. Field f of
+crossbar's byte slots are laid out as bank words. A load of up to four
+fields has only field p in this partition, and its elements fill four words
+of eight bytes, at most LANES x 8 bytes of them. A load of five or more
+fields gives each of the two fields four words of four bytes, at most
+LANES x 4 bytes of them. The first stage works out the line byte of every
+slot and keeps it decoded as two one-hot groups of eight (byte 8a + b), so
+that the second stage picks each byte with one AND of two flops before the
+words turn to their banks. Field f of
 element e goes to bank (e + h) mod 4, with h = f div 4, at word address
 {slot, h, chunk}, where chunk = (e x eb) div 32. Inside the word, the element
 sits at byte ((e mod (32 / eb)) div 4) x eb. A drain read of one chunk thus
@@ -378,8 +521,8 @@ rules below close the cases where it does not.
 Slots and markers
   Loads alternate between slots 0 and 1, and loads with vl = 0 are skipped.
   A load's first line is sent only when every partition has pulsed
-  ``drain_done`` for the slot's previous load. At most one line or half line
-  is sent a cycle. Markers are sent once for each load, in load order. A
+  ``drain_done`` for the slot's previous load. At most one line or piece is
+  sent a cycle. Markers are sent once for each load, in load order. A
   load's marker follows its last line, at least five cycles after its last
   beat, and only when the other slot has no marker out (a marker sent whose
   ``drain_done`` has not yet come back from all four partitions). The slot is
