@@ -1,12 +1,18 @@
-// Skew crossbar: picks the bytes of fields p and p + 4 out of a line and
-// moves them towards their bank and word position. The first stage works out
-// which line byte each of the 32 output slots takes, in the order of the
-// field's elements; the second muxes the bytes and turns the groups of
-// elements to their banks. The rotation inside each bank word is applied to
-// the byte valids here and to the bytes at the write combiner's input.
-module skew_crossbar (
+// Skew crossbar: picks the bytes of fields p and p + 4 out of a line or piece
+// and moves them towards their bank and word position. The first stage works
+// out which line byte each of the 32 output slots takes, in the order of the
+// field's elements, and keeps it decoded; the second muxes the bytes and turns
+// the groups of elements to their banks. The rotation inside each bank word is
+// applied to the byte valids here and to the bytes at the write combiner's
+// input. A slot only holds elements within the partition's intake of LANES x 8
+// bytes (LANES x 4 a field for five or more fields), which the top's pacing
+// keeps to.
+module skew_crossbar
+  import transpose_pkg::*;
+(
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          checks,
   input  logic [1:0]    part_index,
 
   input  logic          line_valid,
@@ -69,17 +75,26 @@ module skew_crossbar (
       return low % (1 << width);
   endfunction
 
-  // Line bytes that slot s can take for some field count and width.
-  // Only these get a term in the byte mux.
+  // whether the element that slot s takes lies within the intake
+  function automatic logic slot_fits(int slot, int fields_m1, int width);
+    int intake;
+    intake = (fields_m1 < 4) ? INTAKE_BYTES : FIELD_INTAKE_BYTES;
+    return (slot_element(slot, fields_m1, width) << width) < intake;
+  endfunction
+
+  // Line bytes that slot s can take for some field count and width, within
+  // the intake and the piece. Only these get a term in the byte mux.
   function automatic logic [63:0] source_mask(int slot);
     logic [63:0] mask;
     mask = '0;
     for (int fields_m1 = 0; fields_m1 < 8; fields_m1++) begin
       for (int width = 0; width < 4; width++) begin
         int unit;
+        int piece;
+        piece = 64 >> piece_shift(3'(fields_m1), 2'(width));
         for (int first = 0; first <= fields_m1; first++) begin
           unit = first + slot_element(slot, fields_m1, width) * (fields_m1 + 1);
-          if (unit < (64 >> width))
+          if (slot_fits(slot, fields_m1, width) && (unit < (piece >> width)))
             mask[(unit << width) + slot_byte(slot, fields_m1, width)] = 1'b1;
         end
       end
@@ -114,31 +129,49 @@ module skew_crossbar (
   // stage 1: source byte of every slot
   logic [5:0]  source [32];
   logic [31:0] source_valid;
+  logic [1:0]  piece;
   logic [6:0]  units;
 
-  assign units = (line_half ? 7'd32 : 7'd64) >> line_eew;
+  assign piece = line_half ? piece_shift(line_nf, line_eew) : 2'd0;
+  assign units = (7'd64 >> piece) >> line_eew;
 
   always_comb begin
     for (int s = 0; s < 32; s++) begin
       logic       h;
       logic [7:0] unit;
       logic [5:0] offset;
+      logic       fits;
       h = wide & s[4];
       unit = '0;
       offset = '0;
+      fits = 1'b0;
       for (int width = 0; width < 4; width++) begin
         if (line_eew == 2'(width)) begin
           if (wide) begin
             unit = 8'(first_unit[h]) + 8'(slot_element(s, 4, width)) * 8'(fields);
             offset = 6'(slot_byte(s, 4, width));
+            fits = slot_fits(s, 4, width);
           end else begin
             unit = 8'(first_unit[h]) + 8'(slot_element(s, 0, width)) * 8'(fields);
             offset = 6'(slot_byte(s, 0, width));
+            fits = slot_fits(s, 0, width);
           end
         end
       end
       source[s] = 6'(unit << line_eew) | offset;
-      source_valid[s] = line_valid & present[h] & (unit < 8'(units));
+      source_valid[s] = line_valid & present[h] & fits & (unit < 8'(units));
+    end
+  end
+
+  // The select of every slot is registered as two one-hot groups (line byte
+  // 8a + b), so that the byte mux after it needs no compare.
+  logic [7:0] source_high [32];
+  logic [7:0] source_low [32];
+
+  always_comb begin
+    for (int s = 0; s < 32; s++) begin
+      source_high[s] = 8'd1 << source[s][5:3];
+      source_low[s] = 8'd1 << source[s][2:0];
     end
   end
 
@@ -151,7 +184,8 @@ module skew_crossbar (
   logic [4:0]   select_first [2];
   logic [4:0]   select_chunk [2];
   logic [511:0] select_data;
-  logic [5:0]   select_source [32];
+  logic [7:0]   select_high [32];
+  logic [7:0]   select_low [32];
   logic [31:0]  select_source_valid;
 
   always_ff @(posedge clk) begin
@@ -175,8 +209,10 @@ module skew_crossbar (
         select_first[h] <= first_elem[h][4:0];
         select_chunk[h] <= first_byte[h][9:5];
       end
-      for (int s = 0; s < 32; s++)
-        select_source[s] <= source[s];
+      for (int s = 0; s < 32; s++) begin
+        select_high[s] <= source_high[s];
+        select_low[s] <= source_low[s];
+      end
     end
   end
 
@@ -188,7 +224,7 @@ module skew_crossbar (
     always_comb begin
       field_byte[s] = '0;
       for (int j = 0; j < 64; j++) begin
-        if (SOURCES[j] && select_source[s] == 6'(j))
+        if (SOURCES[j] && select_high[s][j / 8] && select_low[s][j % 8])
           field_byte[s] = field_byte[s] | select_data[8*j +: 8];
       end
     end
@@ -326,6 +362,21 @@ module skew_crossbar (
       for (int h = 0; h < 2; h++)
         for (int b = 0; b < 4; b++)
           skew_shift[3*(4*h + b) +: 3] <= word_shift[h][b];
+    end
+  end
+
+  // The pacing keeps every unit of the partition's fields within the slots:
+  // the unit after a field's last slot lies past the end of the piece.
+  logic [7:0] intake_units;
+
+  assign intake_units = 8'((wide ? FIELD_INTAKE_BYTES : INTAKE_BYTES) >> line_eew);
+
+  always_ff @(posedge clk) begin
+    if (checks && line_valid) begin
+      for (int h = 0; h < 2; h++) begin
+        if (present[h] && (h == 0 || wide))
+          assert (8'(first_unit[h]) + intake_units * 8'(fields) >= 8'(units));
+      end
     end
   end
 

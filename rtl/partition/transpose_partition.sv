@@ -85,6 +85,11 @@ module transpose_partition
   // the scan stage stitches the chains
   assign scan_out = '0;
 
+  // The pacing table of the package covers three and four lanes only.
+  if (LANES != 3 && LANES != 4) begin : g_lanes
+    $error("LANES must be 3 or 4");
+  end
+
   // line register
   logic       tap_valid;
   logic       tap_slot;
@@ -155,6 +160,7 @@ module transpose_partition
   skew_crossbar u_skew (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .checks       (checks),
     .part_index   (index),
     .line_valid   (tap_valid),
     .line_data    (line_out_data),
