@@ -29,7 +29,8 @@ module aligner
   input  logic [CMD_DEPTH-1:0][5:0]            entry_stride,
   input  logic [CMD_DEPTH-1:0][11:0]           entry_beats,
   input  logic [CMD_DEPTH-1:0]                 entry_extra,
-  input  logic [CMD_DEPTH-1:0]                 entry_half2,
+  input  logic [CMD_DEPTH-1:0][1:0]            entry_piece,
+  input  logic [CMD_DEPTH-1:0][1:0]            entry_tail,
 
   // dense lines, or line bytes collected without a send
   output logic                                 line_valid,
@@ -43,7 +44,8 @@ module aligner
   output logic [1:0]                           line_entry,
   output logic                                 line_half,
   output logic                                 line_split,
-  output logic                                 line_half2
+  output logic [1:0]                           line_piece,
+  output logic [1:0]                           line_tail
 );
 
   // current load
@@ -235,7 +237,8 @@ module aligner
       aligned <= entry_offset[take_index] == 6'd0;
       line_half <= take_half;
       line_split <= take_half && !entry_strided[take_index];
-      line_half2 <= entry_half2[take_index];
+      line_piece <= entry_piece[take_index];
+      line_tail <= entry_tail[take_index];
       size <= take_size;
       stride <= entry_stride[take_index];
       delta <= entry_stride[take_index] - take_size[5:0];

@@ -2,7 +2,9 @@
 //
 // The chain driver sends each aligned line to partition 0 from a register, with
 // its slot, element position and load descriptor. Loads take the two slots in
-// turn and start only on a free slot; one-field loads go out as half lines. Once a
+// turn and start only on a free slot. A line that would give a partition more
+// than its lanes take goes out as half or quarter pieces: the first piece is the
+// line itself, and each further one shifts the bus register down. Once a
 // load's lines are out and its fault outcome is final, its completion marker
 // follows, but only after the previous load has drained in every partition. The
 // slot is freed when all four partitions have reported its drain done and the
@@ -25,7 +27,8 @@ module chain_driver
   input  logic [1:0]                           line_entry,
   input  logic                                 line_half,
   input  logic                                 line_split,
-  input  logic                                 line_half2,
+  input  logic [1:0]                           line_piece,
+  input  logic [1:0]                           line_tail,
 
   // load descriptors and outcomes
   input  logic [CMD_DEPTH-1:0][2:0]            entry_nf,
@@ -68,7 +71,7 @@ module chain_driver
 
   logic                                next_slot;
   logic                                current_slot;
-  logic                                second_half;
+  logic [1:0]                          piece;
   logic [ELEM_BITS-1:0]                elem_count;
   logic [2:0]                          phase_count;
   logic [GAP_BITS-1:0]                 gap_count;
@@ -86,8 +89,11 @@ module chain_driver
   logic [PARTITIONS*SLOTS-1:0]         drain_flat;
   logic [PARTITIONS*SLOTS-1:0]         drain_regrouped;
 
-  logic                                half_mode;
-  logic [LINE_BITS-1:0]                bus_next;
+  logic                                short_line;
+  logic [1:0]                          line_last_piece;
+  logic [1:0]                          last_piece;
+  logic                                final_piece;
+  logic [LINE_BITS-1:0]                bus_shifted;
   logic [63:0]                         bus_load;
   logic                                first_send;
   logic                                slot_free;
@@ -103,13 +109,18 @@ module chain_driver
   logic                                mark_send;
   logic [SLOTS-1:0]                    slot_drained;
 
-  assign half_mode = line_half;
-  assign first_send = line_first && !second_half;
+  // pieces of this line: a strided one-field line has 32 bytes, and a load's
+  // last line ends with the piece that holds its last byte
+  assign short_line = line_half && !line_split;
+  assign line_last_piece = 2'(((3'd1 << line_piece) >> short_line) - 3'd1);
+  assign last_piece = line_last ? line_tail : line_last_piece;
+  assign final_piece = piece == last_piece;
+
+  assign first_send = line_first && (piece == 2'd0);
   assign slot_free = !slot_busy[next_slot];
 
-  // one line or half line per cycle
-  assign line_accept = gap_clear && (!first_send || slot_free)
-                     && (!line_split || second_half || (line_last && !line_half2));
+  // one line or piece per cycle; the aligner holds the line until its last piece
+  assign line_accept = gap_clear && (!first_send || slot_free) && final_piece;
   assign send = line_valid && gap_clear && (!first_send || slot_free);
   assign line_ready = line_valid && line_accept;
   assign line_slot = first_send ? next_slot : current_slot;
@@ -127,7 +138,7 @@ module chain_driver
     if (!rst_n) begin
       next_slot <= 1'b0;
       current_slot <= 1'b0;
-      second_half <= 1'b0;
+      piece <= 2'd0;
       gap_count <= '0;
       gap_clear <= 1'b1;
     end else begin
@@ -135,8 +146,8 @@ module chain_driver
         next_slot <= !next_slot;
         current_slot <= next_slot;
       end
-      if (send && line_split) begin
-        second_half <= !line_ready;
+      if (send) begin
+        piece <= final_piece ? 2'd0 : piece + 2'd1;
       end
       if (send_last && entry_gap[line_entry]) begin
         gap_count <= GAP_BITS'(FLUSH_GAP);
@@ -165,22 +176,25 @@ module chain_driver
   end
 
   // Bytes are loaded one by one, so that a strided load can collect its segments
-  // here between sends. Half lines keep their upper 32 bytes at zero.
+  // here between sends. Later pieces shift the register itself, because a
+  // strided line exists nowhere else. Bytes past a piece are left as they are.
   always_comb begin
-    if (!half_mode) begin
-      bus_next = line_data;
-    end else if (second_half) begin
-      bus_next = {{(LINE_BITS/2){1'b0}}, line_data[LINE_BITS-1:LINE_BITS/2]};
+    if ((LANES < 4) && (line_piece == 2'd2)) begin
+      bus_shifted = {{(LINE_BITS/4){1'b0}}, bus_data[LINE_BITS-1:LINE_BITS/4]};
     end else begin
-      bus_next = {{(LINE_BITS/2){1'b0}}, line_data[LINE_BITS/2-1:0]};
+      bus_shifted = {{(LINE_BITS/2){1'b0}}, bus_data[LINE_BITS-1:LINE_BITS/2]};
     end
-    bus_load = (send || line_collect) ? (line_load | {{32{half_mode}}, 32'd0}) : 64'd0;
+    bus_load = (send || line_collect) ? line_load : 64'd0;
   end
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 64; j++) begin
-      if (bus_load[j]) begin
-        bus_data[8*j +: 8] <= bus_next[8*j +: 8];
+    if (send && (piece != 2'd0)) begin
+      bus_data <= bus_shifted;
+    end else begin
+      for (int j = 0; j < 64; j++) begin
+        if (bus_load[j]) begin
+          bus_data[8*j +: 8] <= line_data[8*j +: 8];
+        end
       end
     end
   end
@@ -188,7 +202,7 @@ module chain_driver
   always_ff @(posedge clk) begin
     if (send) begin
       bus_slot <= line_slot;
-      bus_half <= half_mode;
+      bus_half <= line_piece != 2'd0;
       bus_last <= send_last;
       bus_elem <= base_elem;
       bus_phase <= base_phase;
@@ -316,6 +330,7 @@ module chain_driver
       end
       gap_flag: assert (gap_clear == (gap_count == '0));
       line_on_own_slot: assert (!send || first_send || slot_busy[current_slot]);
+      piece_in_line: assert (!line_valid || (last_piece <= line_last_piece));
     end
   end
 

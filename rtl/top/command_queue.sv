@@ -50,7 +50,8 @@ module command_queue
   output logic [CMD_DEPTH-1:0][11:0]           entry_beats,
   output logic [CMD_DEPTH-1:0]                 entry_extra,
   output logic [CMD_DEPTH-1:0]                 entry_gap,
-  output logic [CMD_DEPTH-1:0]                 entry_half2,
+  output logic [CMD_DEPTH-1:0][1:0]            entry_piece,
+  output logic [CMD_DEPTH-1:0][1:0]            entry_tail,
   output logic [CMD_DEPTH-1:0][6:0]            entry_step_elem,
   output logic [CMD_DEPTH-1:0][2:0]            entry_step_phase,
 
@@ -87,11 +88,11 @@ module command_queue
   logic [5:0]            stage2_stride;
   logic                  stage2_ff;
   logic [13:0]           stage2_units;
-  logic [5:0]            stage2_field_tail;
+  logic [4:0]            stage2_field_tail;
 
   logic                  accept_load;
   logic                  accept_zero;
-  logic [5:0]            field_tail;
+  logic [4:0]            field_tail;
   logic [13:0]           stream_units;
   logic [13:0]           stream_bytes;
   logic [6:0]            step_elem;
@@ -100,7 +101,9 @@ module command_queue
   logic [11:0]           load_beats;
   logic [5:0]            stream_last;
   logic                  spill;
-  logic                  tail_half;
+  logic [1:0]            piece;
+  logic [5:0]            tail_position;
+  logic [1:0]            tail_piece;
   logic [SEQ_BITS-1:0]   load_start;
   logic [SEQ_BITS-1:0]   last_start;
   logic [11:0]           last_beats;
@@ -137,7 +140,7 @@ module command_queue
 
   // element units of the whole segment stream, and the last bytes of one field
   assign stream_units = 14'(stage1_vl) * (14'(stage1_nf) + 14'd1);
-  assign field_tail = 6'(stage1_vl) << stage1_eew;
+  assign field_tail = 5'(stage1_vl) << stage1_eew;
 
   // stage 2
   always_ff @(posedge clk) begin
@@ -173,23 +176,29 @@ module command_queue
   assign stream_last = stream_bytes[5:0] - 6'd1;
   assign spill = (7'(stream_last) + 7'(stage2_offset)) > 7'd63;
 
-  // the last field line ends in its second half
-  assign tail_half = (stage2_field_tail - 6'd1) > 6'd31;
+  // Piece of the last line that holds the load's last stream byte. A strided
+  // one-field load comes from the aligner in lines of 32 bytes.
+  assign piece = piece_shift(stage2_nf, stage2_eew);
+  assign tail_position = 6'(stream_bytes - 14'd1) & ((stage2_strided && (stage2_nf == 3'd0)) ? 6'h1F : 6'h3F);
+  assign tail_piece = 2'(tail_position >> (3'd6 - 3'(piece)));
 
-  // Element units per line (per half line for one field) as whole elements and
-  // leftover fields, indexed by {nf, eew}, from {nf, eew} = 31 down to 0
-  localparam logic [31:0][9:0] LINE_STEP = {
-    {7'd1, 3'd0}, {7'd2, 3'd0}, {7'd4, 3'd0}, {7'd8, 3'd0},
-    {7'd1, 3'd1}, {7'd2, 3'd2}, {7'd4, 3'd4}, {7'd9, 3'd1},
-    {7'd1, 3'd2}, {7'd2, 3'd4}, {7'd5, 3'd2}, {7'd10, 3'd4},
-    {7'd1, 3'd3}, {7'd3, 3'd1}, {7'd6, 3'd2}, {7'd12, 3'd4},
-    {7'd2, 3'd0}, {7'd4, 3'd0}, {7'd8, 3'd0}, {7'd16, 3'd0},
-    {7'd2, 3'd2}, {7'd5, 3'd1}, {7'd10, 3'd2}, {7'd21, 3'd1},
-    {7'd4, 3'd0}, {7'd8, 3'd0}, {7'd16, 3'd0}, {7'd32, 3'd0},
-    {7'd4, 3'd0}, {7'd8, 3'd0}, {7'd16, 3'd0}, {7'd32, 3'd0}
-  };
+  // Element units per line or piece as whole elements and leftover fields,
+  // indexed by {nf, eew}
+  function automatic logic [31:0][9:0] piece_steps();
+    logic [31:0][9:0] steps;
+    for (int nf = 0; nf < 8; nf++) begin
+      for (int eew = 0; eew < 4; eew++) begin
+        int units;
+        units = (64 >> piece_shift(3'(nf), 2'(eew))) >> eew;
+        steps[4*nf + eew] = {7'(units / (nf + 1)), 3'(units % (nf + 1))};
+      end
+    end
+    return steps;
+  endfunction
 
-  assign {step_elem, step_phase} = LINE_STEP[{stage2_nf, stage2_eew}];
+  localparam logic [31:0][9:0] PIECE_STEP = piece_steps();
+
+  assign {step_elem, step_phase} = PIECE_STEP[{stage2_nf, stage2_eew}];
 
   assign load_start = last_start + SEQ_BITS'(last_beats);
 
@@ -226,8 +235,9 @@ module command_queue
       entry_start[write_index]   <= load_start;
       entry_beats[write_index]   <= load_beats;
       entry_extra[write_index]   <= spill;
-      entry_gap[write_index]     <= stage2_field_tail[4:0] != 5'd0;
-      entry_half2[write_index]   <= tail_half;
+      entry_gap[write_index]     <= stage2_field_tail != 5'd0;
+      entry_piece[write_index]   <= piece;
+      entry_tail[write_index]    <= tail_piece;
       entry_step_elem[write_index] <= step_elem;
       entry_step_phase[write_index] <= step_phase;
     end

@@ -129,7 +129,8 @@ module transpose_buffer
   logic [CMD_DEPTH-1:0][11:0]           entry_beats;
   logic [CMD_DEPTH-1:0]                 entry_extra;
   logic [CMD_DEPTH-1:0]                 entry_gap;
-  logic [CMD_DEPTH-1:0]                 entry_half2;
+  logic [CMD_DEPTH-1:0][1:0]            entry_piece;
+  logic [CMD_DEPTH-1:0][1:0]            entry_tail;
   logic [CMD_DEPTH-1:0][6:0]            entry_step_elem;
   logic [CMD_DEPTH-1:0][2:0]            entry_step_phase;
   logic [CMD_DEPTH-1:0]                 align_pending;
@@ -175,7 +176,8 @@ module transpose_buffer
     .entry_beats       (entry_beats),
     .entry_extra       (entry_extra),
     .entry_gap         (entry_gap),
-    .entry_half2       (entry_half2),
+    .entry_piece       (entry_piece),
+    .entry_tail        (entry_tail),
     .entry_step_elem   (entry_step_elem),
     .entry_step_phase  (entry_step_phase),
     .align_pending     (align_pending),
@@ -272,7 +274,8 @@ module transpose_buffer
   logic [1:0]            line_entry;
   logic                  line_half;
   logic                  line_split;
-  logic                  line_half2;
+  logic [1:0]            line_piece;
+  logic [1:0]            line_tail;
 
   aligner u_align (
     .clk              (core_clk),
@@ -290,7 +293,8 @@ module transpose_buffer
     .entry_stride     (entry_stride),
     .entry_beats      (entry_beats),
     .entry_extra      (entry_extra),
-    .entry_half2      (entry_half2),
+    .entry_piece      (entry_piece),
+    .entry_tail       (entry_tail),
     .line_valid       (line_valid),
     .line_ready       (line_ready),
     .line_accept      (line_accept),
@@ -302,7 +306,8 @@ module transpose_buffer
     .line_entry       (line_entry),
     .line_half        (line_half),
     .line_split       (line_split),
-    .line_half2       (line_half2)
+    .line_piece       (line_piece),
+    .line_tail        (line_tail)
   );
 
   // chain driver
@@ -384,7 +389,8 @@ module transpose_buffer
     .line_entry     (line_entry),
     .line_half      (line_half),
     .line_split     (line_split),
-    .line_half2     (line_half2),
+    .line_piece     (line_piece),
+    .line_tail      (line_tail),
     .entry_nf       (entry_nf),
     .entry_eew      (entry_eew),
     .entry_vd       (entry_vd),
