@@ -1,12 +1,11 @@
 // Skew crossbar: picks the bytes of fields p and p + 4 out of a line or piece
 // and moves them towards their bank and word position. The first stage works
 // out which line byte each of the 32 output slots takes, in the order of the
-// field's elements, and keeps it decoded; the second muxes the bytes and turns
-// the groups of elements to their banks. The rotation inside each bank word is
-// applied to the byte valids here and to the bytes at the write combiner's
-// input. A slot only holds elements within the partition's intake of LANES x 8
-// bytes (LANES x 4 a field for five or more fields), which the top's pacing
-// keeps to.
+// field's elements; the second muxes the bytes and turns the groups of
+// elements to their banks. The rotation inside each bank word is applied to
+// the byte valids here and to the bytes at the write combiner's input. A slot
+// only holds elements within the partition's intake of LANES x 8 bytes
+// (LANES x 4 a field for five or more fields), which the top's pacing keeps to.
 module skew_crossbar
   import transpose_pkg::*;
 (
@@ -163,18 +162,6 @@ module skew_crossbar
     end
   end
 
-  // The select of every slot is registered as two one-hot groups (line byte
-  // 8a + b), so that the byte mux after it needs no compare.
-  logic [7:0] source_high [32];
-  logic [7:0] source_low [32];
-
-  always_comb begin
-    for (int s = 0; s < 32; s++) begin
-      source_high[s] = 8'd1 << source[s][5:3];
-      source_low[s] = 8'd1 << source[s][2:0];
-    end
-  end
-
   // stage 1 registers
   logic         select_valid;
   logic         select_slot;
@@ -184,8 +171,7 @@ module skew_crossbar
   logic [4:0]   select_first [2];
   logic [4:0]   select_chunk [2];
   logic [511:0] select_data;
-  logic [7:0]   select_high [32];
-  logic [7:0]   select_low [32];
+  logic [5:0]   select_source [32];
   logic [31:0]  select_source_valid;
 
   always_ff @(posedge clk) begin
@@ -209,10 +195,8 @@ module skew_crossbar
         select_first[h] <= first_elem[h][4:0];
         select_chunk[h] <= first_byte[h][9:5];
       end
-      for (int s = 0; s < 32; s++) begin
-        select_high[s] <= source_high[s];
-        select_low[s] <= source_low[s];
-      end
+      for (int s = 0; s < 32; s++)
+        select_source[s] <= source[s];
     end
   end
 
@@ -224,7 +208,7 @@ module skew_crossbar
     always_comb begin
       field_byte[s] = '0;
       for (int j = 0; j < 64; j++) begin
-        if (SOURCES[j] && select_high[s][j / 8] && select_low[s][j % 8])
+        if (SOURCES[j] && select_source[s] == 6'(j))
           field_byte[s] = field_byte[s] | select_data[8*j +: 8];
       end
     end
