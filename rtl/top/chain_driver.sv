@@ -93,7 +93,6 @@ module chain_driver
   logic [1:0]                          line_last_piece;
   logic [1:0]                          last_piece;
   logic                                final_piece;
-  logic [LINE_BITS-1:0]                bus_shifted;
   logic [63:0]                         bus_load;
   logic                                first_send;
   logic                                slot_free;
@@ -177,19 +176,19 @@ module chain_driver
 
   // Bytes are loaded one by one, so that a strided load can collect its segments
   // here between sends. Later pieces shift the register itself, because a
-  // strided line exists nowhere else. Bytes past a piece are left as they are.
-  always_comb begin
-    if ((LANES < 4) && (line_piece == 2'd2)) begin
-      bus_shifted = {{(LINE_BITS/4){1'b0}}, bus_data[LINE_BITS-1:LINE_BITS/4]};
-    end else begin
-      bus_shifted = {{(LINE_BITS/2){1'b0}}, bus_data[LINE_BITS-1:LINE_BITS/2]};
-    end
-    bus_load = (send || line_collect) ? line_load : 64'd0;
-  end
+  // strided line exists nowhere else. A half moves the upper 32 bytes down.
+  // Quarters 1 and 3 move bytes 16 to 31 down and quarter 2 moves the upper
+  // half, so that only bytes 0 to 15 have a third source. Bytes past a piece
+  // are left as they are.
+  assign bus_load = (send || line_collect) ? line_load : 64'd0;
 
   always_ff @(posedge clk) begin
     if (send && (piece != 2'd0)) begin
-      bus_data <= bus_shifted;
+      if ((LANES < 4) && (line_piece == 2'd2) && piece[0]) begin
+        bus_data[LINE_BITS/4-1:0] <= bus_data[LINE_BITS/2-1:LINE_BITS/4];
+      end else begin
+        bus_data[LINE_BITS/2-1:0] <= bus_data[LINE_BITS-1:LINE_BITS/2];
+      end
     end else begin
       for (int j = 0; j < 64; j++) begin
         if (bus_load[j]) begin
