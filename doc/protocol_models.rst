@@ -105,8 +105,14 @@ it the harder case for the marker rule. The findings below therefore hold for
 the RTL.
 
 The head read stalls only when the head entry is not valid, when a first line
-finds its slot busy, or during the ``FLUSH_GAP`` idle cycles after a load that
-ends inside a chunk. The line bus has no back-pressure. A partition takes a
+finds its slot busy, during the ``FLUSH_GAP`` idle cycles after a load that
+ends inside a chunk, or while the chain register still sends pieces of its
+line. The constant ``PIECES`` sets how many pieces every line takes. In the
+RTL the aligner holds a line until its last piece has gone, which backs up
+into the beat register and the head read, so the model's head waits in the
+same way. Only a line's first piece can take a slot, and only the load's last
+piece counts as its last line for the marker and starts the flush gap. The
+line bus has no back-pressure. A partition takes a
 line or marker from its own line register. Its drain sequencer starts a slot
 once the marker has been latched and the flush after the slot's last line is
 over, makes one bank read a cycle, loads the write register on the edge after
@@ -116,7 +122,10 @@ have reported.
 
 Sizes: 4 reorder entries and credits, a command queue of 1, 2 partitions,
 loads of 1 or 2 beats, a fault latency of 3 cycles, a marker wait of 5 cycles
-and a ``FLUSH_GAP`` of 3.
+and a ``FLUSH_GAP`` of 3. ``make model`` runs it with one piece a line (the
+loads that a partition takes in one cycle a line) and again with two (the
+half lines). Quarter lines (four pieces) are not run, which keeps the
+model's time down. They hold the head two cycles longer than halves do.
 
 Checks
 ------
@@ -183,12 +192,17 @@ Each model was built with ``rumur --threads 1 --pack-state off`` and
    * - protocol_messages
      - 8,209,657
      - 36,778,861
-     - 225
+     - 216
      - no error
-   * - reorder_pipeline
+   * - reorder_pipeline, one piece a line
      - 2,121,776
      - 5,270,000
-     - 187
+     - 186
+     - no error
+   * - reorder_pipeline, two pieces a line
+     - 2,211,616
+     - 5,343,392
+     - 204
      - no error
 
 ``make model`` also builds four variants, each with one rule broken, and

@@ -9,7 +9,7 @@ MODEL_CFLAGS := -O2 -mcx16
 MODELS := protocol_messages reorder_pipeline
 
 .PHONY: model model-tool
-model: $(MODELS:%=$(MODEL_DIR)/%.pass) $(MODEL_DIR)/variants.pass
+model: $(MODELS:%=$(MODEL_DIR)/%.pass) $(MODEL_DIR)/cases.pass $(MODEL_DIR)/variants.pass
 
 model-tool:
 	@command -v $(RUMUR) >/dev/null || { apt-get update && apt-get install -y rumur; }
@@ -26,6 +26,26 @@ $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%
 	timeout $(MODEL_TIMEOUT) $< > $(MODEL_DIR)/$*.log 2>&1 || { tail -n 60 $(MODEL_DIR)/$*.log; exit 1; }
 	grep -q "No error found" $(MODEL_DIR)/$*.log
 	grep -E "states, .* rules fired" $(MODEL_DIR)/$*.log
+	touch $@
+
+# The pipeline model runs a second time with every line sent as two pieces,
+# as the line bus does for loads that a partition cannot take in one cycle.
+CASES := reorder_pipeline:PIECES:1:2
+
+$(MODEL_DIR)/cases.pass: $(MODELS:%=model/%.m) | model-tool
+	mkdir -p $(MODEL_DIR)
+	set -e; for c in $(CASES); do \
+	  model=$${c%%:*}; rest=$${c#*:}; name=$${rest%%:*}; rest=$${rest#*:}; \
+	  old=$${rest%%:*}; new=$${rest#*:}; \
+	  base=$(MODEL_DIR)/$$model-$$name-$$new; \
+	  sed -e "s/^  $$name : $$old;/  $$name : $$new;/" model/$$model.m > $$base.m; \
+	  grep -q "^  $$name : $$new;" $$base.m; \
+	  $(RUMUR) $(RUMUR_FLAGS) --output $$base.c $$base.m; \
+	  cc $(MODEL_CFLAGS) -o $$base $$base.c -lpthread; \
+	  timeout $(MODEL_TIMEOUT) $$base > $$base.log 2>&1 || { tail -n 60 $$base.log; exit 1; }; \
+	  grep -q "No error found" $$base.log; \
+	  grep -E "states, .* rules fired" $$base.log; \
+	done
 	touch $@
 
 # Each variant breaks one rule and must fail with its own message, so

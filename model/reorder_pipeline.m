@@ -9,6 +9,7 @@ const
   FAULT_LATENCY : 3;
   MARKER_QUIET : 5;
   FLUSH_GAP : 3;
+  PIECES : 1;
 
 
 type
@@ -23,6 +24,7 @@ type
   command_count_t : 0..COMMANDS;
   quiet_t : 0..MARKER_QUIET;
   stage_t : 0..FAULT_LATENCY-1;
+  piece_t : 0..PIECES-1;
 
   beat_r : record
     valid : boolean;
@@ -65,6 +67,8 @@ type
     last : boolean;
     first : boolean;
     partial : boolean;
+    left : piece_t;
+    end_line : boolean;
     mark_valid : boolean;
     mark_slot : slot_t;
     mark_label : label_t;
@@ -310,7 +314,9 @@ begin
         end;
       end;
       assert m.beat = ps.lines "line out of stream order";
-      ps.lines := ps.lines + 1;
+      if m.left = 0 then
+        ps.lines := ps.lines + 1;
+      end;
       ps.last := m.last;
       if m.last & m.partial then
         flush[p][m.slot] := FLUSH_GAP;
@@ -444,7 +450,9 @@ ruleset arrive : 0..ENTRIES; send : boolean; fault : boolean; command : 0..MAX_B
     read := false;
     old_head := head;
     empty_bus(new_read);
-    if rob[head].valid then
+    if read_q.line_valid & read_q.left > 0 then
+      -- the chain sends the line's next piece, and the head waits
+    elsif rob[head].valid then
       i := owner_entry(head);
       if i = COMMANDS then
         error "valid head beat of no queued load";
@@ -488,9 +496,22 @@ ruleset arrive : 0..ENTRIES; send : boolean; fault : boolean; command : 0..MAX_B
       chain_q.mark_length := marker.mark_length;
     end;
 
-    -- head read
+    -- head read, or the next piece of the line in the chain register
     if gap > 0 & !read then
       gap := gap - 1;
+    end;
+    if read_q.line_valid & read_q.left > 0 then
+      new_read := read_q;
+      new_read.mark_valid := false;
+      undefine new_read.mark_slot;
+      undefine new_read.mark_label;
+      undefine new_read.mark_length;
+      new_read.first := false;
+      new_read.left := read_q.left - 1;
+      new_read.last := read_q.end_line & new_read.left = 0;
+      if new_read.last & read_q.partial then
+        gap := FLUSH_GAP;
+      end;
     end;
     if read then
       assert rob[head].label = queue[0].label "head beat of the wrong load";
@@ -499,7 +520,9 @@ ruleset arrive : 0..ENTRIES; send : boolean; fault : boolean; command : 0..MAX_B
       new_read.label := queue[0].label;
       new_read.beat := queue[0].read;
       new_read.first := queue[0].read = 0;
-      new_read.last := queue[0].read + 1 = queue[0].beats;
+      new_read.end_line := queue[0].read + 1 = queue[0].beats;
+      new_read.left := PIECES - 1;
+      new_read.last := new_read.end_line & new_read.left = 0;
       new_read.partial := queue[0].partial;
       if new_read.first then
         new_read.slot := next_slot;
@@ -514,10 +537,10 @@ ruleset arrive : 0..ENTRIES; send : boolean; fault : boolean; command : 0..MAX_B
       if s != 2 then
         slots[s].load.read := queue[0].read;
       end;
-      if new_read.last then
-        if queue[0].partial then
-          gap := FLUSH_GAP;
-        end;
+      if new_read.last & queue[0].partial then
+        gap := FLUSH_GAP;
+      end;
+      if new_read.end_line then
         -- load state moves from the queue to its slot
         if s != 2 then
           slots[s].load := queue[0];
