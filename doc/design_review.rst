@@ -108,8 +108,8 @@ Testbench runs and cases are named as the testbench prints them, run first.
      - At 0.11 to 0.125 um2 an instance, 94 x 110 um partitions come out
        near 40%, and the height stack did not fit the die.
      - The outline follows from the trial synthesis, first estimated at
-       85 x 100 um partitions in a 425 x 108 um die, and now 92.9 x 107.5 um
-       partitions in a 457.2 x 115.8 um die (3.95:1).
+       85 x 100 um partitions in a 425 x 108 um die, and now 90.7 x 107.5 um
+       partitions in a 451.6 x 115.8 um die (3.90:1).
      - Trial synthesis areas in the specification, and the utilization
        check in CI
    * - R12
@@ -126,9 +126,10 @@ Testbench runs and cases are named as the testbench prints them, run first.
        count chosen on synthesis counts overshoots the placed target.
      - ``LANES`` is set on the trial's placed and repaired count, level by
        level.
-     - Trial placement cell counts in the specification's measured sizes.
-       Three lanes would change the write port and the line pacing, so
-       ``LANES`` stays 4.
+     - Lane trial: both values synthesized and placed at both levels
+       (specification, section Outline). Three lanes place 140,746 cells in
+       the block against 143,832, so ``LANES`` is 3. The half and quarter
+       pieces that three lanes need have not yet been through this review.
    * - S1
      - high
      - Load A (slot 0, eight 8-bit fields, vl 8) leaves partly filled

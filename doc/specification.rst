@@ -70,11 +70,12 @@ Lanes and line pacing
 ---------------------
 
 A partition has ``LANES`` 64-bit lanes on its intake side. ``LANES`` is a
-package parameter, and both 3 and 4 build. The lanes bound what the skew
-crossbar takes from one line: LANES x 8 bytes of the partition's own fields,
-and LANES x 4 bytes of each field when a load of five or more fields gives
-the partition two fields. Four lanes take 32 and 16 bytes, three lanes 24
-and 12.
+package parameter, and both 3 and 4 build. The package sets 3, which the lane
+trial in section Outline chose on the placed cell counts. The lanes bound
+what the skew crossbar takes from one line: LANES x 8 bytes of the
+partition's own fields, and LANES x 4 bytes of each field when a load of five
+or more fields gives the partition two fields. Four lanes take 32 and 16
+bytes, three lanes 24 and 12.
 
 A line that would give a partition more than that is sent in pieces, as
 half lines (32 bytes) or quarter lines (16 bytes). The piece size depends
@@ -166,6 +167,12 @@ that ends inside a line sends only the pieces up to its last stream byte.
      - 128
      - 16, 8 a field
 
+Back to back, such loads take their fill time with three lanes. With four
+lanes, one- and two-field loads fill in 32 cycles but follow each other
+every 40 and 41 cycles, because the slot of a load is free again only after
+its drain, its ``drain_done`` and its final report (run record *Lane
+trial*).
+
 The shares come from counting, for every partition and every phase of the
 line, the units of the partition's fields in a piece. A one-field line gives
 partition 0 all 64 bytes, which is more than two pieces of 24 can carry, so
@@ -174,13 +181,14 @@ line, and five fields give partition 0 up to 32 bytes of fields 0 and 4.
 Six and seven fields of 64-bit elements stay within 24 bytes a partition,
 but one field can have two elements (16 bytes) in a line, more than its 12,
 so those lines are halved too. Three, six and seven fields of narrower
-elements and every eight-field load fit in one cycle a line. With four lanes only the
-one-field line exceeds 32 bytes, and it goes as two halves.
+elements and every eight-field load fit in one cycle a line. With four lanes
+only the one-field line exceeds 32 bytes, and it goes as two halves.
 
-Pieces are halves and quarters, not thirds, for two reasons. The top makes
-every piece after the first by shifting its bus register down by a power of
-two, and a piece always starts at byte 0 of the bus, so the crossbar's
-sources for a one-field load stay within the first 16 bytes.
+Pieces are halves and quarters rather than pieces of 24 bytes. A line does
+not split into equal pieces of 24 bytes, so a partition could not tell a
+piece's length from the descriptor alone, and shifts by 24 and 48 bytes
+would give more bytes of the top's bus register a third source. Quarters
+cost a one-field load 64 cycles instead of 48.
 
 The drain does not narrow with the lanes. Every chunk of a register is one
 word from each of the four banks, because the bank mapping spreads a chunk's
@@ -345,11 +353,13 @@ valid, slot, vector length (11) and trap flag.
 
 A line that the pacing table splits goes out as consecutive pieces, one a
 cycle, each with the half flag set and the element index and phase of its
-own first unit. The first piece is the line itself, whose first P bytes
-form the piece. For each further piece the chain driver shifts its bus
-register down by P bytes, while the aligner holds the line until the last
-piece has gone. Bytes past the first P of a piece are not cleared, and the
-partitions ignore them. In our example every line fits, so each of the 128
+own first unit. The first piece is the line itself, whose first 32 or 16
+bytes form the piece. For each further piece the chain driver moves the piece's
+bytes down to byte 0 of its bus register, while the aligner holds the line
+until the last piece has gone. A half moves the upper 32 bytes down.
+Quarters 1 and 3 move bytes 16 to 31 down and quarter 2 moves the upper
+half. Bytes past the end of a piece are not cleared, and the partitions
+ignore them. In our example every line fits, so each of the 128
 lines takes one cycle.
 
 Skew crossbar and banks
@@ -362,9 +372,8 @@ fields has only field p in this partition, and its elements fill four words
 of eight bytes, at most LANES x 8 bytes of them. A load of five or more
 fields gives each of the two fields four words of four bytes, at most
 LANES x 4 bytes of them. The first stage works out the line byte of every
-slot and keeps it decoded as two one-hot groups of eight (byte 8a + b), so
-that the second stage picks each byte with one AND of two flops before the
-words turn to their banks. Field f of
+slot, and the second picks the bytes and turns the words to their banks.
+Field f of
 element e goes to bank (e + h) mod 4, with h = f div 4, at word address
 {slot, h, chunk}, where chunk = (e x eb) div 32. Inside the word, the element
 sits at byte ((e mod (32 / eb)) div 4) x eb. A drain read of one chunk thus
@@ -746,19 +755,18 @@ cells and macros over the core, and for the top over the column only,
 leaving out the partitions, the strip and the channels. The cell areas are
 the ones that each level's floorplan stage prints for its synthesized
 netlist once the scan flops have been swapped in. They come from the
-synthesis of the RTL at its freeze, whose netlists runs 06 (partition) and
-13 (top) of the *Runs* record placed.
+synthesis of the three-lane RTL in the lane trial (run record *Lane trial*).
 
-.. list-table:: Outline at the starting utilization, RTL freeze
+.. list-table:: Outline at the starting utilization, three lanes
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Partition (run 06)
-     - Top (run 13)
+     - Partition
+     - Top
    * - Cell area after synthesis and scan swap
-     - 3,266.3 um2
-     - 2,414.9 um2 (own cells)
+     - 3,164.0 um2
+     - 2,421.5 um2 (own cells)
    * - Macro area
      - 1,123.6 um2 (four banks)
      - 1,872.6 um2 (eight reorder slices)
@@ -766,35 +774,38 @@ synthesis of the RTL at its freeze, whose netlists runs 06 (partition) and
      - 46% over the core
      - 52% over the column
    * - Area at that utilization
-     - 9,543 um2
-     - 8,245 um2
+     - 9,321 um2
+     - 8,258 um2
    * - Height
      - 107.52 um (core 105.36 um)
      - 115.83 um (core 113.67 um)
    * - Width
-     - 92.88 um
-     - 460.67 um (column 72.58 um)
+     - 90.72 um
+     - 451.60 um (column 72.68 um)
    * - Die area
-     - 9,986 um2
-     - 53,360 um2 (0.053 mm2)
+     - 9,755 um2
+     - 52,310 um2 (0.052 mm2)
    * - Aspect ratio (width to height)
-     - 0.86:1
-     - 3.98:1
+     - 0.84:1
+     - 3.90:1
 
 The partition's width is its area at 46% over the core height, plus the
 two 1.08 um core margins, rounded up to a 0.432 um grid. That gives
-4,389.9 um2 / 0.46 / 105.36 um + 2.16 um = 92.74 um, so 92.88 um. The top's
+4,287.6 um2 / 0.46 / 105.36 um + 2.16 um = 90.63 um, so 90.72 um. The top's
 die height is the 6.144 um south strip, the partition's 107.52 um and a 2 um
 north margin, rounded up to whole rows of 0.27 um. Its column is
-4,287.5 um2 / 0.52 / 113.67 um = 72.54 um wide, 72.58 um on the site grid.
-The partitions follow at a pitch of 96.192 um (92.88 um and a 3 um channel
-on the top's 0.576 um grid, nine M7 strap pitches of 10.688 um) from
+4,294.1 um2 / 0.52 / 113.67 um = 72.65 um wide, 72.68 um on the site grid.
+The partitions follow at a pitch of 93.888 um (90.72 um and a 3 um channel
+on the top's 0.576 um grid, nine M7 strap pitches of 10.432 um) from
 x = 77.184 um, and with a 2 um margin at the east edge the die is
-460.67 um wide.
+451.60 um wide. The top's floorplan and grid stages give the same figures
+when they are run on an abstract of the placed three-lane partition.
 
-These die areas, rounded up to whole square microns, are the outline goal
-from RTL freeze on: at most 9,987 um2 for a partition and 53,360 um2 for the
+These die areas, rounded up to whole square microns, are the outline goal of
+the three-lane RTL: at most 9,755 um2 for a partition and 52,310 um2 for the
 top. The sign-off configuration of each level holds its die area to them.
+The limits keep the areas of the RTL freeze, 9,987 um2 and 53,360 um2 (a
+92.88 um partition in a 460.67 x 115.83 um die), as ceilings.
 
 We fixed the partition's height for the top's aspect ratio. The plan's
 first outline, from about 0.125 um2 an instance, had 85 x 100 um partitions
@@ -802,42 +813,79 @@ in a 425 x 108 um die (3.9:1). The synthesized partition came out with 34%
 more cells and 17% more cell area than the estimate of 22,000 instances and
 2,800 um2, two thirds of it in the skew crossbar. Its first floorplan,
 103.7 x 99.8 um at 46%, made the die about 508 x 108 um (4.7:1), too far
-from 4:1. A taller and narrower partition of the same area gives the 3.98:1
-above. The top before the beat register (run 07) had a column of 69.61 um
-and a die of 457.22 x 115.83 um (3.95:1).
+from 4:1. A taller and narrower partition of the same area gave 3.98:1 at
+the freeze, and the three-lane partition is 2.16 um narrower still.
 
-.. list-table:: Measured sizes (synthesis and placement of the frozen RTL, runs 06 and 13)
+.. list-table:: Measured sizes of the lane trial (same synthesis and placement flow for both values)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 36 16 16 16 16
 
    * - Figure
-     - Partition
-     - Top
+     - Partition, 3 lanes
+     - Partition, 4 lanes
+     - Top, 3 lanes
+     - Top, 4 lanes
    * - Instances after synthesis
-     - 29,420
-     - 18,488 (own cells, 3,318 of them flops, partitions as black boxes)
-   * - Cell area after global placement
-     - 3,345 um2
-     - 2,435 um2
+     - 28,371
+     - 29,132
+     - 18,522
+     - 18,308
+   * - Cell area after synthesis and scan swap
+     - 3,164.0 um2
+     - 3,259.2 um2
+     - 2,421.5 um2
+     - 2,404.1 um2
    * - Instances after placement and repair (port buffers included)
-     - 31,608
-     - 19,414 (19,321 in the column)
+     - 30,375
+     - 31,116
+     - 19,246 (19,138 in the column)
+     - 19,368 (19,258 in the column)
    * - Utilization at the start and placed
-     - 46.0%, 49.0%
-     - 52.0%, 53.7% (column)
+     - 46.0%, 48.9%
+     - 46.0%, 48.7%
+     - 52.0%, 53.4% (column)
+     - 52.0%, 53.9% (column)
    * - SLVT share after synthesis
-     - 11.3%
-     - 12.6%
+     - 10.4%
+     - 12.1%
+     - 15.5%
+     - 4.8%
    * - Scan chains (flops, from the stitch stage)
+     - 843, 3 x 844
      - 4 x 846
-     - core 4 x 805, fabric 94
-   * - ``LANES``
-     - 4
+     - core 2 x 807 and 2 x 808, fabric 94
+     - core 2 x 807 and 2 x 808, fabric 94
+   * - Block after placement (four partitions and the top)
+     - 140,746
      -
+     -
+     -
+
+The four-lane block places 143,832 cells, so ``LANES`` is 3 in the package,
+the value nearer the plan's 102,000. The top's figures come from a placement
+on the routed four-lane partition's views, whose ports are the same, and
+the four-lane figures from the same RTL with ``LANES`` = 4. The four-lane
+partition keeps the 92.88 um outline of the freeze.
+
+The three-lane block is still 38% over the plan's 102,000 placed cells, and
+we correct the planned size to about 141,000: 30,400 a partition and 19,300
+for the top. The plan's estimate of 22,000 a partition assumed that three
+lanes would shrink the crossbar by a quarter. They do not, because its slots
+are bank words, and a bank word must take eight bytes of one 64-bit element
+whatever the lane count. Three lanes only drop the line bytes that each slot
+can select (from 975 to 865 byte-mux sources over the 32 slots, counted from
+the crossbar's source masks), which is 761 cells at
+synthesis and 741 placed. The lanes do not touch the rest of the partition:
+the line register and the crossbar's copy of the line, the combiner's eight
+words and four pending entries, the drain, the de-skew and the write port.
+The top's 14,000 did not count the 512-bit beat register ahead of
+the aligner, and its 64-byte rotator maps to more, smaller cells than the
+estimate assumed.
 
 The top's chains hold 515 flops more than before the beat register (3,314
 against 2,799 in run 07): the 512-bit beat register, the valid bit of the
-macros' output and the two slots' drained flags.
+macros' output and the two slots' drained flags. The pieces of the line bus
+add ten more (3,324).
 
 Partition floorplan
 -------------------
@@ -883,8 +931,8 @@ Top floorplan
 
 In the column, the ``rsp_`` and ``cmd_`` pins sit on the south edge directly
 under their input registers, with the ``vl_*`` pins beside them. These
-585 pins are spread over the M5 and M7 tracks under the column's 72.6 um
-(1,512 and 1,134 tracks), so they take about a quarter of them. The aligner
+585 pins are spread over the M5 and M7 tracks under the column's 72.7 um
+(1,514 and 1,135 tracks), so they take about a quarter of them. The aligner
 and the chain driver sit in the column's southeast, at the height of
 partition 0's line pins, with no macro between them and the partition. The
 eight reorder macros stand above them in two rows of four, paired so that
@@ -959,7 +1007,7 @@ which the clock budget allows, and about 10 ps to the 3 um channel. We give
 each side 40% of the period (364 ps) and set the outside budget of both line
 ports to the rest of the period, 545 ps. After the uncertainty each side then
 has 337 ps inside, and the two sides, the channel and the skew take 784 ps of
-the 882. Either side can carry the line across the partition's 92.9 um in that
+the 882. Either side can carry the line across the partition's 90.7 um in that
 time.
 
 .. list-table::
@@ -1025,11 +1073,11 @@ cross its M6 straps. The bump pitch is an assumption for chip integration to
 confirm.
 
 The top's M7 straps sit at the same place over every partition. Their pitch
-is the partition pitch over nine, 96.192 um / 9 = 10.688 um, which is the
+is the partition pitch over nine, 93.888 um / 9 = 10.432 um, which is the
 whole fraction of it nearest to the 10.8 um pitch of the M8 and M9 straps.
 Measured from each partition's origin, the VSS strap centres are at
-3.224 um and the VDD strap centres at 3.896 um, then every 10.688 um, nine
-of each over the partition's 92.88 um. The partition's sign-off
+3.224 um and the VDD strap centres at 3.896 um, then every 10.432 um, nine
+of each over the partition's 90.72 um. The partition's sign-off
 configuration puts its feed points where these straps cross the partition's
 M6 straps of the same rail, 9 x 20 = 180 points a rail.
 

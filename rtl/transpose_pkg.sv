@@ -24,7 +24,7 @@ package transpose_pkg;
 
   // partitions, lanes and banks
   localparam int PARTITIONS = 4;
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int BANKS = 4;
   localparam int SLOTS = 2;
   localparam int BANK_WORDS = 128;
