@@ -121,8 +121,14 @@ reason = "the only writable fields are CTRL[1:0] and IRQ[0]"
 
 # Feed points on the M9 straps under the bumps: one 16 um pad for each rail
 # every 50 um, VDD and VSS in a checkerboard of two rows 50 um apart, centred
-# on the die's height
+# on the die's height. Only straps inside the 451.60 um die are fed, so the
+# pad at x = 450 um feeds one VSS strap.
 [power]
 sources.VDD = [["M9", 26.680, 32.915], ["M9", 69.880, 32.915], ["M9", 80.680, 32.915], ["M9", 123.880, 32.915], ["M9", 167.080, 32.915], ["M9", 177.880, 32.915], ["M9", 221.080, 32.915], ["M9", 231.880, 32.915], ["M9", 275.080, 32.915], ["M9", 318.280, 32.915], ["M9", 329.080, 32.915], ["M9", 372.280, 32.915], ["M9", 426.280, 32.915], ["M9", 48.280, 82.915], ["M9", 102.280, 82.915], ["M9", 145.480, 82.915], ["M9", 156.280, 82.915], ["M9", 199.480, 82.915], ["M9", 242.680, 82.915], ["M9", 253.480, 82.915], ["M9", 296.680, 82.915], ["M9", 307.480, 82.915], ["M9", 350.680, 82.915], ["M9", 393.880, 82.915], ["M9", 404.680, 82.915], ["M9", 447.880, 82.915]]
-sources.VSS = [["M9", 46.280, 32.915], ["M9", 57.080, 32.915], ["M9", 100.280, 32.915], ["M9", 143.480, 32.915], ["M9", 154.280, 32.915], ["M9", 197.480, 32.915], ["M9", 251.480, 32.915], ["M9", 294.680, 32.915], ["M9", 305.480, 32.915], ["M9", 348.680, 32.915], ["M9", 402.680, 32.915], ["M9", 445.880, 32.915], ["M9", 456.680, 32.915], ["M9", 24.680, 82.915], ["M9", 67.880, 82.915], ["M9", 78.680, 82.915], ["M9", 121.880, 82.915], ["M9", 132.680, 82.915], ["M9", 175.880, 82.915], ["M9", 219.080, 82.915], ["M9", 229.880, 82.915], ["M9", 273.080, 82.915], ["M9", 327.080, 82.915], ["M9", 370.280, 82.915], ["M9", 381.080, 82.915], ["M9", 424.280, 82.915]]
+sources.VSS = [["M9", 46.280, 32.915], ["M9", 57.080, 32.915], ["M9", 100.280, 32.915], ["M9", 143.480, 32.915], ["M9", 154.280, 32.915], ["M9", 197.480, 32.915], ["M9", 251.480, 32.915], ["M9", 294.680, 32.915], ["M9", 305.480, 32.915], ["M9", 348.680, 32.915], ["M9", 402.680, 32.915], ["M9", 445.880, 32.915], ["M9", 24.680, 82.915], ["M9", 67.880, 82.915], ["M9", 78.680, 82.915], ["M9", 121.880, 82.915], ["M9", 132.680, 82.915], ["M9", 175.880, 82.915], ["M9", 219.080, 82.915], ["M9", 229.880, 82.915], ["M9", 273.080, 82.915], ["M9", 327.080, 82.915], ["M9", 370.280, 82.915], ["M9", 381.080, 82.915], ["M9", 424.280, 82.915]]
 
+# outline of the three-lane RTL, the column at 52% and the partitions at 46%
+# (specification, section Outline: 451.60 x 115.83 um)
+[[goal]]
+figure = "die_area_um2"
+max = 52310

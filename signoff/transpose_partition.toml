@@ -125,9 +125,15 @@ reason = "the partition has no reset synchronizer, the only reader of test_mode"
 
 # Feed points where the top's M7 straps cross the partition's M6 straps. The
 # top puts its M7 straps at the same place over every partition, every
-# 10.688 um (the partition pitch of 96.192 um over nine), VSS centres
+# 10.432 um (the partition pitch of 93.888 um over nine), VSS centres
 # 3.224 um and VDD centres 3.896 um east of each partition's origin.
 [power]
-sources.VDD = [["M6", 3.896, 1.977], ["M6", 14.584, 1.977], ["M6", 25.272, 1.977], ["M6", 35.960, 1.977], ["M6", 46.648, 1.977], ["M6", 57.336, 1.977], ["M6", 68.024, 1.977], ["M6", 78.712, 1.977], ["M6", 89.400, 1.977], ["M6", 3.896, 7.377], ["M6", 14.584, 7.377], ["M6", 25.272, 7.377], ["M6", 35.960, 7.377], ["M6", 46.648, 7.377], ["M6", 57.336, 7.377], ["M6", 68.024, 7.377], ["M6", 78.712, 7.377], ["M6", 89.400, 7.377], ["M6", 3.896, 12.777], ["M6", 14.584, 12.777], ["M6", 25.272, 12.777], ["M6", 35.960, 12.777], ["M6", 46.648, 12.777], ["M6", 57.336, 12.777], ["M6", 68.024, 12.777], ["M6", 78.712, 12.777], ["M6", 89.400, 12.777], ["M6", 3.896, 18.177], ["M6", 14.584, 18.177], ["M6", 25.272, 18.177], ["M6", 35.960, 18.177], ["M6", 46.648, 18.177], ["M6", 57.336, 18.177], ["M6", 68.024, 18.177], ["M6", 78.712, 18.177], ["M6", 89.400, 18.177], ["M6", 3.896, 23.577], ["M6", 14.584, 23.577], ["M6", 25.272, 23.577], ["M6", 35.960, 23.577], ["M6", 46.648, 23.577], ["M6", 57.336, 23.577], ["M6", 68.024, 23.577], ["M6", 78.712, 23.577], ["M6", 89.400, 23.577], ["M6", 3.896, 28.977], ["M6", 14.584, 28.977], ["M6", 25.272, 28.977], ["M6", 35.960, 28.977], ["M6", 46.648, 28.977], ["M6", 57.336, 28.977], ["M6", 68.024, 28.977], ["M6", 78.712, 28.977], ["M6", 89.400, 28.977], ["M6", 3.896, 34.377], ["M6", 14.584, 34.377], ["M6", 25.272, 34.377], ["M6", 35.960, 34.377], ["M6", 46.648, 34.377], ["M6", 57.336, 34.377], ["M6", 68.024, 34.377], ["M6", 78.712, 34.377], ["M6", 89.400, 34.377], ["M6", 3.896, 39.777], ["M6", 14.584, 39.777], ["M6", 25.272, 39.777], ["M6", 35.960, 39.777], ["M6", 46.648, 39.777], ["M6", 57.336, 39.777], ["M6", 68.024, 39.777], ["M6", 78.712, 39.777], ["M6", 89.400, 39.777], ["M6", 3.896, 45.177], ["M6", 14.584, 45.177], ["M6", 25.272, 45.177], ["M6", 35.960, 45.177], ["M6", 46.648, 45.177], ["M6", 57.336, 45.177], ["M6", 68.024, 45.177], ["M6", 78.712, 45.177], ["M6", 89.400, 45.177], ["M6", 3.896, 50.577], ["M6", 14.584, 50.577], ["M6", 25.272, 50.577], ["M6", 35.960, 50.577], ["M6", 46.648, 50.577], ["M6", 57.336, 50.577], ["M6", 68.024, 50.577], ["M6", 78.712, 50.577], ["M6", 89.400, 50.577], ["M6", 3.896, 55.977], ["M6", 14.584, 55.977], ["M6", 25.272, 55.977], ["M6", 35.960, 55.977], ["M6", 46.648, 55.977], ["M6", 57.336, 55.977], ["M6", 68.024, 55.977], ["M6", 78.712, 55.977], ["M6", 89.400, 55.977], ["M6", 3.896, 61.377], ["M6", 14.584, 61.377], ["M6", 25.272, 61.377], ["M6", 35.960, 61.377], ["M6", 46.648, 61.377], ["M6", 57.336, 61.377], ["M6", 68.024, 61.377], ["M6", 78.712, 61.377], ["M6", 89.400, 61.377], ["M6", 3.896, 66.777], ["M6", 14.584, 66.777], ["M6", 25.272, 66.777], ["M6", 35.960, 66.777], ["M6", 46.648, 66.777], ["M6", 57.336, 66.777], ["M6", 68.024, 66.777], ["M6", 78.712, 66.777], ["M6", 89.400, 66.777], ["M6", 3.896, 72.177], ["M6", 14.584, 72.177], ["M6", 25.272, 72.177], ["M6", 35.960, 72.177], ["M6", 46.648, 72.177], ["M6", 57.336, 72.177], ["M6", 68.024, 72.177], ["M6", 78.712, 72.177], ["M6", 89.400, 72.177], ["M6", 3.896, 77.577], ["M6", 14.584, 77.577], ["M6", 25.272, 77.577], ["M6", 35.960, 77.577], ["M6", 46.648, 77.577], ["M6", 57.336, 77.577], ["M6", 68.024, 77.577], ["M6", 78.712, 77.577], ["M6", 89.400, 77.577], ["M6", 3.896, 82.977], ["M6", 14.584, 82.977], ["M6", 25.272, 82.977], ["M6", 35.960, 82.977], ["M6", 46.648, 82.977], ["M6", 57.336, 82.977], ["M6", 68.024, 82.977], ["M6", 78.712, 82.977], ["M6", 89.400, 82.977], ["M6", 3.896, 88.377], ["M6", 14.584, 88.377], ["M6", 25.272, 88.377], ["M6", 35.960, 88.377], ["M6", 46.648, 88.377], ["M6", 57.336, 88.377], ["M6", 68.024, 88.377], ["M6", 78.712, 88.377], ["M6", 89.400, 88.377], ["M6", 3.896, 93.777], ["M6", 14.584, 93.777], ["M6", 25.272, 93.777], ["M6", 35.960, 93.777], ["M6", 46.648, 93.777], ["M6", 57.336, 93.777], ["M6", 68.024, 93.777], ["M6", 78.712, 93.777], ["M6", 89.400, 93.777], ["M6", 3.896, 99.177], ["M6", 14.584, 99.177], ["M6", 25.272, 99.177], ["M6", 35.960, 99.177], ["M6", 46.648, 99.177], ["M6", 57.336, 99.177], ["M6", 68.024, 99.177], ["M6", 78.712, 99.177], ["M6", 89.400, 99.177], ["M6", 3.896, 104.577], ["M6", 14.584, 104.577], ["M6", 25.272, 104.577], ["M6", 35.960, 104.577], ["M6", 46.648, 104.577], ["M6", 57.336, 104.577], ["M6", 68.024, 104.577], ["M6", 78.712, 104.577], ["M6", 89.400, 104.577]]
-sources.VSS = [["M6", 3.224, 1.593], ["M6", 13.912, 1.593], ["M6", 24.600, 1.593], ["M6", 35.288, 1.593], ["M6", 45.976, 1.593], ["M6", 56.664, 1.593], ["M6", 67.352, 1.593], ["M6", 78.040, 1.593], ["M6", 88.728, 1.593], ["M6", 3.224, 6.993], ["M6", 13.912, 6.993], ["M6", 24.600, 6.993], ["M6", 35.288, 6.993], ["M6", 45.976, 6.993], ["M6", 56.664, 6.993], ["M6", 67.352, 6.993], ["M6", 78.040, 6.993], ["M6", 88.728, 6.993], ["M6", 3.224, 12.393], ["M6", 13.912, 12.393], ["M6", 24.600, 12.393], ["M6", 35.288, 12.393], ["M6", 45.976, 12.393], ["M6", 56.664, 12.393], ["M6", 67.352, 12.393], ["M6", 78.040, 12.393], ["M6", 88.728, 12.393], ["M6", 3.224, 17.793], ["M6", 13.912, 17.793], ["M6", 24.600, 17.793], ["M6", 35.288, 17.793], ["M6", 45.976, 17.793], ["M6", 56.664, 17.793], ["M6", 67.352, 17.793], ["M6", 78.040, 17.793], ["M6", 88.728, 17.793], ["M6", 3.224, 23.193], ["M6", 13.912, 23.193], ["M6", 24.600, 23.193], ["M6", 35.288, 23.193], ["M6", 45.976, 23.193], ["M6", 56.664, 23.193], ["M6", 67.352, 23.193], ["M6", 78.040, 23.193], ["M6", 88.728, 23.193], ["M6", 3.224, 28.593], ["M6", 13.912, 28.593], ["M6", 24.600, 28.593], ["M6", 35.288, 28.593], ["M6", 45.976, 28.593], ["M6", 56.664, 28.593], ["M6", 67.352, 28.593], ["M6", 78.040, 28.593], ["M6", 88.728, 28.593], ["M6", 3.224, 33.993], ["M6", 13.912, 33.993], ["M6", 24.600, 33.993], ["M6", 35.288, 33.993], ["M6", 45.976, 33.993], ["M6", 56.664, 33.993], ["M6", 67.352, 33.993], ["M6", 78.040, 33.993], ["M6", 88.728, 33.993], ["M6", 3.224, 39.393], ["M6", 13.912, 39.393], ["M6", 24.600, 39.393], ["M6", 35.288, 39.393], ["M6", 45.976, 39.393], ["M6", 56.664, 39.393], ["M6", 67.352, 39.393], ["M6", 78.040, 39.393], ["M6", 88.728, 39.393], ["M6", 3.224, 44.793], ["M6", 13.912, 44.793], ["M6", 24.600, 44.793], ["M6", 35.288, 44.793], ["M6", 45.976, 44.793], ["M6", 56.664, 44.793], ["M6", 67.352, 44.793], ["M6", 78.040, 44.793], ["M6", 88.728, 44.793], ["M6", 3.224, 50.193], ["M6", 13.912, 50.193], ["M6", 24.600, 50.193], ["M6", 35.288, 50.193], ["M6", 45.976, 50.193], ["M6", 56.664, 50.193], ["M6", 67.352, 50.193], ["M6", 78.040, 50.193], ["M6", 88.728, 50.193], ["M6", 3.224, 55.593], ["M6", 13.912, 55.593], ["M6", 24.600, 55.593], ["M6", 35.288, 55.593], ["M6", 45.976, 55.593], ["M6", 56.664, 55.593], ["M6", 67.352, 55.593], ["M6", 78.040, 55.593], ["M6", 88.728, 55.593], ["M6", 3.224, 60.993], ["M6", 13.912, 60.993], ["M6", 24.600, 60.993], ["M6", 35.288, 60.993], ["M6", 45.976, 60.993], ["M6", 56.664, 60.993], ["M6", 67.352, 60.993], ["M6", 78.040, 60.993], ["M6", 88.728, 60.993], ["M6", 3.224, 66.393], ["M6", 13.912, 66.393], ["M6", 24.600, 66.393], ["M6", 35.288, 66.393], ["M6", 45.976, 66.393], ["M6", 56.664, 66.393], ["M6", 67.352, 66.393], ["M6", 78.040, 66.393], ["M6", 88.728, 66.393], ["M6", 3.224, 71.793], ["M6", 13.912, 71.793], ["M6", 24.600, 71.793], ["M6", 35.288, 71.793], ["M6", 45.976, 71.793], ["M6", 56.664, 71.793], ["M6", 67.352, 71.793], ["M6", 78.040, 71.793], ["M6", 88.728, 71.793], ["M6", 3.224, 77.193], ["M6", 13.912, 77.193], ["M6", 24.600, 77.193], ["M6", 35.288, 77.193], ["M6", 45.976, 77.193], ["M6", 56.664, 77.193], ["M6", 67.352, 77.193], ["M6", 78.040, 77.193], ["M6", 88.728, 77.193], ["M6", 3.224, 82.593], ["M6", 13.912, 82.593], ["M6", 24.600, 82.593], ["M6", 35.288, 82.593], ["M6", 45.976, 82.593], ["M6", 56.664, 82.593], ["M6", 67.352, 82.593], ["M6", 78.040, 82.593], ["M6", 88.728, 82.593], ["M6", 3.224, 87.993], ["M6", 13.912, 87.993], ["M6", 24.600, 87.993], ["M6", 35.288, 87.993], ["M6", 45.976, 87.993], ["M6", 56.664, 87.993], ["M6", 67.352, 87.993], ["M6", 78.040, 87.993], ["M6", 88.728, 87.993], ["M6", 3.224, 93.393], ["M6", 13.912, 93.393], ["M6", 24.600, 93.393], ["M6", 35.288, 93.393], ["M6", 45.976, 93.393], ["M6", 56.664, 93.393], ["M6", 67.352, 93.393], ["M6", 78.040, 93.393], ["M6", 88.728, 93.393], ["M6", 3.224, 98.793], ["M6", 13.912, 98.793], ["M6", 24.600, 98.793], ["M6", 35.288, 98.793], ["M6", 45.976, 98.793], ["M6", 56.664, 98.793], ["M6", 67.352, 98.793], ["M6", 78.040, 98.793], ["M6", 88.728, 98.793], ["M6", 3.224, 104.193], ["M6", 13.912, 104.193], ["M6", 24.600, 104.193], ["M6", 35.288, 104.193], ["M6", 45.976, 104.193], ["M6", 56.664, 104.193], ["M6", 67.352, 104.193], ["M6", 78.040, 104.193], ["M6", 88.728, 104.193]]
+sources.VDD = [["M6", 3.896, 1.977], ["M6", 14.328, 1.977], ["M6", 24.760, 1.977], ["M6", 35.192, 1.977], ["M6", 45.624, 1.977], ["M6", 56.056, 1.977], ["M6", 66.488, 1.977], ["M6", 76.920, 1.977], ["M6", 87.352, 1.977], ["M6", 3.896, 7.377], ["M6", 14.328, 7.377], ["M6", 24.760, 7.377], ["M6", 35.192, 7.377], ["M6", 45.624, 7.377], ["M6", 56.056, 7.377], ["M6", 66.488, 7.377], ["M6", 76.920, 7.377], ["M6", 87.352, 7.377], ["M6", 3.896, 12.777], ["M6", 14.328, 12.777], ["M6", 24.760, 12.777], ["M6", 35.192, 12.777], ["M6", 45.624, 12.777], ["M6", 56.056, 12.777], ["M6", 66.488, 12.777], ["M6", 76.920, 12.777], ["M6", 87.352, 12.777], ["M6", 3.896, 18.177], ["M6", 14.328, 18.177], ["M6", 24.760, 18.177], ["M6", 35.192, 18.177], ["M6", 45.624, 18.177], ["M6", 56.056, 18.177], ["M6", 66.488, 18.177], ["M6", 76.920, 18.177], ["M6", 87.352, 18.177], ["M6", 3.896, 23.577], ["M6", 14.328, 23.577], ["M6", 24.760, 23.577], ["M6", 35.192, 23.577], ["M6", 45.624, 23.577], ["M6", 56.056, 23.577], ["M6", 66.488, 23.577], ["M6", 76.920, 23.577], ["M6", 87.352, 23.577], ["M6", 3.896, 28.977], ["M6", 14.328, 28.977], ["M6", 24.760, 28.977], ["M6", 35.192, 28.977], ["M6", 45.624, 28.977], ["M6", 56.056, 28.977], ["M6", 66.488, 28.977], ["M6", 76.920, 28.977], ["M6", 87.352, 28.977], ["M6", 3.896, 34.377], ["M6", 14.328, 34.377], ["M6", 24.760, 34.377], ["M6", 35.192, 34.377], ["M6", 45.624, 34.377], ["M6", 56.056, 34.377], ["M6", 66.488, 34.377], ["M6", 76.920, 34.377], ["M6", 87.352, 34.377], ["M6", 3.896, 39.777], ["M6", 14.328, 39.777], ["M6", 24.760, 39.777], ["M6", 35.192, 39.777], ["M6", 45.624, 39.777], ["M6", 56.056, 39.777], ["M6", 66.488, 39.777], ["M6", 76.920, 39.777], ["M6", 87.352, 39.777], ["M6", 3.896, 45.177], ["M6", 14.328, 45.177], ["M6", 24.760, 45.177], ["M6", 35.192, 45.177], ["M6", 45.624, 45.177], ["M6", 56.056, 45.177], ["M6", 66.488, 45.177], ["M6", 76.920, 45.177], ["M6", 87.352, 45.177], ["M6", 3.896, 50.577], ["M6", 14.328, 50.577], ["M6", 24.760, 50.577], ["M6", 35.192, 50.577], ["M6", 45.624, 50.577], ["M6", 56.056, 50.577], ["M6", 66.488, 50.577], ["M6", 76.920, 50.577], ["M6", 87.352, 50.577], ["M6", 3.896, 55.977], ["M6", 14.328, 55.977], ["M6", 24.760, 55.977], ["M6", 35.192, 55.977], ["M6", 45.624, 55.977], ["M6", 56.056, 55.977], ["M6", 66.488, 55.977], ["M6", 76.920, 55.977], ["M6", 87.352, 55.977], ["M6", 3.896, 61.377], ["M6", 14.328, 61.377], ["M6", 24.760, 61.377], ["M6", 35.192, 61.377], ["M6", 45.624, 61.377], ["M6", 56.056, 61.377], ["M6", 66.488, 61.377], ["M6", 76.920, 61.377], ["M6", 87.352, 61.377], ["M6", 3.896, 66.777], ["M6", 14.328, 66.777], ["M6", 24.760, 66.777], ["M6", 35.192, 66.777], ["M6", 45.624, 66.777], ["M6", 56.056, 66.777], ["M6", 66.488, 66.777], ["M6", 76.920, 66.777], ["M6", 87.352, 66.777], ["M6", 3.896, 72.177], ["M6", 14.328, 72.177], ["M6", 24.760, 72.177], ["M6", 35.192, 72.177], ["M6", 45.624, 72.177], ["M6", 56.056, 72.177], ["M6", 66.488, 72.177], ["M6", 76.920, 72.177], ["M6", 87.352, 72.177], ["M6", 3.896, 77.577], ["M6", 14.328, 77.577], ["M6", 24.760, 77.577], ["M6", 35.192, 77.577], ["M6", 45.624, 77.577], ["M6", 56.056, 77.577], ["M6", 66.488, 77.577], ["M6", 76.920, 77.577], ["M6", 87.352, 77.577], ["M6", 3.896, 82.977], ["M6", 14.328, 82.977], ["M6", 24.760, 82.977], ["M6", 35.192, 82.977], ["M6", 45.624, 82.977], ["M6", 56.056, 82.977], ["M6", 66.488, 82.977], ["M6", 76.920, 82.977], ["M6", 87.352, 82.977], ["M6", 3.896, 88.377], ["M6", 14.328, 88.377], ["M6", 24.760, 88.377], ["M6", 35.192, 88.377], ["M6", 45.624, 88.377], ["M6", 56.056, 88.377], ["M6", 66.488, 88.377], ["M6", 76.920, 88.377], ["M6", 87.352, 88.377], ["M6", 3.896, 93.777], ["M6", 14.328, 93.777], ["M6", 24.760, 93.777], ["M6", 35.192, 93.777], ["M6", 45.624, 93.777], ["M6", 56.056, 93.777], ["M6", 66.488, 93.777], ["M6", 76.920, 93.777], ["M6", 87.352, 93.777], ["M6", 3.896, 99.177], ["M6", 14.328, 99.177], ["M6", 24.760, 99.177], ["M6", 35.192, 99.177], ["M6", 45.624, 99.177], ["M6", 56.056, 99.177], ["M6", 66.488, 99.177], ["M6", 76.920, 99.177], ["M6", 87.352, 99.177], ["M6", 3.896, 104.577], ["M6", 14.328, 104.577], ["M6", 24.760, 104.577], ["M6", 35.192, 104.577], ["M6", 45.624, 104.577], ["M6", 56.056, 104.577], ["M6", 66.488, 104.577], ["M6", 76.920, 104.577], ["M6", 87.352, 104.577]]
+sources.VSS = [["M6", 3.224, 1.593], ["M6", 13.656, 1.593], ["M6", 24.088, 1.593], ["M6", 34.520, 1.593], ["M6", 44.952, 1.593], ["M6", 55.384, 1.593], ["M6", 65.816, 1.593], ["M6", 76.248, 1.593], ["M6", 86.680, 1.593], ["M6", 3.224, 6.993], ["M6", 13.656, 6.993], ["M6", 24.088, 6.993], ["M6", 34.520, 6.993], ["M6", 44.952, 6.993], ["M6", 55.384, 6.993], ["M6", 65.816, 6.993], ["M6", 76.248, 6.993], ["M6", 86.680, 6.993], ["M6", 3.224, 12.393], ["M6", 13.656, 12.393], ["M6", 24.088, 12.393], ["M6", 34.520, 12.393], ["M6", 44.952, 12.393], ["M6", 55.384, 12.393], ["M6", 65.816, 12.393], ["M6", 76.248, 12.393], ["M6", 86.680, 12.393], ["M6", 3.224, 17.793], ["M6", 13.656, 17.793], ["M6", 24.088, 17.793], ["M6", 34.520, 17.793], ["M6", 44.952, 17.793], ["M6", 55.384, 17.793], ["M6", 65.816, 17.793], ["M6", 76.248, 17.793], ["M6", 86.680, 17.793], ["M6", 3.224, 23.193], ["M6", 13.656, 23.193], ["M6", 24.088, 23.193], ["M6", 34.520, 23.193], ["M6", 44.952, 23.193], ["M6", 55.384, 23.193], ["M6", 65.816, 23.193], ["M6", 76.248, 23.193], ["M6", 86.680, 23.193], ["M6", 3.224, 28.593], ["M6", 13.656, 28.593], ["M6", 24.088, 28.593], ["M6", 34.520, 28.593], ["M6", 44.952, 28.593], ["M6", 55.384, 28.593], ["M6", 65.816, 28.593], ["M6", 76.248, 28.593], ["M6", 86.680, 28.593], ["M6", 3.224, 33.993], ["M6", 13.656, 33.993], ["M6", 24.088, 33.993], ["M6", 34.520, 33.993], ["M6", 44.952, 33.993], ["M6", 55.384, 33.993], ["M6", 65.816, 33.993], ["M6", 76.248, 33.993], ["M6", 86.680, 33.993], ["M6", 3.224, 39.393], ["M6", 13.656, 39.393], ["M6", 24.088, 39.393], ["M6", 34.520, 39.393], ["M6", 44.952, 39.393], ["M6", 55.384, 39.393], ["M6", 65.816, 39.393], ["M6", 76.248, 39.393], ["M6", 86.680, 39.393], ["M6", 3.224, 44.793], ["M6", 13.656, 44.793], ["M6", 24.088, 44.793], ["M6", 34.520, 44.793], ["M6", 44.952, 44.793], ["M6", 55.384, 44.793], ["M6", 65.816, 44.793], ["M6", 76.248, 44.793], ["M6", 86.680, 44.793], ["M6", 3.224, 50.193], ["M6", 13.656, 50.193], ["M6", 24.088, 50.193], ["M6", 34.520, 50.193], ["M6", 44.952, 50.193], ["M6", 55.384, 50.193], ["M6", 65.816, 50.193], ["M6", 76.248, 50.193], ["M6", 86.680, 50.193], ["M6", 3.224, 55.593], ["M6", 13.656, 55.593], ["M6", 24.088, 55.593], ["M6", 34.520, 55.593], ["M6", 44.952, 55.593], ["M6", 55.384, 55.593], ["M6", 65.816, 55.593], ["M6", 76.248, 55.593], ["M6", 86.680, 55.593], ["M6", 3.224, 60.993], ["M6", 13.656, 60.993], ["M6", 24.088, 60.993], ["M6", 34.520, 60.993], ["M6", 44.952, 60.993], ["M6", 55.384, 60.993], ["M6", 65.816, 60.993], ["M6", 76.248, 60.993], ["M6", 86.680, 60.993], ["M6", 3.224, 66.393], ["M6", 13.656, 66.393], ["M6", 24.088, 66.393], ["M6", 34.520, 66.393], ["M6", 44.952, 66.393], ["M6", 55.384, 66.393], ["M6", 65.816, 66.393], ["M6", 76.248, 66.393], ["M6", 86.680, 66.393], ["M6", 3.224, 71.793], ["M6", 13.656, 71.793], ["M6", 24.088, 71.793], ["M6", 34.520, 71.793], ["M6", 44.952, 71.793], ["M6", 55.384, 71.793], ["M6", 65.816, 71.793], ["M6", 76.248, 71.793], ["M6", 86.680, 71.793], ["M6", 3.224, 77.193], ["M6", 13.656, 77.193], ["M6", 24.088, 77.193], ["M6", 34.520, 77.193], ["M6", 44.952, 77.193], ["M6", 55.384, 77.193], ["M6", 65.816, 77.193], ["M6", 76.248, 77.193], ["M6", 86.680, 77.193], ["M6", 3.224, 82.593], ["M6", 13.656, 82.593], ["M6", 24.088, 82.593], ["M6", 34.520, 82.593], ["M6", 44.952, 82.593], ["M6", 55.384, 82.593], ["M6", 65.816, 82.593], ["M6", 76.248, 82.593], ["M6", 86.680, 82.593], ["M6", 3.224, 87.993], ["M6", 13.656, 87.993], ["M6", 24.088, 87.993], ["M6", 34.520, 87.993], ["M6", 44.952, 87.993], ["M6", 55.384, 87.993], ["M6", 65.816, 87.993], ["M6", 76.248, 87.993], ["M6", 86.680, 87.993], ["M6", 3.224, 93.393], ["M6", 13.656, 93.393], ["M6", 24.088, 93.393], ["M6", 34.520, 93.393], ["M6", 44.952, 93.393], ["M6", 55.384, 93.393], ["M6", 65.816, 93.393], ["M6", 76.248, 93.393], ["M6", 86.680, 93.393], ["M6", 3.224, 98.793], ["M6", 13.656, 98.793], ["M6", 24.088, 98.793], ["M6", 34.520, 98.793], ["M6", 44.952, 98.793], ["M6", 55.384, 98.793], ["M6", 65.816, 98.793], ["M6", 76.248, 98.793], ["M6", 86.680, 98.793], ["M6", 3.224, 104.193], ["M6", 13.656, 104.193], ["M6", 24.088, 104.193], ["M6", 34.520, 104.193], ["M6", 44.952, 104.193], ["M6", 55.384, 104.193], ["M6", 65.816, 104.193], ["M6", 76.248, 104.193], ["M6", 86.680, 104.193]]
 
+
+# outline of the three-lane RTL at 46% starting utilization
+# (specification, section Outline: 90.72 x 107.52 um)
+[[goal]]
+figure = "die_area_um2"
+max = 9755
