@@ -189,7 +189,53 @@ and again with the RTL's assertions on (Verilator ``--assert``, every
 named test and twelve random seeds). A new assertion in the crossbar fails
 when a piece gives a field more units than its slots. It fired on a
 one-field load when one-field lines were paced as halves at three lanes.
-Mutants and coverage were not run on the new RTL. Neither value was taken
-past placement, so the -48.3 ps miss of run 12 is not yet shown fixed: at
-placement the three-lane crossbar has +56.4 ps where run 08 had +19.9 ps,
-and run 12 lost about 68 ps on that path from placement to sign-off.
+
+``make bench`` passes the bench (128, 5 and 129 cycles) and coverage at both
+levels with either value. The mutant bars fail. The partition was run with
+its own ``signoff run --only ...`` command, because ``make bench`` stops
+after the top's failure, and the four-lane runs had no lock to compare in
+their scratch copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and value
+     - All mutants (bar 85%)
+     - Control mutants (bar 70%)
+   * - Top, 3 lanes
+     - 25 of 30, fail
+     - pass
+   * - Top, 4 lanes
+     - 25 of 30, fail
+     - pass
+   * - Partition, 3 lanes
+     - 24 of 30, fail
+     - 13 of 20, fail as before
+   * - Partition, 4 lanes
+     - 27 of 30, pass
+     - 13 of 20, fail as before
+
+The mutants are drawn afresh from the changed RTL, so they are not those of
+the sign-off runs (26 of 30 at the top, 28 of 30 in the partition). At
+either value one survivor at each level acts in the package's piece table
+as a partition reads it. Its element-width term matters in a partition only
+on half pieces, where it is always true for six and seven fields, so no load
+can tell that mutant apart (at four lanes the survivor is the one-field
+term, with the same reach). At three lanes two more partition survivors sit
+in the crossbar's sources for wide loads. The rest are in the combiner, the
+write port and the busy terms, as in the runs before.
+
+The top's survivor on the next-chunk bytes of partition 3 was tried in the
+RTL on all of partition 3's next-chunk bytes, and every test then fails on
+seven-field loads of narrow elements (the only loads whose lines cross a
+chunk of field 3 at three lanes). The mutant in the netlist acts on less
+than that and was not traced further. Better tests for these survivors
+belong to the bench. The bench's own runs do not turn on the RTL's
+assertions, so the crossbar's pacing assertion cannot catch a mutant there.
+
+The early sign-off run on the placed three-lane partition passes (lock,
+placement, exceptions, constrained, sdc), and so does the floorplan check
+(chains 843, 844, 844, 844). Neither value was taken past placement, so the
+-48.3 ps miss of run 12 is not yet shown fixed: at placement the three-lane
+crossbar has +56.4 ps where run 08 had +19.9 ps, and run 12's sign-off
+reads about 68 ps less on that path than run 08's placement.
