@@ -447,20 +447,95 @@ lines. After dense line 3 all eight words of chunk 0 are full in the same
 cycle. Each bank writes one of its two words directly and parks the other
 in its pending entry, which is written in the next cycle. The next set of
 words is full four lines later, so the pending entries are always empty
-again in time. A word is written when all its bytes are valid, and bytes of
-the next chunk force a full word out of its register. After the load's last
-line every partly filled word is written with the macro's bit mask, in the
-idle cycles that follow.
+again in time.
 
-The combiner has one register for each bank and h, not one for each slot.
-A load that ends inside a chunk therefore leaves partly filled words that
-must reach the banks before the next load's bytes arrive. In the worst case
-one bank then has four writes to make through its one port: a pending
-write, a word that the last line completed, and two partly filled words, one
-for each h. The flush thus needs the last line's cycle and three more, and
-the top leaves ``FLUSH_GAP`` (3) idle line cycles after such a load. A load
-that ends on a chunk boundary fills every word completely, gets no gap, and
-keeps the 128-cycle rate.
+A word is written when all its bytes are valid, and bytes of the next chunk
+force a full word out of its register. Each bank writes its pending entry
+first, then a word that is forced out, then any other full word. A full
+word that finds neither the port nor the pending entry free waits in its
+register, but a word that is forced out must always find one of them, and an
+assertion in the combiner checks that.
+
+The combiner has one register for each bank and h, not one for each slot, so
+a load's partly filled words must be gone before the next load's bytes
+reach them. From the line that carries ``line_in_last`` on, the combiner
+writes a partly filled word with the macro's bit mask in any cycle in which
+its bank has nothing else to write. When the next load's first line
+arrives, every partly filled word still held is dropped. Full words are
+never dropped.
+
+A load that ends inside a chunk leaves partly filled words with units below
+its vector length, and these must all be written. In the worst case one
+bank then has four writes to make through its one port: a pending write, a
+word that the last line completed, and two partly filled words, one for each
+h. The flush thus needs the last line's cycle and three more, and the top
+leaves ``FLUSH_GAP`` (3) idle line cycles after such a load, so nothing of
+it is dropped.
+
+A load that ends on a chunk boundary has completed every word that holds a
+unit below its vector length by its last line. That line can still carry
+units past the end, because the stream can end in the middle of a line or
+piece and the crossbar does not know the vector length. These units start
+words of the chunk after the load's last one, which the drain never reads.
+They are written in idle cycles or dropped, so they never take a bank's
+port from another write, and the load gets no gap. They must not stay in the
+registers either, because the next load's bytes would merge with them. Past
+the end of a load that ends inside a chunk, units in the last chunk are
+written with the flush and masked by the drain's byte enables.
+
+For example, load A of seven 8-bit fields with vl = 32 ends on the boundary
+of chunk 0, and load B of eight 64-bit fields with vl = 128 follows at once.
+A's stream has 224 bytes, so its line 3 carries stream bytes 192 to 255, of
+which bytes 224 to 255 are elements 32 to 36, past the end. In partition 0
+that line holds elements 28 to 36 of field 0 and 27 to 35 of field 4. It
+completes the chunk-0 words of both fields in every bank, and its elements
+32 and up start chunk-1 words in every bank. B's line e (element e) gives
+bank e mod 4 a full word of field 0 and bank (e + 1) mod 4 a full word of
+field 4. The table shows what partition 0's banks write and park from A's
+line 3 (cycle t) on, with B's line e in cycle t + 1 + e.
+
+.. list-table:: Load A followed at once by load B, partition 0
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Cycle
+     - Bank 0
+     - Bank 1
+     - Bank 2
+     - Bank 3
+   * - t (A line 3)
+     - A field 0, A field 4 parked
+     - A field 0, A field 4 parked
+     - A field 0, A field 4 parked
+     - A field 0, A field 4 parked
+   * - t + 1 (B line 0)
+     - A field 4, B field 0 parked
+     - A field 4, B field 4 parked
+     - A field 4
+     - A field 4
+   * - t + 2 (B line 1)
+     - B field 0
+     - B field 4, B field 0 parked
+     - B field 4
+     -
+   * - t + 3 (B line 2)
+     -
+     - B field 0
+     - B field 0
+     - B field 4
+   * - t + 4 (B line 3)
+     - B field 4
+     -
+     -
+     - B field 0
+
+The chunk-1 words of A are dropped in cycle t + 1, and no bank ever has more
+than one write and one parked word in a cycle. Partitions 1 and 2 see the
+same pattern, and partition 3, which has field 3 only, writes one word a
+bank in cycle t. Seven-field lines of 8-bit elements are whole with either
+lane count, so the case is the same with four lanes. The pair passes the
+testbench's one-load run (``+test=one
++loads=7/0/32/0/0/0/0/0,8/3/128/8/0/0/0/0``) with the RTL's assertions on.
 
 Drain and de-skew
 -----------------
