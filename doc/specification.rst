@@ -367,12 +367,102 @@ Skew crossbar and banks
 
 Partition 2 takes fields 2 and 6 (registers v10 and v14). In each dense line
 those are bytes j with j mod 8 equal to 2 or 6, 16 bytes in all. The skew
-crossbar's byte slots are laid out as bank words. A load of up to four
-fields has only field p in this partition, and its elements fill four words
-of eight bytes, at most LANES x 8 bytes of them. A load of five or more
-fields gives each of the two fields four words of four bytes, at most
-LANES x 4 bytes of them. The first stage works out the line byte of every
-slot, and the second picks the bytes and turns the words to their banks.
+crossbar has 32 byte slots in eight groups of four (group s div 4). Its
+first stage works out the line byte of every slot from the descriptor, the
+element index and the phase. The second stage picks the bytes and turns
+each group to its bank, and the write combiner then moves the bytes to
+their place in the bank word.
+
+A load of up to four fields has only field p in the partition. Its 32 slots
+hold the field's next 32 bytes in element order, and after stage 2 slots
+4b to 4b + 3 and 16 + 4b to 16 + 4b + 3 make up bank b's word. A load of five
+or more fields gives field h the 16 slots 16h to 16h + 15. With elements of
+up to 32 bits, each of its four groups holds four bytes for one bank, and a
+tag bit tells which half of the bank word they fill. A 64-bit element fills
+a whole bank word, so groups g and g + 2 of the field carry its low and high
+four bytes, and the field's slots hold two elements.
+
+``LANES`` decides which slots are used. A slot gets a line byte to select
+only if its element starts inside the intake (LANES x 8 bytes of field p, or
+LANES x 4 bytes of each of two fields) and some piece of the pacing table
+can put a unit there. The table counts, from the crossbar's source masks,
+the slots that have a line byte to select and the byte-mux sources for each
+kind of load. A source can serve several kinds, so the rows do not add up
+to the totals.
+
+.. list-table:: Skew crossbar slots in use and byte-mux sources
+   :header-rows: 1
+   :widths: 28 12 15 15 15 15
+
+   * - Loads
+     - Element width (bits)
+     - Slots, 4 lanes
+     - Slots, 3 lanes
+     - Sources, 4 lanes
+     - Sources, 3 lanes
+   * - 1 to 4 fields
+     - 8
+     - 32
+     - 22
+     - 214
+     - 166
+   * - 1 to 4 fields
+     - 16
+     - 32
+     - 22
+     - 204
+     - 156
+   * - 1 to 4 fields
+     - 32
+     - 32
+     - 24
+     - 184
+     - 136
+   * - 1 to 4 fields
+     - 64
+     - 32
+     - 24
+     - 152
+     - 104
+   * - 5 to 8 fields
+     - 8
+     - 26
+     - 22
+     - 384
+     - 320
+   * - 5 to 8 fields
+     - 16
+     - 28
+     - 24
+     - 284
+     - 232
+   * - 5 to 8 fields
+     - 32
+     - 32
+     - 24
+     - 208
+     - 184
+   * - 5 to 8 fields
+     - 64
+     - 32
+     - 16
+     - 176
+     - 128
+   * - Every load
+     -
+     - 32
+     - 30
+     - 975
+     - 865
+
+A slot selects from 7 to 46 line bytes with four lanes and from none to 44
+with three, where slots 30 and 31 have no source and stay at zero. With
+64-bit elements and two fields, the three-lane intake of 12 bytes cannot
+take a second element of a field whole. The pacing halves five-, six- and
+seven-field lines of 64-bit elements so that a piece never holds two
+elements of one field, and the groups of element 1 (odd groups) get no
+source.
+
 Field f of
 element e goes to bank (e + h) mod 4, with h = f div 4, at word address
 {slot, h, chunk}, where chunk = (e x eb) div 32. Inside the word, the element
