@@ -52,6 +52,10 @@ fill while the previous one drains. Each partition has four banks of
    * - Drain rate
      - 1,024 bits a cycle
      - four partitions x 256 bits
+   * - Intake of a partition
+     - 24 bytes a line or piece
+     - ``LANES`` = 3 lanes of 8 bytes, the value built (12 bytes a field
+       when the partition has two fields)
    * - Steady rate
      - one load per 128 cycles
      - the fill bounds it, because the drain (64) overlaps the next fill
@@ -70,12 +74,13 @@ Lanes and line pacing
 ---------------------
 
 A partition has ``LANES`` 64-bit lanes on its intake side. ``LANES`` is a
-package parameter, and both 3 and 4 build. The package sets 3, which the lane
-trial in section Outline chose on the placed cell counts. The lanes bound
-what the skew crossbar takes from one line: LANES x 8 bytes of the
-partition's own fields, and LANES x 4 bytes of each field when a load of five
-or more fields gives the partition two fields. Four lanes take 32 and 16
-bytes, three lanes 24 and 12.
+package parameter, and both 3 and 4 build. The package sets 3, the value
+built, and the sizes and the outline in this document are those of three
+lanes. The lane trial in section Outline chose 3 on the placed cell counts.
+The lanes bound what the skew crossbar takes from one line: LANES x 8 bytes
+of the partition's own fields, and LANES x 4 bytes of each field when a load
+of five or more fields gives the partition two fields. Four lanes take 32
+and 16 bytes, three lanes 24 and 12.
 
 A line that would give a partition more than that is sent in pieces, as
 half lines (32 bytes) or quarter lines (16 bytes). The piece size depends
@@ -184,27 +189,29 @@ so those lines are halved too. Three, six and seven fields of narrower
 elements and every eight-field load fit in one cycle a line. With four lanes
 only the one-field line exceeds 32 bytes, and it goes as two halves.
 
-Pieces are halves and quarters rather than pieces of 24 bytes. A line does
-not split into equal pieces of 24 bytes, so a partition could not tell a
-piece's length from the descriptor alone, and shifts by 24 and 48 bytes
-would give more bytes of the top's bus register a third source. Quarters
-cost a one-field load 64 cycles instead of 48.
+Pieces are halves and quarters rather than thirds. A third of a 64-byte
+line is 21.3 bytes, which is not a whole number of 8-byte units, so thirds
+would be pieces of 24, 24 and 16 bytes. A piece's length would then depend
+on its place in the line as well as on the descriptor, and the chain
+driver's shifts by 24 and 48 bytes would give more bytes of the top's bus
+register a third source. Every slot of the skew crossbar would also have to
+select from the bytes at those offsets. Only one-field loads would gain,
+with 48 cycles instead of 64, because two- and five-field lines fit in two
+halves but not in one third.
 
 The drain does not narrow with the lanes. Every chunk of a register is one
 word from each of the four banks, because the bank mapping spreads a chunk's
 elements over all four, and it leaves as one 256-bit write. A three-lane
 drain would still read the same four words, and it would need a 256-bit
 register to assemble each write, so it would save no de-skew logic and add
-flops. Both values therefore drain one chunk a cycle, 32 cycles a field, and
-the drain rate that the plan allowed to fall with three lanes stays as it
-is.
+flops. Both values therefore drain one chunk a cycle, 32 cycles a field.
 
-What narrows is the skew crossbar. Its slots are bank words (four banks of
-eight bytes for one field, four banks of four bytes for each of two fields),
-and a bank word can take eight bytes of one 64-bit element with either lane
-count, so three lanes remove few slots. They do cut the line bytes that each
-slot can select, because a slot now holds only elements within the smaller
-share and one-, two- and five-field pieces cover only part of the line. The
+What narrows is the skew crossbar. Its slots are bank word bytes, and a bank
+word must take the eight bytes of one 64-bit element with either lane
+count, so three lanes leave most slots in place. They do cut the line bytes
+that each slot can select, because a slot now holds only elements within the
+smaller intake and one-, two- and five-field pieces cover only part of the
+line. Section Skew crossbar and banks gives the slots for both values. The
 write combiner, the banks, the drain sequencer, the de-skew and the write
 port are the same for both values. The top's chain driver gains the quarter
 pieces. The measured sizes of both values are in section Outline.
@@ -212,6 +219,97 @@ pieces. The measured sizes of both values are in section Outline.
 An aligned eight-field load takes 128 cycles with either value, and the
 fault path does not depend on the pacing, so the block still meets one load
 per 128 cycles and the five-cycle fault report.
+
+Deviation from the planned rate
+-------------------------------
+
+The requirements plan four lanes and accept three after trial synthesis,
+with the drain rate falling in step (to 768 bits a cycle). The design built
+does not follow that plan. It keeps the full drain rate, and instead the
+loads whose lines exceed the three-lane intake fill at half or a quarter of
+the line rate. This is a deviation from the requirements and is stated here
+for the customer's acceptance.
+
+.. list-table:: Rate of loads that fill one register a field
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Loads
+     - Cycles a line, 3 lanes
+     - Cycles a load, 3 lanes
+     - Cycles a load, 4 lanes
+   * - One field
+     - 4
+     - 64
+     - 40
+   * - Two fields
+     - 2
+     - 64
+     - 41
+   * - Five fields
+     - 2
+     - 160
+     - 80
+   * - Six fields, 64-bit elements
+     - 2
+     - 192
+     - 96
+   * - Seven fields, 64-bit elements
+     - 2
+     - 224
+     - 112
+   * - Every other load
+     - 1
+     - as with 4 lanes
+     - 48 to 128
+
+The cycles a load are the steady figures of the lane trial's one-load
+runs (run record *Lane trial*, section Pacing). With four lanes, one- and
+two-field loads are bound by their drain and final report, not by the fill.
+A drain at three quarters of
+the rate would have slowed only the loads that the drain bounds, but it
+saves no logic, as shown above. The saving of three lanes is in the intake,
+and the intake is what slows the loads in the table.
+
+What three lanes gain is the crossbar's byte-mux sources (865 against 975
+over the 32 slots). The lane trial measured, with the same flow for both
+values:
+
+.. list-table:: Gain of three lanes over four (run record *Lane trial*)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 3 lanes
+     - 4 lanes
+     - Gain
+   * - Partition instances after synthesis
+     - 28,371
+     - 29,132
+     - 761 (2.6%)
+   * - Partition instances after placement
+     - 30,375
+     - 31,116
+     - 741 (2.4%)
+   * - Partition cell area after scan swap
+     - 3,164.0 um2
+     - 3,259.2 um2
+     - 95.2 um2 (2.9%)
+   * - Partition width and die area at 46%
+     - 90.72 um, 9,755 um2
+     - 92.88 um, 9,987 um2
+     - 2.16 um, 232 um2 (2.3%)
+   * - Top die area
+     - 52,310 um2
+     - 53,360 um2
+     - 1,050 um2 (2.0%)
+   * - Block instances after placement
+     - 140,746
+     - 143,832
+     - 3,086 (2.1%)
+
+The block is still 38% over the plan's 102,000 placed cells with three
+lanes, and 41% with four (section Outline).
 
 Units
 =====
@@ -1022,12 +1120,14 @@ the freeze, and the three-lane partition is 2.16 um narrower still.
      - core 2 x 807 and 2 x 808, fabric 94
    * - Block after placement (four partitions and the top)
      - 140,746
-     -
+     - 143,832
      -
      -
 
-The four-lane block places 143,832 cells, so ``LANES`` is 3 in the package,
-the value nearer the plan's 102,000. The top's figures come from a placement
+The block places 140,746 cells with three lanes and 143,832 with four, so
+the package sets ``LANES`` = 3, the value nearer the plan's 102,000. The
+outline above and the sign-off goals are those of three lanes. The top's
+figures come from a placement
 on the routed four-lane partition's views, whose ports are the same, and
 the four-lane figures from the same RTL with ``LANES`` = 4. The four-lane
 partition keeps the 92.88 um outline of the freeze.
