@@ -500,11 +500,20 @@ Throughput
 Aligned eight-field unit-stride loads (offset 0, vl = 1,024 / eb) streamed
 back to back take one line a cycle in and complete at one load per 128
 cycles. The figure is the mean number of cycles between successive final
-reports in the steady state, and it must be at most 128. One-field loads take
-two cycles a line, and unaligned eight-field loads take 129 cycles each,
-because they have 129 beats. A load whose vector length ends inside a chunk
-adds three idle line cycles after its last line. Two loads can be in the banks
-at once, one filling while the other drains.
+reports in the steady state, and it must be at most 128. Unaligned
+eight-field loads take 129 cycles each, because they have 129 beats. Two
+loads can be in the banks at once, one filling while the other drains.
+
+Lines that the pacing splits take one cycle a piece. The block is built
+with three lanes, and then a line of a one-field load takes four cycles,
+and a line of a two- or five-field load, or of a six- or seven-field load of
+64-bit elements, takes two. Every other line takes one cycle. Loads of these
+kinds that fill one register a field stream at 64 cycles a load for one and
+two fields, 160 for five, and 192 and 224 for six and seven fields of 64-bit
+elements. With ``LANES`` = 4 only one-field lines are split, into two
+cycles, and one- and two-field loads then complete every 40 and 41 cycles,
+bound by the drain and the final report. A load whose vector length ends
+inside a chunk adds three idle line cycles after its last line.
 
 AHB-Lite registers
 ==================
@@ -916,15 +925,16 @@ Byte j of ``line_in_data`` then belongs to unit u = j div eb, which is field
 A line that would give a partition more of its own fields than its lanes
 take is sent as pieces of P = 32 or 16 bytes. P follows from ``LANES``,
 the field count and the element width as the *Transpose buffer
-specification* gives it (section Sizes and rate, Line pacing). Piece k of
+specification* gives it (section Lanes and line pacing). Piece k of
 line L carries stream bytes 64L + kP to 64L + kP + P - 1 in bytes 0 to
 P - 1, has ``line_in_half`` = 1, and has the ``line_in_elem`` and
 ``line_in_phase`` of its first unit. With four lanes only one-field loads
 are split, into two halves. Bytes P to 63 of a piece carry nothing of it and
 may hold any value. The last line of a load is sent only up to the piece
 that holds its last stream byte. Units of elements at or past the vector
-length may appear in the last line or piece, and they are written into the
-banks and masked at the drain.
+length may appear in the last line or piece. A partition never writes them
+to a register. It drops them or writes them into its banks, where the drain
+masks them or never reads them (specification, section Write combiner).
 
 Every partition registers the whole bus and drives ``line_out_*`` from that
 register, so partition p sees what the top sends p + 1 cycles later. The
