@@ -666,10 +666,11 @@ units past the end, because the stream can end in the middle of a line or
 piece and the crossbar does not know the vector length. These units start
 words of the chunk after the load's last one, which the drain never reads.
 They are written in idle cycles or dropped, so they never take a bank's
-port from another write, and the load gets no gap. They must not stay in the
-registers either, because the next load's bytes would merge with them. Past
-the end of a load that ends inside a chunk, units in the last chunk are
-written with the flush and masked by the drain's byte enables.
+port from another write, and the load gets no gap. Dropping them also lets
+the load's drain start at once, because the drain waits until the combiner
+holds nothing of its slot. Past the end of a load that ends inside a chunk,
+units in the last chunk are written with the flush and masked by the
+drain's byte enables.
 
 For example, load A of seven 8-bit fields with vl = 32 ends on the boundary
 of chunk 0, and load B of eight 64-bit fields with vl = 128 follows at once.
