@@ -7,6 +7,11 @@ before any design work, by working concrete cases through it and recomputing
 its budgets. Each finding below came with a failing case and was fixed in the
 *Transpose buffer specification*. Findings R1 to R13 are from the review of
 the plan. S1 to S4 were found when the fixed design was reviewed again.
+L1 to L5 are from the review of the three-lane change (``LANES`` = 3, with
+half and quarter line pieces), which worked the cases below against the
+requirements, the specification and the *Transpose buffer interface* as they
+stood when the change was first specified. They were answered in the
+specification and the interface.
 
 Testbench runs and cases are named as the testbench prints them, run first.
 
@@ -129,7 +134,7 @@ Testbench runs and cases are named as the testbench prints them, run first.
      - Lane trial: both values synthesized and placed at both levels
        (specification, section Outline). Three lanes place 140,746 cells in
        the block against 143,832, so ``LANES`` is 3. The half and quarter
-       pieces that three lanes need have not yet been through this review.
+       pieces that three lanes need were reviewed as L1 to L5.
    * - S1
      - high
      - Load A (slot 0, eight 8-bit fields, vl 8) leaves partly filled
@@ -164,7 +169,99 @@ Testbench runs and cases are named as the testbench prints them, run first.
      - The fault with the lowest beat number is kept, and every change of
        length or cause is reported.
      - ``directed``: ``c4_cause_order``
+   * - L1
+     - high
+     - Load A (seven 8-bit fields, vl 32) ends on a chunk boundary in the
+       middle of its line 3, whose bytes 224 to 255 are elements 32 to 36,
+       past the end. Load B (eight 64-bit fields, vl 128) follows at once,
+       because A gets no gap. The specification said that such a load fills
+       every word completely, yet A's last line completes the chunk-0 word
+       of both fields in every bank and starts chunk-1 words with the units
+       past the end, which would be four writes a bank before B's first line.
+     - The design has no fault, and the specification was wrong. The
+       combiner drops every partly filled word when the next load's first
+       line arrives, and after a load that ends on a chunk boundary such a
+       word holds only units past the end, in a chunk that the drain never
+       reads. No bank has more than one write and one parked word in the
+       cycle of A's last line or of B's first. The specification's
+       section Write combiner now gives the rule and this case cycle by
+       cycle.
+     - ``directed``: ``back_to_back_chunk_ends`` (every field count and
+       width as the first load, whole chunks, at least 24 line cycles, the
+       next load at once) and ``l1_chunk_end_mid_line`` (this pair, to be
+       added). The first never draws A's single chunk, only longer loads of
+       the same kind. Neither sees the drop itself, because without it the
+       next load's bytes still replace the old ones and only the first
+       load's drain starts later.
+   * - L2
+     - medium
+     - The interface said that one-field loads take two cycles a line. With
+       three lanes they take four (quarters), and two- and five-field loads
+       and six- and seven-field loads of 64-bit elements take two, so loads
+       that fill a register a field take 64, 64, 160, 192 and 224 cycles.
+     - The interface's section Throughput gives the cycles a line and a
+       load for both lane counts.
+     - ``unaligned``: ``rate_1_fields_8_bit``, ``rate_2_fields_32_bit``,
+       ``rate_5_fields_16_bit`` and ``rate_6_fields_64_bit`` (being added
+       to the testbench), and the lane trial's one-load runs, the only
+       ones of seven-field loads of 64-bit elements (run record *Lane
+       trial*, section Pacing)
+   * - L3
+     - medium
+     - The requirements accept three lanes with the drain rate falling in
+       step. The design keeps the drain and halves the fill of one-, two-
+       and five-field loads (six- and seven-field loads of 64-bit elements
+       too), and quarters it for one field, without showing the saving.
+     - Stated in the specification as a deviation from the requirements
+       (section Deviation from the planned rate), with the rate of each kind
+       of load and the lane trial's gain: 741 placed cells and 232 um2 of
+       die a partition, 1,050 um2 at the top. Pieces cut at 24 bytes of a
+       partition's own fields were not taken. They would speed up only
+       one-field loads (48 cycles instead of 64), because the other lines
+       still need two pieces, and their length would depend on their place
+       in the line. The chain driver's shifts by 24 and 48 bytes would also
+       give more bytes of its bus register a third source.
+     - Lane trial, runs 20 to 28: both values synthesized and placed at
+       both levels with the same flow
+   * - L4
+     - medium
+     - The specification said that the measured sizes of both lane counts
+       were in section Outline, which gave only four lanes, and it never
+       said which value is built.
+     - Fixed with the lane trial's merge. The specification states that
+       ``LANES`` = 3 is built, its intake is in the table of section Sizes
+       and rate, and section Outline gives the three-lane outline and the
+       measured sizes of both values.
+     - Lane trial, runs 20 to 28, and the die-area goals of both sign-off
+       configurations
+   * - L5
+     - low
+     - The specification gave each of two fields four words of four bytes,
+       yet a 64-bit element takes eight bytes of one bank word, and it gave
+       no slot table for either lane count.
+     - The specification's section Skew crossbar and banks gives the slot
+       layout, with groups g and g + 2 holding the two halves of a 64-bit
+       element, and the slots in use and byte-mux sources for both lane
+       counts, counted from the crossbar's source masks.
+     - The table's totals match the lane trial's 975 and 865 sources, and
+       ``directed``: ``shapes_nf_eew_offsets`` runs every field count and
+       width at four offsets
 
 One condition was noted without a failing case. One line a cycle needs the
 round trip from a credit to its beat to stay under 64 cycles, which the
 testbench's L2 model keeps in the ``workload`` run.
+
+The review of the three-lane change also worked these cases and found no
+fault: the pacing table, recomputed for every field count and width; a
+one-field load of 32-bit elements with vl 10 at offset 12; a five-field load
+of 8-bit elements with vl 1,024; fill times of 64, 64 and 160 cycles for
+one-, two- and five-field loads with three lanes and 32, 32 and 80 with
+four; back-to-back loads that end inside a chunk, where a bank has at most
+four writes and ``FLUSH_GAP`` = 3 is enough; no overflow of a pending entry
+within a load; a fault-only-first load truncated inside a chunk (five 16-bit
+fields, vl 512, fault on beat 21, length 134) and its byte enables; a core
+reset in the middle of a drain; the bank conflict rule; aligned eight-field
+loads at 128 cycles; and the drain kept at one chunk a cycle. It did not
+work the combiner's merge of new bytes into a word not yet written, strided
+packing, the fault pipeline's timing, the AHB side and the fabric reset, the
+protocol models, or any physical figure beyond the arithmetic.
