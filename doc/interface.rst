@@ -504,10 +504,10 @@ reports in the steady state, and it must be at most 128. Unaligned
 eight-field loads take 129 cycles each, because they have 129 beats. Two
 loads can be in the banks at once, one filling while the other drains.
 
-Lines that the pacing splits take one cycle a piece. The block is built
-with three lanes, and then a line of a one-field load takes four cycles,
-and a line of a two- or five-field load, or of a six- or seven-field load of
-64-bit elements, takes two. Every other line takes one cycle. Loads of these
+The pacing sends some lines as pieces, one a cycle. With three lanes, the
+value built, a line of a one-field load takes four cycles, and a line of a
+two- or five-field load, or of a six- or seven-field load of 64-bit
+elements, takes two. Every other line takes one cycle. Loads of these
 kinds that fill one register a field stream at 64 cycles a load for one and
 two fields, 160 for five, and 192 and 224 for six and seven fields of 64-bit
 elements. With ``LANES`` = 4 only one-field lines are split, into two
