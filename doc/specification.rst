@@ -196,8 +196,8 @@ on its place in the line as well as on the descriptor, and the chain
 driver's shifts by 24 and 48 bytes would give more bytes of the top's bus
 register a third source. Every slot of the skew crossbar would also have to
 select from the bytes at those offsets. Only one-field loads would gain,
-with 48 cycles instead of 64, because two- and five-field lines fit in two
-halves but not in one third.
+with 48 cycles instead of 64, because two- and five-field lines already go
+in two halves, one cycle fewer than three thirds.
 
 The drain does not narrow with the lanes. Every chunk of a register is one
 word from each of the four banks, because the bank mapping spreads a chunk's
@@ -266,10 +266,10 @@ for the customer's acceptance.
 The cycles a load are the steady figures of the lane trial's one-load
 runs (run record *Lane trial*, section Pacing). With four lanes, one- and
 two-field loads are bound by their drain and final report, not by the fill.
-A drain at three quarters of
-the rate would have slowed only the loads that the drain bounds, but it
-saves no logic, as shown above. The saving of three lanes is in the intake,
-and the intake is what slows the loads in the table.
+A drain at three quarters of the rate would have slowed only the loads that
+the drain bounds, but it saves no logic, as shown above. The saving of three
+lanes is in the intake, and the intake is what slows the loads in the
+table.
 
 What three lanes gain is the crossbar's byte-mux sources (865 against 975
 over the 32 slots). The lane trial measured, with the same flow for both
