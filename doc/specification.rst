@@ -52,6 +52,10 @@ fill while the previous one drains. Each partition has four banks of
    * - Drain rate
      - 1,024 bits a cycle
      - four partitions x 256 bits
+   * - Intake of a partition
+     - 24 bytes a line or piece
+     - ``LANES`` = 3 lanes of 8 bytes, the value built (12 bytes a field
+       when the partition has two fields)
    * - Steady rate
      - one load per 128 cycles
      - the fill bounds it, because the drain (64) overlaps the next fill
@@ -70,12 +74,13 @@ Lanes and line pacing
 ---------------------
 
 A partition has ``LANES`` 64-bit lanes on its intake side. ``LANES`` is a
-package parameter, and both 3 and 4 build. The package sets 3, which the lane
-trial in section Outline chose on the placed cell counts. The lanes bound
-what the skew crossbar takes from one line: LANES x 8 bytes of the
-partition's own fields, and LANES x 4 bytes of each field when a load of five
-or more fields gives the partition two fields. Four lanes take 32 and 16
-bytes, three lanes 24 and 12.
+package parameter, and both 3 and 4 build. The package sets 3, the value
+built, and the sizes and the outline in this document are those of three
+lanes. The lane trial in section Outline chose 3 on the placed cell counts.
+The lanes bound what the skew crossbar takes from one line: LANES x 8 bytes
+of the partition's own fields, and LANES x 4 bytes of each field when a load
+of five or more fields gives the partition two fields. Four lanes take 32
+and 16 bytes, three lanes 24 and 12.
 
 A line that would give a partition more than that is sent in pieces, as
 half lines (32 bytes) or quarter lines (16 bytes). The piece size depends
@@ -184,27 +189,29 @@ so those lines are halved too. Three, six and seven fields of narrower
 elements and every eight-field load fit in one cycle a line. With four lanes
 only the one-field line exceeds 32 bytes, and it goes as two halves.
 
-Pieces are halves and quarters rather than pieces of 24 bytes. A line does
-not split into equal pieces of 24 bytes, so a partition could not tell a
-piece's length from the descriptor alone, and shifts by 24 and 48 bytes
-would give more bytes of the top's bus register a third source. Quarters
-cost a one-field load 64 cycles instead of 48.
+Pieces are halves and quarters rather than thirds. A third of a 64-byte
+line is 21.3 bytes, which is not a whole number of 8-byte units, so thirds
+would be pieces of 24, 24 and 16 bytes. A piece's length would then depend
+on its place in the line as well as on the descriptor, and the chain
+driver's shifts by 24 and 48 bytes would give more bytes of the top's bus
+register a third source. Every slot of the skew crossbar would also have to
+select from the bytes at those offsets. Only one-field loads would gain,
+with 48 cycles instead of 64, because two- and five-field lines already go
+in two halves, one cycle fewer than three thirds.
 
 The drain does not narrow with the lanes. Every chunk of a register is one
 word from each of the four banks, because the bank mapping spreads a chunk's
 elements over all four, and it leaves as one 256-bit write. A three-lane
 drain would still read the same four words, and it would need a 256-bit
 register to assemble each write, so it would save no de-skew logic and add
-flops. Both values therefore drain one chunk a cycle, 32 cycles a field, and
-the drain rate that the plan allowed to fall with three lanes stays as it
-is.
+flops. Both values therefore drain one chunk a cycle, 32 cycles a field.
 
-What narrows is the skew crossbar. Its slots are bank words (four banks of
-eight bytes for one field, four banks of four bytes for each of two fields),
-and a bank word can take eight bytes of one 64-bit element with either lane
-count, so three lanes remove few slots. They do cut the line bytes that each
-slot can select, because a slot now holds only elements within the smaller
-share and one-, two- and five-field pieces cover only part of the line. The
+What narrows is the skew crossbar. Its slots are bank word bytes, and a bank
+word must take the eight bytes of one 64-bit element with either lane
+count, so three lanes leave most slots in place. They do cut the line bytes
+that each slot can select, because a slot now holds only elements within the
+smaller intake and one-, two- and five-field pieces cover only part of the
+line. Section Skew crossbar and banks gives the slots for both values. The
 write combiner, the banks, the drain sequencer, the de-skew and the write
 port are the same for both values. The top's chain driver gains the quarter
 pieces. The measured sizes of both values are in section Outline.
@@ -212,6 +219,97 @@ pieces. The measured sizes of both values are in section Outline.
 An aligned eight-field load takes 128 cycles with either value, and the
 fault path does not depend on the pacing, so the block still meets one load
 per 128 cycles and the five-cycle fault report.
+
+Deviation from the planned rate
+-------------------------------
+
+The requirements plan four lanes and accept three after trial synthesis,
+with the drain rate falling in step (to 768 bits a cycle). The design built
+does not follow that plan. It keeps the full drain rate, and instead the
+loads whose lines exceed the three-lane intake fill at half or a quarter of
+the line rate. This is a deviation from the requirements and is stated here
+for the customer's acceptance.
+
+.. list-table:: Rate of loads that fill one register a field
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Loads
+     - Cycles a line, 3 lanes
+     - Cycles a load, 3 lanes
+     - Cycles a load, 4 lanes
+   * - One field
+     - 4
+     - 64
+     - 40
+   * - Two fields
+     - 2
+     - 64
+     - 41
+   * - Five fields
+     - 2
+     - 160
+     - 80
+   * - Six fields, 64-bit elements
+     - 2
+     - 192
+     - 96
+   * - Seven fields, 64-bit elements
+     - 2
+     - 224
+     - 112
+   * - Every other load
+     - 1
+     - as with 4 lanes
+     - 48 to 128
+
+The cycles a load are the steady figures of the lane trial's one-load
+runs (run record *Lane trial*, section Pacing). With four lanes, one- and
+two-field loads are bound by their drain and final report, not by the fill.
+A drain at three quarters of the rate would have slowed only the loads that
+the drain bounds, but it saves no logic, as shown above. The saving of three
+lanes is in the intake, and the intake is what slows the loads in the
+table.
+
+What three lanes gain is the crossbar's byte-mux sources (865 against 975
+over the 32 slots). The lane trial measured, with the same flow for both
+values:
+
+.. list-table:: Gain of three lanes over four (run record *Lane trial*)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 3 lanes
+     - 4 lanes
+     - Gain
+   * - Partition instances after synthesis
+     - 28,371
+     - 29,132
+     - 761 (2.6%)
+   * - Partition instances after placement
+     - 30,375
+     - 31,116
+     - 741 (2.4%)
+   * - Partition cell area after scan swap
+     - 3,164.0 um2
+     - 3,259.2 um2
+     - 95.2 um2 (2.9%)
+   * - Partition width and die area at 46%
+     - 90.72 um, 9,755 um2
+     - 92.88 um, 9,987 um2
+     - 2.16 um, 232 um2 (2.3%)
+   * - Top die area
+     - 52,310 um2
+     - 53,360 um2
+     - 1,050 um2 (2.0%)
+   * - Block instances after placement
+     - 140,746
+     - 143,832
+     - 3,086 (2.1%)
+
+The block is still 38% over the plan's 102,000 placed cells with three
+lanes, and 41% with four (section Outline).
 
 Units
 =====
@@ -367,12 +465,102 @@ Skew crossbar and banks
 
 Partition 2 takes fields 2 and 6 (registers v10 and v14). In each dense line
 those are bytes j with j mod 8 equal to 2 or 6, 16 bytes in all. The skew
-crossbar's byte slots are laid out as bank words. A load of up to four
-fields has only field p in this partition, and its elements fill four words
-of eight bytes, at most LANES x 8 bytes of them. A load of five or more
-fields gives each of the two fields four words of four bytes, at most
-LANES x 4 bytes of them. The first stage works out the line byte of every
-slot, and the second picks the bytes and turns the words to their banks.
+crossbar has 32 byte slots in eight groups of four (group s div 4). Its
+first stage works out the line byte of every slot from the descriptor, the
+element index and the phase. The second stage picks the bytes and turns
+each group to its bank, and the write combiner then moves the bytes to
+their place in the bank word.
+
+A load of up to four fields has only field p in the partition. Its 32 slots
+hold the field's next 32 bytes in element order, and after stage 2 slots
+4b to 4b + 3 and 16 + 4b to 16 + 4b + 3 make up bank b's word. A load of five
+or more fields gives field h the 16 slots 16h to 16h + 15. With elements of
+up to 32 bits, each of its four groups holds four bytes for one bank, and a
+tag bit tells which half of the bank word they fill. A 64-bit element fills
+a whole bank word, so groups g and g + 2 of the field carry its low and high
+four bytes, and the field's slots hold two elements.
+
+``LANES`` decides which slots are used. A slot gets a line byte to select
+only if its element starts inside the intake (LANES x 8 bytes of field p, or
+LANES x 4 bytes of each of two fields) and some piece of the pacing table
+can put a unit there. The table counts, from the crossbar's source masks,
+the slots that have a line byte to select and the byte-mux sources for each
+kind of load. A source can serve several kinds, so the rows do not add up
+to the totals.
+
+.. list-table:: Skew crossbar slots in use and byte-mux sources
+   :header-rows: 1
+   :widths: 28 12 15 15 15 15
+
+   * - Loads
+     - Element width (bits)
+     - Slots, 4 lanes
+     - Slots, 3 lanes
+     - Sources, 4 lanes
+     - Sources, 3 lanes
+   * - 1 to 4 fields
+     - 8
+     - 32
+     - 22
+     - 214
+     - 166
+   * - 1 to 4 fields
+     - 16
+     - 32
+     - 22
+     - 204
+     - 156
+   * - 1 to 4 fields
+     - 32
+     - 32
+     - 24
+     - 184
+     - 136
+   * - 1 to 4 fields
+     - 64
+     - 32
+     - 24
+     - 152
+     - 104
+   * - 5 to 8 fields
+     - 8
+     - 26
+     - 22
+     - 384
+     - 320
+   * - 5 to 8 fields
+     - 16
+     - 28
+     - 24
+     - 284
+     - 232
+   * - 5 to 8 fields
+     - 32
+     - 32
+     - 24
+     - 208
+     - 184
+   * - 5 to 8 fields
+     - 64
+     - 32
+     - 16
+     - 176
+     - 128
+   * - Every load
+     -
+     - 32
+     - 30
+     - 975
+     - 865
+
+A slot selects from 7 to 46 line bytes with four lanes and from none to 44
+with three, where slots 30 and 31 have no source and stay at zero. With
+64-bit elements and two fields, the three-lane intake of 12 bytes cannot
+take a second element of a field whole. The pacing halves five-, six- and
+seven-field lines of 64-bit elements so that a piece never holds two
+elements of one field, and the groups of element 1 (odd groups) get no
+source.
+
 Field f of
 element e goes to bank (e + h) mod 4, with h = f div 4, at word address
 {slot, h, chunk}, where chunk = (e x eb) div 32. Inside the word, the element
@@ -447,20 +635,96 @@ lines. After dense line 3 all eight words of chunk 0 are full in the same
 cycle. Each bank writes one of its two words directly and parks the other
 in its pending entry, which is written in the next cycle. The next set of
 words is full four lines later, so the pending entries are always empty
-again in time. A word is written when all its bytes are valid, and bytes of
-the next chunk force a full word out of its register. After the load's last
-line every partly filled word is written with the macro's bit mask, in the
-idle cycles that follow.
+again in time.
 
-The combiner has one register for each bank and h, not one for each slot.
-A load that ends inside a chunk therefore leaves partly filled words that
-must reach the banks before the next load's bytes arrive. In the worst case
-one bank then has four writes to make through its one port: a pending
-write, a word that the last line completed, and two partly filled words, one
-for each h. The flush thus needs the last line's cycle and three more, and
-the top leaves ``FLUSH_GAP`` (3) idle line cycles after such a load. A load
-that ends on a chunk boundary fills every word completely, gets no gap, and
-keeps the 128-cycle rate.
+A word is written when all its bytes are valid, and bytes of the next chunk
+force a full word out of its register. Each bank writes its pending entry
+first, then a word that is forced out, then any other full word. A full
+word that finds neither the port nor the pending entry free waits in its
+register, but a word that is forced out must always find one of them, and an
+assertion in the combiner checks that.
+
+The combiner has one register for each bank and h, not one for each slot, so
+a load's partly filled words must be gone before the next load's bytes
+reach them. From the line that carries ``line_in_last`` on, the combiner
+writes a partly filled word with the macro's bit mask in any cycle in which
+its bank has nothing else to write. When the next load's first line
+arrives, every partly filled word still held is dropped. Full words are
+never dropped.
+
+A load that ends inside a chunk leaves partly filled words with units below
+its vector length, and these must all be written. In the worst case one
+bank then has four writes to make through its one port: a pending write, a
+word that the last line completed, and two partly filled words, one for each
+h. The flush thus needs the last line's cycle and three more, and the top
+leaves ``FLUSH_GAP`` (3) idle line cycles after such a load, so nothing of
+it is dropped.
+
+A load that ends on a chunk boundary has completed every word that holds a
+unit below its vector length by its last line. That line can still carry
+units past the end, because the stream can end in the middle of a line or
+piece and the crossbar does not know the vector length. These units start
+words of the chunk after the load's last one, which the drain never reads.
+They are written in idle cycles or dropped, so they never take a bank's
+port from another write, and the load gets no gap. Dropping them also lets
+the load's drain start at once, because the drain waits until the combiner
+holds nothing of its slot. Past the end of a load that ends inside a chunk,
+units in the last chunk are written with the flush and masked by the
+drain's byte enables.
+
+For example, load A of seven 8-bit fields with vl = 32 ends on the boundary
+of chunk 0, and load B of eight 64-bit fields with vl = 128 follows at once.
+A's stream has 224 bytes, so its line 3 carries stream bytes 192 to 255, of
+which bytes 224 to 255 are elements 32 to 36, past the end. In partition 0
+that line holds elements 28 to 36 of field 0 and 27 to 35 of field 4. It
+completes the chunk-0 words of both fields in every bank, and its elements
+32 and up start chunk-1 words in every bank. B's line e (element e) gives
+bank e mod 4 a full word of field 0 and bank (e + 1) mod 4 a full word of
+field 4. The table shows what partition 0's banks write and park from A's
+line 3 (cycle t) on, with B's line e in cycle t + 1 + e.
+
+.. list-table:: Load A followed at once by load B, partition 0
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Cycle
+     - Bank 0
+     - Bank 1
+     - Bank 2
+     - Bank 3
+   * - t (A line 3)
+     - A field 0, A field 4 parked
+     - A field 0, A field 4 parked
+     - A field 0, A field 4 parked
+     - A field 0, A field 4 parked
+   * - t + 1 (B line 0)
+     - A field 4, B field 0 parked
+     - A field 4, B field 4 parked
+     - A field 4
+     - A field 4
+   * - t + 2 (B line 1)
+     - B field 0
+     - B field 4, B field 0 parked
+     - B field 4
+     -
+   * - t + 3 (B line 2)
+     -
+     - B field 0
+     - B field 0
+     - B field 4
+   * - t + 4 (B line 3)
+     - B field 4
+     -
+     -
+     - B field 0
+
+The chunk-1 words of A are dropped in cycle t + 1, and no bank ever has more
+than one write and one parked word in a cycle. Partitions 1 and 2 see the
+same pattern, and partition 3, which has field 3 only, writes one word a
+bank in cycle t. Seven-field lines of 8-bit elements are whole with either
+lane count, so the case is the same with four lanes. The pair passes the
+testbench's one-load run (``+test=one
++loads=7/0/32/0/0/0/0/0,8/3/128/8/0/0/0/0``) with the RTL's assertions on.
 
 Drain and de-skew
 -----------------
@@ -857,12 +1121,14 @@ the freeze, and the three-lane partition is 2.16 um narrower still.
      - core 2 x 807 and 2 x 808, fabric 94
    * - Block after placement (four partitions and the top)
      - 140,746
-     -
+     - 143,832
      -
      -
 
-The four-lane block places 143,832 cells, so ``LANES`` is 3 in the package,
-the value nearer the plan's 102,000. The top's figures come from a placement
+The block places 140,746 cells with three lanes and 143,832 with four, so
+the package sets ``LANES`` = 3, the value nearer the plan's 102,000. The
+outline above and the sign-off goals are those of three lanes. The top's
+figures come from a placement
 on the routed four-lane partition's views, whose ports are the same, and
 the four-lane figures from the same RTL with ``LANES`` = 4. The four-lane
 partition keeps the 92.88 um outline of the freeze.
