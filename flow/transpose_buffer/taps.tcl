@@ -15,9 +15,10 @@ tapcell \
   -halo_width_y 1.0 \
   -row_min_width 14.0
 
-# one tie cell for each constant input, placed beside its load later
+# one tie cell for each constant input, placed beside its load
+set block [ord::get_db_block]
 set tie_masters {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match TIE* $master] && $master ni $tie_masters} {
     lappend tie_masters $master
@@ -26,6 +27,28 @@ foreach inst [[ord::get_db_block] getInsts] {
 foreach master $tie_masters {
   set port [expr {[string match TIEHI* $master] ? "H" : "L"}]
   repair_tie_fanout -separation 0 */$master/$port
+}
+
+# One tie cell then drives each reorder slice's whole write mask, the one
+# beside its middle bit. A tie for every mask bit put 64 cells against each
+# slice's pin edge, among the pins that the router must reach (runs 14 to 16).
+foreach slice [$block getInsts] {
+  if {[[$slice getMaster] getName] ne "fakeregfile_64x64"} continue
+  set mask [[$slice findITerm {wmask_in[32]}] getNet]
+  foreach iterm [$slice getITerms] {
+    if {![string match wmask_in* [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq $mask} continue
+    set tie [[$net getFirstOutput] getInst]
+    if {![string match TIEHI* [[$tie getMaster] getName]] || [llength [$net getITerms]] != 2} {
+      error "[$slice getName] [[$iterm getMTerm] getName] has no tie cell of its own"
+    }
+    $iterm disconnect
+    $iterm connect $mask
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+  puts "taps: [$slice getName] write mask on one tie cell"
 }
 global_connect
 
