@@ -74,4 +74,10 @@ report_cell_figures 5_1_grt
 report_clock_figures 5_1_grt $report_dir
 report_setup_figures 5_1_grt $report_dir
 report_corner_figures 5_1_grt $report_dir
+
+# Congestion map. The heat map is filled by the first picture that shows
+# it, and only then can it be dumped.
+save_image -width 640 -display_option {{Heat Maps/Routing Congestion} true} \
+  $::env(BUILD_DIR)/congestion_layout.png
+gui::dump_heatmap Routing $report_dir/5_1_grt_congestion.csv
 write_db $::env(BUILD_DIR)/5_1_grt.odb

@@ -10,24 +10,19 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 apply_cell_list flow/cells/approved_cells.txt
 
 # Logic in the column
-# Every cell of the netlist is held inside the column, so that the column's
-# clock tree never reaches along the strip. Left free, the placer drew the
-# drain-done registers out to the partitions' pins, up to 310 um east.
-# The placer keeps the strip for the port and repair buffers added later.
+# The strip east of the column is blocked while the netlist is placed, so
+# that the column's clock tree never reaches along it. Left free, the placer
+# drew the drain-done registers out to the partitions' pins, up to 310 um
+# east. We use a blockage, not a region, because the placer counts no fixed
+# instance inside a region: it left 5,100 cells on the reorder slices, and
+# legalization packed them against the slices' pin edges at 85 to 99%
+# (runs 14 to 16).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set column_right [[odb::dbDoubleProperty_find $block column_right] getValue]
-set region [odb::dbRegion_create $block column]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [$core xMin] [$core yMin] [expr {round($column_right * $dbu)}] [$core yMax]
-set column_cells [odb::dbGroup_create $region column_cells]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] && ![$inst isFixed]} {
-    $column_cells addInst $inst
-  }
-}
-puts "place: [llength [$column_cells getInsts]] cells held in the column"
+set strip [odb::dbBlockage_create $block [expr {round(($column_right + 1.0) * $dbu)}] [$core yMin] \
+  [$core xMax] [$core yMax]]
 
 # Reorder pin channels
 # Each gap between two slices of a row is held to 40% of its sites, so that
@@ -58,10 +53,7 @@ puts "place: [llength $channels] reorder pin channels held to 40% of their sites
 # Each slice has its 210 pins on one edge at 0.096 um. Placement and every
 # later legalization keep the sites within 3.5 um of that edge free (beyond
 # the 1 um halo and the end caps), so that the pins can escape on M4 and turn
-# down to the cells. Without it, repair buffers and the read muxes packed the
-# 2 um next to the pins to 50-90% (run 14). With it the cells pack just
-# beyond the keep-out instead, and the detailed route's violations stay in
-# the channels (run 15), so the channels' density is still to be cut.
+# down to the cells.
 set reach [expr {round(3.5 * $dbu)}]
 set fixed {}
 foreach inst [$block getInsts] {
@@ -103,9 +95,8 @@ puts "place: $keepouts slice pin edges kept free to 3.5 um"
 global_placement -timing_driven -density 0.65 -pad_left 1 -pad_right 1
 
 # The legalizer would keep every later port and repair buffer out of the
-# region and the channels, so they go once the netlist's cells are placed.
-odb::dbGroup_destroy $column_cells
-odb::dbRegion_destroy $region
+# strip and the channels, so they go once the netlist's cells are placed.
+odb::dbBlockage_destroy $strip
 foreach channel $channels {
   odb::dbBlockage_destroy $channel
 }

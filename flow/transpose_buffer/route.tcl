@@ -6,13 +6,10 @@ set report_dir $::env(BUILD_DIR)/reports
 file mkdir $report_dir
 
 # Detailed route
-# The router stops after its third pass. The cells packed in the channels
-# between the reorder slices kept about 10,000 violations after six passes
-# of 20 minutes each (run 14) and 12,000 after four (run 15), so a full route
-# does not end in a working day until those channels are thinned out. The
-# markers that remain are listed by the sign-off run.
+# A marker report is written after every pass, so that a run that does not
+# converge can be read and stopped early.
 set_routing_layers -signal M2-M7 -clock M5-M7
-detailed_route -droute_end_iter 2 -verbose 1 \
+detailed_route -verbose 1 \
   -output_drc $report_dir/5_route_drc.rpt -drc_report_iter_step 1
 
 # Antennas. The kit's technology LEF has no antenna rules, so this normally
