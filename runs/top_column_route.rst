@@ -272,7 +272,17 @@ The final figures are the flow's own, from the finish stage's extraction
 from the aligner's rotation selects into the line register as before, SS
 hold +15.3 ps, and FF hold -1.0 ps (TNS -3.6 ps) on six scan paths, five of
 them between line register flops. Run 16 read -124.7 ps and -6,233.8 ps
-there. The top still has no post-route repair.
+there. The top still has no post-route repair. The sign-off command read
+the same on run 22's final database::
+
+    slack: setup/func/SS -0.014285 ns, 9 of 9580 endpoints miss, by 0.05856 ns in all
+    slack: hold/func/FF -0.000967 ns, 6 of 9523 endpoints miss (shift and capture alike)
+    electrical: slew/func/SS 11 pins over, worst 0.324 ns; slew/func/FF 17 pins over, worst 0.3303 ns
+    clocks: 24 of 24 items passed
+
+(``signoff run --only slack`` and ``--only electrical,clocks``). Run 16's
+sign-off run had 168 pins over the slew limit at SS, worst 406 ps. The
+1,196 unbuffered ports that the partitions drive are unchanged.
 
 Pictures
 --------
@@ -296,8 +306,8 @@ obstructions fill M2 to M6, so it is not shown.
 Not done
 --------
 
-* No full sign-off run on run 22. Only its routing check ran, and the flow's
-  own timing at the finish stage.
+* No full sign-off run on run 22. Its routing, slack, electrical and clocks
+  checks ran, and no DRC, LVS, IR drop or power.
 * The screen trial was routed for one pass only, and the trials at
   placement were not taken further than placement.
 * The write-data port flops at the response port, a different slice
