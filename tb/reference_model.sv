@@ -135,6 +135,49 @@ package transpose_reference;
       return (offset + vl * segment_bytes() + LINE_BYTES - 1) / LINE_BYTES;
     endfunction
 
+    // Line pacing. A partition takes at most lanes x 8 bytes of its own
+    // fields from one line or piece, and lanes x 4 of each field when it
+    // holds two fields. The piece is the largest of 64, 32 and 16 bytes that
+    // keeps every piece of every line of the stream within those limits.
+    function int piece_bytes(int lanes);
+      int size;
+      int stream_bytes;
+      bit fits;
+      stream_bytes = max_vl() * segment_bytes();
+      for (size = LINE_BYTES; size > 16; size /= 2) begin
+        fits = 1;
+        for (int start = 0; start < stream_bytes && fits; start += size)
+          for (int p = 0; p < PARTITIONS && fits; p++)
+            if (piece_share(start, size, p, -1) > 8 * lanes ||
+                (fields > 4 && (piece_share(start, size, p, 0) > 4 * lanes || piece_share(start, size, p, 1) > 4 * lanes)))
+              fits = 0;
+        if (fits) break;
+      end
+      return size;
+    endfunction
+
+    // bytes of partition p's fields (h = 0 or 1, or -1 for both) in stream bytes start to start + size - 1
+    function int piece_share(int start, int size, int partition, int h);
+      int count;
+      int field;
+      count = 0;
+      for (int b = start; b < start + size; b++) begin
+        field = (b / element_bytes()) % fields;
+        if (field % PARTITIONS == partition && (h < 0 || field / PARTITIONS == h)) count++;
+      end
+      return count;
+    endfunction
+
+    // line cycles of the load: the last line goes only up to the piece with the last stream byte
+    function int line_cycles(int lanes);
+      int stream_bytes;
+      int size;
+      if (vl == 0) return 0;
+      size = piece_bytes(lanes);
+      stream_bytes = vl * segment_bytes();
+      return (stream_bytes + size - 1) / size;
+    endfunction
+
     function int segment_start(int element);
       return (offset + element * stride) % LINE_BYTES;
     endfunction

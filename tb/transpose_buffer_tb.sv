@@ -5,6 +5,7 @@ module transpose_buffer_tb;
 
   import transpose_reference::*;
 
+  localparam int LANES = transpose_pkg::LANES;
   localparam real FABRIC_PERIOD_NS = 2.5;
   localparam int CORE_RESET_CORE_CYCLES = 32;
   localparam int CORE_RESET_FABRIC_CYCLES = 6;
@@ -239,6 +240,8 @@ module transpose_buffer_tb;
   int beats_accepted;
   bit check_one_beat_a_cycle;
   int beat_gaps;
+  bit record_credits;
+  longint credit_cycles[$];
 
   // register file seen at vrf_wr_* and the one that the model expects
   logic [7:0] register_file [REGISTERS][REGISTER_BYTES];
@@ -830,6 +833,7 @@ module transpose_buffer_tb;
         presented = null;
       end else if (check_one_beat_a_cycle && rsp_valid) beat_gaps++;
       if (rsp_credit && powered_up) begin
+        if (record_credits) credit_cycles.push_back(cycle);
         credits++;
         if (credits > CREDITS) begin
           fail($sformatf("rsp_credit pulse with all %0d credits at the requester", CREDITS));
@@ -1520,6 +1524,50 @@ module transpose_buffer_tb;
       fail($sformatf("aligned eight-field loads take %0d cycles each, the specification allows 128", mean));
   endtask
 
+  // Aligned loads of one field count that fill a register each, streamed
+  // back to back. The head frees one reorder slot a line, so the credit
+  // pulses of a load show its line pacing, which must be the lines times the
+  // pieces a line of the specification. The final reports give the cycles a
+  // load, which the drain of 32 cycles a field can hold above the fill.
+  task automatic measure_field_rate(int fields, int eew);
+    load_reference load;
+    int mean;
+    int fill;
+    int beats;
+    int expected;
+    longint span;
+    string name;
+    name = $sformatf("rate_%0d_fields_%0d_bit", fields, 8 << eew);
+    start_case(name);
+    set_link(8, 8, 0, 0);
+    wait_idle();
+    final_cycles.delete();
+    credit_cycles.delete();
+    record_credits = 1;
+    for (int i = 0; i < 10; i++) begin
+      load = new_load(fields, eew, vl_max(eew), 8 * (i % 4), 0, 0, 0, 0);
+      load.label = name;
+      queue_load(load);
+    end
+    beats = load.beats();
+    expected = load.line_cycles(LANES);
+    wait_idle();
+    record_credits = 0;
+    mean = mean_final_interval(3);
+    // The first beats of a load can be read into the aligner before the
+    // load's slot is free, so the pacing is taken from its fifth beat on.
+    span = 0;
+    for (int i = 2; i < 10; i++) span += credit_cycles[(i + 1) * beats - 1] - credit_cycles[i * beats + 4];
+    fill = int'((span * beats + 4 * (beats - 5)) / (8 * (beats - 5)));
+    $display("FIGURE fill_cycles_%0d_fields %0d", fields, fill);
+    $display("FIGURE load_cycles_%0d_fields %0d", fields, mean);
+    $display("  %0d-field loads of %0d-bit elements: fill %0d cycles (%0d-byte pieces with %0d lanes give %0d), %0d cycles a load",
+             fields, 8 << eew, fill, load.piece_bytes(LANES), LANES, expected, mean);
+    if (fill != expected)
+      fail($sformatf("%0d-field loads of %0d-bit elements fill in %0d cycles, the line pacing gives %0d with %0d lanes",
+                     fields, 8 << eew, fill, expected, LANES));
+  endtask
+
   task automatic run_unaligned();
     int mean;
     int eew;
@@ -1535,6 +1583,10 @@ module transpose_buffer_tb;
     if (mean < 0 || mean > 129)
       fail($sformatf("unaligned eight-field loads take %0d cycles each, expected 129", mean));
     if (beat_gaps != 0) fail($sformatf("%0d beats offered were not taken in their cycle", beat_gaps));
+    measure_field_rate(1, 0);
+    measure_field_rate(2, 2);
+    measure_field_rate(5, 1);
+    measure_field_rate(6, 3);
     start_case("unaligned_other_shapes");
     set_link(0, 15, 1, 0);
     for (int i = 0; i < 24; i++) begin
@@ -2488,6 +2540,7 @@ module transpose_buffer_tb;
     beats_accepted = 0;
     check_one_beat_a_cycle = 0;
     beat_gaps = 0;
+    record_credits = 0;
     reset_register_files();
 
     $display("RUN test=%s seed=%0d period_ns=%0.3f", test_name, seed, period_ns);
