@@ -525,6 +525,42 @@ path from ``core_rst_n`` is bounded by the specification's 0.9 ns limit on
 asynchronous inputs. The fabric domain uses its synchronizer's output
 directly, and ``ahb_hreadyout`` is ANDed with it the same way.
 
+No port accepts a transfer while the logic behind it is in reset. The ready
+outputs fall with the reset input, as above, and come back only from
+registers that leave reset with the logic they serve. ``cmd_ready`` and
+``rsp_ready`` come from registers reset by the top's reset register, so they
+are first sampled 1 at the fifth ``core_clk`` edge after ``core_rst_n``
+rises (the sixth if the synchronizer takes an extra cycle), when the
+command queue and the reorder buffer have left reset. The partitions, which
+register the reset once more, leave it at that same edge. ``ahb_hreadyout`` comes from the slave's ready
+register, which is cleared in reset and set in the cycle after the fabric
+synchronizer releases. An address phase taken on the bus while that
+register is still 0 is held and carried out once it is set.
+
+Reset of one domain
+-------------------
+
+A core reset alone clears the whole core domain: the command queue, the
+reorder buffer and its credits, the fault unit, the aligner, the chain
+driver, the report unit, the status counters, the core side of both
+handshakes and every partition. Loads in flight are dropped without a
+further report, and their writes stop. The fabric domain keeps running.
+It sees the core reset through its own synchronizer (``u_core_reset_sync``)
+and reads it as STATUS.CORE_IN_RESET. While it is set the snapshot fields
+read 0 and CTRL_SYNCED reads 0, and a CTRL write is kept and delivered after
+the reset. The core copy of FF_EN restarts at 1 and takes CTRL.FF_EN again
+from the first transfer after the reset.
+
+A fabric reset alone returns every AHB register to its reset value, clears
+the slave, the status outputs and the fabric side of both handshakes, and
+drops or delays AHB transfers as the *Transpose buffer interface* gives in
+its section Resets. The core domain goes on with its loads and keeps its
+counters. It keeps the last FF_EN it received until the reset value 1
+arrives over the restarted CTRL handshake.
+
+When both resets are applied together, each domain behaves as under its
+own reset, and the handshakes restart from idle on both sides.
+
 Minimum reset lengths
 ---------------------
 

@@ -17,6 +17,10 @@ module transpose_buffer_tb;
   // the partitions' writes stop one edge later, behind their own reset register
   localparam int RESET_WRITE_CYCLES = 3;
   localparam int READY_SETTLE_CYCLES = 8;
+  // core cycles swept by resets over a CTRL transfer and a status snapshot
+  localparam int CROSSING_STEPS = 48;
+  // edge after core_rst_n rises at which the ready outputs are first sampled 1
+  localparam int READY_RETURN_EDGES = 5;
   localparam int ZERO_REPORT_CYCLES = 16;
   localparam int STALL_CYCLES = 2000;
   localparam int MAX_ERRORS = 8;
@@ -221,6 +225,8 @@ module transpose_buffer_tb;
   longint reset_assert_cycle;
   longint release_cycle;
   longint last_progress_cycle;
+  longint ready_return_cycle;
+  longint fabric_reset_edges;
 
   // fault-only-first enable held by the core domain, as the bench knows it
   bit ff_enable_model;
@@ -821,6 +827,17 @@ module transpose_buffer_tb;
       next_cmd_valid = 1'b0;
       next_rsp_valid = 1'b0;
     end else begin
+      // The ready outputs return only when the core logic has left reset,
+      // four or five edges after the release.
+      if (powered_up && ready_return_cycle < release_cycle && cmd_ready && rsp_ready) begin
+        ready_return_cycle = cycle;
+        if (trace) $display("READY cycle %0d: %0d edges after core_rst_n rose", cycle, cycle - release_cycle + 1);
+        if (!test_mode && (cycle - release_cycle + 1 < READY_RETURN_EDGES || cycle - release_cycle + 1 > READY_RETURN_EDGES + 1))
+          fail($sformatf("cmd_ready and rsp_ready sampled 1 at edge %0d after core_rst_n rose, expected %0d or %0d",
+                         cycle - release_cycle + 1, READY_RETURN_EDGES, READY_RETURN_EDGES + 1));
+      end
+      if (powered_up && ready_return_cycle < release_cycle && (cmd_ready || rsp_ready))
+        fail("cmd_ready and rsp_ready return to 1 in different cycles after a core reset");
       if (powered_up && cycle - release_cycle > READY_SETTLE_CYCLES && !rsp_ready) fail("rsp_ready low outside core reset");
       if (cmd_valid && cmd_ready) begin
         accept_command(presented_command);
@@ -869,9 +886,20 @@ module transpose_buffer_tb;
   // ---------------------------------------------------------------------
   // AHB-Lite master
 
+  // While fabric_rst_n is low, ahb_hreadyout is 0 at every edge and the
+  // status outputs are 0 once the first edge has applied the reset.
   always @(posedge fabric_clk) begin
     fabric_cycle++;
-    if (!fabric_rst_n) fabric_release_cycle = fabric_cycle;
+    if (!fabric_rst_n) begin
+      fabric_release_cycle = fabric_cycle;
+      fabric_reset_edges++;
+      if (ahb_hreadyout !== 1'b0) fail("ahb_hreadyout high while fabric_rst_n is low");
+      if (fabric_reset_edges > 1 && (status_irq !== 1'b0 || status_busy !== 1'b0))
+        fail($sformatf("status_irq %b, status_busy %b at fabric edge %0d after fabric_rst_n fell", status_irq, status_busy,
+                       fabric_reset_edges));
+    end else begin
+      fabric_reset_edges = 0;
+    end
     if (powered_up && fabric_rst_n && ahb_hresp !== 1'b0) fail("ahb_hresp is not OKAY");
   end
 
@@ -998,6 +1026,49 @@ module transpose_buffer_tb;
     by_core = int'($ceil(FABRIC_RESET_CORE_CYCLES * period_ns / FABRIC_PERIOD_NS));
     return by_core > FABRIC_RESET_FABRIC_CYCLES ? by_core : FABRIC_RESET_FABRIC_CYCLES;
   endfunction
+
+  // The specification's minimum lengths in time. A pulse of that length
+  // starts anywhere between edges, and its release moves off the edges by
+  // at most a few tens of ps, so it is never shorter.
+  function automatic real core_reset_minimum_ns();
+    real by_core;
+    real by_fabric;
+    by_core = CORE_RESET_CORE_CYCLES * period_ns;
+    by_fabric = CORE_RESET_FABRIC_CYCLES * FABRIC_PERIOD_NS;
+    return by_core > by_fabric ? by_core : by_fabric;
+  endfunction
+
+  function automatic real fabric_reset_minimum_ns();
+    real by_core;
+    real by_fabric;
+    by_core = FABRIC_RESET_CORE_CYCLES * period_ns;
+    by_fabric = FABRIC_RESET_FABRIC_CYCLES * FABRIC_PERIOD_NS;
+    return by_core > by_fabric ? by_core : by_fabric;
+  endfunction
+
+  task automatic core_reset_minimum();
+    set_core_reset(1'b0);
+    #(core_reset_minimum_ns());
+    set_core_reset(1'b1);
+  endtask
+
+  task automatic fabric_reset_minimum();
+    set_fabric_reset(1'b0);
+    #(fabric_reset_minimum_ns());
+    set_fabric_reset(1'b1);
+  endtask
+
+  // the fabric reset falls up to eight core cycles after the core reset
+  task automatic both_resets_minimum(real fabric_delay_ns = -1.0);
+    if (fabric_delay_ns < 0.0) fabric_delay_ns = period_ns * random_below(8) + 0.1;
+    fork
+      core_reset_minimum();
+      begin
+        #(fabric_delay_ns);
+        fabric_reset_minimum();
+      end
+    join
+  endtask
 
   task automatic settle_after_reset();
     wait_cycles(READY_SETTLE_CYCLES + 4);
@@ -1713,7 +1784,7 @@ module transpose_buffer_tb;
       while (beats_accepted < accepted_before + 5 + 15 * i && errors == 0) @(posedge core_clk);
       $display("  reset at stream beat %0d with %0d beats of the load accepted", stream_number, beats_accepted - accepted_before);
       #(period_ns * 0.4);
-      pulse_core_reset(core_reset_cycles());
+      core_reset_minimum();
       set_link(0, 15, 1, 5);
       reset_and_check_recovery("r4_stale_beats");
     end
@@ -1748,8 +1819,7 @@ module transpose_buffer_tb;
     join
     hold_beats = 0;
     hold_commands = 0;
-    repeat (core_reset_cycles()) @(posedge core_clk);
-    #(period_ns * 0.3);
+    #(core_reset_minimum_ns());
     set_core_reset(1'b1);
     settle_after_reset();
   endtask
@@ -1766,33 +1836,69 @@ module transpose_buffer_tb;
     end
   endtask
 
+  // A core reset alone, at its minimum length, while loads run and the
+  // fabric side keeps reading the status. Every access must complete with
+  // zero wait states, and the reads must show CORE_IN_RESET.
   task automatic case_core_reset_mid_traffic();
+    bit polling;
+    int in_reset_reads;
     start_case("core_reset_mid_traffic");
     set_link(0, 15, 1, 5);
+    set_ctrl(32'h2);
     for (int i = 0; i < 4; i++) begin
       random_traffic(12, 30, 30, 10);
       wait_cycles(random_range(20, 600));
-      #(period_ns * (0.1 + 0.8 * random_below(100) / 100.0));
-      pulse_core_reset(core_reset_cycles() + random_below(3) * 8);
+      polling = 1;
+      in_reset_reads = 0;
+      fork
+        begin
+          #(period_ns * (0.1 + 0.8 * random_below(100) / 100.0));
+          if (i == 3) pulse_core_reset(CORE_RESET_CORE_CYCLES + 16);
+          else core_reset_minimum();
+          wait_cycles(16);
+          polling = 0;
+        end
+        while (polling) begin
+          logic [31:0] status;
+          ahb_read(ADDRESS_STATUS, status);
+          if (status[1]) in_reset_reads++;
+        end
+      join
+      if (in_reset_reads == 0) fail("no STATUS read during a core reset showed CORE_IN_RESET");
+      ahb_expect(ADDRESS_CTRL, 32'h2, "CTRL kept over a core reset in mid-traffic");
+      ff_settled = 0;
+      wait_ctrl_synced();
+      ff_settled = 1;
       reset_and_check_recovery("core_reset_mid_traffic");
     end
+    set_ctrl(32'h1);
   endtask
 
+  // A command is offered from the first edge after the release, so it
+  // meets the first cycle in which cmd_ready is 1 again and must be taken
+  // at that edge. Its first beat follows in the next cycle, the earliest
+  // that the interface allows.
   task automatic case_first_cycle_after_core_reset();
     load_reference load;
     start_case("core_reset_first_cycle_after");
-    set_link(0, 0, 0, 0);
-    random_traffic(6, 0, 0, 0);
-    wait_cycles(60);
-    set_core_reset(1'b0);
-    repeat (core_reset_cycles()) @(posedge core_clk);
-    #(period_ns * 0.5);
-    set_core_reset(1'b1);
-    // presented from the first edge after the release
-    load = new_load(8, 0, 64, 3, 9, 0, 0, 0);
-    load.label = "core_reset_first_cycle_after";
-    queue_load(load);
-    wait_idle();
+    for (int i = 0; i < 6; i++) begin
+      set_link(0, 0, 0, 0);
+      random_traffic(6, 0, 0, 0);
+      wait_cycles(random_range(20, 200));
+      #(period_ns * (0.1 + 0.15 * i));
+      core_reset_minimum();
+      load = new_load(i == 4 ? 2 : 8, 0, i == 4 ? 0 : 64, 3, 9, 0, 0, 0);
+      load.label = "core_reset_first_cycle_after";
+      queue_load(load);
+      while (!load.accepted && errors == 0) @(posedge core_clk);
+      if (load.accept_cycle != ready_return_cycle)
+        fail($sformatf("command offered since the release taken at cycle %0d, cmd_ready returned at cycle %0d",
+                       load.accept_cycle, ready_return_cycle));
+      wait_idle();
+      if (load.vl > 0 && load.first_arrival_cycle != load.accept_cycle + 1)
+        fail($sformatf("first beat after a core reset taken at cycle %0d, its command at cycle %0d",
+                       load.first_arrival_cycle, load.accept_cycle));
+    end
   endtask
 
   // Core reset a few lines into an eight-field load, while the partitions'
@@ -1812,7 +1918,7 @@ module transpose_buffer_tb;
       while (beats_accepted < accepted_before + (i < 8 ? 1 + i : 25 + i) && errors == 0) @(posedge core_clk);
       wait_cycles(i % 3);
       #(period_ns * 0.4);
-      pulse_core_reset(core_reset_cycles());
+      core_reset_minimum();
       settle_after_reset();
       for (int k = 0; k < 3; k++) begin
         load = new_load(2, 0, 512, 4 * k, 0, 0, 0, 0);
@@ -1848,7 +1954,7 @@ module transpose_buffer_tb;
       while (beats_accepted < accepted_before + random_range(1, 12) && errors == 0) @(posedge core_clk);
       wait_cycles(random_below(4));
       #(period_ns * 0.4);
-      pulse_core_reset(core_reset_cycles());
+      core_reset_minimum();
       settle_after_reset();
 
       // back-to-back loads after the reset
@@ -1927,21 +2033,33 @@ module transpose_buffer_tb;
   task automatic run_fabric_reset();
     load_reference load;
     logic [31:0] data;
+    bit polling;
+    // A fabric reset alone, at its minimum length, while loads run and AHB
+    // reads are under way. Loads must go on unchanged.
     start_case("fabric_reset_mid_traffic");
     set_link(0, 15, 1, 5);
-    ahb_write(ADDRESS_CTRL, 32'h3);
-    random_traffic(30, 30, 30, 10);
-    wait_cycles(300);
-    @(negedge fabric_clk);
-    #0.4;
-    pulse_fabric_reset(fabric_reset_fabric_minimum());
-    ahb_idle_cycles(4);
-    ahb_expect(ADDRESS_CTRL, CTRL_RESET, "CTRL after fabric reset");
-    ahb_expect(ADDRESS_IRQ, 32'h0, "IRQ after fabric reset");
-    ahb_expect(ADDRESS_ID, ID_VALUE, "ID after fabric reset");
-    wait_idle();
-    wait_cycles(60);
-    expect_status_counters("after fabric reset in mid-traffic");
+    for (int i = 0; i < 3; i++) begin
+      ahb_write(ADDRESS_CTRL, 32'h3);
+      random_traffic(12, 30, 30, 10);
+      wait_cycles(random_range(100, 300));
+      polling = 1;
+      fork
+        begin
+          @(negedge fabric_clk);
+          #(0.2 + 0.5 * i);
+          fabric_reset_minimum();
+          ahb_idle_cycles(6);
+          polling = 0;
+        end
+        while (polling) ahb_read(i == 1 ? ADDRESS_LOADS : ADDRESS_STATUS, data);
+      join
+      ahb_expect(ADDRESS_CTRL, CTRL_RESET, "CTRL after fabric reset");
+      ahb_expect(ADDRESS_IRQ, 32'h0, "IRQ after fabric reset");
+      ahb_expect(ADDRESS_ID, ID_VALUE, "ID after fabric reset");
+      wait_idle();
+      wait_cycles(60);
+      expect_status_counters("after fabric reset in mid-traffic");
+    end
 
     start_case("c3_access_after_fabric_reset");
     ff_settled = 0;
@@ -1959,7 +2077,7 @@ module transpose_buffer_tb;
       end
       ahb_write(ADDRESS_CTRL, 32'h2, 3'b010, k != 1);
       ahb_expect(ADDRESS_CTRL, 32'h2, "CTRL written in the first cycle after fabric reset", 32'hFFFF_FFFF, 1'b1);
-      pulse_fabric_reset(fabric_reset_fabric_minimum());
+      fabric_reset_minimum();
       ahb_read(ADDRESS_ID, data, 1'b1);
       if (data !== ID_VALUE) fail($sformatf("ID read in the first cycle after fabric reset gave %08h", data));
     end
@@ -1971,7 +2089,7 @@ module transpose_buffer_tb;
     set_ctrl(32'h0);
     check_ff_behaviour("ff_disabled");
     ff_settled = 0;
-    pulse_fabric_reset(fabric_reset_fabric_minimum());
+    fabric_reset_minimum();
     ahb_idle_cycles(2);
     wait_ctrl_synced();
     ff_enable_model = 1;
@@ -2027,7 +2145,7 @@ module transpose_buffer_tb;
     ahb_htrans = 2'b00;
     ahb_hwdata = write_data;
     #(FABRIC_PERIOD_NS * phase);
-    pulse_fabric_reset(fabric_reset_fabric_minimum());
+    fabric_reset_minimum();
     waited = 0;
     do begin
       @(posedge fabric_clk);
@@ -2061,16 +2179,6 @@ module transpose_buffer_tb;
     ahb_expect(ADDRESS_LAST_TRAP, 32'h0, {name, ": LAST_TRAP"}, 32'h000F_37FF);
   endtask
 
-  task automatic both_resets_together(int core_cycles, int fabric_cycles);
-    fork
-      pulse_core_reset(core_cycles);
-      begin
-        #(period_ns * random_below(8) + 0.1);
-        pulse_fabric_reset(fabric_cycles);
-      end
-    join
-  endtask
-
   task automatic run_both_resets();
     logic [31:0] value;
     start_case("resets_minimum_length");
@@ -2082,18 +2190,18 @@ module transpose_buffer_tb;
       #(period_ns * random_range(5, 95) / 100.0);
       case (i)
         0: begin
-          pulse_core_reset(core_reset_cycles());
+          core_reset_minimum();
           reset_and_check_recovery("core_reset_minimum");
           ahb_expect(ADDRESS_CTRL, 32'h3, "CTRL kept over core reset");
         end
         1: begin
-          pulse_fabric_reset(fabric_reset_fabric_minimum());
+          fabric_reset_minimum();
           ahb_idle_cycles(2);
           ahb_expect(ADDRESS_CTRL, CTRL_RESET, "CTRL after fabric reset");
           wait_idle();
         end
         default: begin
-          both_resets_together(core_reset_cycles(), fabric_reset_fabric_minimum());
+          both_resets_minimum();
           reset_and_check_recovery("both_resets_minimum");
           ahb_expect(ADDRESS_CTRL, CTRL_RESET, "CTRL after both resets");
         end
@@ -2109,45 +2217,51 @@ module transpose_buffer_tb;
       random_traffic(8, 50, 30, 0);
       wait_cycles(random_range(30, 300));
       #(period_ns * random_below(100) / 100.0);
-      both_resets_together(core_reset_cycles(), fabric_reset_fabric_minimum());
+      both_resets_minimum();
       ff_enable_model = 1;
       check_quiet_after_reset("r8_reset_random_start", 120);
       ff_settled = 1;
       reset_and_check_recovery("r8_reset_random_start");
     end
 
+    // Each reset at its minimum length, alone and together, falling in
+    // every core cycle of a CTRL transfer to the core domain and of one
+    // status snapshot period: a write of CTRL starts each step, and the
+    // reset follows it by one more core cycle each time.
     start_case("reset_in_crossing_cycles");
-    for (int step = 0; step < 18; step++) begin
-      value = (step % 2 == 0) ? 32'h0 : 32'h3;
-      ff_settled = 0;
-      fork
-        ahb_write(ADDRESS_CTRL, value);
-        begin
-          @(posedge fabric_clk);
-          #(period_ns * step * 1.4 + 0.13);
-          case (step % 3)
-            0: pulse_core_reset(core_reset_cycles());
-            1: pulse_fabric_reset(fabric_reset_fabric_minimum());
-            default: both_resets_together(core_reset_cycles(), fabric_reset_fabric_minimum());
-          endcase
-        end
-      join
-      settle_after_reset();
-      ahb_idle_cycles(2);
-      ahb_read(ADDRESS_CTRL, value);
-      if (value !== 32'h0 && value !== 32'h3 && value !== CTRL_RESET)
-        fail($sformatf("CTRL reads %08h after a reset during its crossing", value));
-      if (step % 3 == 0 && !(value === ((step % 2 == 0) ? 32'h0 : 32'h3)))
-        fail($sformatf("CTRL reads %08h after a core reset alone, written %08h", value, (step % 2 == 0) ? 32'h0 : 32'h3));
-      if (step % 3 != 0 && value !== CTRL_RESET)
-        fail($sformatf("CTRL reads %08h after a fabric reset", value));
-      wait_ctrl_synced();
-      ff_enable_model = value[0];
-      ff_settled = 1;
-      check_ff_behaviour("reset_in_crossing_cycles");
-      wait_cycles(40);
-      expect_status_counters("after reset in crossing");
-    end
+    for (int kind = 0; kind < 3; kind++)
+      for (int step = 0; step < CROSSING_STEPS; step++) begin
+        logic [31:0] written;
+        written = (step % 2 == 0) ? 32'h0 : 32'h3;
+        ahb_write(ADDRESS_IRQ, 32'h1);
+        ff_settled = 0;
+        fork
+          ahb_write(ADDRESS_CTRL, written);
+          begin
+            @(posedge fabric_clk);
+            #(period_ns * (step + 0.13 + 0.21 * (step % 4)));
+            case (kind)
+              0: core_reset_minimum();
+              1: fabric_reset_minimum();
+              default: both_resets_minimum();
+            endcase
+          end
+        join
+        settle_after_reset();
+        ahb_idle_cycles(2);
+        ahb_read(ADDRESS_CTRL, value);
+        if (kind == 0 && value !== written)
+          fail($sformatf("CTRL reads %08h after a core reset alone %0d cycles into its transfer, written %08h", value, step, written));
+        if (kind != 0 && value !== CTRL_RESET)
+          fail($sformatf("CTRL reads %08h after a fabric reset %0d cycles into a CTRL transfer", value, step));
+        wait_ctrl_synced();
+        ahb_expect(ADDRESS_IRQ, 32'h0, $sformatf("IRQ after a reset %0d cycles into a CTRL transfer", step));
+        ff_enable_model = value[0];
+        ff_settled = 1;
+        check_ff_behaviour("reset_in_crossing_cycles");
+        wait_cycles(40);
+        expect_status_counters("after reset in crossing");
+      end
 
     start_case("reset_test_mode_bypass");
     test_mode_resets();
@@ -2156,8 +2270,8 @@ module transpose_buffer_tb;
     wait_idle();
     ff_settled = 0;
     fork
-      pulse_core_reset(core_reset_cycles());
-      pulse_fabric_reset(fabric_reset_fabric_minimum());
+      core_reset_minimum();
+      fabric_reset_minimum();
       begin
         #(period_ns);
         test_mode = 1'b0;
@@ -2541,21 +2655,32 @@ module transpose_buffer_tb;
     check_one_beat_a_cycle = 0;
     beat_gaps = 0;
     record_credits = 0;
+    ready_return_cycle = -1;
+    fabric_reset_edges = 0;
     reset_register_files();
 
     $display("RUN test=%s seed=%0d period_ns=%0.3f", test_name, seed, period_ns);
 
-    // both resets from power-up, the core one released first
+    // Power-up from whatever state the registers hold, each reset at its
+    // minimum length: the core reset alone first in the core reset run, the
+    // fabric reset alone first in the fabric reset run, both together in
+    // the others.
     #1.0;
-    core_rst_n = 1'b0;
-    fabric_rst_n = 1'b0;
-    repeat (core_reset_cycles() + 4) @(posedge core_clk);
-    #(period_ns * 0.3);
-    set_core_reset(1'b1);
-    repeat (3) @(posedge fabric_clk);
-    #(FABRIC_PERIOD_NS * 0.3);
-    set_fabric_reset(1'b1);
+    case (test_name)
+      "core_reset": begin
+        core_reset_minimum();
+        wait_cycles(20);
+        fabric_reset_minimum();
+      end
+      "fabric_reset": begin
+        fabric_reset_minimum();
+        ahb_idle_cycles(8);
+        core_reset_minimum();
+      end
+      default: both_resets_minimum(0.4);
+    endcase
     settle_after_reset();
+    if (test_name != "workload") check_quiet_after_reset("power-up", 40);
 
     case (test_name)
       "directed": run_directed();
