@@ -2233,6 +2233,8 @@ module transpose_buffer_tb;
       for (int step = 0; step < CROSSING_STEPS; step++) begin
         logic [31:0] written;
         written = (step % 2 == 0) ? 32'h0 : 32'h3;
+        // the snapshot of the last final report arrives within 16 fabric cycles
+        ahb_idle_cycles(18);
         ahb_write(ADDRESS_IRQ, 32'h1);
         ff_settled = 0;
         fork
