@@ -944,12 +944,19 @@ The top sends lines by these rules:
   partitions have pulsed ``drain_done`` for it. Fault reports go first, so
   the final report and the release wait while a fault report is sent.
 
+A marker and a line can be on the bus in the same cycle. The line then
+always belongs to the other slot, because a slot's next load starts only
+after its drain, and a marker follows its own load's last line by at least
+four cycles. The partition takes both in that cycle: the line goes to the
+skew crossbar and the marker to the drain sequencer.
+
 A partition takes fields ``part_index`` and ``part_index`` + 4. It starts a
 slot's drain when the marker has arrived and its write combiner holds nothing
 of the slot, writes as described under Register-file writes, and pulses
 ``drain_done`` for the slot once, in the cycle after its last bank read at the
 earliest. It also pulses when it has nothing to write (len = 0, or no field
-of this partition). It never has markers of both slots outstanding.
+of this partition). It never has markers of both slots outstanding, so the
+two bits of ``drain_done`` never pulse in one cycle.
 
 Requests that meet
 ==================
@@ -976,6 +983,15 @@ Requests that meet
    * - Two chunks of one field on one bank in one line
      - The older chunk's word is complete with this line and is written,
        and the newer chunk's bytes start the combiner register afresh.
+   * - Two beats with one tag
+     - Never outstanding together. The requester sends a beat only with a
+       credit, and the credit for tag t returns only when the head has read
+       the slot of the previous beat with tag t. The block does not check
+       the rule, and a beat sent against it overwrites the slot.
+   * - A credit pulse and the beat that spends it
+     - Credits return in sequence order, one for each slot read, so the
+       k-th pulse after a core reset frees tag k mod 64. The freed tag can
+       be sent from the cycle after the pulse.
    * - A command and a beat in one cycle
      - Both complete if the beat belongs to a load accepted earlier. A beat of
        the command being accepted in that cycle is not allowed.
@@ -985,6 +1001,11 @@ Requests that meet
    * - Faults in both slots
      - Each load keeps its own fault and reports with its own ``vl_id``.
        There is at most one beat, and so one fault report, a cycle.
+   * - A fault on a beat of a load that is being drained
+     - Never. A load's drain starts only after its marker, which waits five
+       cycles after the load's last beat, so every fault of the load has
+       been reported before its first register write. A fault of a younger
+       load during that drain changes only the younger load.
    * - A final report and a fault report in one cycle
      - The fault report goes first, and the final report waits for the next
        free cycle.
@@ -1000,6 +1021,14 @@ Requests that meet
        accepted 36 core cycles after the write's data phase see the new
        value, and a command accepted earlier may see either. IRQ_EN acts on
        ``status_irq`` in the cycle after the write's data phase.
+   * - Several CTRL writes while one CTRL transfer crosses
+     - The core copy of FF_EN ends at the last value written. A value
+       written and overwritten before a transfer starts may never reach the
+       core. CTRL_SYNCED reads 1 only once the core copy equals the current
+       CTRL.FF_EN.
+   * - An AHB write to CTRL as a status snapshot arrives
+     - Both take effect in that cycle. The snapshot carries no CTRL field,
+       and CTRL_SYNCED follows the CTRL transfer alone.
    * - An AHB write that clears IRQ.TRAP as a new trap arrives
      - The new trap wins and TRAP stays 1.
    * - An AHB read of the status as a new snapshot arrives

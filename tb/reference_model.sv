@@ -83,10 +83,12 @@ package transpose_reference;
     bit arrived[];
     int arrived_count;
     longint first_arrival_cycle;
+    longint last_arrival_cycle;
     report_value pending_reports[$];
     int write_index[PARTITIONS];
     longint partition_write_cycle[PARTITIONS];
     int writes_left;
+    int write_total;
 
     function new(int id, int fields, int eew, int vl, int vd, int offset, bit strided, int stride, bit ff);
       this.id = id;
@@ -114,8 +116,10 @@ package transpose_reference;
       foreach (arrived[s]) arrived[s] = 0;
       arrived_count = 0;
       first_arrival_cycle = 0;
+      last_arrival_cycle = 0;
       foreach (write_index[p]) write_index[p] = 0;
       writes_left = 0;
+      write_total = 0;
     endfunction
 
     // shape
@@ -266,6 +270,7 @@ package transpose_reference;
       report_value previous;
       report_value current;
       if (arrived_count == 0) first_arrival_cycle = cycle;
+      last_arrival_cycle = cycle;
       arrived[beat] = 1;
       arrived_count++;
       if (fault_code[beat] == 0 || !carries_data(beat)) return null;
@@ -355,6 +360,7 @@ package transpose_reference;
         write_index[p] = 0;
         writes_left += write_count(p);
       end
+      write_total = writes_left;
     endfunction
   endclass
 

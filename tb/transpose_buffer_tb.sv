@@ -247,6 +247,8 @@ module transpose_buffer_tb;
   bit check_one_beat_a_cycle;
   int beat_gaps;
   bit record_credits;
+  logic [63:0] tag_outstanding;
+  longint credit_count;
   longint credit_cycles[$];
 
   // register file seen at vrf_wr_* and the one that the model expects
@@ -483,6 +485,11 @@ module transpose_buffer_tb;
     if (load.write_index[partition] > 0 && cycle != load.partition_write_cycle[partition] + 1)
       fail({where, $sformatf(": %0d cycles after the partition's previous write of the load, expected the next cycle, for %s",
                              cycle - load.partition_write_cycle[partition], load.image())});
+    // A load's writes follow its marker, which waits five cycles after the
+    // load's last beat, so no write meets a fault of its own load.
+    if (load.writes_left == load.write_total && cycle < load.last_arrival_cycle + FAULT_REPORT_CYCLES)
+      fail({where, $sformatf(": first write of the load %0d cycles after its last beat, for %s",
+                             cycle - load.last_arrival_cycle, load.image())});
     load.partition_write_cycle[partition] = cycle;
     load.write_index[partition]++;
     load.writes_left--;
@@ -557,6 +564,8 @@ module transpose_buffer_tb;
         return;
       end
       expected = load.pending_reports.pop_front();
+      if (load.writes_left < load.write_total)
+        fail($sformatf("fault report id %0d after the load's register writes began, for %s", vl_id, load.image()));
       latency = int'(cycle - expected.beat_cycle);
       if (latency > worst_fault_cycles) worst_fault_cycles = latency;
       fault_reports++;
@@ -707,6 +716,11 @@ module transpose_buffer_tb;
 
   function automatic void accept_beat(beat_record record);
     report_value report;
+    int tag;
+    tag = record.stream_number % CREDITS;
+    if (tag_outstanding[tag])
+      fail($sformatf("two beats with tag %0d outstanding: the requester sent one before the slot's credit returned", tag));
+    tag_outstanding[tag] = 1'b1;
     if (record.issued_cycle <= release_cycle)
       fail($sformatf("beat with tag %0d issued at cycle %0d accepted after the core reset released at cycle %0d",
                      record.stream_number % CREDITS, record.issued_cycle, release_cycle));
@@ -764,6 +778,8 @@ module transpose_buffer_tb;
     credits = CREDITS;
     stream_number = 0;
     next_slot = 0;
+    tag_outstanding = '0;
+    credit_count = 0;
   endfunction
 
   function automatic void leave_core_reset();
@@ -850,6 +866,11 @@ module transpose_buffer_tb;
         presented = null;
       end else if (check_one_beat_a_cycle && rsp_valid) beat_gaps++;
       if (rsp_credit && powered_up) begin
+        // credits come back in sequence order, one for each slot read
+        if (!tag_outstanding[credit_count % CREDITS])
+          fail($sformatf("rsp_credit for slot %0d, which holds no beat", credit_count % CREDITS));
+        tag_outstanding[credit_count % CREDITS] = 1'b0;
+        credit_count++;
         if (record_credits) credit_cycles.push_back(cycle);
         credits++;
         if (credits > CREDITS) begin
@@ -2462,6 +2483,49 @@ module transpose_buffer_tb;
     if (data[0]) fail("STATUS.BUSY set with no load");
     if (status_busy !== 1'b0) fail("status_busy set with no load");
 
+    // Several CTRL writes inside one transfer to the core: the core copy of
+    // FF_EN must end at the last value written.
+    start_case("ahb_ctrl_writes_in_one_transfer");
+    for (int i = 0; i < 4; i++) begin
+      ff_settled = 0;
+      ahb_write(ADDRESS_CTRL, 32'h0);
+      ahb_write(ADDRESS_CTRL, 32'h1);
+      ahb_write(ADDRESS_CTRL, 32'h0);
+      if (i % 2 == 1) ahb_write(ADDRESS_CTRL, 32'h1);
+      wait_ctrl_synced();
+      ff_enable_model = i % 2;
+      ff_settled = 1;
+      check_ff_behaviour("ahb_ctrl_writes_in_one_transfer");
+    end
+
+    // Clears of IRQ.TRAP every third fabric cycle while a trap's snapshot
+    // arrives. A clear in the arrival cycle loses to the trap, so the trap
+    // always shows, on status_irq or in IRQ.TRAP.
+    start_case("ahb_irq_clear_meets_trap");
+    set_ctrl(32'h3);
+    for (int i = 0; i < 12; i++) begin
+      bit irq_seen;
+      load = new_load(2, 0, 40, random_below(32), 0, 0, 0, 0);
+      load.set_fault(1, 2);
+      load.label = "ahb_irq_clear_meets_trap";
+      queue_load(load);
+      while (loads.size() > 0 || pending_commands.size() > 0) @(posedge core_clk);
+      ahb_idle_cycles(i % 3);
+      irq_seen = 0;
+      fork
+        repeat (12) ahb_write(ADDRESS_IRQ, 32'h1);
+        repeat (40) begin
+          @(posedge fabric_clk);
+          if (status_irq) irq_seen = 1;
+        end
+      join
+      ahb_read(ADDRESS_IRQ, data);
+      if (!irq_seen && !data[0]) fail("a trap never showed in IRQ.TRAP or on status_irq while IRQ.TRAP was being cleared");
+      ahb_write(ADDRESS_IRQ, 32'h1);
+      wait_idle();
+    end
+    set_ctrl(32'h1);
+
     start_case("ahb_during_core_reset");
     set_ctrl(32'h2);
     set_core_reset(1'b0);
@@ -2657,6 +2721,8 @@ module transpose_buffer_tb;
     check_one_beat_a_cycle = 0;
     beat_gaps = 0;
     record_credits = 0;
+    tag_outstanding = '0;
+    credit_count = 0;
     ready_return_cycle = -1;
     fabric_reset_edges = 0;
     reset_register_files();
