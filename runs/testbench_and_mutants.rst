@@ -35,3 +35,225 @@ at once by a load that fills every bank word each line. A case of that shape
 was added to run ``core_reset`` and caught none of them, so the miss stands
 as an open row in ``signoff/pending`` and a better test is still owed. The
 design was not changed for any survivor.
+
+Reset tests
+===========
+
+The requirements ask for each reset alone in mid-traffic, an access in the
+first cycle after each reset ends, and each reset at its minimum length,
+alone and together, from a random start state and in every cycle of a
+transfer between the clocks. The bench now holds a reset at its minimum
+length for exactly the specification's time (29.1 ns core, 20 ns fabric)
+rather than for a count of edges, which could fall up to 0.6 core periods
+short. The cases that answer each part are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Requirement
+     - Run
+     - Case
+   * - Core reset alone in mid-traffic
+     - ``core_reset``
+     - ``core_reset_mid_traffic`` (loads running and AHB status reads
+       through the reset), ``r4_stale_beats``, ``core_reset_every_shape``
+   * - Fabric reset alone in mid-traffic
+     - ``fabric_reset``
+     - ``fabric_reset_mid_traffic`` (loads running, AHB reads cut three
+       times), ``fabric_reset_in_data_phase``
+   * - Access in the first cycle after the core reset
+     - ``core_reset``
+     - ``core_reset_first_cycle_after`` (command taken at the edge where
+       ``cmd_ready`` returns, first beat in the next cycle, six releases)
+   * - Access in the first cycle after the fabric reset
+     - ``fabric_reset``
+     - ``c3_access_after_fabric_reset``
+   * - Minimum length, alone, from the start state
+     - ``core_reset``, ``fabric_reset``
+     - power-up: the core reset alone first, or the fabric reset alone
+       first, then the quiet-state check
+   * - Minimum length, together, from the start state
+     - every other run
+     - power-up with both, then the quiet-state check; ``r8_reset_random_start``
+   * - Minimum length in every cycle of a crossing
+     - ``both_resets``
+     - ``reset_in_crossing_cycles``: core, fabric and both, each falling
+       in each of 48 consecutive core cycles after a CTRL write (one CTRL
+       transfer and one status snapshot period)
+
+Port monitors run in every case: ``cmd_ready`` and ``rsp_ready`` low
+while ``core_rst_n`` is low and first sampled 1, together, at edge 5 or 6
+after the release; ``ahb_hreadyout`` 0 at every fabric edge in reset;
+``status_irq`` and ``status_busy`` 0 from the second fabric edge of a
+fabric reset. The RTL gives edge 5 in every release. Each monitor and the
+new IRQ check were first run on a copy of the RTL with a planted fault
+(ready gated by the synchronizer alone, ``ahb_hreadyout`` not gated by the
+reset, status outputs not reset, trap reference not following the core
+reset) and failed there.
+
+The start state of the RTL simulation is Verilator's: zeros in the
+sign-off bench check. We also ran every run from random states
+(``+verilator+rand+reset+2``, seeds 1 to 3) and from all ones, and all
+passed. The sign-off gate simulations start the netlists from three random
+states and all ones, but they were not run here.
+
+Requests that meet
+==================
+
+Five rows were added to the interface's table of requests that meet, and
+the bench checks each one that the ports show:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Outcome
+     - Bench check
+   * - Two beats with one tag never outstanding; credits return in sequence
+       order
+     - every tag is held from its beat to the credit that frees it, and a
+       credit for a slot with no beat fails (every run)
+   * - No fault on a beat of a load being drained
+     - a fault report after the load's first write, or a first write less
+       than five cycles after the load's last beat, fails (every run)
+   * - Several CTRL writes within one transfer
+     - ``ahb_ctrl_writes_in_one_transfer`` (run ``ahb``)
+   * - A clear of IRQ.TRAP as a trap arrives
+     - ``ahb_irq_clear_meets_trap`` (run ``ahb``), clears every third
+       fabric cycle across the snapshot. On a copy whose clear wins it
+       failed in 1 to 4 of its 12 steps, depending on the seed.
+   * - A CTRL write as a snapshot arrives
+     - exercised, not forced: snapshots arrive every few fabric cycles
+       during every CTRL write of runs ``ahb`` and ``both_resets``
+
+The line bus outcomes (a marker and a line in one cycle, the two
+``drain_done`` bits never together) are not visible at the top's ports, so
+the bench sees them only through the register writes that follow.
+
+The bank-0 pending case
+=======================
+
+The control survivor 111 forces bank 0's pending entry to take the word of
+field p + 4 whenever it is loaded. It differs from the design only when
+the pending entry is still full and, in the same cycle, the word of field p
+in bank 0 is forced out by bytes of its next chunk (``pending_pick[0][1]``).
+We counted that select and its neighbours in every partition and bank with
+a probe in a copy of the bench, over run ``sweep`` (every field count,
+width and offset, unit stride and strided), over all 1,024 pairs of field
+count and width with a chunk-aligned load followed at once by another, and
+over 45 random seeds. The full-word and pending picks of every other kind
+occur thousands of times, but ``pending_pick[b][1]`` never occurs, in any
+partition or bank.
+
+We reason that the rate at which a bank word fills rules it out. A load of
+up to four fields gives a bank at most eight bytes of a field a line, a load
+of five or more at most four, and the first line of a load finds every word
+empty. So a word that completed, or was forced out, cannot complete and
+spill again in the next cycle, and only the other field's word or a load
+boundary can make a bank's second request. We found no sequence in which
+the bank still holds a pending word when its field-p word spills. The two busy survivors (91 and the crossbar term of 5)
+are of the same kind: the marker reaches a partition at least four cycles
+after its last line, so the tap and first crossbar stage never hold that
+load's line when the drain checks. No test through the top can reach these
+cases, so the partition's control count stays at 13 of 20 and its row in
+the pending list stays open. The design was not changed.
+
+Line pacing and the lane count
+==============================
+
+The reference model derives each load's piece size from the lane limits
+of the specification (section Lanes and line pacing) by counting, for every
+piece of the stream, the bytes of each partition's fields, and it gives the
+load's line cycles from that. It reproduces the pacing table for all 32
+shapes at both lane counts. Run ``unaligned`` streams ten full-register
+loads of one, two, five and six fields (6 at 64 bits, a halved shape with
+three lanes) and takes the fill from the credit pulses, one a line, from each
+load's fifth beat on. The fill must equal the table. The cycles a load come
+from the final reports, as for ``bench_load_cycles``.
+
+.. list-table:: Measured on the merged RTL (Verilator, own build of the bench)
+   :header-rows: 1
+
+   * - Load
+     - Fill, 4 lanes
+     - A load, 4 lanes
+     - Fill, 3 lanes
+     - A load, 3 lanes
+   * - 1 field, 8 bits
+     - 32
+     - 40
+     - 64
+     - 64
+   * - 2 fields, 32 bits
+     - 32
+     - 41
+     - 64
+     - 64
+   * - 5 fields, 16 bits
+     - 80
+     - 80
+     - 160
+     - 160
+   * - 6 fields, 64 bits
+     - 96
+     - 96
+     - 192
+     - 192
+   * - 8 fields, aligned (``workload``)
+     - 128
+     - 128
+     - 128
+     - 128
+
+Every fill equals the table. With four lanes, one- and two-field loads take
+40 and 41 cycles a load: the partition's drain of 32 cycles a field and
+about eight cycles of marker and drain-done handoff bound them, not the
+line pacing. The specification gives no figure for that. The fault report
+stays at 5 cycles and the unaligned eight-field load at 129 with both lane
+counts. The package commits ``LANES`` = 4, and the three-lane figures are
+from a copy with ``LANES`` = 3.
+
+Mutants after these changes
+===========================
+
+We ran ``signoff run --only design,bench,mutants,coverage`` with two
+threads on a checkout of commit 140a859 (the bench changes, before the
+lane merge) at the partition, and on the merge with the ``lanes`` branch
+(commit 378da7c, ``LANES`` = 4) at both levels::
+
+    140a859  partition  PASS bench 15 of 15, 233 s; PASS coverage
+                        OPEN mutants: all 28 of 30, control 13 of 20 (bar 14)
+    378da7c  partition  PASS bench 15 of 15, 219 s; PASS coverage
+                        OPEN mutants: all 27 of 30, control 13 of 20 (bar 14)
+    378da7c  top        PASS bench 16 of 16, 352 s; PASS coverage
+                        FAIL mutants: all 24 of 30 (bar 26), control 17 of 20
+
+The partition's control survivors are the same seven as before, so the
+bench changes gained nothing there, for the reason given above. The merge
+changed the RTL text of the crossbar, the package and the chain driver, so
+both draws moved. The partition's new ``all`` survivor (6) inverts the
+one-field test of ``piece_shift`` inside the crossbar. With four lanes a
+one-field half line fills the 32 slots exactly, so the piece limit it feeds
+never cuts a slot, and only three lanes can show it.
+
+The top now misses its ``all`` bar. Five of its six ``all`` survivors sit in
+partition 3, and we traced four of them in the mutated netlist:
+
+- 29 drops the next-chunk flag of byte 0 of bank 1's word for field 7, and
+  3 one data bit of a word forced out of bank 2 into its pending entry on
+  the field 7 side. Partition 3 holds field 7 only in eight-field loads,
+  whose lines never cross a chunk inside a word, so neither path is used.
+- 22 is the same one-field piece test as the partition's survivor 6.
+- 15 drops the crossbar's busy term for slot 0, which the marker's four
+  cycles behind its last line make redundant.
+- 10 gives partition 3's slot-1 drain-done a reset value of 1, so the
+  first slot-1 load after a reset can complete one cycle earlier. Partition
+  3 never has more to write than partition 2, so its writes are made
+  before the final report in every case.
+- 0 (a select bit of partition 3's byte mux stuck at 1) was not traced.
+
+Runs ``sweep`` (unit stride and strided) and two more random seeds, run on
+the compiled mutant bench, catch none of the six. The miss is listed as
+open. A run of the three-lane copy was started too (see the report of this
+work for its figures, if it finished).

@@ -844,7 +844,7 @@ module transpose_buffer_tb;
       next_rsp_valid = 1'b0;
     end else begin
       // The ready outputs return only when the core logic has left reset,
-      // four or five edges after the release.
+      // first sampled 1 at the fifth or sixth edge after the release.
       if (powered_up && ready_return_cycle < release_cycle && cmd_ready && rsp_ready) begin
         ready_return_cycle = cycle;
         if (trace) $display("READY cycle %0d: %0d edges after core_rst_n rose", cycle, cycle - release_cycle + 1);
