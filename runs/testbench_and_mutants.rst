@@ -251,9 +251,14 @@ partition 3, and we traced four of them in the mutated netlist:
   first slot-1 load after a reset can complete one cycle earlier. Partition
   3 never has more to write than partition 2, so its writes are made
   before the final report in every case.
-- 0 (a select bit of partition 3's byte mux stuck at 1) was not traced.
+- 0 forces the high select of line byte 51 on for crossbar slot 18. In
+  partition 3 that slot is used only by four-field loads (and by field 7 of
+  eight-field loads), and there its source is always byte 51 itself
+  (element 12 of the line, field 3), so the extra term never adds a byte.
 
 Runs ``sweep`` (unit stride and strided) and two more random seeds, run on
-the compiled mutant bench, catch none of the six. The miss is listed as
-open. A run of the three-lane copy was started too (see the report of this
-work for its figures, if it finished).
+the compiled mutant bench, catch none of the six. All six change logic that
+partition 3's own fields cannot reach through the line bus, and the same
+lines in partition 0 are caught when they are drawn there. The miss stays
+open, since a survivor is answered by a test and no test through the top
+reaches these paths.
