@@ -262,3 +262,26 @@ partition 3's own fields cannot reach through the line bus, and the same
 lines in partition 0 are caught when they are drawn there. The miss stays
 open, since a survivor is answered by a test and no test through the top
 reaches these paths.
+
+Three lanes
+===========
+
+The same checks ran on a copy of commit 378da7c with ``LANES`` = 3 in the
+package::
+
+    partition  PASS bench 15 of 15, 152 s; PASS coverage
+               FAIL mutants: all 24 of 30 (bar 26), control 13 of 20 (bar 14)
+
+The control survivors are the seven of four lanes. The ``all`` draw moved
+again and has six survivors: the tap's busy term (5) and the stored-full
+term of the flush (26) as before, a piece-table arm that only full lines
+reach (6, the partition reads the piece size only when ``line_in_half`` is
+set, and the top sets it only for the table's split shapes), two slot-fit
+values of the crossbar for wide loads (11 and 16), and the crossbar's chunk
+register taking field p + 4's chunk for field p (29). Runs ``sweep`` (both
+kinds), three more random seeds and single five- to eight-field loads of
+64-bit elements, run on the compiled mutant bench, catch none of them. We
+expected 29 to show on five-field loads of 64-bit elements, whose half line
+5m - 1 starts field p in chunk m and field p + 4 in chunk m - 1, but it does
+not, and it is not traced further. With three lanes the partition misses
+both mutant bars.
