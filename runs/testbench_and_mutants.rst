@@ -280,8 +280,11 @@ set, and the top sets it only for the table's split shapes), two slot-fit
 values of the crossbar for wide loads (11 and 16), and the crossbar's chunk
 register taking field p + 4's chunk for field p (29). Runs ``sweep`` (both
 kinds), three more random seeds and single five- to eight-field loads of
-64-bit elements, run on the compiled mutant bench, catch none of them. We
-expected 29 to show on five-field loads of 64-bit elements, whose half line
-5m - 1 starts field p in chunk m and field p + 4 in chunk m - 1, but it does
-not, and it is not traced further. With three lanes the partition misses
-both mutant bars.
+64-bit elements, run on the compiled mutant bench, catch none of them. For 29
+we worked the geometry through. The two chunks differ only in a piece whose
+first unit follows field p's unit of the element that ends a chunk (for
+five fields of 64-bit elements, half line 5m - 1 starts at element 4m - 1,
+field 1), and such a piece never holds a unit of field p, so the combiner
+never uses field p's chunk there. With four lanes the full lines do hold
+one, and the same mutant was caught (run ``ahb``). With three lanes the
+partition misses both mutant bars.
