@@ -286,5 +286,6 @@ first unit follows field p's unit of the element that ends a chunk (for
 five fields of 64-bit elements, half line 5m - 1 starts at element 4m - 1,
 field 1), and such a piece never holds a unit of field p, so the combiner
 never uses field p's chunk there. With four lanes the full lines do hold
-one, and the same mutant was caught (run ``ahb``). With three lanes the
+one, and the same mutant was caught in the draw before the merge (run
+``ahb``). With three lanes the
 partition misses both mutant bars.
