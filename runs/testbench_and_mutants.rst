@@ -144,7 +144,8 @@ width and offset, unit stride and strided), over all 1,024 pairs of field
 count and width with a chunk-aligned load followed at once by another, and
 over 45 random seeds. The full-word and pending picks of every other kind
 occur thousands of times, but ``pending_pick[b][1]`` never occurs, in any
-partition or bank.
+partition or bank. The same probe on the merged RTL with three lanes (pairs,
+both sweeps and eight seeds) gives the same result.
 
 We reason that the rate at which a bank word fills rules it out. A load of
 up to four fields gives a bank at most eight bytes of a field a line, a load
@@ -289,3 +290,14 @@ never uses field p's chunk there. With four lanes the full lines do hold
 one, and the same mutant was caught in the draw before the merge (run
 ``ahb``). With three lanes the
 partition misses both mutant bars.
+
+The top with three lanes, on the same copy::
+
+    top        PASS bench 16 of 16, 331 s; PASS coverage
+               FAIL mutants: all 25 of 30 (bar 26), control 17 of 20
+
+Four of its five ``all`` survivors are the four-lane ones in partition 3
+(the field 7 next flag, the forced data bit, the busy term, and a byte-mux
+high select, now bit 2, not traced). The fifth (21) forces the 64-bit test
+of the piece table on in partition 3, which the partition reads only for
+pieces that the top splits, and those are the 64-bit shapes already.
