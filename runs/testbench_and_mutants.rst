@@ -301,3 +301,23 @@ Four of its five ``all`` survivors are the four-lane ones in partition 3
 high select, now bit 2, not traced). The fifth (21) forces the 64-bit test
 of the piece table on in partition 3, which the partition reads only for
 pieces that the top splits, and those are the 64-bit shapes already.
+
+After the second merge
+======================
+
+The ``lanes`` branch then set ``LANES`` = 3 in the package and registered
+the crossbar's selects undecoded again. On that merge (commit 9c025fc, ``LANES`` = 3)::
+
+    partition  PASS bench 15 of 15, 140 s; PASS coverage
+               FAIL mutants: all 24 of 30 (bar 26), control 13 of 20 (bar 14)
+    top        PASS bench 16 of 16, 243 s; PASS coverage
+               PASS mutants: all 26 of 30, control 17 of 20
+    figures    bench_load_cycles=128 bench_fault_cycles=5
+               bench_unaligned_load_cycles=129 bench_fill_cycles_1_fields=64
+               bench_fill_cycles_2_fields=64 bench_fill_cycles_5_fields=160
+               bench_fill_cycles_6_fields=192
+
+The partition's survivors are those of the three-lane copy under new
+numbers (12, 17 and 27 for 11, 16 and 29). The top's four ``all`` survivors
+are partition 3's field 7 next flag (28) and forced data bit (3), its busy
+term (15) and its piece-table width term (21), all traced above.
