@@ -82,10 +82,13 @@ package transpose_reference;
     int kept_cause;
     bit arrived[];
     int arrived_count;
+    longint first_arrival_cycle;
+    longint last_arrival_cycle;
     report_value pending_reports[$];
     int write_index[PARTITIONS];
     longint partition_write_cycle[PARTITIONS];
     int writes_left;
+    int write_total;
 
     function new(int id, int fields, int eew, int vl, int vd, int offset, bit strided, int stride, bit ff);
       this.id = id;
@@ -112,8 +115,11 @@ package transpose_reference;
       arrived = new[beats()];
       foreach (arrived[s]) arrived[s] = 0;
       arrived_count = 0;
+      first_arrival_cycle = 0;
+      last_arrival_cycle = 0;
       foreach (write_index[p]) write_index[p] = 0;
       writes_left = 0;
+      write_total = 0;
     endfunction
 
     // shape
@@ -133,6 +139,49 @@ package transpose_reference;
       if (vl == 0) return 0;
       if (strided) return 2 * vl;
       return (offset + vl * segment_bytes() + LINE_BYTES - 1) / LINE_BYTES;
+    endfunction
+
+    // Line pacing. A partition takes at most lanes x 8 bytes of its own
+    // fields from one line or piece, and lanes x 4 of each field when it
+    // holds two fields. The piece is the largest of 64, 32 and 16 bytes that
+    // keeps every piece of every line of the stream within those limits.
+    function int piece_bytes(int lanes);
+      int size;
+      int stream_bytes;
+      bit fits;
+      stream_bytes = max_vl() * segment_bytes();
+      for (size = LINE_BYTES; size > 16; size /= 2) begin
+        fits = 1;
+        for (int start = 0; start < stream_bytes && fits; start += size)
+          for (int p = 0; p < PARTITIONS && fits; p++)
+            if (piece_share(start, size, p, -1) > 8 * lanes ||
+                (fields > 4 && (piece_share(start, size, p, 0) > 4 * lanes || piece_share(start, size, p, 1) > 4 * lanes)))
+              fits = 0;
+        if (fits) break;
+      end
+      return size;
+    endfunction
+
+    // bytes of partition p's fields (h = 0 or 1, or -1 for both) in stream bytes start to start + size - 1
+    function int piece_share(int start, int size, int partition, int h);
+      int count;
+      int field;
+      count = 0;
+      for (int b = start; b < start + size; b++) begin
+        field = (b / element_bytes()) % fields;
+        if (field % PARTITIONS == partition && (h < 0 || field / PARTITIONS == h)) count++;
+      end
+      return count;
+    endfunction
+
+    // line cycles of the load: the last line goes only up to the piece with the last stream byte
+    function int line_cycles(int lanes);
+      int stream_bytes;
+      int size;
+      if (vl == 0) return 0;
+      size = piece_bytes(lanes);
+      stream_bytes = vl * segment_bytes();
+      return (stream_bytes + size - 1) / size;
     endfunction
 
     function int segment_start(int element);
@@ -220,6 +269,8 @@ package transpose_reference;
     function report_value arrive(int beat, longint cycle);
       report_value previous;
       report_value current;
+      if (arrived_count == 0) first_arrival_cycle = cycle;
+      last_arrival_cycle = cycle;
       arrived[beat] = 1;
       arrived_count++;
       if (fault_code[beat] == 0 || !carries_data(beat)) return null;
@@ -309,6 +360,7 @@ package transpose_reference;
         write_index[p] = 0;
         writes_left += write_count(p);
       end
+      write_total = writes_left;
     endfunction
   endclass
 
