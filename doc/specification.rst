@@ -203,6 +203,17 @@ rotates each beat by five bytes, keeps its upper 59 bytes and completes the
 line with the next beat. The 129 beats give 128 dense lines. Each dense line
 holds elements 8L to 8L + 7, and its first element unit is field 0 (phase 0).
 
+The rotator takes the beat register's output through three steps of 4:1 byte
+muxes, two rotation bits a step, and the result goes through the merge into
+the chain driver's line register in the same cycle. Its selects are held
+decoded (one-hot, four bits a step) in flops that are loaded with the
+rotation, so no decoder sits in the path. Each 64-bit group of the line has
+its own copy of the twelve select flops, and a copy drives 64 bits of each
+step. With one copy for the whole line, the select nets needed two buffer
+levels and set the top's worst setup path (sign-off run of run 16). The
+copies change no latency: a beat still reaches the line register one cycle
+after it enters the beat register.
+
 Chain and line bus
 ------------------
 

@@ -65,7 +65,6 @@ module aligner
 
   // current element: rotation, segment start in the beat, stream position in the line
   logic [5:0]            rotation;
-  logic [2:0][3:0]       rotation_select;
   logic [5:0]            next_rotation;
   logic [5:0]            source;
   logic [5:0]            place;
@@ -92,18 +91,34 @@ module aligner
   logic [6:0]            take_size;
   logic                  take_half;
 
-  // byte j of the rotated beat is byte (j + rotation) mod 64, two rotation bits a
-  // step; the selects are kept decoded in flops, as they fan out to every line bit
+  // Byte j of the rotated beat is byte (j + rotation) mod 64, two rotation bits a
+  // step. The selects are kept decoded in flops, one copy for each 64-bit group
+  // of the line, because one copy driving all 512 bits of a step needed two
+  // buffer levels and set the top's worst setup path.
+  localparam int SELECT_GROUPS = 8;
+  localparam int GROUP_BITS = LINE_BITS / SELECT_GROUPS;
+
+  logic [SELECT_GROUPS-1:0][2:0][3:0] rotation_select;
+
   always_comb begin
     logic [LINE_BITS-1:0] stage;
-    logic [3:0]           select;
+    logic [LINE_BITS-1:0] next_stage;
+    logic [3:0][LINE_BITS-1:0] shifted;
+    logic [3:0] select;
     stage = beat_data;
     for (int k = 0; k < 3; k++) begin
-      select = rotation_select[k];
-      stage = ({LINE_BITS{select[0]}} & stage)
-            | ({LINE_BITS{select[1]}} & ((stage >> (8 << (2*k))) | (stage << (LINE_BITS - (8 << (2*k))))))
-            | ({LINE_BITS{select[2]}} & ((stage >> (16 << (2*k))) | (stage << (LINE_BITS - (16 << (2*k))))))
-            | ({LINE_BITS{select[3]}} & ((stage >> (24 << (2*k))) | (stage << (LINE_BITS - (24 << (2*k))))));
+      for (int step = 0; step < 4; step++) begin
+        shifted[step] = (stage >> ((8 * step) << (2*k))) | (stage << (LINE_BITS - ((8 * step) << (2*k))));
+      end
+      for (int group = 0; group < SELECT_GROUPS; group++) begin
+        select = rotation_select[group][k];
+        next_stage[GROUP_BITS*group +: GROUP_BITS] =
+            ({GROUP_BITS{select[0]}} & shifted[0][GROUP_BITS*group +: GROUP_BITS])
+          | ({GROUP_BITS{select[1]}} & shifted[1][GROUP_BITS*group +: GROUP_BITS])
+          | ({GROUP_BITS{select[2]}} & shifted[2][GROUP_BITS*group +: GROUP_BITS])
+          | ({GROUP_BITS{select[3]}} & shifted[3][GROUP_BITS*group +: GROUP_BITS]);
+      end
+      stage = next_stage;
     end
     rotated = stage;
   end
@@ -250,7 +265,6 @@ module aligner
       odd_beat <= 1'b0;
       no_line_yet <= 1'b1;
       rotation <= next_rotation;
-      rotation_select <= decoded(next_rotation);
       source <= entry_offset[take_index];
       place <= '0;
       place_end <= take_size;
@@ -274,14 +288,21 @@ module aligner
       end
       if (beat_consume && strided && odd_beat) begin
         rotation <= next_rotation;
-        rotation_select <= decoded(next_rotation);
-        source <= next_source;
+          source <= next_source;
         place <= next_place;
         place_end <= next_place_end;
         reach <= line_half ? next_place_end[5] : next_place_end[6];
         room_end <= 7'(next_place) + 7'd64 - 7'(next_source);
         flush_after <= next_place_end > 7'd64;
       end
+    end
+  end
+
+  // The copies are equal, so synthesis would merge them back into one flop
+  // each. The keep attribute on this block stops that.
+  (* keep *) always_ff @(posedge clk) begin
+    if (align_take || (beat_consume && strided && odd_beat)) begin
+      rotation_select <= {SELECT_GROUPS{decoded(next_rotation)}};
     end
   end
 
@@ -297,7 +318,7 @@ module aligner
   always_ff @(posedge clk) begin
     if (checks_on) begin
       strided_even_beats: assert (!(load_valid && strided && last_beat && beat_consume) || odd_beat);
-      rotation_decoded: assert (!load_valid || (rotation_select == decoded(rotation)));
+      rotation_decoded: assert (!load_valid || (rotation_select == {SELECT_GROUPS{decoded(rotation)}}));
       half_line_no_wrap: assert (!(load_valid && strided && line_half) || (place_end <= 7'd32));
     end
   end
