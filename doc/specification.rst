@@ -958,6 +958,20 @@ sinks of the register tree, not on a tree of their own.
      - 595
      - 100
 
+Every pin of the clock tree at both levels (buffers, clock gates, the
+registers' and macros' clock pins) must see a transition of at most 90 ps at
+every corner and in every mode. That is about a tenth of the 909 ps period.
+A slower edge at a leaf adds clock-to-output delay and hold time that depend
+on the leaf's own load, and neither the 20 ps around the top's mean nor the
+partition's 60 ps of skew leaves room for that. The limit stands in every
+mode's SDC of both levels as a clock-path transition limit
+(``set_max_transition -clock_path``), and the tree is built to meet it at SS.
+Our flat timing script reads the transition at every pin of the tree on the
+final layouts, in every mode at SS, TT and FF, and fails where one is over.
+The worst edge is where a trunk tap drives a partition's clock pin, because
+that net goes on inside the partition to its first clock buffer (101 ps at
+SS in run 16, partition 1).
+
 The sign-off timing counts each level's own registers only, so the
 insertion and skew over both levels, macro pins included, are measured by
 our flat timing script. The macro clock pins' load comes from the

@@ -15,11 +15,10 @@ STA_RUN := sta -no_init -no_splash -threads $(THREADS) -exit
 build/transpose_buffer/6_final.spef: build/transpose_buffer/6_final.odb ;
 
 # Setup counts at the slow corner and hold at both, in every mode.
-# Insertion and skew come from func at SS. The clock tree's slew is read in
-# the other modes and at FF only where an SDC limits the clock path slew.
+# Insertion and skew come from func at SS, and the clock tree's slew is read
+# in every mode at every corner.
 flat_sessions := func:SS shift:SS capture:SS func:FF shift:FF capture:FF
-clock_sessions := func:SS $(if $(shell grep -l -e '-clock_path' constraints/*/*.sdc),\
-	shift:SS capture:SS func:FF shift:FF capture:FF)
+clock_sessions := func:SS shift:SS capture:SS func:TT shift:TT capture:TT func:FF shift:FF capture:FF
 
 # one loaded net taken out of the partition's parasitics, in all four copies
 $(TIMING_REPORTS)/faults/partition_net_removed.spef: $(TIMING_BUILD)/transpose_partition/6_final.spef
@@ -32,15 +31,24 @@ $(TIMING_REPORTS)/faults/partition_net_removed.spef: $(TIMING_BUILD)/transpose_p
 			next } \
 		{ print }' $< > $@
 
+# one trunk tap cut down to the smallest buffer, which slows the edge at its
+# partition's clock pin
+$(TIMING_REPORTS)/faults/weak_tap.v: $(TIMING_BUILD)/transpose_buffer/6_final.v
+	mkdir -p $(@D)
+	sed -E 's/^( *)BUF[A-Za-z0-9_]+ clktrunk_tap0 \(/\1BUFx2_ASAP7_75t_L clktrunk_tap0 (/' $< > $@
+	test "$$(grep -c 'BUFx2_ASAP7_75t_L clktrunk_tap0 (' $@)" = 1
+
 # Each check must fail on a known fault before its verdict counts. A case
 # is script:mode:corner:the FAIL lines it must print:the settings of the fault.
 timing_faults := \
 	flat_timing:func:SS:parasitics:PARTITION_SPEF=$(TIMING_REPORTS)/faults/partition_net_removed.spef \
 	flat_timing:func:SS:read:TOP_SPEF=$(TIMING_REPORTS)/faults/missing.spef \
 	flat_timing:func:FF:hold:MIN_SLACK_PS=1000 \
-	clock_tree:func:SS:insertion,skew,slew:INSERTION_LIMIT_PS=300,SKEW_LIMIT_PS=20,CLOCK_SLEW_LIMIT_PS=10
+	clock_tree:func:SS:insertion,skew,slew:INSERTION_LIMIT_PS=300,SKEW_LIMIT_PS=20,CLOCK_SLEW_LIMIT_PS=10 \
+	clock_tree:shift:TT:slew:TOP_NETLIST=$(TIMING_REPORTS)/faults/weak_tap.v
 
-check-timing-faults: $(timing_files) $(TIMING_REPORTS)/faults/partition_net_removed.spef
+check-timing-faults: $(timing_files) $(TIMING_REPORTS)/faults/partition_net_removed.spef \
+	$(TIMING_REPORTS)/faults/weak_tap.v
 	mkdir -p $(TIMING_REPORTS)/faults
 	rm -f $(TIMING_REPORTS)/faults/missing.spef
 	for case in $(timing_faults); do \

@@ -140,8 +140,19 @@ foreach file [glob constraints/*/*.sdc] {
     }
   }
 }
+
+# The specification's 90 ps binds whatever the SDCs say, and an SDC set
+# without the limit fails, since the tree is built against it.
 set limit_source "SDC"
-if {[info exists ::env(CLOCK_SLEW_LIMIT_PS)] && ($slew_limit eq "" || $::env(CLOCK_SLEW_LIMIT_PS) < $slew_limit)} {
+if {$slew_limit eq ""} {
+  fail "section: no set_max_transition -clock_path in constraints/*/*.sdc"
+  set slew_limit 90.0
+  set limit_source "specification"
+} elseif {$slew_limit > 90.0} {
+  set slew_limit 90.0
+  set limit_source "specification"
+}
+if {[info exists ::env(CLOCK_SLEW_LIMIT_PS)] && $::env(CLOCK_SLEW_LIMIT_PS) < $slew_limit} {
   set slew_limit $::env(CLOCK_SLEW_LIMIT_PS)
   set limit_source "command line"
 }
@@ -160,22 +171,18 @@ foreach pin $tree_pins {
     set worst_slew $slew
     set worst_pin [get_full_name $pin]
   }
-  if {$slew_limit ne "" && $slew > $slew_limit} {
+  if {$slew > $slew_limit} {
     incr over
     if {$over <= 20} {
       puts [format "slew %.1f ps at %s" $slew [get_full_name $pin]]
     }
   }
 }
-if {$slew_limit eq ""} {
-  lappend figures [format "worst clock slew %.1f ps at %s, no clock path limit in the SDCs" $worst_slew $worst_pin]
-} else {
-  lappend figures [format "worst clock slew %.1f ps at %s (limit %.1f ps, %s)" \
-    $worst_slew $worst_pin $slew_limit $limit_source]
-  if {$over} {
-    fail [format "slew: %d clock tree pins over %.1f ps in %s at %s, worst %.1f ps at %s" \
-      $over $slew_limit $mode $corner $worst_slew $worst_pin]
-  }
+lappend figures [format "worst clock slew %.1f ps at %s (limit %.1f ps, %s)" \
+  $worst_slew $worst_pin $slew_limit $limit_source]
+if {$over} {
+  fail [format "slew: %d clock tree pins over %.1f ps in %s at %s, worst %.1f ps at %s" \
+    $over $slew_limit $mode $corner $worst_slew $worst_pin]
 }
 
 # Result line

@@ -10,6 +10,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Every pin of the clock tree, at both levels and every corner, is held to
+# 90 ps, about a tenth of the functional period (Transpose buffer
+# specification, section Clock tree).
+set_max_transition -clock_path 90 [all_clocks]
+
 # Functional mode holds the scan enable and the test mode low.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]

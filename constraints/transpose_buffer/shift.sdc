@@ -10,6 +10,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Every pin of the clock tree, at both levels and every corner, is held to
+# 90 ps, about a tenth of the functional period (Transpose buffer
+# specification, section Clock tree).
+set_max_transition -clock_path 90 [all_clocks]
+
 # Shift mode holds the scan enable high and test mode high. The tester
 # holds both resets inactive, since reset behaviour is tested in functional mode.
 set_case_analysis 1 [get_ports scan_en]
