@@ -934,7 +934,20 @@ clock pin sits at the middle of its south edge. The taps are balanced so that
 all four pins see the same arrival as the longest path, the one to partition
 3 in the northeast. The top's own registers and macros get a delayed branch
 that matches the partitions' sinks. The macro clock pins are balanced as
-sinks of the register tree, not on a tree of their own.
+sinks of the register tree, not on a tree of their own. Each tap stands in
+the strip under its partition's pin and is driven from a buffer at the
+middle of its pair, so the tap's own wire is short.
+
+The column's branch is balanced in two steps once its tree is built. First,
+every leaf whose sinks arrive more than 15 ps before the latest leaf gets
+delay buffers at its input, unless a path launched from its sinks has less
+than 30 ps of setup. The aligner's select and load-state registers launch
+into the line register, which sits late behind its byte clock gates, and
+they keep that margin. Then the branch's head is delayed until the middle
+of the column's arrivals meets a partition pin's arrival plus the
+partition's mean insertion, which its views give. The trunk's arrival is
+estimated with M6 at double width, as it is routed, because the M5 estimate
+of the column's tree put the pins about 50 ps late.
 
 .. list-table::
    :header-rows: 1
@@ -970,7 +983,7 @@ Our flat timing script reads the transition at every pin of the tree on the
 final layouts, in every mode at SS, TT and FF, and fails where one is over.
 The worst edge is where a trunk tap drives a partition's clock pin, because
 that net goes on inside the partition to its first clock buffer (101 ps at
-SS in run 16, partition 1).
+SS in run 16, partition 1). That is why each tap stands under its pin.
 
 The sign-off timing counts each level's own registers only, so the
 insertion and skew over both levels, macro pins included, are measured by

@@ -1,7 +1,6 @@
 # Column clock tree, core clock trunk along the south strip, and post-tree repair
 source flow/common/platform.tcl
 source flow/common/reports.tcl
-set_thread_count 4
 
 set partition_dir $::env(PARTITION_DIR)
 read_db $::env(BUILD_DIR)/3_place.odb
@@ -90,12 +89,18 @@ for {set i 1} {$i <= $repeaters} {incr i} {
   set trunk [add_clock_buffer clktrunk_repeat$i BUFx16f_ASAP7_75t_SL $x $strip_y $trunk]
   lappend trunk_nets $trunk
 }
+# Each tap stands under its partition's pin, and a buffer at the middle of
+# the pair drives the two taps. With both taps at the middle, a tap drove
+# 48 um of strip and the partition's own wire to its first clock buffer, and
+# that edge reached 101 ps at SS (run 16).
 foreach side {west east} pair {{0 1} {2 3}} {
   set branch_x [expr {([lindex $pin_x [lindex $pair 0]] + [lindex $pin_x [lindex $pair 1]]) / 2}]
   set branch [add_clock_buffer clktrunk_$side BUFx16f_ASAP7_75t_SL $centre_x $strip_y $trunk]
   lappend trunk_nets $branch
+  set pair_net [add_clock_buffer clktrunk_pair_$side BUFx16f_ASAP7_75t_SL $branch_x $strip_y $branch]
+  lappend trunk_nets $pair_net
   foreach index $pair {
-    set tap [add_clock_buffer clktrunk_tap$index BUFx12_ASAP7_75t_SL $branch_x $strip_y $branch]
+    set tap [add_clock_buffer clktrunk_tap$index BUFx12_ASAP7_75t_SL [lindex $pin_x $index] $strip_y $pair_net]
     [lindex $pins $index 1] connect $tap
     lappend trunk_nets $tap
   }
@@ -172,41 +177,128 @@ set ::clock_tree_built 1
 read_sdc constraints/transpose_buffer/func.sdc
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
-estimate_parasitics -placement
 set insertion_file [open $partition_dir/transpose_partition_SS.insertion]
 set partition_insertion [string trim [read $insertion_file]]
 close $insertion_file
+
+# The trunk is routed on M6 at twice the width, with about a third of the
+# resistance a micron that the tree's M5 estimate gives it. Estimated on M5,
+# the partition pins read 235 ps where the extracted layout of run 16 gave
+# 181 to 189 ps, and the column came out 60 ps late. The pins are therefore
+# timed with the platform's M6 values at half the resistance.
+set_wire_rc -clock -resistance [expr {1.18619e-2 / 2}] -capacitance 1.76146e-01
+estimate_parasitics -placement
 set pin_arrival 0.0
 foreach pin $pins {
   set iterm [lindex $pin 1]
   set name "[[$iterm getInst] getName]/core_clk"
-  set pin_arrival [expr {max($pin_arrival, [get_property [get_pins $name] arrival_max_rise])}]
+  set arrival [get_property [get_pins $name] arrival_max_rise]
+  puts [format "cts: %s clock pin %.1f ps" [[$iterm getInst] getName] $arrival]
+  set pin_arrival [expr {max($pin_arrival, $arrival)}]
+}
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Leaf balance in the column
+# The builder balances the gated leaves against the free ones only coarsely,
+# and in run 16 the column's sinks spread over 94 ps at SS (475 to 569 ps),
+# from the beat and held registers to the line register behind its byte
+# clock gates. With the partitions' own 80 ps that left no room in the
+# hierarchy's 100 ps. Each leaf is judged by the mean arrival of its sinks.
+# A leaf more than 15 ps before the latest leaf gets one delay buffer at its
+# input a pass, but only where every path launched from its sinks keeps
+# 30 ps of setup, so that the aligner's paths into the line register keep
+# the late capture that they rely on. The latest leaf's mean is taken once,
+# before the first pass, so that the target does not move with the buffers.
+proc column_leaves {} {
+  set leaves [dict create]
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set sink [get_cells -of_objects $pin]
+    if {[get_property $sink ref_name] eq "transpose_partition"} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set slack 1e30
+    foreach output [get_pins -quiet -of_objects $sink -filter "direction == output"] {
+      set value [get_property $output slack_max]
+      if {[string is double -strict $value]} {
+        set slack [expr {min($slack, $value)}]
+      }
+    }
+    set name [get_full_name [get_cells -of_objects $driver]]
+    dict lappend leaves $name [list [get_property $pin arrival_max_rise] $slack]
+  }
+  set summary [dict create]
+  dict for {name sinks} $leaves {
+    set arrivals [lmap sink $sinks {lindex $sink 0}]
+    set slacks [lmap sink $sinks {lindex $sink 1}]
+    dict set summary $name [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+      [tcl::mathfunc::min {*}$slacks]]
+  }
+  return $summary
 }
 
-# The column's latest sinks sit well above its mean, so the target is held
-# low enough that they stay under the specification's 595 ps insertion.
-set column_arrival [mean_clock_arrival core_clk SS]
-set column_latest 0.0
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  set column_latest [expr {max($column_latest, [get_property $pin arrival_max_rise])}]
+set leaves [column_leaves]
+set leaf_target 0.0
+dict for {name leaf} $leaves {
+  set leaf_target [expr {max($leaf_target, [lindex $leaf 0])}]
 }
-set target [expr {min($pin_arrival + $partition_insertion, 595.0 - ($column_latest - $column_arrival))}]
-puts [format "cts: column mean %.1f ps, latest sink %.1f ps before delay" $column_arrival $column_latest]
+set leaf_buffers 0
+for {set pass 1} {$pass <= 5} {incr pass} {
+  set delayed 0
+  dict for {name leaf} $leaves {
+    lassign $leaf mean slack
+    if {$leaf_target - $mean < 15.0 || $slack < 30.0} continue
+    set input ""
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+      if {[sta::is_clock $pin]} {
+        set input [get_full_name $pin]
+      }
+    }
+    if {$input eq ""} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $input -buffer_name clkdelay_leaf
+    incr delayed
+  }
+  incr leaf_buffers $delayed
+  estimate_parasitics -placement
+  set leaves [column_leaves]
+  set means [lmap {name leaf} $leaves {lindex $leaf 0}]
+  puts [format "cts: leaf pass %d, %d of %d leaves delayed, leaf means %.1f to %.1f ps (target %.1f ps)" \
+    $pass $delayed [dict size $leaves] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $leaf_target]
+  if {$delayed == 0} break
+}
+
+# Column arrival against the partitions
+# The partitions' sinks spread about evenly around the pin arrival plus
+# their mean insertion, so the middle of the column's range is set there,
+# which keeps the hierarchy's spread smallest. The target is held low enough
+# that the column's latest sinks stay under the specification's 595 ps.
+proc column_range {} {
+  set arrivals {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "transpose_partition"} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+lassign [column_range] column_first column_last
+set column_middle [expr {($column_first + $column_last) / 2}]
+set target [expr {min($pin_arrival + $partition_insertion, 595.0 - ($column_last - $column_middle))}]
+puts [format "cts: column %.1f to %.1f ps before delay, target middle %.1f ps" $column_first $column_last $target]
 
 # Delay buffers ahead of the column's head buffer, one at a time, so that
 # each drives only the next small input. They are plain LVT buffers, as in
 # the partitions' trees, because hold delay cells matched at SS left the
 # column early at FF.
 set delay_cells 0
-puts [format "cts: column branch %.1f ps before delay, target %.1f ps" $column_arrival $target]
-while {$delay_cells < 20 && $target - $column_arrival > 10.0} {
+while {$delay_cells < 20 && $target - $column_middle > 8.0} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins clktrunk_column/A -buffer_name clkdelay_column
   incr delay_cells
   estimate_parasitics -placement
-  set column_arrival [mean_clock_arrival core_clk SS]
+  lassign [column_range] column_first column_last
+  set column_middle [expr {($column_first + $column_last) / 2}]
 }
-puts [format "cts: partition pins %.1f ps, partition insertion %.1f ps, column %.1f ps after %d delay cells" \
-  $pin_arrival $partition_insertion $column_arrival $delay_cells]
+puts [format "cts: partition pins %.1f ps, partition insertion %.1f ps, column %.1f to %.1f ps after %d delay cells and %d leaf buffers" \
+  $pin_arrival $partition_insertion $column_first $column_last $delay_cells $leaf_buffers]
 read_sdc constraints/transpose_buffer/func.sdc
 detailed_placement
 estimate_parasitics -placement
