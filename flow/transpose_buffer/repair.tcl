@@ -1,7 +1,6 @@
 # Port buffers, electrical repair, legal placement and the placed timing
 source flow/common/platform.tcl
 source flow/common/reports.tcl
-set_thread_count 4
 
 read_db $::env(BUILD_DIR)/3_2_stitch.odb
 read_kit_libs SS [list $::env(PARTITION_DIR)/transpose_partition_SS.lib]
@@ -26,17 +25,48 @@ report_cell_figures 3_1_gplace
 # that both get their buffer trees, and hold them again for the report.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
-# The register-file writes run 2 um from each partition's own output
-# buffers to the north edge, where no row is left for another buffer.
+# Port buffers
+# Every port gets a buffer of the top. The register-file writes leave each
+# partition's north edge 2 um under the die's edge, so their buffers need
+# the rows between the partitions and the core's north edge. Where the
+# floorplan keeps none there, a buffer would be legalized tens of microns
+# off its net, so those ports are left unbuffered and reported.
+set partition_top 0
+set partition_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "transpose_partition"} {
+    set box [$inst getBBox]
+    set partition_top [expr {max($partition_top, [$box yMax])}]
+    lappend partition_spans [list [$box xMin] [$box xMax]]
+  }
+}
+set band_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $partition_top} continue
+  foreach span $partition_spans {
+    if {[$box xMin] < [lindex $span 1] && [$box xMax] > [lindex $span 0]} {
+      incr band_rows
+      break
+    }
+  }
+}
 set write_nets {}
 foreach bterm [$block getBTerms] {
   if {[string match vrf_wr_* [$bterm getName]]} {
     lappend write_nets [get_nets [[$bterm getNet] getName]]
   }
 }
-set_dont_touch $write_nets
+if {$band_rows == 0} {
+  puts "repair: no rows above the partitions, [llength $write_nets] register-file ports left without a buffer"
+  set_dont_touch $write_nets
+}
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
-unset_dont_touch $write_nets
+if {$band_rows == 0} {
+  unset_dont_touch $write_nets
+} else {
+  puts "repair: [llength $write_nets] register-file ports buffered in $band_rows rows above the partitions"
+}
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
