@@ -1,10 +1,9 @@
 # Filler cells, final database, netlist, parasitics and the GDS stream of the top
 source flow/common/platform.tcl
 source flow/common/reports.tcl
-set_thread_count 4
 
 set partition_dir $::env(PARTITION_DIR)
-read_db $::env(BUILD_DIR)/5_route.odb
+read_db $::env(BUILD_DIR)/5_eco.odb
 set report_dir $::env(BUILD_DIR)/reports
 file mkdir $report_dir
 

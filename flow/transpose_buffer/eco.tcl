@@ -1,0 +1,383 @@
+# Post-route ECO of the top: threshold swaps, then routed buffers for what is left
+source flow/common/platform.tcl
+source flow/common/reports.tcl
+
+set build_dir $::env(BUILD_DIR)
+set partition_dir $::env(PARTITION_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Parasitics in a child session
+# OpenRCX rewrites the wires of the database that it extracts, and a later
+# detailed route then starts from a broken layout, so the routed database is
+# extracted by a session of its own and this one only reads the SPEF.
+proc extract_routed {database spef log} {
+  global platform_dir
+  set commands [join [list \
+    "read_db $database" \
+    "define_process_corner -ext_model_index 0 X" \
+    "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules" \
+    "write_spef $spef"] "\n"]
+  exec openroad -no_init -exit -threads [sta::thread_count] << $commands > $log 2>@1
+  if {![file exists $spef]} {
+    error "extraction of $database wrote no SPEF, see $log"
+  }
+}
+
+proc read_corner_parasitics {spef} {
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+}
+
+set routed $build_dir/5_route.odb
+set spef $build_dir/5_eco_route.spef
+file delete $spef
+extract_routed $routed $spef $build_dir/5_eco_extract.log
+
+read_db $routed
+read_kit_corners {SS FF} [dict create \
+  SS [list $partition_dir/transpose_partition_SS.lib] \
+  FF [list $partition_dir/transpose_partition_FF.lib]]
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set ::clock_tree_built 1
+read_sdc constraints/transpose_buffer/func.sdc
+apply_cell_list flow/cells/approved_cells.txt
+read_corner_parasitics $spef
+
+set block [ord::get_db_block]
+set approved [dict create]
+set list_file [open flow/cells/approved_cells.txt]
+foreach line [split [read $list_file] "\n"] {
+  set name [string trim [lindex [split $line "#"] 0]]
+  if {$name ne ""} {
+    dict set approved $name 1
+  }
+}
+close $list_file
+
+# Threshold twin of a cell on the approved list, or nothing
+proc vt_twin {master flavour} {
+  global approved
+  if {![regsub {_ASAP7_75t_(R|L|SL)$} $master "_ASAP7_75t_$flavour" twin] || $twin eq $master} {
+    return ""
+  }
+  if {![dict exists $approved $twin]} {
+    return ""
+  }
+  return $twin
+}
+
+proc flavour {master} {
+  regexp {_ASAP7_75t_(R|L|SL)$} $master -> name
+  return $name
+}
+
+# SLVT share of the logic cells, as the cell check counts it, kept up to date
+# by swap_cell
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+  incr logic_cells
+  if {[string match *_ASAP7_75t_SL $master]} {
+    incr slvt_cells
+  }
+}
+
+proc slvt_percent {} {
+  global logic_cells slvt_cells
+  return [expr {100.0 * $slvt_cells / $logic_cells}]
+}
+
+# A replaced cell drops the extracted parasitics of its nets, and the
+# timer then reads those nets as far slower than they are (an SS setup of
+# -1,306 ps after the swaps on run 16, against +2.4 ps with the SPEF read
+# again). The SPEF is therefore read again after every batch of swaps; the
+# wires are the same, since a twin has the same pins.
+proc swap_cell {cell twin} {
+  global slvt_cells changed
+  set master [get_property $cell ref_name]
+  replace_cell [get_full_name $cell] $twin
+  incr slvt_cells [expr {[string match *_SL $twin] - [string match *_SL $master]}]
+  lappend changed [get_full_name $cell]
+}
+
+# Cells of a path's data part, from the launching register to the endpoint
+proc path_cells {path_end} {
+  set cells {}
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} continue
+    if {[lsearch -exact $cells $cell] < 0} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
+proc is_clock_cell {cell} {
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    if {[sta::is_clock $pin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc worst_output_slack {cell min_max} {
+  set worst 1e30
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_$min_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+proc eco_figures {stage} {
+  global report_dir
+  report_corner_figures $stage $report_dir
+  puts [format "figures %s: %d slew pins, %d capacitance pins, SLVT %.1f%%" $stage \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [slvt_percent]]
+}
+
+set changed {}
+set locked {}
+eco_figures 5_eco_before
+set slvt_cap 24.5
+
+# Setup: SLVT twins along the failing paths at SS
+# A twin has the same footprint and pins, so no wire moves. Registers and
+# clock gates stay, since the cell list has no SLVT ones, and so does the
+# clock tree. A cell whose output holds less than 10 ps of hold is left
+# alone, because SLVT is also faster at FF. Each pass picks its cells on
+# the timing as it stands and swaps them together, since path objects go
+# stale once a cell is replaced or another search runs.
+set setup_target 2.0
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set ends [find_timing_paths -path_delay max -scenes SS -group_path_count 2000 \
+    -endpoint_path_count 1 -slack_max $setup_target]
+  if {![llength $ends]} break
+  set path_lists [lmap path_end $ends {path_cells $path_end}]
+  set picked [dict create]
+  foreach cells $path_lists {
+    foreach cell $cells {
+      set name [get_full_name $cell]
+      if {[dict exists $picked $name]} continue
+      set master [get_property $cell ref_name]
+      set twin [vt_twin $master SL]
+      if {$twin eq "" || [regexp {^(SDF|DFF|ICG)} $master] || [is_clock_cell $cell]} continue
+      if {[worst_output_slack $cell min] < 10.0} continue
+      dict set picked $name [list $cell $twin]
+    }
+  }
+  set swaps 0
+  dict for {name entry} $picked {
+    if {[slvt_percent] >= $slvt_cap} break
+    swap_cell {*}$entry
+    incr swaps
+  }
+  read_corner_parasitics $spef
+  puts "eco: setup pass $pass, [llength $ends] endpoints under $setup_target ps, $swaps SLVT swaps"
+  if {$swaps == 0} break
+}
+
+# Hold: slower twins along the failing paths at FF
+# On each path the cell nearest the launching register that keeps 40 ps of
+# setup at its output steps down one threshold (SLVT to LVT, LVT to RVT).
+set hold_target 4.0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set ends [find_timing_paths -path_delay min -scenes FF -group_path_count 500 \
+    -endpoint_path_count 1 -slack_max $hold_target]
+  if {![llength $ends]} break
+  set path_lists [lmap path_end $ends {path_cells $path_end}]
+  set picked [dict create]
+  foreach cells $path_lists {
+    foreach cell $cells {
+      if {[is_clock_cell $cell]} continue
+      set master [get_property $cell ref_name]
+      set twin [vt_twin $master [dict get {SL L L R R ""} [flavour $master]]]
+      if {$twin eq "" || [worst_output_slack $cell max] < 40.0} continue
+      dict set picked [get_full_name $cell] [list $cell $twin]
+      break
+    }
+  }
+  dict for {name entry} $picked {
+    swap_cell {*}$entry
+  }
+  read_corner_parasitics $spef
+  puts "eco: hold pass $pass, [llength $ends] endpoints under $hold_target ps, [dict size $picked] slower twins"
+  if {[dict size $picked] == 0} break
+}
+
+# Slew: SLVT drivers on the nets over their limit at SS
+sta::redirect_string_begin
+report_check_types -max_slew -violators -scenes SS
+set slew_report [sta::redirect_string_end]
+set picked [dict create]
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set twin [vt_twin $master SL]
+    if {$twin eq "" || [regexp {^(SDF|DFF|ICG)} $master] || [is_clock_cell $cell]} continue
+    if {[worst_output_slack $cell min] < 10.0} continue
+    dict set picked [get_full_name $cell] [list $cell $twin]
+  }
+}
+set swaps 0
+dict for {name entry} $picked {
+  if {[slvt_percent] >= $slvt_cap} break
+  swap_cell {*}$entry
+  incr swaps
+}
+read_corner_parasitics $spef
+puts "eco: $swaps SLVT drivers on nets over their slew limit"
+
+eco_figures 5_eco_swaps
+puts "eco: [llength [lsort -unique $changed]] cells swapped"
+
+# Cells for what the swaps leave
+# An endpoint still under 0 ps of hold at FF gets a delay cell at its pin,
+# and the driver of a net still over its slew limit at SS goes one drive
+# strength up. Both change the placement, so they are legalized with every
+# other cell locked, and only their nets are routed again.
+global_route -start_incremental
+set hold_pins {}
+foreach path_end [find_timing_paths -path_delay min -scenes FF -group_path_count 200 \
+  -endpoint_path_count 1 -slack_max 0] {
+  set pin [get_property $path_end endpoint]
+  if {![get_property $pin is_port]} {
+    lappend hold_pins [get_full_name $pin]
+  }
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+foreach pin_name $hold_pins {
+  insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin_name -buffer_name eco_hold
+}
+
+# the next larger cell of the same function and threshold on the list
+proc next_drive {master} {
+  global approved
+  set pattern {^(.*?)x(p?[0-9]+f?)_ASAP7_75t_(R|L|SL)$}
+  if {![regexp $pattern $master -> base drive flavour]} {
+    return ""
+  }
+  set area [get_property [lindex [get_lib_cells */$master] 0] area]
+  set best ""
+  set best_area 0
+  dict for {name _} $approved {
+    if {![regexp $pattern $name -> other_base other_drive other_flavour]} continue
+    if {$other_base ne $base || $other_flavour ne $flavour} continue
+    set cells [get_lib_cells -quiet */$name]
+    if {![llength $cells]} continue
+    set candidate [get_property [lindex $cells 0] area]
+    if {$candidate > $area && ($best eq "" || $candidate < $best_area)} {
+      set best $name
+      set best_area $candidate
+    }
+  }
+  return $best
+}
+
+sta::redirect_string_begin
+report_check_types -max_slew -violators -scenes SS
+set slew_report [sta::redirect_string_end]
+set resized [dict create]
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {[dict exists $resized $name] || [is_clock_cell $cell]} continue
+    set larger [next_drive [get_property $cell ref_name]]
+    if {$larger eq "" || ([string match *_SL $larger] && [slvt_percent] >= $slvt_cap)} continue
+    dict set resized $name [list $cell $larger]
+  }
+}
+dict for {name entry} $resized {
+  swap_cell {*}$entry
+}
+puts "eco: [llength $hold_pins] hold delay cells, [dict size $resized] drivers one size up"
+
+set moved {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] || [dict exists $resized [$inst getName]]} {
+    lappend moved $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {[llength $moved]} {
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # wires of every net on a new or resized cell
+  set touched [dict create]
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_iterations 30
+  puts "eco: [llength $moved] cells placed, [dict size $touched] nets to route again"
+
+  # An ECO route can stop with DRT-1231 (a pin without an access point) on
+  # nets that it did not touch. Their wires go too, and the route runs again.
+  set_routing_layers -signal M2-M7 -clock M5-M7
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {detailed_route -droute_end_iter 2 -verbose 1 -output_drc $report_dir/5_eco_drc.rpt} message]} break
+    set stuck [lsort -unique [regexp -all -inline {net \S+} $message]]
+    puts "eco: detailed route stopped: $message"
+    if {![string match *DRT-1231* $message] || ![llength $stuck] || $attempt == 3} {
+      error "ECO detailed route failed: $message"
+    }
+    foreach entry $stuck {
+      set net [$block findNet [lindex $entry 1]]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+
+  # timing of the routed ECO, extracted again in a child session
+  set eco_db $build_dir/5_eco_routed.odb
+  write_db $eco_db
+  set spef $build_dir/5_eco_routed.spef
+  file delete $spef
+  extract_routed $eco_db $spef $build_dir/5_eco_extract_routed.log
+  read_corner_parasitics $spef
+  eco_figures 5_eco
+  file delete $eco_db
+} else {
+  global_route -end_incremental
+}
+
+write_db $build_dir/5_eco.odb
