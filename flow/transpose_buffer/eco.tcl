@@ -42,10 +42,14 @@ read_kit_corners {SS FF} [dict create \
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+read_corner_parasitics $spef
+
+# The SDC's port budgets count from the mean clock arrival, which is only
+# right once the parasitics are in, so it is read after them. Read before
+# them, the stage missed an input path that sign-off failed by 8.3 ps.
 set ::clock_tree_built 1
 read_sdc constraints/transpose_buffer/func.sdc
 apply_cell_list flow/cells/approved_cells.txt
-read_corner_parasitics $spef
 
 set block [ord::get_db_block]
 set approved [dict create]
