@@ -947,7 +947,9 @@ they keep that margin. Then the branch's head is delayed until the middle
 of the column's arrivals meets a partition pin's arrival plus the
 partition's mean insertion, which its views give. The trunk's arrival is
 estimated with M6 at double width, as it is routed, because the M5 estimate
-of the column's tree put the pins about 50 ps late.
+of the column's tree put the pins about 50 ps late. The head's delay is set
+again on the parasitics of a trial global route, because the column's
+sinks come out later there than the placement estimate has them.
 
 .. list-table::
    :header-rows: 1

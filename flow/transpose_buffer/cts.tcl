@@ -299,6 +299,66 @@ while {$delay_cells < 20 && $target - $column_middle > 8.0} {
 }
 puts [format "cts: partition pins %.1f ps, partition insertion %.1f ps, column %.1f to %.1f ps after %d delay cells and %d leaf buffers" \
   $pin_arrival $partition_insertion $column_first $column_last $delay_cells $leaf_buffers]
+detailed_placement
+
+# Column head on a trial global route
+# At global route the column's sinks came out about 30 ps later than the
+# placement estimate above had them, while the trunk's pins moved by 4 ps,
+# which left the hierarchy 3.5 ps over its skew (run 21). The design is
+# therefore routed globally here once, only to time the clock on those
+# parasitics, and the column's head delay is set again. The chain's cells
+# are added or taken out by the delay that one of them has on that route.
+# The global-route stage routes everything afresh.
+set_global_routing_layer_adjustment M2 0.25
+set_global_routing_layer_adjustment M3 0.2
+set_global_routing_layer_adjustment M4-M7 0.15
+global_route -congestion_iterations 30 -allow_congestion
+estimate_parasitics -global_routing
+set pin_arrival 0.0
+foreach pin $pins {
+  set name "[[[lindex $pin 1] getInst] getName]/core_clk"
+  set pin_arrival [expr {max($pin_arrival, [get_property [get_pins $name] arrival_max_rise])}]
+}
+lassign [column_range] column_first column_last
+set column_middle [expr {($column_first + $column_last) / 2}]
+set target [expr {min($pin_arrival + $partition_insertion, 595.0 - ($column_last - $column_middle))}]
+
+set chain {}
+set head_pin [[$block findInst clktrunk_column] findITerm A]
+set net [$head_pin getNet]
+while {1} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match clkdelay_column* [[$iterm getInst] getName]]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} break
+  lappend chain $driver
+  set net [[$driver findITerm A] getNet]
+}
+set chain_delay [expr {[get_property [get_pins clktrunk_column/A] arrival_max_rise] - \
+  [get_property [get_pins [[lindex $chain end] getName]/A] arrival_max_rise]}]
+set cell_delay [expr {$chain_delay / [llength $chain]}]
+set change [expr {round(($target - $column_middle) / $cell_delay)}]
+puts [format "cts: on the trial route, partition pins %.1f ps, column %.1f to %.1f ps, target middle %.1f ps, %+d delay cells of %.1f ps" \
+  $pin_arrival $column_first $column_last $target $change $cell_delay]
+for {set i 0} {$i < $change} {incr i} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins clktrunk_column/A -buffer_name clkdelay_column
+}
+for {set i 0} {$i < -$change && $i < [llength $chain]} {incr i} {
+  set cell [lindex $chain $i]
+  set input_net [[$cell findITerm A] getNet]
+  set output_net [[$cell findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output_net
+}
 read_sdc constraints/transpose_buffer/func.sdc
 detailed_placement
 estimate_parasitics -placement
