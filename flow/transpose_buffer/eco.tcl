@@ -323,12 +323,15 @@ set moved {}
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]] || [dict exists $resized [$inst getName]]} {
     lappend moved $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
   }
 }
 if {[llength $moved]} {
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $moved $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
