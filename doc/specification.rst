@@ -438,6 +438,17 @@ rotates each beat by five bytes, keeps its upper 59 bytes and completes the
 line with the next beat. The 129 beats give 128 dense lines. Each dense line
 holds elements 8L to 8L + 7, and its first element unit is field 0 (phase 0).
 
+The rotator takes the beat register's output through three steps of 4:1 byte
+muxes, two rotation bits a step, and the result goes through the merge into
+the chain driver's line register in the same cycle. Its selects are held
+decoded (one-hot, four bits a step) in flops that are loaded with the
+rotation, so no decoder sits in the path. Each 64-bit group of the line has
+its own copy of the twelve select flops, and a copy drives 64 bits of each
+step. With one copy for the whole line, the select nets needed two buffer
+levels and set the top's worst setup path (sign-off run of run 16). The
+copies change no latency: a beat still reaches the line register one cycle
+after it enters the beat register.
+
 Chain and line bus
 ------------------
 
@@ -1416,7 +1427,22 @@ clock pin sits at the middle of its south edge. The taps are balanced so that
 all four pins see the same arrival as the longest path, the one to partition
 3 in the northeast. The top's own registers and macros get a delayed branch
 that matches the partitions' sinks. The macro clock pins are balanced as
-sinks of the register tree, not on a tree of their own.
+sinks of the register tree, not on a tree of their own. Each tap stands in
+the strip under its partition's pin and is driven from a buffer at the
+middle of its pair, so the tap's own wire is short.
+
+The column's branch is balanced in two steps once its tree is built. First,
+every leaf whose sinks arrive more than 15 ps before the latest leaf gets
+delay buffers at its input, unless a path launched from its sinks has less
+than 30 ps of setup. The aligner's select and load-state registers launch
+into the line register, which sits late behind its byte clock gates, and
+they keep that margin. Then the branch's head is delayed until the middle
+of the column's arrivals meets a partition pin's arrival plus the
+partition's mean insertion, which its views give. The trunk's arrival is
+estimated with M6 at double width, as it is routed, because the M5 estimate
+of the column's tree put the pins about 50 ps late. The head's delay is set
+again on the parasitics of a trial global route, because the column's
+sinks come out later there than the placement estimate has them.
 
 .. list-table::
    :header-rows: 1
@@ -1439,6 +1465,20 @@ sinks of the register tree, not on a tree of their own.
    * - Total
      - 595
      - 100
+
+Every pin of the clock tree at both levels (buffers, clock gates, the
+registers' and macros' clock pins) must see a transition of at most 90 ps at
+every corner and in every mode. That is about a tenth of the 909 ps period.
+A slower edge at a leaf adds clock-to-output delay and hold time that depend
+on the leaf's own load, and neither the 20 ps around the top's mean nor the
+partition's 60 ps of skew leaves room for that. The limit stands in every
+mode's SDC of both levels as a clock-path transition limit
+(``set_max_transition -clock_path``), and the tree is built to meet it at SS.
+Our flat timing script reads the transition at every pin of the tree on the
+final layouts, in every mode at SS, TT and FF, and fails where one is over.
+The worst edge is where a trunk tap drives a partition's clock pin, because
+that net goes on inside the partition to its first clock buffer (101 ps at
+SS in run 16, partition 1). That is why each tap stands under its pin.
 
 The sign-off timing counts each level's own registers only, so the
 insertion and skew over both levels, macro pins included, are measured by
