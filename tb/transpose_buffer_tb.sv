@@ -1549,6 +1549,40 @@ module transpose_buffer_tb;
     wait_idle();
   endtask
 
+  // A load that ends on a chunk boundary inside a line, followed at once by
+  // the next load. The last line's units past the end start words of the
+  // next chunk, which the combiner must drop when the next load's first line
+  // arrives, with no flush gap between them. Only odd field counts with an
+  // odd number of chunks end inside a line.
+  task automatic case_l1_chunk_end_mid_line();
+    load_reference load;
+    int offsets[3] = '{0, 5, 37};
+    start_case("l1_chunk_end_mid_line");
+    set_link(0, 0, 0, 0);
+    foreach (offsets[i]) begin
+      load = new_load(7, 0, 32, 0, offsets[i], 0, 0, 0);
+      load.label = "l1_review_first";
+      queue_load(load);
+      load = new_load(8, 3, 128, 8, 0, 0, 0, 0);
+      load.label = "l1_review_next";
+      queue_load(load);
+    end
+    for (int fields = 1; fields <= 7; fields += 2) begin
+      for (int eew = 0; eew < 4; eew++) begin
+        for (int chunks = 1; chunks <= 3; chunks += 2) begin
+          load = new_load(fields, eew, chunks * (CHUNK_BYTES >> eew), random_below(32), random_below(64), 0, 0, 0);
+          load.label = "l1_first";
+          queue_load(load);
+          load = new_load(random_range(1, 8), random_below(4), (CHUNK_BYTES >> eew) * random_range(1, 4),
+                          random_below(32), 0, 0, 0, 0);
+          load.label = "l1_next";
+          queue_load(load);
+        end
+      end
+    end
+    wait_idle();
+  endtask
+
   task automatic run_directed();
     case_shapes();
     case_r6_short_loads();
@@ -1564,6 +1598,7 @@ module transpose_buffer_tb;
     case_back_to_back_markers();
     case_repeated_ids();
     case_back_to_back_chunk_ends();
+    case_l1_chunk_end_mid_line();
   endtask
 
   // ---------------------------------------------------------------------
