@@ -2,7 +2,7 @@
 Top column: reorder pin channels, route
 =======================================
 
-Runs 20 to 22 of the table, on the top RTL of commit c1eb0c8 and the routed
+Runs 34 to 36 of the table, on the top RTL of commit c1eb0c8 and the routed
 partition of run 12 (its abstract, its GDS and one timing view a corner),
 like runs 13 to 16.
 
@@ -30,7 +30,7 @@ column, and inside that region the placer counted no fixed instance (run
 So the slices cost the placer nothing, and cells that connect to their pins
 sat on them. A lower overflow target (0.03 instead of 0.1) and a region cut
 into boxes around the slices, halos and keep-outs both left the same cells
-on the slices (run 20).
+on the slices (run 34).
 
 The tie cells made it worse. Every slice's write mask is tied high, and
 ``repair_tie_fanout -separation 0`` gave each of the 512 mask pins a tie cell
@@ -55,7 +55,7 @@ Cells within 10 um of the pin edges after global route, all eight slices:
 
    * - Kind
      - Run 16
-     - Run 21
+     - Run 35
    * - Tie cells
      - 512
      - 8
@@ -83,7 +83,7 @@ The placer's timing repair adds one buffer in the strip under partition 0
 instead of in the column. The column's cells spread more evenly, so placed
 and global-route timing improved (see the table below).
 
-Trials at placement (run 20)
+Trials at placement (run 34)
 ----------------------------
 
 Each trial ran from run 16's power grid with the one-tie change, through
@@ -126,10 +126,10 @@ flops were not moved to the response port, nor the slices turned or spaced
 apart, nor the global route adjusted over the channels, because with the
 placer fixed the channels no longer hold the markers (below).
 
-Side route of the column (run 21)
+Side route of the column (run 35)
 ---------------------------------
 
-Before the full route we routed the column alone on a copy of run 21's
+Before the full route we routed the column alone on a copy of run 35's
 global route, with the partitions, the strip's cells and the nets left with
 one pin removed (``scripts/column_route.tcl``, three threads). Its markers,
 by area (the slice rows are y = 42.7 to 100.9 um):
@@ -162,10 +162,10 @@ Run 16 had 13,159 of its 15,493 markers in the slice rows after its third
 pass. The channels were no longer where the markers were, so the full route
 followed.
 
-Full route (run 22)
+Full route (run 36)
 -------------------
 
-Run 21's global route went through the detailed router at its own pass
+Run 35's global route went through the detailed router at its own pass
 count on five threads. The router stopped after pass 54, when the markers
 no longer fell, and took an hour. Run 16's route, for comparison, on ten
 threads:
@@ -175,7 +175,7 @@ threads:
 
    * - Pass
      - Run 16
-     - Run 22
+     - Run 36
    * - 0
      - 25,087
      - 11,041
@@ -205,7 +205,7 @@ and neither is in the column's logic::
     rules/Rect_Only/M5: 18, clktrunk_root_net at 62.838 9.820 um and 15 more
     rules/Metal_Spacing/M6: 16, VSS and line_0_data[168] at 77.043 17.680 um and 13 more
 
-(``signoff run --only routing`` on run 22's database.) 57 of them, all the
+(``signoff run --only routing`` on run 36's database.) 57 of them, all the
 shorts included, lie at partition 0's west edge (x = 76.9 to 77.2 um),
 where the line nets reach the partition's line_in pins. The column's grid
 puts a VSS M5 stripe at x = 76.92 to 77.04 um, 0.14 um from the partition's
@@ -216,7 +216,7 @@ rect-only markers on the clock trunk, whose non-default rule doubles the M5
 width where the trunk drops to its buffers in the south strip.
 
 Both causes lie in the power grid and clock tree stages. We tried the
-fixes in a scratch session on a copy of run 22's database, not in the flow.
+fixes in a scratch session on a copy of run 36's database, not in the flow.
 The trunk rule's M5 width was set back to the layer's own, and the column's
 supply shapes were cut back to 1.2 um short of partition 0's west edge
 between y = 6.1 and 42 um (one M5 stripe segment, its vias and the ends of
@@ -241,7 +241,7 @@ Timing
 
    * - Figure
      - Run 15/16
-     - Run 21/22
+     - Run 35/22
    * - Cells after placement (column utilization)
      - 19,586 (53.9%)
      - 19,990 (54.9%)
@@ -273,7 +273,7 @@ from the aligner's rotation selects into the line register as before, SS
 hold +15.3 ps, and FF hold -1.0 ps (TNS -3.6 ps) on six scan paths, five of
 them between line register flops. Run 16 read -124.7 ps and -6,233.8 ps
 there. The top still has no post-route repair. The sign-off command read
-the same on run 22's final database::
+the same on run 36's final database::
 
     slack: setup/func/SS -0.014285 ns, 9 of 9580 endpoints miss, by 0.05856 ns in all
     slack: hold/func/FF -0.000967 ns, 6 of 9523 endpoints miss (shift and capture alike)
@@ -290,13 +290,13 @@ Pictures
 .. image:: top_column.png
 
 The column between the aligner and the north strip, run 16's placement on
-the left and run 22's on the right (``scripts/column_picture.tcl`` on each
+the left and run 36's on the right (``scripts/column_picture.tcl`` on each
 database, the two joined and reduced to eight colours with ImageMagick's
 ``convert +append -resize 640x -colors 8``).
 
 .. image:: top_congestion.png
 
-Global-route usage over the column in run 21 (``scripts/congestion_map.py``
+Global-route usage over the column in run 35 (``scripts/congestion_map.py``
 on the rows of the global-route stage's ``5_1_grt_congestion.csv`` with x1
 up to 76 um). The
 slices read 70 to 95% because their obstructions fill M1 to M4. Over the
@@ -306,7 +306,7 @@ obstructions fill M2 to M6, so it is not shown.
 Not done
 --------
 
-* No full sign-off run on run 22. Its routing, slack, electrical and clocks
+* No full sign-off run on run 36. Its routing, slack, electrical and clocks
   checks ran, and no DRC, LVS, IR drop or power.
 * The screen trial was routed for one pass only, and the trials at
   placement were not taken further than placement.

@@ -2,13 +2,13 @@
 Top timing, clock through the hierarchy
 =========================================
 
-Runs 20 to 24 of the table. Runs 20, 21 and 23 rebuilt the top from
+Runs 37 to 41 of the table. Runs 37, 38 and 40 rebuilt the top from
 synthesis on the aligner RTL of commit a602d3f and the routed partition of
 run 12 (its abstract and one timing view a corner), through global route
-only. Run 22 ran on a copy of run 16's routed database, and run 24 on a
-copy of run 20's floorplan. Every figure is at SS unless a corner is named.
+only. Run 39 ran on a copy of run 16's routed database, and run 41 on a
+copy of run 37's floorplan. Every figure is at SS unless a corner is named.
 
-Run 20: aligner select copies
+Run 37: aligner select copies
 -----------------------------
 
 Run 16's sign-off run failed setup by -124.7 ps on 242 endpoints, worst
@@ -28,7 +28,7 @@ caught 26 of 30 and 17 of 20 control mutants, as before
 (``signoff run --only lock,design,bench,mutants,coverage``).
 
 The top was then built again through global route with run 16's clock
-tree stage (run 20). Each select now drives one buffer (BUFx2 to BUFx8), but
+tree stage (run 37). Each select now drives one buffer (BUFx2 to BUFx8), but
 the figures did not improve:
 
 .. list-table::
@@ -36,9 +36,9 @@ the figures did not improve:
 
    * - Figure (SS)
      - Run 16
-     - Run 20
-     - Run 21
-     - Run 23
+     - Run 37
+     - Run 38
+     - Run 40
    * - Setup after placement
      - +7.5 ps
      - -1.8 ps
@@ -82,7 +82,7 @@ the figures did not improve:
 
 In every run the setup repair reached about +5 ps, and the incremental
 route that follows it in the global-route stage then took 30 to 130 ps
-back, on detoured nets into the line register. In run 20 the worst path
+back, on detoured nets into the line register. In run 37 the worst path
 left the selects and began at the beat register::
 
     slack -128.3  beat_data[262]$_DFFE_PP_/QN -> line_0_data[150]$_DFFE_PP_/D
@@ -95,7 +95,7 @@ stage's reroute after repair now set the figure, so this change shows no
 gain at global route. The RTL change stays a separate commit, so that it
 can be left out.
 
-Run 21: the core clock through the hierarchy
+Run 38: the core clock through the hierarchy
 --------------------------------------------
 
 Our flat check on run 16 put the top's own sinks at 466 to 560 ps and the
@@ -133,8 +133,8 @@ against the 154.1 ps that the flat check measured on the final layout.
 
    * - Clock at SS, derates off, global-route parasitics
      - Run 16
-     - Run 21
-     - Run 23
+     - Run 38
+     - Run 40
    * - Partition clock pins
      - 186.4 to 202.3 ps
      - 197.9 to 198.9 ps
@@ -156,11 +156,11 @@ against the 154.1 ps that the flat check measured on the final layout.
      - 103.5 ps
      - 91.2 ps
 
-In run 21 the tree stage delayed 882 column leaves by one to five BUFx2
+In run 38 the tree stage delayed 882 column leaves by one to five BUFx2
 each and the column head by four cells, and the skew was still 3.5 ps
 over. At global route the column sat about 30 ps later than the tree
 stage had estimated (422.5 to 485.1 ps there), while the pins moved by
-4 ps. Run 23 therefore routes the design globally once inside the tree
+4 ps. Run 40 therefore routes the design globally once inside the tree
 stage, times the clock on that route and sets the column head again::
 
     cts: on the trial route, partition pins 198.4 ps, column 428.8 to 513.4 ps, target middle 451.9 ps, -1 delay cells of 19.7 ps
@@ -173,7 +173,7 @@ register (``u_rob.in_data``, up to 508 ps). The partitions' internal
 spread is taken from run 16's flat check. These figures are on global-route
 parasitics, and the new tree has not been detail-routed or extracted.
 
-Run 22: post-route ECO on run 16
+Run 39: post-route ECO on run 16
 --------------------------------
 
 The new stage ran on a copy of run 16's routed database with run 16's own
@@ -185,7 +185,7 @@ that extraction:
 
    * - Figure
      - Run 16
-     - Run 22, swaps only
+     - Run 39, swaps only
    * - Setup at SS
      - -124.7 ps, TNS -6,233.8 ps
      - +2.4 ps, TNS 0
@@ -235,14 +235,14 @@ routed again with the detailed router, which on run 16 also works on the
 (9,684 markers) after 30 minutes on one thread, and it was stopped there,
 so the routed part of the stage has not run to its end on this layout.
 
-Run 24: port buffers on the register-file writes
+Run 41: port buffers on the register-file writes
 ------------------------------------------------
 
 Today's floorplan cuts the rows 1 um around every macro, at the macro stage
 and again when the taps go in, so no row stands in the 1.08 um between the
 partitions' north edges and the core's edge, and the port buffer stage
 leaves the 1,196 ``vrf_wr_*`` ports unbuffered. To see what the buffers
-cost, four rows were added above each partition on a copy of run 20's
+cost, four rows were added above each partition on a copy of run 37's
 floorplan, once after the grid (the grid's channel repair stopped with
 PDN-0179 when they stood before it) and again after the taps, and the
 placement stages ran on it. Every port got a BUFx4 in those rows::
@@ -268,7 +268,7 @@ limit) it fails where it must::
     FAIL slew: 1 clock tree pins over 90.0 ps in func at SS, worst 101.0 ps at u_partition_1/clkbuf_0_core_clk/A
 
 The one pin is partition 1's first clock buffer, at the end of the net that
-run 16's tap drove from the middle of the pair. Run 21's taps under the pins
+run 16's tap drove from the middle of the pair. Run 38's taps under the pins
 give 24 to 25 ps at the partition pins on global-route parasitics, against
 66 to 117 ps for run 16's, but the new tree has not been routed, so the
 limit has not been measured on a final layout of it. The planted fault, run
