@@ -10,23 +10,31 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Standard cell grid. The M6 straps are the partition's supply pins, where
-# the top's M7 straps land.
+# the top's M7 straps land. The M5 pitch of 5.28 um puts a strap pair
+# within 0.7 um of both core edges, so that no rail end hangs free.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.28 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Bank grid: M5 straps across the banks' M4 supply rails, joined to the M6
-# straps above
-define_pdn_grid -name bank -macro -cells fakeregfile_128x64 -voltage_domains CORE \
-  -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
-add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
-add_pdn_connect -grid bank -layers {M4 M5}
-add_pdn_connect -grid bank -layers {M5 M6}
+# Bank grids: M5 straps across the banks' M4 supply rails, joined to the M6
+# straps above. A bank's halo keeps core straps out of the 2 um band on its
+# pin side, where the pin routes turn up to M5. On its other sides the halo
+# is 0.5 um: banks 1 and 2 stand back to back, and a wider halo lets each
+# bank's grid clip the other's edge straps, and 1 um above and below lets
+# the core straps reach the first row over the banks. Pins face west in R0
+# and east in MY.
+foreach {orientation halo} {R0 {2.0 1.0 0.5 1.0} MY {0.5 1.0 2.0 1.0}} {
+  define_pdn_grid -name bank_$orientation -macro -cells fakeregfile_128x64 -orient $orientation \
+    -voltage_domains CORE -halo $halo -grid_over_boundary
+  add_pdn_stripe -grid bank_$orientation -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+  add_pdn_connect -grid bank_$orientation -layers {M4 M5}
+  add_pdn_connect -grid bank_$orientation -layers {M5 M6}
+}
 
 pdngen
 check_power_grid -net VDD
