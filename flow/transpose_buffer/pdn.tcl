@@ -10,16 +10,16 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # M7 straps
-# Their pitch is a whole fraction of the partition pitch, close to 10.8 um,
-# so that every partition finds them at the same place: a VSS strap centre
-# 3.224 um and a VDD strap centre 3.896 um inside its west edge, repeated.
+# Their pitch is a whole fraction of the partition pitch, so that every
+# partition finds them at the same place: a VSS strap centre 3.224 um and a
+# VDD strap centre 3.896 um inside its west edge, repeated every 5.344 um.
 # The partition's own sign-off takes its feed points there.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set first_partition [[odb::dbDoubleProperty_find $block first_partition] getValue]
 set partition_pitch [[odb::dbDoubleProperty_find $block partition_pitch] getValue]
-set m7_pitch [expr {$partition_pitch / round($partition_pitch / 10.8)}]
+set m7_pitch [expr {$partition_pitch / 18}]
 set m7_offset [expr {fmod($first_partition + 3.224 - $core_left, $m7_pitch)}]
 if {$m7_offset < 0.5} {
   set m7_offset [expr {$m7_offset + $m7_pitch}]
@@ -27,17 +27,19 @@ if {$m7_offset < 0.5} {
 puts [format "pdn: M7 straps every %.4f um, first VSS centre at x = %.4f um" $m7_pitch [expr {$core_left + $m7_offset}]]
 
 # Standard cell grid of the column and the south strip, with M7 straps
-# over the whole die and M8 and M9 straps for power alone. The M6 to M7
-# vias need a wider cut pitch than pdngen's default to keep the kit's V6
-# spacing, and the M8 to M9 vias alike for V8.
+# over the whole die and M8 and M9 straps for power alone. M8 and M9 are
+# as wide as the kit allows (2 um), 1 um apart because the deck wants 1 um
+# beside any edge longer than 1 um.
+# The M6 to M7 vias need a wider cut pitch than pdngen's default to keep the
+# kit's V6 spacing, and the M8 to M9 vias alike for V8.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -45,12 +47,25 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Reorder macros: M5 straps across their M4 supply rails.
-define_pdn_grid -name slice -macro -cells fakeregfile_64x64 -voltage_domains CORE \
-  -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
-add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
-add_pdn_connect -grid slice -layers {M4 M5}
-add_pdn_connect -grid slice -layers {M5 M6}
+# Reorder macros: M5 straps across their M4 supply rails, and M6 and M7
+# straps over each slice at twice the core's density, because a slice draws
+# about 10 mA through its 8 um width. Slices 1 and 2, and 5 and 6, stand
+# back to back, so the halo on a slice's side without pins is 0.5 um, to
+# keep its edge straps clear of its neighbour's grid. The pin side and the
+# gap between the two slice rows keep 1 um, because a narrower gap leaves an
+# M7 channel that pdngen cannot fill (PDN-0179). Pins face west in R0 and
+# east in MY.
+foreach {orientation halo} {R0 {1.0 1.0 0.5 1.0} MY {0.5 1.0 1.0 1.0}} {
+  define_pdn_grid -name slice_$orientation -macro -cells fakeregfile_64x64 -orient $orientation \
+    -voltage_domains CORE -halo $halo -grid_over_boundary
+  add_pdn_stripe -grid slice_$orientation -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.5
+  add_pdn_stripe -grid slice_$orientation -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.863
+  add_pdn_stripe -grid slice_$orientation -layer M7 -width 0.544 -spacing 0.128 -pitch 2.672 -offset 0.7
+  add_pdn_connect -grid slice_$orientation -layers {M4 M5}
+  add_pdn_connect -grid slice_$orientation -layers {M5 M6}
+  add_pdn_connect -grid slice_$orientation -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid slice_$orientation -layers {M7 M8}
+}
 
 # Partitions: the M7 straps land on each partition's M6 straps.
 define_pdn_grid -name partition -macro -cells transpose_partition -voltage_domains CORE \
