@@ -866,51 +866,178 @@ each level is timed alone with the other's budgets.
 Power grid and IR drop
 ======================
 
-Partitions route M1 to M6, and their grid ends on M6 (M1 and M2 rails, M5
-vertical and M6 horizontal straps, and macro grids on M5 and M6 over the
-banks). The top routes to M7. Its grid adds M7 straps, which drop onto the
-partitions' M6 straps, and M8 and M9 straps for power alone.
+Partitions route M1 to M6, and their grid ends on M6. The top routes to M7,
+and its grid adds M7 straps, which drop onto the partitions' M6 straps, and
+M8 and M9 straps for power alone. The chip's bumps land on M9.
 
-The static drop budget is 2% per rail at SS (12.6 mV of 0.63 V). Because
-the drops of the two levels add, it is split into 1.5% (9.45 mV) for the top
-and 0.5% (3.15 mV) inside a partition. Each level is fed where its supply
-really enters, so that no strap's own drop goes uncounted. The top is fed at
-the chip's bump sites, taken as one 16 um pad for each rail every 50 um, with
-feed points on the M9 straps under each pad. That is about 18 pads a rail
-over the die. A partition is fed at the points where the top's M7 straps
-cross its M6 straps. The bump pitch is an assumption for chip integration to
-confirm.
+.. list-table:: Grid of each level
+   :header-rows: 1
+
+   * - Layer
+     - Partition
+     - Top
+   * - M1, M2
+     - rails of the rows
+     - rails of the rows
+   * - M5 (vertical)
+     - 0.12 um pairs every 5.28 um, and every 2.7 um over the banks
+     - 0.12 um pairs every 5.4 um, and every 1.35 um over the reorder slices
+   * - M6 (horizontal)
+     - 0.288 um pairs every 5.4 um, the partition's supply pins
+     - 0.288 um pairs every 5.4 um, and every 2.7 um over the slices
+   * - M7 (vertical)
+     -
+     - 0.544 um pairs every 5.344 um, and every 2.672 um over the slices
+   * - M8 (horizontal), M9 (vertical)
+     -
+     - 2 um pairs every 6 um
+
+M8 and M9 are as wide as the kit allows (2 um), and the deck wants 1 um
+beside any edge longer than 1 um, so a pair takes 6 um. Each rail thus has
+a third of both layers. The vias between M6 and M7 and between M8 and M9
+are arrays with a cut pitch wider than pdngen's default (0.34 by 0.08 um
+and 0.114 um), because the default breaks the deck's V6 and V8 cut spacing.
 
 The top's M7 straps sit at the same place over every partition. Their pitch
-is the partition pitch over nine, 96.192 um / 9 = 10.688 um, which is the
-whole fraction of it nearest to the 10.8 um pitch of the M8 and M9 straps.
-Measured from each partition's origin, the VSS strap centres are at
-3.224 um and the VDD strap centres at 3.896 um, then every 10.688 um, nine
-of each over the partition's 92.88 um. The partition's sign-off
-configuration puts its feed points where these straps cross the partition's
-M6 straps of the same rail, 9 x 20 = 180 points a rail.
+is the partition pitch over 18, 96.192 um / 18 = 5.344 um. Measured from
+each partition's origin, the VSS strap centres are at 3.224 um and the VDD
+strap centres at 3.896 um, then every 5.344 um. At that pitch every bank
+has an M7 strap of each rail over it or within 0.3 um of its edge. The
+first grid had half as many (10.688 um), and banks 1 and 2 each lacked one
+rail's strap, so their current ran up to 8 um along the M6 straps.
 
-.. list-table::
+The static drop budget is 2% per rail at SS (12.6 mV of 0.63 V). Because
+the drops of the two levels add, it is split into 1.5% (9.45 mV) for the
+top and 0.5% (3.15 mV) inside a partition. The split is a planning figure,
+and the sum is the requirement. Each level is fed where its supply really
+enters, so that no strap's own drop goes uncounted:
+
+- The top is fed at the chip's bumps, taken as one 16 um pad for each rail
+  every 50 um, in two rows 50 um apart and centred on the die's height,
+  VDD and VSS in a checkerboard (VDD pads at x = 25 um plus multiples of
+  50 um in the lower row and at multiples of 50 um in the upper row). That
+  is 18 pads a rail. A pad reaches every M9 strap of its rail that it
+  covers, so each strap's overlap with the pad is tiled with feed points of
+  the strap's width. The bump pitch is an assumption for chip integration
+  to confirm.
+- A partition is fed where the top's M7 straps cross its M6 straps of the
+  same rail, 17 x 20 = 340 points a rail.
+
+``scripts/feed_points.tcl`` writes both levels' feed points from the grid
+database, and the sign-off configurations hold its output.
+
+The macros' power is their Liberty's at the testbench's workload, with
+nothing added. At the workload that is more than the plan's 3.5 and 3 mW a
+macro, which the first sign-off limits added on top of the Liberty and so
+counted twice.
+
+.. list-table:: Loads at the workload, SS
    :header-rows: 1
 
    * - Load
      - Power
      - Current at 0.63 V
    * - 128x64 bank
-     - 3.5 mW
-     - 5.6 mA
+     - 6.1 mW
+     - 9.7 mA
    * - 64x64 reorder slice
-     - 3.0 mW
-     - 4.8 mA
-   * - Banks of one partition
-     - 14 mW
-     - 22 mA
-   * - All 24 macros
-     - 80 mW
-     - 127 mA
+     - 6.1 mW
+     - 9.6 mA
+   * - Partition
+     - 40.5 mW
+     - 64 mA
+   * - Top with its four partitions
+     - 224 mW
+     - 355 mA
 
-The macros alone come to about 1.5 W/mm2 over the die. Cell power comes from
-the activity of the testbench's workload run.
+The drop of each level is below, by layer at its worst pin, at that power.
+The sign-off figures come from the ``ir`` check of runs 20 and 21 (the new
+grids laid over the routed databases of runs 12 and 16, see the *Runs*
+record *Power grids of both levels*), and the layer figures from our own
+solve of the same network, which gives the same worst drop. At the top,
+the check took no power for the partitions, so the top's figures with the
+partitions' 40.5 mW come from the solve.
+
+.. list-table:: Partition, run 20 (mV at the worst pin, from the feed points down)
+   :header-rows: 1
+
+   * - Rail, worst pin
+     - M6
+     - M5
+     - M4
+     - M3
+     - M2, M1
+     - Total
+   * - VDD, bank 2's clock buffer at a row end in the east pin channel
+     - 0.29
+     - 0.54
+     - 0.72
+     - 1.16
+     - 3.99
+     - 3.99 (0.63%)
+   * - VSS, a clock buffer in the corridor (10.1, 9.7 um)
+     - 0.53
+     - 1.50
+     - 1.73
+     - 2.07
+     - 3.93
+     - 3.92 (0.62%)
+
+.. list-table:: Top, run 21 (mV at the worst pin, from the bumps down)
+   :header-rows: 1
+
+   * - Rail, worst pin
+     - M9
+     - M8
+     - M7
+     - M6
+     - M5
+     - M4 to M1
+     - Total
+   * - VDD, reorder slice 4 (west edge)
+     - 13.8
+     - 14.0
+     - 14.2
+     - 14.7
+     - 15.4
+     - 16.7
+     - 16.7 (2.65%)
+   * - VSS, reorder slice 0 (west edge)
+     - 7.7
+     - 7.7
+     - 7.9
+     - 8.4
+     - 9.2
+     - 10.3
+     - 10.3 (1.63%)
+   * - VDD, at a partition's supply pins
+     - 5.3
+     - 5.3
+     - 6.2
+     - 8.3
+     -
+     -
+     - 8.3 (1.31%)
+   * - VSS, at a partition's supply pins
+     - 5.4
+     - 5.6
+     - 6.0
+     - 9.6
+     -
+     -
+     - 9.6 (1.52%)
+
+Neither level meets its share. The partition is 0.13% over its 0.5%, and
+most of its drop is on the M1 and M2 rails at a row end and in the
+corridor, where denser M5 straps cut it to 0.36% but overflowed the global
+route. The top's worst drop is at the column's west edge, which is 45 um
+from the nearest VDD pad, and 14 mV of its 16.7 mV is already on M9 and
+M8, which are as dense as the deck allows. With the bump pattern above, the
+top's 1.5% cannot be met in the column. Over the partitions the two levels
+add to 12.3 mV (1.95%) on VDD and 13.5 mV (2.14%) on VSS, where the top's
+part counts the partition's whole current at the centre of its supply
+pins, as the check draws a hardened block. The bump pitch near the column
+is for chip integration to settle.
 
 Clock tree
 ==========
