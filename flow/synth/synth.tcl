@@ -24,8 +24,18 @@ foreach box [env_var_or_empty SYNTH_BLACKBOXES] {
   }
 }
 
+# Arrays become flops before synth's memory pass, and synth keeps its
+# registers out of read ports. Its memory_share and opt_mem_widen would
+# otherwise join neighbouring words into wider ones, and a flop named for
+# word 0 would hold a bit of word 1.
+yosys proc
+flatten
+memory_collect
+memory_map
+opt_clean
+
 # coarse and fine generic synthesis, flat
-set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+set synth_args [concat $::env(SYNTH_ARGS) -nordff -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -top $::env(DESIGN_NAME) -run :fine {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 chformal -remove
