@@ -1,7 +1,6 @@
 # Clock tree, post-tree timing repair at both corners and legal placement
 source flow/common/platform.tcl
 source flow/common/reports.tcl
-set_thread_count 4
 
 read_db $::env(BUILD_DIR)/3_place.odb
 read_kit_corners {SS FF}

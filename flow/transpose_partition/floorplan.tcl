@@ -1,6 +1,5 @@
 # Partition outline, rows and tracks
 source flow/common/platform.tcl
-set_thread_count 4
 
 read_db $::env(BUILD_DIR)/2_1_scan.odb
 set block [ord::get_db_block]

@@ -1,7 +1,6 @@
 # Global route of the placed partition, for its congestion
 source flow/common/platform.tcl
 source flow/common/reports.tcl
-set_thread_count 4
 
 read_db $::env(BUILD_DIR)/3_place.odb
 read_kit_libs SS

@@ -1,6 +1,5 @@
 # Bank placement
 source flow/common/platform.tcl
-set_thread_count 4
 
 read_db $::env(BUILD_DIR)/2_2_floorplan.odb
 set block [ord::get_db_block]

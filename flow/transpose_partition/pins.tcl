@@ -1,7 +1,6 @@
 # Partition pins by interface and edge
 source flow/common/platform.tcl
 source flow/common/pins.tcl
-set_thread_count 4
 
 read_db $::env(BUILD_DIR)/2_3_macros.odb
 set block [ord::get_db_block]

@@ -1,7 +1,6 @@
 # Views of the routed partition for the top: VIEW is abstract, or SS, TT or FF
 source flow/common/platform.tcl
 source flow/common/reports.tcl
-set_thread_count 4
 
 read_db $::env(BUILD_DIR)/6_final.odb
 set view $::env(VIEW)
