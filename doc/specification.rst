@@ -726,6 +726,29 @@ y = 70.32 um, for the de-skew, merge and write registers. The outline does
 not change. The floorplan check in CI holds the corridor at 35.6 um
 (within 3 um) and every line pin inside it.
 
+Line hop
+~~~~~~~~
+
+The line register sits at the west edge of the corridor, next to the
+``line_in`` pins. Each ``line_out`` net runs from there to its port buffer at
+the east edge, about 85 um, and the crossbar taps it on the way. A single
+driver over that length gave run 12 its port setup and slew misses, so the
+hop is planned in the floorplan:
+
+- A repeater column, 6 um wide and centred on the core (x = 43.2 to 49.2
+  um), and a port buffer column, 6 um wide along the east edge of the core,
+  both over the corridor's height. Global placement holds each column to 25%
+  density, and the screens are removed before the repeaters and port
+  buffers are legalized.
+- One BUFx4 repeater on every ``line_out`` net. It takes the port buffer and
+  every tap east of the column, and the line register's driver keeps the
+  taps west of it.
+- The repeaters and port buffers stand at the height of their pins, four a
+  row at places 1.2 um apart, so that a net can cross the corridor near the
+  height of its pins on M4 or M6 and drop to the cells inside the columns.
+
+Each half of the output side is then about 42 um long.
+
 The banks stand above the corridor with their pins facing the logic. Pairs
 are mirrored so that two banks share one pin channel. A gap beside a bank is
 either at least 15 um of placement rows, so that every row gets taps, or it
@@ -812,12 +835,24 @@ The partition's budgets follow from the top's and from the chain. Each hop of
 the line bus is a register-to-register path from one block's line register
 (or the chain driver) to the next one's, and it has 882 ps. Up to 100 ps of
 that can go to the difference of mean clock arrivals between two blocks,
-which the clock budget allows, and about 10 ps to the 3 um channel. We give
-each side 40% of the period (364 ps) and set the outside budget of both line
-ports to the rest of the period, 545 ps. After the uncertainty each side then
-has 337 ps inside, and the two sides, the channel and the skew take 784 ps of
-the 882. Either side can carry the line across the partition's 92.9 um in that
-time.
+which the clock budget allows, and about 10 ps to the 3 um channel. That
+leaves 772 ps for the two partitions' sides of the hop.
+
+The two sides are not alike. The line register sits at the west edge, next
+to the ``line_in`` pins, so the input side is the port buffer and a hold
+delay cell (about 145 ps at SS, needed because the input's minimum delay is
+0 ps). The output side crosses the corridor, about 85 um, through the
+crossbar's taps, the repeater in the middle of the corridor and the port
+buffer at the east edge (see *Line hop* under the partition floorplan). We
+give the input side 337 ps inside, so 545 ps outside, and the output side
+the other 435 ps, so 447 ps outside. The sum of the two outside budgets
+(992 ps) is the 882 ps plus the 110 ps for the channel and the skew, so no
+part of the hop is counted twice.
+
+In run 12, with 545 ps on both sides, the output side missed by 109.3 ps at
+SS and the input side by 3.3 ps. Its worst output path took 414 ps from the
+clock because one BUFx2 drove the 77 um wire to the port buffer with a slew
+of 426 ps at the far end.
 
 .. list-table::
    :header-rows: 1
@@ -827,10 +862,16 @@ time.
      - Outside (ps)
      - Inside (ps)
      - Derivation
-   * - ``line_in_*``, ``line_out_*``
+   * - ``line_in_*``
      - 545
      - 337
-     - register to register over one hop, as above
+     - register to register over one hop, as above. The line register is at
+       the west edge, behind the port buffer and a hold delay cell.
+   * - ``line_out_*``
+     - 447
+     - 435
+     - register to register over one hop, as above. The line crosses the
+       corridor from the west edge through one repeater.
    * - ``vrf_wr_*``
      - 400
      - 482

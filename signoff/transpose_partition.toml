@@ -37,7 +37,7 @@ load_ff = 4
 [[timing.port]]
 name = "line_out_*"
 modes = ["func"]
-output_ns = [0.0, 0.545]
+output_ns = [0.0, 0.447]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 

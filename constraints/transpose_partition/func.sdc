@@ -34,9 +34,11 @@ set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_*]
 set outside [at_mean_arrival core_clk]
 
 # line bus, register to register over one hop
+# The output side crosses the corridor from the line register at the west
+# edge, so it gets the larger share of the hop.
 set_input_delay {*}$outside -max 545 [get_ports line_in_*]
 set_input_delay {*}$outside -min 0 [get_ports line_in_*]
-set_output_delay {*}$outside -max 545 [get_ports line_out_*]
+set_output_delay {*}$outside -max 447 [get_ports line_out_*]
 set_output_delay {*}$outside -min 0 [get_ports line_out_*]
 
 # register-file writes, the top's budget plus its wire to the north edge

@@ -1,7 +1,6 @@
 # Port buffers, electrical repair, legal placement and the placed timing
 source flow/common/platform.tcl
 source flow/common/reports.tcl
-set_thread_count 4
 
 read_db $::env(BUILD_DIR)/3_2_stitch.odb
 read_kit_libs SS
@@ -20,6 +19,104 @@ report_cell_figures 3_1_gplace
 # enable gets its buffer tree, and hold it again for the timing report.
 unset_case_analysis [get_ports scan_en]
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
+
+# Line hop
+# Each line_out net runs from the line register at the west edge to its port
+# buffer at the east edge, past the crossbar's taps. A repeater in the middle
+# column takes the loads east of it, and the port buffers of both sides are
+# spread over their own columns at the edges. The columns are the
+# low-density regions that global placement left in the corridor, and the
+# buffers stand four a row in staggered places.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set columns {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend columns [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+    [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+set columns [lsort -real -index 0 $columns]
+if {[llength $columns] != 3} {
+  error "expected the two port buffer columns and the repeater column, found [llength $columns] blockages"
+}
+
+# The detailed placer takes every blockage as a full one, so the density
+# screens go once their columns are known.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+lassign [lindex $columns 0] input_left
+lassign [lindex $columns 1] repeater_left repeater_right row_low row_high
+lassign [lindex $columns 2] output_left
+set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set slot_step 1.2
+
+proc place_in_column {inst left slot y} {
+  global dbu slot_step row_low row_high
+  set y [expr {min(max($y, $row_low), $row_high - 0.27)}]
+  $inst setLocation [expr {round(($left + 0.3 + $slot * $slot_step) * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc line_ports {pattern} {
+  global block dbu
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      set box [$bterm getBBox]
+      lappend ports [list $bterm [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+  }
+  return [lsort -real -index 1 $ports]
+}
+
+set index 0
+foreach entry [line_ports line_in_*] {
+  lassign $entry bterm pin_y
+  foreach iterm [[$bterm getNet] getITerms] {
+    place_in_column [$iterm getInst] $input_left [expr {$index % 4}] $pin_y
+  }
+  incr index
+}
+
+set index 0
+set moved_loads 0
+foreach entry [line_ports line_out_*] {
+  lassign $entry bterm pin_y
+  set slot [expr {$index % 4}]
+  set port_buffer ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if {$port_buffer eq ""} {
+    error "port [$bterm getName] has no port buffer"
+  }
+  place_in_column $port_buffer $output_left $slot $pin_y
+
+  set line_net [[$port_buffer findITerm A] getNet]
+  set repeater [odb::dbInst_create $block $repeater_master line_repeater_$index]
+  place_in_column $repeater $repeater_left $slot $pin_y
+  set repeater_x [expr {($repeater_left + $repeater_right) / 2 * $dbu}]
+  set east_loads {}
+  foreach iterm [$line_net getITerms] {
+    if {[$iterm isInputSignal] && [lindex [$iterm getAvgXY] 1] > $repeater_x} {
+      lappend east_loads $iterm
+    }
+  }
+  set repeated [odb::dbNet_create $block line_repeated_$index]
+  [$repeater findITerm A] connect $line_net
+  [$repeater findITerm Y] connect $repeated
+  foreach iterm $east_loads {
+    $iterm disconnect
+    $iterm connect $repeated
+  }
+  incr moved_loads [llength $east_loads]
+  incr index
+}
+puts "hop: $index line_out repeaters, $moved_loads loads east of them"
+
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
