@@ -735,16 +735,16 @@ the east edge, about 85 um, and the crossbar taps it on the way. A single
 driver over that length gave run 12 its port setup and slew misses, so the
 hop is planned in the floorplan:
 
-- A repeater column, 6 um wide and centred on the core (x = 43.2 to 49.2
-  um), and a port buffer column, 6 um wide along the east edge of the core,
-  both over the corridor's height. Global placement holds each column to 25%
-  density, and the screens are removed before the repeaters and port
-  buffers are legalized.
+- A repeater column, 6 um wide and centred on the core, and a port buffer
+  column, 6 um wide, along each edge of the core, all over the corridor's
+  height. Global placement holds each column to 25% density, because the
+  repeaters, the port buffers and the inputs' hold delay cells only come
+  after it. The screens are removed before these cells are legalized.
 - One BUFx4 repeater on every ``line_out`` net. It takes the port buffer and
   every tap east of the column, and the line register's driver keeps the
   taps west of it.
-- The repeaters and port buffers stand at the height of their pins, four a
-  row at places 1.2 um apart, so that a net can cross the corridor near the
+- The repeaters and the port buffers of both sides stand at the height of
+  their pins, four a row at places 1.2 um apart, so that a net can cross the corridor near the
   height of its pins on M4 or M6 and drop to the cells inside the columns.
 
 Each half of the output side is then about 42 um long.

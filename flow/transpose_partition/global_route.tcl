@@ -1,7 +1,6 @@
 # Global route with repair at both corners
 source flow/common/platform.tcl
 source flow/common/reports.tcl
-set_thread_count 4
 
 read_db $::env(BUILD_DIR)/4_cts.odb
 read_kit_corners {SS FF}
@@ -33,7 +32,7 @@ set route_options {}
 if {[info exists ::env(ALLOW_CONGESTION)]} {
   lappend route_options -allow_congestion
 }
-global_route -congestion_iterations 30 -verbose {*}$route_options \
+global_route -congestion_iterations 30 -congestion_report_iter_step 6 -verbose {*}$route_options \
   -congestion_report_file $report_dir/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 report_corner_figures 5_1_grt_before_repair $report_dir
