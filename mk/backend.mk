@@ -6,6 +6,7 @@ backend_common = $(if $(wildcard $(1)),$(sort $(shell grep -o 'flow/common/[a-z_
 BACKEND_RUN := openroad -no_init -exit -threads $(THREADS)
 
 .PHONY: $(foreach level,$(BACKEND_LEVELS),cts-$(level) groute-final-$(level) route-$(level) final-$(level)) views-transpose_partition \
+	eco-transpose_partition \
 	backend-pictures FORCE
 
 # One stage, as in the placement flow: the hash file changes only when the
@@ -50,8 +51,15 @@ $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_stage,$(level),5_1_grt,f
 	$(BACKEND_BUILD)/$(level)/4_cts.odb $(call level_sdc,$(level)) $(cells) $(backend_views_$(level)))))
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_stage,$(level),5_route,flow/$(level)/route.tcl,\
 	$(BACKEND_BUILD)/$(level)/5_1_grt.odb)))
+
+# post-route ECO of the partition, between detailed route and finish
+$(eval $(call backend_stage,transpose_partition,5_2_eco,flow/transpose_partition/eco.tcl,\
+	$(partition_build)/5_route.odb $(call level_sdc,transpose_partition) $(cells)))
+backend_routed_transpose_partition := 5_2_eco
+backend_routed_transpose_buffer := 5_route
+
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_stage,$(level),6_final,flow/$(level)/finish.tcl,\
-	$(BACKEND_BUILD)/$(level)/5_route.odb $(backend_layout_$(level)))))
+	$(BACKEND_BUILD)/$(level)/$(backend_routed_$(level)).odb $(backend_layout_$(level)))))
 $(foreach level,$(BACKEND_LEVELS),$(eval $(BACKEND_BUILD)/$(level)/6_final.gds: $(BACKEND_BUILD)/$(level)/6_final.odb ;))
 
 # partition views for the top, one session a view
@@ -66,6 +74,7 @@ $(partition_build)/transpose_partition_SS.insertion: $(partition_build)/transpos
 $(foreach level,$(BACKEND_LEVELS),$(eval cts-$(level): $(BACKEND_BUILD)/$(level)/4_cts.odb))
 $(foreach level,$(BACKEND_LEVELS),$(eval groute-final-$(level): $(BACKEND_BUILD)/$(level)/5_1_grt.odb))
 $(foreach level,$(BACKEND_LEVELS),$(eval route-$(level): $(BACKEND_BUILD)/$(level)/5_route.odb))
+eco-transpose_partition: $(partition_build)/5_2_eco.odb
 $(foreach level,$(BACKEND_LEVELS),$(eval final-$(level): $(BACKEND_BUILD)/$(level)/6_final.gds))
 views-transpose_partition: $(partition_build)/transpose_partition.lef $(partition_libs)
 

@@ -1,9 +1,8 @@
 # Filler cells, final database and DEF, and the GDS stream
 source flow/common/platform.tcl
 source flow/common/reports.tcl
-set_thread_count 4
 
-read_db $::env(BUILD_DIR)/5_route.odb
+read_db $::env(BUILD_DIR)/5_2_eco.odb
 set report_dir $::env(BUILD_DIR)/reports
 file mkdir $report_dir
 
