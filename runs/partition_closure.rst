@@ -177,5 +177,92 @@ three-lane goal of 9,755 um2 (see the open items below).
 Run 33's worst paths end at a clock gate's enable in the combiner
 (``u_combine.pending_valid[2]`` to ``_50773_/ENA``, -16.5 ps), at a
 crossbar select register (-8.4 ps) and at a bank write register (-8.2 ps),
-21 endpoints under zero. These are for the post-route ECO, whose threshold
-swaps gained 45 ps on run 12's layout.
+21 endpoints under zero. They are left to the post-route ECO's threshold
+swaps, which in run 19 took run 12's internal miss from -48.3 to -3.3 ps.
+
+Post-route ECO (run 32)
+-----------------------
+
+``eco.tcl`` is a stage between detailed route and finish (``make
+eco-transpose_partition``, ``5_2_eco.odb``). It saves the routed database,
+extracts it with OpenRCX in a child session and reads the SPEF at SS and FF,
+because OpenRCX rewrites the wires of the database it extracts in (a detailed
+route after it began with 916,326 markers in run 19). Then:
+
+- Cells on the worst path of every endpoint under 5 ps at SS take their SLVT
+  twin (same footprint and pins, so no wire moves), in up to four passes
+  and never past 24.5% SLVT over the logic cells.
+- The driver of every net over 320 ps of slew takes its SLVT twin. The stage
+  adds no slew repeater, because in run 19 the repeaters of 58 line nets did
+  not route in the corridor, and our first attempt at this run repeated
+  that: with 58 repeaters the first pass of the ECO route had 2,133 markers
+  at 70% of the die after 12 minutes, and we stopped it.
+- Every endpoint under 6 ps of hold at FF gets an HB1xp67 at its pin where
+  setup at SS has 60 ps to give, for the 4 to 6 ps that flat timing loses
+  against the block alone.
+- The new cells are legalized with every other cell locked, the nets on
+  them lose their wires, and the global and detailed routers route them
+  again. Should the router stop with DRT-1231 on a pin of a net it was not
+  given, that net loses its wires too and the route runs again (at most
+  three times). This retry has not been exercised, since no run hit it.
+
+We ran the stage on a copy of run 12's routed database, with this branch's
+constraints (``line_out`` at 447 ps)::
+
+    figures 5_2_eco_before: SS setup WNS -48.3 ps, TNS -761.3 ps, hold WNS 14.1 ps
+    figures 5_2_eco_before: FF setup WNS 128.8 ps, hold WNS -1.6 ps
+    figures 5_2_eco_before: 146 pins over the slew limit at SS
+    eco: SLVT 4041 of 33733 logic cells (12.0%), 4223 swaps allowed
+    eco: 327 threshold swaps (37 for slew), 9 hold cells
+    figures 5_2_eco: 18 nets routed again
+
+The child extraction reproduces the sign-off run's figures of run 12
+exactly (-48.3 ps, -1.6 ps at FF, 146 slew pins). The ECO's detailed route
+had 59 markers after its first pass and 7 after its third, which are run
+12's own seven in the corridor's east end.
+The router then spent its fourth iteration on those seven (a stubborn-tile
+pass still running after 9.5 minutes), and we stopped the run after 35
+minutes, so the stage's timing after the reroute was not measured.
+
+Router markers
+--------------
+
+Run 12's seven markers (three shorts, three M3 spacing, one V4 cut spacing)
+lie at x = 61 to 83 um, y = 11 to 36 um, five of them against VDD or VSS.
+Its marker map at iteration 10 had 473, 352 of them in x = 70 to 90 um and
+y = 0 to 20 um, where the routed database holds the crossbar's byte gather
+(183 OAI22xp5, 42 OR4x1 and 11 OR5x1 in x = 70 to 80 um, y = 10 to 20 um,
+at about 40% density) next to the column of 553 port buffers, packed to 75
+to 86% in x = 85 to 90 um. The grid's M2 to M5 via stacks stand every
+5.4 um on every row there. The router was still converging when the flow cut
+it at 30 iterations::
+
+    iteration   22  23  24  25  26  27  28  29  30
+    markers     19  19  16  16  16   8   8   7   7
+
+The flow now lets the router run to its own limit, and the port buffers stand
+in a screened column at the east edge instead of the packed one. Neither has
+been seen in a detailed route of the new flow yet, and the ECO route on run
+12's copy kept the same seven markers through four iterations, so they are
+stubborn in that layout.
+
+Not run and open
+----------------
+
+- No detailed route of the new flow was run. At three threads it takes four
+  to five hours, which could not show convergence before this record was
+  due.
+- The ECO stage has not completed a run: on run 12's copy its route stopped
+  in the fourth iteration on run 12's own markers, its timing after the
+  reroute was not measured, and its DRT-1231 retry has not been exercised.
+- The four undecided registers of the ``rtl`` check need the RTL change
+  described above.
+- Three lanes with this synthesis make the partition 91.584 um wide, over
+  the three-lane outline goal (90.72 um, 9,755 um2). Either the outline
+  follows this synthesis (die area 9,847 um2, a partition pitch of
+  94.752 um and M7 straps every 10.528 um at the top) or the floorplan keeps
+  90.72 um at a starting utilization of 46.3%.
+- The inside crossbar and combiner paths miss by 16.5 ps at global route
+  (run 33), which the ECO's threshold swaps are for.
+- The hold margin for flat timing (6 ps at FF) is applied only by the ECO
+  stage, and flat timing was not run on these layouts.
