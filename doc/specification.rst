@@ -935,8 +935,9 @@ hop is planned in the floorplan:
   every tap east of the column, and the line register's driver keeps the
   taps west of it.
 - The repeaters and the port buffers of both sides stand at the height of
-  their pins, four a row at places 1.2 um apart, so that a net can cross the corridor near the
-  height of its pins on M4 or M6 and drop to the cells inside the columns.
+  their pins, four a row at places 1.2 um apart, so that a net can cross
+  the corridor near the height of its pins on M4 or M6 and drop to the cells
+  inside the columns.
 
 Each half of the output side is then about 40 um long.
 
@@ -1040,10 +1041,12 @@ the other 435 ps, so 447 ps outside. The sum of the two outside budgets
 (992 ps) is the 882 ps plus the 110 ps for the channel and the skew, so no
 part of the hop is counted twice.
 
-In run 12, with 545 ps on both sides, the output side missed by 109.3 ps at
-SS and the input side by 3.3 ps. Its worst output path took 414 ps from the
-clock because one BUFx2 drove the 77 um wire to the port buffer with a slew
-of 426 ps at the far end.
+In run 12, with 545 ps on both sides and no planned hop, the output side
+missed by 109.3 ps at SS and the input side by 3.3 ps. On its global route
+(run 08) the worst output path took 414 ps from the clock, because one BUFx2
+drove the 77 um wire to the port buffer with a slew of 426 ps at the far
+end. With the planned hop and this split, the worst ``line_out`` port had
++5.5 ps at global route in run 31 (four lanes), and the input side passed.
 
 .. list-table::
    :header-rows: 1
