@@ -174,6 +174,12 @@ three-lane goal of 9,755 um2 (see the open items below).
      - 1,019 s
      - 687 s
 
+.. figure:: partition_line_hop.png
+
+   Run 33's placed corridor (``3_place.odb``, OpenROAD's ``save_image`` with
+   the cells named ``line_repeater_*`` highlighted): the repeater column in
+   the middle, the port buffer columns at both edges, the banks above.
+
 Run 33's worst paths end at a clock gate's enable in the combiner
 (``u_combine.pending_valid[2]`` to ``_50773_/ENA``, -16.5 ps), at a
 crossbar select register (-8.4 ps) and at a bank write register (-8.2 ps),
