@@ -24,6 +24,12 @@ left under it::
     cycles (u_combine.word_address[0][5], u_combine.word_address[2][5],
     u_combine.word_address[4][5] and 1 more)
 
+The top, synthesized again from the merged three-lane RTL (18,401 cells,
+12.5% SLVT, cell check passed) and placed on run 12's partition views
+(+0.4 ps, 19,148 cells), passes the same check with every point proved
+(``signoff run signoff/transpose_buffer.toml -D stage=3_place --only rtl``,
+6 of 6 items).
+
 The four are bit 5 of the even words' addresses in the write combiner. That
 bit is the word's field, a constant of the word's index (``w % 2``), which
 the RTL stores in a register without reset. Every load writes the constant
