@@ -6,7 +6,7 @@ backend_common = $(if $(wildcard $(1)),$(sort $(shell grep -o 'flow/common/[a-z_
 BACKEND_RUN := openroad -no_init -exit -threads $(THREADS)
 
 .PHONY: $(foreach level,$(BACKEND_LEVELS),cts-$(level) groute-final-$(level) route-$(level) final-$(level)) views-transpose_partition \
-	eco-transpose_buffer \
+	eco-transpose_buffer eco-transpose_partition \
 	backend-pictures FORCE
 
 # One stage, as in the placement flow: the hash file changes only when the
@@ -52,11 +52,13 @@ $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_stage,$(level),5_1_grt,f
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_stage,$(level),5_route,flow/$(level)/route.tcl,\
 	$(BACKEND_BUILD)/$(level)/5_1_grt.odb)))
 
-# The top's post-route ECO sits between route and finish.
+# Post-route ECO stages, between detailed route and finish
+$(eval $(call backend_stage,transpose_partition,5_2_eco,flow/transpose_partition/eco.tcl,\
+	$(partition_build)/5_route.odb $(call level_sdc,transpose_partition) $(cells)))
 $(eval $(call backend_stage,transpose_buffer,5_eco,flow/transpose_buffer/eco.tcl,\
 	$(BACKEND_BUILD)/transpose_buffer/5_route.odb $(call level_sdc,transpose_buffer) $(cells) \
 	$(backend_views_transpose_buffer)))
-backend_routed_transpose_partition := $(BACKEND_BUILD)/transpose_partition/5_route.odb
+backend_routed_transpose_partition := $(partition_build)/5_2_eco.odb
 backend_routed_transpose_buffer := $(BACKEND_BUILD)/transpose_buffer/5_eco.odb
 $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_stage,$(level),6_final,flow/$(level)/finish.tcl,\
 	$(backend_routed_$(level)) $(backend_layout_$(level)))))
@@ -75,6 +77,7 @@ $(foreach level,$(BACKEND_LEVELS),$(eval cts-$(level): $(BACKEND_BUILD)/$(level)
 $(foreach level,$(BACKEND_LEVELS),$(eval groute-final-$(level): $(BACKEND_BUILD)/$(level)/5_1_grt.odb))
 $(foreach level,$(BACKEND_LEVELS),$(eval route-$(level): $(BACKEND_BUILD)/$(level)/5_route.odb))
 eco-transpose_buffer: $(BACKEND_BUILD)/transpose_buffer/5_eco.odb
+eco-transpose_partition: $(partition_build)/5_2_eco.odb
 $(foreach level,$(BACKEND_LEVELS),$(eval final-$(level): $(BACKEND_BUILD)/$(level)/6_final.gds))
 views-transpose_partition: $(partition_build)/transpose_partition.lef $(partition_libs)
 
