@@ -34,5 +34,5 @@ signoff: final-$(PARTITION) views-$(PARTITION) final-$(TOP)
 	status=0; \
 	signoff run signoff/$(PARTITION).toml -j $(THREADS) --out build/signoff/$(PARTITION) || status=1; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP) || status=1; \
-	for check in check-timing check-sim check-layout; do $(MAKE) $$check || status=1; done; \
+	for check in check-timing check-sim check-layout views; do $(MAKE) $$check || status=1; done; \
 	exit $$status

@@ -1500,14 +1500,14 @@ counted twice.
      - 355 mA
 
 The drop of each level is below, by layer at its worst pin, at that power.
-The sign-off figures come from the ``ir`` check of runs 20 and 21 (the new
+The sign-off figures come from the ``ir`` check of runs 42 and 43 (the new
 grids laid over the routed databases of runs 12 and 16, see the *Runs*
 record *Power grids of both levels*), and the layer figures from our own
 solve of the same network, which gives the same worst drop. At the top,
 the check took no power for the partitions, so the top's figures with the
 partitions' 40.5 mW come from the solve.
 
-.. list-table:: Partition, run 20 (mV at the worst pin, from the feed points down)
+.. list-table:: Partition, run 42 (mV at the worst pin, from the feed points down)
    :header-rows: 1
 
    * - Rail, worst pin
@@ -1532,7 +1532,7 @@ partitions' 40.5 mW come from the solve.
      - 3.93
      - 3.92 (0.62%)
 
-.. list-table:: Top, run 21 (mV at the worst pin, from the bumps down)
+.. list-table:: Top, run 43 (mV at the worst pin, from the bumps down)
    :header-rows: 1
 
    * - Rail, worst pin

@@ -2,7 +2,7 @@
 Power grids of both levels
 ==========================
 
-Runs 20 and 21 of the table. Both levels keep the floorplan, pins and
+Runs 42 and 43 of the table. Both levels keep the floorplan, pins and
 netlists of runs 12 and 16, and only their grid stage changed. The macro
 power is now the macros' Liberty at the workload with nothing added, as in
 the sign-off limits, so every figure below is at that power: 40.6 mW for a
@@ -17,7 +17,7 @@ layer by layer with our own solve of the same network. OpenROAD's
 ``write_pg_spice`` wrote each net's resistor network with the sign-off
 run's instance power and the same feed points, and a short Python solver
 gave the voltage of every node. On run 12 it gave OpenROAD's own worst drop
-to 0.01 mV, and on run 20 the sign-off check's to 0.01 mV. The solver and its scripts are scratch tools and are not in the
+to 0.01 mV, and on run 42 the sign-off check's to 0.01 mV. The solver and its scripts are scratch tools and are not in the
 repository. A trial grid was built by running the grid script on a copy of
 the routed database (runs 12 and 16) with its supply wires removed, so that
 the real placement and instance power stood under it. The layer figures
@@ -68,7 +68,7 @@ corridor's east half, where the line register's outputs run east:
    * - Halo 0.5 um, M7 every 5.344 um, bank M5 every 1.35 um, core M5 every 5.28 um
      - 4.00 mV, row end in the east pin channel
      - 65 in the flow
-   * - as above, bank M5 every 2.7 um (run 20)
+   * - as above, bank M5 every 2.7 um (run 42)
      - 4.00 mV, row end in the east pin channel
      - 68 in the flow
    * - as above, core M5 every 4.08 um
@@ -78,7 +78,7 @@ corridor's east half, where the line register's outputs run east:
      - 2.26 mV, bank 0
      - 39 in the flow; on run 12's placement the router stopped (GRT-0228)
 
-The bank's M5 pitch made no difference to the worst place, so run 20 keeps
+The bank's M5 pitch made no difference to the worst place, so run 42 keeps
 the banks' 2.7 um. We kept the core's M5 pitch near the old one, because
 every core M5 strap puts a via stack on each rail it crosses, and those
 stacks take M3 and M4 tracks in the corridor, where the overflow sits
@@ -90,7 +90,7 @@ under bank 3's pin corner (x = 80 to 90 um, y = 30 to 40 um) and
 horizontal congestion in the corridor's east half. Its cause is not traced
 yet.
 
-Run 20 is the flow of this commit from the grid stage through global route
+Run 42 is the flow of this commit from the grid stage through global route
 of the placed partition. The ``ir`` check cannot judge a placed database,
 because its power check extracts the routed wires ("extraction found no
 routed net"), so the drop was judged on run 12's routed database with the
@@ -110,13 +110,13 @@ judged there.
      - 7.75 mV (1.23%)
      - not solved
      - bank 1
-   * - Run 20 (sign-off ``ir``)
+   * - Run 42 (sign-off ``ir``)
      - 3.99 mV (0.63%)
      - 3.92 mV (0.62%)
      - VDD: clock buffer of bank 2 at a row end in the east pin channel
        (58.0, 67.2 um). VSS: a clock buffer in the corridor (10.1, 9.7 um)
 
-By layer (own solve of run 20), the VDD pin reads 0.29 mV on M6, 0.54 mV
+By layer (own solve of run 42), the VDD pin reads 0.29 mV on M6, 0.54 mV
 on M5, 1.16 mV up to M3 and 3.99 mV on its M1 rail, so two thirds of it are
 on the rails between the M5 straps, at a row that ends 2.7 um short of the
 next strap. The banks now read at most 3.4 mV, against 7.75 mV before.
@@ -155,7 +155,7 @@ A narrower halo of 0.5 um between the slice rows left an M7 channel that
 pdngen could not fill (PDN-0179), so the slices keep 1 um there and on
 their pin side.
 
-Run 21 is the top's flow of this commit through global route after the
+Run 43 is the top's flow of this commit through global route after the
 tree, on run 12's partition views: no overflow (run 15: none), M7 usage
 12.5% of a resource 15% smaller, 19,586 cells placed and the column at
 53.9% as in run 15, and setup -88.4 ps (TNS -1,192.3 ps) against -26.0 ps.
@@ -177,10 +177,10 @@ routed database:
    * - Run 16's grid, pads tiled (own solve)
      - 42.5, slice 4
      - not solved
-   * - Run 21, sign-off ``ir`` (partitions at 0 mW)
+   * - Run 43, sign-off ``ir`` (partitions at 0 mW)
      - 16.7 (2.65%), slice 4
      - 10.3 (1.63%), slice 0
-   * - Run 21, own solve with the partitions at 40.5 mW
+   * - Run 43, own solve with the partitions at 40.5 mW
      - 16.7, slice 4; 8.3 at a partition's pins
      - 10.3, slice 0; 9.6 at a partition's pins
 

@@ -192,6 +192,231 @@ Liberty view and is an estimate. Areas are cell area without taps and macros.
      - 0
      - 7 markers, 3 shorts
      - 307 SLVT swaps, 9 delay cells
+   * - 20
+     - partition, 3bd0c84, three lanes, decoded selects
+     - placement
+     - +47.6
+     - not run
+     - not run
+     - not run
+     - not run
+     - 30,773 cells, 95.9 um wide (over the outline ceiling)
+   * - 21
+     - partition, 3bd0c84, four lanes
+     - placement
+     - +37.6
+     - not run
+     - not run
+     - not run
+     - not run
+     - 32,035 cells, 98.5 um wide
+   * - 22
+     - top, bd0e24c, three lanes
+     - placement
+     - +1.5
+     - not run
+     - not run
+     - not run
+     - not run
+     - 20,255 cells
+   * - 23
+     - top, bd0e24c, four lanes
+     - placement
+     - +1.9
+     - not run
+     - not run
+     - not run
+     - not run
+     - 18,961 cells
+   * - 24
+     - partition, second select copy (trial)
+     - placement
+     - +20.5
+     - not run
+     - not run
+     - not run
+     - not run
+     - 30,843 cells, 93.7 um wide
+   * - 25
+     - partition, e5fd348, three lanes
+     - placement
+     - +45.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 30,375 cells, 90.72 x 107.52 um
+   * - 26
+     - partition, e5fd348, four lanes
+     - placement
+     - +15.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 31,116 cells
+   * - 27
+     - top, e5fd348, three lanes
+     - placement
+     - +1.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 19,246 cells, column 53.4%
+   * - 28
+     - top, e5fd348, four lanes
+     - placement
+     - -5.0
+     - -16.0
+     - not run
+     - not run
+     - not run
+     - 19,368 cells
+   * - 29
+     - partition and top, synthesis keeping register names
+     - placement, rtl check
+     - +44.5 (partition), +0.4 (top)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 29,101 and 18,401 cells at synthesis; 11,736 of 11,740 points proved
+   * - 30
+     - partition, line hop with two buffer columns
+     - global route (stopped in the incremental route)
+     - -40.3 in repair
+     - not reached
+     - +19.7 (FF +7.9) after the tree
+     - 0
+     - not run
+     - 33,959 cells after the tree
+   * - 31
+     - partition, line hop with three buffer columns, four lanes
+     - global route
+     - -26.4
+     - -251.9
+     - +25.0 (FF +8.0)
+     - 0
+     - not run
+     - 34,272 cells, 53.3%; line_out +5.5
+   * - 32
+     - partition, ECO stage on a copy of run 12
+     - ECO route (stopped in its fourth pass)
+     - -48.3 before
+     - not measured after
+     - -1.6 at FF before
+     - 0
+     - 7 markers after three passes
+     - 327 SLVT swaps, 9 hold cells
+   * - 33
+     - partition, line hop, three lanes
+     - global route
+     - -16.5
+     - -82.5
+     - +17.7 (FF +8.1)
+     - 0
+     - not run
+     - 33,090 cells, 52.5%, 91.584 um wide
+   * - 34
+     - top, placement trials (one tie a slice; strip blocked; 25% screen)
+     - placement, one side route
+     - +8.6
+     - 0
+     - not run
+     - 0
+     - 10,731 to 11,632 markers in one pass of the column
+     - 19,941 cells in the column, 54.9%
+   * - 35
+     - top, c1c3fd0 (strip blocked, one tie a slice)
+     - global route
+     - +5.9
+     - 0
+     - +17.6 (FF +4.1)
+     - 0
+     - 2,082 markers after three passes of the column alone
+     - 22,087 cells
+   * - 36
+     - top, run 35 routed to the router's own count
+     - detailed route (55 passes), finish
+     - -14.3
+     - -58.6
+     - +15.3 (FF -1.0)
+     - 0
+     - 75 markers, 8 shorts
+     - 22,087 cells
+   * - 37
+     - top, aligner select copies (a602d3f)
+     - global route
+     - -128.3
+     - -1,205.1
+     - -1.6 at FF
+     - 0
+     - not run
+     - 22,500 cells
+   * - 38
+     - top, taps under the partitions' clock pins (6f6de42)
+     - global route
+     - -90.1
+     - -1,293.6
+     - -12.5 at FF
+     - 0
+     - not run
+     - 22,700 cells, skew 103.5 ps
+   * - 39
+     - top, ECO swaps on a copy of run 16
+     - sign-off slack and electrical
+     - +2.4
+     - 0
+     - +4.0 at FF
+     - 0
+     - 15,493 markers (run 16's)
+     - 1,242 swaps, SLVT 16.4%
+   * - 40
+     - top, tree of 90a10eb
+     - global route
+     - -54.6
+     - -346.6
+     - +3.9 at FF
+     - 0
+     - not run
+     - 23,138 cells, skew 91.2 ps
+   * - 41
+     - top, rows above the partitions for port buffers (trial)
+     - placement
+     - -1.8
+     - -3.0
+     - not run
+     - not run
+     - not run
+     - 20,607 cells, 1,196 port buffers
+   * - 42
+     - partition, grid defects fixed (f98731a)
+     - global route; ir check on run 12's routed copy
+     - +28.0 placed, -444.2 at global route
+     - -38,227.8
+     - not run
+     - 68
+     - not run
+     - 31,592 cells, 49.0%; drop 0.63% VDD, 0.62% VSS
+   * - 43
+     - top, grid from the bumps down (d4f415b)
+     - global route; ir check on run 16's routed copy
+     - -88.4
+     - -1,192.3
+     - +15.4 (FF +0.8)
+     - 0
+     - not run
+     - 21,710 cells; drop 2.65% VDD, 1.63% VSS
+   * - 44
+     - hand-off views of runs 12 and 16
+     - views and their checks
+     - models over flat by up to 23.8 (partition), 41.5 (top inputs)
+     - not run
+     - not run
+     - not run
+     - not run
+     - LEF, netlist and SDC checks pass
 
 Runs 06 and 07 are the placements of the landed RTL and flow, which
 ``make place-transpose_partition place-transpose_buffer`` repeats exactly at a
@@ -204,3 +429,11 @@ flow through global route on the routed partition's views. Runs 14 to 16
 are in *Top detailed route and reorder channels*, and runs 17 to 19, each on
 a copy of run 12 and not yet in the flow, in *Partition trials for its next
 pass*.
+
+Runs 20 to 28 are the lane trial (*Lane trial*), runs 29 to 33 the
+partition's flow changes (*Partition closure: names, hop and ECO*), runs 34
+to 36 the top's column (*Top column: reorder pin channels, route*), runs 37 to 41 the top's timing
+and clock (*Top timing, clock through the hierarchy*), runs 42 and 43 the grids
+(*Power grids of both levels*) and run 44 the hand-off views (*Hand-off
+views of the current databases*). Each of runs 29 to 44 was a trial of one change on its own; none
+of them is a build of the landed flow with all of them.

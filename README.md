@@ -14,108 +14,150 @@ It is built on ASAP7 with the approved cell list at 1.1 GHz, as a top level
 (`transpose_buffer`, eight 64x64 reorder macros) with four copies of one
 hardened partition (`transpose_partition`, four 128x64 banks each).
 
-![Top level after detailed route and fill: the column with the reorder macros at the west end, the four partitions along the north edge](runs/top_routed.png)
+![Top level of run 36 after detailed route and fill: the column with the reorder macros at the west end, the four partitions along the north edge](runs/top_routed_run36.png)
 
-The design is **not signed off**. Both levels are routed, filled and
-streamed to GDS, and both have been through the full `signoff run` in every
-mode and at every corner. Both runs end in SIGNOFF FAIL, and every miss is a
-row of `signoff/pending` with its figure. The partition misses port and
-internal setup, a 1.6 ps hold path, slew, seven router markers and its IR
-drop share. The top's detailed route is stopped after three passes with
-15,493 markers in the reorder slices' pin channels, so its routing, DRC,
-LVS, setup and slew fail, and its IR drop at the reorder slices is far over
-its share.
+Each partition has three 64-bit lanes (`LANES` = 3 in the package), chosen
+by a trial synthesis of three and four lanes (*Lane trial* record, runs 20
+to 28). With three lanes, one-, two- and five-field loads, and six- and
+seven-field loads of 64-bit elements, fill at half or a quarter of the line
+rate (64, 64, 160, 192 and 224 cycles for a full register a field), while
+aligned eight-field loads keep 128 cycles. This is a stated deviation from
+the requirements, which planned only the drain rate to fall
+(specification, section *Deviation from the planned rate*).
+
+The design is **not signed off**. The last full sign-off runs are of the
+four-lane RTL: the partition's run 12 and the top's run 16, both SIGNOFF
+FAIL. Since then the RTL moved to three lanes, and the flows of both levels
+changed at the causes of those runs' misses. Those changes were each judged
+on their own trial runs (runs 29 to 43), but no full build of both levels
+with all of them has been routed yet, so every sign-off row below still
+stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
-The RTL is frozen at commit c1eb0c8 (the partition's RTL has not changed
-since 677442c). From then on an RTL change needs a reason from a report, a
-review or a failing test, named in its commit message. At the freeze the
-outline goal joined the sign-off configuration: the die areas at the
-specification's starting utilizations, 9,987 um2 for a partition and
-53,360 um2 for the top (specification, section Outline). Both are met.
+The RTL was first frozen at commit c1eb0c8. It changed after the freeze for
+two reasons from reviews and reports: the lane count (the requirements'
+size review, run as the lane trial, with a design review of its own,
+rows L1 to L5 of the *Design review*) and the aligner's rotation selects
+(one copy for each 64-bit group, from run 16's sign-off setup report). The
+RTL is frozen again at commit ac2e565. The outline goal of the sign-off
+configurations follows the three-lane outline (specification, section
+Outline); the locked limits keep the first freeze's areas (9,987 and
+53,360 um2) as ceilings.
 
 ## Targets and results
 
-The bench, mutant and coverage figures are from the two sign-off runs, and
-`.ci/run` repeats the bench, mutants and coverage on every landing. The
-partition's layout figures are from its full sign-off run on the routed
-database of run 12 (flow of commit 47c2ded), the top's from its full
-sign-off run on run 16 (flow of commit 2bb67a2, on run 12's partition
-views). Runs are listed in [runs/runs.rst](runs/runs.rst), and
-`runs/signoff.csv` holds both runs' recorded figures.
+Results name the run that made them (runs/runs.rst). Runs 12 and 16 are
+the full sign-off runs of the four-lane RTL (flows of commits 47c2ded and
+2bb67a2). Trial runs since then are marked with the stage they reached. The
+bench, mutant and coverage figures are from `make bench` at commit 0dda9e8,
+and `.ci/run` repeats them on every landing.
 
 | Target (specification) | Goal | Result | Source | State |
 |---|---|---|---|---|
-| Partition setup, SS, extracted | no negative slack | -109.3 ps at the line_out ports (74 endpoints), -48.3 ps inside (41) | sign-off run, run 12 | open |
-| Partition hold, SS and FF | no negative slack | +14.1 ps SS, -1.6 ps FF (one scan path) | sign-off run, run 12 | open |
-| Partition slew | Liberty's 320 ps | 146 pins over at SS, worst 516 ps | sign-off run, run 12 | open |
-| Partition routing | no marker, no short | 7 markers, 3 shorts | sign-off run, run 12 | open |
-| Partition DRC | no class beyond a stock block's | pass | sign-off run, run 12 | met |
-| Partition IR drop | 0.5% per rail | 2.0% VSS, 1.9% VDD at bank 1 | sign-off run, run 12 | open |
-| Partition RTL against the final netlist | every register proved | 439 registers differ (flop names after Yosys's array widening, traced) | sign-off run, run 12 | open |
-| Partition clock | insertion within the hierarchy's 595 ps, skew | 299 ps mean at SS, skew 74 ps, slew 29 ps | sign-off run, run 12 | met inside the partition |
-| Partition power, workload | reported | 54.6 mW at SS (38.5 mW macros) | sign-off run, run 12 | figure |
-| Top setup, SS, extracted | no negative slack | -124.7 ps (242 endpoints), aligner into the line register | sign-off run, run 16 | open |
-| Top hold, SS and FF | no negative slack | +16.4 ps SS, -5.3 ps FF (one scan path) | sign-off run, run 16 | open |
-| Top slew | Liberty's 320 ps | 168 pins over at SS, worst 406 ps | sign-off run, run 16 | open |
-| Top routing, DRC, LVS | no marker, no short | 15,365 markers, 1,276 DRC markers judged, 269 shorts | sign-off run, run 16 | open |
-| Top IR drop | 1.5% per rail | 18.4% VDD, 12.8% VSS at reorder slice 4 | sign-off run, run 16 | open |
-| Top port buffers | a buffer at every port | 1,196 ports reach a partition pin directly | sign-off run, run 16 | open |
-| Top clock | insertion 595 ps, skew 100 ps, port skew | 504 ps mean at SS, skew 94 ps, port skew 42.5 ps (limit 45.5), slew 24 ps | sign-off run, run 16 | met at the top |
-| Top power, workload | reported | 304.1 mW at SS, partitions included | sign-off run, run 16 | figure |
-| Top RTL and equivalence | every register proved | rtl and equiv pass | sign-off run, run 16 | met |
-| Flat timing across the hierarchy | setup and hold at SS and FF, every mode | func SS setup -124.7 ps, FF hold -5.3 ps; shift and capture setup +742.2 ps | `checks/timing`, run 16 with run 12 | open |
-| Clock through the hierarchy | insertion 595 ps, skew 100 ps over every sink | 406 to 560 ps over 16,806 sinks, skew 154.1 ps | `checks/timing`, run 16 with run 12 | open (skew) |
-| Scan chains | 4 a partition, 4 core and 1 fabric at the top | 4 x 846; 4 x 805 and 94 | run 12, run 15 | met |
-| Scan shift simulation, final netlists | every chain shifts its length | partition 4 chains, top 21 chains pass | `checks/sim`, runs 12 and 16 | met |
+| Partition setup, SS, extracted | no negative slack | -109.3 ps at the line_out ports, -48.3 ps inside | sign-off, run 12 | open |
+| | | three lanes, line hop planned: -16.5 ps inside at global route, ports pass | global route, run 33 | trial |
+| Partition hold, SS and FF | no negative slack | -1.6 ps at FF (one scan path) | sign-off, run 12 | open |
+| Partition slew | Liberty's 320 ps | 146 pins over at SS; 16 at global route of run 33 | sign-off, run 12; run 33 | open |
+| Partition routing | no marker, no short | 7 markers, 3 shorts after 30 passes (the router was still converging) | sign-off, run 12 | open |
+| Partition DRC | no class beyond a stock block's | pass | sign-off, run 12 | met |
+| Partition IR drop | 0.5% per rail | 2.0%; new grid 0.63% VDD, 0.62% VSS | sign-off, run 12; `ir` check, run 42 | open |
+| Partition RTL against the final netlist | every register proved | 439 registers differ; with the new synthesis 11,736 of 11,740 points proved, 4 on random cycles | sign-off, run 12; `rtl` check, run 29 | open |
+| Partition clock | insertion within 595 ps, skew | 299 ps mean at SS, skew 74 ps | sign-off, run 12 | met inside the partition |
+| Partition power, workload | reported | 40.5 mW at SS, banks from their Liberty | `ir` check, run 42 | figure |
+| Top setup, SS, extracted | no negative slack | -124.7 ps (242 endpoints) | sign-off, run 12 views, run 16 | open |
+| | | -14.3 ps (9 endpoints, aligner into the line register) after a full route; ECO swaps on run 16's copy: +2.4 ps | `slack` check, runs 36 and 39 | trial |
+| Top hold, SS and FF | no negative slack | -5.3 ps at FF; -1.0 ps (run 36); +4.0 ps after ECO swaps (run 39) | sign-off, runs 16, 36, 39 | open |
+| Top slew | Liberty's 320 ps | 168 pins over at SS (run 16); 11 (run 36) | sign-off, `electrical` check | open |
+| Top routing | no marker, no short | 15,493 markers after 3 passes (run 16); 75 markers, 8 shorts after the router's own 55 passes (run 36) | `routing` check | open |
+| Top DRC, LVS | no class beyond a stock block's, no short | 1,276 DRC markers, 269 shorts | sign-off, run 16 | open |
+| Top IR drop | 1.5% per rail | 18.4% (run 16); new grid 2.65% VDD, 1.63% VSS | `ir` check, runs 16 and 43 | open |
+| Top port buffers | a buffer at every port | 1,196 partition-driven ports unbuffered; with rows above the partitions all buffered at 48.3 ps | sign-off, run 16; trial run 41 | open |
+| Top clock | insertion 595 ps, skew 100 ps, port skew | 504 ps mean, skew 94 ps, port skew 42.5 ps (limit 45.5) | sign-off, run 16 | met at the top |
+| Top power, workload | reported | 304.1 mW at SS (run 16, macros counted twice then) | sign-off, run 16 | figure |
+| Top RTL and equivalence | every register proved | pass (run 16); new synthesis, every point proved | sign-off, runs 16 and 29 | met |
+| Flat timing across the hierarchy | setup and hold at SS and FF, every mode | func SS setup -124.7 ps, FF hold -5.3 ps | `checks/timing`, runs 12 and 16 | open |
+| Clock through the hierarchy | insertion 595 ps, skew 100 ps over every sink | 406 to 560 ps, skew 154.1 ps; new tree 91.2 ps at global route | `checks/timing`, runs 12 and 16; run 40 | open |
+| Clock-path transition | 90 ps (specification, section Clock tree) at every tree pin, every mode and corner | one pin over, 101.0 ps at SS (partition 1's first clock buffer) | `checks/timing`, runs 12 and 16 | open |
+| Scan chains | 4 a partition, 4 core and 1 fabric at the top | 4 x 846; 4 x 805 and 94 | runs 12, 15 | met |
+| Scan shift simulation, final netlists | every chain shifts its length | pass at both levels | `checks/sim`, runs 12 and 16 | met |
 | Four-state reset simulation | no unknown control output | pass at both levels | `checks/sim`, runs 12 and 16 | met |
 | Load rate, aligned eight-field loads | at most 128 cycles a load | 128 | bench run `workload` | met |
 | Fault to vector-length report | at most 5 cycles | 5 | bench run `faults` | met |
 | Unaligned eight-field loads | one beat a cycle | 129 cycles a load | bench run `unaligned` | met |
-| Coverage, lines and branches | 90% | partition 99.4 / 98.6%, top 99.8 / 99.5% | sign-off runs, `make ci` | met |
-| Mutants, top | 26 of 30, 14 of 20 control | 26 of 30, 17 of 20 control | sign-off run, `make ci` | met |
-| Mutants, partition | 26 of 30, 14 of 20 control | 28 of 30, 13 of 20 control | sign-off run, `make ci` | open, in `signoff/pending` |
-| Partition size | about 22,000 instances | 29,420 at synthesis, 33,733 routed | sign-off run, run 12 | over plan |
-| Top's own size | about 14,000 instances | 18,488 at synthesis, 22,014 routed | sign-off run, run 16 | over plan |
+| Line pacing, three lanes | specification's pacing table | fill 64, 64, 160 and 192 cycles for 1, 2, 5 and 6 (64-bit) fields | bench run `unaligned` | met |
+| Coverage, lines and branches | 90% | partition 99.0 / 97.4%, top 99.6 / 99.1% | `make bench` | met |
+| Mutants, top | 85% of all, 70% of control | 26 of 30, 17 of 20 | `make bench` | met |
+| Mutants, partition | 85% of all, 70% of control | 24 of 30, 13 of 20 | `make bench` | open |
+| Partition size | about 22,000 instances (plan) | three lanes: 28,392 at synthesis, 30,716 placed | run 33 | over plan, corrected in the specification |
+| Top's own size | about 14,000 instances (plan) | 18,401 at synthesis, 19,148 placed | run 29 | over plan |
+| Block, placed | about 102,000 (plan) | 142,012 (4 x 30,716 + 19,148); 143,832 with four lanes | runs 25 to 29, 33 | over plan, corrected to about 141,000 |
 | SRAM macros | 24 | 24 (8 at the top, 4 in each partition) | netlists | met |
-| Unapproved cells, every stage | none | none in any stage of either level, synthesis to final netlist | `scripts/check_cells.py --stages` | met |
-| SLVT share | at most 25% at each level | partition 12.0%, top 10.9% routed | `check_cells.py` | met |
+| Unapproved cells, every stage | none | none in any stage of either level, ECO trials included | `check_cells.py` | met |
+| SLVT share | at most 25% at each level | partition 12.0%, top 10.9% (runs 12, 16); 16.4% after the top's ECO swaps (run 39) | `check_cells.py` | met |
 | Starting utilization | partition 46%, top 52% | 46.0%, 52.0% | `check_layout.py`, runs 12 and 16 | met |
-| Outline | about 4:1; die areas of the freeze | 460.7 x 115.8 um, 3.98:1; 9,986 and 53,360 um2 | `check_layout.py`, sign-off goals | met |
-| Plain channels | at most 12 um | partition 0 um; top 5.06 um (the south strip), the reorder pin channels hold 17.5 um of rows | `check_layout.py`, runs 12 and 16 | met |
-| Sign-off at both levels | SIGNOFF PASS | FAIL at both levels, misses in `signoff/pending` | sign-off runs 12 and 16 | open |
+| Outline | about 4:1, the three-lane die areas | 460.7 x 115.8 um (four lanes, run 16); three-lane outline not built yet | `check_layout.py`, sign-off goals | open |
+| Plain channels | at most 12 um | partition 0 um; top 5.06 um | `check_layout.py`, runs 12 and 16 | met |
+| Hand-off views | views match their database, models within 5 ps of flat timing | LEF, netlist and SDC pass; models optimistic by up to 23.8 ps (partition) and 41.5 ps (top inputs) | `make views`, runs 12 and 16 | open |
+| Sign-off at both levels | SIGNOFF PASS | FAIL at both levels | sign-off runs 12 and 16 | open |
 
-The sizes are over the plan because the partition's skew crossbar (a byte
-gather of 32 slots over 64 line bytes) and the top's 64-byte aligner rotator
-map to more, smaller cells than the estimate assumed. Three lanes a partition
-would shrink the crossbar, but that variant changes the write port and the
-line pacing and has not been built, so `LANES` stays 4.
+The sizes are over the plan because the partition's skew crossbar (byte
+slots that are bank words over 64 line bytes) and the top's 64-byte aligner
+rotator map to more, smaller cells than the estimate assumed. Three lanes
+only drop byte-mux sources (975 to 865), which saves 741 cells a partition.
+
+## Verification
+
+The testbench and reference model were written from the specification and
+the interface. The requirements' reset sentences are tested by these runs
+and cases:
+
+| Requirement | Run | Case |
+|---|---|---|
+| Each reset alone, in mid-traffic | `core_reset`, `fabric_reset` | `core_reset_mid_traffic`, `fabric_reset_mid_traffic` |
+| An access in the first cycle after each reset ends | `core_reset`, `fabric_reset` | `core_reset_first_cycle_after`, `c3_access_after_fabric_reset` |
+| Each reset at its minimum length, alone, from the start state | `core_reset`, `fabric_reset` | power-up with one reset alone first |
+| Both resets at their minimum length, together, from a random start state | every other run, `both_resets` | power-up, `r8_reset_random_start` |
+| Resets in each cycle of a transfer between the clocks | `both_resets` | `reset_in_crossing_cycles` (core, fabric and both, over 48 core cycles) |
+| No port accepts a transfer while the logic behind it is in reset | every reset run | monitors on the ready outputs, `ahb_hreadyout` and the status outputs |
+
+The design review's cases of the three-lane change are in the directed run
+(`back_to_back_chunk_ends`, `l1_chunk_end_mid_line`) and the pacing runs.
+No check sees the write combiner dropping a load's past-end words, whose
+only effect is when the load's drain starts.
 
 ## Open items
 
-- The top's detailed route does not converge in the channels between the
-  reorder slices, where the read muxes and repair buffers pack at 45 to 65%
-  in narrow strips. Keeping the slices' pin edges free moved the cells but
-  not the markers (runs 14 to 16). The channels' density must be cut at
-  every stage, or the channels widened, before the top can route clean.
-  Until then the top's route stops after three passes.
-- The top's IR drop at the reorder slices (18.4%) is not traced yet, nor
-  the 1,196 unbuffered ports that the partitions drive.
-- The top's setup miss (-124.7 ps) is on the aligner's paths through the
-  unfinished channels; the top has no post-route repair stage yet.
-- The clock skew through the hierarchy is 154 ps against 100 ps, between
-  partition 2's registers and the column's latest line register.
-- Partition: the line budget split (530 ps outside `line_in`, 420 ps outside
-  `line_out`), a post-route ECO stage, a denser grid over the banks and a
-  synthesis that keeps flop names were each measured on a copy of run 12
-  (runs 17 to 19 in *Partition trials for its next pass*) and are not in the
-  flow yet, since each changes the routed partition that the top is built
-  on. The grid still misses 0.5% at the corridor ends (0.61%) and overflows
-  the global route.
-- The partition's control mutants are one short of the bar (13 of 20); the
-  seven survivors were traced and none reaches a port. A test that reaches
-  the bank-0 pending case is still owed.
+- Rebuild both levels with the three-lane RTL and every flow change of
+  runs 29 to 43, and take them through the full sign-off run. Until then
+  the rows of runs 12 and 16 stand.
+- Top routing: 75 markers are left after the router's own passes (run 36),
+  57 of them where the column's VSS M5 stripe and M6 stripe ends meet
+  partition 0's `line_in` pins, and 18 M5 rect-only markers on the clock
+  trunk's doubled M5 width. Both changes routed clean on a copy; they belong
+  in the grid and tree stages.
+- Top IR drop: the new grid reads 2.65% at the column's west edge, 45 um
+  from the nearest VDD bump, with M8 and M9 at the kit's maximum density, so
+  1.5% cannot be reached with the specification's bump pattern. With the
+  partition at 0.63%, the sum is over 2% at the partitions' pins (1.95% VDD,
+  2.14% VSS).
+- Partition grid: the fixed grid raises the global-route overflow from 1 to
+  68 (run 42), under bank 3's pin corner and in the corridor's east half.
+- Top port buffers need rows above the partitions, and the partition's
+  `vrf_wr_*` budget must leave 50 ps for the buffer and the wire to the
+  north edge (410 ps outside).
+- Partition: four registers of the `rtl` check rest on random cycles (the
+  field bit of the combiner's word address is stored instead of derived);
+  the partition's ECO stage has not completed a run; its detailed route
+  with the new flow has not been run.
+- The aligner's select copies showed no gain at global route on run 16's
+  placement (runs 37 to 40); they are in the RTL and are judged in the next
+  full build.
+- Timing models of both levels are optimistic against flat timing of their
+  own databases (no derates in `write_timing_model`, one table for an
+  output's setup and hold).
+- Mutants of the partition: 24 of 30 and 13 of 20; the bank-0 pending case
+  that one control survivor needs was shown unreachable from the ports.
 
 ## Own checks
 
