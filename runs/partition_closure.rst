@@ -261,9 +261,24 @@ stubborn in that layout.
 Not run and open
 ----------------
 
-- No detailed route of the new flow was run. At three threads it takes four
-  to five hours, which could not show convergence before this record was
-  due.
+- The detailed route of run 33's global route (run 34, the stage's own
+  script on three threads) started at 13:35 and was still running when this
+  record was written, so neither its markers at the end nor its timing are
+  known. Its first passes had fewer markers than run 12's:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Markers after iteration
+       - 0
+       - 1
+     * - Run 12 (eight threads)
+       - 28,812
+       - 15,023
+     * - Run 34 (three threads)
+       - 24,947
+       - 12,217
+
 - The ECO stage has not completed a run: on run 12's copy its route stopped
   in the fourth iteration on run 12's own markers, its timing after the
   reroute was not measured, and its DRT-1231 retry has not been exercised.
