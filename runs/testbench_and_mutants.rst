@@ -321,3 +321,117 @@ The partition's survivors are those of the three-lane copy under new
 numbers (12, 17 and 27 for 11, 16 and 29). The top's four ``all`` survivors
 are partition 3's field 7 next flag (28) and forced data bit (3), its busy
 term (15) and its piece-table width term (21), all traced above.
+
+Survivors of the three-lane draw
+================================
+
+The partition's sign-off mutant run on commit 787b82b caught 24 of 30 and
+13 of 20 control mutants. We traced each of the six ``all`` survivors to the
+nets it changes in the mutated netlist (``mutated.v`` of the run), worked out
+the condition under which it differs from the design, and then did two
+things in a scratch copy of the RTL. Probes counted that condition in all
+four partitions, and each mutation was applied by hand in partition 0 alone,
+as the draw places it, behind a plusarg. Both ran over the twelve sign-off
+runs, run ``sweep`` unit stride and strided, and random seeds 4 to 6. The
+probes also ran over random seeds 7 to 46 (6,000 loads), with the same
+counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 34
+
+   * - Mutant
+     - Change
+     - Differs from the design only when
+     - Why the top never sends that
+   * - 5
+     - The drain's ``busy[1]`` loses the term for a slot-1 line in the tap
+     - Slot 1 is marked, no drain is active, and a slot-1 line is in the
+       tap while nothing of slot 1 is in the crossbar or the combiner
+     - A marker follows its own load's last line by at least four cycles,
+       and a slot's next load starts only after its drain (interface,
+       line bus rules)
+   * - 6
+     - The seven-field arm of ``piece_shift`` also matches three, four and
+       eight fields, because Yosys chains the arms behind those of one,
+       two, five and six fields. 64-bit lines of those loads read as halves
+     - ``line_in_half`` is set on such a line
+     - The top sets ``line_in_half`` only where its own piece table gives a
+       piece, and the pacing table sends those loads as whole lines
+   * - 12
+     - Slot 30 loses its fit for five or more fields of 8-bit elements
+     - Its unit (field p + 4, element 11, unit first + 11 nf) lies inside
+       the piece
+     - Five-field lines go as halves of 32 units and six to eight fields as
+       lines of 64, while 11 nf is at least 55 and 66
+   * - 17
+     - Bit 5 of slot 27's unit cleared for 8- and 16-bit elements
+     - Never at a port, for any input
+     - Slot 27 has no fit at those widths with three lanes (its element
+       starts at byte 28 or 30 of a 24-byte intake, or byte 12 or 14 of
+       12), so its valid is 0 and the byte it selects is never written
+       unmasked
+   * - 26
+     - Full words are dropped too when the next load's first line arrives
+     - A full word waits in its register in that cycle
+     - Shown below
+   * - 27
+     - Field p's chunk is taken from field p + 4 (``select_chunk[1]``)
+     - The two chunks differ in a piece that holds a unit of field p
+     - Shown below
+
+A full word waits in its register only when its bank has three requests in
+one cycle: the pending entry and both of its words completing, since a word
+that completes is written or parked at once. A load of up to four fields
+uses one word a bank, so it never gets there. With five or more fields a
+piece gives a field at most 12 bytes, and at most one 64-bit element. A word
+register completes again only after 32 more bytes of its field, so at
+least three pieces after its last completion (four with 64-bit elements).
+The pending entry stays full from one cycle to the next only while its
+bank has a completion in every cycle, and it is first loaded in a cycle in
+which both words completed. Neither word can complete in the cycle after
+that, so the entry is empty again before both words can complete together.
+
+Field p's chunk differs from field p + 4's only in a piece whose first unit
+is that of an element just before a chunk boundary, with field p behind the
+piece's phase. Pieces start at multiples of their unit count, so such a
+piece ends before field p's unit of the next element and holds no unit of
+field p. A count of every piece of every shape, partition and line of a
+full-register load found no such piece with three lanes, and 16 with four
+lanes (five and seven fields of 64-bit elements, sent as whole lines), which
+matches the draw before the lane merge, where this mutant was caught.
+
+.. list-table:: Probe counts over the 17 runs, all partitions
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Condition
+     - Cycles
+   * - Each mutant's own condition above (5, 6, 12, 17, 26, 27)
+     - 0 each
+   * - A full word in a combiner register at any edge
+     - 0
+   * - Three requests in one bank in one cycle
+     - 0
+   * - A line of a marked slot in the tap
+     - 0
+
+Each hand-applied mutant passed all 17 runs. None of the six can change the
+partition's ports with the lines that the top sends, and 17 cannot with any
+input, since it only changes a bank's data pins under a cleared write mask
+bit. The run's proof under its number (``proofs/proof17.log``) stopped at
+the solver's conflict limit, undecided, and the check counts that as a
+survivor. No test was added, because none through the top's ports can
+catch these mutants, and the bench is unchanged. The partition stays at 24
+of 30 on this draw, against the bar of 26, and its row in the pending list
+stays open. The design was not changed. The probe and mutant copies of the
+RTL were not committed.
+
+The sign-off run repeated on the same RTL and bench gives the same draw and
+verdicts::
+
+    PASS  bench        15 of 15 items passed, 126 s
+    PASS  coverage     3 of 3 items passed, 129 s
+    OPEN  mutants      0 of 2 items passed, 246 s
+            fail all: 80 % (at least 85), 24 of 30 caught
+            fail control: 65 % (at least 70), 13 of 20 caught (2 others proved equivalent)
