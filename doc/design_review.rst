@@ -113,8 +113,8 @@ Testbench runs and cases are named as the testbench prints them, run first.
      - At 0.11 to 0.125 um2 an instance, 94 x 110 um partitions come out
        near 40%, and the height stack did not fit the die.
      - The outline follows from the trial synthesis, first estimated at
-       85 x 100 um partitions in a 425 x 108 um die, and now 90.7 x 107.5 um
-       partitions in a 451.6 x 115.8 um die (3.90:1).
+       85 x 100 um partitions in a 425 x 108 um die, and now 91.6 x 107.5 um
+       partitions in a 455.9 x 115.8 um die (3.94:1).
      - Trial synthesis areas in the specification, and the utilization
        check in CI
    * - R12

@@ -1066,7 +1066,8 @@ cells and macros over the core, and for the top over the column only,
 leaving out the partitions, the strip and the channels. The cell areas are
 the ones that each level's floorplan stage prints for its synthesized
 netlist once the scan flops have been swapped in. They come from the
-synthesis of the three-lane RTL in the lane trial (run record *Lane trial*).
+flow's synthesis of the three-lane RTL at the second freeze, which keeps the
+register names (array words are not widened).
 
 .. list-table:: Outline at the starting utilization, three lanes
    :header-rows: 1
@@ -1076,8 +1077,8 @@ synthesis of the three-lane RTL in the lane trial (run record *Lane trial*).
      - Partition
      - Top
    * - Cell area after synthesis and scan swap
-     - 3,164.0 um2
-     - 2,421.5 um2 (own cells)
+     - 3,196.5 um2
+     - 2,427.0 um2 (own cells)
    * - Macro area
      - 1,123.6 um2 (four banks)
      - 1,872.6 um2 (eight reorder slices)
@@ -1085,38 +1086,42 @@ synthesis of the three-lane RTL in the lane trial (run record *Lane trial*).
      - 46% over the core
      - 52% over the column
    * - Area at that utilization
-     - 9,321 um2
-     - 8,258 um2
+     - 9,392 um2
+     - 8,269 um2
    * - Height
      - 107.52 um (core 105.36 um)
      - 115.83 um (core 113.67 um)
    * - Width
-     - 90.72 um
-     - 451.60 um (column 72.68 um)
+     - 91.584 um
+     - 455.922 um (column 72.79 um)
    * - Die area
-     - 9,755 um2
-     - 52,310 um2 (0.052 mm2)
+     - 9,847 um2
+     - 52,809 um2 (0.053 mm2)
    * - Aspect ratio (width to height)
-     - 0.84:1
-     - 3.90:1
+     - 0.85:1
+     - 3.94:1
 
 The partition's width is its area at 46% over the core height, plus the
 two 1.08 um core margins, rounded up to a 0.432 um grid. That gives
-4,287.6 um2 / 0.46 / 105.36 um + 2.16 um = 90.63 um, so 90.72 um. The top's
+4,320.1 um2 / 0.46 / 105.36 um + 2.16 um = 91.30 um, so 91.584 um. The top's
 die height is the 6.144 um south strip, the partition's 107.52 um and a 2 um
 north margin, rounded up to whole rows of 0.27 um. Its column is
-4,294.1 um2 / 0.52 / 113.67 um = 72.65 um wide, 72.68 um on the site grid.
-The partitions follow at a pitch of 93.888 um (90.72 um and a 3 um channel
-on the top's 0.576 um grid, nine M7 strap pitches of 10.432 um) from
+4,299.6 um2 / 0.52 / 113.67 um = 72.74 um wide, 72.79 um on the site grid.
+The partitions follow at a pitch of 95.04 um (91.584 um and a 3 um channel
+on the top's 0.576 um grid, 18 M7 strap pitches of 5.28 um) from
 x = 77.184 um, and with a 2 um margin at the east edge the die is
-451.60 um wide. The top's floorplan and grid stages give the same figures
-when they are run on an abstract of the placed three-lane partition.
+455.92 um wide. The top's floorplan and grid stages printed these figures
+when they were run on an abstract of the placed three-lane partition of the
+frozen RTL and flow (commit 5e786db).
 
 These die areas, rounded up to whole square microns, are the outline goal of
-the three-lane RTL: at most 9,755 um2 for a partition and 52,310 um2 for the
+the three-lane RTL: at most 9,848 um2 for a partition and 52,810 um2 for the
 top. The sign-off configuration of each level holds its die area to them.
-The limits keep the areas of the RTL freeze, 9,987 um2 and 53,360 um2 (a
-92.88 um partition in a 460.67 x 115.83 um die), as ceilings.
+The limits keep the areas of the first RTL freeze, 9,987 um2 and 53,360 um2
+(a 92.88 um partition in a 460.67 x 115.83 um die), as ceilings. The lane
+trial's own synthesis, which still let Yosys widen the arrays, made the
+partition 32.5 um2 smaller (90.72 um wide); the table below keeps its
+figures, because both lane counts were measured with it.
 
 We fixed the partition's height for the top's aspect ratio. The plan's
 first outline, from about 0.125 um2 an instance, had 85 x 100 um partitions
@@ -1125,7 +1130,7 @@ more cells and 17% more cell area than the estimate of 22,000 instances and
 2,800 um2, two thirds of it in the skew crossbar. Its first floorplan,
 103.7 x 99.8 um at 46%, made the die about 508 x 108 um (4.7:1), too far
 from 4:1. A taller and narrower partition of the same area gave 3.98:1 at
-the freeze, and the three-lane partition is 2.16 um narrower still.
+the freeze, and the three-lane partition is 1.30 um narrower still.
 
 .. list-table:: Measured sizes of the lane trial (same synthesis and placement flow for both values)
    :header-rows: 1
@@ -1447,7 +1452,7 @@ are arrays with a cut pitch wider than pdngen's default (0.34 by 0.08 um
 and 0.114 um), because the default breaks the deck's V6 and V8 cut spacing.
 
 The top's M7 straps sit at the same place over every partition. Their pitch
-is the partition pitch over 18, 93.888 um / 18 = 5.216 um (96.192 um / 18 =
+is the partition pitch over 18, 95.04 um / 18 = 5.28 um (96.192 um / 18 =
 5.344 um with the four-lane partition of the trial runs). Measured from
 each partition's origin, the VSS strap centres are at 3.224 um and the VDD
 strap centres at 3.896 um, then every pitch. At that pitch every bank

@@ -261,7 +261,7 @@ stubborn in that layout.
 Not run and open
 ----------------
 
-- The detailed route of run 33's global route (run 34, the stage's own
+- The detailed route of run 33's global route (run 45, the stage's own
   script on three threads) started at 13:35 and was still running when this
   record was written, so neither its markers at the end nor its timing are
   known. Its first passes had fewer markers than run 12's:
@@ -275,7 +275,7 @@ Not run and open
      * - Run 12 (eight threads)
        - 28,812
        - 15,023
-     * - Run 34 (three threads)
+     * - Run 45 (three threads)
        - 24,947
        - 12,217
 

@@ -125,7 +125,7 @@ reason = "the only writable fields are CTRL[1:0] and IRQ[0]"
 # tiled with points of the strap's width, since the pad reaches all of it.
 # Written by scripts/feed_points.tcl from the grid stage's database:
 #   DB=build/transpose_buffer/2_5_pdn.odb LEVEL=transpose_buffer FEED_FILE=...
-# The pads centred at x = 450 um reach past the 451.60 um die of the
+# The pads centred at x = 450 um reach past the 455.92 um die of the
 # three-lane outline and feed nothing.
 [power]
 sources.VDD = [["M9", 29.080, 25.915], ["M9", 29.080, 27.915], ["M9", 29.080, 29.915], ["M9", 29.080, 31.915], ["M9", 29.080, 33.915], ["M9", 29.080, 35.915], ["M9", 29.080, 37.915], ["M9", 29.080, 39.915], ["M9", 23.080, 25.915], ["M9", 23.080, 27.915], ["M9", 23.080, 29.915], ["M9", 23.080, 31.915], ["M9", 23.080, 33.915], ["M9", 23.080, 35.915], ["M9", 23.080, 37.915], ["M9", 23.080, 39.915], ["M9", 77.080, 25.915], ["M9", 77.080, 27.915], ["M9", 77.080, 29.915], ["M9", 77.080, 31.915], ["M9", 77.080, 33.915], ["M9", 77.080, 35.915], ["M9", 77.080, 37.915], ["M9", 77.080, 39.915], ["M9", 71.080, 25.915], ["M9", 71.080, 27.915], ["M9", 71.080, 29.915], ["M9", 71.080, 31.915], ["M9", 71.080, 33.915], ["M9", 71.080, 35.915], ["M9", 71.080, 37.915], ["M9", 71.080, 39.915], ["M9", 131.080, 25.915], ["M9", 131.080, 27.915], ["M9", 131.080, 29.915], ["M9", 131.080, 31.915], ["M9", 131.080, 33.915], ["M9", 131.080, 35.915], ["M9", 131.080, 37.915], ["M9", 131.080, 39.915], ["M9", 125.080, 25.915], ["M9", 125.080, 27.915], ["M9", 125.080, 29.915], ["M9", 125.080, 31.915], ["M9", 125.080, 33.915], ["M9", 125.080, 35.915], ["M9", 125.080, 37.915], ["M9", 125.080, 39.915], ["M9", 119.080, 25.915], ["M9", 119.080, 27.915], ["M9", 119.080, 29.915], ["M9", 119.080, 31.915], ["M9", 119.080, 33.915], ["M9", 119.080, 35.915], ["M9", 119.080, 37.915], ["M9", 119.080, 39.915], ["M9", 179.080, 25.915], ["M9", 179.080, 27.915], ["M9", 179.080, 29.915], ["M9", 179.080, 31.915], ["M9", 179.080, 33.915], ["M9", 179.080, 35.915], ["M9", 179.080, 37.915], ["M9", 179.080, 39.915], ["M9", 173.080, 25.915], ["M9", 173.080, 27.915], ["M9", 173.080, 29.915], ["M9", 173.080, 31.915], ["M9", 173.080, 33.915], ["M9", 173.080, 35.915], ["M9", 173.080, 37.915], ["M9", 173.080, 39.915], ["M9", 227.080, 25.915], ["M9", 227.080, 27.915], ["M9", 227.080, 29.915], ["M9", 227.080, 31.915], ["M9", 227.080, 33.915], ["M9", 227.080, 35.915], ["M9", 227.080, 37.915], ["M9", 227.080, 39.915], ["M9", 221.080, 25.915], ["M9", 221.080, 27.915], ["M9", 221.080, 29.915], ["M9", 221.080, 31.915], ["M9", 221.080, 33.915], ["M9", 221.080, 35.915], ["M9", 221.080, 37.915], ["M9", 221.080, 39.915], ["M9", 281.080, 25.915], ["M9", 281.080, 27.915], ["M9", 281.080, 29.915], ["M9", 281.080, 31.915], ["M9", 281.080, 33.915], ["M9", 281.080, 35.915], ["M9", 281.080, 37.915], ["M9", 281.080, 39.915], ["M9", 275.080, 25.915], ["M9", 275.080, 27.915], ["M9", 275.080, 29.915], ["M9", 275.080, 31.915], ["M9", 275.080, 33.915], ["M9", 275.080, 35.915], ["M9", 275.080, 37.915], ["M9", 275.080, 39.915], ["M9", 269.080, 25.915], ["M9", 269.080, 27.915], ["M9", 269.080, 29.915], ["M9", 269.080, 31.915], ["M9", 269.080, 33.915], ["M9", 269.080, 35.915], ["M9", 269.080, 37.915], ["M9", 269.080, 39.915], ["M9", 329.080, 25.915], ["M9", 329.080, 27.915], ["M9", 329.080, 29.915], ["M9", 329.080, 31.915], ["M9", 329.080, 33.915], ["M9", 329.080, 35.915], ["M9", 329.080, 37.915], ["M9", 329.080, 39.915], ["M9", 323.080, 25.915], ["M9", 323.080, 27.915], ["M9", 323.080, 29.915], ["M9", 323.080, 31.915], ["M9", 323.080, 33.915], ["M9", 323.080, 35.915], ["M9", 323.080, 37.915], ["M9", 323.080, 39.915], ["M9", 377.080, 25.915], ["M9", 377.080, 27.915], ["M9", 377.080, 29.915], ["M9", 377.080, 31.915], ["M9", 377.080, 33.915], ["M9", 377.080, 35.915], ["M9", 377.080, 37.915], ["M9", 377.080, 39.915], ["M9", 371.080, 25.915], ["M9", 371.080, 27.915], ["M9", 371.080, 29.915], ["M9", 371.080, 31.915], ["M9", 371.080, 33.915], ["M9", 371.080, 35.915], ["M9", 371.080, 37.915], ["M9", 371.080, 39.915], ["M9", 431.080, 25.915], ["M9", 431.080, 27.915], ["M9", 431.080, 29.915], ["M9", 431.080, 31.915], ["M9", 431.080, 33.915], ["M9", 431.080, 35.915], ["M9", 431.080, 37.915], ["M9", 431.080, 39.915], ["M9", 425.080, 25.915], ["M9", 425.080, 27.915], ["M9", 425.080, 29.915], ["M9", 425.080, 31.915], ["M9", 425.080, 33.915], ["M9", 425.080, 35.915], ["M9", 425.080, 37.915], ["M9", 425.080, 39.915], ["M9", 419.080, 25.915], ["M9", 419.080, 27.915], ["M9", 419.080, 29.915], ["M9", 419.080, 31.915], ["M9", 419.080, 33.915], ["M9", 419.080, 35.915], ["M9", 419.080, 37.915], ["M9", 419.080, 39.915], ["M9", 53.080, 75.915], ["M9", 53.080, 77.915], ["M9", 53.080, 79.915], ["M9", 53.080, 81.915], ["M9", 53.080, 83.915], ["M9", 53.080, 85.915], ["M9", 53.080, 87.915], ["M9", 53.080, 89.915], ["M9", 47.080, 75.915], ["M9", 47.080, 77.915], ["M9", 47.080, 79.915], ["M9", 47.080, 81.915], ["M9", 47.080, 83.915], ["M9", 47.080, 85.915], ["M9", 47.080, 87.915], ["M9", 47.080, 89.915], ["M9", 101.080, 75.915], ["M9", 101.080, 77.915], ["M9", 101.080, 79.915], ["M9", 101.080, 81.915], ["M9", 101.080, 83.915], ["M9", 101.080, 85.915], ["M9", 101.080, 87.915], ["M9", 101.080, 89.915], ["M9", 95.080, 75.915], ["M9", 95.080, 77.915], ["M9", 95.080, 79.915], ["M9", 95.080, 81.915], ["M9", 95.080, 83.915], ["M9", 95.080, 85.915], ["M9", 95.080, 87.915], ["M9", 95.080, 89.915], ["M9", 155.080, 75.915], ["M9", 155.080, 77.915], ["M9", 155.080, 79.915], ["M9", 155.080, 81.915], ["M9", 155.080, 83.915], ["M9", 155.080, 85.915], ["M9", 155.080, 87.915], ["M9", 155.080, 89.915], ["M9", 149.080, 75.915], ["M9", 149.080, 77.915], ["M9", 149.080, 79.915], ["M9", 149.080, 81.915], ["M9", 149.080, 83.915], ["M9", 149.080, 85.915], ["M9", 149.080, 87.915], ["M9", 149.080, 89.915], ["M9", 143.080, 75.915], ["M9", 143.080, 77.915], ["M9", 143.080, 79.915], ["M9", 143.080, 81.915], ["M9", 143.080, 83.915], ["M9", 143.080, 85.915], ["M9", 143.080, 87.915], ["M9", 143.080, 89.915], ["M9", 203.080, 75.915], ["M9", 203.080, 77.915], ["M9", 203.080, 79.915], ["M9", 203.080, 81.915], ["M9", 203.080, 83.915], ["M9", 203.080, 85.915], ["M9", 203.080, 87.915], ["M9", 203.080, 89.915], ["M9", 197.080, 75.915], ["M9", 197.080, 77.915], ["M9", 197.080, 79.915], ["M9", 197.080, 81.915], ["M9", 197.080, 83.915], ["M9", 197.080, 85.915], ["M9", 197.080, 87.915], ["M9", 197.080, 89.915], ["M9", 251.080, 75.915], ["M9", 251.080, 77.915], ["M9", 251.080, 79.915], ["M9", 251.080, 81.915], ["M9", 251.080, 83.915], ["M9", 251.080, 85.915], ["M9", 251.080, 87.915], ["M9", 251.080, 89.915], ["M9", 245.080, 75.915], ["M9", 245.080, 77.915], ["M9", 245.080, 79.915], ["M9", 245.080, 81.915], ["M9", 245.080, 83.915], ["M9", 245.080, 85.915], ["M9", 245.080, 87.915], ["M9", 245.080, 89.915], ["M9", 305.080, 75.915], ["M9", 305.080, 77.915], ["M9", 305.080, 79.915], ["M9", 305.080, 81.915], ["M9", 305.080, 83.915], ["M9", 305.080, 85.915], ["M9", 305.080, 87.915], ["M9", 305.080, 89.915], ["M9", 299.080, 75.915], ["M9", 299.080, 77.915], ["M9", 299.080, 79.915], ["M9", 299.080, 81.915], ["M9", 299.080, 83.915], ["M9", 299.080, 85.915], ["M9", 299.080, 87.915], ["M9", 299.080, 89.915], ["M9", 293.080, 75.915], ["M9", 293.080, 77.915], ["M9", 293.080, 79.915], ["M9", 293.080, 81.915], ["M9", 293.080, 83.915], ["M9", 293.080, 85.915], ["M9", 293.080, 87.915], ["M9", 293.080, 89.915], ["M9", 353.080, 75.915], ["M9", 353.080, 77.915], ["M9", 353.080, 79.915], ["M9", 353.080, 81.915], ["M9", 353.080, 83.915], ["M9", 353.080, 85.915], ["M9", 353.080, 87.915], ["M9", 353.080, 89.915], ["M9", 347.080, 75.915], ["M9", 347.080, 77.915], ["M9", 347.080, 79.915], ["M9", 347.080, 81.915], ["M9", 347.080, 83.915], ["M9", 347.080, 85.915], ["M9", 347.080, 87.915], ["M9", 347.080, 89.915], ["M9", 401.080, 75.915], ["M9", 401.080, 77.915], ["M9", 401.080, 79.915], ["M9", 401.080, 81.915], ["M9", 401.080, 83.915], ["M9", 401.080, 85.915], ["M9", 401.080, 87.915], ["M9", 401.080, 89.915], ["M9", 395.080, 75.915], ["M9", 395.080, 77.915], ["M9", 395.080, 79.915], ["M9", 395.080, 81.915], ["M9", 395.080, 83.915], ["M9", 395.080, 85.915], ["M9", 395.080, 87.915], ["M9", 395.080, 89.915]]
@@ -136,7 +136,7 @@ sources.VSS = [["M9", 56.080, 25.915], ["M9", 56.080, 27.915], ["M9", 56.080, 29
 macro_mw.transpose_partition = 40.5
 
 # outline of the three-lane RTL, the column at 52% and the partitions at 46%
-# (specification, section Outline: 451.60 x 115.83 um)
+# (specification, section Outline: 455.92 x 115.83 um)
 [[goal]]
 figure = "die_area_um2"
-max = 52310
+max = 52810

@@ -125,17 +125,17 @@ reason = "the partition has no reset synchronizer, the only reader of test_mode"
 
 # Feed points where the top's M7 straps cross the partition's M6 straps of
 # the same rail. The top puts its M7 straps at the same place over every
-# partition, every 5.344 um (the partition pitch of 96.192 um over 18), VSS
+# partition, every 5.28 um (the partition pitch of 95.04 um over 18), VSS
 # centres 3.224 um and VDD centres 3.896 um east of each partition's origin.
 # Written by scripts/feed_points.tcl from the grid stage's database:
 #   DB=build/transpose_partition/2_5_pdn.odb LEVEL=transpose_partition
-#   M7_PITCH=5.344 M7_VSS=3.224 M7_VDD=3.896 FEED_FILE=...
+#   M7_PITCH=5.28 M7_VSS=3.224 M7_VDD=3.896 FEED_FILE=...
 [power]
-sources.VDD = [["M6", 3.896, 1.977], ["M6", 9.240, 1.977], ["M6", 14.584, 1.977], ["M6", 19.928, 1.977], ["M6", 25.272, 1.977], ["M6", 30.616, 1.977], ["M6", 35.960, 1.977], ["M6", 41.304, 1.977], ["M6", 46.648, 1.977], ["M6", 51.992, 1.977], ["M6", 57.336, 1.977], ["M6", 62.680, 1.977], ["M6", 68.024, 1.977], ["M6", 73.368, 1.977], ["M6", 78.712, 1.977], ["M6", 84.056, 1.977], ["M6", 89.400, 1.977], ["M6", 3.896, 7.377], ["M6", 9.240, 7.377], ["M6", 14.584, 7.377], ["M6", 19.928, 7.377], ["M6", 25.272, 7.377], ["M6", 30.616, 7.377], ["M6", 35.960, 7.377], ["M6", 41.304, 7.377], ["M6", 46.648, 7.377], ["M6", 51.992, 7.377], ["M6", 57.336, 7.377], ["M6", 62.680, 7.377], ["M6", 68.024, 7.377], ["M6", 73.368, 7.377], ["M6", 78.712, 7.377], ["M6", 84.056, 7.377], ["M6", 89.400, 7.377], ["M6", 3.896, 12.777], ["M6", 9.240, 12.777], ["M6", 14.584, 12.777], ["M6", 19.928, 12.777], ["M6", 25.272, 12.777], ["M6", 30.616, 12.777], ["M6", 35.960, 12.777], ["M6", 41.304, 12.777], ["M6", 46.648, 12.777], ["M6", 51.992, 12.777], ["M6", 57.336, 12.777], ["M6", 62.680, 12.777], ["M6", 68.024, 12.777], ["M6", 73.368, 12.777], ["M6", 78.712, 12.777], ["M6", 84.056, 12.777], ["M6", 89.400, 12.777], ["M6", 3.896, 18.177], ["M6", 9.240, 18.177], ["M6", 14.584, 18.177], ["M6", 19.928, 18.177], ["M6", 25.272, 18.177], ["M6", 30.616, 18.177], ["M6", 35.960, 18.177], ["M6", 41.304, 18.177], ["M6", 46.648, 18.177], ["M6", 51.992, 18.177], ["M6", 57.336, 18.177], ["M6", 62.680, 18.177], ["M6", 68.024, 18.177], ["M6", 73.368, 18.177], ["M6", 78.712, 18.177], ["M6", 84.056, 18.177], ["M6", 89.400, 18.177], ["M6", 3.896, 23.577], ["M6", 9.240, 23.577], ["M6", 14.584, 23.577], ["M6", 19.928, 23.577], ["M6", 25.272, 23.577], ["M6", 30.616, 23.577], ["M6", 35.960, 23.577], ["M6", 41.304, 23.577], ["M6", 46.648, 23.577], ["M6", 51.992, 23.577], ["M6", 57.336, 23.577], ["M6", 62.680, 23.577], ["M6", 68.024, 23.577], ["M6", 73.368, 23.577], ["M6", 78.712, 23.577], ["M6", 84.056, 23.577], ["M6", 89.400, 23.577], ["M6", 3.896, 28.977], ["M6", 9.240, 28.977], ["M6", 14.584, 28.977], ["M6", 19.928, 28.977], ["M6", 25.272, 28.977], ["M6", 30.616, 28.977], ["M6", 35.960, 28.977], ["M6", 41.304, 28.977], ["M6", 46.648, 28.977], ["M6", 51.992, 28.977], ["M6", 57.336, 28.977], ["M6", 62.680, 28.977], ["M6", 68.024, 28.977], ["M6", 73.368, 28.977], ["M6", 78.712, 28.977], ["M6", 84.056, 28.977], ["M6", 89.400, 28.977], ["M6", 3.896, 34.377], ["M6", 9.240, 34.377], ["M6", 14.584, 34.377], ["M6", 19.928, 34.377], ["M6", 25.272, 34.377], ["M6", 30.616, 34.377], ["M6", 35.960, 34.377], ["M6", 41.304, 34.377], ["M6", 46.648, 34.377], ["M6", 51.992, 34.377], ["M6", 57.336, 34.377], ["M6", 62.680, 34.377], ["M6", 68.024, 34.377], ["M6", 73.368, 34.377], ["M6", 78.712, 34.377], ["M6", 84.056, 34.377], ["M6", 89.400, 34.377], ["M6", 3.896, 39.777], ["M6", 9.240, 39.777], ["M6", 14.584, 39.777], ["M6", 19.928, 39.777], ["M6", 25.272, 39.777], ["M6", 30.616, 39.777], ["M6", 35.960, 39.777], ["M6", 41.304, 39.777], ["M6", 46.648, 39.777], ["M6", 51.992, 39.777], ["M6", 57.336, 39.777], ["M6", 62.680, 39.777], ["M6", 68.024, 39.777], ["M6", 73.368, 39.777], ["M6", 78.712, 39.777], ["M6", 84.056, 39.777], ["M6", 89.400, 39.777], ["M6", 3.896, 45.177], ["M6", 9.240, 45.177], ["M6", 14.584, 45.177], ["M6", 19.928, 45.177], ["M6", 25.272, 45.177], ["M6", 30.616, 45.177], ["M6", 35.960, 45.177], ["M6", 41.304, 45.177], ["M6", 46.648, 45.177], ["M6", 51.992, 45.177], ["M6", 57.336, 45.177], ["M6", 62.680, 45.177], ["M6", 68.024, 45.177], ["M6", 73.368, 45.177], ["M6", 78.712, 45.177], ["M6", 84.056, 45.177], ["M6", 89.400, 45.177], ["M6", 3.896, 50.577], ["M6", 9.240, 50.577], ["M6", 14.584, 50.577], ["M6", 19.928, 50.577], ["M6", 25.272, 50.577], ["M6", 30.616, 50.577], ["M6", 35.960, 50.577], ["M6", 41.304, 50.577], ["M6", 46.648, 50.577], ["M6", 51.992, 50.577], ["M6", 57.336, 50.577], ["M6", 62.680, 50.577], ["M6", 68.024, 50.577], ["M6", 73.368, 50.577], ["M6", 78.712, 50.577], ["M6", 84.056, 50.577], ["M6", 89.400, 50.577], ["M6", 3.896, 55.977], ["M6", 9.240, 55.977], ["M6", 14.584, 55.977], ["M6", 19.928, 55.977], ["M6", 25.272, 55.977], ["M6", 30.616, 55.977], ["M6", 35.960, 55.977], ["M6", 41.304, 55.977], ["M6", 46.648, 55.977], ["M6", 51.992, 55.977], ["M6", 57.336, 55.977], ["M6", 62.680, 55.977], ["M6", 68.024, 55.977], ["M6", 73.368, 55.977], ["M6", 78.712, 55.977], ["M6", 84.056, 55.977], ["M6", 89.400, 55.977], ["M6", 3.896, 61.377], ["M6", 9.240, 61.377], ["M6", 14.584, 61.377], ["M6", 19.928, 61.377], ["M6", 25.272, 61.377], ["M6", 30.616, 61.377], ["M6", 35.960, 61.377], ["M6", 41.304, 61.377], ["M6", 46.648, 61.377], ["M6", 51.992, 61.377], ["M6", 57.336, 61.377], ["M6", 62.680, 61.377], ["M6", 68.024, 61.377], ["M6", 73.368, 61.377], ["M6", 78.712, 61.377], ["M6", 84.056, 61.377], ["M6", 89.400, 61.377], ["M6", 3.896, 66.777], ["M6", 9.240, 66.777], ["M6", 14.584, 66.777], ["M6", 19.928, 66.777], ["M6", 25.272, 66.777], ["M6", 30.616, 66.777], ["M6", 35.960, 66.777], ["M6", 41.304, 66.777], ["M6", 46.648, 66.777], ["M6", 51.992, 66.777], ["M6", 57.336, 66.777], ["M6", 62.680, 66.777], ["M6", 68.024, 66.777], ["M6", 73.368, 66.777], ["M6", 78.712, 66.777], ["M6", 84.056, 66.777], ["M6", 89.400, 66.777], ["M6", 3.896, 72.177], ["M6", 9.240, 72.177], ["M6", 14.584, 72.177], ["M6", 19.928, 72.177], ["M6", 25.272, 72.177], ["M6", 30.616, 72.177], ["M6", 35.960, 72.177], ["M6", 41.304, 72.177], ["M6", 46.648, 72.177], ["M6", 51.992, 72.177], ["M6", 57.336, 72.177], ["M6", 62.680, 72.177], ["M6", 68.024, 72.177], ["M6", 73.368, 72.177], ["M6", 78.712, 72.177], ["M6", 84.056, 72.177], ["M6", 89.400, 72.177], ["M6", 3.896, 77.577], ["M6", 9.240, 77.577], ["M6", 14.584, 77.577], ["M6", 19.928, 77.577], ["M6", 25.272, 77.577], ["M6", 30.616, 77.577], ["M6", 35.960, 77.577], ["M6", 41.304, 77.577], ["M6", 46.648, 77.577], ["M6", 51.992, 77.577], ["M6", 57.336, 77.577], ["M6", 62.680, 77.577], ["M6", 68.024, 77.577], ["M6", 73.368, 77.577], ["M6", 78.712, 77.577], ["M6", 84.056, 77.577], ["M6", 89.400, 77.577], ["M6", 3.896, 82.977], ["M6", 9.240, 82.977], ["M6", 14.584, 82.977], ["M6", 19.928, 82.977], ["M6", 25.272, 82.977], ["M6", 30.616, 82.977], ["M6", 35.960, 82.977], ["M6", 41.304, 82.977], ["M6", 46.648, 82.977], ["M6", 51.992, 82.977], ["M6", 57.336, 82.977], ["M6", 62.680, 82.977], ["M6", 68.024, 82.977], ["M6", 73.368, 82.977], ["M6", 78.712, 82.977], ["M6", 84.056, 82.977], ["M6", 89.400, 82.977], ["M6", 3.896, 88.377], ["M6", 9.240, 88.377], ["M6", 14.584, 88.377], ["M6", 19.928, 88.377], ["M6", 25.272, 88.377], ["M6", 30.616, 88.377], ["M6", 35.960, 88.377], ["M6", 41.304, 88.377], ["M6", 46.648, 88.377], ["M6", 51.992, 88.377], ["M6", 57.336, 88.377], ["M6", 62.680, 88.377], ["M6", 68.024, 88.377], ["M6", 73.368, 88.377], ["M6", 78.712, 88.377], ["M6", 84.056, 88.377], ["M6", 89.400, 88.377], ["M6", 3.896, 93.777], ["M6", 9.240, 93.777], ["M6", 14.584, 93.777], ["M6", 19.928, 93.777], ["M6", 25.272, 93.777], ["M6", 30.616, 93.777], ["M6", 35.960, 93.777], ["M6", 41.304, 93.777], ["M6", 46.648, 93.777], ["M6", 51.992, 93.777], ["M6", 57.336, 93.777], ["M6", 62.680, 93.777], ["M6", 68.024, 93.777], ["M6", 73.368, 93.777], ["M6", 78.712, 93.777], ["M6", 84.056, 93.777], ["M6", 89.400, 93.777], ["M6", 3.896, 99.177], ["M6", 9.240, 99.177], ["M6", 14.584, 99.177], ["M6", 19.928, 99.177], ["M6", 25.272, 99.177], ["M6", 30.616, 99.177], ["M6", 35.960, 99.177], ["M6", 41.304, 99.177], ["M6", 46.648, 99.177], ["M6", 51.992, 99.177], ["M6", 57.336, 99.177], ["M6", 62.680, 99.177], ["M6", 68.024, 99.177], ["M6", 73.368, 99.177], ["M6", 78.712, 99.177], ["M6", 84.056, 99.177], ["M6", 89.400, 99.177], ["M6", 3.896, 104.577], ["M6", 9.240, 104.577], ["M6", 14.584, 104.577], ["M6", 19.928, 104.577], ["M6", 25.272, 104.577], ["M6", 30.616, 104.577], ["M6", 35.960, 104.577], ["M6", 41.304, 104.577], ["M6", 46.648, 104.577], ["M6", 51.992, 104.577], ["M6", 57.336, 104.577], ["M6", 62.680, 104.577], ["M6", 68.024, 104.577], ["M6", 73.368, 104.577], ["M6", 78.712, 104.577], ["M6", 84.056, 104.577], ["M6", 89.400, 104.577]]
-sources.VSS = [["M6", 3.224, 1.593], ["M6", 8.568, 1.593], ["M6", 13.912, 1.593], ["M6", 19.256, 1.593], ["M6", 24.600, 1.593], ["M6", 29.944, 1.593], ["M6", 35.288, 1.593], ["M6", 40.632, 1.593], ["M6", 45.976, 1.593], ["M6", 51.320, 1.593], ["M6", 56.664, 1.593], ["M6", 62.008, 1.593], ["M6", 67.352, 1.593], ["M6", 72.696, 1.593], ["M6", 78.040, 1.593], ["M6", 83.384, 1.593], ["M6", 88.728, 1.593], ["M6", 3.224, 6.993], ["M6", 8.568, 6.993], ["M6", 13.912, 6.993], ["M6", 19.256, 6.993], ["M6", 24.600, 6.993], ["M6", 29.944, 6.993], ["M6", 35.288, 6.993], ["M6", 40.632, 6.993], ["M6", 45.976, 6.993], ["M6", 51.320, 6.993], ["M6", 56.664, 6.993], ["M6", 62.008, 6.993], ["M6", 67.352, 6.993], ["M6", 72.696, 6.993], ["M6", 78.040, 6.993], ["M6", 83.384, 6.993], ["M6", 88.728, 6.993], ["M6", 3.224, 12.393], ["M6", 8.568, 12.393], ["M6", 13.912, 12.393], ["M6", 19.256, 12.393], ["M6", 24.600, 12.393], ["M6", 29.944, 12.393], ["M6", 35.288, 12.393], ["M6", 40.632, 12.393], ["M6", 45.976, 12.393], ["M6", 51.320, 12.393], ["M6", 56.664, 12.393], ["M6", 62.008, 12.393], ["M6", 67.352, 12.393], ["M6", 72.696, 12.393], ["M6", 78.040, 12.393], ["M6", 83.384, 12.393], ["M6", 88.728, 12.393], ["M6", 3.224, 17.793], ["M6", 8.568, 17.793], ["M6", 13.912, 17.793], ["M6", 19.256, 17.793], ["M6", 24.600, 17.793], ["M6", 29.944, 17.793], ["M6", 35.288, 17.793], ["M6", 40.632, 17.793], ["M6", 45.976, 17.793], ["M6", 51.320, 17.793], ["M6", 56.664, 17.793], ["M6", 62.008, 17.793], ["M6", 67.352, 17.793], ["M6", 72.696, 17.793], ["M6", 78.040, 17.793], ["M6", 83.384, 17.793], ["M6", 88.728, 17.793], ["M6", 3.224, 23.193], ["M6", 8.568, 23.193], ["M6", 13.912, 23.193], ["M6", 19.256, 23.193], ["M6", 24.600, 23.193], ["M6", 29.944, 23.193], ["M6", 35.288, 23.193], ["M6", 40.632, 23.193], ["M6", 45.976, 23.193], ["M6", 51.320, 23.193], ["M6", 56.664, 23.193], ["M6", 62.008, 23.193], ["M6", 67.352, 23.193], ["M6", 72.696, 23.193], ["M6", 78.040, 23.193], ["M6", 83.384, 23.193], ["M6", 88.728, 23.193], ["M6", 3.224, 28.593], ["M6", 8.568, 28.593], ["M6", 13.912, 28.593], ["M6", 19.256, 28.593], ["M6", 24.600, 28.593], ["M6", 29.944, 28.593], ["M6", 35.288, 28.593], ["M6", 40.632, 28.593], ["M6", 45.976, 28.593], ["M6", 51.320, 28.593], ["M6", 56.664, 28.593], ["M6", 62.008, 28.593], ["M6", 67.352, 28.593], ["M6", 72.696, 28.593], ["M6", 78.040, 28.593], ["M6", 83.384, 28.593], ["M6", 88.728, 28.593], ["M6", 3.224, 33.993], ["M6", 8.568, 33.993], ["M6", 13.912, 33.993], ["M6", 19.256, 33.993], ["M6", 24.600, 33.993], ["M6", 29.944, 33.993], ["M6", 35.288, 33.993], ["M6", 40.632, 33.993], ["M6", 45.976, 33.993], ["M6", 51.320, 33.993], ["M6", 56.664, 33.993], ["M6", 62.008, 33.993], ["M6", 67.352, 33.993], ["M6", 72.696, 33.993], ["M6", 78.040, 33.993], ["M6", 83.384, 33.993], ["M6", 88.728, 33.993], ["M6", 3.224, 39.393], ["M6", 8.568, 39.393], ["M6", 13.912, 39.393], ["M6", 19.256, 39.393], ["M6", 24.600, 39.393], ["M6", 29.944, 39.393], ["M6", 35.288, 39.393], ["M6", 40.632, 39.393], ["M6", 45.976, 39.393], ["M6", 51.320, 39.393], ["M6", 56.664, 39.393], ["M6", 62.008, 39.393], ["M6", 67.352, 39.393], ["M6", 72.696, 39.393], ["M6", 78.040, 39.393], ["M6", 83.384, 39.393], ["M6", 88.728, 39.393], ["M6", 3.224, 44.793], ["M6", 8.568, 44.793], ["M6", 13.912, 44.793], ["M6", 19.256, 44.793], ["M6", 24.600, 44.793], ["M6", 29.944, 44.793], ["M6", 35.288, 44.793], ["M6", 40.632, 44.793], ["M6", 45.976, 44.793], ["M6", 51.320, 44.793], ["M6", 56.664, 44.793], ["M6", 62.008, 44.793], ["M6", 67.352, 44.793], ["M6", 72.696, 44.793], ["M6", 78.040, 44.793], ["M6", 83.384, 44.793], ["M6", 88.728, 44.793], ["M6", 3.224, 50.193], ["M6", 8.568, 50.193], ["M6", 13.912, 50.193], ["M6", 19.256, 50.193], ["M6", 24.600, 50.193], ["M6", 29.944, 50.193], ["M6", 35.288, 50.193], ["M6", 40.632, 50.193], ["M6", 45.976, 50.193], ["M6", 51.320, 50.193], ["M6", 56.664, 50.193], ["M6", 62.008, 50.193], ["M6", 67.352, 50.193], ["M6", 72.696, 50.193], ["M6", 78.040, 50.193], ["M6", 83.384, 50.193], ["M6", 88.728, 50.193], ["M6", 3.224, 55.593], ["M6", 8.568, 55.593], ["M6", 13.912, 55.593], ["M6", 19.256, 55.593], ["M6", 24.600, 55.593], ["M6", 29.944, 55.593], ["M6", 35.288, 55.593], ["M6", 40.632, 55.593], ["M6", 45.976, 55.593], ["M6", 51.320, 55.593], ["M6", 56.664, 55.593], ["M6", 62.008, 55.593], ["M6", 67.352, 55.593], ["M6", 72.696, 55.593], ["M6", 78.040, 55.593], ["M6", 83.384, 55.593], ["M6", 88.728, 55.593], ["M6", 3.224, 60.993], ["M6", 8.568, 60.993], ["M6", 13.912, 60.993], ["M6", 19.256, 60.993], ["M6", 24.600, 60.993], ["M6", 29.944, 60.993], ["M6", 35.288, 60.993], ["M6", 40.632, 60.993], ["M6", 45.976, 60.993], ["M6", 51.320, 60.993], ["M6", 56.664, 60.993], ["M6", 62.008, 60.993], ["M6", 67.352, 60.993], ["M6", 72.696, 60.993], ["M6", 78.040, 60.993], ["M6", 83.384, 60.993], ["M6", 88.728, 60.993], ["M6", 3.224, 66.393], ["M6", 8.568, 66.393], ["M6", 13.912, 66.393], ["M6", 19.256, 66.393], ["M6", 24.600, 66.393], ["M6", 29.944, 66.393], ["M6", 35.288, 66.393], ["M6", 40.632, 66.393], ["M6", 45.976, 66.393], ["M6", 51.320, 66.393], ["M6", 56.664, 66.393], ["M6", 62.008, 66.393], ["M6", 67.352, 66.393], ["M6", 72.696, 66.393], ["M6", 78.040, 66.393], ["M6", 83.384, 66.393], ["M6", 88.728, 66.393], ["M6", 3.224, 71.793], ["M6", 8.568, 71.793], ["M6", 13.912, 71.793], ["M6", 19.256, 71.793], ["M6", 24.600, 71.793], ["M6", 29.944, 71.793], ["M6", 35.288, 71.793], ["M6", 40.632, 71.793], ["M6", 45.976, 71.793], ["M6", 51.320, 71.793], ["M6", 56.664, 71.793], ["M6", 62.008, 71.793], ["M6", 67.352, 71.793], ["M6", 72.696, 71.793], ["M6", 78.040, 71.793], ["M6", 83.384, 71.793], ["M6", 88.728, 71.793], ["M6", 3.224, 77.193], ["M6", 8.568, 77.193], ["M6", 13.912, 77.193], ["M6", 19.256, 77.193], ["M6", 24.600, 77.193], ["M6", 29.944, 77.193], ["M6", 35.288, 77.193], ["M6", 40.632, 77.193], ["M6", 45.976, 77.193], ["M6", 51.320, 77.193], ["M6", 56.664, 77.193], ["M6", 62.008, 77.193], ["M6", 67.352, 77.193], ["M6", 72.696, 77.193], ["M6", 78.040, 77.193], ["M6", 83.384, 77.193], ["M6", 88.728, 77.193], ["M6", 3.224, 82.593], ["M6", 8.568, 82.593], ["M6", 13.912, 82.593], ["M6", 19.256, 82.593], ["M6", 24.600, 82.593], ["M6", 29.944, 82.593], ["M6", 35.288, 82.593], ["M6", 40.632, 82.593], ["M6", 45.976, 82.593], ["M6", 51.320, 82.593], ["M6", 56.664, 82.593], ["M6", 62.008, 82.593], ["M6", 67.352, 82.593], ["M6", 72.696, 82.593], ["M6", 78.040, 82.593], ["M6", 83.384, 82.593], ["M6", 88.728, 82.593], ["M6", 3.224, 87.993], ["M6", 8.568, 87.993], ["M6", 13.912, 87.993], ["M6", 19.256, 87.993], ["M6", 24.600, 87.993], ["M6", 29.944, 87.993], ["M6", 35.288, 87.993], ["M6", 40.632, 87.993], ["M6", 45.976, 87.993], ["M6", 51.320, 87.993], ["M6", 56.664, 87.993], ["M6", 62.008, 87.993], ["M6", 67.352, 87.993], ["M6", 72.696, 87.993], ["M6", 78.040, 87.993], ["M6", 83.384, 87.993], ["M6", 88.728, 87.993], ["M6", 3.224, 93.393], ["M6", 8.568, 93.393], ["M6", 13.912, 93.393], ["M6", 19.256, 93.393], ["M6", 24.600, 93.393], ["M6", 29.944, 93.393], ["M6", 35.288, 93.393], ["M6", 40.632, 93.393], ["M6", 45.976, 93.393], ["M6", 51.320, 93.393], ["M6", 56.664, 93.393], ["M6", 62.008, 93.393], ["M6", 67.352, 93.393], ["M6", 72.696, 93.393], ["M6", 78.040, 93.393], ["M6", 83.384, 93.393], ["M6", 88.728, 93.393], ["M6", 3.224, 98.793], ["M6", 8.568, 98.793], ["M6", 13.912, 98.793], ["M6", 19.256, 98.793], ["M6", 24.600, 98.793], ["M6", 29.944, 98.793], ["M6", 35.288, 98.793], ["M6", 40.632, 98.793], ["M6", 45.976, 98.793], ["M6", 51.320, 98.793], ["M6", 56.664, 98.793], ["M6", 62.008, 98.793], ["M6", 67.352, 98.793], ["M6", 72.696, 98.793], ["M6", 78.040, 98.793], ["M6", 83.384, 98.793], ["M6", 88.728, 98.793], ["M6", 3.224, 104.193], ["M6", 8.568, 104.193], ["M6", 13.912, 104.193], ["M6", 19.256, 104.193], ["M6", 24.600, 104.193], ["M6", 29.944, 104.193], ["M6", 35.288, 104.193], ["M6", 40.632, 104.193], ["M6", 45.976, 104.193], ["M6", 51.320, 104.193], ["M6", 56.664, 104.193], ["M6", 62.008, 104.193], ["M6", 67.352, 104.193], ["M6", 72.696, 104.193], ["M6", 78.040, 104.193], ["M6", 83.384, 104.193], ["M6", 88.728, 104.193]]
+sources.VDD = [["M6", 3.896, 1.977], ["M6", 9.176, 1.977], ["M6", 14.456, 1.977], ["M6", 19.736, 1.977], ["M6", 25.016, 1.977], ["M6", 30.296, 1.977], ["M6", 35.576, 1.977], ["M6", 40.856, 1.977], ["M6", 46.136, 1.977], ["M6", 51.416, 1.977], ["M6", 56.696, 1.977], ["M6", 61.976, 1.977], ["M6", 67.256, 1.977], ["M6", 72.536, 1.977], ["M6", 77.816, 1.977], ["M6", 83.096, 1.977], ["M6", 88.376, 1.977], ["M6", 3.896, 7.377], ["M6", 9.176, 7.377], ["M6", 14.456, 7.377], ["M6", 19.736, 7.377], ["M6", 25.016, 7.377], ["M6", 30.296, 7.377], ["M6", 35.576, 7.377], ["M6", 40.856, 7.377], ["M6", 46.136, 7.377], ["M6", 51.416, 7.377], ["M6", 56.696, 7.377], ["M6", 61.976, 7.377], ["M6", 67.256, 7.377], ["M6", 72.536, 7.377], ["M6", 77.816, 7.377], ["M6", 83.096, 7.377], ["M6", 88.376, 7.377], ["M6", 3.896, 12.777], ["M6", 9.176, 12.777], ["M6", 14.456, 12.777], ["M6", 19.736, 12.777], ["M6", 25.016, 12.777], ["M6", 30.296, 12.777], ["M6", 35.576, 12.777], ["M6", 40.856, 12.777], ["M6", 46.136, 12.777], ["M6", 51.416, 12.777], ["M6", 56.696, 12.777], ["M6", 61.976, 12.777], ["M6", 67.256, 12.777], ["M6", 72.536, 12.777], ["M6", 77.816, 12.777], ["M6", 83.096, 12.777], ["M6", 88.376, 12.777], ["M6", 3.896, 18.177], ["M6", 9.176, 18.177], ["M6", 14.456, 18.177], ["M6", 19.736, 18.177], ["M6", 25.016, 18.177], ["M6", 30.296, 18.177], ["M6", 35.576, 18.177], ["M6", 40.856, 18.177], ["M6", 46.136, 18.177], ["M6", 51.416, 18.177], ["M6", 56.696, 18.177], ["M6", 61.976, 18.177], ["M6", 67.256, 18.177], ["M6", 72.536, 18.177], ["M6", 77.816, 18.177], ["M6", 83.096, 18.177], ["M6", 88.376, 18.177], ["M6", 3.896, 23.577], ["M6", 9.176, 23.577], ["M6", 14.456, 23.577], ["M6", 19.736, 23.577], ["M6", 25.016, 23.577], ["M6", 30.296, 23.577], ["M6", 35.576, 23.577], ["M6", 40.856, 23.577], ["M6", 46.136, 23.577], ["M6", 51.416, 23.577], ["M6", 56.696, 23.577], ["M6", 61.976, 23.577], ["M6", 67.256, 23.577], ["M6", 72.536, 23.577], ["M6", 77.816, 23.577], ["M6", 83.096, 23.577], ["M6", 88.376, 23.577], ["M6", 3.896, 28.977], ["M6", 9.176, 28.977], ["M6", 14.456, 28.977], ["M6", 19.736, 28.977], ["M6", 25.016, 28.977], ["M6", 30.296, 28.977], ["M6", 35.576, 28.977], ["M6", 40.856, 28.977], ["M6", 46.136, 28.977], ["M6", 51.416, 28.977], ["M6", 56.696, 28.977], ["M6", 61.976, 28.977], ["M6", 67.256, 28.977], ["M6", 72.536, 28.977], ["M6", 77.816, 28.977], ["M6", 83.096, 28.977], ["M6", 88.376, 28.977], ["M6", 3.896, 34.377], ["M6", 9.176, 34.377], ["M6", 14.456, 34.377], ["M6", 19.736, 34.377], ["M6", 25.016, 34.377], ["M6", 30.296, 34.377], ["M6", 35.576, 34.377], ["M6", 40.856, 34.377], ["M6", 46.136, 34.377], ["M6", 51.416, 34.377], ["M6", 56.696, 34.377], ["M6", 61.976, 34.377], ["M6", 67.256, 34.377], ["M6", 72.536, 34.377], ["M6", 77.816, 34.377], ["M6", 83.096, 34.377], ["M6", 88.376, 34.377], ["M6", 3.896, 39.777], ["M6", 9.176, 39.777], ["M6", 14.456, 39.777], ["M6", 19.736, 39.777], ["M6", 25.016, 39.777], ["M6", 30.296, 39.777], ["M6", 35.576, 39.777], ["M6", 40.856, 39.777], ["M6", 46.136, 39.777], ["M6", 51.416, 39.777], ["M6", 56.696, 39.777], ["M6", 61.976, 39.777], ["M6", 67.256, 39.777], ["M6", 72.536, 39.777], ["M6", 77.816, 39.777], ["M6", 83.096, 39.777], ["M6", 88.376, 39.777], ["M6", 3.896, 45.177], ["M6", 9.176, 45.177], ["M6", 14.456, 45.177], ["M6", 19.736, 45.177], ["M6", 25.016, 45.177], ["M6", 30.296, 45.177], ["M6", 35.576, 45.177], ["M6", 40.856, 45.177], ["M6", 46.136, 45.177], ["M6", 51.416, 45.177], ["M6", 56.696, 45.177], ["M6", 61.976, 45.177], ["M6", 67.256, 45.177], ["M6", 72.536, 45.177], ["M6", 77.816, 45.177], ["M6", 83.096, 45.177], ["M6", 88.376, 45.177], ["M6", 3.896, 50.577], ["M6", 9.176, 50.577], ["M6", 14.456, 50.577], ["M6", 19.736, 50.577], ["M6", 25.016, 50.577], ["M6", 30.296, 50.577], ["M6", 35.576, 50.577], ["M6", 40.856, 50.577], ["M6", 46.136, 50.577], ["M6", 51.416, 50.577], ["M6", 56.696, 50.577], ["M6", 61.976, 50.577], ["M6", 67.256, 50.577], ["M6", 72.536, 50.577], ["M6", 77.816, 50.577], ["M6", 83.096, 50.577], ["M6", 88.376, 50.577], ["M6", 3.896, 55.977], ["M6", 9.176, 55.977], ["M6", 14.456, 55.977], ["M6", 19.736, 55.977], ["M6", 25.016, 55.977], ["M6", 30.296, 55.977], ["M6", 35.576, 55.977], ["M6", 40.856, 55.977], ["M6", 46.136, 55.977], ["M6", 51.416, 55.977], ["M6", 56.696, 55.977], ["M6", 61.976, 55.977], ["M6", 67.256, 55.977], ["M6", 72.536, 55.977], ["M6", 77.816, 55.977], ["M6", 83.096, 55.977], ["M6", 88.376, 55.977], ["M6", 3.896, 61.377], ["M6", 9.176, 61.377], ["M6", 14.456, 61.377], ["M6", 19.736, 61.377], ["M6", 25.016, 61.377], ["M6", 30.296, 61.377], ["M6", 35.576, 61.377], ["M6", 40.856, 61.377], ["M6", 46.136, 61.377], ["M6", 51.416, 61.377], ["M6", 56.696, 61.377], ["M6", 61.976, 61.377], ["M6", 67.256, 61.377], ["M6", 72.536, 61.377], ["M6", 77.816, 61.377], ["M6", 83.096, 61.377], ["M6", 88.376, 61.377], ["M6", 3.896, 66.777], ["M6", 9.176, 66.777], ["M6", 14.456, 66.777], ["M6", 19.736, 66.777], ["M6", 25.016, 66.777], ["M6", 30.296, 66.777], ["M6", 35.576, 66.777], ["M6", 40.856, 66.777], ["M6", 46.136, 66.777], ["M6", 51.416, 66.777], ["M6", 56.696, 66.777], ["M6", 61.976, 66.777], ["M6", 67.256, 66.777], ["M6", 72.536, 66.777], ["M6", 77.816, 66.777], ["M6", 83.096, 66.777], ["M6", 88.376, 66.777], ["M6", 3.896, 72.177], ["M6", 9.176, 72.177], ["M6", 14.456, 72.177], ["M6", 19.736, 72.177], ["M6", 25.016, 72.177], ["M6", 30.296, 72.177], ["M6", 35.576, 72.177], ["M6", 40.856, 72.177], ["M6", 46.136, 72.177], ["M6", 51.416, 72.177], ["M6", 56.696, 72.177], ["M6", 61.976, 72.177], ["M6", 67.256, 72.177], ["M6", 72.536, 72.177], ["M6", 77.816, 72.177], ["M6", 83.096, 72.177], ["M6", 88.376, 72.177], ["M6", 3.896, 77.577], ["M6", 9.176, 77.577], ["M6", 14.456, 77.577], ["M6", 19.736, 77.577], ["M6", 25.016, 77.577], ["M6", 30.296, 77.577], ["M6", 35.576, 77.577], ["M6", 40.856, 77.577], ["M6", 46.136, 77.577], ["M6", 51.416, 77.577], ["M6", 56.696, 77.577], ["M6", 61.976, 77.577], ["M6", 67.256, 77.577], ["M6", 72.536, 77.577], ["M6", 77.816, 77.577], ["M6", 83.096, 77.577], ["M6", 88.376, 77.577], ["M6", 3.896, 82.977], ["M6", 9.176, 82.977], ["M6", 14.456, 82.977], ["M6", 19.736, 82.977], ["M6", 25.016, 82.977], ["M6", 30.296, 82.977], ["M6", 35.576, 82.977], ["M6", 40.856, 82.977], ["M6", 46.136, 82.977], ["M6", 51.416, 82.977], ["M6", 56.696, 82.977], ["M6", 61.976, 82.977], ["M6", 67.256, 82.977], ["M6", 72.536, 82.977], ["M6", 77.816, 82.977], ["M6", 83.096, 82.977], ["M6", 88.376, 82.977], ["M6", 3.896, 88.377], ["M6", 9.176, 88.377], ["M6", 14.456, 88.377], ["M6", 19.736, 88.377], ["M6", 25.016, 88.377], ["M6", 30.296, 88.377], ["M6", 35.576, 88.377], ["M6", 40.856, 88.377], ["M6", 46.136, 88.377], ["M6", 51.416, 88.377], ["M6", 56.696, 88.377], ["M6", 61.976, 88.377], ["M6", 67.256, 88.377], ["M6", 72.536, 88.377], ["M6", 77.816, 88.377], ["M6", 83.096, 88.377], ["M6", 88.376, 88.377], ["M6", 3.896, 93.777], ["M6", 9.176, 93.777], ["M6", 14.456, 93.777], ["M6", 19.736, 93.777], ["M6", 25.016, 93.777], ["M6", 30.296, 93.777], ["M6", 35.576, 93.777], ["M6", 40.856, 93.777], ["M6", 46.136, 93.777], ["M6", 51.416, 93.777], ["M6", 56.696, 93.777], ["M6", 61.976, 93.777], ["M6", 67.256, 93.777], ["M6", 72.536, 93.777], ["M6", 77.816, 93.777], ["M6", 83.096, 93.777], ["M6", 88.376, 93.777], ["M6", 3.896, 99.177], ["M6", 9.176, 99.177], ["M6", 14.456, 99.177], ["M6", 19.736, 99.177], ["M6", 25.016, 99.177], ["M6", 30.296, 99.177], ["M6", 35.576, 99.177], ["M6", 40.856, 99.177], ["M6", 46.136, 99.177], ["M6", 51.416, 99.177], ["M6", 56.696, 99.177], ["M6", 61.976, 99.177], ["M6", 67.256, 99.177], ["M6", 72.536, 99.177], ["M6", 77.816, 99.177], ["M6", 83.096, 99.177], ["M6", 88.376, 99.177], ["M6", 3.896, 104.577], ["M6", 9.176, 104.577], ["M6", 14.456, 104.577], ["M6", 19.736, 104.577], ["M6", 25.016, 104.577], ["M6", 30.296, 104.577], ["M6", 35.576, 104.577], ["M6", 40.856, 104.577], ["M6", 46.136, 104.577], ["M6", 51.416, 104.577], ["M6", 56.696, 104.577], ["M6", 61.976, 104.577], ["M6", 67.256, 104.577], ["M6", 72.536, 104.577], ["M6", 77.816, 104.577], ["M6", 83.096, 104.577], ["M6", 88.376, 104.577]]
+sources.VSS = [["M6", 3.224, 1.593], ["M6", 8.504, 1.593], ["M6", 13.784, 1.593], ["M6", 19.064, 1.593], ["M6", 24.344, 1.593], ["M6", 29.624, 1.593], ["M6", 34.904, 1.593], ["M6", 40.184, 1.593], ["M6", 45.464, 1.593], ["M6", 50.744, 1.593], ["M6", 56.024, 1.593], ["M6", 61.304, 1.593], ["M6", 66.584, 1.593], ["M6", 71.864, 1.593], ["M6", 77.144, 1.593], ["M6", 82.424, 1.593], ["M6", 87.704, 1.593], ["M6", 3.224, 6.993], ["M6", 8.504, 6.993], ["M6", 13.784, 6.993], ["M6", 19.064, 6.993], ["M6", 24.344, 6.993], ["M6", 29.624, 6.993], ["M6", 34.904, 6.993], ["M6", 40.184, 6.993], ["M6", 45.464, 6.993], ["M6", 50.744, 6.993], ["M6", 56.024, 6.993], ["M6", 61.304, 6.993], ["M6", 66.584, 6.993], ["M6", 71.864, 6.993], ["M6", 77.144, 6.993], ["M6", 82.424, 6.993], ["M6", 87.704, 6.993], ["M6", 3.224, 12.393], ["M6", 8.504, 12.393], ["M6", 13.784, 12.393], ["M6", 19.064, 12.393], ["M6", 24.344, 12.393], ["M6", 29.624, 12.393], ["M6", 34.904, 12.393], ["M6", 40.184, 12.393], ["M6", 45.464, 12.393], ["M6", 50.744, 12.393], ["M6", 56.024, 12.393], ["M6", 61.304, 12.393], ["M6", 66.584, 12.393], ["M6", 71.864, 12.393], ["M6", 77.144, 12.393], ["M6", 82.424, 12.393], ["M6", 87.704, 12.393], ["M6", 3.224, 17.793], ["M6", 8.504, 17.793], ["M6", 13.784, 17.793], ["M6", 19.064, 17.793], ["M6", 24.344, 17.793], ["M6", 29.624, 17.793], ["M6", 34.904, 17.793], ["M6", 40.184, 17.793], ["M6", 45.464, 17.793], ["M6", 50.744, 17.793], ["M6", 56.024, 17.793], ["M6", 61.304, 17.793], ["M6", 66.584, 17.793], ["M6", 71.864, 17.793], ["M6", 77.144, 17.793], ["M6", 82.424, 17.793], ["M6", 87.704, 17.793], ["M6", 3.224, 23.193], ["M6", 8.504, 23.193], ["M6", 13.784, 23.193], ["M6", 19.064, 23.193], ["M6", 24.344, 23.193], ["M6", 29.624, 23.193], ["M6", 34.904, 23.193], ["M6", 40.184, 23.193], ["M6", 45.464, 23.193], ["M6", 50.744, 23.193], ["M6", 56.024, 23.193], ["M6", 61.304, 23.193], ["M6", 66.584, 23.193], ["M6", 71.864, 23.193], ["M6", 77.144, 23.193], ["M6", 82.424, 23.193], ["M6", 87.704, 23.193], ["M6", 3.224, 28.593], ["M6", 8.504, 28.593], ["M6", 13.784, 28.593], ["M6", 19.064, 28.593], ["M6", 24.344, 28.593], ["M6", 29.624, 28.593], ["M6", 34.904, 28.593], ["M6", 40.184, 28.593], ["M6", 45.464, 28.593], ["M6", 50.744, 28.593], ["M6", 56.024, 28.593], ["M6", 61.304, 28.593], ["M6", 66.584, 28.593], ["M6", 71.864, 28.593], ["M6", 77.144, 28.593], ["M6", 82.424, 28.593], ["M6", 87.704, 28.593], ["M6", 3.224, 33.993], ["M6", 8.504, 33.993], ["M6", 13.784, 33.993], ["M6", 19.064, 33.993], ["M6", 24.344, 33.993], ["M6", 29.624, 33.993], ["M6", 34.904, 33.993], ["M6", 40.184, 33.993], ["M6", 45.464, 33.993], ["M6", 50.744, 33.993], ["M6", 56.024, 33.993], ["M6", 61.304, 33.993], ["M6", 66.584, 33.993], ["M6", 71.864, 33.993], ["M6", 77.144, 33.993], ["M6", 82.424, 33.993], ["M6", 87.704, 33.993], ["M6", 3.224, 39.393], ["M6", 8.504, 39.393], ["M6", 13.784, 39.393], ["M6", 19.064, 39.393], ["M6", 24.344, 39.393], ["M6", 29.624, 39.393], ["M6", 34.904, 39.393], ["M6", 40.184, 39.393], ["M6", 45.464, 39.393], ["M6", 50.744, 39.393], ["M6", 56.024, 39.393], ["M6", 61.304, 39.393], ["M6", 66.584, 39.393], ["M6", 71.864, 39.393], ["M6", 77.144, 39.393], ["M6", 82.424, 39.393], ["M6", 87.704, 39.393], ["M6", 3.224, 44.793], ["M6", 8.504, 44.793], ["M6", 13.784, 44.793], ["M6", 19.064, 44.793], ["M6", 24.344, 44.793], ["M6", 29.624, 44.793], ["M6", 34.904, 44.793], ["M6", 40.184, 44.793], ["M6", 45.464, 44.793], ["M6", 50.744, 44.793], ["M6", 56.024, 44.793], ["M6", 61.304, 44.793], ["M6", 66.584, 44.793], ["M6", 71.864, 44.793], ["M6", 77.144, 44.793], ["M6", 82.424, 44.793], ["M6", 87.704, 44.793], ["M6", 3.224, 50.193], ["M6", 8.504, 50.193], ["M6", 13.784, 50.193], ["M6", 19.064, 50.193], ["M6", 24.344, 50.193], ["M6", 29.624, 50.193], ["M6", 34.904, 50.193], ["M6", 40.184, 50.193], ["M6", 45.464, 50.193], ["M6", 50.744, 50.193], ["M6", 56.024, 50.193], ["M6", 61.304, 50.193], ["M6", 66.584, 50.193], ["M6", 71.864, 50.193], ["M6", 77.144, 50.193], ["M6", 82.424, 50.193], ["M6", 87.704, 50.193], ["M6", 3.224, 55.593], ["M6", 8.504, 55.593], ["M6", 13.784, 55.593], ["M6", 19.064, 55.593], ["M6", 24.344, 55.593], ["M6", 29.624, 55.593], ["M6", 34.904, 55.593], ["M6", 40.184, 55.593], ["M6", 45.464, 55.593], ["M6", 50.744, 55.593], ["M6", 56.024, 55.593], ["M6", 61.304, 55.593], ["M6", 66.584, 55.593], ["M6", 71.864, 55.593], ["M6", 77.144, 55.593], ["M6", 82.424, 55.593], ["M6", 87.704, 55.593], ["M6", 3.224, 60.993], ["M6", 8.504, 60.993], ["M6", 13.784, 60.993], ["M6", 19.064, 60.993], ["M6", 24.344, 60.993], ["M6", 29.624, 60.993], ["M6", 34.904, 60.993], ["M6", 40.184, 60.993], ["M6", 45.464, 60.993], ["M6", 50.744, 60.993], ["M6", 56.024, 60.993], ["M6", 61.304, 60.993], ["M6", 66.584, 60.993], ["M6", 71.864, 60.993], ["M6", 77.144, 60.993], ["M6", 82.424, 60.993], ["M6", 87.704, 60.993], ["M6", 3.224, 66.393], ["M6", 8.504, 66.393], ["M6", 13.784, 66.393], ["M6", 19.064, 66.393], ["M6", 24.344, 66.393], ["M6", 29.624, 66.393], ["M6", 34.904, 66.393], ["M6", 40.184, 66.393], ["M6", 45.464, 66.393], ["M6", 50.744, 66.393], ["M6", 56.024, 66.393], ["M6", 61.304, 66.393], ["M6", 66.584, 66.393], ["M6", 71.864, 66.393], ["M6", 77.144, 66.393], ["M6", 82.424, 66.393], ["M6", 87.704, 66.393], ["M6", 3.224, 71.793], ["M6", 8.504, 71.793], ["M6", 13.784, 71.793], ["M6", 19.064, 71.793], ["M6", 24.344, 71.793], ["M6", 29.624, 71.793], ["M6", 34.904, 71.793], ["M6", 40.184, 71.793], ["M6", 45.464, 71.793], ["M6", 50.744, 71.793], ["M6", 56.024, 71.793], ["M6", 61.304, 71.793], ["M6", 66.584, 71.793], ["M6", 71.864, 71.793], ["M6", 77.144, 71.793], ["M6", 82.424, 71.793], ["M6", 87.704, 71.793], ["M6", 3.224, 77.193], ["M6", 8.504, 77.193], ["M6", 13.784, 77.193], ["M6", 19.064, 77.193], ["M6", 24.344, 77.193], ["M6", 29.624, 77.193], ["M6", 34.904, 77.193], ["M6", 40.184, 77.193], ["M6", 45.464, 77.193], ["M6", 50.744, 77.193], ["M6", 56.024, 77.193], ["M6", 61.304, 77.193], ["M6", 66.584, 77.193], ["M6", 71.864, 77.193], ["M6", 77.144, 77.193], ["M6", 82.424, 77.193], ["M6", 87.704, 77.193], ["M6", 3.224, 82.593], ["M6", 8.504, 82.593], ["M6", 13.784, 82.593], ["M6", 19.064, 82.593], ["M6", 24.344, 82.593], ["M6", 29.624, 82.593], ["M6", 34.904, 82.593], ["M6", 40.184, 82.593], ["M6", 45.464, 82.593], ["M6", 50.744, 82.593], ["M6", 56.024, 82.593], ["M6", 61.304, 82.593], ["M6", 66.584, 82.593], ["M6", 71.864, 82.593], ["M6", 77.144, 82.593], ["M6", 82.424, 82.593], ["M6", 87.704, 82.593], ["M6", 3.224, 87.993], ["M6", 8.504, 87.993], ["M6", 13.784, 87.993], ["M6", 19.064, 87.993], ["M6", 24.344, 87.993], ["M6", 29.624, 87.993], ["M6", 34.904, 87.993], ["M6", 40.184, 87.993], ["M6", 45.464, 87.993], ["M6", 50.744, 87.993], ["M6", 56.024, 87.993], ["M6", 61.304, 87.993], ["M6", 66.584, 87.993], ["M6", 71.864, 87.993], ["M6", 77.144, 87.993], ["M6", 82.424, 87.993], ["M6", 87.704, 87.993], ["M6", 3.224, 93.393], ["M6", 8.504, 93.393], ["M6", 13.784, 93.393], ["M6", 19.064, 93.393], ["M6", 24.344, 93.393], ["M6", 29.624, 93.393], ["M6", 34.904, 93.393], ["M6", 40.184, 93.393], ["M6", 45.464, 93.393], ["M6", 50.744, 93.393], ["M6", 56.024, 93.393], ["M6", 61.304, 93.393], ["M6", 66.584, 93.393], ["M6", 71.864, 93.393], ["M6", 77.144, 93.393], ["M6", 82.424, 93.393], ["M6", 87.704, 93.393], ["M6", 3.224, 98.793], ["M6", 8.504, 98.793], ["M6", 13.784, 98.793], ["M6", 19.064, 98.793], ["M6", 24.344, 98.793], ["M6", 29.624, 98.793], ["M6", 34.904, 98.793], ["M6", 40.184, 98.793], ["M6", 45.464, 98.793], ["M6", 50.744, 98.793], ["M6", 56.024, 98.793], ["M6", 61.304, 98.793], ["M6", 66.584, 98.793], ["M6", 71.864, 98.793], ["M6", 77.144, 98.793], ["M6", 82.424, 98.793], ["M6", 87.704, 98.793], ["M6", 3.224, 104.193], ["M6", 8.504, 104.193], ["M6", 13.784, 104.193], ["M6", 19.064, 104.193], ["M6", 24.344, 104.193], ["M6", 29.624, 104.193], ["M6", 34.904, 104.193], ["M6", 40.184, 104.193], ["M6", 45.464, 104.193], ["M6", 50.744, 104.193], ["M6", 56.024, 104.193], ["M6", 61.304, 104.193], ["M6", 66.584, 104.193], ["M6", 71.864, 104.193], ["M6", 77.144, 104.193], ["M6", 82.424, 104.193], ["M6", 87.704, 104.193]]
 
 # outline of the three-lane RTL at 46% starting utilization
-# (specification, section Outline: 90.72 x 107.52 um)
+# (specification, section Outline: 91.584 x 107.52 um)
 [[goal]]
 figure = "die_area_um2"
-max = 9755
+max = 9848

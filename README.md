@@ -62,7 +62,7 @@ and `.ci/run` repeats them on every landing.
 | Partition routing | no marker, no short | 7 markers, 3 shorts after 30 passes (the router was still converging) | sign-off, run 12 | open |
 | Partition DRC | no class beyond a stock block's | pass | sign-off, run 12 | met |
 | Partition IR drop | 0.5% per rail | 2.0%; new grid 0.63% VDD, 0.62% VSS | sign-off, run 12; `ir` check, run 42 | open |
-| Partition RTL against the final netlist | every register proved | 439 registers differ; with the new synthesis 11,736 of 11,740 points proved, 4 on random cycles | sign-off, run 12; `rtl` check, run 29 | open |
+| Partition RTL against the final netlist | every register proved | 439 registers differ (run 12); with the new synthesis the check passes, 11,736 of 11,740 points proved and 4 on random cycles | sign-off, run 12; `rtl` check, run 29 | open (4 points) |
 | Partition clock | insertion within 595 ps, skew | 299 ps mean at SS, skew 74 ps | sign-off, run 12 | met inside the partition |
 | Partition power, workload | reported | 40.5 mW at SS, banks from their Liberty | `ir` check, run 42 | figure |
 | Top setup, SS, extracted | no negative slack | -124.7 ps (242 endpoints) | sign-off, run 12 views, run 16 | open |
@@ -96,7 +96,7 @@ and `.ci/run` repeats them on every landing.
 | Unapproved cells, every stage | none | none in any stage of either level, ECO trials included | `check_cells.py` | met |
 | SLVT share | at most 25% at each level | partition 12.0%, top 10.9% (runs 12, 16); 16.4% after the top's ECO swaps (run 39) | `check_cells.py` | met |
 | Starting utilization | partition 46%, top 52% | 46.0%, 52.0% | `check_layout.py`, runs 12 and 16 | met |
-| Outline | about 4:1, the three-lane die areas | 460.7 x 115.8 um (four lanes, run 16); three-lane outline not built yet | `check_layout.py`, sign-off goals | open |
+| Outline | about 4:1; the three-lane die areas, 9,848 and 52,810 um2 | 460.7 x 115.8 um (four lanes, run 16); the three-lane floorplan stages give 91.58 x 107.52 um and 455.92 x 115.83 um (3.94:1), not routed yet | `check_layout.py`, sign-off goals | open |
 | Plain channels | at most 12 um | partition 0 um; top 5.06 um | `check_layout.py`, runs 12 and 16 | met |
 | Hand-off views | views match their database, models within 5 ps of flat timing | LEF, netlist and SDC pass; models optimistic by up to 23.8 ps (partition) and 41.5 ps (top inputs) | `make views`, runs 12 and 16 | open |
 | Sign-off at both levels | SIGNOFF PASS | FAIL at both levels | sign-off runs 12 and 16 | open |
