@@ -167,9 +167,10 @@ and must fail there:
 
 | Target | What it checks |
 |---|---|
-| `check-timing` | flat setup and hold across the hierarchy in every mode at SS and FF (both final netlists, `read_spef -path` for each partition copy); core clock insertion (595 ps) and skew (100 ps) over every register and macro clock pin of both levels |
+| `check-timing` | flat setup and hold across the hierarchy in every mode at SS and FF (both final netlists, `read_spef -path` for each partition copy); core clock insertion (595 ps) and skew (100 ps) over every register and macro clock pin of both levels; the 90 ps clock-path transition at every pin of the clock tree in every mode at SS, TT and FF |
 | `check-sim` | scan shift through every chain of both final netlists; four-state reset simulation with every control output known after reset |
-| `check-layout` | utilization as the specification defines it, plain channels of 12 um at most, the outline; the approved cell list and SLVT share on every netlist and database of every stage |
+| `check-layout` | utilization as the specification defines it, plain channels of 12 um at most, the outline; the approved cell list and SLVT share on every netlist and database of every stage, ECO stages included; the committed cell list against a fresh derivation from the kit |
+| `views` | the hand-off views of both levels (merged GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, each mode's SDC in `build/views`), then `check-views`: LEF against GDS, Liberty against flat timing of the same database, netlist against the routed database, each SDC read back |
 
 ## Tools
 
@@ -196,25 +197,43 @@ Other targets: `make model` (the Murphi models, outside CI), `make
 synth-<level>`, `make place-<level>`, `make groute-transpose_partition`
 (global route of the placed partition and its congestion map), `make
 cts-<level>`, `make groute-final-<level>`, `make route-<level>`, `make
-final-<level>`, `make views-transpose_partition` (abstract, SPEF and one
-timing model a corner), `make pictures`, and `make signoff`. A stage runs
-again only when the content of one of its inputs changes. The partition's
-detailed route takes about two hours on eight threads, and the top's three
-passes about 20 minutes on ten.
+eco-<level>` (the post-route ECO stage), `make final-<level>`, `make
+views-transpose_partition` (abstract, SPEF and one timing model a corner
+for the top), `make views` (every hand-off view of both levels and their
+checks), `make pin-table` (the integration notes' pin tables), `make
+pictures`, and `make signoff`. A stage runs again only when the content of
+one of its inputs changes. The partition's detailed route took about two
+hours on eight threads (run 12), and the top's about an hour on five
+(run 36).
 
 ## Layout of the repository
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification, interface, design review table, protocol models |
+| `doc/` | specification, interface, design review table, protocol models, integration notes |
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `models/` | behavioural models of the two SRAM macros, with the LEF's pins |
 | `tb/` | self-checking testbench and reference model |
 | `model/` | Murphi models of the reorder, credit, slot and marker protocol |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `capture`) |
 | `flow/` | synthesis settings, the approved cell list and the Tcl stages of each level |
-| `scripts/` | cell list generator, cell check, floorplan check, congestion map |
-| `checks/` | own sign-off scripts: flat timing and clock tree, scan and reset simulations, layout |
+| `scripts/` | cell list generator, cell check, floorplan check, congestion map, feed points of the sign-off configurations, pin tables, the top column's cell counts and side route |
+| `checks/` | own sign-off scripts: flat timing and clock tree, scan and reset simulations, layout, hand-off views |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `runs/` | table of runs, run records and pictures |
 | `tests/cases/` | test inputs written here |
+
+## Release
+
+No release has been made. Release 1.0 is the commit whose `make signoff`
+from a clean checkout passes at both levels, with `signoff run --release`
+at both levels, and neither has happened: the last full sign-off runs
+(partition run 12, top run 16, both of the four-lane RTL) end in SIGNOFF
+FAIL, and no full build of the three-lane RTL with the current flow has
+been routed. Every item in *Open items* and every row of `signoff/pending`
+holds the release bars. Of them, the top's IR drop (2.65% against 1.5% with
+the specification's bump pattern) and the partition's mutant bars (whose
+survivors cannot be reached from the ports) need a decision outside the
+block: a bump nearer the column or a different split of the 2% between the
+levels, and a mutant draw or bar for logic that the pacing never exercises.
+
