@@ -232,8 +232,9 @@ at both levels, and neither has happened: the last full sign-off runs
 FAIL, and no full build of the three-lane RTL with the current flow has
 been routed. Every item in *Open items* and every row of `signoff/pending`
 holds the release bars. Of them, the top's IR drop (2.65% against 1.5% with
-the specification's bump pattern) and the partition's mutant bars (whose
-survivors cannot be reached from the ports) need a decision outside the
-block: a bump nearer the column or a different split of the 2% between the
-levels, and a mutant draw or bar for logic that the pacing never exercises.
-
+the specification's bump pattern) needs a decision outside the block: a
+bump nearer the column, or a different split of the 2% between the levels.
+The partition's mutant bars have been missed by three attempts (new tests
+in the last two passes, then probes that showed each survivor unreachable
+from the ports, *Testbench and mutants*), and stay open with their best
+figures, 24 of 30 and 13 of 20.
