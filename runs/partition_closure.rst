@@ -262,9 +262,9 @@ Not run and open
 ----------------
 
 - The detailed route of run 33's global route (run 45, the stage's own
-  script on three threads) started at 13:35 and was still running when this
-  record was written, so neither its markers at the end nor its timing are
-  known. Its first passes had fewer markers than run 12's:
+  script on three threads) was stopped during its third pass, after about 80 minutes on three
+  threads, to free the machine, so neither its markers at the end nor its
+  timing are known. Its first passes had fewer markers than run 12's:
 
   .. list-table::
      :header-rows: 1
