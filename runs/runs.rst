@@ -417,6 +417,33 @@ Liberty view and is an estimate. Areas are cell area without taps and macros.
      - not run
      - not run
      - LEF, netlist and SDC checks pass
+   * - 45
+     - partition, detailed route of run 33 (three threads)
+     - detailed route, stopped in its third pass
+     - not read
+     - not read
+     - not read
+     - 0
+     - 12,217 markers after pass 1 (run 12: 15,023)
+     - as run 33
+   * - 46
+     - partition, landed flow of fe3162a, three lanes
+     - global route with repair
+     - -40.5
+     - -62.0
+     - +17.0 (FF +3.2)
+     - 0
+     - not run
+     - 33,172 cells, 52.7%, 91.584 x 107.52 um
+   * - 47
+     - top, landed flow of fe3162a on run 12's partition views
+     - global route with repair
+     - +5.4
+     - 0
+     - +13.6 (FF +3.2)
+     - 0
+     - not run
+     - 22,682 cells, column 54.2% placed
 
 Runs 06 and 07 are the placements of the landed RTL and flow, which
 ``make place-transpose_partition place-transpose_buffer`` repeats exactly at a
@@ -435,5 +462,7 @@ partition's flow changes (*Partition closure: names, hop and ECO*), runs 34
 to 36 the top's column (*Top column: reorder pin channels, route*), runs 37 to 41 the top's timing
 and clock (*Top timing, clock through the hierarchy*), runs 42 and 43 the grids
 (*Power grids of both levels*) and run 44 the hand-off views (*Hand-off
-views of the current databases*). Each of runs 29 to 44 was a trial of one change on its own; none
-of them is a build of the landed flow with all of them.
+views of the current databases*). Each of runs 29 to 44 was a trial of one change on its own. Run 45
+is in the partition's closure record, and runs 46 and 47 took the landed
+flow with all of them to global route (*Landed flow at global route, runs
+46 and 47*).

@@ -29,9 +29,12 @@ The design is **not signed off**. The last full sign-off runs are of the
 four-lane RTL: the partition's run 12 and the top's run 16, both SIGNOFF
 FAIL. Since then the RTL moved to three lanes, and the flows of both levels
 changed at the causes of those runs' misses. Those changes were each judged
-on their own trial runs (runs 29 to 43), but no full build of both levels
-with all of them has been routed yet, so every sign-off row below still
-stands in `signoff/pending` with its figure.
+on their own trial runs (runs 29 to 43), and the landed flow with all of
+them reaches global route with no overflow at either level: the partition
+at -40.5 ps on three `line_out` ports (run 46), the top at +5.4 ps with
+hold met at SS and FF (run 47, on run 12's partition views). Neither has
+been detail-routed, so every sign-off row below still stands in
+`signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -56,7 +59,7 @@ and `.ci/run` repeats them on every landing.
 | Target (specification) | Goal | Result | Source | State |
 |---|---|---|---|---|
 | Partition setup, SS, extracted | no negative slack | -109.3 ps at the line_out ports, -48.3 ps inside | sign-off, run 12 | open |
-| | | three lanes, line hop planned: -16.5 ps inside at global route, ports pass | global route, run 33 | trial |
+| | | landed flow, three lanes: -40.5 ps on three `line_out` descriptor ports at global route, the crossbar within 1 ps | global route, run 46 | trial |
 | Partition hold, SS and FF | no negative slack | -1.6 ps at FF (one scan path) | sign-off, run 12 | open |
 | Partition slew | Liberty's 320 ps | 146 pins over at SS; 16 at global route of run 33 | sign-off, run 12; run 33 | open |
 | Partition routing | no marker, no short | 7 markers, 3 shorts after 30 passes (the router was still converging) | sign-off, run 12 | open |
@@ -66,7 +69,7 @@ and `.ci/run` repeats them on every landing.
 | Partition clock | insertion within 595 ps, skew | 299 ps mean at SS, skew 74 ps | sign-off, run 12 | met inside the partition |
 | Partition power, workload | reported | 40.5 mW at SS, banks from their Liberty | `ir` check, run 42 | figure |
 | Top setup, SS, extracted | no negative slack | -124.7 ps (242 endpoints) | sign-off, run 12 views, run 16 | open |
-| | | -14.3 ps (9 endpoints, aligner into the line register) after a full route; ECO swaps on run 16's copy: +2.4 ps | `slack` check, runs 36 and 39 | trial |
+| | | -14.3 ps (9 endpoints, aligner into the line register) after a full route; ECO swaps on run 16's copy: +2.4 ps; landed flow +5.4 ps at global route | `slack` check, runs 36 and 39; run 47 | trial |
 | Top hold, SS and FF | no negative slack | -5.3 ps at FF; -1.0 ps (run 36); +4.0 ps after ECO swaps (run 39) | sign-off, runs 16, 36, 39 | open |
 | Top slew | Liberty's 320 ps | 168 pins over at SS (run 16); 11 (run 36) | sign-off, `electrical` check | open |
 | Top routing | no marker, no short | 15,493 markers after 3 passes (run 16); 75 markers, 8 shorts after the router's own 55 passes (run 36) | `routing` check | open |
@@ -151,8 +154,9 @@ only effect is when the load's drain starts.
   the partition's ECO stage has not completed a run; its detailed route
   with the new flow has not been run.
 - The aligner's select copies showed no gain at global route on run 16's
-  placement (runs 37 to 40); they are in the RTL and are judged in the next
-  full build.
+  placement (runs 37 to 40). With the column's placement fix the landed
+  flow meets setup at global route (+5.4 ps, run 47); the copies are judged
+  again after its detailed route.
 - Timing models of both levels are optimistic against flat timing of their
   own databases (no derates in `write_timing_model`, one table for an
   output's setup and hold).
