@@ -1,6 +1,6 @@
-===========================================
-Landed flow at global route, runs 46 and 47
-===========================================
+=====================================================
+Landed flow at global route, runs 46 to 48
+=====================================================
 
 Runs 29 to 43 each tried one change on its own. Runs 46 and 47 take the
 landed RTL and flow of commit fe3162a, with all of them, from synthesis
@@ -87,6 +87,26 @@ insertion of 253.5 ps (run 12's model)::
 The hierarchy's skew was not measured on these databases, since flat timing
 needs routed partitions of the same RTL.
 
+Detailed route of the top (run 48)
+----------------------------------
+
+Run 47's global route was then routed by the top's route stage at the
+router's own count, on eight threads: 65 passes in 37 minutes, ending with
+103 markers (run 36: 75 after 55 passes on five threads)::
+
+    [INFO DRT-0199]   Number of violations = 12864.
+    [INFO DRT-0199]   Number of violations = 3258.
+    ...
+    [INFO DRT-0199]   Number of violations = 103.
+
+They have the same two causes as run 36's. 60 are M5 rect-only markers on
+the clock trunk's nets (``clktrunk_west_net``, ``clktrunk_pair_west_net``),
+where the trunk's doubled M5 width drops to its buffers, and the other 43
+(12 shorts, 18 metal spacing, 12 end-of-line and one cut spacing) all lie
+between x = 60 and 80 um, where the column's supply stripes end at
+partition 0's west edge and its ``line_in`` pins. Both fixes are still to
+be put into the tree and grid stages.
+
 Not run: the partition's detailed route (about two hours on eight threads
-in run 12), flat timing, IR drop and every sign-off check on these
-databases.
+in run 12), the top's finish and ECO stages, flat timing, IR drop and every
+sign-off check on these databases.

@@ -444,6 +444,15 @@ Liberty view and is an estimate. Areas are cell area without taps and macros.
      - 0
      - not run
      - 22,682 cells, column 54.2% placed
+   * - 48
+     - top, run 47 routed at the router's own count (eight threads)
+     - detailed route (65 passes, 37 min)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 103 markers, 12 shorts: 60 on the clock trunk's M5, 43 at partition 0's west edge
+     - 22,682 cells
 
 Runs 06 and 07 are the placements of the landed RTL and flow, which
 ``make place-transpose_partition place-transpose_buffer`` repeats exactly at a
@@ -463,6 +472,6 @@ to 36 the top's column (*Top column: reorder pin channels, route*), runs 37 to 4
 and clock (*Top timing, clock through the hierarchy*), runs 42 and 43 the grids
 (*Power grids of both levels*) and run 44 the hand-off views (*Hand-off
 views of the current databases*). Each of runs 29 to 44 was a trial of one change on its own. Run 45
-is in the partition's closure record, and runs 46 and 47 took the landed
-flow with all of them to global route (*Landed flow at global route, runs
-46 and 47*).
+is in the partition's closure record, and runs 46 to 48 took the landed
+flow with all of them to global route, and the top through detailed route
+(*Landed flow at global route, runs 46 to 48*).

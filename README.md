@@ -32,9 +32,12 @@ changed at the causes of those runs' misses. Those changes were each judged
 on their own trial runs (runs 29 to 43), and the landed flow with all of
 them reaches global route with no overflow at either level: the partition
 at -40.5 ps on three `line_out` ports (run 46), the top at +5.4 ps with
-hold met at SS and FF (run 47, on run 12's partition views). Neither has
-been detail-routed, so every sign-off row below still stands in
-`signoff/pending` with its figure.
+hold met at SS and FF (run 47, on run 12's partition views). The top's
+detailed route of run 47 ended at the router's own count with 103 markers,
+all from the two causes already found in run 36 (the clock trunk's M5 and
+the supply stripes at partition 0's west edge, run 48). No level of the
+new RTL has been through the sign-off run, so every sign-off row below
+still stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -72,7 +75,7 @@ and `.ci/run` repeats them on every landing.
 | | | -14.3 ps (9 endpoints, aligner into the line register) after a full route; ECO swaps on run 16's copy: +2.4 ps; landed flow +5.4 ps at global route | `slack` check, runs 36 and 39; run 47 | trial |
 | Top hold, SS and FF | no negative slack | -5.3 ps at FF; -1.0 ps (run 36); +4.0 ps after ECO swaps (run 39) | sign-off, runs 16, 36, 39 | open |
 | Top slew | Liberty's 320 ps | 168 pins over at SS (run 16); 11 (run 36) | sign-off, `electrical` check | open |
-| Top routing | no marker, no short | 15,493 markers after 3 passes (run 16); 75 markers, 8 shorts after the router's own 55 passes (run 36) | `routing` check | open |
+| Top routing | no marker, no short | 15,493 markers after 3 passes (run 16); 75 markers, 8 shorts after the router's own 55 passes (run 36); landed flow 103 markers, 12 shorts, same two causes (run 48) | `routing` check; router, run 48 | open |
 | Top DRC, LVS | no class beyond a stock block's, no short | 1,276 DRC markers, 269 shorts | sign-off, run 16 | open |
 | Top IR drop | 1.5% per rail | 18.4% (run 16); new grid 2.65% VDD, 1.63% VSS | `ir` check, runs 16 and 43 | open |
 | Top port buffers | a buffer at every port | 1,196 partition-driven ports unbuffered; with rows above the partitions all buffered at 48.3 ps | sign-off, run 16; trial run 41 | open |
