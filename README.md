@@ -141,7 +141,8 @@ only effect is when the load's drain starts.
   57 of them where the column's VSS M5 stripe and M6 stripe ends meet
   partition 0's `line_in` pins, and 18 M5 rect-only markers on the clock
   trunk's doubled M5 width. Both changes routed clean on a copy; they belong
-  in the grid and tree stages.
+  in the grid and tree stages. The landed flow's top (run 48) ends with 103
+  markers from the same two causes.
 - Top IR drop: the new grid reads 2.65% at the column's west edge, 45 um
   from the nearest VDD bump, with M8 and M9 at the kit's maximum density, so
   1.5% cannot be reached with the specification's bump pattern. With the
