@@ -110,8 +110,14 @@ foreach iterm $column_roots {
   $iterm connect $column_net
 }
 
-# The trunk's own wires are twice the width and spacing, on the upper layers.
+# The trunk's own wires are twice the width and spacing on M6 and M7. On M5,
+# where the trunk drops to its buffers in the south strip, it keeps the
+# layer's own width with twice the spacing: at twice the width the router
+# left rect-only markers there (18 in run 36, 60 in run 48), and a copy of
+# run 36 with the layer's width routed clean.
 create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+set m5 [[[ord::get_db] getTech] findLayer M5]
+[[$block findNonDefaultRule clock_trunk] getLayerRule $m5] setWidth [$m5 getWidth]
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

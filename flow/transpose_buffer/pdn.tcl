@@ -73,6 +73,83 @@ define_pdn_grid -name partition -macro -cells transpose_partition -voltage_domai
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
+
+# Partition 0's line_in pins face the column across its west edge, where
+# the core grid's M5 stripes and M6 stripe ends stood within 0.2 um of the
+# pins. Runs 36 and 48 left 57 and 43 router markers there, shorts among
+# them, and a copy of run 36 with these shapes cut back routed clean. The
+# core grid's M5 and M6 shapes and the vias up to them within 1.2 um of that edge, over
+# the span of the line_in pins and 1 um beyond, are taken out: M6 stripes
+# end 1.2 um short of the edge, M5 stripes are split around the span.
+set tech [[ord::get_db] getTech]
+set first_inst ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "transpose_partition"} continue
+  if {$first_inst eq "" || [[$inst getBBox] xMin] < [[$first_inst getBBox] xMin]} {
+    set first_inst $inst
+  }
+}
+set edge [[$first_inst getBBox] xMin]
+set clear [expr {round(1.2 * $dbu)}]
+set span_low ""
+set span_high ""
+foreach iterm [$first_inst getITerms] {
+  if {![string match line_in_* [[$iterm getMTerm] getName]]} continue
+  set box [$iterm getBBox]
+  if {$span_low eq "" || [$box yMin] < $span_low} { set span_low [$box yMin] }
+  if {$span_high eq "" || [$box yMax] > $span_high} { set span_high [$box yMax] }
+}
+if {$span_low eq ""} {
+  error "pdn: partition [$first_inst getName] has no line_in pins"
+}
+set span_low [expr {$span_low - $dbu}]
+set span_high [expr {$span_high + $dbu}]
+set cut_shapes 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMax] <= $edge - $clear || [$box xMin] >= $edge} continue
+      if {[$box yMax] <= $span_low || [$box yMin] >= $span_high} continue
+      if {[$box isVia]} {
+        # the rails' own M1 to M2 vias stay (some rails have no other), and so
+        # do the M7 to M9 vias
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[[$via getTopLayer] getName] in {M3 M4 M5 M6 M7}} {
+          odb::dbSBox_destroy $box
+          incr cut_shapes
+        }
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      if {$layer eq "M6"} {
+        odb::dbSBox_destroy $box
+        if {$x0 < $edge - $clear} {
+          odb::dbSBox_create $swire [$tech findLayer M6] $x0 $y0 [expr {$edge - $clear}] $y1 STRIPE
+        }
+        incr cut_shapes
+      } elseif {$layer eq "M5"} {
+        odb::dbSBox_destroy $box
+        if {$y0 < $span_low} {
+          odb::dbSBox_create $swire [$tech findLayer M5] $x0 $y0 $x1 $span_low STRIPE
+        }
+        if {$y1 > $span_high} {
+          odb::dbSBox_create $swire [$tech findLayer M5] $x0 $span_high $x1 $y1 STRIPE
+        }
+        incr cut_shapes
+      }
+    }
+  }
+}
+puts [format "pdn: %d supply shapes cut back from partition 0's west edge at x = %.3f um, y = %.3f to %.3f um" \
+  $cut_shapes [expr {$edge / double($dbu)}] [expr {$span_low / double($dbu)}] [expr {$span_high / double($dbu)}]]
+if {$cut_shapes == 0} {
+  error "pdn: no supply shape found at partition 0's west edge"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

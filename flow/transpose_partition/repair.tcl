@@ -117,6 +117,40 @@ foreach entry [line_ports line_out_*] {
 }
 puts "hop: $index line_out repeaters, $moved_loads loads east of them"
 
+# The scan flops have only QN, so a line_out bit that synthesis kept in its
+# true sense has an inverter between the line register and its repeater. On
+# run 46 those bits missed by up to 40.5 ps at global route: an SDFHx1 drove
+# its neighbour's scan input and an INVx1 at 240 ps of slew, and the INVx1
+# drove the wire to the repeater at 136 ps. Such an inverter becomes an
+# INVx3 and its flop an SDFHx3 of the same threshold; repair_timing had not
+# sized either (it sized 24 gates in 125 passes).
+set sized_inverters 0
+set sized_flops 0
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+foreach bterm [$block getBTerms] {
+  if {![string match line_out_* [$bterm getName]]} continue
+  set port_buffer [net_driver [$bterm getNet]]
+  set repeater [net_driver [[$port_buffer findITerm A] getNet]]
+  set driver [net_driver [[$repeater findITerm A] getNet]]
+  if {$driver eq "" || ![string match INV* [[$driver getMaster] getName]]} continue
+  regsub {^INV[a-z0-9]+_} [[$driver getMaster] getName] INVx3_ inverter_master
+  $driver swapMaster [[ord::get_db] findMaster $inverter_master]
+  incr sized_inverters
+  set flop [net_driver [[$driver findITerm A] getNet]]
+  if {$flop ne "" && [regexp {^SDFHx[12]_(.*)$} [[$flop getMaster] getName] -> flavour]} {
+    $flop swapMaster [[ord::get_db] findMaster SDFHx3_$flavour]
+    incr sized_flops
+  }
+}
+puts "hop: $sized_inverters line_out inverters to INVx3, $sized_flops of their flops to SDFHx3"
+
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
