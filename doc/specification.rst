@@ -1385,10 +1385,12 @@ end. With the planned hop and this split, the worst ``line_out`` port had
      - register to register over one hop, as above. The line crosses the
        corridor from the west edge through one repeater.
    * - ``vrf_wr_*``
-     - 400
-     - 482
-     - the top's 360 ps, about 15 ps of wire over the 2 um to the die edge
-       and 25 ps for the top's port buffer
+     - 410
+     - 472
+     - the top's 360 ps and 50 ps for the top's port buffer in the rows
+       above the partition with its wire to the die edge: on placement
+       parasitics the buffer stage took 48.3 ps at SS (run record *Top
+       timing*, run 41)
    * - ``drain_done``
      - 545
      - 337

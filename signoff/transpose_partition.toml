@@ -44,7 +44,7 @@ load_ff = 4
 [[timing.port]]
 name = "vrf_wr_*"
 modes = ["func"]
-output_ns = [0.0, 0.4]
+output_ns = [0.0, 0.41]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 

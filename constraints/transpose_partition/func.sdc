@@ -46,8 +46,9 @@ set_input_delay {*}$outside -min 0 [get_ports line_in_*]
 set_output_delay {*}$outside -max 447 [get_ports line_out_*]
 set_output_delay {*}$outside -min 0 [get_ports line_out_*]
 
-# register-file writes, the top's budget plus its wire to the north edge
-set_output_delay {*}$outside -max 400 [get_ports vrf_wr_*]
+# register-file writes: the top's budget plus its port buffer and wire to
+# the north edge (Transpose buffer specification, section Partition ports)
+set_output_delay {*}$outside -max 410 [get_ports vrf_wr_*]
 set_output_delay {*}$outside -min 0 [get_ports vrf_wr_*]
 
 # reset, drain report and lane index
