@@ -13,7 +13,7 @@ views_clocks_transpose_buffer := core_clk fabric_clk
 # tables alone, agrees to 2 ps on runs 12 and 16.
 VIEWS_SLACK_TOLERANCE_PS := 5
 
-.PHONY: views pin-table check-views check-views-faults $(foreach level,$(VIEWS_LEVELS),handoff-$(level))
+.PHONY: views views-manifest pin-table check-views check-views-faults $(foreach level,$(VIEWS_LEVELS),handoff-$(level))
 
 # top: abstract and a timing model a corner, as the partition's views
 $(eval $(call backend_stage,transpose_buffer,6_abstract,flow/transpose_buffer/views.tcl,\
@@ -50,7 +50,21 @@ views_files = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .lef .v $(foreach corner,$
 	$(foreach mode,$(VIEWS_MODES),_$(mode).sdc))
 $(foreach level,$(VIEWS_LEVELS),$(eval handoff-$(level): $(call views_files,$(level))))
 
-views: $(foreach level,$(VIEWS_LEVELS),handoff-$(level)) check-views
+views: $(foreach level,$(VIEWS_LEVELS),handoff-$(level)) check-views views-manifest
+
+# Manifest of every view with the run and commit it came from. RUN names
+# the run in the records. The generator must first fail on a folder where
+# the partition's abstract is missing.
+RUN ?= unnamed
+views-manifest: $(foreach level,$(VIEWS_LEVELS),$(call views_files,$(level)))
+	rm -rf $(VIEWS_CHECKS)/manifest_fault && mkdir -p $(VIEWS_CHECKS)/manifest_fault/transpose_partition
+	for file in $(VIEWS_DIR)/transpose_partition/*; do \
+		case $$file in *.lef) ;; *) ln -s $$(realpath $$file) $(VIEWS_CHECKS)/manifest_fault/transpose_partition/ ;; esac; done
+	if python3 scripts/views_manifest.py $(VIEWS_CHECKS)/manifest_fault --levels transpose_partition \
+		--run fault --out $(VIEWS_CHECKS)/manifest_fault/MANIFEST.tsv 2> $(VIEWS_CHECKS)/manifest_fault.txt; then \
+		echo "views_manifest passed a folder without the partition's abstract"; exit 1; fi
+	grep -q 'missing or empty view .*transpose_partition.lef' $(VIEWS_CHECKS)/manifest_fault.txt
+	python3 scripts/views_manifest.py $(VIEWS_DIR) --levels $(VIEWS_LEVELS) --run $(RUN) --out $(VIEWS_DIR)/MANIFEST.tsv
 
 # pin tables of the integration notes, from the hand-off abstracts
 pin-table: $(foreach level,$(VIEWS_LEVELS),$(VIEWS_DIR)/$(level)/$(level).lef)
