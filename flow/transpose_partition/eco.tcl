@@ -121,17 +121,28 @@ for {set pass 1} {$pass <= 4 && $swaps < $slvt_budget} {incr pass} {
 }
 
 # Slew
-# The driver of every net over the limit takes its SLVT twin too. No
-# repeater is added to the routed block: in run 19 the repeaters of 58 slow
-# line nets did not route in the corridor (231 markers after 12 passes),
-# and the line nets get their repeaters at placement instead.
+# The driver of every net over the limit takes its SLVT twin too. A scan
+# flop has no approved SLVT twin, so a flop that drives such a net becomes
+# an SDFHx3 of its own threshold; on run 50 the slow nets were those of
+# crossbar select flops (SDFHx1 driving their logic and the next scan
+# input, up to 348 ps). A resized flop is legalized and its nets routed
+# again below. No repeater is added to the routed block: in run 19 the
+# repeaters of 58 slow line nets did not route in the corridor (231
+# markers after 12 passes), and the line nets get their repeaters at
+# placement instead.
 set slew_swaps 0
+set slew_flops 0
 foreach name $slow_pins {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} continue
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
     set cell [get_cells -of_objects $driver]
     set ref [get_property $cell ref_name]
+    if {[regexp {^SDFHx[12]_(ASAP7_75t_[LR])$} $ref -> flavour]} {
+      [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster SDFHx3_$flavour]
+      incr slew_flops
+      continue
+    }
     if {$swaps >= $slvt_budget || ![regsub {_ASAP7_75t_[LR]$} $ref _ASAP7_75t_SL twin]
         || ![dict exists $approved $twin]} continue
     [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $twin]
@@ -173,7 +184,7 @@ foreach endpoint $endpoints {
     -buffer_name eco_hold_$hold_cells -net_name eco_hold_net_$hold_cells
   incr hold_cells
 }
-puts "eco: $swaps threshold swaps ($slew_swaps for slew), $hold_cells hold cells"
+puts "eco: $swaps threshold swaps ($slew_swaps for slew), $slew_flops flops to SDFHx3 for slew, $hold_cells hold cells"
 
 # Legal places for the new cells alone
 # Every cell that kept its footprint is locked while the new ones are
@@ -194,7 +205,7 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Wires of every net on a new cell are routed again.
+# Wires of every net on a new or resized cell are routed again.
 proc destroy_wires {nets} {
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
@@ -204,7 +215,8 @@ proc destroy_wires {nets} {
 }
 set touched [dict create]
 foreach inst [$block getInsts] {
-  if {[dict exists $widths [$inst getName]]} continue
+  set name [$inst getName]
+  if {[dict exists $widths $name] && [dict get $widths $name] == [[$inst getMaster] getWidth]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
