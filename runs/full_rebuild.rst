@@ -1,0 +1,98 @@
+==========================================
+Full rebuild of both levels, runs 49 to 52
+==========================================
+
+Runs 46 to 48 took the landed flow to global route at both levels and the
+top through detailed route, and left three causes that the flow had not yet
+removed: three ``line_out`` descriptor ports of the partition at -40.5 ps,
+and the top's 103 router markers from the clock trunk's M5 width and the
+column's supply stripes at partition 0's west edge. This record has the
+fixes of those causes, a side route of the top that tried them, and the
+full rebuild of both levels from one commit with every stage of the flow.
+
+Fixes in the flow
+-----------------
+
+``line_out`` descriptor ports (partition, placement stage)
+    On run 46's global route the three failing ports had the same path: the
+    line register's scan flop (SDFHx1, whose only output QN also drives the
+    next flop's scan input) at 240 ps of slew into an INVx1, which drove the
+    wire to the corridor's repeater at 136 ps. The inverter exists because
+    the scan flops have only QN and synthesis kept those bits in their true
+    sense; the data bits, driven by a BUFx2 from QN, passed. repair_timing
+    sized 24 gates in 125 passes and none on these paths. The hop now sizes
+    every such inverter to INVx3 and its flop to SDFHx3 of the same
+    threshold. On a copy of run 46's global route (set by hand) the worst
+    ``line_out`` port went from -32.7 ps to +39.9 ps (27 inverters,
+    22 flops); in run 50 the hop sized 27 inverters and 26 flops and the
+    ports pass.
+
+Supply stripes at partition 0's west edge (top, power grid stage)
+    The power grid stage now cuts the core grid's M5 stripes, M6 stripe
+    ends and the vias up to them within 1.2 um of partition 0's west edge,
+    over the span of its ``line_in`` pins and 1 um beyond (29 shapes). The
+    rails' M1 to M2 vias and the M7 to M9 vias stay: a first version that
+    took every via in that window left three M1 rails unconnected
+    (PSM-0069) and removed M8 and M9 vias. Both nets pass the grid's
+    connectivity check.
+
+Clock trunk on M5 (top, clock tree stage)
+    The trunk's non-default rule keeps twice the width and spacing on M6
+    and M7 and the layer's own width, at twice the spacing, on M5.
+
+Partition ``vrf_wr_*`` budget
+    400 to 410 ps outside, so that the top's port buffer and its wire fit
+    (48.3 ps on placement parasitics in run 41); see the specification's
+    *Partition ports*.
+
+Slew at the partition's ECO stage
+    Run 50's first ECO pass left 45 pins over 320 ps at SS, all on nets of
+    crossbar select flops (``u_skew.select_data``, SDFHx1 driving their
+    logic and the next scan input, up to 348 ps). The flops have no
+    approved SLVT twin, so the threshold swaps could not help. The ECO now
+    sizes such a flop to SDFHx3 and routes the nets of every resized cell
+    again, not only those of new cells.
+
+Run 49: the top's route with the two fixes
+------------------------------------------
+
+Run 47's floorplan (``2_4_pins``, the three-lane outline on run 12's
+partition views) went through the top's stages from the power grid to the
+detailed route on six threads, and then through the ECO stage.
+
+* Global route: overflow 0, setup +5.3 ps, hold +8.8 ps at SS and -1.0 ps
+  at FF (one endpoint).
+* Detailed route: 0 markers after 8 passes in 29 minutes (12,243, 2,609,
+  2,266, 95, 12, 11, 11, 0), against 103 markers after 65 passes in run 48.
+* ECO stage on the extracted route: setup -60.5 ps (TNS -956.0 ps) and
+  hold -1.3 ps at FF before it; 465 SLVT swaps for setup and 25 slower twins
+  for hold took it to +2.7 ps setup, +17.6 ps hold at SS and +4.0 ps at FF,
+  3 slew pins, SLVT 8.3%, with no new cell and no wire changed.
+
+Run 50: the partition from synthesis to its views
+-------------------------------------------------
+
+``make final-transpose_partition views-transpose_partition THREADS=8`` on
+a checkout of the rebuild's commit. Stages whose inputs had not changed
+since run 46 (synthesis through global placement) were taken from its
+build by their content hashes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures (SS unless named)
+   * - Placement
+     - 30,725 cells, 49.2%, setup +41.2 ps
+   * - Clock tree
+     - setup -6.4 ps (one endpoint), hold +19.5 ps, FF +7.3 ps, mean
+       register clock arrival 303.9 ps at SS
+   * - Global route with repair
+     - overflow 0; setup -5.3 ps (one crossbar path), hold +19.7 ps,
+       FF +2.4 ps; 33,289 cells, 52.8%
+   * - Detailed route
+     - 0 markers after 22 passes, 57 minutes on eight threads
+   * - ECO, first pass
+     - before: setup -91.2 ps (TNS -2,534.0 ps), hold +25.0 ps, FF -1.5 ps,
+       55 slew pins; after 459 threshold swaps and 9 hold cells: setup
+       +5.4 ps, hold +25.0 ps, FF +6.1 ps, 45 slew pins, SLVT 12.6%
