@@ -74,23 +74,62 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
-# Partition 0's line_in pins face the column across its west edge, where
-# the core grid's M5 stripes and M6 stripe ends stood within 0.2 um of the
-# pins. Runs 36 and 48 left 57 and 43 router markers there, shorts among
-# them, and a copy of run 36 with these shapes cut back routed clean. The
-# core grid's M5 and M6 shapes and the vias up to them within 1.2 um of that edge, over
-# the span of the line_in pins and 1 um beyond, are taken out: M6 stripes
-# end 1.2 um short of the edge, M5 stripes are split around the span.
+# Supply shapes beside the line pins
+# Partition 0's line_in pins face the column across its west edge, and each
+# partition's line_out pins face the next one's line_in pins across a
+# 3.46 um gap. The core grid put M5 stripes and M6 stripe ends within
+# 0.2 um of those pins, and the router could not clear them: 57 and 43
+# markers at partition 0's west edge (runs 36 and 48), 16 to 30 in the gap
+# between partitions 0 and 1 (run 51), shorts among them. The core grid's
+# M5 and M6 shapes and the vias up to them are taken out within 1.2 um of
+# partition 0's west edge over its line_in pins, and from every gap above
+# the south strip; the gaps hold no rows. The rails' own M1 to M2 vias and
+# the M7 to M9 vias stay.
 set tech [[ord::get_db] getTech]
-set first_inst ""
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "transpose_partition"} continue
-  if {$first_inst eq "" || [[$inst getBBox] xMin] < [[$first_inst getBBox] xMin]} {
-    set first_inst $inst
+set cut_shapes 0
+proc clear_supply {x0 x1 y0 y1} {
+  global block tech cut_shapes
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          if {[[$via getTopLayer] getName] in {M3 M4 M5 M6 M7}} {
+            odb::dbSBox_destroy $box
+            incr cut_shapes
+          }
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni {M5 M6}} continue
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx0 by0 bx1 by1
+        odb::dbSBox_destroy $box
+        incr cut_shapes
+        if {$layer eq "M6"} {
+          if {$bx0 < $x0} { odb::dbSBox_create $swire [$tech findLayer M6] $bx0 $by0 $x0 $by1 STRIPE }
+          if {$bx1 > $x1} { odb::dbSBox_create $swire [$tech findLayer M6] $x1 $by0 $bx1 $by1 STRIPE }
+        } else {
+          if {$by0 < $y0} { odb::dbSBox_create $swire [$tech findLayer M5] $bx0 $by0 $bx1 $y0 STRIPE }
+          if {$by1 > $y1} { odb::dbSBox_create $swire [$tech findLayer M5] $bx0 $y1 $bx1 $by1 STRIPE }
+        }
+      }
+    }
   }
 }
+
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "transpose_partition"} {
+    lappend partition_boxes [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set partition_boxes [lsort -integer -index 0 $partition_boxes]
+set first_inst [lindex $partition_boxes 0 1]
 set edge [[$first_inst getBBox] xMin]
-set clear [expr {round(1.2 * $dbu)}]
 set span_low ""
 set span_high ""
 foreach iterm [$first_inst getITerms] {
@@ -102,52 +141,21 @@ foreach iterm [$first_inst getITerms] {
 if {$span_low eq ""} {
   error "pdn: partition [$first_inst getName] has no line_in pins"
 }
-set span_low [expr {$span_low - $dbu}]
-set span_high [expr {$span_high + $dbu}]
-set cut_shapes 0
-foreach name {VDD VSS} {
-  foreach swire [[$block findNet $name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box xMax] <= $edge - $clear || [$box xMin] >= $edge} continue
-      if {[$box yMax] <= $span_low || [$box yMin] >= $span_high} continue
-      if {[$box isVia]} {
-        # the rails' own M1 to M2 vias stay (some rails have no other), and so
-        # do the M7 to M9 vias
-        set via [$box getTechVia]
-        if {$via eq "NULL"} {
-          set via [$box getBlockVia]
-        }
-        if {[[$via getTopLayer] getName] in {M3 M4 M5 M6 M7}} {
-          odb::dbSBox_destroy $box
-          incr cut_shapes
-        }
-        continue
-      }
-      set layer [[$box getTechLayer] getName]
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-      if {$layer eq "M6"} {
-        odb::dbSBox_destroy $box
-        if {$x0 < $edge - $clear} {
-          odb::dbSBox_create $swire [$tech findLayer M6] $x0 $y0 [expr {$edge - $clear}] $y1 STRIPE
-        }
-        incr cut_shapes
-      } elseif {$layer eq "M5"} {
-        odb::dbSBox_destroy $box
-        if {$y0 < $span_low} {
-          odb::dbSBox_create $swire [$tech findLayer M5] $x0 $y0 $x1 $span_low STRIPE
-        }
-        if {$y1 > $span_high} {
-          odb::dbSBox_create $swire [$tech findLayer M5] $x0 $span_high $x1 $y1 STRIPE
-        }
-        incr cut_shapes
-      }
-    }
-  }
-}
-puts [format "pdn: %d supply shapes cut back from partition 0's west edge at x = %.3f um, y = %.3f to %.3f um" \
-  $cut_shapes [expr {$edge / double($dbu)}] [expr {$span_low / double($dbu)}] [expr {$span_high / double($dbu)}]]
+clear_supply [expr {$edge - round(1.2 * $dbu)}] $edge [expr {$span_low - $dbu}] [expr {$span_high + $dbu}]
+puts [format "pdn: %d supply shapes cut back from partition 0's west edge at x = %.3f um" \
+  $cut_shapes [expr {$edge / double($dbu)}]]
 if {$cut_shapes == 0} {
   error "pdn: no supply shape found at partition 0's west edge"
+}
+
+set die_top [[$block getDieArea] yMax]
+foreach west [lrange $partition_boxes 0 end-1] east [lrange $partition_boxes 1 end] {
+  set before $cut_shapes
+  set gap_left [[[lindex $west 1] getBBox] xMax]
+  set gap_right [[[lindex $east 1] getBBox] xMin]
+  clear_supply $gap_left $gap_right [[[lindex $west 1] getBBox] yMin] $die_top
+  puts [format "pdn: %d supply shapes taken out of the gap at x = %.3f to %.3f um" \
+    [expr {$cut_shapes - $before}] [expr {$gap_left / double($dbu)}] [expr {$gap_right / double($dbu)}]]
 }
 
 check_power_grid -net VDD
