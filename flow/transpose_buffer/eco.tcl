@@ -74,8 +74,11 @@ proc vt_twin {master flavour} {
   return $twin
 }
 
+# threshold of a kit cell, empty for a macro or a partition
 proc flavour {master} {
-  regexp {_ASAP7_75t_(R|L|SL)$} $master -> name
+  if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> name]} {
+    return ""
+  }
   return $name
 }
 
@@ -207,6 +210,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     foreach cell $cells {
       if {[is_clock_cell $cell]} continue
       set master [get_property $cell ref_name]
+      if {[flavour $master] eq ""} continue
       set twin [vt_twin $master [dict get {SL L L R R ""} [flavour $master]]]
       if {$twin eq "" || [worst_output_slack $cell max] < 40.0} continue
       dict set picked [get_full_name $cell] [list $cell $twin]
