@@ -96,3 +96,68 @@ build by their content hashes.
      - before: setup -91.2 ps (TNS -2,534.0 ps), hold +25.0 ps, FF -1.5 ps,
        55 slew pins; after 459 threshold swaps and 9 hold cells: setup
        +5.4 ps, hold +25.0 ps, FF +6.1 ps, 45 slew pins, SLVT 12.6%
+   * - ECO with the flop sizing
+     - the same swaps and hold cells, 7 flops to SDFHx3, 51 nets routed
+       again (0 markers after three passes): setup +5.4 ps, hold +25.0 ps,
+       FF +6.2 ps, 1 slew pin, SLVT 12.6%
+   * - Final
+     - 33,298 cells, 52.8% of the core, 334,305 um of wire; views in one
+       session a corner
+
+Sign-off run of run 50
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/transpose_partition.toml -j 4`` on the final
+database, then again with ``--record`` after the pending list followed the
+results (17 minutes each)::
+
+    SIGNOFF OPEN transpose_partition (not signed off): 23 passed; open: mutants, gatesim, ir, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 12 (four lanes)
+     - Run 50
+   * - Setup, SS, every mode
+     - -109.3 ps (ports), -48.3 ps (inside)
+     - +5.4 ps
+   * - Hold, FF
+     - -1.6 ps
+     - +6.2 ps
+   * - Slew pins over 320 ps at SS
+     - 146
+     - 1 (321.5 ps)
+   * - Router markers, shorts
+     - 7, 3
+     - 0, 0
+   * - IR drop, VDD and VSS
+     - 2.0%
+     - 0.61%, 0.56%
+   * - rtl check
+     - 439 registers differ
+     - pass, 4 of 11,704 points on random cycles
+   * - Port skew (45.5 ps)
+     - pass
+     - 58.0 ps at ``vrf_wr_valid`` (1 of 888 port registers)
+   * - Gate simulation
+     - pass
+     - ``fabric_reset`` fails from one random start
+   * - Power on the workload, SS
+     - 54.6 mW (macros counted twice)
+     - 39.9 mW (24.5 mW in the banks)
+   * - Cells at synthesis, final
+     - 29,420, 31,608 placed
+     - 28,392, 33,298
+   * - Die
+     - 9,986 um2
+     - 9,847 um2 (91.58 x 107.52 um)
+
+The rows that no longer fail left the pending list (output and internal
+setup, hold, routing, shorts, outline). The slew pin's net was under the
+limit before the ECO and rose when its neighbours were routed again, after
+the ECO had read the slews. ``vrf_wr_valid`` hangs on a leaf behind a
+67.6 ps tree buffer (349 ps at SS against a 315 ps mean). The
+``fabric_reset`` gate simulation fails at 2 ns from seed 2 on the top's
+chain-driver assertion that ties drained slots to their marks; its cause is
+being traced.

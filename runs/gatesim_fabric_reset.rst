@@ -100,11 +100,21 @@ low, since the partitions then see the pulse one edge later.
 The flow reads the RTL with ``--ignore-assertions``, so the enable has no
 load in synthesis. Read that way with the partition and the macros as black
 boxes, the top keeps no ``u_checks`` cell after ``opt -purge`` and gives the
-same cell count (2,795 generic cells) with the old and the new module. The
-top's synthesis still runs again, because one of its input files changed.
+same cell count (2,795 generic cells) with the old and the new module.
+
+The full synthesis does not come out the same, though. With the new module
+the top's netlist has 18,471 cells against 18,415, with a different mix
+through ABC's mapping (the same RTL synthesized in another checkout folder
+gives the same netlist, source attributes aside, so the change itself moves
+the mapping). The top of run 52 is routed from the frozen netlist, so the
+fix is kept out of the RTL until the top is rebuilt, and the failure stays
+in the sign-off's pending list with this cause.
 
 Results
 -------
+
+These results were measured on a branch with the fix, not on the landed
+RTL.
 
 .. list-table::
    :header-rows: 1
