@@ -52,6 +52,7 @@ read_sdc constraints/transpose_buffer/func.sdc
 apply_cell_list flow/cells/approved_cells.txt
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set approved [dict create]
 set list_file [open flow/cells/approved_cells.txt]
 foreach line [split [read $list_file] "\n"] {
@@ -361,20 +362,39 @@ if {[llength $moved]} {
   puts "eco: [llength $moved] cells placed, [dict size $touched] nets to route again"
 
   # An ECO route can stop with DRT-1231 (a pin without an access point) on
-  # nets that it did not touch. Their wires go too, and the route runs again.
+  # a net that it did not touch, beside a cell that moved (run 52: the scan
+  # enable pin of a line register flop). The error names no net to the
+  # script, so the wires of every signal net on the cells within 2 um of the
+  # moved ones go, then within 5 um, and the route runs again.
   set_routing_layers -signal M2-M7 -clock M5-M7
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    if {![catch {detailed_route -droute_end_iter 2 -verbose 1 -output_drc $report_dir/5_eco_drc.rpt} message]} break
-    set stuck [lsort -unique [regexp -all -inline {net \S+} $message]]
-    puts "eco: detailed route stopped: $message"
-    if {![string match *DRT-1231* $message] || ![llength $stuck] || $attempt == 3} {
-      error "ECO detailed route failed: $message"
-    }
-    foreach entry $stuck {
-      set net [$block findNet [lindex $entry 1]]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+  foreach attempt {1 2 3} reach {0 2.0 5.0} {
+    if {$reach > 0} {
+      set released [dict create]
+      set margin [expr {round($reach * $dbu)}]
+      foreach moved_inst $moved {
+        set around [$moved_inst getBBox]
+        foreach inst [$block getInsts] {
+          set box [$inst getBBox]
+          if {[$box xMax] < [$around xMin] - $margin || [$box xMin] > [$around xMax] + $margin} continue
+          if {[$box yMax] < [$around yMin] - $margin || [$box yMin] > [$around yMax] + $margin} continue
+          if {[[$inst getMaster] isBlock]} continue
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+              dict set released [$net getName] $net
+            }
+          }
+        }
+      }
+      dict for {name net} $released {
         odb::dbWire_destroy [$net getWire]
       }
+      puts "eco: wires of [dict size $released] nets within $reach um of the moved cells released"
+    }
+    if {![catch {detailed_route -droute_end_iter 2 -verbose 1 -output_drc $report_dir/5_eco_drc.rpt} message]} break
+    puts "eco: detailed route stopped: $message"
+    if {![string match *DRT-1231* $message] || $attempt == 3} {
+      error "ECO detailed route failed: $message"
     }
   }
 
