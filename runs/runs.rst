@@ -453,6 +453,42 @@ Liberty view and is an estimate. Areas are cell area without taps and macros.
      - 0
      - 103 markers, 12 shorts: 60 on the clock trunk's M5, 43 at partition 0's west edge
      - 22,682 cells
+   * - 49
+     - top, run 47's floorplan with the grid cut at partition 0 and the trunk's M5 width (six threads)
+     - detailed route and ECO stage
+     - +2.7 after ECO (-60.5 before)
+     - 0.0
+     - +17.6, FF +4.0
+     - 0
+     - 0 markers after 8 passes, 29 min
+     - 22,668 cells at global route
+   * - 50
+     - partition, 3-lane RTL ac2e565, full rebuild (eight threads)
+     - final, views, sign-off run
+     - +5.4
+     - 0.0
+     - +25.0, FF +6.2
+     - 0
+     - 0 markers after 22 passes, 57 min; 1 slew pin
+     - 3,810 um2, 33,298 cells, 91.58 x 107.52 um
+   * - 51
+     - top, full rebuild on run 50's views
+     - detailed route, stopped at pass 39
+     - -11.9 at global route
+     - -11.9
+     - +5.6, FF +1.3
+     - 0
+     - 16 to 30 markers in the gap between partitions 0 and 1
+     - 23,204 cells at global route
+   * - 52
+     - top, run 51 with the gaps between partitions cleared of the core grid
+     - see *Full rebuild of both levels*
+     - +5.1 after the ECO's swaps (-62.9 before)
+     - 0.0
+     - +5.9, FF +2.6
+     - 0
+     - 0 markers after 8 passes, 22 min
+     - 23,204 cells at global route
 
 Runs 06 and 07 are the placements of the landed RTL and flow, which
 ``make place-transpose_partition place-transpose_buffer`` repeats exactly at a
@@ -475,3 +511,8 @@ views of the current databases*). Each of runs 29 to 44 was a trial of one chang
 is in the partition's closure record, and runs 46 to 48 took the landed
 flow with all of them to global route, and the top through detailed route
 (*Landed flow at global route, runs 46 to 48*).
+
+Runs 49 to 52 are the full rebuild of both levels from one commit with the
+fixes of runs 46 to 48 (*Full rebuild of both levels, runs 49 to 52*), and
+the gate-level ``fabric_reset`` miss of run 50's sign-off run is traced in
+*Gate-level fabric reset run and check arming*.

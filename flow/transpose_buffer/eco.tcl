@@ -302,10 +302,33 @@ proc next_drive {master} {
   return $best
 }
 
+# A larger driver is taken only where it fits in its own place. In run 52
+# the one resized driver was moved by the legalizer next to a line register
+# flop, whose scan enable pin then had no access point (DRT-1231), and the
+# ECO route could not finish.
+proc fits_in_place {inst master_name} {
+  global block
+  set box [$inst getBBox]
+  set right [expr {[$box xMin] + [[[ord::get_db] findMaster $master_name] getWidth]}]
+  if {$right > [[$block getCoreArea] xMax]} {
+    return 0
+  }
+  foreach other [$block getInsts] {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < $right && [$other_box xMax] > [$box xMin]
+        && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 sta::redirect_string_begin
 report_check_types -max_slew -violators -scenes SS
 set slew_report [sta::redirect_string_end]
 set resized [dict create]
+set crowded 0
 foreach line [split $slew_report "\n"] {
   if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
   set pin [get_pins -quiet $pin_name]
@@ -316,13 +339,17 @@ foreach line [split $slew_report "\n"] {
     if {[dict exists $resized $name] || [is_clock_cell $cell]} continue
     set larger [next_drive [get_property $cell ref_name]]
     if {$larger eq "" || ([string match *_SL $larger] && [slvt_percent] >= $slvt_cap)} continue
+    if {![fits_in_place [sta::sta_to_db_inst $cell] $larger]} {
+      incr crowded
+      continue
+    }
     dict set resized $name [list $cell $larger]
   }
 }
 dict for {name entry} $resized {
   swap_cell {*}$entry
 }
-puts "eco: [llength $hold_pins] hold delay cells, [dict size $resized] drivers one size up"
+puts "eco: [llength $hold_pins] hold delay cells, [dict size $resized] drivers one size up, $crowded without room"
 
 set moved {}
 foreach inst [$block getInsts] {
@@ -362,10 +389,11 @@ if {[llength $moved]} {
   puts "eco: [llength $moved] cells placed, [dict size $touched] nets to route again"
 
   # An ECO route can stop with DRT-1231 (a pin without an access point) on
-  # a net that it did not touch, beside a cell that moved (run 52: the scan
-  # enable pin of a line register flop). The error names no net to the
-  # script, so the wires of every signal net on the cells within 2 um of the
-  # moved ones go, then within 5 um, and the route runs again.
+  # a net that it did not touch, beside a cell that moved. The error names no
+  # net to the script, so the wires of every signal net on the cells within
+  # 2 um of the moved ones go, then within 5 um, and the route runs again.
+  # Where the moved cell itself blocks the pin, as in run 52, this does not
+  # help; drivers are therefore resized only in place (above).
   set_routing_layers -signal M2-M7 -clock M5-M7
   foreach attempt {1 2 3} reach {0 2.0 5.0} {
     if {$reach > 0} {
