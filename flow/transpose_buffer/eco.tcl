@@ -346,7 +346,9 @@ foreach line [split $slew_report "\n"] {
     dict set resized $name [list $cell $larger]
   }
 }
+set resized_from [dict create]
 dict for {name entry} $resized {
+  dict set resized_from $name [get_property [lindex $entry 0] ref_name]
   swap_cell {*}$entry
 }
 puts "eco: [llength $hold_pins] hold delay cells, [dict size $resized] drivers one size up, $crowded without room"
@@ -389,13 +391,19 @@ if {[llength $moved]} {
   puts "eco: [llength $moved] cells placed, [dict size $touched] nets to route again"
 
   # An ECO route can stop with DRT-1231 (a pin without an access point) on
-  # a net that it did not touch, beside a cell that moved. The error names no
-  # net to the script, so the wires of every signal net on the cells within
-  # 2 um of the moved ones go, then within 5 um, and the route runs again.
-  # Where the moved cell itself blocks the pin, as in run 52, this does not
-  # help; drivers are therefore resized only in place (above).
+  # a net that it did not touch, beside a cell that changed. In run 52 a
+  # driver sized up in place left its neighbour's scan enable pin without
+  # access, and releasing the wires around it did not help. So the resized
+  # drivers first go back to their old size, and then the wires of every
+  # signal net on the cells within 2 um of the changed ones are released.
   set_routing_layers -signal M2-M7 -clock M5-M7
-  foreach attempt {1 2 3} reach {0 2.0 5.0} {
+  foreach attempt {1 2 3} reach {0 0 2.0} {
+    if {$attempt == 2} {
+      dict for {name master} $resized_from {
+        replace_cell $name $master
+      }
+      puts "eco: [dict size $resized_from] resized drivers back to their old size"
+    }
     if {$reach > 0} {
       set released [dict create]
       set margin [expr {round($reach * $dbu)}]
