@@ -161,3 +161,38 @@ the ECO had read the slews. ``vrf_wr_valid`` hangs on a leaf behind a
 ``fabric_reset`` gate simulation fails at 2 ns from seed 2 on the top's
 chain-driver assertion that ties drained slots to their marks; its cause is
 being traced.
+
+Runs 51 and 52: the top on run 50's views
+-----------------------------------------
+
+``make final-transpose_buffer THREADS=8`` on the same checkout, after the
+partition's views. Run 51 placed at +2.3 ps and reached global route with
+no overflow at -11.9 ps (one input path, ``cmd_valid`` into the command
+queue's occupancy, which the ECO's swaps cover) and hold +5.6 ps at SS,
++1.3 ps at FF. Its detailed route stalled: after 39 passes it still held 16
+to 30 markers, every one in the 3.46 um gap between partitions 0 and 1::
+
+    Metal Spacing srcs: net:line_1_data[82] net:VDD on Layer M6 at (168.912, 12.576)
+    Short srcs: net:line_1_data[86] net:VDD on Layer M6 at (168.912, 12.800)
+    Short srcs: net:line_1_data[498] inst:u_partition_0 on Layer M5 at (168.767, 39.763)
+
+The core grid's M6 stripes crossed the gap and ended 0.14 um from
+partition 0's ``line_out`` pins, as they had at its west edge. With the
+three-lane outline the stripes fall in the gaps differently than with the
+four-lane views of run 49, which routed clean. The grid stage now clears the
+core grid's M5 and M6 from every gap above the south strip (61, 122 and 0
+shapes in the three gaps; the gaps hold no rows), and run 52 repeated the
+flow from the grid stage. Its placement and global route gave the same
+figures, and its detailed route ended with 0 markers after 8 passes in
+22 minutes (14,104, 3,406, 2,872, 139, 12, 6, 6, 0).
+
+The ECO stage read -62.9 ps of setup (TNS -2,494.3 ps) and -8.9 ps of hold
+at FF on the extracted route, and its threshold swaps took them to
++5.1 ps, +5.9 ps at SS and +2.6 ps at FF, with 23 slew pins left and 10.3%
+SLVT. Three faults of the ECO stage itself showed up on the way and are
+handled in it: a partition on a hold path has no threshold twin (a Tcl
+error), and its one slew driver sized up, first moved by the legalizer,
+then sized in place and finally put back to its old size, left the ECO's
+route stopped with DRT-1231 on a neighbouring flop's scan enable pin each
+time. The stage now leaves slew to the threshold swaps and takes no new
+footprint, so the top's routed wires stay as the detailed route left them.

@@ -278,84 +278,16 @@ foreach pin_name $hold_pins {
   insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin_name -buffer_name eco_hold
 }
 
-# the next larger cell of the same function and threshold on the list
-proc next_drive {master} {
-  global approved
-  set pattern {^(.*?)x(p?[0-9]+f?)_ASAP7_75t_(R|L|SL)$}
-  if {![regexp $pattern $master -> base drive flavour]} {
-    return ""
-  }
-  set area [get_property [lindex [get_lib_cells */$master] 0] area]
-  set best ""
-  set best_area 0
-  dict for {name _} $approved {
-    if {![regexp $pattern $name -> other_base other_drive other_flavour]} continue
-    if {$other_base ne $base || $other_flavour ne $flavour} continue
-    set cells [get_lib_cells -quiet */$name]
-    if {![llength $cells]} continue
-    set candidate [get_property [lindex $cells 0] area]
-    if {$candidate > $area && ($best eq "" || $candidate < $best_area)} {
-      set best $name
-      set best_area $candidate
-    }
-  }
-  return $best
-}
-
-# A larger driver is taken only where it fits in its own place. In run 52
-# the one resized driver was moved by the legalizer next to a line register
-# flop, whose scan enable pin then had no access point (DRT-1231), and the
-# ECO route could not finish.
-proc fits_in_place {inst master_name} {
-  global block
-  set box [$inst getBBox]
-  set right [expr {[$box xMin] + [[[ord::get_db] findMaster $master_name] getWidth]}]
-  if {$right > [[$block getCoreArea] xMax]} {
-    return 0
-  }
-  foreach other [$block getInsts] {
-    if {$other eq $inst} continue
-    set other_box [$other getBBox]
-    if {[$other_box xMin] < $right && [$other_box xMax] > [$box xMin]
-        && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-sta::redirect_string_begin
-report_check_types -max_slew -violators -scenes SS
-set slew_report [sta::redirect_string_end]
-set resized [dict create]
-set crowded 0
-foreach line [split $slew_report "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
-  set pin [get_pins -quiet $pin_name]
-  if {$pin eq ""} continue
-  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
-    set cell [get_cells -of_objects $driver]
-    set name [get_full_name $cell]
-    if {[dict exists $resized $name] || [is_clock_cell $cell]} continue
-    set larger [next_drive [get_property $cell ref_name]]
-    if {$larger eq "" || ([string match *_SL $larger] && [slvt_percent] >= $slvt_cap)} continue
-    if {![fits_in_place [sta::sta_to_db_inst $cell] $larger]} {
-      incr crowded
-      continue
-    }
-    dict set resized $name [list $cell $larger]
-  }
-}
-set resized_from [dict create]
-dict for {name entry} $resized {
-  dict set resized_from $name [get_property [lindex $entry 0] ref_name]
-  swap_cell {*}$entry
-}
-puts "eco: [llength $hold_pins] hold delay cells, [dict size $resized] drivers one size up, $crowded without room"
+# Slew is left to the threshold swaps above. A driver sized up here in
+# run 52, in place or moved by the legalizer, made the ECO route stop with
+# DRT-1231 on a neighbouring flop's scan enable pin, even after the driver
+# went back to its old size, so the routed top takes no new footprint for
+# slew.
+puts "eco: [llength $hold_pins] hold delay cells"
 
 set moved {}
 foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]] || [dict exists $resized [$inst getName]]} {
+  if {![dict exists $before [$inst getName]]} {
     lappend moved $inst
   }
 }
@@ -372,7 +304,7 @@ if {[llength $moved]} {
   }
   check_placement -verbose
 
-  # wires of every net on a new or resized cell
+  # wires of every net on a new cell
   set touched [dict create]
   foreach inst $moved {
     foreach iterm [$inst getITerms] {
@@ -391,19 +323,11 @@ if {[llength $moved]} {
   puts "eco: [llength $moved] cells placed, [dict size $touched] nets to route again"
 
   # An ECO route can stop with DRT-1231 (a pin without an access point) on
-  # a net that it did not touch, beside a cell that changed. In run 52 a
-  # driver sized up in place left its neighbour's scan enable pin without
-  # access, and releasing the wires around it did not help. So the resized
-  # drivers first go back to their old size, and then the wires of every
-  # signal net on the cells within 2 um of the changed ones are released.
+  # a net that it did not touch, beside a new cell. The error names no net to
+  # the script, so the wires of every signal net on the cells within 2 um of
+  # the new ones go, then within 5 um, and the route runs again.
   set_routing_layers -signal M2-M7 -clock M5-M7
-  foreach attempt {1 2 3} reach {0 0 2.0} {
-    if {$attempt == 2} {
-      dict for {name master} $resized_from {
-        replace_cell $name $master
-      }
-      puts "eco: [dict size $resized_from] resized drivers back to their old size"
-    }
+  foreach attempt {1 2 3} reach {0 2.0 5.0} {
     if {$reach > 0} {
       set released [dict create]
       set margin [expr {round($reach * $dbu)}]

@@ -195,9 +195,9 @@ views-transpose_partition` (abstract, SPEF and one timing model a corner
 for the top), `make views` (every hand-off view of both levels and their
 checks), `make pin-table` (the integration notes' pin tables), `make
 pictures`, and `make signoff`. A stage runs again only when the content of
-one of its inputs changes. The partition's detailed route took about two
-hours on eight threads (run 12), and the top's about an hour on five
-(run 36).
+one of its inputs changes. The partition's detailed route took 57 minutes
+on eight threads (run 50), and the top's 22 minutes on eight (run 52).
+`make views RUN=name` records the run's name in the views' manifest.
 
 ## Layout of the repository
 
