@@ -196,3 +196,55 @@ then sized in place and finally put back to its old size, left the ECO's
 route stopped with DRT-1231 on a neighbouring flop's scan enable pin each
 time. The stage now leaves slew to the threshold swaps and takes no new
 footprint, so the top's routed wires stay as the detailed route left them.
+
+Sign-off run of run 52 and flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/transpose_buffer.toml -j 6 --record`` (25 minutes)
+passed setup (+5.1 ps), hold (+2.6 ps at FF), routing, DRC (111 of 552
+windows), LVS, the rtl and equivalence checks, the bench, coverage, the
+mutants (26 of 30, 17 of 20) and the outline (52,809 um2). Its first pass
+also failed every pending row that had nothing left under it (setup, hold,
+routing, DRC, shorts, outline); those rows went. What stays open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 16 (four lanes)
+     - Run 52
+   * - Slew pins over 320 ps, SS / FF
+     - 168
+     - 12 / 22, worst 331.7 ps at SS
+   * - IR drop, VDD and VSS
+     - 18.4%, 12.8%
+     - 2.81%, 1.71%
+   * - Unbuffered partition-driven ports
+     - 1,196
+     - 1,196
+   * - Port skew (45.5 ps)
+     - 42.5 ps
+     - 58.3 ps, 12 of 594 response registers early
+   * - Gate simulation
+     - pass
+     - ``fabric_reset`` on the final netlist from start 1: the power-up IRQ
+       read returns 1
+   * - Power on the workload, SS
+     - 304.1 mW (macros counted twice)
+     - 225.9 mW
+
+``make check-timing`` on both final netlists, with each partition copy's
+SPEF read by path::
+
+    func     SS  setup worst -0.9 ps TNS -0.9 ps, hold worst 5.9 ps TNS 0.0 ps FAIL (setup)
+    func     FF  setup worst 182.6 ps TNS 0.0 ps (not judged), hold worst 2.6 ps TNS 0.0 ps PASS
+    func     SS  26642 tree pins, core_clk 16808 sinks (48 register file pins), arrival min 408.2
+                 mean 463.6 max 527.9 ps, skew 119.8 ps, worst clock slew 194.5 ps at
+                 clkbuf_u_rob_u_ram7_u_macro_wclk/A (limit 90.0 ps, SDC) FAIL (skew, slew)
+
+Shift and capture pass setup and hold at every corner. The skew runs from
+the column's aligner registers (408 ps) to partition 0's latest register
+(528 ps): the top's tree balances the column against the partition's
+clock pin plus the partition's mean insertion, and the partition's own
+spread (109 ps inside, run 50) comes on top. The slow clock pins are the
+reorder macros' own clock buffers, 24 of them over at TT and FF as well.

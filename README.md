@@ -33,8 +33,16 @@ equivalence checks, power and the outline pass, and five checks stay open
 in `signoff/pending` (the mutant bars, IR drop at 0.61% against 0.5%, one
 slew pin at 321.5 ps, the port skew of one register, and one gate-level
 reset run whose assertion enable is wrong). The top (run 52) is routed with
-no marker and meets setup and hold after its ECO's threshold swaps on the
-new partition views; TOP_STATUS
+no marker and meets setup (+5.1 ps) and hold (+2.6 ps at FF) on the new
+partition views after its ECO's threshold swaps; routing, DRC, LVS, the rtl
+and equivalence checks, its mutants and its outline pass. Its sign-off run
+ends in SIGNOFF TOP_VERDICT_WORD with the IR drop (2.81% against 1.5%), 12 slew
+pins, the 1,196 unbuffered `vrf_wr_*` ports, the port skew of 12 response
+registers, one gate-level reset run and the partition's own open items in
+`signoff/pending`. Flat timing across both levels misses setup by 0.9 ps
+on one path, and the core clock's skew through the hierarchy (119.8 ps)
+and its transition at the reorder macros' clock buffers (194.5 ps) are over
+their limits (own `check-timing`).
 
 ## RTL freeze
 
@@ -55,7 +63,8 @@ freeze's areas (9,987 and 53,360 um2) as ceilings.
 
 Results name the run that made them (runs/runs.rst). Run 50 is the
 partition's full rebuild with its sign-off run, and run 52 the top's, both
-from the flow of commit FLOW_COMMIT on the RTL of ac2e565. The four-lane
+on the RTL of ac2e565 with the flow scripts of commit 937999a (the
+partition's scripts have not changed since its run). The four-lane
 sign-off runs 12 and 16 are kept where nothing newer exists. The bench,
 mutant and coverage figures are from the sign-off runs, and `.ci/run`
 repeats them on every landing.
@@ -71,7 +80,19 @@ repeats them on every landing.
 | Partition clock | insertion within 595 ps, port skew 45.5 ps | 315 ps mean at SS; port skew 58.0 ps at `vrf_wr_valid` (1 of 888 port registers) | sign-off, run 50 | open (port skew) |
 | Partition gate-level simulation | every run passes | `fabric_reset` fails from one random start (assertion enable, see *Open items*) | sign-off, run 50 | open |
 | Partition power, workload | reported | 39.9 mW at SS, 24.5 mW in the banks | sign-off, run 50 | figure |
-TOP_ROWS
+| Top setup, SS, extracted, every mode | no negative slack | +5.1 ps (-62.9 ps before the ECO's swaps) | sign-off, run 52 | met |
+| Top hold, SS and FF | no negative slack | +5.9 ps at SS, +2.6 ps at FF | sign-off, run 52 | met |
+| Top slew | Liberty's 320 ps | 12 pins at SS, worst 331.7 ps; 22 at FF | sign-off, run 52 | open |
+| Top routing, DRC, LVS | no marker, no short | 0 markers after 8 passes, DRC and LVS pass | sign-off, run 52 | met |
+| Top IR drop | 1.5% per rail | 2.81% VDD, 1.71% VSS | sign-off, run 52 | open |
+| Top port buffers | a buffer at every port | 1,196 partition-driven ports unbuffered; with rows above the partitions all buffered at 48.3 ps | sign-off, run 52; trial run 41 | open |
+| Top clock | insertion 595 ps, port skew 45.5 ps | port skew 58.3 ps (12 of 594 response registers) | sign-off, run 52 | open |
+| Top gate-level simulation | every run passes | `fabric_reset` fails on the final netlist from one random start (IRQ status read at power-up) | sign-off, run 52 | open |
+| Top power, workload | reported | 225.9 mW at SS | sign-off, run 52 | figure |
+| Top RTL and equivalence | every register proved | pass | sign-off, run 52 | met |
+| Flat timing across the hierarchy | setup and hold at SS and FF, every mode | func SS setup -0.9 ps on one path; hold +5.9 ps at SS, +2.6 ps at FF; shift and capture pass | `check-timing`, runs 50 and 52 | open |
+| Clock through the hierarchy | insertion 595 ps, skew 100 ps over every sink | 408.2 to 527.9 ps over 16,808 sinks, skew 119.8 ps | `check-timing`, runs 50 and 52 | open (skew) |
+| Clock-path transition | 90 ps (specification, section Clock tree) at every tree pin, every mode and corner | 56 pins over at SS, worst 194.5 ps at the reorder macros' clock buffers | `check-timing`, runs 50 and 52 | open |
 | Scan chains | 4 a partition, 4 core and 1 fabric at the top | 4 x 846; 4 x 805 and 94 | runs 12, 15 | met |
 | Load rate, aligned eight-field loads | at most 128 cycles a load | 128 | sign-off bench, run 50 | met |
 | Fault to vector-length report | at most 5 cycles | 5 | sign-off bench, run 50 | met |
@@ -88,7 +109,7 @@ TOP_ROWS
 | SLVT share | at most 25% at each level | partition 12.6%, top 10.3% after the ECO stages | runs 50 and 52 | met |
 | Outline | about 4:1; die areas 9,848 and 52,810 um2 | partition 91.58 x 107.52 um (9,847 um2), top 455.92 x 115.83 um (52,809 um2, 3.94:1) | sign-off goals, runs 50 and 52 | met |
 | Hand-off views | views match their database, models within 5 ps of flat timing | LEF, netlist and SDC pass; models optimistic by up to 23.8 ps (partition) and 41.5 ps (top inputs) | `make views`, runs 12 and 16 | open |
-| Sign-off at both levels | SIGNOFF PASS | partition OPEN (run 50); TOP_VERDICT | sign-off runs | open |
+| Sign-off at both levels | SIGNOFF PASS | partition OPEN (run 50), top TOP_VERDICT_WORD (run 52) | sign-off runs | open |
 
 The sizes are over the plan because the partition's skew crossbar (byte
 slots that are bank words over 64 line bytes) and the top's 64-byte aligner
@@ -117,7 +138,21 @@ only effect is when the load's drain starts.
 
 ## Open items
 
-- Top sign-off: TOP_OPEN
+- Flat timing and the clock through the hierarchy (run 52 with run 50):
+  one func path misses setup by 0.9 ps at SS, the core clock's arrivals
+  spread over 119.8 ps (the column's aligner registers at 408 ps against
+  partition 0's latest at 528 ps), and 56 clock-tree pins are over 90 ps at
+  SS, the worst at the reorder macros' clock buffers (194.5 ps). The top's
+  tree is balanced against the partition's clock pin, not its leaves.
+- Top slew: 12 pins at SS (worst 331.7 ps), 22 at FF. The ECO stage takes
+  no larger footprint on the routed top (each size-up of run 52 stopped its
+  route with DRT-1231), so these need repair before the detailed route.
+- Port skew at both levels: 12 of the top's 594 response registers sit on
+  early leaves (58.3 ps from the mean), and the partition's `vrf_wr_valid`
+  on a late one (58.0 ps).
+- Gate-level `fabric_reset` on the top's final netlist from random start 1:
+  the power-up read of the IRQ status returns 1 where the bench expects 0.
+  The synthesized netlist passes. Not yet traced.
 - Top IR drop: the grid built from the bumps reads 2.65% at the column's
   west edge (run 43), 45 um from the nearest VDD bump, with M8 and M9 at the
   kit's maximum density, so 1.5% cannot be reached with the specification's
@@ -221,7 +256,8 @@ on eight threads (run 50), and the top's 22 minutes on eight (run 52).
 No release has been made. Release 1.0 is the commit whose `make signoff`
 from a clean checkout passes at both levels, with `signoff run --release`
 at both levels, and neither has happened. The partition's sign-off run on
-the rebuild ends in SIGNOFF OPEN (run 50), TOP_RELEASE Every item in *Open
+the rebuild ends in SIGNOFF OPEN (run 50) and the top's in SIGNOFF
+TOP_VERDICT_WORD (run 52), and the own checks fail on flat timing and the clock. Every item in *Open
 items* and every row of `signoff/pending` holds the release bars. Of them,
 the top's IR drop (2.65% against 1.5% with the specification's bump
 pattern) needs a decision outside the block: a bump nearer the column, or
