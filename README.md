@@ -94,6 +94,8 @@ repeats them on every landing.
 | Clock through the hierarchy | insertion 595 ps, skew 100 ps over every sink | 408.2 to 527.9 ps over 16,808 sinks, skew 119.8 ps | `check-timing`, runs 50 and 52 | open (skew) |
 | Clock-path transition | 90 ps (specification, section Clock tree) at every tree pin, every mode and corner | 56 pins over at SS, worst 194.5 ps at the reorder macros' clock buffers | `check-timing`, runs 50 and 52 | open |
 | Scan chains | 4 a partition, 4 core and 1 fabric at the top | 4 x 846; 4 x 805 and 94 | runs 12, 15 | met |
+| Scan shift simulation, final netlists | every chain shifts its length | pass, 4 chains in a partition, 21 at the top | `check-sim`, runs 50 and 52 | met |
+| Four-state reset simulation | no unknown control output | pass at both levels | `check-sim`, runs 50 and 52 | met |
 | Load rate, aligned eight-field loads | at most 128 cycles a load | 128 | sign-off bench, run 50 | met |
 | Fault to vector-length report | at most 5 cycles | 5 | sign-off bench, run 50 | met |
 | Unaligned eight-field loads | one beat a cycle | 129 cycles a load | sign-off bench, run 50 | met |
@@ -107,6 +109,8 @@ repeats them on every landing.
 | SRAM macros | 24 | 24 (8 at the top, 4 in each partition) | netlists | met |
 | Unapproved cells, every stage | none | none in any stage of either level | `check_cells.py`, sign-off | met |
 | SLVT share | at most 25% at each level | partition 12.6%, top 10.3% after the ECO stages | runs 50 and 52 | met |
+| Starting utilization | partition 46%, top 52% | 45.9%, 52.0% | `check-layout`, runs 50 and 52 | met |
+| Plain channels | at most 12 um | partition 0 um; top 5.06 um | `check-layout`, runs 50 and 52 | met |
 | Outline | about 4:1; die areas 9,848 and 52,810 um2 | partition 91.58 x 107.52 um (9,847 um2), top 455.92 x 115.83 um (52,809 um2, 3.94:1) | sign-off goals, runs 50 and 52 | met |
 | Hand-off views | views match their database, models within 5 ps of flat timing | LEF, netlist and SDC pass; models optimistic by up to 23.8 ps (partition) and 41.5 ps (top inputs) | `make views`, runs 12 and 16 | open |
 | Sign-off at both levels | SIGNOFF PASS | partition OPEN (run 50), top TOP_VERDICT_WORD (run 52) | sign-off runs | open |
@@ -135,6 +139,13 @@ The design review's cases of the three-lane change are in the directed run
 (`back_to_back_chunk_ends`, `l1_chunk_end_mid_line`) and the pacing runs.
 No check sees the write combiner dropping a load's past-end words, whose
 only effect is when the load's drain starts.
+
+The RTL runs start every register at 0. The sign-off's gate-level runs start
+from random contents, and there `fabric_reset` fails once at each level
+(start 2 on the partition's netlists, start 1 on the top's final netlist).
+The first is the assertion enable arming on one random low sample of a
+reset register (*Gate-level fabric reset run and check arming*); the second
+is not yet traced (*Open items*).
 
 ## Open items
 
