@@ -1,6 +1,6 @@
-===========================================
+============================================
 Top gate-level fabric reset run and IRQ.TRAP
-===========================================
+============================================
 
 The top's sign-off run of run 52 failed its gate-level simulation in one
 item only, the ``fabric_reset`` run on the final netlist from random start 1::
