@@ -112,7 +112,7 @@ repeats them on every landing.
 | Starting utilization | partition 46%, top 52% | 45.9%, 52.0% | `check-layout`, runs 50 and 52 | met |
 | Plain channels | at most 12 um | partition 0 um; top 5.06 um | `check-layout`, runs 50 and 52 | met |
 | Outline | about 4:1; die areas 9,848 and 52,810 um2 | partition 91.58 x 107.52 um (9,847 um2), top 455.92 x 115.83 um (52,809 um2, 3.94:1) | sign-off goals, runs 50 and 52 | met |
-| Hand-off views | views match their database, models within 5 ps of flat timing | LEF, netlist and SDC pass; models optimistic by up to 23.8 ps (partition) and 41.5 ps (top inputs) | `make views`, runs 12 and 16 | open |
+| Hand-off views | views match their database, models within 5 ps of flat timing | LEF, netlist and SDC pass; models optimistic by up to 24.7 ps (partition) and 458.2 ps (top, `core_rst_n`'s maximum delay); manifest written | `make views`, runs 50 and 52 | open |
 | Sign-off at both levels | SIGNOFF PASS | partition OPEN (run 50), top TOP_VERDICT_WORD (run 52) | sign-off runs | open |
 
 The sizes are over the plan because the partition's skew crossbar (byte
@@ -145,7 +145,8 @@ from random contents, and there `fabric_reset` fails once at each level
 (start 2 on the partition's netlists, start 1 on the top's final netlist).
 The first is the assertion enable arming on one random low sample of a
 reset register (*Gate-level fabric reset run and check arming*); the second
-is not yet traced (*Open items*).
+is the bench expecting IRQ to read 0 after a power-up order in which the
+specification allows 1 (*Top gate-level fabric reset run and IRQ.TRAP*).
 
 ## Open items
 
@@ -162,8 +163,13 @@ is not yet traced (*Open items*).
   early leaves (58.3 ps from the mean), and the partition's `vrf_wr_valid`
   on a late one (58.0 ps).
 - Gate-level `fabric_reset` on the top's final netlist from random start 1:
-  the power-up read of the IRQ status returns 1 where the bench expects 0.
-  The synthesized netlist passes. Not yet traced.
+  the power-up read of IRQ returns 1 where the bench expects 0. The core
+  domain, not yet reset, sent a trapped report while the fabric was in
+  reset, and the second snapshot after the fabric reset set IRQ.TRAP, which
+  the later core reset keeps as the interface specifies. The bench expects
+  more than the specification promises; the fix is a bench change (clear
+  IRQ.TRAP after the core reset) and a sentence in the interface's reset
+  table, neither made yet (*Top gate-level fabric reset run and IRQ.TRAP*).
 - Top IR drop: the grid built from the bumps reads 2.65% at the column's
   west edge (run 43), 45 um from the nearest VDD bump, with M8 and M9 at the
   kit's maximum density, so 1.5% cannot be reached with the specification's
@@ -194,7 +200,8 @@ is not yet traced (*Open items*).
   would fill about half of them beside both pin rows. Not built.
 - Timing models of both levels are optimistic against flat timing of their
   own databases (no derates in `write_timing_model`, one table for an
-  output's setup and hold), measured on runs 12 and 16.
+  output's setup and hold): up to 24.7 ps for the partition and 458.2 ps at
+  the top's `core_rst_n` (runs 50 and 52).
 - Mutants of the partition: 24 of 30 and 13 of 20; the bank-0 pending case
   that one control survivor needs was shown unreachable from the ports.
 
