@@ -248,3 +248,23 @@ the column's aligner registers (408 ps) to partition 0's latest register
 clock pin plus the partition's mean insertion, and the partition's own
 spread (109 ps inside, run 50) comes on top. The slow clock pins are the
 reorder macros' own clock buffers, 24 of them over at TT and FF as well.
+
+Own checks and hand-off views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-sim check-layout views RUN=52`` on the final databases of
+runs 50 and 52. The scan chains shift at both levels (4 chains in a
+partition, 21 at the top) and every control output is known after reset.
+``check-layout`` passes at both levels: 45.9% and 52.0% at the floorplan,
+widest plain channel 5.06 um, outline 455.9 x 115.8 um (3.94:1), no
+unapproved cell on any stage, SLVT 12.6% in the partition and 10.3% at the
+top. The views of both levels pass their LEF, netlist and SDC checks; the
+timing models are optimistic against flat timing of their own databases
+(partition up to 24.7 ps at SS, top 458.2 ps on ``core_rst_n``'s input
+setup), so ``check-views`` fails as before. The manifest lists 24 views.
+
+The worst paths of every mode and corner are in *Worst paths of
+transpose_partition, run 50* and *Worst paths of transpose_buffer, run 52*.
+Pictures: ``partition_routed_run50.png``, ``top_routed_run52.png``,
+``top_column_run52.png`` (the column's close-up), and the congestion maps
+``partition_congestion_run50.png`` and ``top_congestion_run52.png``.
