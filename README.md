@@ -170,11 +170,11 @@ specification allows 1 (*Top gate-level fabric reset run and IRQ.TRAP*).
   more than the specification promises; the fix is a bench change (clear
   IRQ.TRAP after the core reset) and a sentence in the interface's reset
   table, neither made yet (*Top gate-level fabric reset run and IRQ.TRAP*).
-- Top IR drop: the grid built from the bumps reads 2.65% at the column's
-  west edge (run 43), 45 um from the nearest VDD bump, with M8 and M9 at the
-  kit's maximum density, so 1.5% cannot be reached with the specification's
-  bump pattern. With the partition at 0.61% (run 50), the sum is over 2% at
-  the partitions' pins.
+- Top IR drop: the grid built from the bumps reads 2.81% VDD at the
+  reorder slices and 1.71% VSS (run 52), 45 um from the nearest VDD bump,
+  with M8 and M9 at the kit's maximum density, so 1.5% cannot be reached
+  with the specification's bump pattern. With the partition at 0.61%
+  (run 50), the sum is over 2% at the partitions' pins.
 - Partition IR drop 0.61% VDD and 0.56% VSS against 0.5% (run 50). A denser
   core M5 read 0.36% but overflowed the four-lane partition's global route
   (run 42); it has not been tried on the three-lane partition, whose global
@@ -190,8 +190,11 @@ specification allows 1 (*Top gate-level fabric reset run and IRQ.TRAP*).
   unreset (*Gate-level fabric reset run and check arming*). Arming after
   three low samples passes all 24 gate-level items, but it changes the
   top's synthesized netlist, so it waits for the top's next rebuild. The
-  partition's own assertions arm the same way; they run only in RTL, from
-  zeros, so nothing fails there, but a random start could arm them early.
+  partition's own assertions arm the same way. The sign-off's top-level
+  gate runs simulate the partitions from RTL, and over random starts 1 to
+  60 of `fabric_reset` their drain sequencer and write combiner assertions
+  fired from seven starts (a sweep outside the sign-off, which draws
+  starts 1 to 3).
 - Top port buffers: the 1,196 `vrf_wr_*` ports have no top buffer. Four
   rows fit between each partition and the die's north edge, and the
   partition's budget now leaves 50 ps for the buffer (410 ps outside), but
