@@ -200,12 +200,16 @@ footprint, so the top's routed wires stay as the detailed route left them.
 Sign-off run of run 52 and flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff run signoff/transpose_buffer.toml -j 6 --record`` (25 minutes)
-passed setup (+5.1 ps), hold (+2.6 ps at FF), routing, DRC (111 of 552
+``signoff run signoff/transpose_buffer.toml -j 6 --record`` (25 minutes,
+then again after the pending list followed, 28 minutes) passed setup (+5.1 ps), hold (+2.6 ps at FF), routing, DRC (111 of 552
 windows), LVS, the rtl and equivalence checks, the bench, coverage, the
 mutants (26 of 30, 17 of 20) and the outline (52,809 um2). Its first pass
 also failed every pending row that had nothing left under it (setup, hold,
-routing, DRC, shorts, outline); those rows went. What stays open:
+routing, DRC, shorts, outline); those rows went, and the second pass ends::
+
+    SIGNOFF OPEN transpose_buffer (not signed off): 24 passed; open: gatesim, ir, clocks, electrical, levels
+
+What stays open:
 
 .. list-table::
    :header-rows: 1

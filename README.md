@@ -36,7 +36,7 @@ reset run whose assertion enable is wrong). The top (run 52) is routed with
 no marker and meets setup (+5.1 ps) and hold (+2.6 ps at FF) on the new
 partition views after its ECO's threshold swaps; routing, DRC, LVS, the rtl
 and equivalence checks, its mutants and its outline pass. Its sign-off run
-ends in SIGNOFF TOP_VERDICT_WORD with the IR drop (2.81% against 1.5%), 12 slew
+ends in SIGNOFF OPEN with the IR drop (2.81% against 1.5%), 12 slew
 pins, the 1,196 unbuffered `vrf_wr_*` ports, the port skew of 12 response
 registers, one gate-level reset run and the partition's own open items in
 `signoff/pending`. Flat timing across both levels misses setup by 0.9 ps
@@ -113,7 +113,7 @@ repeats them on every landing.
 | Plain channels | at most 12 um | partition 0 um; top 5.06 um | `check-layout`, runs 50 and 52 | met |
 | Outline | about 4:1; die areas 9,848 and 52,810 um2 | partition 91.58 x 107.52 um (9,847 um2), top 455.92 x 115.83 um (52,809 um2, 3.94:1) | sign-off goals, runs 50 and 52 | met |
 | Hand-off views | views match their database, models within 5 ps of flat timing | LEF, netlist and SDC pass; models optimistic by up to 24.7 ps (partition) and 458.2 ps (top, `core_rst_n`'s maximum delay); manifest written | `make views`, runs 50 and 52 | open |
-| Sign-off at both levels | SIGNOFF PASS | partition OPEN (run 50), top TOP_VERDICT_WORD (run 52) | sign-off runs | open |
+| Sign-off at both levels | SIGNOFF PASS | partition OPEN (run 50), top OPEN (run 52) | sign-off runs | open |
 
 The sizes are over the plan because the partition's skew crossbar (byte
 slots that are bank words over 64 line bytes) and the top's 64-byte aligner
@@ -277,10 +277,13 @@ on eight threads (run 50), and the top's 22 minutes on eight (run 52).
 No release has been made. Release 1.0 is the commit whose `make signoff`
 from a clean checkout passes at both levels, with `signoff run --release`
 at both levels, and neither has happened. The partition's sign-off run on
-the rebuild ends in SIGNOFF OPEN (run 50) and the top's in SIGNOFF
-TOP_VERDICT_WORD (run 52), and the own checks fail on flat timing and the clock. Every item in *Open
-items* and every row of `signoff/pending` holds the release bars. Of them,
-the top's IR drop (2.65% against 1.5% with the specification's bump
+the rebuild ends in SIGNOFF OPEN (run 50) and the top's in SIGNOFF OPEN
+(run 52, 24 checks passed; open: gatesim, ir, clocks, electrical, levels),
+and the own checks fail on flat timing, the clock and the timing models.
+No `make signoff` from a clean checkout has been run as a release run; runs
+50 and 52 ran its stages and checks one by one from one checkout. Every
+item in *Open items* and every row of `signoff/pending` holds the release bars. Of them,
+the top's IR drop (2.81% against 1.5% with the specification's bump
 pattern) needs a decision outside the block: a bump nearer the column, or
 a different split of the 2% between the levels. The partition's mutant bars
 have been missed by three attempts (new tests in the last two passes, then
