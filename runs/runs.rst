@@ -482,7 +482,7 @@ Liberty view and is an estimate. Areas are cell area without taps and macros.
      - 23,204 cells at global route
    * - 52
      - top, run 51 with the gaps between partitions cleared of the core grid
-     - see *Full rebuild of both levels*
+     - final, views, sign-off run
      - +5.1 after the ECO's swaps (-62.9 before)
      - 0.0
      - +5.9, FF +2.6
