@@ -1439,14 +1439,14 @@ M8 and M9 straps for power alone. The chip's bumps land on M9.
      - rails of the rows
      - rails of the rows
    * - M5 (vertical)
-     - 0.12 um pairs every 5.28 um, and every 2.7 um over the banks
+     - 0.12 um pairs every 5.17 um, and every 1.35 um over the banks
      - 0.12 um pairs every 5.4 um, and every 1.35 um over the reorder slices
    * - M6 (horizontal)
      - 0.288 um pairs every 5.4 um, the partition's supply pins
      - 0.288 um pairs every 5.4 um, and every 2.7 um over the slices
    * - M7 (vertical)
      -
-     - 0.544 um pairs every 5.344 um, and every 2.672 um over the slices
+     - 0.544 um pairs every 5.248 um, and every 2.672 um over the slices
    * - M8 (horizontal), M9 (vertical)
      -
      - 2 um pairs every 6 um
@@ -1458,8 +1458,8 @@ are arrays with a cut pitch wider than pdngen's default (0.34 by 0.08 um
 and 0.114 um), because the default breaks the deck's V6 and V8 cut spacing.
 
 The top's M7 straps sit at the same place over every partition. Their pitch
-is the partition pitch over 18, 95.04 um / 18 = 5.28 um (96.192 um / 18 =
-5.344 um with the four-lane partition of the trial runs). Measured from
+is the partition pitch over 18, 94.464 um / 18 = 5.248 um for the
+91.152 um partition of runs 53 and later. Measured from
 each partition's origin, the VSS strap centres are at 3.224 um and the VDD
 strap centres at 3.896 um, then every pitch. At that pitch every bank
 has an M7 strap of each rail over it or within 0.3 um of its edge. The

@@ -125,14 +125,14 @@ reason = "the partition has no reset synchronizer, the only reader of test_mode"
 
 # Feed points where the top's M7 straps cross the partition's M6 straps of
 # the same rail. The top puts its M7 straps at the same place over every
-# partition, every 5.28 um (the partition pitch of 95.04 um over 18), VSS
+# partition, every 5.248 um (the partition pitch of 94.464 um over 18), VSS
 # centres 3.224 um and VDD centres 3.896 um east of each partition's origin.
 # Written by scripts/feed_points.tcl from the grid stage's database:
 #   DB=build/transpose_partition/2_5_pdn.odb LEVEL=transpose_partition
-#   M7_PITCH=5.28 M7_VSS=3.224 M7_VDD=3.896 FEED_FILE=...
+#   M7_PITCH=5.248 M7_VSS=3.224 M7_VDD=3.896 FEED_FILE=...
 [power]
-sources.VDD = [["M6", 3.896, 1.977], ["M6", 9.176, 1.977], ["M6", 14.456, 1.977], ["M6", 19.736, 1.977], ["M6", 25.016, 1.977], ["M6", 30.296, 1.977], ["M6", 35.576, 1.977], ["M6", 40.856, 1.977], ["M6", 46.136, 1.977], ["M6", 51.416, 1.977], ["M6", 56.696, 1.977], ["M6", 61.976, 1.977], ["M6", 67.256, 1.977], ["M6", 72.536, 1.977], ["M6", 77.816, 1.977], ["M6", 83.096, 1.977], ["M6", 88.376, 1.977], ["M6", 3.896, 7.377], ["M6", 9.176, 7.377], ["M6", 14.456, 7.377], ["M6", 19.736, 7.377], ["M6", 25.016, 7.377], ["M6", 30.296, 7.377], ["M6", 35.576, 7.377], ["M6", 40.856, 7.377], ["M6", 46.136, 7.377], ["M6", 51.416, 7.377], ["M6", 56.696, 7.377], ["M6", 61.976, 7.377], ["M6", 67.256, 7.377], ["M6", 72.536, 7.377], ["M6", 77.816, 7.377], ["M6", 83.096, 7.377], ["M6", 88.376, 7.377], ["M6", 3.896, 12.777], ["M6", 9.176, 12.777], ["M6", 14.456, 12.777], ["M6", 19.736, 12.777], ["M6", 25.016, 12.777], ["M6", 30.296, 12.777], ["M6", 35.576, 12.777], ["M6", 40.856, 12.777], ["M6", 46.136, 12.777], ["M6", 51.416, 12.777], ["M6", 56.696, 12.777], ["M6", 61.976, 12.777], ["M6", 67.256, 12.777], ["M6", 72.536, 12.777], ["M6", 77.816, 12.777], ["M6", 83.096, 12.777], ["M6", 88.376, 12.777], ["M6", 3.896, 18.177], ["M6", 9.176, 18.177], ["M6", 14.456, 18.177], ["M6", 19.736, 18.177], ["M6", 25.016, 18.177], ["M6", 30.296, 18.177], ["M6", 35.576, 18.177], ["M6", 40.856, 18.177], ["M6", 46.136, 18.177], ["M6", 51.416, 18.177], ["M6", 56.696, 18.177], ["M6", 61.976, 18.177], ["M6", 67.256, 18.177], ["M6", 72.536, 18.177], ["M6", 77.816, 18.177], ["M6", 83.096, 18.177], ["M6", 88.376, 18.177], ["M6", 3.896, 23.577], ["M6", 9.176, 23.577], ["M6", 14.456, 23.577], ["M6", 19.736, 23.577], ["M6", 25.016, 23.577], ["M6", 30.296, 23.577], ["M6", 35.576, 23.577], ["M6", 40.856, 23.577], ["M6", 46.136, 23.577], ["M6", 51.416, 23.577], ["M6", 56.696, 23.577], ["M6", 61.976, 23.577], ["M6", 67.256, 23.577], ["M6", 72.536, 23.577], ["M6", 77.816, 23.577], ["M6", 83.096, 23.577], ["M6", 88.376, 23.577], ["M6", 3.896, 28.977], ["M6", 9.176, 28.977], ["M6", 14.456, 28.977], ["M6", 19.736, 28.977], ["M6", 25.016, 28.977], ["M6", 30.296, 28.977], ["M6", 35.576, 28.977], ["M6", 40.856, 28.977], ["M6", 46.136, 28.977], ["M6", 51.416, 28.977], ["M6", 56.696, 28.977], ["M6", 61.976, 28.977], ["M6", 67.256, 28.977], ["M6", 72.536, 28.977], ["M6", 77.816, 28.977], ["M6", 83.096, 28.977], ["M6", 88.376, 28.977], ["M6", 3.896, 34.377], ["M6", 9.176, 34.377], ["M6", 14.456, 34.377], ["M6", 19.736, 34.377], ["M6", 25.016, 34.377], ["M6", 30.296, 34.377], ["M6", 35.576, 34.377], ["M6", 40.856, 34.377], ["M6", 46.136, 34.377], ["M6", 51.416, 34.377], ["M6", 56.696, 34.377], ["M6", 61.976, 34.377], ["M6", 67.256, 34.377], ["M6", 72.536, 34.377], ["M6", 77.816, 34.377], ["M6", 83.096, 34.377], ["M6", 88.376, 34.377], ["M6", 3.896, 39.777], ["M6", 9.176, 39.777], ["M6", 14.456, 39.777], ["M6", 19.736, 39.777], ["M6", 25.016, 39.777], ["M6", 30.296, 39.777], ["M6", 35.576, 39.777], ["M6", 40.856, 39.777], ["M6", 46.136, 39.777], ["M6", 51.416, 39.777], ["M6", 56.696, 39.777], ["M6", 61.976, 39.777], ["M6", 67.256, 39.777], ["M6", 72.536, 39.777], ["M6", 77.816, 39.777], ["M6", 83.096, 39.777], ["M6", 88.376, 39.777], ["M6", 3.896, 45.177], ["M6", 9.176, 45.177], ["M6", 14.456, 45.177], ["M6", 19.736, 45.177], ["M6", 25.016, 45.177], ["M6", 30.296, 45.177], ["M6", 35.576, 45.177], ["M6", 40.856, 45.177], ["M6", 46.136, 45.177], ["M6", 51.416, 45.177], ["M6", 56.696, 45.177], ["M6", 61.976, 45.177], ["M6", 67.256, 45.177], ["M6", 72.536, 45.177], ["M6", 77.816, 45.177], ["M6", 83.096, 45.177], ["M6", 88.376, 45.177], ["M6", 3.896, 50.577], ["M6", 9.176, 50.577], ["M6", 14.456, 50.577], ["M6", 19.736, 50.577], ["M6", 25.016, 50.577], ["M6", 30.296, 50.577], ["M6", 35.576, 50.577], ["M6", 40.856, 50.577], ["M6", 46.136, 50.577], ["M6", 51.416, 50.577], ["M6", 56.696, 50.577], ["M6", 61.976, 50.577], ["M6", 67.256, 50.577], ["M6", 72.536, 50.577], ["M6", 77.816, 50.577], ["M6", 83.096, 50.577], ["M6", 88.376, 50.577], ["M6", 3.896, 55.977], ["M6", 9.176, 55.977], ["M6", 14.456, 55.977], ["M6", 19.736, 55.977], ["M6", 25.016, 55.977], ["M6", 30.296, 55.977], ["M6", 35.576, 55.977], ["M6", 40.856, 55.977], ["M6", 46.136, 55.977], ["M6", 51.416, 55.977], ["M6", 56.696, 55.977], ["M6", 61.976, 55.977], ["M6", 67.256, 55.977], ["M6", 72.536, 55.977], ["M6", 77.816, 55.977], ["M6", 83.096, 55.977], ["M6", 88.376, 55.977], ["M6", 3.896, 61.377], ["M6", 9.176, 61.377], ["M6", 14.456, 61.377], ["M6", 19.736, 61.377], ["M6", 25.016, 61.377], ["M6", 30.296, 61.377], ["M6", 35.576, 61.377], ["M6", 40.856, 61.377], ["M6", 46.136, 61.377], ["M6", 51.416, 61.377], ["M6", 56.696, 61.377], ["M6", 61.976, 61.377], ["M6", 67.256, 61.377], ["M6", 72.536, 61.377], ["M6", 77.816, 61.377], ["M6", 83.096, 61.377], ["M6", 88.376, 61.377], ["M6", 3.896, 66.777], ["M6", 9.176, 66.777], ["M6", 14.456, 66.777], ["M6", 19.736, 66.777], ["M6", 25.016, 66.777], ["M6", 30.296, 66.777], ["M6", 35.576, 66.777], ["M6", 40.856, 66.777], ["M6", 46.136, 66.777], ["M6", 51.416, 66.777], ["M6", 56.696, 66.777], ["M6", 61.976, 66.777], ["M6", 67.256, 66.777], ["M6", 72.536, 66.777], ["M6", 77.816, 66.777], ["M6", 83.096, 66.777], ["M6", 88.376, 66.777], ["M6", 3.896, 72.177], ["M6", 9.176, 72.177], ["M6", 14.456, 72.177], ["M6", 19.736, 72.177], ["M6", 25.016, 72.177], ["M6", 30.296, 72.177], ["M6", 35.576, 72.177], ["M6", 40.856, 72.177], ["M6", 46.136, 72.177], ["M6", 51.416, 72.177], ["M6", 56.696, 72.177], ["M6", 61.976, 72.177], ["M6", 67.256, 72.177], ["M6", 72.536, 72.177], ["M6", 77.816, 72.177], ["M6", 83.096, 72.177], ["M6", 88.376, 72.177], ["M6", 3.896, 77.577], ["M6", 9.176, 77.577], ["M6", 14.456, 77.577], ["M6", 19.736, 77.577], ["M6", 25.016, 77.577], ["M6", 30.296, 77.577], ["M6", 35.576, 77.577], ["M6", 40.856, 77.577], ["M6", 46.136, 77.577], ["M6", 51.416, 77.577], ["M6", 56.696, 77.577], ["M6", 61.976, 77.577], ["M6", 67.256, 77.577], ["M6", 72.536, 77.577], ["M6", 77.816, 77.577], ["M6", 83.096, 77.577], ["M6", 88.376, 77.577], ["M6", 3.896, 82.977], ["M6", 9.176, 82.977], ["M6", 14.456, 82.977], ["M6", 19.736, 82.977], ["M6", 25.016, 82.977], ["M6", 30.296, 82.977], ["M6", 35.576, 82.977], ["M6", 40.856, 82.977], ["M6", 46.136, 82.977], ["M6", 51.416, 82.977], ["M6", 56.696, 82.977], ["M6", 61.976, 82.977], ["M6", 67.256, 82.977], ["M6", 72.536, 82.977], ["M6", 77.816, 82.977], ["M6", 83.096, 82.977], ["M6", 88.376, 82.977], ["M6", 3.896, 88.377], ["M6", 9.176, 88.377], ["M6", 14.456, 88.377], ["M6", 19.736, 88.377], ["M6", 25.016, 88.377], ["M6", 30.296, 88.377], ["M6", 35.576, 88.377], ["M6", 40.856, 88.377], ["M6", 46.136, 88.377], ["M6", 51.416, 88.377], ["M6", 56.696, 88.377], ["M6", 61.976, 88.377], ["M6", 67.256, 88.377], ["M6", 72.536, 88.377], ["M6", 77.816, 88.377], ["M6", 83.096, 88.377], ["M6", 88.376, 88.377], ["M6", 3.896, 93.777], ["M6", 9.176, 93.777], ["M6", 14.456, 93.777], ["M6", 19.736, 93.777], ["M6", 25.016, 93.777], ["M6", 30.296, 93.777], ["M6", 35.576, 93.777], ["M6", 40.856, 93.777], ["M6", 46.136, 93.777], ["M6", 51.416, 93.777], ["M6", 56.696, 93.777], ["M6", 61.976, 93.777], ["M6", 67.256, 93.777], ["M6", 72.536, 93.777], ["M6", 77.816, 93.777], ["M6", 83.096, 93.777], ["M6", 88.376, 93.777], ["M6", 3.896, 99.177], ["M6", 9.176, 99.177], ["M6", 14.456, 99.177], ["M6", 19.736, 99.177], ["M6", 25.016, 99.177], ["M6", 30.296, 99.177], ["M6", 35.576, 99.177], ["M6", 40.856, 99.177], ["M6", 46.136, 99.177], ["M6", 51.416, 99.177], ["M6", 56.696, 99.177], ["M6", 61.976, 99.177], ["M6", 67.256, 99.177], ["M6", 72.536, 99.177], ["M6", 77.816, 99.177], ["M6", 83.096, 99.177], ["M6", 88.376, 99.177], ["M6", 3.896, 104.577], ["M6", 9.176, 104.577], ["M6", 14.456, 104.577], ["M6", 19.736, 104.577], ["M6", 25.016, 104.577], ["M6", 30.296, 104.577], ["M6", 35.576, 104.577], ["M6", 40.856, 104.577], ["M6", 46.136, 104.577], ["M6", 51.416, 104.577], ["M6", 56.696, 104.577], ["M6", 61.976, 104.577], ["M6", 67.256, 104.577], ["M6", 72.536, 104.577], ["M6", 77.816, 104.577], ["M6", 83.096, 104.577], ["M6", 88.376, 104.577]]
-sources.VSS = [["M6", 3.224, 1.593], ["M6", 8.504, 1.593], ["M6", 13.784, 1.593], ["M6", 19.064, 1.593], ["M6", 24.344, 1.593], ["M6", 29.624, 1.593], ["M6", 34.904, 1.593], ["M6", 40.184, 1.593], ["M6", 45.464, 1.593], ["M6", 50.744, 1.593], ["M6", 56.024, 1.593], ["M6", 61.304, 1.593], ["M6", 66.584, 1.593], ["M6", 71.864, 1.593], ["M6", 77.144, 1.593], ["M6", 82.424, 1.593], ["M6", 87.704, 1.593], ["M6", 3.224, 6.993], ["M6", 8.504, 6.993], ["M6", 13.784, 6.993], ["M6", 19.064, 6.993], ["M6", 24.344, 6.993], ["M6", 29.624, 6.993], ["M6", 34.904, 6.993], ["M6", 40.184, 6.993], ["M6", 45.464, 6.993], ["M6", 50.744, 6.993], ["M6", 56.024, 6.993], ["M6", 61.304, 6.993], ["M6", 66.584, 6.993], ["M6", 71.864, 6.993], ["M6", 77.144, 6.993], ["M6", 82.424, 6.993], ["M6", 87.704, 6.993], ["M6", 3.224, 12.393], ["M6", 8.504, 12.393], ["M6", 13.784, 12.393], ["M6", 19.064, 12.393], ["M6", 24.344, 12.393], ["M6", 29.624, 12.393], ["M6", 34.904, 12.393], ["M6", 40.184, 12.393], ["M6", 45.464, 12.393], ["M6", 50.744, 12.393], ["M6", 56.024, 12.393], ["M6", 61.304, 12.393], ["M6", 66.584, 12.393], ["M6", 71.864, 12.393], ["M6", 77.144, 12.393], ["M6", 82.424, 12.393], ["M6", 87.704, 12.393], ["M6", 3.224, 17.793], ["M6", 8.504, 17.793], ["M6", 13.784, 17.793], ["M6", 19.064, 17.793], ["M6", 24.344, 17.793], ["M6", 29.624, 17.793], ["M6", 34.904, 17.793], ["M6", 40.184, 17.793], ["M6", 45.464, 17.793], ["M6", 50.744, 17.793], ["M6", 56.024, 17.793], ["M6", 61.304, 17.793], ["M6", 66.584, 17.793], ["M6", 71.864, 17.793], ["M6", 77.144, 17.793], ["M6", 82.424, 17.793], ["M6", 87.704, 17.793], ["M6", 3.224, 23.193], ["M6", 8.504, 23.193], ["M6", 13.784, 23.193], ["M6", 19.064, 23.193], ["M6", 24.344, 23.193], ["M6", 29.624, 23.193], ["M6", 34.904, 23.193], ["M6", 40.184, 23.193], ["M6", 45.464, 23.193], ["M6", 50.744, 23.193], ["M6", 56.024, 23.193], ["M6", 61.304, 23.193], ["M6", 66.584, 23.193], ["M6", 71.864, 23.193], ["M6", 77.144, 23.193], ["M6", 82.424, 23.193], ["M6", 87.704, 23.193], ["M6", 3.224, 28.593], ["M6", 8.504, 28.593], ["M6", 13.784, 28.593], ["M6", 19.064, 28.593], ["M6", 24.344, 28.593], ["M6", 29.624, 28.593], ["M6", 34.904, 28.593], ["M6", 40.184, 28.593], ["M6", 45.464, 28.593], ["M6", 50.744, 28.593], ["M6", 56.024, 28.593], ["M6", 61.304, 28.593], ["M6", 66.584, 28.593], ["M6", 71.864, 28.593], ["M6", 77.144, 28.593], ["M6", 82.424, 28.593], ["M6", 87.704, 28.593], ["M6", 3.224, 33.993], ["M6", 8.504, 33.993], ["M6", 13.784, 33.993], ["M6", 19.064, 33.993], ["M6", 24.344, 33.993], ["M6", 29.624, 33.993], ["M6", 34.904, 33.993], ["M6", 40.184, 33.993], ["M6", 45.464, 33.993], ["M6", 50.744, 33.993], ["M6", 56.024, 33.993], ["M6", 61.304, 33.993], ["M6", 66.584, 33.993], ["M6", 71.864, 33.993], ["M6", 77.144, 33.993], ["M6", 82.424, 33.993], ["M6", 87.704, 33.993], ["M6", 3.224, 39.393], ["M6", 8.504, 39.393], ["M6", 13.784, 39.393], ["M6", 19.064, 39.393], ["M6", 24.344, 39.393], ["M6", 29.624, 39.393], ["M6", 34.904, 39.393], ["M6", 40.184, 39.393], ["M6", 45.464, 39.393], ["M6", 50.744, 39.393], ["M6", 56.024, 39.393], ["M6", 61.304, 39.393], ["M6", 66.584, 39.393], ["M6", 71.864, 39.393], ["M6", 77.144, 39.393], ["M6", 82.424, 39.393], ["M6", 87.704, 39.393], ["M6", 3.224, 44.793], ["M6", 8.504, 44.793], ["M6", 13.784, 44.793], ["M6", 19.064, 44.793], ["M6", 24.344, 44.793], ["M6", 29.624, 44.793], ["M6", 34.904, 44.793], ["M6", 40.184, 44.793], ["M6", 45.464, 44.793], ["M6", 50.744, 44.793], ["M6", 56.024, 44.793], ["M6", 61.304, 44.793], ["M6", 66.584, 44.793], ["M6", 71.864, 44.793], ["M6", 77.144, 44.793], ["M6", 82.424, 44.793], ["M6", 87.704, 44.793], ["M6", 3.224, 50.193], ["M6", 8.504, 50.193], ["M6", 13.784, 50.193], ["M6", 19.064, 50.193], ["M6", 24.344, 50.193], ["M6", 29.624, 50.193], ["M6", 34.904, 50.193], ["M6", 40.184, 50.193], ["M6", 45.464, 50.193], ["M6", 50.744, 50.193], ["M6", 56.024, 50.193], ["M6", 61.304, 50.193], ["M6", 66.584, 50.193], ["M6", 71.864, 50.193], ["M6", 77.144, 50.193], ["M6", 82.424, 50.193], ["M6", 87.704, 50.193], ["M6", 3.224, 55.593], ["M6", 8.504, 55.593], ["M6", 13.784, 55.593], ["M6", 19.064, 55.593], ["M6", 24.344, 55.593], ["M6", 29.624, 55.593], ["M6", 34.904, 55.593], ["M6", 40.184, 55.593], ["M6", 45.464, 55.593], ["M6", 50.744, 55.593], ["M6", 56.024, 55.593], ["M6", 61.304, 55.593], ["M6", 66.584, 55.593], ["M6", 71.864, 55.593], ["M6", 77.144, 55.593], ["M6", 82.424, 55.593], ["M6", 87.704, 55.593], ["M6", 3.224, 60.993], ["M6", 8.504, 60.993], ["M6", 13.784, 60.993], ["M6", 19.064, 60.993], ["M6", 24.344, 60.993], ["M6", 29.624, 60.993], ["M6", 34.904, 60.993], ["M6", 40.184, 60.993], ["M6", 45.464, 60.993], ["M6", 50.744, 60.993], ["M6", 56.024, 60.993], ["M6", 61.304, 60.993], ["M6", 66.584, 60.993], ["M6", 71.864, 60.993], ["M6", 77.144, 60.993], ["M6", 82.424, 60.993], ["M6", 87.704, 60.993], ["M6", 3.224, 66.393], ["M6", 8.504, 66.393], ["M6", 13.784, 66.393], ["M6", 19.064, 66.393], ["M6", 24.344, 66.393], ["M6", 29.624, 66.393], ["M6", 34.904, 66.393], ["M6", 40.184, 66.393], ["M6", 45.464, 66.393], ["M6", 50.744, 66.393], ["M6", 56.024, 66.393], ["M6", 61.304, 66.393], ["M6", 66.584, 66.393], ["M6", 71.864, 66.393], ["M6", 77.144, 66.393], ["M6", 82.424, 66.393], ["M6", 87.704, 66.393], ["M6", 3.224, 71.793], ["M6", 8.504, 71.793], ["M6", 13.784, 71.793], ["M6", 19.064, 71.793], ["M6", 24.344, 71.793], ["M6", 29.624, 71.793], ["M6", 34.904, 71.793], ["M6", 40.184, 71.793], ["M6", 45.464, 71.793], ["M6", 50.744, 71.793], ["M6", 56.024, 71.793], ["M6", 61.304, 71.793], ["M6", 66.584, 71.793], ["M6", 71.864, 71.793], ["M6", 77.144, 71.793], ["M6", 82.424, 71.793], ["M6", 87.704, 71.793], ["M6", 3.224, 77.193], ["M6", 8.504, 77.193], ["M6", 13.784, 77.193], ["M6", 19.064, 77.193], ["M6", 24.344, 77.193], ["M6", 29.624, 77.193], ["M6", 34.904, 77.193], ["M6", 40.184, 77.193], ["M6", 45.464, 77.193], ["M6", 50.744, 77.193], ["M6", 56.024, 77.193], ["M6", 61.304, 77.193], ["M6", 66.584, 77.193], ["M6", 71.864, 77.193], ["M6", 77.144, 77.193], ["M6", 82.424, 77.193], ["M6", 87.704, 77.193], ["M6", 3.224, 82.593], ["M6", 8.504, 82.593], ["M6", 13.784, 82.593], ["M6", 19.064, 82.593], ["M6", 24.344, 82.593], ["M6", 29.624, 82.593], ["M6", 34.904, 82.593], ["M6", 40.184, 82.593], ["M6", 45.464, 82.593], ["M6", 50.744, 82.593], ["M6", 56.024, 82.593], ["M6", 61.304, 82.593], ["M6", 66.584, 82.593], ["M6", 71.864, 82.593], ["M6", 77.144, 82.593], ["M6", 82.424, 82.593], ["M6", 87.704, 82.593], ["M6", 3.224, 87.993], ["M6", 8.504, 87.993], ["M6", 13.784, 87.993], ["M6", 19.064, 87.993], ["M6", 24.344, 87.993], ["M6", 29.624, 87.993], ["M6", 34.904, 87.993], ["M6", 40.184, 87.993], ["M6", 45.464, 87.993], ["M6", 50.744, 87.993], ["M6", 56.024, 87.993], ["M6", 61.304, 87.993], ["M6", 66.584, 87.993], ["M6", 71.864, 87.993], ["M6", 77.144, 87.993], ["M6", 82.424, 87.993], ["M6", 87.704, 87.993], ["M6", 3.224, 93.393], ["M6", 8.504, 93.393], ["M6", 13.784, 93.393], ["M6", 19.064, 93.393], ["M6", 24.344, 93.393], ["M6", 29.624, 93.393], ["M6", 34.904, 93.393], ["M6", 40.184, 93.393], ["M6", 45.464, 93.393], ["M6", 50.744, 93.393], ["M6", 56.024, 93.393], ["M6", 61.304, 93.393], ["M6", 66.584, 93.393], ["M6", 71.864, 93.393], ["M6", 77.144, 93.393], ["M6", 82.424, 93.393], ["M6", 87.704, 93.393], ["M6", 3.224, 98.793], ["M6", 8.504, 98.793], ["M6", 13.784, 98.793], ["M6", 19.064, 98.793], ["M6", 24.344, 98.793], ["M6", 29.624, 98.793], ["M6", 34.904, 98.793], ["M6", 40.184, 98.793], ["M6", 45.464, 98.793], ["M6", 50.744, 98.793], ["M6", 56.024, 98.793], ["M6", 61.304, 98.793], ["M6", 66.584, 98.793], ["M6", 71.864, 98.793], ["M6", 77.144, 98.793], ["M6", 82.424, 98.793], ["M6", 87.704, 98.793], ["M6", 3.224, 104.193], ["M6", 8.504, 104.193], ["M6", 13.784, 104.193], ["M6", 19.064, 104.193], ["M6", 24.344, 104.193], ["M6", 29.624, 104.193], ["M6", 34.904, 104.193], ["M6", 40.184, 104.193], ["M6", 45.464, 104.193], ["M6", 50.744, 104.193], ["M6", 56.024, 104.193], ["M6", 61.304, 104.193], ["M6", 66.584, 104.193], ["M6", 71.864, 104.193], ["M6", 77.144, 104.193], ["M6", 82.424, 104.193], ["M6", 87.704, 104.193]]
+sources.VDD = [["M6", 3.896, 1.977], ["M6", 9.144, 1.977], ["M6", 14.392, 1.977], ["M6", 19.640, 1.977], ["M6", 24.888, 1.977], ["M6", 30.136, 1.977], ["M6", 35.384, 1.977], ["M6", 40.632, 1.977], ["M6", 45.880, 1.977], ["M6", 51.128, 1.977], ["M6", 56.376, 1.977], ["M6", 61.624, 1.977], ["M6", 66.872, 1.977], ["M6", 72.120, 1.977], ["M6", 77.368, 1.977], ["M6", 82.616, 1.977], ["M6", 87.864, 1.977], ["M6", 3.896, 7.377], ["M6", 9.144, 7.377], ["M6", 14.392, 7.377], ["M6", 19.640, 7.377], ["M6", 24.888, 7.377], ["M6", 30.136, 7.377], ["M6", 35.384, 7.377], ["M6", 40.632, 7.377], ["M6", 45.880, 7.377], ["M6", 51.128, 7.377], ["M6", 56.376, 7.377], ["M6", 61.624, 7.377], ["M6", 66.872, 7.377], ["M6", 72.120, 7.377], ["M6", 77.368, 7.377], ["M6", 82.616, 7.377], ["M6", 87.864, 7.377], ["M6", 3.896, 12.777], ["M6", 9.144, 12.777], ["M6", 14.392, 12.777], ["M6", 19.640, 12.777], ["M6", 24.888, 12.777], ["M6", 30.136, 12.777], ["M6", 35.384, 12.777], ["M6", 40.632, 12.777], ["M6", 45.880, 12.777], ["M6", 51.128, 12.777], ["M6", 56.376, 12.777], ["M6", 61.624, 12.777], ["M6", 66.872, 12.777], ["M6", 72.120, 12.777], ["M6", 77.368, 12.777], ["M6", 82.616, 12.777], ["M6", 87.864, 12.777], ["M6", 3.896, 18.177], ["M6", 9.144, 18.177], ["M6", 14.392, 18.177], ["M6", 19.640, 18.177], ["M6", 24.888, 18.177], ["M6", 30.136, 18.177], ["M6", 35.384, 18.177], ["M6", 40.632, 18.177], ["M6", 45.880, 18.177], ["M6", 51.128, 18.177], ["M6", 56.376, 18.177], ["M6", 61.624, 18.177], ["M6", 66.872, 18.177], ["M6", 72.120, 18.177], ["M6", 77.368, 18.177], ["M6", 82.616, 18.177], ["M6", 87.864, 18.177], ["M6", 3.896, 23.577], ["M6", 9.144, 23.577], ["M6", 14.392, 23.577], ["M6", 19.640, 23.577], ["M6", 24.888, 23.577], ["M6", 30.136, 23.577], ["M6", 35.384, 23.577], ["M6", 40.632, 23.577], ["M6", 45.880, 23.577], ["M6", 51.128, 23.577], ["M6", 56.376, 23.577], ["M6", 61.624, 23.577], ["M6", 66.872, 23.577], ["M6", 72.120, 23.577], ["M6", 77.368, 23.577], ["M6", 82.616, 23.577], ["M6", 87.864, 23.577], ["M6", 3.896, 28.977], ["M6", 9.144, 28.977], ["M6", 14.392, 28.977], ["M6", 19.640, 28.977], ["M6", 24.888, 28.977], ["M6", 30.136, 28.977], ["M6", 35.384, 28.977], ["M6", 40.632, 28.977], ["M6", 45.880, 28.977], ["M6", 51.128, 28.977], ["M6", 56.376, 28.977], ["M6", 61.624, 28.977], ["M6", 66.872, 28.977], ["M6", 72.120, 28.977], ["M6", 77.368, 28.977], ["M6", 82.616, 28.977], ["M6", 87.864, 28.977], ["M6", 3.896, 34.377], ["M6", 9.144, 34.377], ["M6", 14.392, 34.377], ["M6", 19.640, 34.377], ["M6", 24.888, 34.377], ["M6", 30.136, 34.377], ["M6", 35.384, 34.377], ["M6", 40.632, 34.377], ["M6", 45.880, 34.377], ["M6", 51.128, 34.377], ["M6", 56.376, 34.377], ["M6", 61.624, 34.377], ["M6", 66.872, 34.377], ["M6", 72.120, 34.377], ["M6", 77.368, 34.377], ["M6", 82.616, 34.377], ["M6", 87.864, 34.377], ["M6", 3.896, 39.777], ["M6", 9.144, 39.777], ["M6", 14.392, 39.777], ["M6", 19.640, 39.777], ["M6", 24.888, 39.777], ["M6", 30.136, 39.777], ["M6", 35.384, 39.777], ["M6", 40.632, 39.777], ["M6", 45.880, 39.777], ["M6", 51.128, 39.777], ["M6", 56.376, 39.777], ["M6", 61.624, 39.777], ["M6", 66.872, 39.777], ["M6", 72.120, 39.777], ["M6", 77.368, 39.777], ["M6", 82.616, 39.777], ["M6", 87.864, 39.777], ["M6", 3.896, 45.177], ["M6", 9.144, 45.177], ["M6", 14.392, 45.177], ["M6", 19.640, 45.177], ["M6", 24.888, 45.177], ["M6", 30.136, 45.177], ["M6", 35.384, 45.177], ["M6", 40.632, 45.177], ["M6", 45.880, 45.177], ["M6", 51.128, 45.177], ["M6", 56.376, 45.177], ["M6", 61.624, 45.177], ["M6", 66.872, 45.177], ["M6", 72.120, 45.177], ["M6", 77.368, 45.177], ["M6", 82.616, 45.177], ["M6", 87.864, 45.177], ["M6", 3.896, 50.577], ["M6", 9.144, 50.577], ["M6", 14.392, 50.577], ["M6", 19.640, 50.577], ["M6", 24.888, 50.577], ["M6", 30.136, 50.577], ["M6", 35.384, 50.577], ["M6", 40.632, 50.577], ["M6", 45.880, 50.577], ["M6", 51.128, 50.577], ["M6", 56.376, 50.577], ["M6", 61.624, 50.577], ["M6", 66.872, 50.577], ["M6", 72.120, 50.577], ["M6", 77.368, 50.577], ["M6", 82.616, 50.577], ["M6", 87.864, 50.577], ["M6", 3.896, 55.977], ["M6", 9.144, 55.977], ["M6", 14.392, 55.977], ["M6", 19.640, 55.977], ["M6", 24.888, 55.977], ["M6", 30.136, 55.977], ["M6", 35.384, 55.977], ["M6", 40.632, 55.977], ["M6", 45.880, 55.977], ["M6", 51.128, 55.977], ["M6", 56.376, 55.977], ["M6", 61.624, 55.977], ["M6", 66.872, 55.977], ["M6", 72.120, 55.977], ["M6", 77.368, 55.977], ["M6", 82.616, 55.977], ["M6", 87.864, 55.977], ["M6", 3.896, 61.377], ["M6", 9.144, 61.377], ["M6", 14.392, 61.377], ["M6", 19.640, 61.377], ["M6", 24.888, 61.377], ["M6", 30.136, 61.377], ["M6", 35.384, 61.377], ["M6", 40.632, 61.377], ["M6", 45.880, 61.377], ["M6", 51.128, 61.377], ["M6", 56.376, 61.377], ["M6", 61.624, 61.377], ["M6", 66.872, 61.377], ["M6", 72.120, 61.377], ["M6", 77.368, 61.377], ["M6", 82.616, 61.377], ["M6", 87.864, 61.377], ["M6", 3.896, 66.777], ["M6", 9.144, 66.777], ["M6", 14.392, 66.777], ["M6", 19.640, 66.777], ["M6", 24.888, 66.777], ["M6", 30.136, 66.777], ["M6", 35.384, 66.777], ["M6", 40.632, 66.777], ["M6", 45.880, 66.777], ["M6", 51.128, 66.777], ["M6", 56.376, 66.777], ["M6", 61.624, 66.777], ["M6", 66.872, 66.777], ["M6", 72.120, 66.777], ["M6", 77.368, 66.777], ["M6", 82.616, 66.777], ["M6", 87.864, 66.777], ["M6", 3.896, 72.177], ["M6", 9.144, 72.177], ["M6", 14.392, 72.177], ["M6", 19.640, 72.177], ["M6", 24.888, 72.177], ["M6", 30.136, 72.177], ["M6", 35.384, 72.177], ["M6", 40.632, 72.177], ["M6", 45.880, 72.177], ["M6", 51.128, 72.177], ["M6", 56.376, 72.177], ["M6", 61.624, 72.177], ["M6", 66.872, 72.177], ["M6", 72.120, 72.177], ["M6", 77.368, 72.177], ["M6", 82.616, 72.177], ["M6", 87.864, 72.177], ["M6", 3.896, 77.577], ["M6", 9.144, 77.577], ["M6", 14.392, 77.577], ["M6", 19.640, 77.577], ["M6", 24.888, 77.577], ["M6", 30.136, 77.577], ["M6", 35.384, 77.577], ["M6", 40.632, 77.577], ["M6", 45.880, 77.577], ["M6", 51.128, 77.577], ["M6", 56.376, 77.577], ["M6", 61.624, 77.577], ["M6", 66.872, 77.577], ["M6", 72.120, 77.577], ["M6", 77.368, 77.577], ["M6", 82.616, 77.577], ["M6", 87.864, 77.577], ["M6", 3.896, 82.977], ["M6", 9.144, 82.977], ["M6", 14.392, 82.977], ["M6", 19.640, 82.977], ["M6", 24.888, 82.977], ["M6", 30.136, 82.977], ["M6", 35.384, 82.977], ["M6", 40.632, 82.977], ["M6", 45.880, 82.977], ["M6", 51.128, 82.977], ["M6", 56.376, 82.977], ["M6", 61.624, 82.977], ["M6", 66.872, 82.977], ["M6", 72.120, 82.977], ["M6", 77.368, 82.977], ["M6", 82.616, 82.977], ["M6", 87.864, 82.977], ["M6", 3.896, 88.377], ["M6", 9.144, 88.377], ["M6", 14.392, 88.377], ["M6", 19.640, 88.377], ["M6", 24.888, 88.377], ["M6", 30.136, 88.377], ["M6", 35.384, 88.377], ["M6", 40.632, 88.377], ["M6", 45.880, 88.377], ["M6", 51.128, 88.377], ["M6", 56.376, 88.377], ["M6", 61.624, 88.377], ["M6", 66.872, 88.377], ["M6", 72.120, 88.377], ["M6", 77.368, 88.377], ["M6", 82.616, 88.377], ["M6", 87.864, 88.377], ["M6", 3.896, 93.777], ["M6", 9.144, 93.777], ["M6", 14.392, 93.777], ["M6", 19.640, 93.777], ["M6", 24.888, 93.777], ["M6", 30.136, 93.777], ["M6", 35.384, 93.777], ["M6", 40.632, 93.777], ["M6", 45.880, 93.777], ["M6", 51.128, 93.777], ["M6", 56.376, 93.777], ["M6", 61.624, 93.777], ["M6", 66.872, 93.777], ["M6", 72.120, 93.777], ["M6", 77.368, 93.777], ["M6", 82.616, 93.777], ["M6", 87.864, 93.777], ["M6", 3.896, 99.177], ["M6", 9.144, 99.177], ["M6", 14.392, 99.177], ["M6", 19.640, 99.177], ["M6", 24.888, 99.177], ["M6", 30.136, 99.177], ["M6", 35.384, 99.177], ["M6", 40.632, 99.177], ["M6", 45.880, 99.177], ["M6", 51.128, 99.177], ["M6", 56.376, 99.177], ["M6", 61.624, 99.177], ["M6", 66.872, 99.177], ["M6", 72.120, 99.177], ["M6", 77.368, 99.177], ["M6", 82.616, 99.177], ["M6", 87.864, 99.177], ["M6", 3.896, 104.577], ["M6", 9.144, 104.577], ["M6", 14.392, 104.577], ["M6", 19.640, 104.577], ["M6", 24.888, 104.577], ["M6", 30.136, 104.577], ["M6", 35.384, 104.577], ["M6", 40.632, 104.577], ["M6", 45.880, 104.577], ["M6", 51.128, 104.577], ["M6", 56.376, 104.577], ["M6", 61.624, 104.577], ["M6", 66.872, 104.577], ["M6", 72.120, 104.577], ["M6", 77.368, 104.577], ["M6", 82.616, 104.577], ["M6", 87.864, 104.577]]
+sources.VSS = [["M6", 3.224, 1.593], ["M6", 8.472, 1.593], ["M6", 13.720, 1.593], ["M6", 18.968, 1.593], ["M6", 24.216, 1.593], ["M6", 29.464, 1.593], ["M6", 34.712, 1.593], ["M6", 39.960, 1.593], ["M6", 45.208, 1.593], ["M6", 50.456, 1.593], ["M6", 55.704, 1.593], ["M6", 60.952, 1.593], ["M6", 66.200, 1.593], ["M6", 71.448, 1.593], ["M6", 76.696, 1.593], ["M6", 81.944, 1.593], ["M6", 87.192, 1.593], ["M6", 3.224, 6.993], ["M6", 8.472, 6.993], ["M6", 13.720, 6.993], ["M6", 18.968, 6.993], ["M6", 24.216, 6.993], ["M6", 29.464, 6.993], ["M6", 34.712, 6.993], ["M6", 39.960, 6.993], ["M6", 45.208, 6.993], ["M6", 50.456, 6.993], ["M6", 55.704, 6.993], ["M6", 60.952, 6.993], ["M6", 66.200, 6.993], ["M6", 71.448, 6.993], ["M6", 76.696, 6.993], ["M6", 81.944, 6.993], ["M6", 87.192, 6.993], ["M6", 3.224, 12.393], ["M6", 8.472, 12.393], ["M6", 13.720, 12.393], ["M6", 18.968, 12.393], ["M6", 24.216, 12.393], ["M6", 29.464, 12.393], ["M6", 34.712, 12.393], ["M6", 39.960, 12.393], ["M6", 45.208, 12.393], ["M6", 50.456, 12.393], ["M6", 55.704, 12.393], ["M6", 60.952, 12.393], ["M6", 66.200, 12.393], ["M6", 71.448, 12.393], ["M6", 76.696, 12.393], ["M6", 81.944, 12.393], ["M6", 87.192, 12.393], ["M6", 3.224, 17.793], ["M6", 8.472, 17.793], ["M6", 13.720, 17.793], ["M6", 18.968, 17.793], ["M6", 24.216, 17.793], ["M6", 29.464, 17.793], ["M6", 34.712, 17.793], ["M6", 39.960, 17.793], ["M6", 45.208, 17.793], ["M6", 50.456, 17.793], ["M6", 55.704, 17.793], ["M6", 60.952, 17.793], ["M6", 66.200, 17.793], ["M6", 71.448, 17.793], ["M6", 76.696, 17.793], ["M6", 81.944, 17.793], ["M6", 87.192, 17.793], ["M6", 3.224, 23.193], ["M6", 8.472, 23.193], ["M6", 13.720, 23.193], ["M6", 18.968, 23.193], ["M6", 24.216, 23.193], ["M6", 29.464, 23.193], ["M6", 34.712, 23.193], ["M6", 39.960, 23.193], ["M6", 45.208, 23.193], ["M6", 50.456, 23.193], ["M6", 55.704, 23.193], ["M6", 60.952, 23.193], ["M6", 66.200, 23.193], ["M6", 71.448, 23.193], ["M6", 76.696, 23.193], ["M6", 81.944, 23.193], ["M6", 87.192, 23.193], ["M6", 3.224, 28.593], ["M6", 8.472, 28.593], ["M6", 13.720, 28.593], ["M6", 18.968, 28.593], ["M6", 24.216, 28.593], ["M6", 29.464, 28.593], ["M6", 34.712, 28.593], ["M6", 39.960, 28.593], ["M6", 45.208, 28.593], ["M6", 50.456, 28.593], ["M6", 55.704, 28.593], ["M6", 60.952, 28.593], ["M6", 66.200, 28.593], ["M6", 71.448, 28.593], ["M6", 76.696, 28.593], ["M6", 81.944, 28.593], ["M6", 87.192, 28.593], ["M6", 3.224, 33.993], ["M6", 8.472, 33.993], ["M6", 13.720, 33.993], ["M6", 18.968, 33.993], ["M6", 24.216, 33.993], ["M6", 29.464, 33.993], ["M6", 34.712, 33.993], ["M6", 39.960, 33.993], ["M6", 45.208, 33.993], ["M6", 50.456, 33.993], ["M6", 55.704, 33.993], ["M6", 60.952, 33.993], ["M6", 66.200, 33.993], ["M6", 71.448, 33.993], ["M6", 76.696, 33.993], ["M6", 81.944, 33.993], ["M6", 87.192, 33.993], ["M6", 3.224, 39.393], ["M6", 8.472, 39.393], ["M6", 13.720, 39.393], ["M6", 18.968, 39.393], ["M6", 24.216, 39.393], ["M6", 29.464, 39.393], ["M6", 34.712, 39.393], ["M6", 39.960, 39.393], ["M6", 45.208, 39.393], ["M6", 50.456, 39.393], ["M6", 55.704, 39.393], ["M6", 60.952, 39.393], ["M6", 66.200, 39.393], ["M6", 71.448, 39.393], ["M6", 76.696, 39.393], ["M6", 81.944, 39.393], ["M6", 87.192, 39.393], ["M6", 3.224, 44.793], ["M6", 8.472, 44.793], ["M6", 13.720, 44.793], ["M6", 18.968, 44.793], ["M6", 24.216, 44.793], ["M6", 29.464, 44.793], ["M6", 34.712, 44.793], ["M6", 39.960, 44.793], ["M6", 45.208, 44.793], ["M6", 50.456, 44.793], ["M6", 55.704, 44.793], ["M6", 60.952, 44.793], ["M6", 66.200, 44.793], ["M6", 71.448, 44.793], ["M6", 76.696, 44.793], ["M6", 81.944, 44.793], ["M6", 87.192, 44.793], ["M6", 3.224, 50.193], ["M6", 8.472, 50.193], ["M6", 13.720, 50.193], ["M6", 18.968, 50.193], ["M6", 24.216, 50.193], ["M6", 29.464, 50.193], ["M6", 34.712, 50.193], ["M6", 39.960, 50.193], ["M6", 45.208, 50.193], ["M6", 50.456, 50.193], ["M6", 55.704, 50.193], ["M6", 60.952, 50.193], ["M6", 66.200, 50.193], ["M6", 71.448, 50.193], ["M6", 76.696, 50.193], ["M6", 81.944, 50.193], ["M6", 87.192, 50.193], ["M6", 3.224, 55.593], ["M6", 8.472, 55.593], ["M6", 13.720, 55.593], ["M6", 18.968, 55.593], ["M6", 24.216, 55.593], ["M6", 29.464, 55.593], ["M6", 34.712, 55.593], ["M6", 39.960, 55.593], ["M6", 45.208, 55.593], ["M6", 50.456, 55.593], ["M6", 55.704, 55.593], ["M6", 60.952, 55.593], ["M6", 66.200, 55.593], ["M6", 71.448, 55.593], ["M6", 76.696, 55.593], ["M6", 81.944, 55.593], ["M6", 87.192, 55.593], ["M6", 3.224, 60.993], ["M6", 8.472, 60.993], ["M6", 13.720, 60.993], ["M6", 18.968, 60.993], ["M6", 24.216, 60.993], ["M6", 29.464, 60.993], ["M6", 34.712, 60.993], ["M6", 39.960, 60.993], ["M6", 45.208, 60.993], ["M6", 50.456, 60.993], ["M6", 55.704, 60.993], ["M6", 60.952, 60.993], ["M6", 66.200, 60.993], ["M6", 71.448, 60.993], ["M6", 76.696, 60.993], ["M6", 81.944, 60.993], ["M6", 87.192, 60.993], ["M6", 3.224, 66.393], ["M6", 8.472, 66.393], ["M6", 13.720, 66.393], ["M6", 18.968, 66.393], ["M6", 24.216, 66.393], ["M6", 29.464, 66.393], ["M6", 34.712, 66.393], ["M6", 39.960, 66.393], ["M6", 45.208, 66.393], ["M6", 50.456, 66.393], ["M6", 55.704, 66.393], ["M6", 60.952, 66.393], ["M6", 66.200, 66.393], ["M6", 71.448, 66.393], ["M6", 76.696, 66.393], ["M6", 81.944, 66.393], ["M6", 87.192, 66.393], ["M6", 3.224, 71.793], ["M6", 8.472, 71.793], ["M6", 13.720, 71.793], ["M6", 18.968, 71.793], ["M6", 24.216, 71.793], ["M6", 29.464, 71.793], ["M6", 34.712, 71.793], ["M6", 39.960, 71.793], ["M6", 45.208, 71.793], ["M6", 50.456, 71.793], ["M6", 55.704, 71.793], ["M6", 60.952, 71.793], ["M6", 66.200, 71.793], ["M6", 71.448, 71.793], ["M6", 76.696, 71.793], ["M6", 81.944, 71.793], ["M6", 87.192, 71.793], ["M6", 3.224, 77.193], ["M6", 8.472, 77.193], ["M6", 13.720, 77.193], ["M6", 18.968, 77.193], ["M6", 24.216, 77.193], ["M6", 29.464, 77.193], ["M6", 34.712, 77.193], ["M6", 39.960, 77.193], ["M6", 45.208, 77.193], ["M6", 50.456, 77.193], ["M6", 55.704, 77.193], ["M6", 60.952, 77.193], ["M6", 66.200, 77.193], ["M6", 71.448, 77.193], ["M6", 76.696, 77.193], ["M6", 81.944, 77.193], ["M6", 87.192, 77.193], ["M6", 3.224, 82.593], ["M6", 8.472, 82.593], ["M6", 13.720, 82.593], ["M6", 18.968, 82.593], ["M6", 24.216, 82.593], ["M6", 29.464, 82.593], ["M6", 34.712, 82.593], ["M6", 39.960, 82.593], ["M6", 45.208, 82.593], ["M6", 50.456, 82.593], ["M6", 55.704, 82.593], ["M6", 60.952, 82.593], ["M6", 66.200, 82.593], ["M6", 71.448, 82.593], ["M6", 76.696, 82.593], ["M6", 81.944, 82.593], ["M6", 87.192, 82.593], ["M6", 3.224, 87.993], ["M6", 8.472, 87.993], ["M6", 13.720, 87.993], ["M6", 18.968, 87.993], ["M6", 24.216, 87.993], ["M6", 29.464, 87.993], ["M6", 34.712, 87.993], ["M6", 39.960, 87.993], ["M6", 45.208, 87.993], ["M6", 50.456, 87.993], ["M6", 55.704, 87.993], ["M6", 60.952, 87.993], ["M6", 66.200, 87.993], ["M6", 71.448, 87.993], ["M6", 76.696, 87.993], ["M6", 81.944, 87.993], ["M6", 87.192, 87.993], ["M6", 3.224, 93.393], ["M6", 8.472, 93.393], ["M6", 13.720, 93.393], ["M6", 18.968, 93.393], ["M6", 24.216, 93.393], ["M6", 29.464, 93.393], ["M6", 34.712, 93.393], ["M6", 39.960, 93.393], ["M6", 45.208, 93.393], ["M6", 50.456, 93.393], ["M6", 55.704, 93.393], ["M6", 60.952, 93.393], ["M6", 66.200, 93.393], ["M6", 71.448, 93.393], ["M6", 76.696, 93.393], ["M6", 81.944, 93.393], ["M6", 87.192, 93.393], ["M6", 3.224, 98.793], ["M6", 8.472, 98.793], ["M6", 13.720, 98.793], ["M6", 18.968, 98.793], ["M6", 24.216, 98.793], ["M6", 29.464, 98.793], ["M6", 34.712, 98.793], ["M6", 39.960, 98.793], ["M6", 45.208, 98.793], ["M6", 50.456, 98.793], ["M6", 55.704, 98.793], ["M6", 60.952, 98.793], ["M6", 66.200, 98.793], ["M6", 71.448, 98.793], ["M6", 76.696, 98.793], ["M6", 81.944, 98.793], ["M6", 87.192, 98.793], ["M6", 3.224, 104.193], ["M6", 8.472, 104.193], ["M6", 13.720, 104.193], ["M6", 18.968, 104.193], ["M6", 24.216, 104.193], ["M6", 29.464, 104.193], ["M6", 34.712, 104.193], ["M6", 39.960, 104.193], ["M6", 45.208, 104.193], ["M6", 50.456, 104.193], ["M6", 55.704, 104.193], ["M6", 60.952, 104.193], ["M6", 66.200, 104.193], ["M6", 71.448, 104.193], ["M6", 76.696, 104.193], ["M6", 81.944, 104.193], ["M6", 87.192, 104.193]]
 
 # outline of the three-lane RTL at 46% starting utilization
 # (specification, section Outline: 91.584 x 107.52 um)
