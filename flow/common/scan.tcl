@@ -114,8 +114,15 @@ proc scan_flop_domains {clock_ports} {
 }
 
 # A synchronizer's first stage is a flop whose D comes from a flop of the
-# other clock domain, straight or through buffers and inverters.
+# other clock domain, straight or through buffers and inverters, or the
+# first stage of a sync_cell by its kept register name. The core reset seen
+# from the fabric domain comes through the reset synchronizer's bypass
+# logic, which the trace does not follow (run 54 ended the fabric chain on
+# that first stage).
 proc is_first_sync_stage {inst domains} {
+  if {[regexp {(^|\.)first_stage(\$|$)} [$inst getName]]} {
+    return 1
+  }
   set own [dict get $domains [$inst getName]]
   set net [[$inst findITerm D] getNet]
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {

@@ -60,6 +60,103 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
 set column_roots [$clock_net getITerms]
 
+# Spread leaves
+# The builder clusters a clock gate's few registers by place, and a leaf
+# behind one gate in run 54 drove six AHB registers 33 to 113 um apart from
+# one buffer, 70 ps at TT at the far pin against the 60 ps limit. The sinks
+# of a leaf reaching more than 40 um from its driver are cut in halves
+# across their longer side until each group spans at most 30 um, and each
+# group gets a buffer at its centre on the leaf net.
+proc leaf_groups {sinks span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || $width + $height <= $span} {
+    return [list $sinks]
+  }
+  set index [expr {$width > $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [leaf_groups [lrange $sorted $half end] $span]]
+}
+
+proc split_spread_leaves {ports reach span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaves {}
+  set pending [lmap port $ports {[$block findBTerm $port] getNet}]
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|ICG)} $master]} {
+        set output [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      }
+      if {[regexp {^(SDFH|ICG)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      }
+    }
+    if {[llength $sinks] > 0} {
+      lappend leaves [list $net $sinks]
+    }
+  }
+
+  set split 0
+  set buffers 0
+  foreach leaf $leaves {
+    lassign $leaf net sinks
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getLocation] dx dy
+    set dx [expr {$dx / double($dbu)}]
+    set dy [expr {$dy / double($dbu)}]
+    set farthest 0.0
+    foreach sink $sinks {
+      set farthest [expr {max($farthest, abs([lindex $sink 1] - $dx) + abs([lindex $sink 2] - $dy))}]
+    }
+    if {$farthest <= $reach} continue
+    set groups [leaf_groups $sinks $span]
+    if {[llength $groups] < 2} continue
+    incr split
+    set index 0
+    foreach group $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+      set name "clkbuf_spread_[string map {. _} [$net getName]]_$index"
+      set group_net [add_clock_buffer $name BUFx8_ASAP7_75t_L $x $y $net]
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      incr index
+      incr buffers
+    }
+    puts [format "cts: leaf %s reached %.1f um from its driver, %d sinks in %d groups" \
+      [$net getName] $farthest [llength $sinks] [llength $groups]]
+  }
+  puts "figures cts: $split spread leaves split with $buffers buffers"
+}
+split_spread_leaves {core_clk fabric_clk} 40.0 30.0
+
 # Trunk
 # It runs east along the middle of the strip from the corner port to the
 # centre of the four partition clock pins, then splits twice into branches
@@ -223,11 +320,32 @@ estimate_parasitics -placement
 # from the beat and held registers to the line register behind its byte
 # clock gates. With the partitions' own 80 ps that left no room in the
 # hierarchy's 100 ps. Each leaf is judged by the mean arrival of its sinks.
+# A leaf below a clock gate through buffers is judged with the gate's other
+# leaves and delayed at the gate's clock pin, so that the gating check moves
+# with its registers. Delayed below the gate in run 54, the gate _31239_ was
+# clocked at 240 ps against 503 ps at the register launching its enable,
+# and the path missed setup by 37.5 ps.
 # A leaf more than 15 ps before the latest leaf gets one delay buffer at its
 # input a pass, but only where every path launched from its sinks keeps
 # 30 ps of setup, so that the aligner's paths into the line register keep
 # the late capture that they rely on. The latest leaf's mean is taken once,
 # before the first pass, so that the target does not move with the buffers.
+proc leaf_unit {cell} {
+  set current $cell
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set master [get_property $current ref_name]
+    if {[string match ICG* $master]} {
+      return $current
+    }
+    if {![string match BUF* $master]} break
+    set input [get_nets -of_objects [get_pins -of_objects $current -filter "direction == input"]]
+    set driver [get_pins -quiet -of_objects $input -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set current [get_cells -of_objects $driver]
+  }
+  return $cell
+}
+
 proc column_leaves {} {
   set leaves [dict create]
   foreach pin [all_registers -clock core_clk -clock_pins] {
@@ -242,7 +360,7 @@ proc column_leaves {} {
         set slack [expr {min($slack, $value)}]
       }
     }
-    set name [get_full_name [get_cells -of_objects $driver]]
+    set name [get_full_name [leaf_unit [get_cells -of_objects $driver]]]
     dict lappend leaves $name [list [get_property $pin arrival_max_rise] $slack]
   }
   set summary [dict create]

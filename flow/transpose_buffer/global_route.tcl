@@ -54,9 +54,10 @@ report_corner_figures 5_1_grt_before_repair $report_dir
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 # Slew and load are repaired with a margin: the routed top of run 52 kept
-# 12 pins up to 331.7 ps against the 320 ps limit after its ECO, on nets
-# that met the limit on the global route's estimate.
-repair_design -slew_margin 10 -cap_margin 10
+# 12 pins up to 331.7 ps against the 320 ps limit after its ECO, and run 54
+# with a 10% margin 166 pins up to 436.2 ps, on nets that met the limit on
+# the global route's estimate.
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_iterations 30 {*}$route_options \

@@ -67,6 +67,10 @@ if {$band_rows == 0} {
 } else {
   puts "repair: [llength $write_nets] register-file ports buffered in $band_rows rows above the partitions"
 }
+# The aligner's select nets drove up to 65 gates over 40 um, and routed
+# they read up to 436 ps of slew at SS where the global route had them
+# under 288 ps (run 54). A fanout limit for the repair alone splits them.
+set_max_fanout 24 [current_design]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
