@@ -9,6 +9,47 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
+# Port buffer band
+# Rows over each partition's width, between its north edge and the core's,
+# take the buffers of its register-file writes. The lowest rail keeps one
+# row clear of the partition's edge, because a rail on that edge leaves
+# pdngen an M2 channel that it cannot fill (PDN-0179).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set first_orient [[lindex [$block getRows] 0] getOrient]
+set band_rows 0
+set band_bottom [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "transpose_partition"} continue
+  set box [$inst getBBox]
+  set x0 [expr {[$core xMin] + $site_width * int(ceil(([$box xMin] - [$core xMin]) / double($site_width)))}]
+  set x1 [expr {[$core xMin] + $site_width * int(floor(([$box xMax] - [$core xMin]) / double($site_width)))}]
+  set index [expr {int(ceil(([$box yMax] - [$core yMin]) / double($row_height))) + 1}]
+  for {set y [expr {[$core yMin] + $index * $row_height}]} {$y + $row_height <= [$core yMax]} {incr y $row_height} {
+    set orient [expr {$index % 2 == 0 ? $first_orient : ($first_orient eq "R0" ? "MX" : "R0")}]
+    odb::dbRow_create $block BAND_[$inst getName]_$index $site $x0 $y $orient HORIZONTAL \
+      [expr {($x1 - $x0) / $site_width}] $site_width
+    set band_bottom [expr {min($band_bottom, $y)}]
+    incr index
+    incr band_rows
+  }
+}
+if {$band_rows == 0} {
+  error "pdn: no room for port buffer rows above the partitions"
+}
+
+# One M6 strap pair over the band joins its M5 straps to the M7 straps,
+# since the core's M6 pitch puts none there. The offset is the centre of the
+# pair's first strap, 0.1 um above the band's lowest rail: pdngen takes no
+# pair that ends less than 0.7 um under the core's top edge (PDN-0185).
+set band_m6 [expr {($band_bottom - [$core yMin]) / double($dbu) + 0.1}]
+puts [format "pdn: %d port buffer rows from y = %.3f um, band M6 pair from %.3f um" \
+  $band_rows [expr {$band_bottom / double($dbu)}] [expr {[$core yMin] / double($dbu) + $band_m6 - 0.144}]]
+
 # M7 straps
 # Their pitch is a whole fraction of the partition pitch, so that every
 # partition finds them at the same place: a VSS strap centre 3.224 um and a
@@ -37,6 +78,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 20.0 -offset $band_m6 -number_of_straps 1
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0

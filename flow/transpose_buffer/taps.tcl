@@ -6,13 +6,16 @@ read_db $::env(BUILD_DIR)/2_5_pdn.odb
 read_kit_libs SS [list $::env(PARTITION_DIR)/transpose_partition_SS.lib]
 
 # The kit's taps must stand within 25 um of every cell along its row. The
-# rows were cut with the same halo at the macro stage.
+# rows were cut 1 um around every macro at the macro stage. Here the halo
+# above and below a macro is one row, because tapcell cuts the rows again
+# and a 1 um halo would drop the port buffer rows, which start 0.276 um
+# over the partitions.
 tapcell \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
   -distance 25 \
   -halo_width_x 1.0 \
-  -halo_width_y 1.0 \
+  -halo_width_y 0.27 \
   -row_min_width 14.0
 
 # one tie cell for each constant input, placed beside its load
