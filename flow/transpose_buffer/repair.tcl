@@ -80,6 +80,42 @@ estimate_parasitics -placement
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -verbose
 detailed_placement
 check_placement -verbose
+
+# Port buffer check
+# Each register-file write must leave through a buffer in the band over its
+# own partition, close to its pin in x, and the flow stops otherwise. The
+# legalizer can push a buffer along a full row far from its net.
+if {$band_rows > 0} {
+  set port_buffer_reach 5.0
+  set misplaced {}
+  set farthest 0.0
+  foreach bterm [$block getBTerms] {
+    if {![string match vrf_wr_* [$bterm getName]]} continue
+    set driver [[$bterm getNet] getFirstOutput]
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend misplaced "[$bterm getName] (no buffer)"
+      continue
+    }
+    set cell [[$driver getInst] getBBox]
+    set offset [expr {abs(([$cell xMin] + [$cell xMax]) / 2.0 / $dbu - $pin_x)}]
+    set farthest [expr {max($farthest, $offset)}]
+    set inside 0
+    foreach span $partition_spans {
+      if {[$cell xMin] >= [lindex $span 0] && [$cell xMax] <= [lindex $span 1]} {
+        set inside 1
+      }
+    }
+    if {[$cell yMin] < $partition_top || !$inside || $offset > $port_buffer_reach} {
+      lappend misplaced [format "%s (%.2f um off)" [$bterm getName] $offset]
+    }
+  }
+  puts [format "figures 3_place: register-file port buffers farthest %.2f um from their pins in x" $farthest]
+  if {[llength $misplaced] > 0} {
+    error "[llength $misplaced] register-file ports without a buffer in the band near their pin, first [lrange $misplaced 0 4]"
+  }
+}
 global_connect
 check_supplies
 check_constraints
