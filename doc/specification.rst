@@ -1105,7 +1105,12 @@ The partition's width is its area at 46% over the core height, plus the
 two 1.08 um core margins, rounded up to a 0.432 um grid. That gives
 4,320.1 um2 / 0.46 / 105.36 um + 2.16 um = 91.30 um, so 91.584 um. The top's
 die height is the 6.144 um south strip, the partition's 107.52 um and a 2 um
-north margin, rounded up to whole rows of 0.27 um. Its column is
+north margin, rounded up to whole rows of 0.27 um. The margin also holds
+the buffers of the register-file writes. Four rows fit between a
+partition's north edge and the core's, the lowest with its rail 6 nm above
+the partition. That rail stops the grid stage (PDN-0179), so the lowest row
+stays empty, and the upper three take the partition's 299 BUFx4 buffers at
+42% of their area (run 55). The top's column is
 4,299.6 um2 / 0.52 / 113.67 um = 72.74 um wide, 72.79 um on the site grid.
 The partitions follow at a pitch of 95.04 um (91.584 um and a 3 um channel
 on the top's 0.576 um grid, 18 M7 strap pitches of 5.28 um) from
