@@ -187,8 +187,10 @@ Not run or not checked
 - Detailed route, and with it the sign-off items that read a routed layout.
 - 81 of the 1,196 partition pins have one of the band's M5 straps over
   their track, 0.23 um (VSS) or 0.52 um (VDD) above the partition's edge, so
-  their wires must turn onto M4 below the strap. The global route does not
-  see this, and only a detailed route can show whether the pins are reached
-  without markers.
+  their wires must turn onto M4 below the strap. The pin access analysis of
+  the global route stage found an access point on every macro pin
+  (``#macroNoAp = 0``, 6,201 of 6,201 planar, as in the base), but it routes
+  no turn, and only a detailed route can show whether these pins are
+  reached without markers.
 - Static IR drop with the band. The top's feed points stay as they are,
   because the die did not change.
