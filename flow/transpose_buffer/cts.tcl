@@ -65,8 +65,11 @@ set column_roots [$clock_net getITerms]
 # behind one gate in run 54 drove six AHB registers 33 to 113 um apart from
 # one buffer, 70 ps at TT at the far pin against the 60 ps limit. The sinks
 # of a leaf reaching more than 40 um from its driver are cut in halves
-# across their longer side until each group spans at most 30 um, and each
-# group gets a buffer at its centre on the leaf net.
+# across their longer side until each group spans at most 30 um. The group
+# nearest the driver stays on it, and every other group gets a copy of the
+# driver at its centre on the driver's input net, so that no sink gets a
+# stage more. A trial that hung a buffer for each group on the leaf net put
+# those sinks 25 ps after the column's latest leaf.
 proc leaf_groups {sinks span} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
@@ -115,7 +118,7 @@ proc split_spread_leaves {ports reach span} {
   }
 
   set split 0
-  set buffers 0
+  set copies 0
   foreach leaf $leaves {
     lassign $leaf net sinks
     set driver ""
@@ -124,7 +127,7 @@ proc split_spread_leaves {ports reach span} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq ""} continue
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
     lassign [$driver getLocation] dx dy
     set dx [expr {$dx / double($dbu)}]
     set dy [expr {$dy / double($dbu)}]
@@ -135,25 +138,38 @@ proc split_spread_leaves {ports reach span} {
     if {$farthest <= $reach} continue
     set groups [leaf_groups $sinks $span]
     if {[llength $groups] < 2} continue
-    incr split
-    set index 0
+
+    set centres {}
+    set nearest 0
+    set nearest_distance 1e30
     foreach group $groups {
       set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
-      set name "clkbuf_spread_[string map {. _} [$net getName]]_$index"
-      set group_net [add_clock_buffer $name BUFx8_ASAP7_75t_L $x $y $net]
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance < $nearest_distance} {
+        set nearest [llength $centres]
+        set nearest_distance $distance
+      }
+      lappend centres [list $x $y]
+    }
+    set input_net [[$driver findITerm A] getNet]
+    set master [[$driver getMaster] getName]
+    foreach group $groups centre $centres index [lsearch -all [lrepeat [llength $groups] x] x] {
+      if {$index == $nearest} continue
+      lassign $centre x y
+      set group_net [add_clock_buffer "[$driver getName]_spread$index" $master $x $y $input_net]
       foreach sink $group {
         set iterm [lindex $sink 0]
         $iterm disconnect
         $iterm connect $group_net
       }
-      incr index
-      incr buffers
+      incr copies
     }
+    incr split
     puts [format "cts: leaf %s reached %.1f um from its driver, %d sinks in %d groups" \
       [$net getName] $farthest [llength $sinks] [llength $groups]]
   }
-  puts "figures cts: $split spread leaves split with $buffers buffers"
+  puts "figures cts: $split spread leaves split with $copies copies of their drivers"
 }
 split_spread_leaves {core_clk fabric_clk} 40.0 30.0
 
