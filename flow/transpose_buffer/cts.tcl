@@ -418,6 +418,17 @@ for {set pass 1} {$pass <= 5} {incr pass} {
     $pass $delayed [dict size $leaves] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $leaf_target]
   if {$delayed == 0} break
 }
+set held {}
+dict for {name leaf} $leaves {
+  lassign $leaf mean slack
+  if {$leaf_target - $mean >= 15.0 && $slack < 30.0} {
+    lappend held [list $name $mean $slack]
+  }
+}
+foreach entry [lrange [lsort -real -index 1 $held] 0 9] {
+  puts [format "cts: leaf %s held at %.1f ps by %.1f ps of setup" {*}$entry]
+}
+puts "figures cts: [llength $held] leaves held early by setup"
 
 # Column arrival against the partitions
 # The partitions' sinks spread about evenly around the pin arrival plus
