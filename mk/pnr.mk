@@ -88,7 +88,13 @@ check-floorplan: $(partition_dir)/3_place.odb
 			{ echo "check_floorplan missed the fault $$fault"; exit 1; }; \
 	done
 	python3 scripts/check_floorplan.py transpose_partition $(partition_dir)
-	if [ -f $(top_dir)/3_place.odb ]; then python3 scripts/check_floorplan.py transpose_buffer $(top_dir); \
+	if [ -f $(top_dir)/3_place.odb ]; then \
+		if python3 scripts/check_floorplan.py transpose_buffer $(top_dir) --fault cell_on_partition \
+			> $(top_dir)/check_floorplan_cell_on_partition.txt 2>&1; then \
+			echo "check_floorplan passed with the fault cell_on_partition"; exit 1; fi; \
+		grep -q "^FAIL halos" $(top_dir)/check_floorplan_cell_on_partition.txt || \
+			{ echo "check_floorplan missed the fault cell_on_partition"; exit 1; }; \
+		python3 scripts/check_floorplan.py transpose_buffer $(top_dir); \
 		else echo "check_floorplan: the top is not placed, so only the partition was checked"; fi
 
 # layout pictures of both placed levels and the partition's congestion map

@@ -37,6 +37,9 @@ CORRIDOR_TOLERANCE = 1.0
 HALO = 2.0
 HALO_X = {PARTITION: 2.0, TOP: 1.0}
 HALO_Y = {PARTITION: 2.0, TOP: 1.0}
+# The register-file port buffers stand in rows from one row above each
+# partition's north edge.
+PARTITION_NORTH_HALO = 0.27
 MIN_ROW_GAP = 15.0
 CHANNEL = 3.0
 NORTH_MARGIN = 2.0
@@ -211,13 +214,15 @@ def check_macro_gaps_and_halos(layout, macros, halo_x, halo_y):
         if master.isBlock() or not inst.isPlaced():
             continue
         cell = layout.box(inst.getBBox())
-        for box in boxes:
-            halo = [box[0] - halo_x + 1e-3, box[1] - halo_y + 1e-3, box[2] + halo_x - 1e-3, box[3] + halo_y - 1e-3]
+        for macro, box in zip(macros, boxes):
+            north = PARTITION_NORTH_HALO if macro.getMaster().getName() == "transpose_partition" else halo_y
+            halo = [box[0] - halo_x + 1e-3, box[1] - halo_y + 1e-3, box[2] + halo_x - 1e-3, box[3] + north - 1e-3]
             if overlaps(cell, halo):
                 problems.append(inst.getName())
                 break
     check("halos", not problems, f"{len(problems)} cells inside a macro halo, first {problems[:5]}" if problems
-          else f"no cell within {halo_x} um beside or {halo_y} um above or below a macro")
+          else f"no cell within {halo_x} um beside or {halo_y} um above or below a macro, "
+          f"{PARTITION_NORTH_HALO} um above a partition")
 
 
 def check_taps(layout):
@@ -639,6 +644,14 @@ def apply_fault(level, layout, fault):
         middle = (die.xMin() + die.xMax()) // 2
         odb.dbBox.create(bpin, layer, middle, die.yMax() - 200, middle + layer.getWidth(), die.yMax())
         bpin.setPlacementStatus("PLACED")
+    elif fault == "cell_on_partition":
+        partition = sorted((m for m in macros if m.getMaster().getName() == "transpose_partition"),
+                           key=lambda m: m.getName())[0]
+        box = partition.getBBox()
+        cell = [i for i in block.getInsts() if not i.getMaster().isBlock() and i.isPlaced()
+                and i.getMaster().getName().startswith("BUF")][0]
+        cell.setPlacementStatus("PLACED")
+        cell.setLocation((box.xMin() + box.xMax()) // 2, box.yMax())
     elif fault == "broken_chain":
         flop = [i for i in block.getInsts() if i.getMaster().getName().startswith("SDFH")][10]
         flop.findITerm("SI").disconnect()
