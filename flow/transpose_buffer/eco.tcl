@@ -175,6 +175,19 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   if {![llength $ends]} break
   set path_lists [lmap path_end $ends {path_cells $path_end}]
   set picked [dict create]
+
+  # A clock gate whose enable check fails takes its LVT twin, which needs
+  # about 17 ps less setup at SS than the RVT gate. The line register's
+  # enable into the gate _31239_ missed by 32.1 ps in run 55, on a path of
+  # SLVT cells.
+  foreach path_end $ends {
+    set cell [get_cells -quiet -of_objects [get_property $path_end endpoint]]
+    if {$cell eq "" || ![string match ICG* [get_property $cell ref_name]]} continue
+    set twin [vt_twin [get_property $cell ref_name] L]
+    if {$twin ne "" && [flavour [get_property $cell ref_name]] eq "R"} {
+      dict set picked [get_full_name $cell] [list $cell $twin]
+    }
+  }
   foreach cells $path_lists {
     foreach cell $cells {
       set name [get_full_name $cell]
