@@ -162,9 +162,10 @@ eco_figures 5_eco_before
 set slvt_cap 24.5
 
 # Setup: SLVT twins along the failing paths at SS
-# A twin has the same footprint and pins, so no wire moves. Registers and
-# clock gates stay, since the cell list has no SLVT ones, and so does the
-# clock tree. A cell whose output holds less than 10 ps of hold is left
+# A twin has the same footprint and pins, so no wire moves. The cell list
+# has no SLVT registers, so an RVT register on a failing path takes its LVT
+# twin, which is faster from clock to output and needs less setup. The
+# clock tree stays. A cell whose output holds less than 10 ps of hold is left
 # alone, because SLVT is also faster at FF. Each pass picks its cells on
 # the timing as it stands and swaps them together, since path objects go
 # stale once a cell is replaced or another search runs.
@@ -193,8 +194,13 @@ for {set pass 1} {$pass <= 6} {incr pass} {
       set name [get_full_name $cell]
       if {[dict exists $picked $name]} continue
       set master [get_property $cell ref_name]
-      set twin [vt_twin $master SL]
-      if {$twin eq "" || [regexp {^(SDF|DFF|ICG)} $master] || [is_clock_cell $cell]} continue
+      if {[string match ICG* $master] || [is_clock_cell $cell]} continue
+      if {[regexp {^(SDF|DFF)} $master]} {
+        set twin [expr {[flavour $master] eq "R" ? [vt_twin $master L] : ""}]
+      } else {
+        set twin [vt_twin $master SL]
+      }
+      if {$twin eq ""} continue
       if {[worst_output_slack $cell min] < 10.0} continue
       dict set picked $name [list $cell $twin]
     }
