@@ -216,13 +216,18 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   if {$swaps == 0} break
 }
 
-# Hold: slower twins along the failing paths at FF
+# Hold: slower twins along the failing paths at FF and SS
 # On each path the cell nearest the launching register that keeps 40 ps of
 # setup at its output steps down one threshold (SLVT to LVT, LVT to RVT).
+# SS is searched too, since after the setup swaps four scan shift paths of
+# run 55 missed hold there by up to 2.2 ps while FF passed.
 set hold_target 4.0
 for {set pass 1} {$pass <= 4} {incr pass} {
-  set ends [find_timing_paths -path_delay min -scenes FF -group_path_count 500 \
-    -endpoint_path_count 1 -slack_max $hold_target]
+  set ends {}
+  foreach scene {FF SS} {
+    lappend ends {*}[find_timing_paths -path_delay min -scenes $scene -group_path_count 500 \
+      -endpoint_path_count 1 -slack_max $hold_target]
+  }
   if {![llength $ends]} break
   set path_lists [lmap path_end $ends {path_cells $path_end}]
   set picked [dict create]
@@ -276,17 +281,19 @@ eco_figures 5_eco_swaps
 puts "eco: [llength [lsort -unique $changed]] cells swapped"
 
 # Cells for what the swaps leave
-# An endpoint still under 0 ps of hold at FF gets a delay cell at its pin,
+# An endpoint still under 0 ps of hold at FF or SS gets a delay cell at its pin,
 # and the driver of a net still over its slew limit at SS goes one drive
 # strength up. Both change the placement, so they are legalized with every
 # other cell locked, and only their nets are routed again.
 global_route -start_incremental
 set hold_pins {}
-foreach path_end [find_timing_paths -path_delay min -scenes FF -group_path_count 200 \
-  -endpoint_path_count 1 -slack_max 0] {
-  set pin [get_property $path_end endpoint]
-  if {![get_property $pin is_port]} {
-    lappend hold_pins [get_full_name $pin]
+foreach scene {FF SS} {
+  foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 200 \
+    -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path_end endpoint]
+    if {![get_property $pin is_port] && [lsearch -exact $hold_pins [get_full_name $pin]] < 0} {
+      lappend hold_pins [get_full_name $pin]
+    }
   }
 }
 set before [dict create]
