@@ -223,13 +223,17 @@ for {set pass 1} {$pass <= 6} {incr pass} {
 # run 55 missed hold there by up to 2.2 ps while FF passed.
 set hold_target 4.0
 for {set pass 1} {$pass <= 4} {incr pass} {
-  set ends {}
+  set ends 0
+  set path_lists {}
   foreach scene {FF SS} {
-    lappend ends {*}[find_timing_paths -path_delay min -scenes $scene -group_path_count 500 \
+    set found [find_timing_paths -path_delay min -scenes $scene -group_path_count 500 \
       -endpoint_path_count 1 -slack_max $hold_target]
+    incr ends [llength $found]
+    foreach path_end $found {
+      lappend path_lists [path_cells $path_end]
+    }
   }
-  if {![llength $ends]} break
-  set path_lists [lmap path_end $ends {path_cells $path_end}]
+  if {$ends == 0} break
   set picked [dict create]
   foreach cells $path_lists {
     foreach cell $cells {
@@ -246,7 +250,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     swap_cell {*}$entry
   }
   read_corner_parasitics $spef
-  puts "eco: hold pass $pass, [llength $ends] endpoints under $hold_target ps, [dict size $picked] slower twins"
+  puts "eco: hold pass $pass, $ends endpoints under $hold_target ps, [dict size $picked] slower twins"
   if {[dict size $picked] == 0} break
 }
 
