@@ -1110,7 +1110,7 @@ the buffers of the register-file writes. Four rows fit between a
 partition's north edge and the core's, the lowest with its rail 6 nm above
 the partition. That rail stops the grid stage (PDN-0179), so the lowest row
 stays empty, and the upper three take the partition's 299 BUFx4 buffers at
-42% of their area (run 55). The top's column is
+42% of their area (run 57). The top's column is
 4,299.6 um2 / 0.52 / 113.67 um = 72.74 um wide, 72.79 um on the site grid.
 The partitions follow at a pitch of 95.04 um (91.584 um and a 3 um channel
 on the top's 0.576 um grid, 18 M7 strap pitches of 5.28 um) from
@@ -1444,7 +1444,7 @@ M8 and M9 straps for power alone. The chip's bumps land on M9.
      - rails of the rows
      - rails of the rows
    * - M5 (vertical)
-     - 0.12 um pairs every 5.17 um, and every 1.35 um over the banks
+     - 0.12 um pairs every 5.28 um, and every 2.7 um over the banks
      - 0.12 um pairs every 5.4 um, and every 1.35 um over the reorder slices
    * - M6 (horizontal)
      - 0.288 um pairs every 5.4 um, the partition's supply pins

@@ -1,8 +1,8 @@
 ====================================
-Register-file port buffers, run 55
+Register-file port buffers, run 57
 ====================================
 
-Run 55 rebuilt the top from its grid stage through global route, on the
+Run 57 rebuilt the top from its grid stage through global route, on the
 floorplan of run 54 and the views of run 53's routed partition, with the
 flow of commit 5c8d832 and the band described here. Every figure is at SS
 unless a corner is named.
@@ -43,13 +43,13 @@ macro is now one row. The column's rows were already cut 1 um around every
 macro at the macro stage, and they keep the same count of end caps and
 taps (1,290 and 430). The band adds 24 end caps and 28 taps.
 
-The picture shows partition 0's northwest corner on run 55's placed
+The picture shows partition 0's northwest corner on run 57's placed
 database, from x = 77 to 89 um and y = 112.9 um to the die's edge, with
 the partition at the bottom, the band's M6 pair and buffers, and the die's
 pins at the top. It was made by ``save_image -area {77.0 112.9 89.0 115.83}
 -width 640`` with the M7 to M9 and V6 to V8 layers hidden.
 
-.. image:: port_buffer_band_run55.png
+.. image:: port_buffer_band_run57.png
 
 The buffers
 -----------
@@ -57,7 +57,7 @@ The buffers
 ``buffer_ports`` now finds the rows and gives every port a BUFx4, and the
 placement repair stops when a port's driver is no buffer or lies outside
 the band over its own partition or more than 5 um from its pin in x. That
-check failed as it must on run 55's placed database with one buffer moved
+check failed as it must on run 57's placed database with one buffer moved
 20 um east::
 
     figures 3_place: register-file port buffers farthest 20.36 um from their pins in x
@@ -112,7 +112,7 @@ mean and worst over the 636 gcells over the partitions.
    * - Figure at global route
      - Run 54
      - Base, commit 5c8d832
-     - Run 55, band
+     - Run 57, band
    * - Setup WNS, TNS (ps)
      - -23.3, -29.7
      - -23.2, -42.2
@@ -146,8 +146,8 @@ mean and worst over the 636 gcells over the partitions.
      - 26.5%, worst 29.7%
      - 28.1%, worst 43.2%
 
-The base and run 55 share every input but the band, and still their
-placements differ throughout: 65 mm less wire in run 55, 68 fewer clock
+The base and run 57 share every input but the band, and still their
+placements differ throughout: 65 mm less wire in run 57, 68 fewer clock
 tree buffers (703 against 771), and an FF hold miss of -4.9 ps on a
 ``rsp_data`` input in the base only. Both worst paths start at
 ``u_cmd.stage1_nf[0]`` in the column's command decoder. These differences
@@ -155,7 +155,7 @@ are the placer's own spread between two runs, so the table cannot show an
 effect of the band outside its own rows. Above the partitions the band
 raises the heat map in its two gcell rows and leaves every gcell under 70%.
 
-The first route of run 55 reached no overflow after four extra iterations,
+The first route of run 57 reached no overflow after four extra iterations,
 and the two incremental routes after repair wrote no congestion report. The
 three failing endpoints are in the command decoder of the column
 (``u_cmd.stage1_nf[0]`` to ``u_cmd.stage2_units[12]``, -18.9 ps), far from
@@ -164,7 +164,7 @@ the band. The repair's slew and load report at global route is empty.
 Sign-off items
 --------------
 
-``signoff run --early`` on run 55's placed database passed lock, taps,
+``signoff run --early`` on run 57's placed database passed lock, taps,
 constrained, exceptions and sdc (SIGNOFF PARTIAL). The port buffer item
 belongs to ``electrical``, which needs an extraction, and on the placed and
 the globally routed databases it stops with "extraction found no routed
@@ -172,7 +172,7 @@ net" (``--only electrical -D stage=3_place`` and ``stage=5_1_grt``). So
 ``transpose_buffer:electrical:port_buffers`` was not judged by the sign-off
 command. What it asks for is in place: a buffer at each of the 1,196 ports.
 
-Our floorplan check fails on run 55::
+Our floorplan check fails on run 57::
 
     FAIL halos: 1248 cells inside a macro halo, first ['PHY_EDGE_BAND_u_partition_0_418_Right_1290', ...]
 

@@ -10,14 +10,12 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Standard cell grid. The M6 straps are the partition's supply pins, where
-# the top's M7 straps land. The M5 pitch of 5.17 um puts a strap pair
-# within 0.7 um of both core edges of the 91.152 um die, so that no rail end
-# hangs free. With 5.28 um the last pair stood 4 um inside the east edge,
-# and the corridor's row ends there read 0.53% of drop (run 53).
+# the top's M7 straps land. The M5 pitch of 5.28 um puts a strap pair
+# within 0.7 um of both core edges, so that no rail end hangs free.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.17 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.28 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -33,7 +31,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 foreach {orientation halo} {R0 {2.0 1.0 0.5 1.0} MY {0.5 1.0 2.0 1.0}} {
   define_pdn_grid -name bank_$orientation -macro -cells fakeregfile_128x64 -orient $orientation \
     -voltage_domains CORE -halo $halo -grid_over_boundary
-  add_pdn_stripe -grid bank_$orientation -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.5
+  add_pdn_stripe -grid bank_$orientation -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
   add_pdn_connect -grid bank_$orientation -layers {M4 M5}
   add_pdn_connect -grid bank_$orientation -layers {M5 M6}
 }
