@@ -10,8 +10,8 @@ north edge. Integration places the top and needs the partition's views only
 to time or verify the block flat.
 
 The block is not signed off yet. The outline above is that of the
-three-lane rebuild of commit 11aa2a7 (partition run 53, top run 54 in the
-*Runs* table).
+three-lane rebuild (partition run 53 of commit 11aa2a7, top run 59 of
+commit 16e62f9 in the *Runs* table).
 Figures that name run 12 or 16 come from the four-lane databases and have
 not yet been measured again on the rebuild. The views are built again from
 the final databases with the same commands, and ``make views`` writes a
@@ -454,14 +454,15 @@ Power
 =====
 
 The top routes to M7, and M8 and M9 carry power alone. Its grid has M7
-straps over the partitions at the partition pitch over nine (10.688 um),
-which drop onto the partitions' M6 straps, and M8 and M9 straps at 10.8 um.
-The supply pins of the top's abstract are its M9 straps (43 for each of
-``VDD`` and ``VSS``, 1.6 um wide), and the obstruction of M9 covers them as
-it covers the whole outline. The top's own grid reaches the partitions'
-M6 supply pins under the same kind of obstruction, and the sign-off grid
-check of run 16 passes, so the chip's grid can drop onto the M9 pins in the
-same way.
+straps over the partitions at the partition pitch over 18 (5.248 um),
+which drop onto the partitions' M6 straps, and M8 and M9 straps 2 um wide
+every 6 um. The supply pins of the top's abstract are its M9 straps, and
+the obstruction of M9 covers them as it covers the whole outline. The
+top's own grid reaches the partitions' M6 supply pins under the same kind
+of obstruction, and the sign-off grid check of run 59 passes, so the
+chip's grid can drop onto the M9 pins in the same way. Three rows above
+each partition hold the top's buffers of its ``vrf_wr_*`` ports, with an
+M6 strap pair of their own.
 
 The chip's bumps are assumed at one 16 um pad for each rail every 50 um,
 with the two rails in a checkerboard of two rows 50 um apart across the
@@ -478,21 +479,21 @@ pads. Chip integration must confirm that pitch or give its own.
      - Source
    * - Top, from the bumps to the partition pins
      - 1.5% (9.45 mV)
-     - 18.4% VDD, 12.8% VSS
-     - sign-off run, run 16
+     - 2.80% VDD, 1.73% VSS
+     - sign-off run, run 59
    * - Partition, from its pins to its cells
      - 0.5% (3.15 mV)
-     - 1.9% VDD, 2.0% VSS
-     - sign-off run, run 12
+     - 0.59% VDD, 0.55% VSS
+     - sign-off run, run 53
    * - Total
      - 2% (12.6 mV)
      -
      - specification
 
 The shares add, because the drop inside a partition starts from whatever
-the top delivers at its pins. The block draws 304.1 mW at SS on the
-testbench's workload, partitions included (sign-off run, run 16), of which
-a partition draws 54.6 mW with 38.5 mW in its banks (run 12). The macro
+the top delivers at its pins. The block draws 226.4 mW at SS on the
+testbench's workload, partitions included (sign-off run, run 59), of which
+a partition draws 39.7 mW with 24.5 mW in its banks (run 53). The macro
 power is taken from the macros' Liberty.
 
 Macro models
@@ -527,8 +528,8 @@ fresh derivation and sees it fail on ``tests/cases/forbidden_cells.txt``.
 ``scripts/check_cells.py`` then counts, in every netlist and database of
 every stage of both levels, the instances outside the list (none allowed)
 and the SLVT share of the logic cells (25% at most at each level). The
-routed share is 10.9% at the top (run 16) and 12.0% in a partition
-(run 12).
+routed share is 10.6% at the top (run 59) and 11.5% in a partition
+(run 53).
 
 Open items
 ==========
@@ -536,16 +537,14 @@ Open items
 The block is not signed off, and integration should expect these to
 change the views:
 
-- The top's detailed route stops after three passes with 15,493 markers in
-  the reorder slices' pin channels (run 16), so its GDS is not DRC or LVS
-  clean, and its setup misses by 124.7 ps at SS.
-- The partition misses setup at its ``line_out_*`` ports (-109.3 ps) and
-  inside (-48.3 ps), and hold by 1.6 ps at FF (run 12). The top misses hold
-  by 5.3 ps at FF.
-- The static IR drop is far over both shares (18.4% at the top, 2.0% in a
-  partition), so the grid, and with it the supply pins of both abstracts,
-  will change.
-- The core clock skew through the hierarchy is 154.1 ps against 100 ps.
+- Flat timing misses setup by 136.9 ps at SS on the reset from the top's
+  ``core_rst_q`` into partition 3, whose pin is reached through one BUFx4
+  driving 57.7 fF (run 59). The top's reset nets to the partitions will get
+  repeaters.
+- The static IR drop is over both shares (2.80% at the top, 0.59% in a
+  partition), and the top's share cannot be met with the assumed bumps.
+- 33 clock-tree pins are over the 90 ps transition at SS (run 59); every
+  register clock pin meets 60 ps at TT.
 - The timing models are optimistic against flat timing, as above. The
   check fails until that is solved or accepted for early use only.
 - The Liberty models give ``VDD`` and ``VSS`` as signal pins.

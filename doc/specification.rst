@@ -1120,7 +1120,7 @@ when they were run on an abstract of the placed three-lane partition of the
 frozen RTL and flow (commit 5e786db). The RTL of commit 1c7d5d6, which
 synthesis maps slightly differently (3,187.2 um2 of partition cells at the
 floorplan), gives a 91.152 um partition (9,800.7 um2) at a pitch of
-94.464 um and a 453.762 x 115.83 um top (3.92:1) in runs 53 and 54, inside
+94.464 um and a 453.762 x 115.83 um top (3.92:1) in runs 53 to 59, inside
 the goals below.
 
 These die areas, rounded up to whole square microns, are the outline goal of

@@ -194,3 +194,15 @@ Not run or not checked
   reached without markers.
 - Static IR drop with the band. The top's feed points stay as they are,
   because the die did not change.
+
+Later runs
+----------
+
+The floorplan check now keeps one row (0.27 um) of halo above a partition,
+and passes on the band. A fault that puts a buffer on partition 0's north
+edge makes it fail (``FAIL halos: 1 cells inside a macro halo``). The band
+was routed in runs 58 and 59 (record *Clock gates, the partition grid and
+the port buffers*): the detailed route of run 59 ended with no marker after
+8 passes, and the sign-off runs of both passed the port buffer item with
+every slew under its limit. The 81 pins under the band's M5 straps routed
+without markers.

@@ -507,6 +507,51 @@ Liberty view and is an estimate. Areas are cell area without taps and macros.
      - 0
      - 0 markers after 14 passes, 35 min
      - 24,160 cells at global route
+   * - 55
+     - top on run 53's views, tree by clock gate, spread leaves, fanout limit, scan stitch (c7f637b)
+     - final, sign-off run
+     - -32.1 after the ECO's swaps (-128.3 before)
+     - -100.0
+     - -2.2, FF +4.1
+     - 0
+     - 0 markers after 14 passes, 67 min on 4 threads
+     - 24,136 cells at global route
+   * - 56
+     - partition, core M5 every 5.17 um, bank M5 every 1.35 um, bank clock buffers at the banks (24cbe3d)
+     - detailed route, stopped
+     - +2.4 at global route
+     - 0.0
+     - +14.7, FF +8.1
+     - 0
+     - 3 markers from pass 37 to 44, stopped after 2 h 57 min
+     - 33,025 cells at global route
+   * - 57
+     - top, run 55's flow (5c8d832) with the port buffer band, on run 53's views
+     - global route
+     - -18.9
+     - -26.8
+     - +3.8, FF +0.5
+     - 0
+     - not routed
+     - 24,699 cells at global route
+   * - 58
+     - top, run 55's flow with the band, on run 53's views (54e9893)
+     - final, sign-off run
+     - +3.4 after the ECO's swaps (-80.6 before)
+     - 0.0
+     - -10.7, FF +2.3
+     - 0
+     - 0 markers after 9 passes, 58 min on 3 threads
+     - 24,710 cells at global route
+   * - 59
+     - top on run 53's views, run 58's flow with the ECO's LVT registers and gates and SS hold (16e62f9)
+     - final, views, sign-off run
+     - +2.0 after the ECO's swaps (-85.7 before)
+     - 0.0
+     - +4.0, FF +0.9
+     - 0
+     - 0 markers after 8 passes, 27 min
+     - 24,710 cells at global route
 
 Runs 06 and 07 are the placements of the landed RTL and flow, which
 ``make place-transpose_partition place-transpose_buffer`` repeats exactly at a
@@ -536,3 +581,5 @@ the gate-level ``fabric_reset`` miss of run 50's sign-off run is traced in
 *Gate-level fabric reset run and check arming*. Runs 53 and 54 rebuild both
 levels with the assertion arming fixed and the clock-tree changes of
 *Assertion arming and the clock trees, runs 53 and 54*.
+Runs 55 to 59 are in *Clock gates, the partition grid and the port
+buffers*, and run 57 also in *Register-file port buffers*.

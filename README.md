@@ -14,7 +14,7 @@ It is built on ASAP7 with the approved cell list at 1.1 GHz, as a top level
 (`transpose_buffer`, eight 64x64 reorder macros) with four copies of one
 hardened partition (`transpose_partition`, four 128x64 banks each).
 
-![Partition of run 53 after detailed route and fill](runs/partition_routed_run53.png)
+![Top of run 59 after detailed route and fill: the column of top-level logic and reorder macros at the west end, the four partitions along the north edge](runs/top_routed_run59.png)
 
 Each partition has three 64-bit lanes (`LANES` = 3 in the package), chosen
 by a trial synthesis of three and four lanes (*Lane trial* record, runs 20
@@ -25,24 +25,22 @@ aligned eight-field loads keep 128 cycles. This is a stated deviation from
 the requirements, which planned only the drain rate to fall
 (specification, section *Deviation from the planned rate*).
 
-The design is **not signed off**. Both levels were rebuilt from commit
-11aa2a7 (RTL of 1c7d5d6, runs 53 and 54, *Assertion arming and the clock
-trees*). The partition (run 53) ends its sign-off run in SIGNOFF OPEN with
-26 checks passed: setup (+3.7 ps), hold (+6.2 ps at FF), slew, port skew,
-the gate-level runs, routing, DRC, LVS, the rtl and equivalence checks,
-power and the outline pass, and two checks stay open in `signoff/pending`
-(the mutant bars and IR drop at 0.59% against 0.5%). The top (run 54) is
-routed with no marker, and its port skew and gate-level runs now pass, but
-it came out worse than the previous top (run 52) elsewhere: its sign-off run
-ends in SIGNOFF OPEN with setup at -37.5 ps on three paths into
-clock gates, a scan chain that ends on a synchroniser's first stage, five
-register clock pins over the 60 ps slew at TT, 166 slew pins, the IR drop
-(3.10% against 1.5%), the 1,196 unbuffered `vrf_wr_*` ports and the
-partition's open items, each a row of `signoff/pending` (its first pass,
-before the rows followed these misses, ended in SIGNOFF FAIL). Flat timing across
-both levels misses setup by 37.5 ps, the core clock's skew through the
-hierarchy is 130.0 ps against 100 ps, and 20 clock-tree pins are over 90 ps
-at SS (own `check-timing`).
+The design is **not signed off**. The partition is run 53 (commit
+11aa2a7, RTL of 1c7d5d6), and the top is run 59, built on run 53's views
+from commit 16e62f9 (record *Clock gates, the partition grid and the port
+buffers*). The top's sign-off run ends in SIGNOFF OPEN with 27 checks
+passed: setup (+2.0 ps), hold (+4.0 ps at SS, +0.9 ps at FF), slew (no pin
+over), a buffer at every port, the crossings, the clock (port skew 34.8 ps,
+clock pins at most 57.8 ps at TT), routing, DRC, LVS, the gate-level runs,
+the rtl and equivalence checks, the mutants and the outline. Two items stay
+open in `signoff/pending`: the IR drop (2.80% against 1.5%, out of reach
+with the specification's bump pattern) and the partition's own verdict.
+The partition's sign-off run, repeated on this commit's configuration, ends
+in SIGNOFF OPEN with 26 checks passed; open are the mutant bars and its IR
+drop (0.59% against 0.5%). Across both levels the core clock's skew is now
+86.2 ps against 100 ps, but flat timing misses setup by 136.9 ps on the
+partitions' reset input and 33 clock-tree pins are over 90 ps at SS (own
+`check-timing`), both traced in *Open items*.
 
 ## RTL freeze
 
@@ -68,10 +66,12 @@ freeze's areas (9,987 and 53,360 um2) as ceilings.
 ## Targets and results
 
 Results name the run that made them (runs/runs.rst). Run 53 is the
-partition's rebuild with its sign-off run and run 54 the top's, both from
-commit 11aa2a7 (RTL of 1c7d5d6). Run 52, the top before this rebuild, is
-named where it was better. The bench, mutant and coverage figures are from
-the sign-off runs, and `.ci/run` repeats them on every landing.
+partition's rebuild from commit 11aa2a7 (RTL of 1c7d5d6), whose sign-off
+run was repeated on the configuration of commit 16e62f9 (feed points at the
+top's M7 pitch, the same figures), and run 59 is the top built from commit
+16e62f9 on run 53's views. Older runs are named where they differ. The
+bench, mutant and coverage figures are from the sign-off runs, and
+`.ci/run` repeats them on every landing.
 
 | Target (specification) | Goal | Result | Source | State |
 |---|---|---|---|---|
@@ -84,17 +84,17 @@ the sign-off runs, and `.ci/run` repeats them on every landing.
 | Partition clock | insertion within 595 ps, port skew 45.5 ps | 304 ps mean at SS, skew 62.9 ps; port skew 32.1 ps (58.0 ps in run 50) | sign-off, run 53 | met |
 | Partition gate-level simulation | every run passes | 25 of 25 items | sign-off, run 53 | met |
 | Partition power, workload | reported | 39.7 mW at SS, 24.5 mW in the banks | sign-off, run 53 | figure |
-| Top setup, SS, extracted, every mode | no negative slack | -37.5 ps on 3 endpoints into clock gates (run 52: +5.1 ps) | sign-off, run 54 | open |
-| Top hold, SS and FF | no negative slack | +10.7 ps at SS, +3.6 ps at FF | sign-off, run 54 | met |
-| Top slew | Liberty's 320 ps | 166 pins at SS, worst 436.2 ps (run 52: 12, 331.7 ps) | sign-off, run 54 | open |
-| Top routing, DRC, LVS | no marker, no short | 0 markers after 14 passes, DRC and LVS pass | sign-off, run 54 | met |
-| Top IR drop | 1.5% per rail | 3.10% VDD, 1.77% VSS (run 52: 2.81%, 1.71%) | sign-off, run 54 | open |
-| Top port buffers | a buffer at every port | 1,196 partition-driven ports unbuffered; with rows above the partitions all buffered at 48.3 ps | sign-off, run 54; trial run 41 | open |
-| Top clock | insertion 595 ps, port skew 45.5 ps, clock-pin slew 60 ps at TT | port skew 37.5 ps (58.3 ps in run 52); 5 clock pins at 70.0 ps at TT | sign-off, run 54 | open (clock-pin slew) |
-| Top clock-domain crossings | every synchroniser as specified | the fabric scan chain ends on the core reset synchroniser's first stage | sign-off, run 54 | open |
-| Top gate-level simulation | every run passes | 25 of 25 items | sign-off, run 54 | met |
-| Top power, workload | reported | 228.0 mW at SS | sign-off, run 54 | figure |
-| Top RTL and equivalence | every register proved | pass | sign-off, run 54 | met |
+| Top setup, SS, extracted, every mode | no negative slack | +2.0 ps (run 54: -37.5 ps into a clock gate) | sign-off, run 59 | met |
+| Top hold, SS and FF | no negative slack | +4.0 ps at SS, +0.9 ps at FF | sign-off, run 59 | met |
+| Top slew | Liberty's 320 ps | 0 pins over (worst 304.4 ps at SS; run 54: 166 pins) | sign-off, run 59 | met |
+| Top routing, DRC, LVS | no marker, no short | 0 markers after 8 passes, DRC and LVS pass | sign-off, run 59 | met |
+| Top IR drop | 1.5% per rail | 2.80% VDD, 1.73% VSS (run 54: 3.10%, 1.77%) | sign-off, run 59 | open |
+| Top port buffers | a buffer at every port | every port, the 1,196 `vrf_wr_*` ports by a BUFx4 in three rows above each partition | sign-off, run 59 | met |
+| Top clock | insertion 595 ps, port skew 45.5 ps, clock-pin slew 60 ps at TT | port skew 34.8 ps; clock pins at most 57.8 ps at TT (run 54: 70.0 ps) | sign-off, run 59 | met |
+| Top clock-domain crossings | every synchroniser as specified | pass; no scan chain ends on a synchroniser's first stage | sign-off, run 59 | met |
+| Top gate-level simulation | every run passes | 24 of 24 items | sign-off, run 59 | met |
+| Top power, workload | reported | 226.4 mW at SS | sign-off, run 59 | figure |
+| Top RTL and equivalence | every register proved | pass | sign-off, run 59 | met |
 | Flat timing across the hierarchy | setup and hold at SS and FF, every mode | func SS setup -37.5 ps (the top's clock-gate paths); hold +1.0 ps at SS, +4.0 ps at FF; shift and capture pass | `check-timing`, runs 53 and 54 | open |
 | Clock through the hierarchy | insertion 595 ps, skew 100 ps over every sink | 391.7 to 521.7 ps over 16,808 sinks, skew 130.0 ps (run 52: 119.8 ps) | `check-timing`, runs 53 and 54 | open (skew) |
 | Clock-path transition | 90 ps (specification, section Clock tree) at every tree pin, every mode and corner | 20 pins over at SS and 4 at TT, worst 97.7 ps at a partition bank's clock buffer; the reorder macros' clock buffers pass (194.5 ps in run 52) | `check-timing`, runs 53 and 54 | open |
@@ -109,7 +109,7 @@ the sign-off runs, and `.ci/run` repeats them on every landing.
 | Mutants, top | 85% of all, 70% of control | 26 of 30, 17 of 20 | `make bench` | met |
 | Mutants, partition | 85% of all, 70% of control | 24 of 30, 13 of 20 | sign-off, run 53 | open |
 | Partition size | about 22,000 instances (plan) | 28,289 at synthesis, 33,230 final | run 53 | over plan, corrected in the specification |
-| Top's own size | about 14,000 instances (plan) | 18,471 at synthesis, 19,931 placed | run 54 | over plan |
+| Top's own size | about 14,000 instances (plan) | 18,471 at synthesis, 21,493 placed with the 1,196 port buffers | run 59 | over plan |
 | Block, placed | about 102,000 (plan) | 143,059 (4 x 30,782 + 19,931) | runs 53 and 54 | over plan, corrected to about 141,000 |
 | SRAM macros | 24 | 24 (8 at the top, 4 in each partition) | netlists | met |
 | Unapproved cells, every stage | none | none in any stage of either level | `check_cells.py`, sign-off | met |
@@ -118,7 +118,7 @@ the sign-off runs, and `.ci/run` repeats them on every landing.
 | Plain channels | at most 12 um | partition 0 um; top 5.06 um | `check-layout`, runs 53 and 54 | met |
 | Outline | about 4:1; die areas 9,848 and 52,810 um2 | partition 91.15 x 107.52 um (9,801 um2), top 453.76 x 115.83 um (52,559 um2, 3.92:1) | sign-off goals, runs 53 and 54 | met |
 | Hand-off views | views match their database, models within 5 ps of flat timing | LEF, netlist and SDC pass; models optimistic by up to 22.6 ps (partition, inputs' setup at SS) and 498.1 ps (top, inputs' setup, `core_rst_n`'s maximum delay); manifest of 24 views | `make views`, runs 53 and 54 | open |
-| Sign-off at both levels | SIGNOFF PASS | partition OPEN (run 53), top OPEN (run 54) | sign-off runs | open |
+| Sign-off at both levels | SIGNOFF PASS | partition OPEN (run 53), top OPEN (run 59) | sign-off runs | open |
 
 The sizes are over the plan because the partition's skew crossbar (byte
 slots that are bank words over 64 line bytes) and the top's 64-byte aligner
@@ -157,51 +157,41 @@ that power-up, and every gate-level item passes at both levels (runs 53 and
 
 ## Open items
 
-- Top setup (run 54): -37.5 ps at SS on three paths into clock-gate
-  enables and the aligner's rotation selects. Clock gate `_31239_` is
-  clocked at 240 ps while its enable's source, `line_piece[0]`, launches
-  at 503 ps behind another gate: the column's leaf balance delays the
-  registers below each gate and not the gate. Delaying a gated subtree at
-  its gate's clock input would move the gating check with its registers;
-  not built. Run 52 met setup (+5.1 ps) on the previous synthesis and
-  partition views.
-- Top scan chain and crossings (run 54): the fabric chain ends on the core
-  reset synchroniser's first stage, which then also drives `scan_out[20]`.
-  The scan stitch orders chains by place and must keep a synchroniser's
-  first stage off a chain's end; not fixed.
-- Top clock-pin slew at TT: five registers at 70.0 ps against 60 ps
-  (`u_ahb.core_last_trap_length[8]`, run 54), not traced.
-- Top slew: 166 pins at SS (worst 436.2 ps) in run 54 against 12 in run
-  52, on aligner nets whose routed wires came out longer than the global
-  route had them (2 pins over there); the route took 14 passes from 23,261
-  markers. The ECO stage takes no larger footprint on the routed top, so
-  these need repair before detailed route.
-- Run 54 changed the top's inputs (synthesis, partition views) and three
-  of its clock and repair steps at once, and a run that tells them apart
-  was not made.
-- Flat timing and the clock through the hierarchy (run 54 with run 53):
-  the top's setup miss above, skew 130.0 ps over 16,808 sinks (aligner
-  registers at 391.7 ps, response registers at 521.7 ps), and 20 clock-tree
-  pins over 90 ps at SS, the worst at partition 0's bank 3 clock buffer
-  (97.7 ps). The reorder macros' clock buffers, 194.5 ps in run 52, pass.
-- Top IR drop: 3.10% VDD at the driver of reorder slice 2's clock buffers
-  and 1.77% VSS (run 54; 2.81% and 1.71% in run 52), 45 um from the nearest
-  VDD bump, with M8 and M9 at the kit's maximum density, so 1.5% cannot be
-  reached with the specification's bump pattern. With the partition at
-  0.59% (run 53), the sum is over 2% at the partitions' pins.
-- Partition IR drop 0.59% VDD and 0.55% VSS against 0.5% (run 53). A denser
-  core M5 read 0.36% but overflowed the four-lane partition's global route
-  (run 42); it has not been tried on the three-lane partition, whose global
-  route has no overflow with today's grid.
-- Top port buffers: the 1,196 `vrf_wr_*` ports have no top buffer. Rows
-  above the partitions get no rails from the grid as it stands: with four
-  rows the grid stage stops with PDN-0179 (the lowest rail lies on the
-  partition's edge), and with three the core grid is built but the band's
-  M5 straps find no M6 to join (PSM-0069), in trials of the grid stage on
-  run 52's floorplan (record *Assertion arming and the clock trees*). Not built.
+- Flat timing (run 59 with run 53): func setup at SS misses by 136.9 ps on
+  the reset from the top's `core_rst_q` into partition 3's `rst_n`
+  register. The last top buffer before partition 3's reset pin is a
+  BUFx4 driving 57.7 fF, and the stage from there through the hold delay cell
+  behind partition 3's pin reads 533.7 ps. The top's sign-off, which times
+  the partitions through their timing model, passes this path, and run 54's
+  top, with another repair of that net, met it in flat timing. The fix is
+  a repeater for each partition's reset pin; not built. Hold passes at SS and
+  FF, and shift and capture pass.
+- Clock-path transition (own `check-timing`, 90 ps at every tree pin): 33
+  pins over at SS and 6 at TT in run 59, worst 125.2 ps. They are the
+  inputs of the spread leaves' driver copies, which now hang on their
+  parent's net far apart (101 to 108 ps), and the outputs of clock gates
+  of the smallest drive that feed long nets to their subtree's root
+  (`_31236_/GCLK` 124.9 ps), and the partitions' bank 3 clock buffer input
+  (97.7 ps, run 53). Every register clock pin meets the sign-off's 60 ps at
+  TT (57.8 ps). The fix is a driver for each far group and a larger gate
+  drive in the tree stage; run 56 moved the bank clock buffers but was
+  stopped.
+- Top IR drop: 2.80% VDD at reorder slice 4 and 1.73% VSS (run 59; 3.10%
+  and 1.77% in run 54), 45 um from the nearest VDD bump, with M8 and M9 at
+  the kit's maximum density, so 1.5% cannot be reached with the
+  specification's bump pattern. With the partition at 0.59% (run 53), the
+  sum is over 2% at the partitions' pins.
+- Partition IR drop 0.59% VDD and 0.55% VSS against 0.5% (run 53). The
+  places over the limit are the bank clock buffers of banks 1 and 2 on one
+  spot of rail, the banks themselves and the corridor's row ends at the
+  east edge. Run 56 changed all three (bank clock buffers at the banks'
+  pins, core M5 every 5.17 um, banks' M5 every 1.35 um) and met timing with
+  no overflow at global route, but its detailed route held three markers
+  near a new strap in the corridor from pass 37 to 44 and was stopped, so
+  the partition keeps run 53's grid.
 - Timing models of both levels are optimistic against flat timing of their
   own databases (no derates in `write_timing_model`, one table for an
-  output's setup and hold): up to 22.6 ps for the partition and 498.1 ps at the top's `core_rst_n` (runs 53 and 54).
+  output's setup and hold).
 - Mutants of the partition: 24 of 30 and 13 of 20; the bank-0 pending case
   that one control survivor needs was shown unreachable from the ports.
 
@@ -250,7 +240,7 @@ checks), `make pin-table` (the integration notes' pin tables), `make
 pictures`, and `make signoff`. A stage runs again only when the content of
 one of its inputs changes. The partition's detailed route took 2 h 9 min
 on eight threads (run 53, 33 passes; 57 minutes in run 50), and the top's
-35 minutes on eight (run 54, 14 passes).
+27 minutes on eight (run 59, 8 passes).
 `make views RUN=name` records the run's name in the views' manifest.
 
 ## Layout of the repository
@@ -276,11 +266,12 @@ No release has been made. Release 1.0 is the commit whose `make signoff`
 from a clean checkout passes at both levels, with `signoff run --release`
 at both levels, and neither has happened. The partition's sign-off run ends
 in SIGNOFF OPEN (run 53; open: mutants, ir) and the top's in SIGNOFF
-OPEN (run 54), and the own checks fail on flat timing, the clock
-and the timing models. No `make signoff` from a clean checkout has been run
-as a release run; runs 53 and 54 ran its stages and checks one by one from
-one checkout. Every item in *Open items* and every row of `signoff/pending`
-holds the release bars. Of them, the top's IR drop (3.10% against 1.5% with
+OPEN (run 59; open: ir, levels), and the own checks fail on flat timing,
+the clock-path transition and the timing models. No `make signoff` from a
+clean checkout has been run as a release run; runs 53 and 59 ran its
+stages and checks one by one from one checkout. Every item in *Open items*
+and every row of `signoff/pending` holds the release bars. Of them, the
+top's IR drop (2.80% against 1.5% with
 the specification's bump pattern) needs a decision outside the block: a
 bump nearer the column, or a different split of the 2% between the levels.
 The partition's mutant bars have been missed by three attempts (new tests in
