@@ -184,6 +184,11 @@ port).
      - 134.5
      - 310.9 and 81.5
 
+On the views of runs 53 and 59 the abstracts, the netlists and the SDCs
+pass again, and the models are optimistic by up to 22.6 ps in the
+partition (inputs' setup at SS) and 472.8 ps at the top (``core_rst_n``'s
+setup at SS), 342.4 ps on the top's output hold.
+
 There are three causes, traced in the run record *Hand-off views of the
 current databases*:
 

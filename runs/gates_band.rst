@@ -229,3 +229,40 @@ The partition's sign-off run was repeated on run 53's database with the
 feed points at the 5.248 um pitch: SIGNOFF OPEN with 26 checks passed,
 0.58984% VDD at the bank 2 clock buffer and 0.54714% VSS at bank 0 (0.5911%
 and 0.54714% with the old points), open with the mutants.
+
+Own checks of run 59 with run 53
+--------------------------------
+
+``check-timing`` fails. The core clock's skew over the 16,808 sinks of
+both levels is 86.2 ps (426.1 to 512.3 ps, against 130.0 ps in run 54),
+inside the 100 ps, and hold passes in every mode at SS and FF. Flat func
+setup at SS misses by 136.9 ps on one path the top's sign-off does not
+see, since it times the partitions through their model: the reset from the
+top's ``core_rst_q`` into partition 3's ``rst_n`` register::
+
+    833.6 v place5034/Y (BUFx4_ASAP7_75t_L)       57.7 fF
+   1367.3 v u_partition_3/hold7283/Y (HB4xp67_ASAP7_75t_R)   +533.7
+   1430.5 v u_partition_3/rst_n$_DFF_P_/D         required 1293.6
+
+Run 54's top met it with another repair of that net. Clock-path transition
+is over 90 ps on 33 tree pins at SS and 6 at TT: the worst two (124.9 and
+125.2 ps) are the output net of ``_31236_``, a clock gate of the smallest
+drive, and the input of the root buffer it feeds; the inputs of the spread
+leaves' driver copies read 101 to 108 ps, since the copies hang far apart
+on their parent's net; and the partitions' bank 3 clock buffer input reads
+97.7 ps as in run 54. The copies keep every sink's stage count, and so
+moved the slow edge from the register pins (57.8 ps at TT now) up to the
+copies' inputs.
+
+``check-sim`` passes (21 chains shift at the top, four in the partition,
+no unknown control output after reset at either level), and so does
+``check-layout`` (52.0% at the top's floorplan, widest plain channel
+5.06 um, 3.92:1, SLVT 10.6% in the top's final database). ``make views
+RUN=53-59`` rebuilt every hand-off view: LEF against GDS, the netlists and
+every SDC pass, and the models stay optimistic (22.6 ps in the partition,
+472.8 ps at the top on ``core_rst_n``), so ``check-views`` fails as before.
+
+What was not run: the partition's grid and bank clock buffers of run 56
+were not routed to the end, so their IR drop and the bank buffer's input
+slew were not measured; no top was built on a new partition; and no
+``make signoff`` from a clean checkout was run.

@@ -35,7 +35,7 @@ clock pins at most 57.8 ps at TT), routing, DRC, LVS, the gate-level runs,
 the rtl and equivalence checks, the mutants and the outline. Two items stay
 open in `signoff/pending`: the IR drop (2.80% against 1.5%, out of reach
 with the specification's bump pattern) and the partition's own verdict.
-The partition's sign-off run, repeated on this commit's configuration, ends
+The partition's sign-off run, repeated on the configuration of 16e62f9, ends
 in SIGNOFF OPEN with 26 checks passed; open are the mutant bars and its IR
 drop (0.59% against 0.5%). Across both levels the core clock's skew is now
 86.2 ps against 100 ps, but flat timing misses setup by 136.9 ps on the
@@ -95,29 +95,29 @@ bench, mutant and coverage figures are from the sign-off runs, and
 | Top gate-level simulation | every run passes | 24 of 24 items | sign-off, run 59 | met |
 | Top power, workload | reported | 226.4 mW at SS | sign-off, run 59 | figure |
 | Top RTL and equivalence | every register proved | pass | sign-off, run 59 | met |
-| Flat timing across the hierarchy | setup and hold at SS and FF, every mode | func SS setup -37.5 ps (the top's clock-gate paths); hold +1.0 ps at SS, +4.0 ps at FF; shift and capture pass | `check-timing`, runs 53 and 54 | open |
-| Clock through the hierarchy | insertion 595 ps, skew 100 ps over every sink | 391.7 to 521.7 ps over 16,808 sinks, skew 130.0 ps (run 52: 119.8 ps) | `check-timing`, runs 53 and 54 | open (skew) |
-| Clock-path transition | 90 ps (specification, section Clock tree) at every tree pin, every mode and corner | 20 pins over at SS and 4 at TT, worst 97.7 ps at a partition bank's clock buffer; the reorder macros' clock buffers pass (194.5 ps in run 52) | `check-timing`, runs 53 and 54 | open |
+| Flat timing across the hierarchy | setup and hold at SS and FF, every mode | func SS setup -136.9 ps on partition 3's reset input; hold +4.0 ps at SS, +0.9 ps at FF; shift and capture pass | `check-timing`, runs 53 and 59 | open |
+| Clock through the hierarchy | insertion 595 ps, skew 100 ps over every sink | 426.1 to 512.3 ps over 16,808 sinks, skew 86.2 ps (run 54: 130.0 ps) | `check-timing`, runs 53 and 59 | met |
+| Clock-path transition | 90 ps (specification, section Clock tree) at every tree pin, every mode and corner | 33 pins over at SS and 6 at TT, worst 125.2 ps behind a clock gate of the smallest drive | `check-timing`, runs 53 and 59 | open |
 | Scan chains | 4 a partition, 4 core and 1 fabric at the top | 4 x 846; 4 x 805 and 94 | runs 12, 15 | met |
-| Scan shift simulation, final netlists | every chain shifts its length | pass, 4 chains in a partition, 21 at the top | `check-sim`, runs 53 and 54 | met |
-| Four-state reset simulation | no unknown control output | pass at both levels | `check-sim`, runs 53 and 54 | met |
+| Scan shift simulation, final netlists | every chain shifts its length | pass, 4 chains in a partition, 21 at the top | `check-sim`, runs 53 and 59 | met |
+| Four-state reset simulation | no unknown control output | pass at both levels | `check-sim`, runs 53 and 59 | met |
 | Load rate, aligned eight-field loads | at most 128 cycles a load | 128 | sign-off bench, run 53 | met |
 | Fault to vector-length report | at most 5 cycles | 5 | sign-off bench, run 53 | met |
 | Unaligned eight-field loads | one beat a cycle | 129 cycles a load | sign-off bench, run 53 | met |
 | Line pacing, three lanes | specification's pacing table | fill 64, 64, 160 and 192 cycles for 1, 2, 5 and 6 (64-bit) fields | sign-off bench, run 53 | met |
-| Coverage, lines and branches | 90% | partition 98.6 / 96.8%, top 99.4 / 98.9% | sign-off, runs 53 and 54 | met |
-| Mutants, top | 85% of all, 70% of control | 26 of 30, 17 of 20 | `make bench` | met |
+| Coverage, lines and branches | 90% | partition 98.6 / 96.8%, top 99.4 / 98.9% | sign-off, runs 53 and 59 | met |
+| Mutants, top | 85% of all, 70% of control | 26 of 30, 17 of 20 | sign-off, run 59 | met |
 | Mutants, partition | 85% of all, 70% of control | 24 of 30, 13 of 20 | sign-off, run 53 | open |
 | Partition size | about 22,000 instances (plan) | 28,289 at synthesis, 33,230 final | run 53 | over plan, corrected in the specification |
 | Top's own size | about 14,000 instances (plan) | 18,471 at synthesis, 21,493 placed with the 1,196 port buffers | run 59 | over plan |
-| Block, placed | about 102,000 (plan) | 143,059 (4 x 30,782 + 19,931) | runs 53 and 54 | over plan, corrected to about 141,000 |
+| Block, placed | about 102,000 (plan) | 144,621 (4 x 30,782 + 21,493, of them 1,196 port buffers) | runs 53 and 59 | over plan, corrected to about 141,000 |
 | SRAM macros | 24 | 24 (8 at the top, 4 in each partition) | netlists | met |
 | Unapproved cells, every stage | none | none in any stage of either level | `check_cells.py`, sign-off | met |
-| SLVT share | at most 25% at each level | partition 11.5%, top 16.5% after the ECO stages | runs 53 and 54 | met |
-| Starting utilization | partition 46%, top 52% | 46.0%, 52.0% | `check-layout`, runs 53 and 54 | met |
-| Plain channels | at most 12 um | partition 0 um; top 5.06 um | `check-layout`, runs 53 and 54 | met |
-| Outline | about 4:1; die areas 9,848 and 52,810 um2 | partition 91.15 x 107.52 um (9,801 um2), top 453.76 x 115.83 um (52,559 um2, 3.92:1) | sign-off goals, runs 53 and 54 | met |
-| Hand-off views | views match their database, models within 5 ps of flat timing | LEF, netlist and SDC pass; models optimistic by up to 22.6 ps (partition, inputs' setup at SS) and 498.1 ps (top, inputs' setup, `core_rst_n`'s maximum delay); manifest of 24 views | `make views`, runs 53 and 54 | open |
+| SLVT share | at most 25% at each level | partition 11.5%, top 10.6% after the ECO stages | runs 53 and 59 | met |
+| Starting utilization | partition 46%, top 52% | 46.0%, 52.0% | `check-layout`, runs 53 and 59 | met |
+| Plain channels | at most 12 um | partition 0 um; top 5.06 um | `check-layout`, runs 53 and 59 | met |
+| Outline | about 4:1; die areas 9,848 and 52,810 um2 | partition 91.15 x 107.52 um (9,801 um2), top 453.76 x 115.83 um (52,559 um2, 3.92:1) | sign-off goals, runs 53 and 59 | met |
+| Hand-off views | views match their database, models within 5 ps of flat timing | LEF, netlist and SDC pass; models optimistic by up to 22.6 ps (partition, inputs' setup at SS) and 472.8 ps (top, inputs' setup, `core_rst_n`'s maximum delay); manifest of 24 views | `make views`, runs 53 and 59 | open |
 | Sign-off at both levels | SIGNOFF PASS | partition OPEN (run 53), top OPEN (run 59) | sign-off runs | open |
 
 The sizes are over the plan because the partition's skew crossbar (byte
