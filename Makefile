@@ -25,7 +25,7 @@ early: place-$(PARTITION) synth-$(TOP)
 	signoff run signoff/$(TOP).toml --early build/$(TOP)/1_synth.v --out build/signoff/early_$(TOP)
 
 # what runs on every landing
-ci: bench check-cells early check-floorplan
+ci: bench check-cells check-model-script early check-floorplan
 
 # every level from a clean checkout to GDS, the sign-off command at both
 # levels, then the project's own checks. Every step runs, and the target

@@ -70,7 +70,7 @@ $(eval $(call backend_stage,transpose_partition,6_abstract,flow/transpose_partit
 $(partition_build)/6_final.spef: $(partition_build)/transpose_partition.lef ;
 $(foreach corner,SS TT FF,$(eval $(call backend_stage,transpose_partition,6_lib_$(corner),flow/transpose_partition/views.tcl,\
 	$(partition_build)/6_final.odb $(partition_build)/6_final.spef constraints/transpose_partition/views.sdc \
-	constraints/transpose_partition/func.sdc,$(partition_build)/transpose_partition_$(corner).lib,VIEW=$(corner))))
+	constraints/transpose_partition/func.sdc scripts/model_checks.py,$(partition_build)/transpose_partition_$(corner).lib,VIEW=$(corner))))
 $(partition_build)/transpose_partition_SS.insertion: $(partition_build)/transpose_partition_SS.lib ;
 
 $(foreach level,$(BACKEND_LEVELS),$(eval cts-$(level): $(BACKEND_BUILD)/$(level)/4_cts.odb))

@@ -13,7 +13,7 @@ views_clocks_transpose_buffer := core_clk fabric_clk
 # tables alone, agrees to 2 ps on runs 12 and 16.
 VIEWS_SLACK_TOLERANCE_PS := 5
 
-.PHONY: views views-manifest pin-table check-views check-views-faults $(foreach level,$(VIEWS_LEVELS),handoff-$(level))
+.PHONY: check-model-script views views-manifest pin-table check-views check-views-faults $(foreach level,$(VIEWS_LEVELS),handoff-$(level))
 
 # top: abstract and a timing model a corner, as the partition's views
 $(eval $(call backend_stage,transpose_buffer,6_abstract,flow/transpose_buffer/views.tcl,\
@@ -168,3 +168,18 @@ check-views: $(foreach level,$(VIEWS_LEVELS),$(call views_files,$(level)))
 	grep -H '^check_liberty\|^FAIL\|^worst\|^model slack\|^note\|insertion:' $(foreach level,$(VIEWS_LEVELS),$(foreach corner,$(VIEWS_CORNERS),\
 		$(VIEWS_CHECKS)/$(level)_$(corner).txt))
 	test ! -e $(VIEWS_CHECKS)/failed
+
+# The model's input checks from a hand-written two-input case: the table is
+# turned into checks over the transition, and a table with one transition
+# missing for one check fails.
+check-model-script:
+	mkdir -p build/checks/model_script
+	python3 scripts/model_checks.py tests/cases/model_arcs.lib tests/cases/model_checks.tsv --period 909 --clock clk \
+		--out build/checks/model_script/model.lib
+	grep -q 'related_pin : "clk"' build/checks/model_script/model.lib
+	grep -q 'values("9.0000, 29.0000")' build/checks/model_script/model.lib
+	test $$(grep -c 'max_transition : 90.0' build/checks/model_script/model.lib) -eq 3
+	if python3 scripts/model_checks.py tests/cases/model_arcs.lib tests/cases/model_checks_missing.tsv --period 909 \
+		--clock clk --out build/checks/model_script/missing.lib 2> build/checks/model_script/missing.txt; then \
+		echo "model_checks passed a table with a transition missing"; exit 1; fi
+	grep -q 'FAIL: d setup fall: transitions' build/checks/model_script/missing.txt

@@ -60,6 +60,34 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
 set column_roots [$clock_net getITerms]
 
+# Clock gates with a long output wire
+# The builder puts a gated subtree's first buffer at the centre of its
+# sinks, and two gates of the smallest drive drove 22 and 30 um to it, 95
+# and 125 ps at SS (run 59). A gate whose output pins span more than 10 um
+# takes the x3 gate of its threshold flavour.
+set gates_sized 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^ICGx1_ASAP7_75t_(.+)$} $master -> flavour]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span > 10.0} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_$flavour]
+    puts [format "cts: clock gate %s drives %.1f um, sized to ICGx3" [$inst getName] $span]
+    incr gates_sized
+  }
+}
+puts "figures cts: $gates_sized clock gates sized up for their output wire"
+
 # Spread leaves
 # The builder clusters a clock gate's few registers by place, and a leaf
 # behind one gate in run 54 drove six AHB registers 33 to 113 um apart from
@@ -67,9 +95,12 @@ set column_roots [$clock_net getITerms]
 # of a leaf reaching more than 40 um from its driver are cut in halves
 # across their longer side until each group spans at most 30 um. The group
 # nearest the driver stays on it, and every other group gets a copy of the
-# driver at its centre on the driver's input net, so that no sink gets a
-# stage more. A trial that hung a buffer for each group on the leaf net put
-# those sinks 25 ps after the column's latest leaf.
+# driver at its centre, so that no sink gets a stage more. A trial that hung
+# a buffer for each group on the leaf net put those sinks 25 ps after the
+# column's latest leaf. Where the driver's own driver is a buffer, each copy
+# is fed by a copy of that parent beside it, as the reorder macros' buffers
+# are: hung straight on the driver's input net, the copies' long wires left
+# 101 to 108 ps at their inputs at SS (run 59), against the tree's 90 ps.
 proc leaf_groups {sinks span} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
@@ -119,6 +150,7 @@ proc split_spread_leaves {ports reach span} {
 
   set split 0
   set copies 0
+  set pairs 0
   foreach leaf $leaves {
     lassign $leaf net sinks
     set driver ""
@@ -154,10 +186,23 @@ proc split_spread_leaves {ports reach span} {
     }
     set input_net [[$driver findITerm A] getNet]
     set master [[$driver getMaster] getName]
+    set parent ""
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set parent [$iterm getInst]
+      }
+    }
     foreach group $groups centre $centres index [lsearch -all [lrepeat [llength $groups] x] x] {
       if {$index == $nearest} continue
       lassign $centre x y
-      set group_net [add_clock_buffer "[$driver getName]_spread$index" $master $x $y $input_net]
+      set copy_input $input_net
+      if {$parent ne ""} {
+        lassign [$parent getLocation] px py
+        set copy_input [add_clock_buffer "[$driver getName]_spread${index}_pair" [[$parent getMaster] getName] \
+          [expr {$px / double($dbu)}] [expr {$py / double($dbu)}] [[$parent findITerm A] getNet]]
+        incr pairs
+      }
+      set group_net [add_clock_buffer "[$driver getName]_spread$index" $master $x $y $copy_input]
       foreach sink $group {
         set iterm [lindex $sink 0]
         $iterm disconnect
@@ -169,7 +214,7 @@ proc split_spread_leaves {ports reach span} {
     puts [format "cts: leaf %s reached %.1f um from its driver, %d sinks in %d groups" \
       [$net getName] $farthest [llength $sinks] [llength $groups]]
   }
-  puts "figures cts: $split spread leaves split with $copies copies of their drivers"
+  puts "figures cts: $split spread leaves split with $copies copies of their drivers, $pairs of them behind copies of the drivers' parents"
 }
 split_spread_leaves {core_clk fabric_clk} 40.0 30.0
 

@@ -1,0 +1,171 @@
+#!/usr/bin/env python3
+"""Put derated, slew-indexed input checks into a level's timing model.
+
+write_timing_model gives every input one scalar setup and hold value,
+taken without the level's timing derates at an ideal input transition. The
+view stage therefore times each data input itself, with the derates of the
+functional SDC, no clock uncertainty and zero input delay, at several input
+transitions, and writes the worst slacks to a table:
+
+    port <tab> rise|fall <tab> transition (ps) <tab> setup slack <tab> hold slack
+
+This script turns that table into the model's checks: setup = period - setup
+slack, hold = -hold slack, each a table over the constrained pin's
+transition. Every input, the clock and the inputs without checks included,
+gets max_transition at the largest transition timed, so that the level
+above must deliver its inputs within the range of the tables. Inputs that no path leaves (slack 'none' at every
+transition) keep the model's own arcs, which have none.
+"""
+import argparse
+import re
+import sys
+
+
+def fail(message):
+    print(f"model_checks: FAIL: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def read_table(path, period):
+    """port -> check -> rf -> {transition: value}"""
+    checks = {}
+    transitions = set()
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 5 or fields[1] not in ("rise", "fall"):
+                fail(f"{path}:{number}: unparsed line {line.strip()!r}")
+            port, rf, transition, setup, hold = fields
+            try:
+                transition = float(transition)
+            except ValueError:
+                fail(f"{path}:{number}: transition {transition!r} is not a number")
+            transitions.add(transition)
+            for check, slack in (("setup", setup), ("hold", hold)):
+                if slack == "none":
+                    continue
+                try:
+                    value = float(slack)
+                except ValueError:
+                    fail(f"{path}:{number}: slack {slack!r} is not a number")
+                constraint = period - value if check == "setup" else -value
+                checks.setdefault(port, {}).setdefault(check, {}).setdefault(rf, {})[transition] = constraint
+    if not checks:
+        fail(f"{path}: no input has a check")
+    transitions = sorted(transitions)
+    for port, by_check in checks.items():
+        for check, by_rf in by_check.items():
+            for rf in ("rise", "fall"):
+                got = sorted(by_rf.get(rf, {}))
+                if got != transitions:
+                    fail(f"{port} {check} {rf}: transitions {got}, expected {transitions}")
+    return checks, transitions
+
+
+def number_list(values):
+    return ", ".join(f"{value:.4f}" for value in values)
+
+
+def check_group(check, by_rf, transitions, clock):
+    kind = "setup_rising" if check == "setup" else "hold_rising"
+    lines = ["      timing() {", f'        related_pin : "{clock}";', f"        timing_type : {kind};"]
+    for rf in ("rise", "fall"):
+        values = [by_rf[rf][transition] for transition in transitions]
+        lines += [f"        {rf}_constraint(input_transition_check) {{",
+                  f'          values("{number_list(values)}");',
+                  "        }"]
+    lines.append("      }")
+    return lines
+
+
+def rewrite(lib_lines, checks, transitions, clock, supplies):
+    out = []
+    template_done = False
+    seen = set()
+    index = 0
+    limit = max(transitions)
+    while index < len(lib_lines):
+        line = lib_lines[index]
+        if not template_done and line.strip().startswith("lu_table_template("):
+            out += ["  lu_table_template(input_transition_check) {",
+                    "    variable_1 : constrained_pin_transition;",
+                    f'    index_1("{number_list(transitions)}");',
+                    "  }"]
+            template_done = True
+        match = re.match(r'\s*pin\("([^"]+)"\)\s*\{\s*$', line)
+        if not match:
+            out.append(line)
+            index += 1
+            continue
+        # copy the pin group, dropping its setup and hold groups
+        name = match.group(1)
+        depth = 0
+        block = []
+        while True:
+            block.append(lib_lines[index])
+            depth += lib_lines[index].count("{") - lib_lines[index].count("}")
+            index += 1
+            if depth == 0:
+                break
+        # rebuild: a timing group whose type line names setup or hold is dropped whole
+        kept = []
+        group = []
+        depth = 0
+        for pin_line in block[1:-1]:
+            if depth == 0 and pin_line.strip() == "timing() {":
+                group = [pin_line]
+                depth = 1
+                continue
+            if depth > 0:
+                group.append(pin_line)
+                depth += pin_line.count("{") - pin_line.count("}")
+                if depth == 0:
+                    if name not in checks or not any(
+                            re.search(r"timing_type\s*:\s*(setup|hold)_rising", g) for g in group):
+                        kept += group
+                continue
+            kept.append(pin_line)
+        new = [block[0]]
+        for pin_line in kept:
+            new.append(pin_line)
+            if re.match(r"\s*direction\s*:\s*input\s*;", pin_line) and name not in supplies:
+                new.append(f"      max_transition : {limit:.1f};")
+        if name in checks:
+            for check in ("hold", "setup"):
+                if check in checks[name]:
+                    new += check_group(check, checks[name][check], transitions, clock)
+        new.append(block[-1])
+        out += new
+        seen.add(name)
+    missing = sorted(set(checks) - seen)
+    if missing:
+        fail(f"{len(missing)} inputs with checks have no pin in the model, first {missing[:3]}")
+    if not template_done:
+        fail("the model has no lu_table_template to put the check template beside")
+    if clock not in seen:
+        fail(f"the model has no pin {clock}")
+    return out
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("model", help="Liberty from write_timing_model")
+    parser.add_argument("table", help="slack table of the data inputs")
+    parser.add_argument("--period", type=float, required=True, help="clock period, ps")
+    parser.add_argument("--clock", default="core_clk")
+    parser.add_argument("--supplies", default="VDD,VSS", help="pins that write_timing_model gives as signals")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    checks, transitions = read_table(args.table, args.period)
+    with open(args.model) as handle:
+        lib_lines = handle.read().split("\n")
+    out = rewrite(lib_lines, checks, transitions, args.clock, args.supplies.split(","))
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(out))
+    counts = sum(len(by_check) for by_check in checks.values())
+    print(f"model_checks: {len(checks)} inputs, {counts} checks over transitions "
+          f"{number_list(transitions)} ps, max_transition {max(transitions):.1f} ps, written to {args.out}")
+
+
+if __name__ == "__main__":
+    main()
