@@ -1408,9 +1408,11 @@ end. With the planned hop and this split, the worst ``line_out`` port had
    * - ``core_rst_n``
      - 364
      - 518
-     - register to register from the top's reset register for the partition,
-       which sits in the strip near it, to the partition's own reset
-       register, which fans the reset out in the next cycle
+     - register to register from the top's reset register to the
+       partition's own reset register, which fans the reset out in the next
+       cycle. The RTL has a register for each partition, but synthesis
+       merges them with the top's own, since all load the same value, so the
+       top reaches the four partitions from one register through repeaters.
    * - ``part_index``
      - 91
      - 791
@@ -1423,6 +1425,16 @@ end. With the planned hop and this split, the worst ``line_out`` port had
      - 4,000
      - 5,973
      - as at the top
+
+The partition's timing model gives the top each input's setup and hold as
+a table over the input's transition from 0 to 90 ps, timed on the routed
+partition with its derates, and limits every input pin to 90 ps, a tenth of
+the period as for the clock tree. The scalar checks that
+``write_timing_model`` writes alone were about 20 ps optimistic at every
+input (no derates) and took no account of the transition, and the top's
+sign-off of run 59 passed partition 3's ``core_rst_n`` with a 705 ps edge
+at the pin, which flat timing failed by 136.9 ps. With the limit the top's
+repair buffers its long nets to the partitions.
 
 Flat timing across both levels is checked by a script of our own, because
 each level is timed alone with the other's budgets.

@@ -20,7 +20,7 @@ $(eval $(call backend_stage,transpose_buffer,6_abstract,flow/transpose_buffer/vi
 	$(views_top)/6_final.odb,$(views_top)/transpose_buffer.lef,VIEW=abstract))
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call backend_stage,transpose_buffer,6_lib_$(corner),flow/transpose_buffer/views.tcl,\
 	$(views_top)/6_final.odb $(views_top)/6_final.spef constraints/transpose_buffer/func.sdc \
-	$(partition_build)/transpose_partition_$(corner).lib,$(views_top)/transpose_buffer_$(corner).lib,VIEW=$(corner))))
+	$(partition_build)/transpose_partition_$(corner).lib scripts/model_checks.py,$(views_top)/transpose_buffer_$(corner).lib,VIEW=$(corner))))
 
 # plain SDC of every mode at both levels
 views_sdc_libs_transpose_partition :=
@@ -174,12 +174,12 @@ check-views: $(foreach level,$(VIEWS_LEVELS),$(call views_files,$(level)))
 # missing for one check fails.
 check-model-script:
 	mkdir -p build/checks/model_script
-	python3 scripts/model_checks.py tests/cases/model_arcs.lib tests/cases/model_checks.tsv --period 909 --clock clk \
+	python3 scripts/model_checks.py tests/cases/model_arcs.lib tests/cases/model_checks.tsv --period clk=909 \
 		--out build/checks/model_script/model.lib
 	grep -q 'related_pin : "clk"' build/checks/model_script/model.lib
 	grep -q 'values("9.0000, 29.0000")' build/checks/model_script/model.lib
 	test $$(grep -c 'max_transition : 90.0' build/checks/model_script/model.lib) -eq 3
-	if python3 scripts/model_checks.py tests/cases/model_arcs.lib tests/cases/model_checks_missing.tsv --period 909 \
-		--clock clk --out build/checks/model_script/missing.lib 2> build/checks/model_script/missing.txt; then \
+	if python3 scripts/model_checks.py tests/cases/model_arcs.lib tests/cases/model_checks_missing.tsv --period clk=909 \
+		--out build/checks/model_script/missing.lib 2> build/checks/model_script/missing.txt; then \
 		echo "model_checks passed a table with a transition missing"; exit 1; fi
 	grep -q 'FAIL: d setup fall: transitions' build/checks/model_script/missing.txt

@@ -7,11 +7,12 @@ view stage therefore times each data input itself, with the derates of the
 functional SDC, no clock uncertainty and zero input delay, at several input
 transitions, and writes the worst slacks to a table:
 
-    port <tab> rise|fall <tab> transition (ps) <tab> setup slack <tab> hold slack
+    port <tab> clock <tab> rise|fall <tab> transition (ps) <tab> setup slack <tab> hold slack
 
-This script turns that table into the model's checks: setup = period - setup
-slack, hold = -hold slack, each a table over the constrained pin's
-transition. Every input, the clock and the inputs without checks included,
+The clock is the one that the input's paths are timed against, and it is
+the related pin of its checks. This script turns that table into the
+model's checks: setup = period - setup slack, hold = -hold slack, each a
+table over the constrained pin's transition. Every input, the clock and the inputs without checks included,
 gets max_transition at the largest transition timed, so that the level
 above must deliver its inputs within the range of the tables. Inputs that no path leaves (slack 'none' at every
 transition) keep the model's own arcs, which have none.
@@ -26,16 +27,21 @@ def fail(message):
     sys.exit(1)
 
 
-def read_table(path, period):
-    """port -> check -> rf -> {transition: value}"""
+def read_table(path, periods):
+    """port -> (clock, check -> rf -> {transition: value})"""
     checks = {}
+    clocks = {}
     transitions = set()
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 5 or fields[1] not in ("rise", "fall"):
+            if len(fields) != 6 or fields[2] not in ("rise", "fall"):
                 fail(f"{path}:{number}: unparsed line {line.strip()!r}")
-            port, rf, transition, setup, hold = fields
+            port, clock, rf, transition, setup, hold = fields
+            if clock not in periods:
+                fail(f"{path}:{number}: clock {clock!r} has no period")
+            if clocks.setdefault(port, clock) != clock:
+                fail(f"{path}:{number}: {port} is timed against {clocks[port]} and {clock}")
             try:
                 transition = float(transition)
             except ValueError:
@@ -48,7 +54,7 @@ def read_table(path, period):
                     value = float(slack)
                 except ValueError:
                     fail(f"{path}:{number}: slack {slack!r} is not a number")
-                constraint = period - value if check == "setup" else -value
+                constraint = periods[clock] - value if check == "setup" else -value
                 checks.setdefault(port, {}).setdefault(check, {}).setdefault(rf, {})[transition] = constraint
     if not checks:
         fail(f"{path}: no input has a check")
@@ -59,7 +65,7 @@ def read_table(path, period):
                 got = sorted(by_rf.get(rf, {}))
                 if got != transitions:
                     fail(f"{port} {check} {rf}: transitions {got}, expected {transitions}")
-    return checks, transitions
+    return checks, clocks, transitions
 
 
 def number_list(values):
@@ -78,7 +84,7 @@ def check_group(check, by_rf, transitions, clock):
     return lines
 
 
-def rewrite(lib_lines, checks, transitions, clock, supplies):
+def rewrite(lib_lines, checks, clocks, transitions, supplies):
     out = []
     template_done = False
     seen = set()
@@ -133,7 +139,7 @@ def rewrite(lib_lines, checks, transitions, clock, supplies):
         if name in checks:
             for check in ("hold", "setup"):
                 if check in checks[name]:
-                    new += check_group(check, checks[name][check], transitions, clock)
+                    new += check_group(check, checks[name][check], transitions, clocks[name])
         new.append(block[-1])
         out += new
         seen.add(name)
@@ -142,8 +148,9 @@ def rewrite(lib_lines, checks, transitions, clock, supplies):
         fail(f"{len(missing)} inputs with checks have no pin in the model, first {missing[:3]}")
     if not template_done:
         fail("the model has no lu_table_template to put the check template beside")
-    if clock not in seen:
-        fail(f"the model has no pin {clock}")
+    for clock in sorted(set(clocks.values())):
+        if clock not in seen:
+            fail(f"the model has no pin {clock}")
     return out
 
 
@@ -151,15 +158,22 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("model", help="Liberty from write_timing_model")
     parser.add_argument("table", help="slack table of the data inputs")
-    parser.add_argument("--period", type=float, required=True, help="clock period, ps")
-    parser.add_argument("--clock", default="core_clk")
+    parser.add_argument("--period", action="append", required=True, metavar="CLOCK=PS",
+                        help="period of each clock named in the table")
     parser.add_argument("--supplies", default="VDD,VSS", help="pins that write_timing_model gives as signals")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
-    checks, transitions = read_table(args.table, args.period)
+    periods = {}
+    for item in args.period:
+        clock, _, value = item.partition("=")
+        try:
+            periods[clock] = float(value)
+        except ValueError:
+            fail(f"--period {item!r} is not CLOCK=PS")
+    checks, clocks, transitions = read_table(args.table, periods)
     with open(args.model) as handle:
         lib_lines = handle.read().split("\n")
-    out = rewrite(lib_lines, checks, transitions, args.clock, args.supplies.split(","))
+    out = rewrite(lib_lines, checks, clocks, transitions, args.supplies.split(","))
     with open(args.out, "w") as handle:
         handle.write("\n".join(out))
     counts = sum(len(by_check) for by_check in checks.values())

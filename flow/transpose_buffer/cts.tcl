@@ -95,12 +95,14 @@ puts "figures cts: $gates_sized clock gates sized up for their output wire"
 # of a leaf reaching more than 40 um from its driver are cut in halves
 # across their longer side until each group spans at most 30 um. The group
 # nearest the driver stays on it, and every other group gets a copy of the
-# driver at its centre, so that no sink gets a stage more. A trial that hung
-# a buffer for each group on the leaf net put those sinks 25 ps after the
-# column's latest leaf. Where the driver's own driver is a buffer, each copy
-# is fed by a copy of that parent beside it, as the reorder macros' buffers
-# are: hung straight on the driver's input net, the copies' long wires left
-# 101 to 108 ps at their inputs at SS (run 59), against the tree's 90 ps.
+# driver at its centre on the driver's input net, so that no sink gets a
+# stage more. A trial that hung a buffer for each group on the leaf net put
+# those sinks 25 ps after the column's latest leaf. The copies' long input
+# wires read 101 to 108 ps at SS (run 59), against the tree's 90 ps. A trial
+# that fed each copy from a copy of the driver's parent beside that parent
+# made the copies the column's latest leaves, and the leaf balance then
+# delayed the rest of the column to them (run 61: leaf means up to 527 ps,
+# 593 leaf buffers against 327).
 proc leaf_groups {sinks span} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
@@ -150,7 +152,6 @@ proc split_spread_leaves {ports reach span} {
 
   set split 0
   set copies 0
-  set pairs 0
   foreach leaf $leaves {
     lassign $leaf net sinks
     set driver ""
@@ -186,23 +187,10 @@ proc split_spread_leaves {ports reach span} {
     }
     set input_net [[$driver findITerm A] getNet]
     set master [[$driver getMaster] getName]
-    set parent ""
-    foreach iterm [$input_net getITerms] {
-      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set parent [$iterm getInst]
-      }
-    }
     foreach group $groups centre $centres index [lsearch -all [lrepeat [llength $groups] x] x] {
       if {$index == $nearest} continue
       lassign $centre x y
-      set copy_input $input_net
-      if {$parent ne ""} {
-        lassign [$parent getLocation] px py
-        set copy_input [add_clock_buffer "[$driver getName]_spread${index}_pair" [[$parent getMaster] getName] \
-          [expr {$px / double($dbu)}] [expr {$py / double($dbu)}] [[$parent findITerm A] getNet]]
-        incr pairs
-      }
-      set group_net [add_clock_buffer "[$driver getName]_spread$index" $master $x $y $copy_input]
+      set group_net [add_clock_buffer "[$driver getName]_spread$index" $master $x $y $input_net]
       foreach sink $group {
         set iterm [lindex $sink 0]
         $iterm disconnect
@@ -214,7 +202,7 @@ proc split_spread_leaves {ports reach span} {
     puts [format "cts: leaf %s reached %.1f um from its driver, %d sinks in %d groups" \
       [$net getName] $farthest [llength $sinks] [llength $groups]]
   }
-  puts "figures cts: $split spread leaves split with $copies copies of their drivers, $pairs of them behind copies of the drivers' parents"
+  puts "figures cts: $split spread leaves split with $copies copies of their drivers"
 }
 split_spread_leaves {core_clk fabric_clk} 40.0 30.0
 
@@ -545,10 +533,17 @@ while {1} {
   lappend chain $driver
   set net [[$driver findITerm A] getNet]
 }
-set chain_delay [expr {[get_property [get_pins clktrunk_column/A] arrival_max_rise] - \
-  [get_property [get_pins [[lindex $chain end] getName]/A] arrival_max_rise]}]
-set cell_delay [expr {$chain_delay / [llength $chain]}]
-set change [expr {round(($target - $column_middle) / $cell_delay)}]
+# Where the placement estimate needed no delay cells, there is none to
+# measure, and the column head stays as it is.
+if {[llength $chain] == 0} {
+  set cell_delay 0.0
+  set change 0
+} else {
+  set chain_delay [expr {[get_property [get_pins clktrunk_column/A] arrival_max_rise] - \
+    [get_property [get_pins [[lindex $chain end] getName]/A] arrival_max_rise]}]
+  set cell_delay [expr {$chain_delay / [llength $chain]}]
+  set change [expr {round(($target - $column_middle) / $cell_delay)}]
+}
 puts [format "cts: on the trial route, partition pins %.1f ps, column %.1f to %.1f ps, target middle %.1f ps, %+d delay cells of %.1f ps" \
   $pin_arrival $column_first $column_last $target $change $cell_delay]
 for {set i 0} {$i < $change} {incr i} {

@@ -1,5 +1,6 @@
 # Hand-off views of the routed top: VIEW is abstract, or SS, TT or FF
 source flow/common/platform.tcl
+source flow/common/model.tcl
 
 read_db $::env(BUILD_DIR)/6_final.odb
 set view $::env(VIEW)
@@ -27,8 +28,16 @@ rename ::set_driving_cell {}
 rename ::functional_set_driving_cell ::set_driving_cell
 
 read_spef $::env(BUILD_DIR)/6_final.spef
-write_timing_model -library_name transpose_buffer_$view -cell_name transpose_buffer \
-  $::env(BUILD_DIR)/transpose_buffer_$view.lib
+set arcs $::env(BUILD_DIR)/transpose_buffer_${view}_arcs.lib
+write_timing_model -library_name transpose_buffer_$view -cell_name transpose_buffer $arcs
+
+# Input checks timed on the database with the derates, over the input
+# transition up to 90 ps, as for the partition's model. The resets keep
+# their set_max_delay here, so their checks give the same slack as that
+# bound (written as a setup check against their clock).
+write_input_checks {core_clk fabric_clk} {0 30 60 90} $::env(BUILD_DIR)/transpose_buffer_${view}_checks.tsv
+puts [exec python3 scripts/model_checks.py $arcs $::env(BUILD_DIR)/transpose_buffer_${view}_checks.tsv \
+  {*}[model_periods {core_clk fabric_clk}] --out $::env(BUILD_DIR)/transpose_buffer_$view.lib]
 
 # Mean insertion of the top's own registers and macros
 set insertion [open $::env(BUILD_DIR)/transpose_buffer_$view.insertion w]

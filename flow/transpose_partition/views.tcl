@@ -1,6 +1,7 @@
 # Views of the routed partition for the top: VIEW is abstract, or SS, TT or FF
 source flow/common/platform.tcl
 source flow/common/reports.tcl
+source flow/common/model.tcl
 
 read_db $::env(BUILD_DIR)/6_final.odb
 set view $::env(VIEW)
@@ -29,46 +30,13 @@ write_timing_model -library_name transpose_partition_$view -cell_name transpose_
 # value, without the derates and at an ideal transition, which made the
 # model optimistic by about 20 ps at every input and blind to the top's
 # slow reset and test nets (700 ps at core_rst_n in run 59). Each data input
-# is timed here with the derates, no uncertainty and zero input delay at
-# transitions up to 90 ps, the limit that the Transpose buffer specification
-# (section Clock tree) sets on a tenth of the period; scripts/model_checks.py
-# turns the slacks into check tables and limits the inputs to 90 ps.
-set transitions {0 30 60 90}
-set data_inputs {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni {core_clk VDD VSS}} {
-    lappend data_inputs $port
-  }
-}
-unset_input_delay $data_inputs
-set_input_delay 0 -clock core_clk $data_inputs
-set_clock_uncertainty -setup 0 [get_clocks core_clk]
-set_clock_uncertainty -hold 0 [get_clocks core_clk]
-set table_file $::env(BUILD_DIR)/transpose_partition_${view}_checks.tsv
-set table [open $table_file w]
-foreach transition $transitions {
-  set_input_transition $transition $data_inputs
-  foreach port $data_inputs {
-    foreach rf {rise fall} {
-      set slacks {}
-      foreach path_delay {max min} {
-        set worst none
-        foreach path [find_timing_paths -${rf}_from $port -path_delay $path_delay -group_path_count 1] {
-          set slack [get_property $path slack]
-          if {$worst eq "none" || $slack < $worst} {
-            set worst $slack
-          }
-        }
-        lappend slacks [expr {$worst eq "none" ? "none" : [format %.4f $worst]}]
-      }
-      puts $table [join [list [get_full_name $port] $rf $transition {*}$slacks] "\t"]
-    }
-  }
-}
-close $table
-set period [get_property [get_clocks core_clk] period]
-puts [exec python3 scripts/model_checks.py $arcs $table_file --period $period \
-  --out $::env(BUILD_DIR)/transpose_partition_$view.lib]
+# is timed here (flow/common/model.tcl) at transitions up to 90 ps, the
+# limit that the Transpose buffer specification (section Clock tree) sets
+# on a tenth of the period, and scripts/model_checks.py turns the slacks
+# into check tables and limits the inputs to 90 ps.
+write_input_checks core_clk {0 30 60 90} $::env(BUILD_DIR)/transpose_partition_${view}_checks.tsv
+puts [exec python3 scripts/model_checks.py $arcs $::env(BUILD_DIR)/transpose_partition_${view}_checks.tsv \
+  {*}[model_periods core_clk] --out $::env(BUILD_DIR)/transpose_partition_$view.lib]
 
 # Mean insertion of the registers, which the top's clock trunk balances against
 set insertion [open $::env(BUILD_DIR)/transpose_partition_$view.insertion w]
