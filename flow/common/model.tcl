@@ -8,7 +8,8 @@
 # and transition:
 #   port clock rise|fall transition setup_slack hold_slack   (ps, or none)
 # Paths that end at an output port or are captured by the other clock are
-# left out. scripts/model_checks.py turns the table into the model's checks.
+# left out, and the worst of up to 20 endpoints a clock is taken, so that a
+# path to an output port hides no register. scripts/model_checks.py turns the table into the model's checks.
 proc write_input_checks {clocks transitions table_file} {
   # each input's clocks, from its input delays as the session holds them
   set sdc_file [file join [file dirname $table_file] [file rootname [file tail $table_file]]_inputs.sdc]
@@ -47,8 +48,33 @@ proc write_input_checks {clocks transitions table_file} {
       set_input_delay 0 -clock [lindex $own 0] $port
     }
   }
-  # An input without a delay (the resets, bounded by set_max_delay) is timed
-  # as it stands, against the one clock that captures its paths.
+  # An input without a delay (the resets, bounded by set_max_delay) gets a
+  # zero delay against the one clock that captures its paths, which leaves
+  # the bound in force.
+  foreach port $data_inputs {
+    set name [get_full_name $port]
+    if {[llength [dict get $port_clocks $name]] > 0} continue
+    set captured {}
+    foreach clock $clocks {
+      set_input_delay 0 -clock $clock $port
+      foreach path [find_timing_paths -from $port -path_delay max -group_path_count 20 -endpoint_path_count 1] {
+        if {[get_property [get_property $path endpoint] is_port]} continue
+        set end_clock [get_property $path endpoint_clock]
+        if {$end_clock ne "NULL" && $end_clock ne "" && [get_full_name $end_clock] eq $clock} {
+          lappend captured $clock
+          break
+        }
+      }
+      unset_input_delay -clock $clock $port
+    }
+    if {[llength $captured] > 1} {
+      error "model: input $name has no delay and paths captured by each of $captured"
+    }
+    if {[llength $captured] == 1} {
+      set_input_delay 0 -clock [lindex $captured 0] $port
+      dict set port_clocks $name $captured
+    }
+  }
   set found [dict create]
   set table [open $table_file w]
   foreach transition $transitions {
@@ -60,9 +86,11 @@ proc write_input_checks {clocks transitions table_file} {
         set slacks {}
         foreach path_delay {max min} {
           set worst none
-          foreach path [find_timing_paths -${rf}_from $port -path_delay $path_delay -group_path_count 1] {
+          foreach path [find_timing_paths -${rf}_from $port -path_delay $path_delay -group_path_count 20 -endpoint_path_count 1] {
             if {[get_property [get_property $path endpoint] is_port]} continue
-            set clock [get_full_name [get_property $path endpoint_clock]]
+            set end_clock [get_property $path endpoint_clock]
+            if {$end_clock eq "NULL" || $end_clock eq ""} continue
+            set clock [get_full_name $end_clock]
             if {[llength $own] > 1} {
               error "model: input $name has delays against [join $own { and }] and a path to [get_full_name [get_property $path endpoint]]"
             }

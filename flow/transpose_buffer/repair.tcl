@@ -67,6 +67,29 @@ if {$band_rows == 0} {
 } else {
   puts "repair: [llength $write_nets] register-file ports buffered in $band_rows rows above the partitions"
 }
+# Tie cells of the partitions' constant inputs
+# Global placement pulled the tie cells of part_index 10 to 250 um from
+# their partition pins, which read up to 281 ps at global route (run 62)
+# against the 90 ps that the partition's model allows at its inputs. Each
+# goes back just below its pin, into the strip, and the legalizer finds it
+# a site there.
+set ties_moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "transpose_partition"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    set tie [$driver getInst]
+    $tie setLocation $x [expr {$y - round(1.0 * $dbu)}]
+    $tie setPlacementStatus PLACED
+    incr ties_moved
+  }
+}
+puts "figures 3_place: $ties_moved tie cells put below their partition pins"
+
 # The aligner's select nets drove up to 65 gates over 40 um, and routed
 # they read up to 436 ps of slew at SS where the global route had them
 # under 288 ps (run 54). A fanout limit for the repair alone splits them.
