@@ -12,10 +12,11 @@ transitions, and writes the worst slacks to a table:
 The clock is the one that the input's paths are timed against, and it is
 the related pin of its checks. This script turns that table into the
 model's checks: setup = period - setup slack, hold = -hold slack, each a
-table over the constrained pin's transition. Every input, the clock and the inputs without checks included,
+table over the constrained pin's transition. Every input in the table
+loses write_timing_model's checks, and one whose slacks are all 'none'
+keeps none. Every input, the clock and the inputs without checks included,
 gets max_transition at the largest transition timed, so that the level
-above must deliver its inputs within the range of the tables. Inputs that no path leaves (slack 'none' at every
-transition) keep the model's own arcs, which have none.
+above must deliver its inputs within the range of the tables.
 """
 import argparse
 import re
@@ -59,10 +60,12 @@ def read_table(path, periods):
     if not checks:
         fail(f"{path}: no input has a check")
     transitions = sorted(transitions)
+    # An edge may have no path at all (a reset's assertion is not timed),
+    # but an edge with a path must have it at every transition.
     for port, by_check in checks.items():
         for check, by_rf in by_check.items():
-            for rf in ("rise", "fall"):
-                got = sorted(by_rf.get(rf, {}))
+            for rf, by_transition in by_rf.items():
+                got = sorted(by_transition)
                 if got != transitions:
                     fail(f"{port} {check} {rf}: transitions {got}, expected {transitions}")
     return checks, clocks, transitions
@@ -76,6 +79,8 @@ def check_group(check, by_rf, transitions, clock):
     kind = "setup_rising" if check == "setup" else "hold_rising"
     lines = ["      timing() {", f'        related_pin : "{clock}";', f"        timing_type : {kind};"]
     for rf in ("rise", "fall"):
+        if rf not in by_rf:
+            continue
         values = [by_rf[rf][transition] for transition in transitions]
         lines += [f"        {rf}_constraint(input_transition_check) {{",
                   f'          values("{number_list(values)}");',
@@ -126,7 +131,7 @@ def rewrite(lib_lines, checks, clocks, transitions, supplies):
                 group.append(pin_line)
                 depth += pin_line.count("{") - pin_line.count("}")
                 if depth == 0:
-                    if name not in checks or not any(
+                    if name not in clocks or not any(
                             re.search(r"timing_type\s*:\s*(setup|hold)_rising", g) for g in group):
                         kept += group
                 continue

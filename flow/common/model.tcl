@@ -48,33 +48,11 @@ proc write_input_checks {clocks transitions table_file} {
       set_input_delay 0 -clock [lindex $own 0] $port
     }
   }
-  # An input without a delay (the resets, bounded by set_max_delay) gets a
-  # zero delay against the one clock that captures its paths, which leaves
-  # the bound in force.
-  foreach port $data_inputs {
-    set name [get_full_name $port]
-    if {[llength [dict get $port_clocks $name]] > 0} continue
-    set captured {}
-    foreach clock $clocks {
-      set_input_delay 0 -clock $clock $port
-      foreach path [find_timing_paths -from $port -path_delay max -group_path_count 20 -endpoint_path_count 1] {
-        if {[get_property [get_property $path endpoint] is_port]} continue
-        set end_clock [get_property $path endpoint_clock]
-        if {$end_clock ne "NULL" && $end_clock ne "" && [get_full_name $end_clock] eq $clock} {
-          lappend captured $clock
-          break
-        }
-      }
-      unset_input_delay -clock $clock $port
-    }
-    if {[llength $captured] > 1} {
-      error "model: input $name has no delay and paths captured by each of $captured"
-    }
-    if {[llength $captured] == 1} {
-      set_input_delay 0 -clock [lindex $captured 0] $port
-      dict set port_clocks $name $captured
-    }
-  }
+  # An input without a delay (the resets, bounded by set_max_delay
+  # -ignore_clock_latency from the port) has no clocked path, and its model
+  # keeps no check: a check against a clock cannot hold that bound, and
+  # write_timing_model's own was 472.8 ps optimistic at the top (run 59).
+  # The hand-off SDC carries the bound.
   set found [dict create]
   set table [open $table_file w]
   foreach transition $transitions {
