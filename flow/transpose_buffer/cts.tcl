@@ -427,12 +427,32 @@ set leaf_target 0.0
 dict for {name leaf} $leaves {
   set leaf_target [expr {max($leaf_target, [lindex $leaf 0])}]
 }
+# A delay buffer that takes its leaf more than 10 ps past the target is
+# taken out again, and that leaf is left alone: in run 63 a few buffers
+# added 35 to 50 ps each, and the column's latest leaf went from 438.9 to
+# 474.3 ps against a target of 423.3 ps, which cost the port registers
+# 65.1 ps of skew at sign-off.
+proc remove_clock_buffer {buffer} {
+  set input_net [[$buffer findITerm A] getNet]
+  set output_net [[$buffer findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+}
 set leaf_buffers 0
+set leaf_undone 0
+set leaf_done {}
 for {set pass 1} {$pass <= 5} {incr pass} {
   set delayed 0
+  set added [dict create]
   dict for {name leaf} $leaves {
     lassign $leaf mean slack
-    if {$leaf_target - $mean < 15.0 || $slack < 30.0} continue
+    if {$leaf_target - $mean < 15.0 || $slack < 30.0 || $name in $leaf_done} continue
     set input ""
     foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
       if {[sta::is_clock $pin]} {
@@ -441,16 +461,32 @@ for {set pass 1} {$pass <= 5} {incr pass} {
     }
     if {$input eq ""} continue
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $input -buffer_name clkdelay_leaf
+    set cell_pin [[$block findInst $name] findITerm [file tail $input]]
+    dict set added $name [[[$cell_pin getNet] getFirstOutput] getInst]
     incr delayed
   }
-  incr leaf_buffers $delayed
   estimate_parasitics -placement
   set leaves [column_leaves]
+  set undone 0
+  dict for {name buffer} $added {
+    if {[dict exists $leaves $name] && [lindex [dict get $leaves $name] 0] > $leaf_target + 10.0} {
+      remove_clock_buffer $buffer
+      lappend leaf_done $name
+      incr undone
+    }
+  }
+  if {$undone > 0} {
+    estimate_parasitics -placement
+    set leaves [column_leaves]
+  }
+  incr leaf_buffers [expr {$delayed - $undone}]
+  incr leaf_undone $undone
   set means [lmap {name leaf} $leaves {lindex $leaf 0}]
-  puts [format "cts: leaf pass %d, %d of %d leaves delayed, leaf means %.1f to %.1f ps (target %.1f ps)" \
-    $pass $delayed [dict size $leaves] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $leaf_target]
-  if {$delayed == 0} break
+  puts [format "cts: leaf pass %d, %d of %d leaves delayed, %d taken back, leaf means %.1f to %.1f ps (target %.1f ps)" \
+    $pass $delayed [dict size $leaves] $undone [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $leaf_target]
+  if {$delayed == $undone} break
 }
+puts "figures cts: $leaf_undone leaf delay buffers taken back for passing the target by 10 ps"
 set held {}
 dict for {name leaf} $leaves {
   lassign $leaf mean slack

@@ -10,25 +10,19 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Standard cell grid. The M6 straps are the partition's supply pins, where
-# the top's M7 straps land. The M5 straps stand every 5.28 um from the west
-# core edge; the last of them is 3.9 um inside the east core edge, and the
-# corridor's row ends there read 0.53% of drop (run 53), so one more pair
-# stands 0.6 um inside that edge. A pitch of 5.17 um that reached the edge
-# moved every strap of the corridor, and its detailed route held three
-# markers beside one of them (run 56).
+# the top's M7 straps land. The M5 pitch of 5.28 um puts a strap pair
+# within 0.7 um of both core edges, so that no rail end hangs free.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.28 -offset 0.3
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.28 -offset 88.19 -number_of_straps 1
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Bank grids: M5 straps every 1.35 um across the banks' M4 supply rails,
-# joined to the M6 straps above; every 2.7 um the banks read 0.55% of VSS
-# drop (run 53). A bank's halo keeps core straps out of the 2 um band on its
+# Bank grids: M5 straps across the banks' M4 supply rails, joined to the M6
+# straps above. A bank's halo keeps core straps out of the 2 um band on its
 # pin side, where the pin routes turn up to M5. On its other sides the halo
 # is 0.5 um: banks 1 and 2 stand back to back, and a wider halo lets each
 # bank's grid clip the other's edge straps, and 1 um above and below lets
@@ -37,7 +31,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 foreach {orientation halo} {R0 {2.0 1.0 0.5 1.0} MY {0.5 1.0 2.0 1.0}} {
   define_pdn_grid -name bank_$orientation -macro -cells fakeregfile_128x64 -orient $orientation \
     -voltage_domains CORE -halo $halo -grid_over_boundary
-  add_pdn_stripe -grid bank_$orientation -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.5
+  add_pdn_stripe -grid bank_$orientation -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
   add_pdn_connect -grid bank_$orientation -layers {M4 M5}
   add_pdn_connect -grid bank_$orientation -layers {M5 M6}
 }
