@@ -10,8 +10,8 @@ north edge. Integration places the top and needs the partition's views only
 to time or verify the block flat.
 
 The block is not signed off yet. The outline above is that of the
-three-lane rebuild (partition run 53 of commit 11aa2a7, top run 59 of
-commit 16e62f9 in the *Runs* table).
+three-lane rebuild (partition run 53 of commit 11aa2a7, top run 64 of
+commit 07ff047 in the *Runs* table).
 Figures that name run 12 or 16 come from the four-lane databases and have
 not yet been measured again on the rebuild. The views are built again from
 the final databases with the same commands, and ``make views`` writes a
@@ -45,7 +45,9 @@ builds the whole design.
    * - Timing models
      - ``LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - ``write_timing_model``, one session a corner on the extracted
-       parasitics, from the functional SDC without a driving cell
+       parasitics, from the functional SDC without a driving cell; the
+       inputs' setup and hold replaced by derated tables over the input
+       transition, every input limited to 90 ps (see below)
    * - Netlist
      - ``LEVEL.v``
      - ``write_verilog`` of the final database, without taps and fill
@@ -185,16 +187,19 @@ port).
      - 310.9 and 81.5
 
 On the views of runs 53 and 59 the abstracts, the netlists and the SDCs
-pass again, and the models are optimistic by up to 22.6 ps in the
+passed again, and the models were optimistic by up to 22.6 ps in the
 partition (inputs' setup at SS) and 472.8 ps at the top (``core_rst_n``'s
-setup at SS), 342.4 ps on the top's output hold.
+setup at SS), 342.4 ps on the top's output hold. On the views of runs 53
+and 64 (``make views RUN=53-64``) the abstracts, netlists and SDCs pass,
+and the models fail on the outputs' hold and the top's resets, as below.
 
-There are three causes, traced in the run record *Hand-off views of the
+There were three causes, traced in the run record *Hand-off views of the
 current databases*:
 
 - ``write_timing_model`` writes the arcs without the SDC's 5% derates. The
   delay arcs get them back when the model is timed, but the setup and hold
-  arcs of the inputs do not.
+  arcs of the inputs do not. It also writes those checks as single values
+  at an ideal input transition.
 - Each output arc has one table, which holds the latest path from the
   clock, and hold reads the same table. Outputs with a much shorter
   earliest path suffer most (the top's ``ahb_hrdata``, ``cmd_ready``,
@@ -203,11 +208,32 @@ current databases*:
   which a model cannot carry. It turns the bound into a setup arc against
   the clock (``core_rst_n``, then ``fabric_rst_n`` in the table).
 
-The models therefore serve floorplanning and early timing only. Chip
-sign-off must time the block flat from its netlist, SPEF and SDC, as our
-flat timing check does for the top with its partitions. The same holds for
-the top's own sign-off timing, which reads the partition's model, so its
-slack at the partition pins is optimistic by the partition's figures.
+The view stages now replace the inputs' checks (``flow/common/model.tcl``
+and ``scripts/model_checks.py``). Each data input is timed on the routed
+database with the functional SDC's derates, no clock uncertainty and a zero
+input delay against its own clock, at input transitions of 0, 30, 60 and
+90 ps, and its setup and hold become tables over the input transition.
+Every input pin gets ``max_transition`` 90 ps, the end of those tables, so
+a level above must deliver sharp edges to them; the top's repair now
+buffers its long nets to the partitions, among them the reset and test
+nets (705 ps at partition 3's ``core_rst_n`` in run 59, which the top's
+sign-off passed and flat timing failed by 136.9 ps). On the views of runs
+53 and 64 the inputs' checks agree with flat timing to 0.7 ps in the
+partition and 1.3 ps at the top at every corner, except the top's resets.
+Their bound (``set_max_delay -ignore_clock_latency`` from the port) becomes
+a setup check against the clock that captures them, which cannot hold it:
+``core_rst_n`` is 10.9 ps optimistic at SS and ``fabric_rst_n``, whose clock
+has a 2,500 ps period, about 1,580 ps pessimistic; the hand-off SDC carries
+the bound. The outputs' hold stays optimistic (partition up to 20.7 ps at
+SS, 13.8 at TT and 9.7 at FF; top up to 331.0, 222.3 and 160.5 ps on
+``ahb_hrdata``): a Liberty delay arc has one table for both, and no model
+written here gives the earliest path.
+
+The models therefore serve floorplanning and timing of the inputs, but
+chip sign-off must time hold at the outputs flat from the netlist, SPEF
+and SDC, as our flat timing check does for the top with its partitions.
+The top's own sign-off reads the partition's model, so its hold at paths
+leaving the partitions is optimistic by the partition's output figures.
 
 Pins
 ====
@@ -271,10 +297,10 @@ macro clock pins included, lines up with the register file's own clock.
      - 504 mean
      - 94
      - sign-off run, run 16
-   * - Every sink of both levels (16,806)
-     - 406 to 560
-     - 154.1
-     - ``check-timing``, runs 12 and 16
+   * - Every sink of both levels (16,808)
+     - 412.9 to 491.5
+     - 78.5
+     - ``check-timing``, runs 53 and 64
    * - Top's timing model, clock tree path
      - 155.9 (min, rise) to 591.0 (max, fall)
      -
@@ -282,10 +308,9 @@ macro clock pins included, lines up with the register file's own clock.
 
 The top's model takes the partitions' clock pins (about 160 ps) as sinks
 and leaves out the partitions' own trees, so its minimum clock tree path is
-no register's. The insertion is met through the hierarchy, but the skew is
-not (154.1 ps
-against 100 ps, between partition 2's registers and the column's latest line
-register). The macro clock pins' load comes from a typical-only model, so
+no register's. The insertion and the skew are met through the hierarchy
+(78.5 ps against 100 ps in runs 53 and 64; 154.1 ps in runs 12 and 16).
+The macro clock pins' load comes from a typical-only model, so
 every figure that includes them is an estimate.
 
 The fabric clock serves the AHB unit's fabric side alone, at 400 MHz and
@@ -464,7 +489,7 @@ which drop onto the partitions' M6 straps, and M8 and M9 straps 2 um wide
 every 6 um. The supply pins of the top's abstract are its M9 straps, and
 the obstruction of M9 covers them as it covers the whole outline. The
 top's own grid reaches the partitions' M6 supply pins under the same kind
-of obstruction, and the sign-off grid check of run 59 passes, so the
+of obstruction, and the sign-off grid check of run 64 passes, so the
 chip's grid can drop onto the M9 pins in the same way. Three rows above
 each partition hold the top's buffers of its ``vrf_wr_*`` ports, with an
 M6 strap pair of their own.
@@ -484,8 +509,8 @@ pads. Chip integration must confirm that pitch or give its own.
      - Source
    * - Top, from the bumps to the partition pins
      - 1.5% (9.45 mV)
-     - 2.80% VDD, 1.73% VSS
-     - sign-off run, run 59
+     - 2.81% VDD, 1.73% VSS
+     - sign-off run, run 64
    * - Partition, from its pins to its cells
      - 0.5% (3.15 mV)
      - 0.59% VDD, 0.55% VSS
@@ -496,8 +521,8 @@ pads. Chip integration must confirm that pitch or give its own.
      - specification
 
 The shares add, because the drop inside a partition starts from whatever
-the top delivers at its pins. The block draws 226.4 mW at SS on the
-testbench's workload, partitions included (sign-off run, run 59), of which
+the top delivers at its pins. The block draws 226.7 mW at SS on the
+testbench's workload, partitions included (sign-off run, run 64), of which
 a partition draws 39.7 mW with 24.5 mW in its banks (run 53). The macro
 power is taken from the macros' Liberty.
 
@@ -533,7 +558,7 @@ fresh derivation and sees it fail on ``tests/cases/forbidden_cells.txt``.
 ``scripts/check_cells.py`` then counts, in every netlist and database of
 every stage of both levels, the instances outside the list (none allowed)
 and the SLVT share of the logic cells (25% at most at each level). The
-routed share is 10.6% at the top (run 59) and 11.5% in a partition
+routed share is 12.6% at the top (run 64) and 11.5% in a partition
 (run 53).
 
 Open items
@@ -542,16 +567,17 @@ Open items
 The block is not signed off, and integration should expect these to
 change the views:
 
-- Flat timing misses setup by 136.9 ps at SS on the reset from the top's
-  ``core_rst_q`` into partition 3, whose pin is reached through one BUFx4
-  driving 57.7 fF (run 59). The top's reset nets to the partitions will get
-  repeaters.
+- Flat timing misses setup by 0.3 ps at SS on ``scan_in[14]`` into
+  partition 3's first scan register in functional mode (run 64); the reset
+  into partition 3, 136.9 ps short in run 59, now passes.
+- The top's sign-off fails its clock check by 1.9 ps of port skew and 2.1 ps
+  of clock-pin slew at TT (run 64).
 - The static IR drop is over both shares (2.80% at the top, 0.59% in a
   partition), and the top's share cannot be met with the assumed bumps.
-- 33 clock-tree pins are over the 90 ps transition at SS (run 59); every
-  register clock pin meets 60 ps at TT.
-- The timing models are optimistic against flat timing, as above. The
-  check fails until that is solved or accepted for early use only.
+- 20 clock-tree pins are over the 90 ps transition at SS (run 64), all in
+  the partitions' bank clocks; the top's own tree is within it.
+- The timing models' output hold is optimistic against flat timing, as
+  above, and the check fails on it.
 - The Liberty models give ``VDD`` and ``VSS`` as signal pins.
 - The macros' typical-only Liberty makes every macro figure an estimate,
   and their cells are empty in the GDS.

@@ -552,6 +552,51 @@ Liberty view and is an estimate. Areas are cell area without taps and macros.
      - 0
      - 0 markers after 8 passes, 27 min
      - 24,710 cells at global route
+   * - 60
+     - partition, run 53's flow with an east-edge M5 pair, bank M5 every 1.35 um and bank clock buffers at the banks' pins (not landed)
+     - detailed route, stopped by the session's end
+     - -7.3 at global route
+     - -45.3
+     - +14.9, FF +8.0
+     - 0
+     - 154 markers after 24 passes
+     - 33,000 cells at global route
+   * - 61
+     - top on run 53's routed partition with the new models, clock gates sized, spread copies fed by parent copies (a552ab9's first form)
+     - clock tree, stopped on an empty delay chain
+     - -0.5 placed
+     - -0.5
+     - n/a
+     - n/a
+     - n/a
+     - 21,741 cells placed
+   * - 62
+     - top as run 61 without the parent copies (a552ab9)
+     - global route
+     - -10.3
+     - -31.8
+     - +10.2, FF -2.8
+     - 0
+     - n/a
+     - 24,982 cells at global route
+   * - 63
+     - top as run 62 with the tie cells below their partition pins (de5d4ea)
+     - final, sign-off run
+     - +2.7 after the ECO's swaps (-108.8 before)
+     - 0.0
+     - +9.8, FF +4.1
+     - 0
+     - 0 markers after 9 passes
+     - 24,976 cells at global route
+   * - 64
+     - top as run 63 with the leaf balance's take-back (07ff047)
+     - final, views, sign-off run
+     - +2.9 after the ECO's swaps (-100.9 before)
+     - 0.0
+     - +6.8, FF +4.1
+     - 0
+     - 0 markers after 10 passes
+     - 24,965 cells at global route
 
 Runs 06 and 07 are the placements of the landed RTL and flow, which
 ``make place-transpose_partition place-transpose_buffer`` repeats exactly at a
@@ -582,4 +627,6 @@ the gate-level ``fabric_reset`` miss of run 50's sign-off run is traced in
 levels with the assertion arming fixed and the clock-tree changes of
 *Assertion arming and the clock trees, runs 53 and 54*.
 Runs 55 to 59 are in *Clock gates, the partition grid and the port
-buffers*, and run 57 also in *Register-file port buffers*.
+buffers*, and run 57 also in *Register-file port buffers*. Runs 60 to 64
+are in *Timing models, the partitions' input edges and the top's leaf
+balance*.

@@ -49,10 +49,13 @@ proc write_input_checks {clocks transitions table_file} {
     }
   }
   # An input without a delay (the resets, bounded by set_max_delay
-  # -ignore_clock_latency from the port) has no clocked path, and its model
-  # keeps no check: a check against a clock cannot hold that bound, and
-  # write_timing_model's own was 472.8 ps optimistic at the top (run 59).
-  # The hand-off SDC carries the bound.
+  # -ignore_clock_latency from the port) keeps the paths that its bound
+  # times, and its check goes against the clock that captures them, as the
+  # period less the slack. That check cannot hold the bound: on run 64 it is
+  # 10.9 ps optimistic for core_rst_n and 1,578 ps pessimistic for
+  # fabric_rst_n (2,500 ps period against the 900 ps bound), where
+  # write_timing_model's own was 472.8 ps optimistic (run 59). The hand-off
+  # SDC carries the bound.
   set found [dict create]
   set table [open $table_file w]
   foreach transition $transitions {
