@@ -554,7 +554,7 @@ Liberty view and is an estimate. Areas are cell area without taps and macros.
      - 24,710 cells at global route
    * - 60
      - partition, run 53's flow with an east-edge M5 pair, bank M5 every 1.35 um and bank clock buffers at the banks' pins (not landed)
-     - detailed route, stopped by the session's end
+     - detailed route, still running when recorded
      - -7.3 at global route
      - -45.3
      - +14.9, FF +8.0

@@ -32,7 +32,7 @@ proc write_input_checks {clocks transitions table_file} {
     set_clock_uncertainty -hold 0 [get_clocks $clock]
   }
   # An input with one clock gets a zero delay against it in place of its
-  # own. The signoff helper refuses any other change to a delay with a
+  # own. The sign-off's SDC procedures refuse any other change to a delay with a
   # reference pin, so an input with two clocks keeps its delays and must
   # have no path (scan_en and test_mode, held by the mode).
   set data_inputs {}
