@@ -152,6 +152,7 @@ proc split_spread_leaves {ports reach span} {
 
   set split 0
   set copies 0
+  set moved 0
   foreach leaf $leaves {
     lassign $leaf net sinks
     set driver ""
@@ -170,7 +171,18 @@ proc split_spread_leaves {ports reach span} {
     }
     if {$farthest <= $reach} continue
     set groups [leaf_groups $sinks $span]
-    if {[llength $groups] < 2} continue
+    if {[llength $groups] < 2} {
+      # The sinks sit together, away from their driver: the driver moves to
+      # them (run 64: twelve of the aligner's select copies within 16 by
+      # 5 um, 76 um from their buffer, 62.1 ps at TT).
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
+      $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      incr moved
+      puts [format "cts: leaf %s reached %.1f um from its driver, driver moved to its %d sinks" \
+        [$net getName] $farthest [llength $sinks]]
+      continue
+    }
 
     set centres {}
     set nearest 0
@@ -198,11 +210,27 @@ proc split_spread_leaves {ports reach span} {
       }
       incr copies
     }
+    # The group that stays on the driver can itself lie far from it (run 65:
+    # the AHB trap registers' leaf kept two sinks 72 um north of its buffer,
+    # 66.7 ps at TT), so the driver moves to that group's centre when its
+    # farthest sink is out of reach.
+    set near_group [lindex $groups $nearest]
+    set near_reach 0.0
+    foreach sink $near_group {
+      set near_reach [expr {max($near_reach, abs([lindex $sink 1] - $dx) + abs([lindex $sink 2] - $dy))}]
+    }
+    if {$near_reach > $reach} {
+      lassign [lindex $centres $nearest] x y
+      $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      incr moved
+      puts [format "cts: leaf %s kept %d sinks %.1f um from its driver, driver moved to them" \
+        [$net getName] [llength $near_group] $near_reach]
+    }
     incr split
     puts [format "cts: leaf %s reached %.1f um from its driver, %d sinks in %d groups" \
       [$net getName] $farthest [llength $sinks] [llength $groups]]
   }
-  puts "figures cts: $split spread leaves split with $copies copies of their drivers"
+  puts "figures cts: $split spread leaves split with $copies copies of their drivers, $moved drivers moved to their sinks"
 }
 split_spread_leaves {core_clk fabric_clk} 40.0 30.0
 
