@@ -37,7 +37,8 @@ endef
 cells := flow/cells/approved_cells.txt
 level_sdc = constraints/$(1)/func.sdc
 partition_build := $(BACKEND_BUILD)/transpose_partition
-partition_libs := $(foreach corner,SS TT FF,$(partition_build)/transpose_partition_$(corner).lib)
+partition_libs := $(foreach corner,SS TT FF,$(partition_build)/transpose_partition_$(corner).lib \
+	$(partition_build)/transpose_partition_$(corner)_min.lib)
 
 # both levels; the top also reads the partition's views
 backend_views_transpose_partition :=
@@ -72,6 +73,8 @@ $(foreach corner,SS TT FF,$(eval $(call backend_stage,transpose_partition,6_lib_
 	$(partition_build)/6_final.odb $(partition_build)/6_final.spef constraints/transpose_partition/views.sdc \
 	constraints/transpose_partition/func.sdc scripts/model_checks.py,$(partition_build)/transpose_partition_$(corner).lib,VIEW=$(corner))))
 $(partition_build)/transpose_partition_SS.insertion: $(partition_build)/transpose_partition_SS.lib ;
+$(foreach corner,SS TT FF,$(eval $(partition_build)/transpose_partition_$(corner)_min.lib: \
+	$(partition_build)/transpose_partition_$(corner).lib ;))
 
 $(foreach level,$(BACKEND_LEVELS),$(eval cts-$(level): $(BACKEND_BUILD)/$(level)/4_cts.odb))
 $(foreach level,$(BACKEND_LEVELS),$(eval groute-final-$(level): $(BACKEND_BUILD)/$(level)/5_1_grt.odb))

@@ -20,7 +20,9 @@ $(eval $(call backend_stage,transpose_buffer,6_abstract,flow/transpose_buffer/vi
 	$(views_top)/6_final.odb,$(views_top)/transpose_buffer.lef,VIEW=abstract))
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call backend_stage,transpose_buffer,6_lib_$(corner),flow/transpose_buffer/views.tcl,\
 	$(views_top)/6_final.odb $(views_top)/6_final.spef constraints/transpose_buffer/func.sdc \
-	$(partition_build)/transpose_partition_$(corner).lib scripts/model_checks.py,$(views_top)/transpose_buffer_$(corner).lib,VIEW=$(corner))))
+	$(partition_build)/transpose_partition_$(corner).lib $(partition_build)/transpose_partition_$(corner)_min.lib \
+	scripts/model_checks.py,$(views_top)/transpose_buffer_$(corner).lib,VIEW=$(corner))))
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(views_top)/transpose_buffer_$(corner)_min.lib: $(views_top)/transpose_buffer_$(corner).lib ;))
 
 # plain SDC of every mode at both levels
 views_sdc_libs_transpose_partition :=
@@ -44,9 +46,10 @@ $(foreach level,$(VIEWS_LEVELS),\
 	$(eval $(call views_copy,$(level),$(level).v,$(BACKEND_BUILD)/$(level)/6_final.v)) \
 	$(foreach corner,$(VIEWS_CORNERS),\
 		$(eval $(call views_copy,$(level),$(level)_$(corner).lib,$(BACKEND_BUILD)/$(level)/$(level)_$(corner).lib)) \
+		$(eval $(call views_copy,$(level),$(level)_$(corner)_min.lib,$(BACKEND_BUILD)/$(level)/$(level)_$(corner)_min.lib)) \
 		$(eval $(call views_copy,$(level),$(level)_$(corner).spef,$(BACKEND_BUILD)/$(level)/6_final.spef))))
 
-views_files = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .lef .v $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef) \
+views_files = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.gds .lef .v $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner)_min.lib _$(corner).spef) \
 	$(foreach mode,$(VIEWS_MODES),_$(mode).sdc))
 $(foreach level,$(VIEWS_LEVELS),$(eval handoff-$(level): $(call views_files,$(level))))
 
@@ -72,15 +75,16 @@ pin-table: $(foreach level,$(VIEWS_LEVELS),$(VIEWS_DIR)/$(level)/$(level).lef)
 		$(foreach level,$(VIEWS_LEVELS),$(level)=$(VIEWS_DIR)/$(level)/$(level).lef)
 
 # The Liberty check of one level at one corner. $(1) level, $(2) corner,
-# $(3) report name, $(4) Liberty. The flat session is left out where its
-# report exists.
+# $(3) report name, $(4) Liberty, read with its model for hold (_min.lib)
+# beside it. The flat session is left out where its report exists.
 views_liberty_sessions = \
 	if [ ! -s $(3)_flat.txt ]; then \
 		VIEW_LEVEL=$(1) CHECK_CORNER=$(2) CHECK_ROLE=flat BUILD_DIR=$(BACKEND_BUILD)/$(1) PARTITION_DIR=$(partition_build) \
 		CHECK_OUT=$(3)_flat.txt $(BACKEND_RUN) checks/views/liberty_timing.tcl > $(3)_flat.log 2>&1 || \
 		{ rm -f $(3)_flat.txt; echo "FAIL read: the flat session failed, see $(3)_flat.log"; }; fi; \
 	python3 checks/views/check_liberty.py wrapper $(1) $(4) $(3)_wrapper.v && \
-	VIEW_LEVEL=$(1) CHECK_CORNER=$(2) CHECK_ROLE=model MODEL_LIB=$(4) MODEL_WRAPPER=$(3)_wrapper.v \
+	VIEW_LEVEL=$(1) CHECK_CORNER=$(2) CHECK_ROLE=model MODEL_LIB=$(4) MODEL_MIN_LIB=$(patsubst %.lib,%_min.lib,$(4)) \
+		MODEL_WRAPPER=$(3)_wrapper.v \
 		CHECK_OUT=$(3)_model.txt $(STA_RUN) checks/views/liberty_timing.tcl > $(3)_model.log 2>&1 || \
 		{ rm -f $(3)_model.txt; echo "FAIL read: the model session failed, see $(3)_model.log"; }; \
 	python3 checks/views/check_liberty.py compare $(1) $(4) $(3)_flat.txt $(3)_model.txt \
@@ -138,6 +142,7 @@ check-views-faults:
 	grep "^FAIL cells: 1 cells without layout, first \['fakeregfile_128x64'\]" $(views_faults)/lef_gds_empty.txt
 	python3 checks/views/fault.py liberty_clock_lost $(VIEWS_DIR)/transpose_partition/transpose_partition_SS.lib \
 		$(views_faults)/transpose_partition_SS.lib
+	cp $(VIEWS_DIR)/transpose_partition/transpose_partition_SS_min.lib $(views_faults)/transpose_partition_SS_min.lib
 	if [ -s $(VIEWS_CHECKS)/transpose_partition_SS_flat.txt ]; then \
 		cp $(VIEWS_CHECKS)/transpose_partition_SS_flat.txt $(views_faults)/transpose_partition_SS_flat.txt; fi
 	if { $(call views_liberty_sessions,transpose_partition,SS,$(views_faults)/transpose_partition_SS,$(views_fault_lib)); } \
@@ -169,16 +174,32 @@ check-views: $(foreach level,$(VIEWS_LEVELS),$(call views_files,$(level)))
 		$(VIEWS_CHECKS)/$(level)_$(corner).txt))
 	test ! -e $(VIEWS_CHECKS)/failed
 
-# The model's input checks from a hand-written two-input case: the table is
-# turned into checks over the transition, and a table with one transition
-# missing for one check fails.
+# The model's input checks and its model for hold from a hand-written case
+# with three inputs and an output: the table is turned into checks over the
+# transition, a reset's check is its bound less its slack, the model for
+# hold holds the output's earliest delays; a table with one transition
+# missing for one check, and one with an output load missing, fail.
 check-model-script:
 	mkdir -p build/checks/model_script
 	python3 scripts/model_checks.py tests/cases/model_arcs.lib tests/cases/model_checks.tsv --period clk=909 \
+		--min-arcs tests/cases/model_min_arcs.tsv --min-out build/checks/model_script/model_min.lib \
 		--out build/checks/model_script/model.lib
 	grep -q 'related_pin : "clk"' build/checks/model_script/model.lib
 	grep -q 'values("9.0000, 29.0000")' build/checks/model_script/model.lib
-	test $$(grep -c 'max_transition : 90.0' build/checks/model_script/model.lib) -eq 3
+	grep -q 'values("50.0000, 60.0000")' build/checks/model_script/model.lib
+	test $$(grep -c 'max_transition : 90.0' build/checks/model_script/model.lib) -eq 4
+	grep -q 'values("100.0,110.0")' build/checks/model_script/model.lib
+	! grep -q 'values("80.0000, 95.0000")' build/checks/model_script/model.lib
+	grep -q '^library (model_case_min)' build/checks/model_script/model_min.lib
+	grep -q 'values("80.0000, 95.0000")' build/checks/model_script/model_min.lib
+	grep -q 'values("20.0000, 29.0000")' build/checks/model_script/model_min.lib
+	! grep -q 'values("100.0,110.0")' build/checks/model_script/model_min.lib
+	grep -q 'values("50.0000, 60.0000")' build/checks/model_script/model_min.lib
+	if python3 scripts/model_checks.py tests/cases/model_arcs.lib tests/cases/model_checks.tsv --period clk=909 \
+		--min-arcs tests/cases/model_min_arcs_missing.tsv --min-out build/checks/model_script/missing_min.lib \
+		--out build/checks/model_script/missing_load.lib 2> build/checks/model_script/missing_load.txt; then \
+		echo "model_checks passed an output table with a load missing"; exit 1; fi
+	grep -q 'FAIL: 1 output arcs without their earliest arrivals' build/checks/model_script/missing_load.txt
 	if python3 scripts/model_checks.py tests/cases/model_arcs.lib tests/cases/model_checks_missing.tsv --period clk=909 \
 		--out build/checks/model_script/missing.lib 2> build/checks/model_script/missing.txt; then \
 		echo "model_checks passed a table with a transition missing"; exit 1; fi

@@ -26,6 +26,7 @@ def expected_views(level):
     ]
     for corner in CORNERS:
         views.append(("timing model", corner, f"{level}_{corner}.lib"))
+        views.append(("timing model for hold", corner, f"{level}_{corner}_min.lib"))
         views.append(("parasitics", corner, f"{level}_{corner}.spef"))
     for mode in MODES:
         views.append(("constraints", mode, f"{level}_{mode}.sdc"))

@@ -14,11 +14,11 @@ if {$role eq "flat"} {
   read_db $::env(BUILD_DIR)/6_final.odb
   set extra_libs {}
   if {$level eq "transpose_buffer"} {
-    set extra_libs [list $::env(PARTITION_DIR)/transpose_partition_$corner.lib]
+    set extra_libs [list [partition_model $::env(PARTITION_DIR) $corner]]
   }
   read_kit_libs $corner $extra_libs
 } else {
-  read_kit_libs $corner [list $::env(MODEL_LIB)]
+  read_kit_libs $corner [list [list $::env(MODEL_LIB) $::env(MODEL_MIN_LIB)]]
   read_verilog $::env(MODEL_WRAPPER)
   link_design ${level}_model
 }

@@ -46,8 +46,8 @@ write_spef $final.spef
 # reads the power grid's straps there, so they get the extraction rules'
 # values first.
 read_kit_corners {SS FF} [dict create \
-  SS [list $partition_dir/transpose_partition_SS.lib] \
-  FF [list $partition_dir/transpose_partition_FF.lib]]
+  SS [list [partition_model $partition_dir SS]] \
+  FF [list [partition_model $partition_dir FF]]]
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3

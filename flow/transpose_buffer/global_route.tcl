@@ -6,8 +6,8 @@ set_thread_count 4
 read_db $::env(BUILD_DIR)/4_cts.odb
 set partition_dir $::env(PARTITION_DIR)
 read_kit_corners {SS FF} [dict create \
-  SS [list $partition_dir/transpose_partition_SS.lib] \
-  FF [list $partition_dir/transpose_partition_FF.lib]]
+  SS [list [partition_model $partition_dir SS]] \
+  FF [list [partition_model $partition_dir FF]]]
 set ::clock_tree_built 1
 read_sdc constraints/transpose_buffer/func.sdc
 source $platform_dir/setRC.tcl

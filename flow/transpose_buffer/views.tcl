@@ -14,7 +14,7 @@ if {$view eq "abstract"} {
 
 # Timing model, one corner a session
 # With several corners loaded every view gets the slow clock-to-output.
-read_kit_libs $view [list $partition_dir/transpose_partition_$view.lib]
+read_kit_libs $view [list [partition_model $partition_dir $view]]
 set ::clock_tree_built 1
 set ::views_without_driver 1
 
@@ -36,10 +36,16 @@ write_timing_model -library_name transpose_buffer_$view -cell_name transpose_buf
 # their set_max_delay here, so their checks give the same slack as that
 # bound (written as a setup check against their clock).
 write_input_checks {core_clk fabric_clk} {0 30 60 90} $::env(BUILD_DIR)/transpose_buffer_${view}_checks.tsv
-puts [exec python3 scripts/model_checks.py $arcs $::env(BUILD_DIR)/transpose_buffer_${view}_checks.tsv \
-  {*}[model_periods {core_clk fabric_clk}] --out $::env(BUILD_DIR)/transpose_buffer_$view.lib]
 
 # Mean insertion of the top's own registers and macros
 set insertion [open $::env(BUILD_DIR)/transpose_buffer_$view.insertion w]
 puts $insertion [format %.1f [mean_clock_arrival core_clk]]
 close $insertion
+
+# Earliest clock-to-output of each output (flow/common/model.tcl), for the
+# model for hold, read with read_liberty -min beside the model: it takes
+# the derates out of the session, so it comes last.
+write_output_min_arcs {core_clk fabric_clk} [model_loads $arcs] $::env(BUILD_DIR)/transpose_buffer_${view}_min_arcs.tsv
+puts [exec python3 scripts/model_checks.py $arcs $::env(BUILD_DIR)/transpose_buffer_${view}_checks.tsv \
+  --min-arcs $::env(BUILD_DIR)/transpose_buffer_${view}_min_arcs.tsv --min-out $::env(BUILD_DIR)/transpose_buffer_${view}_min.lib \
+  {*}[model_periods {core_clk fabric_clk}] --out $::env(BUILD_DIR)/transpose_buffer_$view.lib]

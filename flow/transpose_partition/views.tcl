@@ -35,10 +35,16 @@ write_timing_model -library_name transpose_partition_$view -cell_name transpose_
 # on a tenth of the period, and scripts/model_checks.py turns the slacks
 # into check tables and limits the inputs to 90 ps.
 write_input_checks core_clk {0 30 60 90} $::env(BUILD_DIR)/transpose_partition_${view}_checks.tsv
-puts [exec python3 scripts/model_checks.py $arcs $::env(BUILD_DIR)/transpose_partition_${view}_checks.tsv \
-  {*}[model_periods core_clk] --out $::env(BUILD_DIR)/transpose_partition_$view.lib]
 
 # Mean insertion of the registers, which the top's clock trunk balances against
 set insertion [open $::env(BUILD_DIR)/transpose_partition_$view.insertion w]
 puts $insertion [format %.1f [mean_clock_arrival core_clk]]
 close $insertion
+
+# Earliest clock-to-output of each output (flow/common/model.tcl), for the
+# model for hold, read with read_liberty -min beside the model: it takes
+# the derates out of the session, so it comes last.
+write_output_min_arcs core_clk [model_loads $arcs] $::env(BUILD_DIR)/transpose_partition_${view}_min_arcs.tsv
+puts [exec python3 scripts/model_checks.py $arcs $::env(BUILD_DIR)/transpose_partition_${view}_checks.tsv \
+  --min-arcs $::env(BUILD_DIR)/transpose_partition_${view}_min_arcs.tsv --min-out $::env(BUILD_DIR)/transpose_partition_${view}_min.lib \
+  {*}[model_periods core_clk] --out $::env(BUILD_DIR)/transpose_partition_$view.lib]
