@@ -48,6 +48,11 @@ builds the whole design.
        parasitics, from the functional SDC without a driving cell; the
        inputs' setup and hold replaced by derated tables over the input
        transition, every input limited to 90 ps (see below)
+   * - Timing models for hold
+     - ``LEVEL_SS_min.lib``, ``_TT_min.lib``, ``_FF_min.lib``
+     - the same model with every clocked output arc holding the earliest
+       clock-to-output instead of the latest, to be read with
+       ``read_liberty -min`` beside the model of its corner (see below)
    * - Netlist
      - ``LEVEL.v``
      - ``write_verilog`` of the final database, without taps and fill
@@ -217,23 +222,37 @@ Every input pin gets ``max_transition`` 90 ps, the end of those tables, so
 a level above must deliver sharp edges to them; the top's repair now
 buffers its long nets to the partitions, among them the reset and test
 nets (705 ps at partition 3's ``core_rst_n`` in run 59, which the top's
-sign-off passed and flat timing failed by 136.9 ps). On the views of runs
-53 and 64 the inputs' checks agree with flat timing to 0.7 ps in the
-partition and 1.3 ps at the top at every corner, except the top's resets.
-Their bound (``set_max_delay -ignore_clock_latency`` from the port) becomes
-a setup check against the clock that captures them, which cannot hold it:
-``core_rst_n`` is 10.9 ps optimistic at SS and ``fabric_rst_n``, whose clock
-has a 2,500 ps period, about 1,580 ps pessimistic; the hand-off SDC carries
-the bound. The outputs' hold stays optimistic (partition up to 20.7 ps at
-SS, 13.8 at TT and 9.7 at FF; top up to 331.0, 222.3 and 160.5 ps on
-``ahb_hrdata``): a Liberty delay arc has one table for both, and no model
-written here gives the earliest path.
+sign-off passed and flat timing failed by 136.9 ps).
 
-The models therefore serve floorplanning and timing of the inputs, but
-chip sign-off must time hold at the outputs flat from the netlist, SPEF
-and SDC, as our flat timing check does for the top with its partitions.
-The top's own sign-off reads the partition's model, so its hold at paths
-leaving the partitions is optimistic by the partition's output figures.
+The top's resets keep their bound. Their check is written against the
+clock that captures them as the bound (900 ps) less the worst slack of the
+paths that the bound times, ends without a clock included, so that the
+hand-off SDC's ``set_max_delay -ignore_clock_latency`` from the port gives
+the model the flat slack. The check does not hold the bound without that
+SDC line.
+
+The outputs' hold comes from a second library a corner, the model for hold
+(``LEVEL_CORNER_min.lib``): the same model with every clocked output arc
+holding the earliest clock-to-output of that output at each load of the
+table, timed on the routed database without the derates, as
+``write_timing_model`` writes its arcs. It is read with ``read_liberty
+-min`` beside the model of the same corner, for example::
+
+    read_liberty transpose_partition_FF.lib
+    read_liberty -min transpose_partition_FF_min.lib
+
+The earliest arc cannot sit beside the latest one in one library: with both
+as ``rising_edge`` arcs between the same pins, the timer used the first
+arc's delays for both. The top's own flow and ``check-views`` read the
+partition's pair; the sign-off command reads the partition's model alone,
+so the top's sign-off still times hold at paths leaving the partitions on
+the latest arc.
+
+On run 53's partition and run 64's top at SS, with these libraries, the
+models agree with flat timing of their own databases within -1.1 to
++1.0 ps (partition) and -1.2 to +1.3 ps (top) at every port check (they
+were optimistic by up to 20.7 ps on the partition's outputs' hold, and by
+331.0 ps on the top's ``ahb_hrdata``).
 
 Pins
 ====

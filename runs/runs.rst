@@ -554,12 +554,12 @@ Liberty view and is an estimate. Areas are cell area without taps and macros.
      - 24,710 cells at global route
    * - 60
      - partition, run 53's flow with an east-edge M5 pair, bank M5 every 1.35 um and bank clock buffers at the banks' pins (not landed)
-     - detailed route, still running when recorded
+     - detailed route, stopped
      - -7.3 at global route
      - -45.3
      - +14.9, FF +8.0
      - 0
-     - 154 markers after 24 passes
+     - 112 markers after 31 passes (run 53: 1)
      - 33,000 cells at global route
    * - 61
      - top on run 53's routed partition with the new models, clock gates sized, spread copies fed by parent copies (a552ab9's first form)
@@ -597,6 +597,24 @@ Liberty view and is an estimate. Areas are cell area without taps and macros.
      - 0
      - 0 markers after 10 passes
      - 24,965 cells at global route
+   * - 65
+     - top as run 64 with a spread leaf's driver moved to its one far group (1fc6ace, a branch, not landed)
+     - final, clock check alone
+     - +4.2 after the ECO's swaps (-85.5 before)
+     - 0.0
+     - +12.3, FF +4.0
+     - 0
+     - 0 markers after 9 passes
+     - 24,963 cells at global route
+   * - 66
+     - top on run 53's views, run 65's move and the move of a kept group out of reach (fdb07d6)
+     - final, sign-off run
+     - +3.8 after the ECO's swaps (-89.2 before)
+     - 0.0
+     - +12.2, FF +4.0
+     - 0
+     - 0 markers after 7 passes, 26 min
+     - 24,962 cells at global route
 
 Runs 06 and 07 are the placements of the landed RTL and flow, which
 ``make place-transpose_partition place-transpose_buffer`` repeats exactly at a
@@ -629,4 +647,5 @@ levels with the assertion arming fixed and the clock-tree changes of
 Runs 55 to 59 are in *Clock gates, the partition grid and the port
 buffers*, and run 57 also in *Register-file port buffers*. Runs 60 to 64
 are in *Timing models, the partitions' input edges and the top's leaf
-balance*.
+balance*, and runs 65 to 68 in *Models for hold, spread-leaf drivers and
+the banks' clock buffers*.

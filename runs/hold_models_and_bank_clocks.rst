@@ -1,0 +1,94 @@
+===================================================================
+Models for hold, spread-leaf drivers and the banks' clock buffers
+===================================================================
+
+Runs 65 to 68 of the table. Run 64 left the top's sign-off failing its
+clock check by 1.9 ps of port skew and 2.1 ps of clock-pin slew at TT, the
+own ``check-timing`` failing on 20 clock pins of the partitions' banks over
+90 ps at SS, and ``check-views`` failing on the models' outputs' hold and
+the top's reset checks. Each was traced to a cause before a run.
+
+Spread leaves of the top's tree
+-------------------------------
+
+The seven slow pins of run 64 sat behind ``clkbuf_4_15_0__16149_``, a leaf
+buffer of a gated subtree. Its twelve sinks, copies of the aligner's select
+registers, lay within 16 by 5 um, 76 um from the buffer: the tree stage's
+own repair had moved them after the spread-leaf split, which then found
+one group and left it. The split now moves a leaf's driver to the centre
+of its sinks when they form one group out of reach (40 um), instead of
+leaving it.
+
+Run 65, a trial on a branch, built the top with that change on run 53's
+partition: six drivers moved, global route -24.6 ps without overflow,
+detailed route to 0 markers, ECO +4.2 ps, hold +12.3 ps at SS and +4.0 ps
+at FF. Its clock check alone (``signoff run --only clocks``) passed the port
+skew and the aligner's pins, but two pins of the AHB's trap registers read
+66.7 ps at TT. Their leaf (``clknet_2_0_0__16068_``) had six sinks in three
+groups; the split gave two groups copies of the driver and kept the third
+on it, but that group sat 72 um north of the buffer. The driver now also
+moves to the group that stays on it when that group is out of reach.
+
+Run 66 (commit fdb07d6, on run 53's partition) moved seven drivers, one of
+them the trap registers' leaf (92.6 um). Global route -15.7 ps without
+overflow, hold +12.6 ps at SS and +2.1 ps at FF; detailed route to 0
+markers in 7 passes (26 min on 8 threads); ECO -89.2 to +3.8 ps, hold
++12.2 ps at SS and +4.0 ps at FF, 0 slew pins, SLVT 13.8%. Its sign-off run
+(``--record``) ends in SIGNOFF OPEN, 27 passed; open ir (2.81% and 1.74%)
+and levels. The clock check passes: clock pins at most 38.3 ps at TT, port
+skew 45.42 ps against 45.45 ps at SS (``u_rob.in_data[119]`` at 485.6 ps,
+mean 440.2 ps). That margin is 0.03 ps. The latest port registers sit on
+the leaves below ``clkbuf_4_3_0_core_clk_regs``, behind three of the leaf
+balance's delay buffers ahead of that buffer; on the tree stage's placement
+estimate those leaves end about 74 ps after the mean register arrival
+(432.4 ps). The balance was not changed in this work.
+
+The banks' clock buffers
+------------------------
+
+Each bank's leaf buffer stood beside the nearest ungated leaf and hung on
+one root net with the other three; on run 53's tree that put bank 3's
+buffer input and the clock pins of banks 0 and 3 at 93.2 to 97.7 ps at SS
+in flat timing (limit 90 ps). Runs 56 and 60 moved the buffers to the
+banks' clock pins, each with its own driver beside the source net's driver,
+together with grid changes, and both detailed routes stalled. On run 60's
+placed tree the bank clock pins read 49 to 51 ps at SS on the placement
+estimate (run 53: 54 to 118 ps). Run 67 takes the buffers alone, on run
+53's grid.
+
+Run 67 (partition, commit 1f9b9e8): global route +5.2 ps without overflow
+(run 53: -3.6 ps), hold +13.2 ps at SS and +5.1 ps at FF; detailed route to
+0 markers after 19 passes in 74 min on 6 threads (run 53: 33 passes, 2 h 9
+min on 8 threads).
+
+Models for hold
+---------------
+
+A ``write_timing_model`` output arc has one delay table, from the latest
+path, and the level above takes it for hold as well: on runs 53 and 64 the
+outputs' hold was 20.7 ps (partition) and 331.0 ps (top, ``ahb_hrdata``)
+optimistic at SS. A second arc of the same type between the same pins in
+the same library does not help: with the earliest delays written as a
+second ``rising_edge`` arc, the timer gave both arcs the first arc's delays
+(a probe on the partition's model, in either order). The view stage now
+writes a second library for each corner, the model for hold
+(``<level>_<corner>_min.lib``), with the same input checks and every
+clocked output arc holding the earliest clock-to-output of that output at
+each load of the model's table, timed on the routed database without the
+derates as ``write_timing_model`` writes its arcs. It is read with
+``read_liberty -min`` beside the model; the top's flow reads the
+partition's pair, and so does ``check-views``.
+
+The top's resets are bounded by ``set_max_delay -ignore_clock_latency``
+from the port, which the model carries as a setup check against the clock
+that captures the reset. That check was written as the period less the
+slack: 10.9 ps optimistic for ``core_rst_n`` and 1,578 ps pessimistic for
+``fabric_rst_n`` (2,500 ps period, 900 ps bound). It is now the bound less
+the slack. A first form still read 19.9 and 22.1 ps optimistic: the
+reset's worst path (42.2 ps) ends at a NAND gate of the reset logic, an end
+without a clock, which the table left out; ends without a clock now count
+for a bounded input.
+
+On run 53's partition and run 64's top at SS, with these libraries, the
+models agree with flat timing of their own databases within -1.1 to
++1.0 ps (partition) and -1.2 to +1.3 ps (top) at every port check.
