@@ -4,6 +4,7 @@ if {[info commands suppress_message] eq ""} {
   proc suppress_message {args} {}
 }
 source flow/common/platform.tcl
+source flow/common/model.tcl
 
 set level $::env(VIEW_LEVEL)
 set corner $::env(CHECK_CORNER)
@@ -14,11 +15,15 @@ if {$role eq "flat"} {
   read_db $::env(BUILD_DIR)/6_final.odb
   set extra_libs {}
   if {$level eq "transpose_buffer"} {
-    set extra_libs [list [partition_model $::env(PARTITION_DIR) $corner]]
+    set extra_libs [list $::env(PARTITION_DIR)/transpose_partition_$corner.lib]
   }
   read_kit_libs $corner $extra_libs
+  if {$level eq "transpose_buffer"} {
+    read_hold_model $::env(PARTITION_DIR)/transpose_partition_${corner}_min.lib
+  }
 } else {
-  read_kit_libs $corner [list [list $::env(MODEL_LIB) $::env(MODEL_MIN_LIB)]]
+  read_kit_libs $corner [list $::env(MODEL_LIB)]
+  read_hold_model $::env(MODEL_MIN_LIB)
   read_verilog $::env(MODEL_WRAPPER)
   link_design ${level}_model
 }

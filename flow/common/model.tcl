@@ -199,3 +199,13 @@ proc model_loads {lib_file} {
   }
   return [lmap load [split $loads ","] {string trim $load}]
 }
+
+# A level's model for hold, read for the min delays beside its model of the
+# same corner (with corner, in a session of several corners)
+proc read_hold_model {lib {corner ""}} {
+  if {$corner eq ""} {
+    read_liberty -min $lib
+  } else {
+    read_liberty -corner $corner -min $lib
+  }
+}

@@ -36,19 +36,7 @@ proc read_kit_libs {corner {extra_libs {}}} {
     read_liberty $lib_dir/$macro.lib
   }
   foreach lib $extra_libs {
-    read_extra_lib $lib
-  }
-}
-
-# A level's timing model, or a pair of them: the model, and the model for
-# hold with the earliest clock-to-output, read for the min delays
-proc read_extra_lib {lib {corner ""}} {
-  set corner_option [expr {$corner eq "" ? {} : [list -corner $corner]}]
-  read_liberty {*}$corner_option [lindex $lib 0]
-  if {[llength $lib] == 2} {
-    read_liberty {*}$corner_option -min [lindex $lib 1]
-  } elseif {[llength $lib] != 1} {
-    error "read_extra_lib: $lib is neither a library nor a pair"
+    read_liberty $lib
   }
 }
 
@@ -99,13 +87,8 @@ proc read_kit_corners {corners {extra_libs {}}} {
     }
     if {[dict exists $extra_libs $corner]} {
       foreach lib [dict get $extra_libs $corner] {
-        read_extra_lib $lib $corner
+        read_liberty -corner $corner $lib
       }
     }
   }
-}
-
-# The partition's model at one corner, with its model for hold
-proc partition_model {partition_dir corner} {
-  return [list $partition_dir/transpose_partition_$corner.lib $partition_dir/transpose_partition_${corner}_min.lib]
 }

@@ -1,13 +1,16 @@
 # Column clock tree, core clock trunk along the south strip, and post-tree repair
 source flow/common/platform.tcl
+source flow/common/model.tcl
 source flow/common/reports.tcl
 source flow/common/clock.tcl
 
 set partition_dir $::env(PARTITION_DIR)
 read_db $::env(BUILD_DIR)/3_place.odb
 read_kit_corners {SS FF} [dict create \
-  SS [list [partition_model $partition_dir SS]] \
-  FF [list [partition_model $partition_dir FF]]]
+  SS [list $partition_dir/transpose_partition_SS.lib] \
+  FF [list $partition_dir/transpose_partition_FF.lib]]
+read_hold_model $partition_dir/transpose_partition_SS_min.lib SS
+read_hold_model $partition_dir/transpose_partition_FF_min.lib FF
 read_sdc constraints/transpose_buffer/func.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5

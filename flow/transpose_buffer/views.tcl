@@ -14,7 +14,8 @@ if {$view eq "abstract"} {
 
 # Timing model, one corner a session
 # With several corners loaded every view gets the slow clock-to-output.
-read_kit_libs $view [list [partition_model $partition_dir $view]]
+read_kit_libs $view [list $partition_dir/transpose_partition_$view.lib]
+read_hold_model $partition_dir/transpose_partition_${view}_min.lib
 set ::clock_tree_built 1
 set ::views_without_driver 1
 
