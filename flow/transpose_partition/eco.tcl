@@ -288,9 +288,11 @@ puts "eco: $late_swaps threshold swaps for slew after the route"
 
 # Third slew pass
 # A driver still over the limit with no threshold twin left takes the next
-# drive of its own kind and threshold, and its nets are routed again: in
-# run 67 a crossbar select flop already sized to SDFHx3 drove 385.2 ps and
-# an SLVT OR4x1 337.6 ps after the route.
+# drive of its own kind and threshold, or, at the largest, gives its far
+# loads a buffer, and its nets are routed again: in run 67 a crossbar
+# select flop already sized to SDFHx3 drove 385.2 ps and an SLVT OR4x1
+# 337.6 ps after the route. These are single nets outside the corridor,
+# whose line nets get their repeaters at placement instead.
 proc larger_master {ref approved} {
   if {![regexp {^(\w+?)x(p?)(\d+)(f?)_(ASAP7_75t_\w+)$} $ref -> base point digits suffix flavour]} {
     return ""
@@ -314,6 +316,7 @@ foreach inst [$block getInsts] {
   dict set widths [$inst getName] [[$inst getMaster] getWidth]
 }
 set resized 0
+set split_drivers {}
 global_route -start_incremental
 foreach name [slew_violators SS $report_dir/5_2_eco_swapped_slew.rpt] {
   set pin [get_pins -quiet $name]
@@ -323,7 +326,31 @@ foreach name [slew_violators SS $report_dir/5_2_eco_swapped_slew.rpt] {
     set ref [get_property $cell ref_name]
     set larger [larger_master $ref $approved]
     if {$larger eq ""} {
-      puts "eco: no larger drive for $ref at [get_full_name $cell], which drives $name"
+      # At the largest drive already, the loads more than 15 um from the
+      # driver get a buffer at their centre (run 67: the select flop at
+      # SDFHx4 still drove 366.4 ps to loads 20 to 31 um west of it).
+      set inst [sta::sta_to_db_inst $cell]
+      lassign [$inst getLocation] dx dy
+      set far {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        lassign [[sta::sta_to_db_pin $load] getAvgXY] found lx ly
+        if {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu) <= 15.0} continue
+        lappend far $load
+        set sum_x [expr {$sum_x + $lx}]
+        set sum_y [expr {$sum_y + $ly}]
+      }
+      if {[llength $far] == 0 || [get_full_name $cell] in $split_drivers} {
+        puts "eco: no larger drive for $ref at [get_full_name $cell], which drives $name"
+        continue
+      }
+      lappend split_drivers [get_full_name $cell]
+      set centre [list [expr {$sum_x / [llength $far] / $dbu}] [expr {$sum_y / [llength $far] / $dbu}]]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $far -location $centre \
+        -buffer_name eco_slew_$resized -net_name eco_slew_net_$resized
+      puts "eco: [llength $far] far loads of [get_full_name $cell] ($ref) on a buffer at $centre for $name"
+      incr resized
       continue
     }
     set inst [sta::sta_to_db_inst $cell]
