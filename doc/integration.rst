@@ -10,8 +10,8 @@ north edge. Integration places the top and needs the partition's views only
 to time or verify the block flat.
 
 The block is not signed off yet. The outline above is that of the
-three-lane rebuild (partition run 53 of commit 11aa2a7, top run 64 of
-commit 07ff047 in the *Runs* table).
+three-lane rebuild (partition run 53 of commit 11aa2a7, top run 66 of
+commit fdb07d6 in the *Runs* table).
 Figures that name run 12 or 16 come from the four-lane databases and have
 not yet been measured again on the rebuild. The views are built again from
 the final databases with the same commands, and ``make views`` writes a
@@ -317,9 +317,9 @@ macro clock pins included, lines up with the register file's own clock.
      - 94
      - sign-off run, run 16
    * - Every sink of both levels (16,808)
-     - 412.9 to 491.5
-     - 78.5
-     - ``check-timing``, runs 53 and 64
+     - 417.1 to 491.2
+     - 74.1
+     - ``check-timing``, runs 53 and 66
    * - Top's timing model, clock tree path
      - 155.9 (min, rise) to 591.0 (max, fall)
      -
@@ -328,7 +328,7 @@ macro clock pins included, lines up with the register file's own clock.
 The top's model takes the partitions' clock pins (about 160 ps) as sinks
 and leaves out the partitions' own trees, so its minimum clock tree path is
 no register's. The insertion and the skew are met through the hierarchy
-(78.5 ps against 100 ps in runs 53 and 64; 154.1 ps in runs 12 and 16).
+(74.1 ps against 100 ps in runs 53 and 66; 154.1 ps in runs 12 and 16).
 The macro clock pins' load comes from a typical-only model, so
 every figure that includes them is an estimate.
 
@@ -508,7 +508,7 @@ which drop onto the partitions' M6 straps, and M8 and M9 straps 2 um wide
 every 6 um. The supply pins of the top's abstract are its M9 straps, and
 the obstruction of M9 covers them as it covers the whole outline. The
 top's own grid reaches the partitions' M6 supply pins under the same kind
-of obstruction, and the sign-off grid check of run 64 passes, so the
+of obstruction, and the sign-off grid check of run 66 passes, so the
 chip's grid can drop onto the M9 pins in the same way. Three rows above
 each partition hold the top's buffers of its ``vrf_wr_*`` ports, with an
 M6 strap pair of their own.
@@ -528,8 +528,8 @@ pads. Chip integration must confirm that pitch or give its own.
      - Source
    * - Top, from the bumps to the partition pins
      - 1.5% (9.45 mV)
-     - 2.81% VDD, 1.73% VSS
-     - sign-off run, run 64
+     - 2.81% VDD, 1.74% VSS
+     - sign-off run, run 66
    * - Partition, from its pins to its cells
      - 0.5% (3.15 mV)
      - 0.59% VDD, 0.55% VSS
@@ -540,8 +540,8 @@ pads. Chip integration must confirm that pitch or give its own.
      - specification
 
 The shares add, because the drop inside a partition starts from whatever
-the top delivers at its pins. The block draws 226.7 mW at SS on the
-testbench's workload, partitions included (sign-off run, run 64), of which
+the top delivers at its pins. The block draws 226.8 mW at SS on the
+testbench's workload, partitions included (sign-off run, run 66), of which
 a partition draws 39.7 mW with 24.5 mW in its banks (run 53). The macro
 power is taken from the macros' Liberty.
 
@@ -577,7 +577,7 @@ fresh derivation and sees it fail on ``tests/cases/forbidden_cells.txt``.
 ``scripts/check_cells.py`` then counts, in every netlist and database of
 every stage of both levels, the instances outside the list (none allowed)
 and the SLVT share of the logic cells (25% at most at each level). The
-routed share is 12.6% at the top (run 64) and 11.5% in a partition
+routed share is 13.8% at the top (run 66) and 11.5% in a partition
 (run 53).
 
 Open items
@@ -586,17 +586,17 @@ Open items
 The block is not signed off, and integration should expect these to
 change the views:
 
-- Flat timing misses setup by 0.3 ps at SS on ``scan_in[14]`` into
-  partition 3's first scan register in functional mode (run 64); the reset
-  into partition 3, 136.9 ps short in run 59, now passes.
-- The top's sign-off fails its clock check by 1.9 ps of port skew and 2.1 ps
-  of clock-pin slew at TT (run 64).
-- The static IR drop is over both shares (2.80% at the top, 0.59% in a
+- Flat timing passes in every mode at SS and FF (runs 53 and 66); the top's
+  sign-off passes its clock check, but the port registers' skew is
+  45.4 ps against 45.5 ps at SS (run 66).
+- The static IR drop is over both shares (2.81% at the top, 0.59% in a
   partition), and the top's share cannot be met with the assumed bumps.
-- 20 clock-tree pins are over the 90 ps transition at SS (run 64), all in
-  the partitions' bank clocks; the top's own tree is within it.
-- The timing models' output hold is optimistic against flat timing, as
-  above, and the check fails on it.
+- 23 clock-tree pins are over the 90 ps transition at SS (runs 53 and 66):
+  20 in the partitions' bank clocks and 3 on one input net of the top's
+  split AHB leaves.
+- The views have not been rebuilt with the models for hold and the new
+  reset checks; the views of run 64 fail ``check-views`` on the outputs'
+  hold and the resets, as above.
 - The Liberty models give ``VDD`` and ``VSS`` as signal pins.
 - The macros' typical-only Liberty makes every macro figure an estimate,
   and their cells are empty in the GDS.

@@ -92,3 +92,19 @@ for a bounded input.
 On run 53's partition and run 64's top at SS, with these libraries, the
 models agree with flat timing of their own databases within -1.1 to
 +1.0 ps (partition) and -1.2 to +1.3 ps (top) at every port check.
+
+Own checks of run 66
+--------------------
+
+On run 66 with run 53's partition (``make check-timing``, ``check-sim``
+and ``check-layout`` from run 66's checkout): flat timing passes in every
+mode at SS and FF (func SS setup +2.6 ps, hold +12.2 ps at SS and +4.0 ps
+at FF); run 64's -0.3 ps on ``scan_in[14]`` is gone. The core clock
+reaches its 16,808 sinks at 417.1 to 491.2 ps, skew 74.1 ps. The
+clock-path transition fails on 23 pins at SS and 4 at TT: the 20 bank
+clock pins of run 53's partitions as before, and three new ones at the
+top, on the input net of ``clkbuf_2_1_0__16068_`` and two of its copies
+(91.8 to 100.8 ps). That net feeds the AHB trap registers' split leaves;
+moving one of its drivers 72 um north to the group that it kept
+lengthened it. Scan shift and reset simulations and the layout checks
+pass. The views were not rebuilt on run 66.

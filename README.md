@@ -14,7 +14,7 @@ It is built on ASAP7 with the approved cell list at 1.1 GHz, as a top level
 (`transpose_buffer`, eight 64x64 reorder macros) with four copies of one
 hardened partition (`transpose_partition`, four 128x64 banks each).
 
-![Top of run 64 after detailed route and fill: the column of top-level logic and reorder macros at the west end, the four partitions along the north edge](runs/top_routed_run64.png)
+![Top of run 66 after detailed route and fill: the column of top-level logic and reorder macros at the west end, the four partitions along the north edge](runs/top_routed_run66.png)
 
 Each partition has three 64-bit lanes (`LANES` = 3 in the package), chosen
 by a trial synthesis of three and four lanes (*Lane trial* record, runs 20
@@ -26,26 +26,29 @@ the requirements, which planned only the drain rate to fall
 (specification, section *Deviation from the planned rate*).
 
 The design is **not signed off**. The partition is run 53 (commit
-11aa2a7, RTL of 1c7d5d6), and the top is run 64, built on run 53's routed
-partition with its timing views written by the view stage of commit
-07ff047 (record *Timing models, the partitions' input edges and the top's
-leaf balance*). The partition's timing model now gives each input derated
-setup and hold tables over the input transition and limits every input to
-90 ps, so the top's repair buffers its long nets to the partitions; flat
-timing of the partitions' reset input went from -136.9 ps (run 59) to a
-pass. The top's sign-off run ends in SIGNOFF FAIL with 26 checks passed:
-setup (+2.9 ps), hold (+6.8 ps at SS, +4.1 ps at FF), slew, port buffers,
+11aa2a7, RTL of 1c7d5d6), and the top is run 66, built with the flow of
+commit fdb07d6 on run 53's routed partition and its timing views (record
+*Models for hold, spread-leaf drivers and the banks' clock buffers*). The
+top's sign-off run ends in SIGNOFF OPEN with 27 checks passed: setup
+(+3.8 ps), hold (+12.2 ps at SS, +4.0 ps at FF), slew, clocks (port skew
+45.4 ps against 45.5 ps, clock pins at most 38.3 ps at TT), port buffers,
 crossings, routing, DRC, LVS, gate-level runs, rtl and equivalence,
-mutants and outline pass; the clock check fails, by 1.9 ps of port skew
-(47.3 ps against 45.5 ps at SS) and 2.1 ps of clock-pin slew (62.1 ps
-against 60 ps at TT, seven pins), where run 59 passed; the IR drop
-(2.81% against 1.5%) and the partition's verdict stay open in
-`signoff/pending`. The partition's sign-off run (run 53, on the
-configuration of 16e62f9) ends in SIGNOFF OPEN with 26 checks passed; open
-are the mutant bars and its IR drop (0.59% against 0.5%). The own
-`check-timing` fails by 0.3 ps of flat setup on a scan input path in
-functional mode and on 20 clock pins of the partitions' banks over 90 ps at
-SS; both are traced in *Open items*.
+mutants and outline pass; open are the IR drop (2.81% against 1.5%) and
+the partition's verdict, in `signoff/pending`. The partition's sign-off run
+(run 53, on the configuration of 16e62f9) ends in SIGNOFF OPEN with 26
+checks passed; open are the mutant bars and its IR drop (0.59% against
+0.5%).
+
+The later commits change the flow after run 66 and have not yet been
+through a complete run of both levels: the timing models gain a model for
+hold a corner and exact reset checks (checked on the databases of runs 53
+and 64 at SS, within 1.3 ps of flat timing at every port), the partition's
+bank clock buffers move to the banks' clock pins and its ECO sizes up or
+buffers the drivers still over the slew limit after its route (run 67, the
+partition on these changes, was in its ECO stage when this was written),
+and the top's leaf balance delays only the registers of a leaf buffer that
+also drives other tree buffers. Run 66's own checks are listed in *Open
+items* with the runs they were made on.
 
 ## RTL freeze
 
@@ -73,9 +76,10 @@ freeze's areas (9,987 and 53,360 um2) as ceilings.
 Results name the run that made them (runs/runs.rst). Run 53 is the
 partition's rebuild from commit 11aa2a7 (RTL of 1c7d5d6), whose sign-off
 run was repeated on the configuration of commit 16e62f9 (feed points at the
-top's M7 pitch, the same figures), and run 64 is the top built from commit
-07ff047 on run 53's routed partition. Older runs are named where they
-differ. The bench, mutant and coverage figures are from the sign-off runs,
+top's M7 pitch, the same figures), and run 66 is the top built from commit
+fdb07d6 on run 53's routed partition. The own checks and the views name
+the runs they were made on (run 64 is the top of commit 07ff047, run 66's
+predecessor). Older runs are named where they differ. The bench, mutant and coverage figures are from the sign-off runs,
 and `.ci/run` repeats them on every landing.
 
 | Target (specification) | Goal | Result | Source | State |
@@ -89,41 +93,41 @@ and `.ci/run` repeats them on every landing.
 | Partition clock | insertion within 595 ps, port skew 45.5 ps | 304 ps mean at SS, skew 62.9 ps; port skew 32.1 ps (58.0 ps in run 50) | sign-off, run 53 | met |
 | Partition gate-level simulation | every run passes | 25 of 25 items | sign-off, run 53 | met |
 | Partition power, workload | reported | 39.7 mW at SS, 24.5 mW in the banks | sign-off, run 53 | figure |
-| Top setup, SS, extracted, every mode | no negative slack | +2.9 ps after the ECO's swaps (-100.9 ps before) | sign-off, run 64 | met |
-| Top hold, SS and FF | no negative slack | +6.8 ps at SS, +4.1 ps at FF | sign-off, run 64 | met |
-| Top slew | Liberty's 320 ps, 90 ps at the partitions' inputs | 0 pins over (worst 315.3 ps at SS) | sign-off, run 64 | met |
-| Top routing, DRC, LVS | no marker, no short | 0 markers after 10 passes, DRC and LVS pass | sign-off, run 64 | met |
-| Top IR drop | 1.5% per rail | 2.81% VDD, 1.73% VSS (run 54: 3.10%, 1.77%) | sign-off, run 64 | open |
-| Top port buffers | a buffer at every port | every port, the 1,196 `vrf_wr_*` ports by a BUFx4 in three rows above each partition | sign-off, run 64 | met |
-| Top clock | insertion 595 ps, port skew 45.5 ps, clock-pin slew 60 ps at TT | port skew 47.3 ps at SS (29 of 594 port registers over, latest `u_rob.in_data[119]`); clock pins up to 62.1 ps at TT (7 pins behind one gated-tree buffer); run 59: 34.8 ps and 57.8 ps | sign-off, run 64 | missed |
-| Top clock-domain crossings | every synchroniser as specified | pass; no scan chain ends on a synchroniser's first stage | sign-off, run 64 | met |
-| Top gate-level simulation | every run passes | 24 of 24 items | sign-off, run 64 | met |
-| Top power, workload | reported | 226.7 mW at SS | sign-off, run 64 | figure |
-| Top RTL and equivalence | every register proved | pass | sign-off, run 64 | met |
-| Flat timing across the hierarchy | setup and hold at SS and FF, every mode | func SS setup -0.3 ps on `scan_in[14]` into partition 3's first scan register (run 59: -136.9 ps on partition 3's reset input, which now passes); hold +6.8 ps at SS, +4.1 ps at FF; shift and capture pass | `check-timing`, runs 53 and 64 | open |
-| Clock through the hierarchy | insertion 595 ps, skew 100 ps over every sink | 412.9 to 491.5 ps over 16,808 sinks, skew 78.5 ps (run 59: 86.2 ps) | `check-timing`, runs 53 and 64 | met |
-| Clock-path transition | 90 ps (specification, section Clock tree) at every tree pin, every mode and corner | 20 pins over at SS and 4 at TT, all in the partitions' bank clocks (bank 3's buffer input 97.7 ps at SS); every pin of the top's own tree within 90 ps (run 59: 33 pins, 125.2 ps) | `check-timing`, runs 53 and 64 | open |
+| Top setup, SS, extracted, every mode | no negative slack | +3.8 ps after the ECO's swaps (-89.2 ps before) | sign-off, run 66 | met |
+| Top hold, SS and FF | no negative slack | +12.2 ps at SS, +4.0 ps at FF | sign-off, run 66 | met |
+| Top slew | Liberty's 320 ps, 90 ps at the partitions' inputs | 0 pins over (worst 315.7 ps at SS) | sign-off, run 66 | met |
+| Top routing, DRC, LVS | no marker, no short | 0 markers after 7 passes, DRC and LVS pass | sign-off, run 66 | met |
+| Top IR drop | 1.5% per rail | 2.81% VDD, 1.74% VSS (run 54: 3.10%, 1.77%) | sign-off, run 66 | open |
+| Top port buffers | a buffer at every port | every port, the 1,196 `vrf_wr_*` ports by a BUFx4 in three rows above each partition | sign-off, run 66 | met |
+| Top clock | insertion 595 ps, port skew 45.5 ps, clock-pin slew 60 ps at TT | port skew 45.4 ps at SS (latest `u_rob.in_data[119]`, 0.03 ps inside the limit); clock pins at most 38.3 ps at TT; run 64: 47.3 ps and 62.1 ps | sign-off, run 66 | met |
+| Top clock-domain crossings | every synchroniser as specified | pass; no scan chain ends on a synchroniser's first stage | sign-off, run 66 | met |
+| Top gate-level simulation | every run passes | 24 of 24 items | sign-off, run 66 | met |
+| Top power, workload | reported | 226.8 mW at SS | sign-off, run 66 | figure |
+| Top RTL and equivalence | every register proved | pass | sign-off, run 66 | met |
+| Flat timing across the hierarchy | setup and hold at SS and FF, every mode | pass: func SS setup +2.6 ps, hold +12.2 ps at SS and +4.0 ps at FF; shift and capture pass (run 64: -0.3 ps on `scan_in[14]`) | `check-timing`, runs 53 and 66 | met |
+| Clock through the hierarchy | insertion 595 ps, skew 100 ps over every sink | 417.1 to 491.2 ps over 16,808 sinks, skew 74.1 ps (run 64: 78.5 ps) | `check-timing`, runs 53 and 66 | met |
+| Clock-path transition | 90 ps (specification, section Clock tree) at every tree pin, every mode and corner | 23 pins over at SS and 4 at TT: 20 in the bank clocks of run 53's partitions (97.7 ps at SS), 3 on one input net of the top's split AHB leaves (100.8 ps) | `check-timing`, runs 53 and 66 | open |
 | Scan chains | 4 a partition, 4 core and 1 fabric at the top | 4 x 846; 4 x 805 and 94 | runs 12, 15 | met |
-| Scan shift simulation, final netlists | every chain shifts its length | pass, 4 chains in a partition, 21 at the top | `check-sim`, runs 53 and 64 | met |
-| Four-state reset simulation | no unknown control output | pass at both levels | `check-sim`, runs 53 and 64 | met |
+| Scan shift simulation, final netlists | every chain shifts its length | pass, 4 chains in a partition, 21 at the top | `check-sim`, runs 53 and 66 | met |
+| Four-state reset simulation | no unknown control output | pass at both levels | `check-sim`, runs 53 and 66 | met |
 | Load rate, aligned eight-field loads | at most 128 cycles a load | 128 | sign-off bench, run 53 | met |
 | Fault to vector-length report | at most 5 cycles | 5 | sign-off bench, run 53 | met |
 | Unaligned eight-field loads | one beat a cycle | 129 cycles a load | sign-off bench, run 53 | met |
 | Line pacing, three lanes | specification's pacing table | fill 64, 64, 160 and 192 cycles for 1, 2, 5 and 6 (64-bit) fields | sign-off bench, run 53 | met |
-| Coverage, lines and branches | 90% | partition 98.6 / 96.8%, top 99.4 / 98.9% | sign-off, runs 53 and 64 | met |
-| Mutants, top | 85% of all, 70% of control | 26 of 30, 17 of 20 | sign-off, run 64 | met |
+| Coverage, lines and branches | 90% | partition 98.6 / 96.8%, top 99.4 / 98.9% | sign-off, runs 53 and 66 | met |
+| Mutants, top | 85% of all, 70% of control | 26 of 30, 17 of 20 | sign-off, run 66 | met |
 | Mutants, partition | 85% of all, 70% of control | 24 of 30, 13 of 20 | sign-off, run 53 | open |
 | Partition size | about 22,000 instances (plan) | 28,289 at synthesis, 33,230 final | run 53 | over plan, corrected in the specification |
-| Top's own size | about 14,000 instances (plan) | 18,471 at synthesis, 21,741 placed with the 1,196 port buffers | run 64 | over plan |
-| Block, placed | about 102,000 (plan) | 144,869 (4 x 30,782 + 21,741, of them 1,196 port buffers) | runs 53 and 64 | over plan, corrected to about 141,000 |
+| Top's own size | about 14,000 instances (plan) | 18,471 at synthesis, 21,741 placed with the 1,196 port buffers | run 66 | over plan |
+| Block, placed | about 102,000 (plan) | 144,869 (4 x 30,782 + 21,741, of them 1,196 port buffers) | runs 53 and 66 | over plan, corrected to about 141,000 |
 | SRAM macros | 24 | 24 (8 at the top, 4 in each partition) | netlists | met |
 | Unapproved cells, every stage | none | none in any stage of either level | `check_cells.py`, sign-off | met |
-| SLVT share | at most 25% at each level | partition 11.5%, top 12.6% after the ECO stages | runs 53 and 64 | met |
-| Starting utilization | partition 46%, top 52% | 46.0%, 52.0% | `check-layout`, runs 53 and 64 | met |
-| Plain channels | at most 12 um | partition 0 um; top 5.06 um | `check-layout`, runs 53 and 64 | met |
-| Outline | about 4:1; die areas 9,848 and 52,810 um2 | partition 91.15 x 107.52 um (9,801 um2), top 453.76 x 115.83 um (52,559 um2, 3.92:1) | sign-off goals, runs 53 and 64 | met |
-| Hand-off views | views match their database, models within 5 ps of flat timing | LEF, netlist and SDC pass; the models' input checks within 0.7 ps (partition) and 1.3 ps (top) of flat timing at every corner, but the outputs' hold optimistic by up to 20.7 ps (partition) and 331.0 ps (top, `ahb_hrdata`) at SS, and the top's reset checks 10.9 ps optimistic (`core_rst_n`) and 1,578 ps pessimistic (`fabric_rst_n`); manifest of 24 views | `make views`, runs 53 and 64 | open |
-| Sign-off at both levels | SIGNOFF PASS | partition OPEN (run 53), top FAIL (run 64: clocks) | sign-off runs | open |
+| SLVT share | at most 25% at each level | partition 11.5%, top 13.8% after the ECO stages | runs 53 and 66 | met |
+| Starting utilization | partition 46%, top 52% | 46.0%, 52.0% | `check-layout`, runs 53 and 66 | met |
+| Plain channels | at most 12 um | partition 0 um; top 5.06 um | `check-layout`, runs 53 and 66 | met |
+| Outline | about 4:1; die areas 9,848 and 52,810 um2 | partition 91.15 x 107.52 um (9,801 um2), top 453.76 x 115.83 um (52,559 um2, 3.92:1) | sign-off goals, runs 53 and 66 | met |
+| Hand-off views | views match their database, models within 5 ps of flat timing | LEF, netlist and SDC pass; the models' input checks within 0.7 ps (partition) and 1.3 ps (top) of flat timing at every corner, but the outputs' hold optimistic by up to 20.7 ps (partition) and 331.0 ps (top, `ahb_hrdata`) at SS, and the top's reset checks 10.9 ps optimistic and 1,578 ps pessimistic; manifest of 24 views. The models for hold and the bound-based reset checks since then agree within 1.3 ps on the same databases at SS, but the views have not been rebuilt with them | `make views`, runs 53 and 64; probe at SS | open |
+| Sign-off at both levels | SIGNOFF PASS | partition OPEN (run 53: mutants, ir), top OPEN (run 66: ir, levels) | sign-off runs | open |
 
 The sizes are over the plan because the partition's skew crossbar (byte
 slots that are bank words over 64 line bytes) and the top's 64-byte aligner
@@ -162,54 +166,42 @@ that power-up, and every gate-level item passes at both levels (runs 53 and
 
 ## Open items
 
-- Top clock (sign-off, run 64): the port registers spread 47.3 ps around
-  their mean at SS against 45.5 ps (29 of 594 over, the latest
-  `u_rob.in_data[119]` at 489.3 ps, behind three leaf delay buffers), and
-  seven register clock pins read 62.1 ps at TT against 60 ps, all behind one
-  BUFx12 of a gated subtree that drives 13 sinks (`clkbuf_4_15_0__16149_`).
-  Run 59 passed both (34.8 ps, 57.8 ps); run 63, the same flow without the
-  leaf balance's take-back of overshooting delay buffers, read 65.1 ps and
-  64.5 ps. The tree changes since run 59 (partition inputs buffered by the
-  placement repair, two clock gates sized up, tie cells moved) changed the
-  placement that the tree is built on. The slow pins' buffer reaches its
-  farthest sink 77 um away, because those registers spread in the tree
-  stage's own repair, after the spread-leaf split; no further run was made.
-- Flat timing (run 64 with run 53): func setup at SS misses by 0.3 ps on
-  `scan_in[14]` into partition 3's first scan register, through two hold
-  delay cells that the top's ECO put on the port and one inside the
-  partition. The path carries the functional budget of a scan input
-  (364 ps); hold passes at SS and FF, and shift and capture pass. The
-  partitions' reset input, -136.9 ps in run 59, now passes.
-- Clock-path transition (own `check-timing`, 90 ps at every tree pin): 20
-  pins over at SS and 4 at TT in run 64, all in the partitions' bank clocks:
-  the bank 3 clock buffer's input (97.7 ps at SS) and the clock pins of
-  banks 0 and 3 (93.2 to 96.0 ps). Every pin of the top's own tree is now
-  within 90 ps (run 59: 33 pins, 125.2 ps at a clock gate of the smallest
-  drive). Run 60 moves the bank clock buffers to the banks' pins; its
-  detailed route had not converged when this was written.
-- Top IR drop: 2.81% VDD at reorder slice 4 and 1.73% VSS (run 64; 2.80%
-  and 1.73% in run 59), 45 um from the nearest VDD bump, with M8 and M9 at
+- Top clock (sign-off, run 66): passes, but the port skew is 45.42 ps
+  against 45.45 ps at SS (`u_rob.in_data[119]` at 485.6 ps, mean 440.2 ps).
+  Those registers sit on leaves below `clkbuf_4_3_0_core_clk_regs`, which
+  the leaf balance delayed with three buffers ahead of that buffer because
+  it also drives one register; its other leaves went along, about 74 ps
+  after the mean on the tree stage's estimate. The balance now delays only
+  the registers of such a buffer (commit 5c76ad3; on run 66's placement
+  the leaves end at 396.8 to 445.1 ps, were 396.1 to 458.9 ps); no routed
+  run of it has been signed off yet.
+- Clock-path transition (own `check-timing`, runs 53 and 66, 90 ps at
+  every tree pin): 23 pins over at SS. 20 are the partitions' bank clocks
+  of run 53 (bank 3's buffer input 97.7 ps, the clock pins of banks 0 and
+  3 93.2 to 96.0 ps); run 67 moves those buffers to the banks' pins. Three
+  are new at the top: the input net of `clkbuf_2_1_0__16068_` and two of
+  its copies (91.8 to 100.8 ps). That net feeds the AHB trap registers'
+  split leaves, and run 66 moved one of its drivers 72 um north to its kept
+  group (the fix of run 65's 66.7 ps pins at TT), which lengthened it;
+  not yet fixed.
+- Top IR drop: 2.81% VDD at reorder slice 4 and 1.74% VSS (run 66; 2.81%
+  and 1.73% in run 64), 45 um from the nearest VDD bump, with M8 and M9 at
   the kit's maximum density, so 1.5% cannot be reached with the
   specification's bump pattern. With the partition at 0.59% (run 53), the
   sum is over 2% at the partitions' pins.
 - Partition IR drop 0.59% VDD and 0.55% VSS against 0.5% (run 53). The
   places over the limit are the bank clock buffers of banks 1 and 2 on one
   spot of rail, the banks themselves and the corridor's row ends at the
-  east edge. Run 56 changed all three and its detailed route stalled at
-  three markers near a new strap in the corridor. Run 60 keeps the
-  corridor's straps, adds one pair at the east edge, M5 every 1.35 um over
-  the banks and the bank clock buffers at the banks' pins: global route
-  without overflow at -7.3 ps, but its detailed route converges more
-  slowly than run 53's (154 markers after 24 passes, run 53: 8), so the
-  landed flow keeps run 53's grid and its IR drop was not measured.
-- Timing models (run 64's views): the outputs' hold through either model
-  is optimistic against flat timing (partition up to 20.7 ps, top up to
-  331.0 ps on `ahb_hrdata`, at SS), because a Liberty delay arc has one
-  table, which holds the latest path. The inputs' checks now agree with flat
-  timing to 0.7 ps (partition) and 1.3 ps (top). The top's resets are bound
-  by `set_max_delay -ignore_clock_latency`, which the model turns into a
-  setup check against their clock: 10.9 ps optimistic for `core_rst_n` and
-  1,578 ps pessimistic for `fabric_rst_n` at SS.
+  east edge. Runs 56 and 60 changed the grid as well and their detailed
+  routes did not converge (run 60: 112 markers after 31 passes); run 67
+  moves the bank clock buffers alone, on run 53's grid.
+- Timing models: the view stage now writes a model for hold beside each
+  model and the top's resets' checks as their bound less the slack; on run
+  53's partition and run 64's top at SS they agree with flat timing within
+  1.3 ps at every port (the outputs' hold was 20.7 ps and 331.0 ps
+  optimistic, the resets 10.9 ps optimistic and 1,578 ps pessimistic).
+  `make views` has not been run with them on run 66, so `check-views`
+  stands at its run 64 verdict (fail).
 - Mutants of the partition: 24 of 30 and 13 of 20; the bank-0 pending case
   that one control survivor needs was shown unreachable from the ports.
 
@@ -224,7 +216,7 @@ and must fail there:
 | `check-timing` | flat setup and hold across the hierarchy in every mode at SS and FF (both final netlists, `read_spef -path` for each partition copy); core clock insertion (595 ps) and skew (100 ps) over every register and macro clock pin of both levels; the 90 ps clock-path transition at every pin of the clock tree in every mode at SS, TT and FF |
 | `check-sim` | scan shift through every chain of both final netlists; four-state reset simulation with every control output known after reset |
 | `check-layout` | utilization as the specification defines it, plain channels of 12 um at most, the outline; the approved cell list and SLVT share on every netlist and database of every stage, ECO stages included; the committed cell list against a fresh derivation from the kit |
-| `views` | the hand-off views of both levels (merged GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, each mode's SDC in `build/views`), then `check-views`: LEF against GDS, Liberty against flat timing of the same database, netlist against the routed database, each SDC read back |
+| `views` | the hand-off views of both levels (merged GDS, LEF, Liberty models and models for hold at SS, TT and FF, netlist, SPEF, each mode's SDC in `build/views`), then `check-views`: LEF against GDS, each Liberty model with its model for hold against flat timing of the same database, netlist against the routed database, each SDC read back |
 
 ## Tools
 
@@ -242,7 +234,8 @@ The test command, which `.ci/run` runs on every landing:
 
 It runs the testbench, mutants and coverage at both levels, synthesizes both levels and
 checks every netlist against the approved cell list, runs the timing
-models' check script on its two-input case and a faulty table, takes the partition
+models' check script on its case of three inputs and an output and on two
+faulty tables, takes the partition
 through global placement (the flow stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
 runs `signoff run --early` on the placed partition and on the top's netlist,
@@ -258,8 +251,9 @@ for the top), `make views` (every hand-off view of both levels and their
 checks), `make pin-table` (the integration notes' pin tables), `make
 pictures`, and `make signoff`. A stage runs again only when the content of
 one of its inputs changes. The partition's detailed route took 2 h 9 min
-on eight threads (run 53, 33 passes; 57 minutes in run 50), and the top's
-about 30 minutes on eight (run 64, 10 passes).
+on eight threads (run 53, 33 passes; 57 minutes in run 50; run 67: 74
+minutes on six, 19 passes), and the top's about 26 minutes on eight (run
+66, 7 passes).
 `make views RUN=name` records the run's name in the views' manifest.
 
 ## Layout of the repository
@@ -273,7 +267,7 @@ about 30 minutes on eight (run 64, 10 passes).
 | `model/` | Murphi models of the reorder, credit, slot and marker protocol |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `capture`) |
 | `flow/` | synthesis settings, the approved cell list and the Tcl stages of each level |
-| `scripts/` | cell list generator, cell check, floorplan check, congestion map, feed points of the sign-off configurations, pin tables, the timing models' input checks, the top column's cell counts and side route |
+| `scripts/` | cell list generator, cell check, floorplan check, congestion map, feed points of the sign-off configurations, pin tables, the timing models' input checks and models for hold, the top column's cell counts and side route |
 | `checks/` | own sign-off scripts: flat timing and clock tree, scan and reset simulations, layout, hand-off views |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `runs/` | table of runs, run records and pictures |
@@ -284,16 +278,15 @@ about 30 minutes on eight (run 64, 10 passes).
 No release has been made. Release 1.0 is the commit whose `make signoff`
 from a clean checkout passes at both levels, with `signoff run --release`
 at both levels, and neither has happened. The partition's sign-off run ends
-in SIGNOFF OPEN (run 53; open: mutants, ir) and the top's in SIGNOFF FAIL
-(run 64; failed: clocks; open: ir, levels), and the own checks fail on flat
-timing, the clock-path transition and the timing models' output hold. No
-`make signoff` from a clean checkout has been run as a release run; runs 53
-and 64 ran its stages and checks one by one from their checkouts. Every
-item in *Open items* and every row of `signoff/pending` holds the release
-bars. Of them, the top's IR drop (2.81% against 1.5% with the
-specification's bump pattern) needs a decision outside the block: a bump
-nearer the column, or a different split of the 2% between the levels. The
-partition's mutant bars have been missed by three attempts (new tests in
-two passes, then probes that showed each survivor unreachable from the
-ports, *Testbench and mutants*), and stay open with their best figures, 24
-of 30 and 13 of 20.
+in SIGNOFF OPEN (run 53; open: mutants, ir) and the top's in SIGNOFF OPEN
+(run 66; open: ir, levels), and the own checks fail on the clock-path
+transition and on the timing models of run 64's views. No `make signoff`
+from a clean checkout has been run as a release run; runs 53 and 66 ran its
+stages and checks one by one from their checkouts. Every item in *Open
+items* and every row of `signoff/pending` holds the release bars. Of them,
+the top's IR drop (2.81% against 1.5% with the specification's bump
+pattern) needs a decision outside the block: a bump nearer the column, or a
+different split of the 2% between the levels. The partition's mutant bars
+have been missed by three attempts (new tests in two passes, then probes
+that showed each survivor unreachable from the ports, *Testbench and
+mutants*), and stay open with their best figures, 24 of 30 and 13 of 20.
