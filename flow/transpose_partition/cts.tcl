@@ -39,15 +39,10 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # Bank clock buffers
-# Each bank gets its own leaf buffer beside its clock pins, driven from two
-# levels above the nearest leaf of the ungated register tree. Its two clock
-# pins load 50 fF, which made a shared leaf 40 ps late, and a buffer on the
-# leaf's parent still clocked the banks 40 to 80 ps after the registers.
-# The leaf buffer's own driver stands beside the source net's driver and
-# takes that driver's input, so that the bank keeps its stage count. With
-# the four leaf buffers hung on one root net, bank 3's input saw 97.7 ps at
-# SS, and banks 1 and 2 shared one spot of rail with both their buffers,
-# the worst VDD drop of the partition (run 53).
+# Each bank gets its own leaf buffer, driven from two levels above the
+# nearest leaf of the ungated register tree. Its two clock pins load 50 fF,
+# which made a shared leaf 40 ps late, and a buffer on the leaf's parent
+# still clocked the banks 40 to 80 ps after the registers.
 set leaves {}
 foreach inst $plain_flops {
   set net [[$inst findITerm CLK] getNet]
@@ -75,37 +70,18 @@ foreach bank [lsort -unique [lmap iterm $bank_pins {$iterm getInst}]] {
       set source [[[$iterm getInst] findITerm A] getNet]
     }
   }
-  set source_driver ""
-  foreach iterm [$source getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set source_driver [$iterm getInst]
-    }
-  }
-  if {$source_driver eq ""} {
-    error "cts: the clock source net [$source getName] of [$bank getName] has no buffer driver"
-  }
   set name [string map {. _} [$bank getName]]
-
-  set driver [odb::dbInst_create $block $bank_buffer clkbuf_${name}_drive]
-  $driver setLocation {*}[$source_driver getLocation]
-  $driver setPlacementStatus PLACED
-  [$driver findITerm A] connect [[$source_driver findITerm A] getNet]
-  set drive_net [odb::dbNet_create $block clknet_${name}_drive]
-  $drive_net setSigType CLOCK
-  [$driver findITerm Y] connect $drive_net
-
   set buffer [odb::dbInst_create $block $bank_buffer clkbuf_$name]
-  $buffer setLocation $x $y
+  $buffer setLocation {*}[$best getLocation]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $drive_net
+  [$buffer findITerm A] connect $source
   set leaf [odb::dbNet_create $block clknet_$name]
   $leaf setSigType CLOCK
   [$buffer findITerm Y] connect $leaf
   foreach pin {rclk wclk} {
     [$bank findITerm $pin] connect $leaf
   }
-  puts [format "cts: %s clocked by clkbuf_%s at its clock pins, driven beside %s" \
-    [$bank getName] $name [$source_driver getName]]
+  puts [format "cts: %s clocked by clkbuf_%s beside %s" [$bank getName] $name [$best getName]]
 }
 detailed_placement
 
