@@ -37,8 +37,8 @@ endef
 cells := flow/cells/approved_cells.txt
 level_sdc = constraints/$(1)/func.sdc
 partition_build := $(BACKEND_BUILD)/transpose_partition
-partition_libs := $(foreach corner,SS TT FF,$(partition_build)/transpose_partition_$(corner).lib \
-	$(partition_build)/transpose_partition_$(corner)_min.lib)
+partition_libs := $(foreach corner,SS TT FF,$(partition_build)/transpose_partition_$(corner).lib)
+partition_min_libs := $(foreach corner,SS TT FF,$(partition_build)/transpose_partition_$(corner)_min.lib)
 
 # both levels; the top also reads the partition's views
 backend_views_transpose_partition :=
@@ -82,7 +82,7 @@ $(foreach level,$(BACKEND_LEVELS),$(eval route-$(level): $(BACKEND_BUILD)/$(leve
 eco-transpose_buffer: $(BACKEND_BUILD)/transpose_buffer/5_eco.odb
 eco-transpose_partition: $(partition_build)/5_2_eco.odb
 $(foreach level,$(BACKEND_LEVELS),$(eval final-$(level): $(BACKEND_BUILD)/$(level)/6_final.gds))
-views-transpose_partition: $(partition_build)/transpose_partition.lef $(partition_libs)
+views-transpose_partition: $(partition_build)/transpose_partition.lef $(partition_libs) $(partition_min_libs)
 
 # layout pictures of the routed levels
 backend-pictures:

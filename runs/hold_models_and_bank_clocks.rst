@@ -108,3 +108,35 @@ top, on the input net of ``clkbuf_2_1_0__16068_`` and two of its copies
 moving one of its drivers 72 um north to the group that it kept
 lengthened it. Scan shift and reset simulations and the layout checks
 pass. The views were not rebuilt on run 66.
+
+Run 67, the partition with the banks' clock buffers
+---------------------------------------------------
+
+Its first ECO pass left five pins over the Liberty's 320 ps after its own
+route: a crossbar select flop already sized to SDFHx3 drove 385.2 ps, and
+an SLVT OR4x1 337.6 ps. A third slew pass was added to the ECO: a driver
+still over the limit with no threshold twin left takes the next drive of
+its kind and threshold, or, at the largest drive, gives its loads more than
+15 um away a buffer at their centre, and its nets are routed again. With
+it the ECO ended at +7.3 ps (-74.7 ps before), hold +14.7 ps at SS and
++6.0 ps at FF, 0 slew pins, SLVT 12.0%; the flop went to SDFHx4 with four
+loads on a buffer, the OR4 to OR4x2 with two.
+
+Its sign-off run ends in SIGNOFF OPEN with 26 checks passed, as run 53's:
+setup +7.3 ps, hold +6.0 ps at FF, port skew 28.4 ps, slew 0 pins, gate
+level 24 of 24, power 39.9 mW. Open are the mutants (24 of 30, 13 of 20)
+and the IR drop, which rose from 0.59% to 0.90% VDD, at bank 2's new clock
+buffer (56.5, 68.9 um), and from 0.55% to 0.86% VSS, at bank 3's (79.2,
+68.6 um): the worst spots are now the new BUFx12 leaf buffers beside the
+banks' clock pins. The drop by layer at those spots was not traced. The
+move takes the bank clock pins under 90 ps but raises the partition's IR
+drop further over its 0.5% share, so the flow keeps run 53's tree and ECO,
+and run 67's changes stay on a branch for a trial with the grid under
+those buffers.
+
+Run 68, the top on run 67's views, redid its placement, since the
+partition's model changed: 22,767 cells placed (run 66: 21,741), 40
+spread leaves split with 112 copies (run 66: 7 and 21), and a column of
+414.7 to 518.4 ps after the tree (run 66: 416.2 to 479.3 ps). Global
+route: -27.2 ps without overflow, FF hold -4.4 ps. It was stopped there
+when the partition was set back to run 53.

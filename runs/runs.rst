@@ -615,6 +615,33 @@ Liberty view and is an estimate. Areas are cell area without taps and macros.
      - 0
      - 0 markers after 7 passes, 26 min
      - 24,962 cells at global route
+   * - 67
+     - partition, run 53's flow with the bank clock buffers at the banks' pins (1f9b9e8) and the ECO's last slew passes (5b274cf)
+     - final, views, sign-off run
+     - +7.3 after the ECO (-74.7 before)
+     - 0.0
+     - +14.7, FF +6.0
+     - 0
+     - 0 markers after 19 passes, 74 min on 6 threads
+     - 33,182 cells at global route
+   * - 68
+     - top on run 67's views, the flow of 5b274cf
+     - global route, stopped
+     - -27.2
+     - -68.5
+     - +9.6, FF -4.4
+     - 0
+     - n/a
+     - 26,136 cells at global route
+   * - 69
+     - top on run 53's routed partition with its models for hold, the flow of 7629d27 (models for hold, the leaf balance's registers-only delay)
+     - final, views, sign-off run
+     - +3.8 after the ECO's swaps (-91.9 before)
+     - 0.0
+     - +11.6, FF +4.0
+     - 0
+     - 0 markers after 9 passes, 30 min
+     - 24,932 cells at global route
 
 Runs 06 and 07 are the placements of the landed RTL and flow, which
 ``make place-transpose_partition place-transpose_buffer`` repeats exactly at a

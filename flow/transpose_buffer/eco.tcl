@@ -1,6 +1,5 @@
 # Post-route ECO of the top: threshold swaps, then routed buffers for what is left
 source flow/common/platform.tcl
-source flow/common/model.tcl
 source flow/common/reports.tcl
 
 set build_dir $::env(BUILD_DIR)
@@ -40,8 +39,6 @@ read_db $routed
 read_kit_corners {SS FF} [dict create \
   SS [list $partition_dir/transpose_partition_SS.lib] \
   FF [list $partition_dir/transpose_partition_FF.lib]]
-read_hold_model $partition_dir/transpose_partition_SS_min.lib SS
-read_hold_model $partition_dir/transpose_partition_FF_min.lib FF
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3

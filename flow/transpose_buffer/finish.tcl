@@ -1,6 +1,5 @@
 # Filler cells, final database, netlist, parasitics and the GDS stream of the top
 source flow/common/platform.tcl
-source flow/common/model.tcl
 source flow/common/reports.tcl
 
 set partition_dir $::env(PARTITION_DIR)
@@ -49,8 +48,6 @@ write_spef $final.spef
 read_kit_corners {SS FF} [dict create \
   SS [list $partition_dir/transpose_partition_SS.lib] \
   FF [list $partition_dir/transpose_partition_FF.lib]]
-read_hold_model $partition_dir/transpose_partition_SS_min.lib SS
-read_hold_model $partition_dir/transpose_partition_FF_min.lib FF
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3

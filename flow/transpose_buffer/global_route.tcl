@@ -1,6 +1,5 @@
 # Global route of the top with repair at both corners
 source flow/common/platform.tcl
-source flow/common/model.tcl
 source flow/common/reports.tcl
 set_thread_count 4
 
@@ -9,8 +8,6 @@ set partition_dir $::env(PARTITION_DIR)
 read_kit_corners {SS FF} [dict create \
   SS [list $partition_dir/transpose_partition_SS.lib] \
   FF [list $partition_dir/transpose_partition_FF.lib]]
-read_hold_model $partition_dir/transpose_partition_SS_min.lib SS
-read_hold_model $partition_dir/transpose_partition_FF_min.lib FF
 set ::clock_tree_built 1
 read_sdc constraints/transpose_buffer/func.sdc
 source $platform_dir/setRC.tcl
