@@ -243,10 +243,11 @@ table, timed on the routed database without the derates, as
 
 The earliest arc cannot sit beside the latest one in one library: with both
 as ``rising_edge`` arcs between the same pins, the timer used the first
-arc's delays for both. The top's own flow and ``check-views`` read the
-partition's pair; the sign-off command reads the partition's model alone,
-so the top's sign-off still times hold at paths leaving the partitions on
-the latest arc.
+arc's delays for both. The top's view stage and ``check-views`` read the
+partition's pair. The top's own flow and the sign-off command read the
+partition's model alone, so they time hold at paths leaving the partitions
+on the latest arc; flat timing (``check-timing``) covers those paths from
+the partitions' netlists.
 
 On run 53's partition and run 64's top at SS, with these libraries, the
 models agree with flat timing of their own databases within -1.1 to

@@ -76,8 +76,9 @@ writes a second library for each corner, the model for hold
 clocked output arc holding the earliest clock-to-output of that output at
 each load of the model's table, timed on the routed database without the
 derates as ``write_timing_model`` writes its arcs. It is read with
-``read_liberty -min`` beside the model; the top's flow reads the
-partition's pair, and so does ``check-views``.
+``read_liberty -min`` beside the model; the top's view stage and
+``check-views`` read the partition's pair. Run 69 also had the top's own
+flow read it (below); the landed flow does not.
 
 The top's resets are bounded by ``set_max_delay -ignore_clock_latency``
 from the port, which the model carries as a setup check against the clock

@@ -29,18 +29,18 @@ def lef_pin_moved(text):
 
 def liberty_clock_lost(text):
     """Take the clock flag from core_clk and 100 ps from the first setup arc."""
-    clock = re.search(r'pin\("core_clk"\) \{\n(\s*)direction : input;\n\s*clock : true;\n', text)
+    clock = re.search(r'pin\("core_clk"\) \{\n(?:[ \t]*\w+ : [^;{}]*;\n)*?([ \t]*clock : true;\n)', text)
     if not clock:
         sys.exit("fault: no clock flag on core_clk")
-    text = text[:clock.start()] + f'pin("core_clk") {{\n{clock.group(1)}direction : input;\n' + text[clock.end():]
-    setup = re.search(r'timing_type : setup_rising;\n\s*rise_constraint\(scalar\) \{\n\s*values\("([-\d.]+)"\);\n'
-                      r'\s*\}\n\s*fall_constraint\(scalar\) \{\n\s*values\("([-\d.]+)"\);', text)
+    text = text[:clock.start(1)] + text[clock.end(1):]
+    setup = re.search(r'timing_type : setup_rising;\n(\s*(?:rise|fall)_constraint\(\w+\) \{\n\s*values\("[^"]+"\);\n\s*\}\n)+',
+                      text)
     if not setup:
-        sys.exit("fault: no scalar setup arc")
+        sys.exit("fault: no setup arc")
     pin = re.findall(r'pin\("([^"]+)"\)', text[:setup.start()])[-1]
-    body = setup.group(0)
-    for value in setup.groups():
-        body = body.replace(f'values("{value}")', f'values("{float(value) - 100:.5f}")', 1)
+    body = re.sub(r'values\("([^"]+)"\)',
+                  lambda match: 'values("' + ", ".join(f"{float(value) - 100:.4f}" for value in match.group(1).split(",")) + '")',
+                  setup.group(0))
     print(f"fault liberty_clock_lost: core_clk is no clock, setup of {pin} 100 ps less")
     return text[:setup.start()] + body + text[setup.end():]
 

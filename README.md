@@ -39,16 +39,17 @@ the partition's verdict, in `signoff/pending`. The partition's sign-off run
 checks passed; open are the mutant bars and its IR drop (0.59% against
 0.5%).
 
-The later commits change the flow after run 66 and have not yet been
-through a complete run of both levels: the timing models gain a model for
-hold a corner and exact reset checks (checked on the databases of runs 53
-and 64 at SS, within 1.3 ps of flat timing at every port), the partition's
-bank clock buffers move to the banks' clock pins and its ECO sizes up or
-buffers the drivers still over the slew limit after its route (run 67, the
-partition on these changes, was in its ECO stage when this was written),
-and the top's leaf balance delays only the registers of a leaf buffer that
-also drives other tree buffers. Run 66's own checks are listed in *Open
-items* with the runs they were made on.
+The landed flow builds run 66's top: its top stages are those of commit
+fdb07d6, and the partition's are run 53's. Since run 66 the view stage
+writes a model for hold beside each timing model and exact reset checks
+(views of runs 53 and 66 rebuilt with them, see *Hand-off views* below).
+Two flow trials were run and not landed, each recorded with its cause:
+run 67 moved the partition's bank clock buffers to the banks' clock pins,
+which took those pins under 90 ps but raised the partition's IR drop from
+0.59% to 0.90%; run 69 had the top's flow read the partition's models for
+hold and its leaf balance delay only the registers of a buffer that also
+drives other buffers, and it passed its clocks but failed the sign-off's
+slew check on six pins (333.7 ps against 320 ps) and flat setup by 3.4 ps.
 
 ## RTL freeze
 
@@ -171,14 +172,16 @@ that power-up, and every gate-level item passes at both levels (runs 53 and
   Those registers sit on leaves below `clkbuf_4_3_0_core_clk_regs`, which
   the leaf balance delayed with three buffers ahead of that buffer because
   it also drives one register; its other leaves went along, about 74 ps
-  after the mean on the tree stage's estimate. The balance now delays only
-  the registers of such a buffer (commit 5c76ad3; on run 66's placement
-  the leaves end at 396.8 to 445.1 ps, were 396.1 to 458.9 ps); no routed
-  run of it has been signed off yet.
+  after the mean on the tree stage's estimate. Run 69 delayed only the
+  registers of such a buffer (leaves 396.8 to 445.1 ps on the estimate,
+  were 396.1 to 458.9 ps) and passed its clocks, but it also read the
+  partition's models for hold and ended with six slew pins and -3.4 ps of
+  flat setup, so neither change was kept.
 - Clock-path transition (own `check-timing`, runs 53 and 66, 90 ps at
   every tree pin): 23 pins over at SS. 20 are the partitions' bank clocks
   of run 53 (bank 3's buffer input 97.7 ps, the clock pins of banks 0 and
-  3 93.2 to 96.0 ps); run 67 moves those buffers to the banks' pins. Three
+  3 93.2 to 96.0 ps); run 67 moved those buffers to the banks' pins, which
+  fixed them and raised the partition's IR drop to 0.90%. Three
   are new at the top: the input net of `clkbuf_2_1_0__16068_` and two of
   its copies (91.8 to 100.8 ps). That net feeds the AHB trap registers'
   split leaves, and run 66 moved one of its drivers 72 um north to its kept
@@ -193,8 +196,11 @@ that power-up, and every gate-level item passes at both levels (runs 53 and
   places over the limit are the bank clock buffers of banks 1 and 2 on one
   spot of rail, the banks themselves and the corridor's row ends at the
   east edge. Runs 56 and 60 changed the grid as well and their detailed
-  routes did not converge (run 60: 112 markers after 31 passes); run 67
-  moves the bank clock buffers alone, on run 53's grid.
+  routes did not converge (run 60: 112 markers after 31 passes). Run 67
+  moved the bank clock buffers alone, on run 53's grid: it routed to 0
+  markers in 19 passes and signed off OPEN as run 53, but its drop rose to
+  0.90% VDD and 0.86% VSS at the new buffers beside banks 2 and 3, so the
+  flow keeps run 53's buffers.
 - Timing models: the view stage now writes a model for hold beside each
   model and the top's resets' checks as their bound less the slack; on run
   53's partition and run 64's top at SS they agree with flat timing within
