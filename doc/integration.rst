@@ -196,7 +196,8 @@ passed again, and the models were optimistic by up to 22.6 ps in the
 partition (inputs' setup at SS) and 472.8 ps at the top (``core_rst_n``'s
 setup at SS), 342.4 ps on the top's output hold. On the views of runs 53
 and 64 (``make views RUN=53-64``) the abstracts, netlists and SDCs pass,
-and the models fail on the outputs' hold and the top's resets, as below.
+and the models failed on the outputs' hold and the top's resets. On the
+views of runs 53 and 66 every check passes, with the fixes below.
 
 There were three causes, traced in the run record *Hand-off views of the
 current databases*:
@@ -249,11 +250,11 @@ partition's model alone, so they time hold at paths leaving the partitions
 on the latest arc; flat timing (``check-timing``) covers those paths from
 the partitions' netlists.
 
-On run 53's partition and run 64's top at SS, with these libraries, the
-models agree with flat timing of their own databases within -1.1 to
-+1.0 ps (partition) and -1.2 to +1.3 ps (top) at every port check (they
-were optimistic by up to 20.7 ps on the partition's outputs' hold, and by
-331.0 ps on the top's ``ahb_hrdata``).
+On the views of runs 53 and 66 (``make views RUN=53-66``) each model,
+read with its model for hold, agrees with flat timing of its own database
+within -1.2 to +1.0 ps (partition) and -1.4 to +1.5 ps (top) at every port
+check and corner; run 64's views were optimistic by up to 20.7 ps on the
+partition's outputs' hold and by 331.0 ps on the top's ``ahb_hrdata``.
 
 Pins
 ====
@@ -595,9 +596,8 @@ change the views:
 - 23 clock-tree pins are over the 90 ps transition at SS (runs 53 and 66):
   20 in the partitions' bank clocks and 3 on one input net of the top's
   split AHB leaves.
-- The views have not been rebuilt with the models for hold and the new
-  reset checks; the views of run 64 fail ``check-views`` on the outputs'
-  hold and the resets, as above.
+- The sign-off command and the top's own flow read a partition's model
+  alone, not its model for hold (see *Checks of the views*).
 - The Liberty models give ``VDD`` and ``VSS`` as signal pins.
 - The macros' typical-only Liberty makes every macro figure an estimate,
   and their cells are empty in the GDS.

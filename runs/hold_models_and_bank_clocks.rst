@@ -141,3 +141,48 @@ spread leaves split with 112 copies (run 66: 7 and 21), and a column of
 414.7 to 518.4 ps after the tree (run 66: 416.2 to 479.3 ps). Global
 route: -27.2 ps without overflow, FF hold -4.4 ps. It was stopped there
 when the partition was set back to run 53.
+
+Run 69, the top reading the models for hold
+-------------------------------------------
+
+Run 69 built the top on run 53's partition, whose views were written again
+with the models for hold (its main models came out byte for byte as
+before, so the top's placement of run 66 was kept), with two flow changes:
+the top's own stages read the partition's models for hold beside its
+models, and the leaf balance delayed only the registers of a leaf buffer
+that also drives other tree buffers. In run 66 the balance had put three
+delay buffers ahead of ``clkbuf_4_3_0_core_clk_regs``, which drives one
+register besides its leaves, and its leaves went along (about 74 ps after
+the mean register arrival on the tree stage's estimate).
+
+Tree: leaves balanced to 396.8 to 445.1 ps (run 66: 396.1 to 458.9 ps),
+none taken back. Global route -8.7 ps without overflow, hold +12.2 ps at SS
+and +3.1 ps at FF; detailed route to 0 markers in 9 passes (30 min); ECO
+-91.9 to +3.8 ps, hold +11.6 ps at SS and +4.0 ps at FF, SLVT 13.6%. Its
+sign-off run ends in SIGNOFF FAIL, 26 passed: the port skew fell to 37.0 ps
+(run 66: 45.4 ps), clock pins at most 36.4 ps at TT, but the slew check
+fails on six pins at 333.7 ps against 320 ps at SS, the loads of two
+beat registers (``beat_data[94]`` and ``beat_data[102]``, SDFHx1) about
+80 um north of them, which the top's ECO, taking no new footprint, cannot
+size or buffer (a flop has no SLVT twin). Flat timing with run 53 fails func setup at
+SS by 3.4 ps, and 4 pins of the top's tree are over 90 ps (up to 92.3 ps,
+on the AHB leaves' split nets) besides the partitions' 20. The views of
+runs 53 and 69 pass every Liberty check at every corner (within -1.2 to
++1.1 ps). Since the flow that made run 66 is the one that signs off OPEN,
+the landed flow keeps run 66's top stages, and run 69's two changes stay
+on a branch with this record.
+
+Views of runs 53 and 66
+-----------------------
+
+``make views RUN=53-66`` on run 66's checkout with the landed view stage:
+30 views in the manifest (the six models for hold added). Every check of
+``check-views`` passes: LEF against GDS and netlist against the database at
+both levels, every mode's SDC read back, and each model, read with its
+model for hold, within -1.2 to +1.0 ps (partition) and -1.4 to +1.5 ps
+(top) of flat timing at every port check and corner. The Liberty fault
+case had stopped before its check since the input checks became tables
+(views of runs 53 and 64): it looked for a scalar setup arc and for the
+clock flag right after the pin's direction. It now shortens the first
+setup table by 100 ps and finds the flag among the pin's attributes; the
+check then fails on it as it must (no clock flag; 100.1 ps optimistic).

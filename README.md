@@ -42,7 +42,7 @@ checks passed; open are the mutant bars and its IR drop (0.59% against
 The landed flow builds run 66's top: its top stages are those of commit
 fdb07d6, and the partition's are run 53's. Since run 66 the view stage
 writes a model for hold beside each timing model and exact reset checks
-(views of runs 53 and 66 rebuilt with them, see *Hand-off views* below).
+(views of runs 53 and 66 rebuilt with them pass `check-views`).
 Two flow trials were run and not landed, each recorded with its cause:
 run 67 moved the partition's bank clock buffers to the banks' clock pins,
 which took those pins under 90 ps but raised the partition's IR drop from
@@ -127,7 +127,7 @@ and `.ci/run` repeats them on every landing.
 | Starting utilization | partition 46%, top 52% | 46.0%, 52.0% | `check-layout`, runs 53 and 66 | met |
 | Plain channels | at most 12 um | partition 0 um; top 5.06 um | `check-layout`, runs 53 and 66 | met |
 | Outline | about 4:1; die areas 9,848 and 52,810 um2 | partition 91.15 x 107.52 um (9,801 um2), top 453.76 x 115.83 um (52,559 um2, 3.92:1) | sign-off goals, runs 53 and 66 | met |
-| Hand-off views | views match their database, models within 5 ps of flat timing | LEF, netlist and SDC pass; the models' input checks within 0.7 ps (partition) and 1.3 ps (top) of flat timing at every corner, but the outputs' hold optimistic by up to 20.7 ps (partition) and 331.0 ps (top, `ahb_hrdata`) at SS, and the top's reset checks 10.9 ps optimistic and 1,578 ps pessimistic; manifest of 24 views. The models for hold and the bound-based reset checks since then agree within 1.3 ps on the same databases at SS, but the views have not been rebuilt with them | `make views`, runs 53 and 64; probe at SS | open |
+| Hand-off views | views match their database, models within 5 ps of flat timing | LEF, netlist and SDC pass; each model with its model for hold within -1.4 to +1.5 ps (top) and -1.2 to +1.0 ps (partition) of flat timing at every port and corner (run 64's views: outputs' hold up to 331.0 ps optimistic); manifest of 30 views | `make views RUN=53-66` | met |
 | Sign-off at both levels | SIGNOFF PASS | partition OPEN (run 53: mutants, ir), top OPEN (run 66: ir, levels) | sign-off runs | open |
 
 The sizes are over the plan because the partition's skew crossbar (byte
@@ -170,9 +170,9 @@ that power-up, and every gate-level item passes at both levels (runs 53 and
 - Top clock (sign-off, run 66): passes, but the port skew is 45.42 ps
   against 45.45 ps at SS (`u_rob.in_data[119]` at 485.6 ps, mean 440.2 ps).
   Those registers sit on leaves below `clkbuf_4_3_0_core_clk_regs`, which
-  the leaf balance delayed with three buffers ahead of that buffer because
-  it also drives one register; its other leaves went along, about 74 ps
-  after the mean on the tree stage's estimate. Run 69 delayed only the
+  drives one register besides its leaves; the leaf balance put three delay
+  buffers ahead of it for that register, and its leaves went along, about
+  74 ps after the mean on the tree stage's estimate. Run 69 delayed only the
   registers of such a buffer (leaves 396.8 to 445.1 ps on the estimate,
   were 396.1 to 458.9 ps) and passed its clocks, but it also read the
   partition's models for hold and ended with six slew pins and -3.4 ps of
@@ -201,13 +201,6 @@ that power-up, and every gate-level item passes at both levels (runs 53 and
   markers in 19 passes and signed off OPEN as run 53, but its drop rose to
   0.90% VDD and 0.86% VSS at the new buffers beside banks 2 and 3, so the
   flow keeps run 53's buffers.
-- Timing models: the view stage now writes a model for hold beside each
-  model and the top's resets' checks as their bound less the slack; on run
-  53's partition and run 64's top at SS they agree with flat timing within
-  1.3 ps at every port (the outputs' hold was 20.7 ps and 331.0 ps
-  optimistic, the resets 10.9 ps optimistic and 1,578 ps pessimistic).
-  `make views` has not been run with them on run 66, so `check-views`
-  stands at its run 64 verdict (fail).
 - Mutants of the partition: 24 of 30 and 13 of 20; the bank-0 pending case
   that one control survivor needs was shown unreachable from the ports.
 
@@ -285,8 +278,8 @@ No release has been made. Release 1.0 is the commit whose `make signoff`
 from a clean checkout passes at both levels, with `signoff run --release`
 at both levels, and neither has happened. The partition's sign-off run ends
 in SIGNOFF OPEN (run 53; open: mutants, ir) and the top's in SIGNOFF OPEN
-(run 66; open: ir, levels), and the own checks fail on the clock-path
-transition and on the timing models of run 64's views. No `make signoff`
+(run 66; open: ir, levels), and the own `check-timing` fails on the
+clock-path transition. No `make signoff`
 from a clean checkout has been run as a release run; runs 53 and 66 ran its
 stages and checks one by one from their checkouts. Every item in *Open
 items* and every row of `signoff/pending` holds the release bars. Of them,
