@@ -2,7 +2,7 @@
 Models for hold, spread-leaf drivers and the banks' clock buffers
 ===================================================================
 
-Runs 65 to 68 of the table. Run 64 left the top's sign-off failing its
+Runs 65 to 69 of the table. Run 64 left the top's sign-off failing its
 clock check by 1.9 ps of port skew and 2.1 ps of clock-pin slew at TT, the
 own ``check-timing`` failing on 20 clock pins of the partitions' banks over
 90 ps at SS, and ``check-views`` failing on the models' outputs' hold and
@@ -41,7 +41,7 @@ mean 440.2 ps). That margin is 0.03 ps. The latest port registers sit on
 the leaves below ``clkbuf_4_3_0_core_clk_regs``, behind three of the leaf
 balance's delay buffers ahead of that buffer; on the tree stage's placement
 estimate those leaves end about 74 ps after the mean register arrival
-(432.4 ps). The balance was not changed in this work.
+(432.4 ps). Run 69 below took that up.
 
 The banks' clock buffers
 ------------------------

@@ -674,5 +674,5 @@ levels with the assertion arming fixed and the clock-tree changes of
 Runs 55 to 59 are in *Clock gates, the partition grid and the port
 buffers*, and run 57 also in *Register-file port buffers*. Runs 60 to 64
 are in *Timing models, the partitions' input edges and the top's leaf
-balance*, and runs 65 to 68 in *Models for hold, spread-leaf drivers and
+balance*, and runs 65 to 69 in *Models for hold, spread-leaf drivers and
 the banks' clock buffers*.
