@@ -115,7 +115,8 @@ fail on a copy of a partition view with a known fault. Their reports are in
        recorded beside the flat registers' clock arrival) and the clock of
        every check and output arc, then the worst setup and hold slack of the
        paths from every input and to every output, timed through the model
-       and flat on the routed database with its SPEF, at each corner. Both
+       with its model for hold and flat on the routed database with its
+       SPEF, at each corner. Both
        sessions read the functional SDC without input drivers, with the port
        delays counted from the clock port. A port may differ by 5 ps.
      - ``core_clk`` without its clock flag, and one setup arc 100 ps
