@@ -153,6 +153,7 @@ proc split_spread_leaves {ports reach span} {
   set split 0
   set copies 0
   set moved 0
+  set fed [dict create]
   foreach leaf $leaves {
     lassign $leaf net sinks
     set driver ""
@@ -199,6 +200,7 @@ proc split_spread_leaves {ports reach span} {
     }
     set input_net [[$driver findITerm A] getNet]
     set master [[$driver getMaster] getName]
+    dict set fed [$input_net getName] $input_net
     foreach group $groups centre $centres index [lsearch -all [lrepeat [llength $groups] x] x] {
       if {$index == $nearest} continue
       lassign $centre x y
@@ -231,8 +233,9 @@ proc split_spread_leaves {ports reach span} {
       [$net getName] $farthest [llength $sinks] [llength $groups]]
   }
   puts "figures cts: $split spread leaves split with $copies copies of their drivers, $moved drivers moved to their sinks"
+  return [dict values $fed]
 }
-split_spread_leaves {core_clk fabric_clk} 40.0 30.0
+set fed_nets [split_spread_leaves {core_clk fabric_clk} 40.0 30.0]
 
 # Trunk
 # It runs east along the middle of the strip from the corner port to the
@@ -390,6 +393,63 @@ foreach pin $pins {
 }
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# Nets that feed spread-leaf copies
+# The copies hang on their drivers' input nets, which then reach every
+# group. In run 66 the root net of the AHB's gated clock, clknet_0__16068_,
+# fed nine buffers over 53 by 103 um from one BUFx12 and read 91.8 to
+# 100.8 ps at SS routed, against the SDC's clock-path limit of 90 ps; this
+# estimate gave 86.2 ps at its worst pin and 77.2 ps at the pin that read
+# 100.8 ps. A fed net whose estimate passes the limit less 25 ps is cut at
+# its driver across the longer side of its loads, and the loads south or
+# west of the driver get a copy of it beside it on its input, so that no
+# sink gets a stage more.
+set sdc_file [open constraints/transpose_buffer/func.sdc]
+if {![regexp -line {^\s*set_max_transition\s+-clock_path\s+([\d.]+)} [read $sdc_file] -> clock_limit]} {
+  error "cts: no set_max_transition -clock_path in the func SDC"
+}
+close $sdc_file
+set fed_split 0
+foreach net $fed_nets {
+  set driver ""
+  set loads {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    lappend loads $iterm
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || $worst <= $clock_limit - 25.0} continue
+  lassign [$driver getLocation] dx dy
+  set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set far {}
+  foreach iterm $loads x $xs y $ys {
+    if {$wide ? $x < $dx : $y < $dy} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0 || [llength $far] == [llength $loads]} continue
+  set half [add_clock_buffer "[$driver getName]_half" [[$driver getMaster] getName] \
+    [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] [[$driver findITerm A] getNet]]
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $half
+  }
+  incr fed_split
+  puts [format "cts: %s read %.1f ps at its worst load, %d of its %d loads on %s_half" \
+    [$net getName] $worst [llength $far] [llength $loads] [$driver getName]]
+}
+if {$fed_split > 0} {
+  estimate_parasitics -placement
+}
+puts "figures cts: $fed_split nets feeding spread-leaf copies cut in two"
 
 # Leaf balance in the column
 # The builder balances the gated leaves against the free ones only coarsely,
