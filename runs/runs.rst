@@ -642,6 +642,24 @@ Liberty view and is an estimate. Areas are cell area without taps and macros.
      - 0
      - 0 markers after 9 passes, 30 min
      - 24,932 cells at global route
+   * - 70
+     - partition, run 53's routed database with a bank clock stage before the ECO (2e6132c, a branch, not landed)
+     - bank clock stage, IR check alone
+     - -99.5 before the ECO
+     - -1,411.0
+     - +4.7, FF -3.2
+     - 0
+     - 0 markers after the stage's route
+     - 33,227 logic cells
+   * - 71
+     - top on run 53's views, run 66's flow with the fed net cut (9566470)
+     - final, views, sign-off run
+     - +0.7 after the ECO's swaps (-83.7 before)
+     - 0.0
+     - +8.6, FF +4.1
+     - 0
+     - 0 markers after 9 passes, 26 min
+     - 24,983 cells at global route
 
 Runs 06 and 07 are the placements of the landed RTL and flow, which
 ``make place-transpose_partition place-transpose_buffer`` repeats exactly at a
@@ -674,5 +692,6 @@ levels with the assertion arming fixed and the clock-tree changes of
 Runs 55 to 59 are in *Clock gates, the partition grid and the port
 buffers*, and run 57 also in *Register-file port buffers*. Runs 60 to 64
 are in *Timing models, the partitions' input edges and the top's leaf
-balance*, and runs 65 to 69 in *Models for hold, spread-leaf drivers and
-the banks' clock buffers*.
+balance*, runs 65 to 69 in *Models for hold, spread-leaf drivers and
+the banks' clock buffers*, and runs 70 and 71 in *Clock-path transition:
+the top's fed net and the bank clocks*.

@@ -1,0 +1,88 @@
+============================================================
+Clock-path transition: the top's fed net and the bank clocks
+============================================================
+
+Runs 70 to 72 of the table. After run 66 the own ``check-timing`` failed
+only on the clock-path transition (90 ps, specification, section Clock
+tree): 23 tree pins over the limit at SS, 20 of them in the bank clocks of
+run 53's partitions and 3 at the top. Each group was traced to a cause
+before a run.
+
+The top's fed net (run 71)
+--------------------------
+
+The three top pins were the inputs of ``clkbuf_2_1_0__16068_`` and two of
+its spread copies, on ``clknet_0__16068_``, the root net of the AHB's gated
+clock. The spread-leaf split hangs its copies on their driver's input net,
+and that net then fed nine BUFx12 over 53 by 103 um from one BUFx12 at
+(25.3, 62.2) um: four loads 20 to 51 um south of the driver, five 42 to
+52 um north. The tree stage's placement estimate read 86.2 ps at its worst
+load and 77.2 ps at the pin that read 100.8 ps routed.
+
+The tree stage now cuts such a net in two: a net that feeds spread-leaf
+copies and whose estimate passes the clock-path limit less 25 ps is cut at
+its driver across the longer side of its loads, and the loads south or
+west of the driver go onto a copy of the driver beside it, on its input,
+so that no sink gets a stage more. A probe on run 66's tree database put
+the north loads at 63.6 to 67.2 ps and the south ones at 43.2 to 55.0 ps
+on the estimate, with arrivals within 3 ps of before. Only
+``clknet_0__16068_`` qualifies on run 53's views; the next fed net reads
+59.1 ps.
+
+Run 71 (commit 9566470, run 66's flow with this cut, on run 53's partition): one net
+cut (4 of 9 loads on ``clkbuf_0__16068__half``); the rest of the tree as in
+run 66. Global route -29.1 ps without overflow (run 66: -15.7 ps), on
+``u_cmd.stage1_nf[1]`` to ``u_cmd.stage2_units[12]``; detailed route to 0
+markers in 9 passes (26 min on 8 threads); ECO -83.7 to +0.7 ps, hold
++8.6 ps at SS and +4.1 ps at FF, 0 slew pins, SLVT 13.2%.
+
+Own checks on runs 53 and 71 (``make check-timing``, ``check-sim``,
+``check-layout``): flat timing passes every mode at SS and FF (func SS
+setup +0.7 ps, hold +8.6 ps at SS and +4.1 ps at FF); the core clock
+reaches its 16,808 sinks at 421.0 to 491.5 ps, skew 70.5 ps (run 66:
+74.1 ps). The clock-path transition fails on 20 pins at SS, all of them the
+partitions' bank clocks (97.7 ps at bank 3's buffer input); none at the
+top. Scan shift and reset simulations and the layout checks pass.
+
+The bank clocks on the routed partition (run 70)
+------------------------------------------------
+
+On run 53's tree each bank's BUFx12 leaf buffer stands beside the nearest
+ungated leaf and hangs, with the tree's four second-level buffers, on the
+root net ``clknet_0_core_clk_regs``, which spans 12 to 73 um by 33 to
+92 um from its driver at (34.2, 50.2) um. Bank 3's buffer input read
+97.7 ps at SS, and its output and bank 0's (18 to 32 um to the banks'
+clock pins, 50 fF of pins) 93.2 to 96.0 ps. On run 53's extracted wires a
+probe gave:
+
+- the root driver alone as BUFx24: bank 3's input 88.5 ps, the bank pins
+  unchanged (the net is wire-bound);
+- the bank buffers of banks 0 and 3 as BUFx24 on their routed wires: their
+  pins 81.1 to 84.3 ps, but their inputs 96.2 to 106.4 ps from the added
+  load on the root net;
+- their SLVT twins (same footprint, wires kept): pins 88.7 to 91.7 ps.
+
+Run 70 was a stage of its own between the detailed route and the ECO, on
+run 53's routed database (branch, commit 2e6132c, not landed): a bank
+buffer whose pins are over the limit takes BUFx24, and it gets a driver of
+its own, a copy of the root driver beside it on that driver's input. Banks
+0 and 3 qualified. Their inputs fell to 38.9 and 44.0 ps, but their output
+nets, legalized and routed again, came out worse: bank 0's pins read
+109.0 ps (its new route jogged along M2 and M3 beside the bank, 1,108 ohm
+of resistors in its extraction against 788 ohm) and bank 3's 92.6 ps. A copy with twice the width and
+spacing on those nets gave 72.8 ps at bank 0 and 99.3 ps at bank 3 (its
+32 um route down to the bank on M4 and M5 with seven via jogs). The IR
+check (``signoff run --only ir`` on that database) read 0.586% VDD at bank
+2's buffer and 0.547% VSS at bank 0, as run 53 (0.59% and 0.55%): the
+larger buffers and the two drivers beside the root driver do not move the
+drop. A first form of the stage ran the ECO's own route in the same
+session after this one, and that route began at 18,657 markers and fell
+only to 5,816 after three passes; it was stopped, and the stage runs as a
+session of its own.
+
+The buffers' nets are therefore built before the route: run 72 (branch)
+puts every bank's leaf buffer in as BUFx24 at run 53's place, with a copy
+of its source driver beside that driver, in the partition's tree stage.
+Its tree stage and global route read +3.4 ps without overflow (run 53:
+-3.6 ps), hold +17.1 ps at SS and +7.9 ps at FF; its detailed route was
+running when this was written.
