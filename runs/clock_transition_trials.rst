@@ -80,9 +80,15 @@ session after this one, and that route began at 18,657 markers and fell
 only to 5,816 after three passes; it was stopped, and the stage runs as a
 session of its own.
 
-The buffers' nets are therefore built before the route: run 72 (branch)
+The buffers' nets are therefore built before the route: run 72 (commit 309aefd, a branch)
 puts every bank's leaf buffer in as BUFx24 at run 53's place, with a copy
 of its source driver beside that driver, in the partition's tree stage.
 Its tree stage and global route read +3.4 ps without overflow (run 53:
--3.6 ps), hold +17.1 ps at SS and +7.9 ps at FF; its detailed route was
-running when this was written.
+-3.6 ps), hold +17.1 ps at SS and +7.9 ps at FF. Its detailed route did not
+converge: 120 markers after 17 passes, 937 after the 18th, then 190 after
+24 passes in 3 h 17 min on 6 threads, the last passes taking 20 to 35 min
+each, against run 53's 11 markers at pass 24 and 0 after 33. It was
+stopped, so neither its bank clock transitions nor its IR drop were
+measured. The markers were not located (the router writes its report only
+at the end); the four BUFx24 and their four drivers beside the root driver
+are the only placement change from run 53's tree.

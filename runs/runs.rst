@@ -660,6 +660,15 @@ Liberty view and is an estimate. Areas are cell area without taps and macros.
      - 0
      - 0 markers after 9 passes, 26 min
      - 24,983 cells at global route
+   * - 72
+     - partition, run 53's flow with the bank buffers as BUFx24 with drivers of their own in the tree stage (309aefd, a branch, not landed)
+     - detailed route, stopped
+     - +3.4 at global route
+     - 0.0
+     - +17.1, FF +7.9
+     - 0
+     - 190 markers after 24 passes, 3 h 17 min on 6 threads
+     - 33,273 cells at global route
 
 Runs 06 and 07 are the placements of the landed RTL and flow, which
 ``make place-transpose_partition place-transpose_buffer`` repeats exactly at a
@@ -693,5 +702,5 @@ Runs 55 to 59 are in *Clock gates, the partition grid and the port
 buffers*, and run 57 also in *Register-file port buffers*. Runs 60 to 64
 are in *Timing models, the partitions' input edges and the top's leaf
 balance*, runs 65 to 69 in *Models for hold, spread-leaf drivers and
-the banks' clock buffers*, and runs 70 and 71 in *Clock-path transition:
+the banks' clock buffers*, and runs 70 to 72 in *Clock-path transition:
 the top's fed net and the bank clocks*.

@@ -48,8 +48,10 @@ in two at its driver, and no top pin is over the 90 ps clock-path
 transition any more. Run 70, a trial on a branch, put the partition's
 bank clock buffers in as BUFx24 with drivers of their own on run 53's
 routed database: their inputs fell to 44 ps at most, but their rerouted
-nets read up to 109.0 ps, so the change moved to the partition's tree
-stage (run 72, not finished when this was written).
+nets read up to 109.0 ps. Run 72 built the same buffers in the
+partition's tree stage for all four banks; its global route read +3.4 ps
+without overflow, but its detailed route stood at 190 markers after 24
+passes (3 h 17 min; run 53 had 11 at that pass) and was stopped.
 Two earlier flow trials were run and not landed, each recorded with its cause:
 run 67 moved the partition's bank clock buffers to the banks' clock pins,
 which took those pins under 90 ps but raised the partition's IR drop from
@@ -193,9 +195,10 @@ that power-up, and every gate-level item passes at both levels (runs 53 and
   the buffers of banks 0 and 3 BUFx24 and drivers of their own on run 53's
   routed database: the IR drop stayed at 0.59% and 0.55% and the inputs
   fell to 44 ps at most, but the rerouted bank nets read 92.6 to 109.0 ps
-  (72.8 to 99.3 ps with twice the width). Run 72 builds them in the
-  partition's tree stage before the route; it was in detailed route when
-  this was written. The top's three pins of run 66 are gone in run 71.
+  (72.8 to 99.3 ps with twice the width). Run 72 built them in the
+  partition's tree stage before the route, and its detailed route did not
+  converge (190 markers after 24 passes) and was stopped. The top's three
+  pins of run 66 are gone in run 71.
 - Top IR drop: 2.81% VDD at reorder slice 4 and 1.74% VSS (run 71, as
   run 66; 2.81% and 1.73% in run 64), 45 um from the nearest VDD bump, with M8 and M9 at
   the kit's maximum density, so 1.5% cannot be reached with the
