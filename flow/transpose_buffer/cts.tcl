@@ -541,6 +541,31 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   dict for {name leaf} $leaves {
     lassign $leaf mean slack
     if {$leaf_target - $mean < 15.0 || $slack < 30.0 || $name in $leaf_done} continue
+    # A leaf buffer that also drives other buffers of the tree has only its
+    # registers delayed: in run 66 the registers on clkbuf_4_3_0_core_clk_regs
+    # took three delay buffers ahead of it, which delayed its other
+    # leaves too, and their port registers ended 45.4 ps after the mean at
+    # sign-off (limit 45.5 ps), about 74 ps after it on this estimate.
+    set unit [get_cells $name]
+    set registers {}
+    set inner 0
+    if {[string match BUF* [get_property $unit ref_name]]} {
+      set output_net [get_nets -of_objects [get_pins -of_objects $unit -filter "direction == output"]]
+      foreach load [get_pins -of_objects $output_net -filter "direction == input"] {
+        if {[string match SDFH* [get_property [get_cells -of_objects $load] ref_name]]} {
+          lappend registers $load
+        } else {
+          incr inner
+        }
+      }
+    }
+    if {$inner > 0 && [llength $registers] > 0} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $registers -buffer_name clkdelay_leaf
+      set buffer [[[[sta::sta_to_db_pin [lindex $registers 0]] getNet] getFirstOutput] getInst]
+      dict set added [$buffer getName] $buffer
+      incr delayed
+      continue
+    }
     set input ""
     foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
       if {[sta::is_clock $pin]} {
