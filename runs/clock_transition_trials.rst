@@ -2,7 +2,7 @@
 Clock-path transition: the top's fed net and the bank clocks
 ============================================================
 
-Runs 70 to 72 of the table. After run 66 the own ``check-timing`` failed
+Runs 70 to 73 of the table. After run 66 the own ``check-timing`` failed
 only on the clock-path transition (90 ps, specification, section Clock
 tree): 23 tree pins over the limit at SS, 20 of them in the bank clocks of
 run 53's partitions and 3 at the top. Each group was traced to a cause
@@ -92,3 +92,35 @@ stopped, so neither its bank clock transitions nor its IR drop were
 measured. The markers were not located (the router writes its report only
 at the end); the four BUFx24 and their four drivers beside the root driver
 are the only placement change from run 53's tree.
+
+The top's port-skew margin (run 73)
+-----------------------------------
+
+Run 71 passed the sign-off's port skew by 0.24 ps (45.21 ps against
+45.45 ps at SS, ``u_rob.in_data[119]`` at 488.5 ps). Those port registers
+sit on leaves below ``clkbuf_4_3_0_core_clk_regs``, which drives one
+register besides its leaves: the leaf balance put three delay buffers
+ahead of it for that register, and its leaves went along. Commit 76a3ed8
+makes the leaf balance delay only the registers of a buffer that also
+drives other tree buffers; a tree stage on run 66's placement then put the
+leaves at 396.8 to 445.1 ps on the estimate (396.1 to 458.9 ps before).
+Run 69 had the same change together with the partition's models for hold
+read in the top's own flow, and failed on slew and flat setup; run 73 has
+this change alone.
+
+Run 73 (commit 76a3ed8, on run 53's partition): 24,949 cells at global
+route, -11.6 ps without overflow (run 71: -29.1 ps); detailed route to 0
+markers in 10 passes (32 min on 8 threads); ECO -101.8 to +3.9 ps, hold
++10.6 ps at SS and +4.0 ps at FF, 0 slew pins, SLVT 13.8%. Its sign-off run
+(``--record``) ends in SIGNOFF OPEN with 27 checks passed (the record item
+does not apply to a run that writes the record); open are the IR drop
+(2.81% VDD, 1.74% VSS, as run 71) and the partition's verdict. Port skew
+40.22 ps at SS (``u_rob.in_data[14]``, 5.2 ps inside the limit), clock
+pins at most 38.3 ps at TT, power 226.8 mW, mutants 26 of 30 and 17 of 20.
+
+Own checks on runs 53 and 73: flat timing passes every mode at SS and FF
+(func SS setup +0.3 ps, hold +12.4 ps at SS and +4.0 ps at FF); the core
+clock reaches its 16,808 sinks at 420.9 to 491.3 ps, skew 70.4 ps; the
+clock-path transition fails on the same 20 bank clock pins of the
+partitions at SS (97.7 ps) and none at the top. Scan shift and reset
+simulations and the layout checks pass.

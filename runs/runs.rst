@@ -669,6 +669,15 @@ Liberty view and is an estimate. Areas are cell area without taps and macros.
      - 0
      - 190 markers after 24 passes, 3 h 17 min on 6 threads
      - 33,273 cells at global route
+   * - 73
+     - top on run 53's views, run 71's flow with the leaf balance delaying only a buffer's registers (76a3ed8)
+     - final, views, sign-off run
+     - +3.9 after the ECO's swaps (-101.8 before)
+     - 0.0
+     - +10.6, FF +4.0
+     - 0
+     - 0 markers after 10 passes, 32 min
+     - 24,949 cells at global route
 
 Runs 06 and 07 are the placements of the landed RTL and flow, which
 ``make place-transpose_partition place-transpose_buffer`` repeats exactly at a

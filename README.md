@@ -14,7 +14,7 @@ It is built on ASAP7 with the approved cell list at 1.1 GHz, as a top level
 (`transpose_buffer`, eight 64x64 reorder macros) with four copies of one
 hardened partition (`transpose_partition`, four 128x64 banks each).
 
-![Top of run 71 after detailed route and fill: the column of top-level logic and reorder macros at the west end, the four partitions along the north edge](runs/top_routed_run71.png)
+![Top of run 73 after detailed route and fill: the column of top-level logic and reorder macros at the west end, the four partitions along the north edge](runs/top_routed_run73.png)
 
 Each partition has three 64-bit lanes (`LANES` = 3 in the package), chosen
 by a trial synthesis of three and four lanes (*Lane trial* record, runs 20
@@ -26,12 +26,13 @@ the requirements, which planned only the drain rate to fall
 (specification, section *Deviation from the planned rate*).
 
 The design is **not signed off**. The partition is run 53 (commit
-11aa2a7, RTL of 1c7d5d6), and the top is run 71, built with the flow of
-commit 9566470 on run 53's routed partition and its timing views (record
+11aa2a7, RTL of 1c7d5d6), and the top is run 73, built with the flow of
+commit 76a3ed8 on run 53's routed partition and its timing views (record
 *Clock-path transition: the top's fed net and the bank clocks*). The
-top's sign-off run ends in SIGNOFF OPEN with 28 checks passed: setup
-(+0.7 ps), hold (+8.6 ps at SS, +4.1 ps at FF), slew, clocks (port skew
-45.2 ps against 45.5 ps, clock pins at most 33.2 ps at TT), port buffers,
+top's sign-off run ends in SIGNOFF OPEN with 27 checks passed (the record
+item does not apply to the run that wrote it): setup
+(+3.9 ps), hold (+12.4 ps at SS, +4.0 ps at FF), slew, clocks (port skew
+40.2 ps against 45.5 ps, clock pins at most 38.3 ps at TT), port buffers,
 crossings, routing, DRC, LVS, gate-level runs, rtl and equivalence,
 mutants and outline pass; open are the IR drop (2.81% against 1.5%) and
 the partition's verdict, in `signoff/pending`. The partition's sign-off run
@@ -39,12 +40,15 @@ the partition's verdict, in `signoff/pending`. The partition's sign-off run
 checks passed; open are the mutant bars and its IR drop (0.59% against
 0.5%).
 
-The landed flow builds run 71's top: its top stages are those of commit
-9566470, and the partition's are run 53's. The view stage writes a model
-for hold beside each timing model and exact reset checks. Run 71 differs
-from run 66 (commit fdb07d6) only in its clock tree: the net that feeds
-the AHB's split leaves, which read up to 100.8 ps at SS in run 66, is cut
-in two at its driver, and no top pin is over the 90 ps clock-path
+The landed flow builds run 73's top: its top stages are those of commit
+76a3ed8, and the partition's are run 53's. The view stage writes a model
+for hold beside each timing model and exact reset checks. Run 73 differs
+from run 71 (commit 9566470) only in its leaf balance, which now delays
+only the registers of a tree buffer that also drives other tree buffers:
+the port skew fell from 45.21 to 40.22 ps against 45.45 ps. Run 71
+differed from run 66 (commit fdb07d6) only in its clock tree: the net that
+feeds the AHB's split leaves, which read up to 100.8 ps at SS in run 66, is
+cut in two at its driver, and no top pin is over the 90 ps clock-path
 transition any more. Run 70, a trial on a branch, put the partition's
 bank clock buffers in as BUFx24 with drivers of their own on run 53's
 routed database: their inputs fell to 44 ps at most, but their rerouted
@@ -86,10 +90,10 @@ freeze's areas (9,987 and 53,360 um2) as ceilings.
 Results name the run that made them (runs/runs.rst). Run 53 is the
 partition's rebuild from commit 11aa2a7 (RTL of 1c7d5d6), whose sign-off
 run was repeated on the configuration of commit 16e62f9 (feed points at the
-top's M7 pitch, the same figures), and run 71 is the top built from commit
-9566470 on run 53's routed partition. The own checks and the views name
-the runs they were made on (run 66 is the top of commit fdb07d6, run 71's
-predecessor; run 64 that of commit 07ff047). Older runs are named where they differ. The bench, mutant and coverage figures are from the sign-off runs,
+top's M7 pitch, the same figures), and run 73 is the top built from commit
+76a3ed8 on run 53's routed partition. The own checks and the views name
+the runs they were made on (run 71 is the top of commit 9566470, run 73's
+predecessor; run 66 that of commit fdb07d6). Older runs are named where they differ. The bench, mutant and coverage figures are from the sign-off runs,
 and `.ci/run` repeats them on every landing.
 
 | Target (specification) | Goal | Result | Source | State |
@@ -103,41 +107,41 @@ and `.ci/run` repeats them on every landing.
 | Partition clock | insertion within 595 ps, port skew 45.5 ps | 304 ps mean at SS, skew 62.9 ps; port skew 32.1 ps (58.0 ps in run 50) | sign-off, run 53 | met |
 | Partition gate-level simulation | every run passes | 25 of 25 items | sign-off, run 53 | met |
 | Partition power, workload | reported | 39.7 mW at SS, 24.5 mW in the banks | sign-off, run 53 | figure |
-| Top setup, SS, extracted, every mode | no negative slack | +0.7 ps after the ECO's swaps (-83.7 ps before) | sign-off, run 71 | met |
-| Top hold, SS and FF | no negative slack | +8.6 ps at SS, +4.1 ps at FF | sign-off, run 71 | met |
-| Top slew | Liberty's 320 ps, 90 ps at the partitions' inputs | 0 pins over (worst 319.1 ps at SS) | sign-off, run 71 | met |
-| Top routing, DRC, LVS | no marker, no short | 0 markers after 9 passes, DRC and LVS pass | sign-off, run 71 | met |
-| Top IR drop | 1.5% per rail | 2.81% VDD, 1.74% VSS (run 54: 3.10%, 1.77%) | sign-off, run 71 | open |
-| Top port buffers | a buffer at every port | every port, the 1,196 `vrf_wr_*` ports by a BUFx4 in three rows above each partition | sign-off, run 71 | met |
-| Top clock | insertion 595 ps, port skew 45.5 ps, clock-pin slew 60 ps at TT | port skew 45.2 ps at SS (latest `u_rob.in_data[119]`, 0.24 ps inside the limit; run 66: 0.03 ps); clock pins at most 33.2 ps at TT; run 64: 47.3 ps and 62.1 ps | sign-off, run 71 | met |
-| Top clock-domain crossings | every synchroniser as specified | pass; no scan chain ends on a synchroniser's first stage | sign-off, run 71 | met |
-| Top gate-level simulation | every run passes | 24 of 24 items | sign-off, run 71 | met |
-| Top power, workload | reported | 226.8 mW at SS | sign-off, run 71 | figure |
-| Top RTL and equivalence | every register proved | pass | sign-off, run 71 | met |
-| Flat timing across the hierarchy | setup and hold at SS and FF, every mode | pass: func SS setup +0.7 ps, hold +8.6 ps at SS and +4.1 ps at FF; shift and capture pass (run 66: +2.6 ps; run 64: -0.3 ps on `scan_in[14]`) | `check-timing`, runs 53 and 71 | met |
-| Clock through the hierarchy | insertion 595 ps, skew 100 ps over every sink | 421.0 to 491.5 ps over 16,808 sinks, skew 70.5 ps (run 66: 74.1 ps) | `check-timing`, runs 53 and 71 | met |
-| Clock-path transition | 90 ps (specification, section Clock tree) at every tree pin, every mode and corner | 20 pins over at SS and 4 at TT, all in the bank clocks of run 53's partitions (97.7 ps at SS, 90.2 ps at TT); none at the top (run 66: 3 on one input net of the split AHB leaves, 100.8 ps) | `check-timing`, runs 53 and 71 | open |
+| Top setup, SS, extracted, every mode | no negative slack | +3.9 ps after the ECO's swaps (-101.8 ps before) | sign-off, run 73 | met |
+| Top hold, SS and FF | no negative slack | +12.4 ps at SS, +4.0 ps at FF | sign-off, run 73 | met |
+| Top slew | Liberty's 320 ps, 90 ps at the partitions' inputs | 0 pins over (worst partition input 83.0 ps at SS; run 71: worst pin 319.1 ps) | sign-off, run 73 | met |
+| Top routing, DRC, LVS | no marker, no short | 0 markers after 10 passes, DRC and LVS pass | sign-off, run 73 | met |
+| Top IR drop | 1.5% per rail | 2.81% VDD, 1.74% VSS (run 54: 3.10%, 1.77%) | sign-off, run 73 | open |
+| Top port buffers | a buffer at every port | every port, the 1,196 `vrf_wr_*` ports by a BUFx4 in three rows above each partition | sign-off, run 73 | met |
+| Top clock | insertion 595 ps, port skew 45.5 ps, clock-pin slew 60 ps at TT | port skew 40.2 ps at SS (latest `u_rob.in_data[14]`, 5.2 ps inside the limit; run 71: 0.24 ps); clock pins at most 38.3 ps at TT; run 64: 47.3 ps and 62.1 ps | sign-off, run 73 | met |
+| Top clock-domain crossings | every synchroniser as specified | pass; no scan chain ends on a synchroniser's first stage | sign-off, run 73 | met |
+| Top gate-level simulation | every run passes | 24 of 24 items | sign-off, run 73 | met |
+| Top power, workload | reported | 226.8 mW at SS | sign-off, run 73 | figure |
+| Top RTL and equivalence | every register proved | pass | sign-off, run 73 | met |
+| Flat timing across the hierarchy | setup and hold at SS and FF, every mode | pass: func SS setup +0.3 ps, hold +12.4 ps at SS and +4.0 ps at FF; shift and capture pass (run 71: +0.7 ps; run 64: -0.3 ps on `scan_in[14]`) | `check-timing`, runs 53 and 73 | met |
+| Clock through the hierarchy | insertion 595 ps, skew 100 ps over every sink | 420.9 to 491.3 ps over 16,808 sinks, skew 70.4 ps (run 71: 70.5 ps) | `check-timing`, runs 53 and 73 | met |
+| Clock-path transition | 90 ps (specification, section Clock tree) at every tree pin, every mode and corner | 20 pins over at SS and 4 at TT, all in the bank clocks of run 53's partitions (97.7 ps at SS, 90.2 ps at TT); none at the top (run 66: 3 on one input net of the split AHB leaves, 100.8 ps) | `check-timing`, runs 53 and 73 | open |
 | Scan chains | 4 a partition, 4 core and 1 fabric at the top | 4 x 846; 4 x 805 and 94 | runs 12, 15 | met |
-| Scan shift simulation, final netlists | every chain shifts its length | pass, 4 chains in a partition, 21 at the top | `check-sim`, runs 53 and 71 | met |
-| Four-state reset simulation | no unknown control output | pass at both levels | `check-sim`, runs 53 and 71 | met |
+| Scan shift simulation, final netlists | every chain shifts its length | pass, 4 chains in a partition, 21 at the top | `check-sim`, runs 53 and 73 | met |
+| Four-state reset simulation | no unknown control output | pass at both levels | `check-sim`, runs 53 and 73 | met |
 | Load rate, aligned eight-field loads | at most 128 cycles a load | 128 | sign-off bench, run 53 | met |
 | Fault to vector-length report | at most 5 cycles | 5 | sign-off bench, run 53 | met |
 | Unaligned eight-field loads | one beat a cycle | 129 cycles a load | sign-off bench, run 53 | met |
 | Line pacing, three lanes | specification's pacing table | fill 64, 64, 160 and 192 cycles for 1, 2, 5 and 6 (64-bit) fields | sign-off bench, run 53 | met |
-| Coverage, lines and branches | 90% | partition 98.6 / 96.8%, top 99.4 / 98.9% | sign-off, runs 53 and 71 | met |
-| Mutants, top | 85% of all, 70% of control | 26 of 30, 17 of 20 | sign-off, run 71 | met |
+| Coverage, lines and branches | 90% | partition 98.6 / 96.8%, top 99.4 / 98.9% | sign-off, runs 53 and 73 | met |
+| Mutants, top | 85% of all, 70% of control | 26 of 30, 17 of 20 | sign-off, run 73 | met |
 | Mutants, partition | 85% of all, 70% of control | 24 of 30, 13 of 20 | sign-off, run 53 | open |
 | Partition size | about 22,000 instances (plan) | 28,289 at synthesis, 33,230 final | run 53 | over plan, corrected in the specification |
 | Top's own size | about 14,000 instances (plan) | 18,471 at synthesis, 21,741 placed with the 1,196 port buffers | run 66 | over plan |
 | Block, placed | about 102,000 (plan) | 144,869 (4 x 30,782 + 21,741, of them 1,196 port buffers) | runs 53 and 66 | over plan, corrected to about 141,000 |
 | SRAM macros | 24 | 24 (8 at the top, 4 in each partition) | netlists | met |
 | Unapproved cells, every stage | none | none in any stage of either level | `check_cells.py`, sign-off | met |
-| SLVT share | at most 25% at each level | partition 11.5%, top 13.2% after the ECO stages | runs 53 and 71 | met |
-| Starting utilization | partition 46%, top 52% | 46.0%, 52.0% | `check-layout`, runs 53 and 71 | met |
-| Plain channels | at most 12 um | partition 0 um; top 5.06 um | `check-layout`, runs 53 and 71 | met |
-| Outline | about 4:1; die areas 9,848 and 52,810 um2 | partition 91.15 x 107.52 um (9,801 um2), top 453.76 x 115.83 um (52,559 um2, 3.92:1) | sign-off goals, runs 53 and 71 | met |
-| Hand-off views | views match their database, models within 5 ps of flat timing | LEF, netlist and SDC pass; each model with its model for hold within -1.2 to +1.4 ps (top) and -1.2 to +1.0 ps (partition) of flat timing at every port and corner (run 64's views: outputs' hold up to 331.0 ps optimistic); manifest of 30 views | `make views RUN=53-71` | met |
-| Sign-off at both levels | SIGNOFF PASS | partition OPEN (run 53: mutants, ir), top OPEN (run 71: ir, levels) | sign-off runs | open |
+| SLVT share | at most 25% at each level | partition 11.5%, top 13.8% after the ECO stages | runs 53 and 73 | met |
+| Starting utilization | partition 46%, top 52% | 46.0%, 52.0% | `check-layout`, runs 53 and 73 | met |
+| Plain channels | at most 12 um | partition 0 um; top 5.06 um | `check-layout`, runs 53 and 73 | met |
+| Outline | about 4:1; die areas 9,848 and 52,810 um2 | partition 91.15 x 107.52 um (9,801 um2), top 453.76 x 115.83 um (52,559 um2, 3.92:1) | sign-off goals, runs 53 and 73 | met |
+| Hand-off views | views match their database, models within 5 ps of flat timing | LEF, netlist and SDC pass; each model with its model for hold within -1.0 to +1.1 ps (top) and -1.2 to +1.0 ps (partition) of flat timing at every port and corner (run 64's views: outputs' hold up to 331.0 ps optimistic); manifest of 30 views | `make views RUN=53-73` | met |
+| Sign-off at both levels | SIGNOFF PASS | partition OPEN (run 53: mutants, ir), top OPEN (run 73: ir, levels) | sign-off runs | open |
 
 The sizes are over the plan because the partition's skew crossbar (byte
 slots that are bank words over 64 line bytes) and the top's 64-byte aligner
@@ -176,18 +180,7 @@ that power-up, and every gate-level item passes at both levels (runs 53 and
 
 ## Open items
 
-- Top clock (sign-off, run 71): passes, with the port skew at 45.21 ps
-  against 45.45 ps at SS (`u_rob.in_data[119]` at 488.5 ps, mean 443.3 ps;
-  run 66: 45.42 ps). Those registers sit on leaves below
-  `clkbuf_4_3_0_core_clk_regs`, which
-  drives one register besides its leaves; the leaf balance put three delay
-  buffers ahead of it for that register, and its leaves went along, about
-  74 ps after the mean on the tree stage's estimate. Run 69 delayed only the
-  registers of such a buffer (leaves 396.8 to 445.1 ps on the estimate,
-  were 396.1 to 458.9 ps) and passed its clocks, but it also read the
-  partition's models for hold and ended with six slew pins and -3.4 ps of
-  flat setup, so neither change was kept.
-- Clock-path transition (own `check-timing`, runs 53 and 71, 90 ps at
+- Clock-path transition (own `check-timing`, runs 53 and 73, 90 ps at
   every tree pin): 20 pins over at SS, all of them the partitions' bank
   clocks of run 53 (bank 3's buffer input 97.7 ps, the clock pins of banks
   0 and 3 93.2 to 96.0 ps). Run 67 moved those buffers to the banks' pins,
@@ -198,9 +191,9 @@ that power-up, and every gate-level item passes at both levels (runs 53 and
   (72.8 to 99.3 ps with twice the width). Run 72 built them in the
   partition's tree stage before the route, and its detailed route did not
   converge (190 markers after 24 passes) and was stopped. The top's three
-  pins of run 66 are gone in run 71.
-- Top IR drop: 2.81% VDD at reorder slice 4 and 1.74% VSS (run 71, as
-  run 66; 2.81% and 1.73% in run 64), 45 um from the nearest VDD bump, with M8 and M9 at
+  pins of run 66 are gone since run 71.
+- Top IR drop: 2.81% VDD at reorder slice 4 and 1.74% VSS (run 73, as
+  runs 66 and 71; 2.81% and 1.73% in run 64), 45 um from the nearest VDD bump, with M8 and M9 at
   the kit's maximum density, so 1.5% cannot be reached with the
   specification's bump pattern. With the partition at 0.59% (run 53), the
   sum is over 2% at the partitions' pins.
@@ -263,8 +256,8 @@ checks), `make pin-table` (the integration notes' pin tables), `make
 pictures`, and `make signoff`. A stage runs again only when the content of
 one of its inputs changes. The partition's detailed route took 2 h 9 min
 on eight threads (run 53, 33 passes; 57 minutes in run 50; run 67: 74
-minutes on six, 19 passes), and the top's about 26 minutes on eight (run
-71, 9 passes).
+minutes on six, 19 passes), and the top's about 32 minutes on eight (run
+73, 10 passes).
 `make views RUN=name` records the run's name in the views' manifest.
 
 ## Layout of the repository
@@ -290,9 +283,9 @@ No release has been made. Release 1.0 is the commit whose `make signoff`
 from a clean checkout passes at both levels, with `signoff run --release`
 at both levels, and neither has happened. The partition's sign-off run ends
 in SIGNOFF OPEN (run 53; open: mutants, ir) and the top's in SIGNOFF OPEN
-(run 71; open: ir, levels), and the own `check-timing` fails on the
+(run 73; open: ir, levels), and the own `check-timing` fails on the
 clock-path transition. No `make signoff`
-from a clean checkout has been run as a release run; runs 53 and 71 ran its
+from a clean checkout has been run as a release run; runs 53 and 73 ran its
 stages and checks one by one from their checkouts. Every item in *Open
 items* and every row of `signoff/pending` holds the release bars. Of them,
 the top's IR drop (2.81% against 1.5% with the specification's bump
