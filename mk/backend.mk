@@ -54,8 +54,10 @@ $(foreach level,$(BACKEND_LEVELS),$(eval $(call backend_stage,$(level),5_route,f
 	$(BACKEND_BUILD)/$(level)/5_1_grt.odb)))
 
 # Post-route ECO stages, between detailed route and finish
+$(eval $(call backend_stage,transpose_partition,5_2_clock,flow/transpose_partition/bank_clocks.tcl,\
+	$(partition_build)/5_route.odb flow/transpose_partition/eco_common.tcl $(call level_sdc,transpose_partition) $(cells)))
 $(eval $(call backend_stage,transpose_partition,5_2_eco,flow/transpose_partition/eco.tcl,\
-	$(partition_build)/5_route.odb $(call level_sdc,transpose_partition) $(cells)))
+	$(partition_build)/5_2_clock.odb flow/transpose_partition/eco_common.tcl $(call level_sdc,transpose_partition) $(cells)))
 $(eval $(call backend_stage,transpose_buffer,5_eco,flow/transpose_buffer/eco.tcl,\
 	$(BACKEND_BUILD)/transpose_buffer/5_route.odb $(call level_sdc,transpose_buffer) $(cells) \
 	$(backend_views_transpose_buffer)))

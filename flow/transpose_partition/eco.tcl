@@ -1,18 +1,9 @@
 # Post-route ECO: threshold swaps and hold delay cells
 source flow/common/platform.tcl
 source flow/common/reports.tcl
-set eco_script [info script]
+source flow/transpose_partition/eco_common.tcl
 
-# Extraction alone, when this script runs as the child session below
-if {[info exists ::env(ECO_EXTRACT_DB)]} {
-  read_db $::env(ECO_EXTRACT_DB)
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $::env(ECO_EXTRACT_SPEF)
-  exit
-}
-
-read_db $::env(BUILD_DIR)/5_route.odb
+read_db $::env(BUILD_DIR)/5_2_clock.odb
 read_kit_corners {SS FF}
 set ::clock_tree_built 1
 read_sdc constraints/transpose_partition/func.sdc
@@ -24,22 +15,8 @@ set report_dir $::env(BUILD_DIR)/reports
 file mkdir $report_dir
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set stage_name 5_2_eco
 
-# Extracted parasitics
-# OpenRCX rewrites the wires of the database that it extracts, and a
-# detailed route after an in-session extraction began with 916,326 markers.
-# The database is therefore saved and extracted in a child session, and
-# this session only reads the SPEF, once for each corner.
-proc read_extraction {name} {
-  set odb $::env(BUILD_DIR)/$name.odb
-  set spef $::env(BUILD_DIR)/$name.spef
-  write_db $odb
-  exec env ECO_EXTRACT_DB=$odb ECO_EXTRACT_SPEF=$spef \
-    openroad -no_init -exit -threads 1 $::eco_script > $::env(BUILD_DIR)/$name.log 2>@1
-  foreach corner {SS FF} {
-    read_spef -corner $corner $spef
-  }
-}
 read_extraction 5_2_eco_before
 report_corner_figures 5_2_eco_before $report_dir
 
@@ -87,15 +64,7 @@ puts [format "eco: SLVT %d of %d logic cells (%.1f%%), %d swaps allowed" \
 # Cells on the worst path of each endpoint under 5 ps take their SLVT twin.
 # The twins share the footprint and the pin shapes, so no wire moves and
 # the extraction stays valid. Flops and clock gates have no approved twin.
-set approved [dict create]
-set list_file [open flow/cells/approved_cells.txt]
-foreach line [split [read $list_file] "\n"] {
-  set name [string trim [lindex [split $line "#"] 0]]
-  if {$name ne ""} {
-    dict set approved $name 1
-  }
-}
-close $list_file
+set approved [approved_cells]
 set swaps 0
 for {set pass 1} {$pass <= 4 && $swaps < $slvt_budget} {incr pass} {
   set cells [dict create]
@@ -186,70 +155,7 @@ foreach endpoint $endpoints {
 }
 puts "eco: $swaps threshold swaps ($slew_swaps for slew), $slew_flops flops to SDFHx3 for slew, $hold_cells hold cells"
 
-# Legal places for the new cells alone
-# Every cell that kept its footprint is locked while the new ones are
-# legalized, so that nothing moves under its wires.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $widths $name]
-      && [dict get $widths $name] == [[$inst getMaster] getWidth]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-# Wires of every net on a new or resized cell are routed again.
-proc destroy_wires {nets} {
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $widths $name] && [dict get $widths $name] == [[$inst getMaster] getWidth]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-destroy_wires [dict values $touched]
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_2_eco_congestion.rpt
-puts "figures 5_2_eco: [dict size $touched] nets routed again"
-
-# Detailed route
-# The router can stop with DRT-1231 on a pin of a net that the ECO did not
-# touch. Those nets lose their wires too, and the route runs again.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -verbose 1 \
-      -output_drc $report_dir/5_2_eco_drc.rpt} message]} break
-  if {$attempt >= 3 || ![string match *DRT-1231* $message]} {
-    error $message
-  }
-  set stuck {}
-  foreach {match inst_name pin_name} [regexp -all -inline {(\S+)/(\S+) \(} $message] {
-    set inst [$block findInst $inst_name]
-    if {$inst ne "NULL" && [set net [[$inst findITerm $pin_name] getNet]] ne "NULL"} {
-      lappend stuck $net
-    }
-  }
-  if {[llength $stuck] == 0} {
-    error "DRT-1231 names no pin that could be released: $message"
-  }
-  puts "eco: detailed route stopped on [llength $stuck] nets, routed again without their wires"
-  destroy_wires $stuck
-}
+route_changed $widths
 
 # Figures on a fresh extraction
 read_extraction 5_2_eco_routed
@@ -278,6 +184,88 @@ foreach name [slew_violators SS $report_dir/5_2_eco_routed_slew.rpt] {
   }
 }
 puts "eco: $late_swaps threshold swaps for slew after the route"
+
+# Third slew pass
+# A driver still over the limit with no threshold twin left takes the next
+# drive of its own kind and threshold, or, at the largest, gives its far
+# loads a buffer, and its nets are routed again: in run 67 a crossbar
+# select flop already sized to SDFHx3 drove 385.2 ps and an SLVT OR4x1
+# 337.6 ps after the route. These are single nets outside the corridor,
+# whose line nets get their repeaters at placement instead.
+proc larger_master {ref approved} {
+  if {![regexp {^(\w+?)x(p?)(\d+)(f?)_(ASAP7_75t_\w+)$} $ref -> base point digits suffix flavour]} {
+    return ""
+  }
+  set drive [expr {$point eq "p" ? "0.$digits" : $digits}]
+  set best ""
+  set best_drive 1e9
+  foreach name [dict keys $approved] {
+    if {![regexp {^(\w+?)x(p?)(\d+)(f?)_(ASAP7_75t_\w+)$} $name -> other_base other_point other_digits other_suffix other_flavour]} continue
+    if {$other_base ne $base || $other_flavour ne $flavour || $other_suffix ne $suffix} continue
+    set other [expr {$other_point eq "p" ? "0.$other_digits" : $other_digits}]
+    if {$other > $drive && $other < $best_drive} {
+      set best $name
+      set best_drive $other
+    }
+  }
+  return $best
+}
+set widths [dict create]
+foreach inst [$block getInsts] {
+  dict set widths [$inst getName] [[$inst getMaster] getWidth]
+}
+set resized 0
+set split_drivers {}
+global_route -start_incremental
+foreach name [slew_violators SS $report_dir/5_2_eco_swapped_slew.rpt] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    set cell [get_cells -of_objects $driver]
+    set ref [get_property $cell ref_name]
+    set larger [larger_master $ref $approved]
+    if {$larger eq ""} {
+      # At the largest drive already, the loads more than 15 um from the
+      # driver get a buffer at their centre (run 67: the select flop at
+      # SDFHx4 still drove 366.4 ps to loads 20 to 31 um west of it).
+      set inst [sta::sta_to_db_inst $cell]
+      lassign [$inst getLocation] dx dy
+      set far {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        lassign [[sta::sta_to_db_pin $load] getAvgXY] found lx ly
+        if {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu) <= 15.0} continue
+        lappend far $load
+        set sum_x [expr {$sum_x + $lx}]
+        set sum_y [expr {$sum_y + $ly}]
+      }
+      if {[llength $far] == 0 || [get_full_name $cell] in $split_drivers} {
+        puts "eco: no larger drive for $ref at [get_full_name $cell], which drives $name"
+        continue
+      }
+      lappend split_drivers [get_full_name $cell]
+      set centre [list [expr {$sum_x / [llength $far] / $dbu}] [expr {$sum_y / [llength $far] / $dbu}]]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $far -location $centre \
+        -buffer_name eco_slew_$resized -net_name eco_slew_net_$resized
+      puts "eco: [llength $far] far loads of [get_full_name $cell] ($ref) on a buffer at $centre for $name"
+      incr resized
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] getName] eq $larger} continue
+    $inst swapMaster [[ord::get_db] findMaster $larger]
+    puts "eco: [get_full_name $cell] from $ref to $larger for $name"
+    incr resized
+  }
+}
+if {$resized > 0} {
+  route_changed $widths
+  read_extraction 5_2_eco_resized
+} else {
+  global_route -end_incremental -allow_congestion
+}
+puts "eco: $resized cells to a larger drive for slew after the route"
 report_cell_figures 5_2_eco
 report_setup_figures 5_2_eco $report_dir
 report_corner_figures 5_2_eco $report_dir
