@@ -31,12 +31,16 @@ $(TIMING_REPORTS)/faults/partition_net_removed.spef: $(TIMING_BUILD)/transpose_p
 			next } \
 		{ print }' $< > $@
 
-# one trunk tap cut down to the smallest buffer, which slows the edge at its
-# partition's clock pin
+# one trunk tap cut down to the smallest buffer at the regular threshold,
+# which slows the edge at its partition's clock pin. Judged at SS: with the
+# LVT buffer at TT the fault read 71.0 ps on runs 74 and 75 (80.1 ps with the
+# RVT one), and the check had failed on it only through the bank clock pins
+# of the partitions, over the limit in every run before; the RVT buffer at SS
+# reads 115.8 ps.
 $(TIMING_REPORTS)/faults/weak_tap.v: $(TIMING_BUILD)/transpose_buffer/6_final.v
 	mkdir -p $(@D)
-	sed -E 's/^( *)BUF[A-Za-z0-9_]+ clktrunk_tap0 \(/\1BUFx2_ASAP7_75t_L clktrunk_tap0 (/' $< > $@
-	test "$$(grep -c 'BUFx2_ASAP7_75t_L clktrunk_tap0 (' $@)" = 1
+	sed -E 's/^( *)BUF[A-Za-z0-9_]+ clktrunk_tap0 \(/\1BUFx2_ASAP7_75t_R clktrunk_tap0 (/' $< > $@
+	test "$$(grep -c 'BUFx2_ASAP7_75t_R clktrunk_tap0 (' $@)" = 1
 
 # Each check must fail on a known fault before its verdict counts. A case
 # is script:mode:corner:the FAIL lines it must print:the settings of the fault.
@@ -45,7 +49,7 @@ timing_faults := \
 	flat_timing:func:SS:read:TOP_SPEF=$(TIMING_REPORTS)/faults/missing.spef \
 	flat_timing:func:FF:hold:MIN_SLACK_PS=1000 \
 	clock_tree:func:SS:insertion,skew,slew:INSERTION_LIMIT_PS=300,SKEW_LIMIT_PS=20,CLOCK_SLEW_LIMIT_PS=10 \
-	clock_tree:shift:TT:slew:TOP_NETLIST=$(TIMING_REPORTS)/faults/weak_tap.v
+	clock_tree:shift:SS:slew:TOP_NETLIST=$(TIMING_REPORTS)/faults/weak_tap.v
 
 check-timing-faults: $(timing_files) $(TIMING_REPORTS)/faults/partition_net_removed.spef \
 	$(TIMING_REPORTS)/faults/weak_tap.v

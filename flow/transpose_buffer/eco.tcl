@@ -169,20 +169,32 @@ set slvt_cap 24.5
 # alone, because SLVT is also faster at FF. Each pass picks its cells on
 # the timing as it stands and swaps them together, since path objects go
 # stale once a cell is replaced or another search runs.
+# An input port's budget counts from the mean clock arrival, and flat timing
+# across both levels takes that mean over the partitions' sinks as well: in
+# run 75 its reference pin arrived 10.1 ps later than the top's own (482.2
+# against 472.1 ps at SS), and an input path that this stage left at +2.9 ps,
+# scan_in[2] into partition 0, read -4.0 ps flat. Paths from the inputs are
+# therefore repaired to a target 12 ps higher.
 set setup_target 2.0
+set input_setup_target 14.0
 for {set pass 1} {$pass <= 6} {incr pass} {
+  # each search's paths are read before the next search
   set ends [find_timing_paths -path_delay max -scenes SS -group_path_count 2000 \
     -endpoint_path_count 1 -slack_max $setup_target]
-  if {![llength $ends]} break
   set path_lists [lmap path_end $ends {path_cells $path_end}]
+  set end_cells [lmap path_end $ends {get_cells -quiet -of_objects [get_property $path_end endpoint]}]
+  set input_ends [find_timing_paths -path_delay max -scenes SS -from [all_inputs -no_clocks] \
+    -group_path_count 2000 -endpoint_path_count 1 -slack_max $input_setup_target]
+  set input_count [llength $input_ends]
+  lappend path_lists {*}[lmap path_end $input_ends {path_cells $path_end}]
+  if {![llength $path_lists]} break
   set picked [dict create]
 
   # A clock gate whose enable check fails takes its LVT twin, which needs
   # about 17 ps less setup at SS than the RVT gate. The line register's
   # enable into the gate _31239_ missed by 32.1 ps in run 55, on a path of
   # SLVT cells.
-  foreach path_end $ends {
-    set cell [get_cells -quiet -of_objects [get_property $path_end endpoint]]
+  foreach cell $end_cells {
     if {$cell eq "" || ![string match ICG* [get_property $cell ref_name]]} continue
     set twin [vt_twin [get_property $cell ref_name] L]
     if {$twin ne "" && [flavour [get_property $cell ref_name]] eq "R"} {
@@ -212,7 +224,7 @@ for {set pass 1} {$pass <= 6} {incr pass} {
     incr swaps
   }
   read_corner_parasitics $spef
-  puts "eco: setup pass $pass, [llength $ends] endpoints under $setup_target ps, $swaps SLVT swaps"
+  puts "eco: setup pass $pass, [llength $ends] endpoints under $setup_target ps, $input_count input paths under $input_setup_target ps, $swaps SLVT swaps"
   if {$swaps == 0} break
 }
 
