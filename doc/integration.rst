@@ -10,8 +10,9 @@ north edge. Integration places the top and needs the partition's views only
 to time or verify the block flat.
 
 The block is not signed off yet. The outline above is that of the
-three-lane rebuild (partition run 53 of commit 11aa2a7, top run 73 of
-commit 76a3ed8 in the *Runs* table).
+three-lane rebuild (partition run 74, run 53's route of commit 11aa2a7
+through the bank clock stage of commit 31ba16d; top run 75 of commit
+271e9ab in the *Runs* table).
 Figures that name run 12 or 16 come from the four-lane databases and have
 not yet been measured again on the rebuild. The views are built again from
 the final databases with the same commands, and ``make views`` writes a
@@ -198,7 +199,7 @@ partition (inputs' setup at SS) and 472.8 ps at the top (``core_rst_n``'s
 setup at SS), 342.4 ps on the top's output hold. On the views of runs 53
 and 64 (``make views RUN=53-64``) the abstracts, netlists and SDCs pass,
 and the models failed on the outputs' hold and the top's resets. On the
-views of runs 53 and 66, of runs 53 and 71, and of runs 53 and 73, every check passes, with
+views of runs 53 and 66, 53 and 71, 53 and 73, and 74 and 75, every check passes, with
 the fixes below.
 
 There were three causes, traced in the run record *Hand-off views of the
@@ -252,10 +253,10 @@ partition's model alone, so they time hold at paths leaving the partitions
 on the latest arc; flat timing (``check-timing``) covers those paths from
 the partitions' netlists.
 
-On the views of runs 53 and 73 (``make views RUN=53-73``) each model,
+On the views of runs 74 and 75 (``make views RUN=74-75``) each model,
 read with its model for hold, agrees with flat timing of its own database
-within -1.2 to +1.0 ps (partition) and -1.0 to +1.1 ps (top) at every port
-check and corner (runs 53 and 71: -1.2 to +1.4 ps at the top); run 64's views were optimistic by up to 20.7 ps on the
+within -1.2 to +1.0 ps (partition) and -1.1 to +1.3 ps (top) at every port
+check and corner (runs 53 and 73: -1.0 to +1.1 ps at the top); run 64's views were optimistic by up to 20.7 ps on the
 partition's outputs' hold and by 331.0 ps on the top's ``ahb_hrdata``.
 
 Pins
@@ -321,9 +322,9 @@ macro clock pins included, lines up with the register file's own clock.
      - 94
      - sign-off run, run 16
    * - Every sink of both levels (16,808)
-     - 420.9 to 491.3
-     - 70.4
-     - ``check-timing``, runs 53 and 73
+     - 418.9 to 478.2
+     - 59.4
+     - ``check-timing``, runs 74 and 75
    * - Top's timing model, clock tree path
      - 155.9 (min, rise) to 591.0 (max, fall)
      -
@@ -332,7 +333,7 @@ macro clock pins included, lines up with the register file's own clock.
 The top's model takes the partitions' clock pins (about 160 ps) as sinks
 and leaves out the partitions' own trees, so its minimum clock tree path is
 no register's. The insertion and the skew are met through the hierarchy
-(70.4 ps against 100 ps in runs 53 and 73; 154.1 ps in runs 12 and 16).
+(59.4 ps against 100 ps in runs 74 and 75; 154.1 ps in runs 12 and 16).
 The macro clock pins' load comes from a typical-only model, so
 every figure that includes them is an estimate.
 
@@ -512,7 +513,7 @@ which drop onto the partitions' M6 straps, and M8 and M9 straps 2 um wide
 every 6 um. The supply pins of the top's abstract are its M9 straps, and
 the obstruction of M9 covers them as it covers the whole outline. The
 top's own grid reaches the partitions' M6 supply pins under the same kind
-of obstruction, and the sign-off grid check of run 73 passes, so the
+of obstruction, and the sign-off grid check of run 75 passes, so the
 chip's grid can drop onto the M9 pins in the same way. Three rows above
 each partition hold the top's buffers of its ``vrf_wr_*`` ports, with an
 M6 strap pair of their own.
@@ -533,11 +534,11 @@ pads. Chip integration must confirm that pitch or give its own.
    * - Top, from the bumps to the partition pins
      - 1.5% (9.45 mV)
      - 2.81% VDD, 1.74% VSS
-     - sign-off run, run 73
+     - sign-off run, run 75
    * - Partition, from its pins to its cells
      - 0.5% (3.15 mV)
-     - 0.59% VDD, 0.55% VSS
-     - sign-off run, run 53
+     - 0.54% VDD, 0.55% VSS
+     - sign-off run, run 74
    * - Total
      - 2% (12.6 mV)
      -
@@ -545,8 +546,8 @@ pads. Chip integration must confirm that pitch or give its own.
 
 The shares add, because the drop inside a partition starts from whatever
 the top delivers at its pins. The block draws 226.8 mW at SS on the
-testbench's workload, partitions included (sign-off run, run 73), of which
-a partition draws 39.7 mW with 24.5 mW in its banks (run 53). The macro
+testbench's workload, partitions included (sign-off run, run 75), of which
+a partition draws 39.7 mW with 24.5 mW in its banks (run 74). The macro
 power is taken from the macros' Liberty.
 
 Macro models
@@ -581,8 +582,8 @@ fresh derivation and sees it fail on ``tests/cases/forbidden_cells.txt``.
 ``scripts/check_cells.py`` then counts, in every netlist and database of
 every stage of both levels, the instances outside the list (none allowed)
 and the SLVT share of the logic cells (25% at most at each level). The
-routed share is 13.8% at the top (run 73) and 11.5% in a partition
-(run 53).
+routed share is 14.1% at the top (run 75) and 11.5% in a partition
+(run 74).
 
 Open items
 ==========
@@ -590,14 +591,16 @@ Open items
 The block is not signed off, and integration should expect these to
 change the views:
 
-- Flat timing passes in every mode at SS and FF (runs 53 and 73; func SS
-  setup +0.3 ps); the top's sign-off passes its clock check, with the port
-  registers' skew at 40.2 ps against 45.5 ps at SS (run 73).
-- The static IR drop is over both shares (2.81% at the top, 0.59% in a
+- Flat timing passes in every mode at SS and FF (runs 74 and 75; func SS
+  setup +0.2 ps); the top's sign-off passes its clock check, with the port
+  registers' skew at 36.9 ps against 45.5 ps at SS (run 75).
+- The static IR drop is over both shares (2.81% at the top, 0.55% in a
   partition), and the top's share cannot be met with the assumed bumps.
-- 20 clock-tree pins are over the 90 ps transition at SS (runs 53 and 73),
-  all in the partitions' bank clocks; the partition's bank clock buffers
-  are to move beside the banks' clock pins.
+- Every clock-tree pin is within the 90 ps transition at SS, TT and FF
+  (runs 74 and 75, worst 75.5 ps at SS); the partition's bank clock
+  buffers now stand beside the banks' clock pins, which moved the banks'
+  clock 22 to 51 ps earlier inside the partition (292.0 to 301.7 ps at
+  SS).
 - The sign-off command and the top's own flow read a partition's model
   alone, not its model for hold (see *Checks of the views*).
 - The Liberty models give ``VDD`` and ``VSS`` as signal pins.

@@ -1680,6 +1680,18 @@ The worst edge is where a trunk tap drives a partition's clock pin, because
 that net goes on inside the partition to its first clock buffer (101 ps at
 SS in run 16, partition 1). That is why each tap stands under its pin.
 
+Inside a partition each bank's two clock pins (25 fF each in the macro's
+model) have a leaf buffer of their own, hung on the register tree's root
+net. The tree stage puts it beside the nearest leaf driver, up to 32 um from
+the pins, and that wire alone took the pins to 96 ps at SS (run 53). After
+the detailed route a stage of its own therefore moves each bank buffer
+beside its bank's clock pins, onto the core grid's VDD strap nearest to
+them outside the banks' grid, since the rows inside a bank's grid halo have
+no vias from the rails to M5 and a buffer there raised the partition's IR
+drop to 0.90% (run 67). A bank buffer whose input read over the limit less
+15 ps gets a driver of its own beside the root driver, on its input, so
+the bank keeps its stage count.
+
 The sign-off timing counts each level's own registers only, so the
 insertion and skew over both levels, macro pins included, are measured by
 our flat timing script. The macro clock pins' load comes from the

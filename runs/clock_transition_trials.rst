@@ -2,7 +2,7 @@
 Clock-path transition: the top's fed net and the bank clocks
 ============================================================
 
-Runs 70 to 73 of the table. After run 66 the own ``check-timing`` failed
+Runs 70 to 75 of the table. After run 66 the own ``check-timing`` failed
 only on the clock-path transition (90 ps, specification, section Clock
 tree): 23 tree pins over the limit at SS, 20 of them in the bank clocks of
 run 53's partitions and 3 at the top. Each group was traced to a cause
@@ -124,3 +124,76 @@ clock reaches its 16,808 sinks at 420.9 to 491.3 ps, skew 70.4 ps; the
 clock-path transition fails on the same 20 bank clock pins of the
 partitions at SS (97.7 ps) and none at the top. Scan shift and reset
 simulations and the layout checks pass.
+
+The bank buffers beside the banks' pins, on the core grid (run 74)
+------------------------------------------------------------------
+
+Runs 67, 70 and 72 left two causes apart. The bank pins' transition is set
+by the wire from the buffer to the pins (about 790 ohm in run 53's
+extraction of bank 0's net, 18 to 32 um, into 50 fF of pins), not by the
+buffer's drive; and run 67's buffers beside the pins raised the IR drop
+because they stood at the edge of a bank's grid halo: the halo rows have
+no vias from the M2 rails to M5 (the bank grid connects only M4 to M5 and
+M5 to M6), so those rails are fed from the halo's edge. In run 67's IR
+map the worst VDD node was bank 2's new buffer at (56.5, 68.9) um, 5.66 mV,
+and in run 53's the buffers of banks 1 and 2 side by side at (36.2,
+72.6) um, 3.69 mV.
+
+Run 74 (branch, commit 31ba16d) is a stage of its own, ``5_2_clock``,
+between the detailed route and the ECO, on run 53's routed database. Each
+bank buffer moves beside its bank's clock pins, onto the nearest core VDD
+M5 strap that spans the pins' height outside every bank (x = 12.13, 33.25,
+59.65 and 75.49 um, 2.7 to 6.3 um from the pins), and is legalized there
+with every other cell locked. A buffer whose input read over the clock-path
+limit less 15 ps gets a driver of its own, a copy of the root driver beside
+it on its input: banks 0, 2 and 3 (89.5, 75.3 and 91.8 ps before). The
+nine touched nets are routed again in the stage's own session (0 markers
+after its route, 13 min in all on 6 threads). The ECO stage follows as
+before and reads the stage's database.
+
+At SS on the stage's extraction the bank pins read 50.4 to 60.5 ps (run
+53: 57.1 to 96.0 ps) and the buffer inputs 21.2 to 33.0 ps (77.1 to
+97.7 ps); the banks are clocked 292.0 to 301.7 ps after the partition's
+pin (run 53: 323.5 to 350.7 ps). The IR check on the stage's database
+(``signoff run --only ir -D stage=5_2_clock``) read 0.538% VDD and 0.547%
+VSS, both at bank 0 itself (run 53: 0.586% at bank 2's buffer and
+0.547%); no bank buffer is among the worst nodes any more.
+
+The ECO then took setup from -100.8 to +4.1 ps (run 53: -100.4 to
++3.7 ps), hold +9.9 ps at SS and +6.3 ps at FF, 0 slew pins, SLVT 11.5%,
+33,238 cells; its route reached 0 markers after 8 passes (42 min in all).
+Sign-off (``--record``): SIGNOFF OPEN with 26 checks passed, open the
+mutants (24 of 30, 13 of 20, as run 53) and the IR drop (0.538% VDD,
+0.547% VSS at bank 0). Port skew 17.2 ps, clock skew 53.8 ps (run 53:
+62.9 ps), clock pins at most 36.0 ps at TT, power 39.7 mW.
+
+The top on run 74's views (run 75)
+----------------------------------
+
+Run 75 is the top's flow of run 73 on run 74's views. The partition's
+abstract is unchanged; its timing models changed, so the top was placed
+again (24,935 cells at global route). Global route -5.2 ps without
+overflow (run 73: -11.6 ps); detailed route to 0 markers in 10 passes
+(36 min on 8 threads). Its first ECO took setup from -84.7 to +0.2 ps,
+hold +10.4 ps at SS and +3.5 ps at FF, 0 slew pins, SLVT 14.1%; that
+database signed off OPEN with 27 checks passed (ir, levels), port skew
+36.9 ps, clock pins at most 33.3 ps at TT.
+
+Own checks on runs 74 and 75, first ECO: the clock-path transition passes
+at every corner and mode for the first time, worst 75.5 ps at SS (a leaf
+buffer's input in partition 0), 70.4 ps at TT and 69.7 ps at FF; the core
+clock reaches its 16,808 sinks at 418.9 to 478.2 ps, skew 59.4 ps (run 73:
+70.4 ps). Flat setup failed in func at SS, -4.0 ps (TNS -6.7 ps), on
+``scan_in[2]`` into partition 0's first scan register, a path that the
+top's sign-off timed at +2.9 ps. The port budgets count from the mean
+clock arrival (``at_mean_arrival``), and flat timing takes that mean over
+both levels' sinks: its reference pin arrived at 482.2 ps, the top's own
+at 472.1 ps. The top's ECO now repairs paths from the inputs to 14 ps
+instead of 2 ps (commit 271e9ab); nine input paths qualified, and their
+cells took SLVT twins (2,205 swaps in all, SLVT still 14.1%).
+
+The weak-tap fault of ``check-timing`` (a trunk tap cut to BUFx2) read
+71.0 ps at TT with the LVT buffer, under the limit: it had been seen to
+fail only because the bank clock pins were over the limit in every earlier
+run. The fault is now an RVT BUFx2 judged at SS, which fails on its own
+(96.8 ps at partition 0's clock input).

@@ -678,6 +678,24 @@ Liberty view and is an estimate. Areas are cell area without taps and macros.
      - 0
      - 0 markers after 10 passes, 32 min
      - 24,949 cells at global route
+   * - 74
+     - partition, run 53's routed database with the bank clock stage before the ECO (31ba16d)
+     - final, views, sign-off run
+     - +4.1 after the ECO (-100.8 before)
+     - 0.0
+     - +9.9, FF +6.3
+     - 0
+     - 0 markers after the stage's route and the ECO's
+     - 33,238 logic cells
+   * - 75
+     - top on run 74's views, run 73's flow; its ECO run again with the inputs' 14 ps target (271e9ab)
+     - final, views, sign-off run
+     - +0.2 after the ECO's swaps (-84.7 before); flat -4.0 after the first ECO, +0.2 after the second
+     - 0.0
+     - +10.4, FF +3.5
+     - 0
+     - 0 markers after 10 passes, 36 min
+     - 24,935 cells at global route
 
 Runs 06 and 07 are the placements of the landed RTL and flow, which
 ``make place-transpose_partition place-transpose_buffer`` repeats exactly at a

@@ -14,7 +14,7 @@ It is built on ASAP7 with the approved cell list at 1.1 GHz, as a top level
 (`transpose_buffer`, eight 64x64 reorder macros) with four copies of one
 hardened partition (`transpose_partition`, four 128x64 banks each).
 
-![Top of run 73 after detailed route and fill: the column of top-level logic and reorder macros at the west end, the four partitions along the north edge](runs/top_routed_run73.png)
+![Top of run 75 after detailed route and fill: the column of top-level logic and reorder macros at the west end, the four partitions along the north edge](runs/top_routed_run75.png)
 
 Each partition has three 64-bit lanes (`LANES` = 3 in the package), chosen
 by a trial synthesis of three and four lanes (*Lane trial* record, runs 20
@@ -25,44 +25,49 @@ aligned eight-field loads keep 128 cycles. This is a stated deviation from
 the requirements, which planned only the drain rate to fall
 (specification, section *Deviation from the planned rate*).
 
-The design is **not signed off**. The partition is run 53 (commit
-11aa2a7, RTL of 1c7d5d6), and the top is run 73, built with the flow of
-commit 76a3ed8 on run 53's routed partition and its timing views (record
-*Clock-path transition: the top's fed net and the bank clocks*). The
-top's sign-off run ends in SIGNOFF OPEN with 27 checks passed (the record
-item does not apply to the run that wrote it): setup
-(+3.9 ps), hold (+12.4 ps at SS, +4.0 ps at FF), slew, clocks (port skew
-40.2 ps against 45.5 ps, clock pins at most 38.3 ps at TT), port buffers,
-crossings, routing, DRC, LVS, gate-level runs, rtl and equivalence,
-mutants and outline pass; open are the IR drop (2.81% against 1.5%) and
-the partition's verdict, in `signoff/pending`. The partition's sign-off run
-(run 53, on the configuration of 16e62f9) ends in SIGNOFF OPEN with 26
-checks passed; open are the mutant bars and its IR drop (0.59% against
-0.5%).
+The design is **not signed off**. The partition is run 74: run 53's
+routed database (commit 11aa2a7, RTL of 1c7d5d6) through the bank clock
+stage and the ECO of commit 31ba16d. The top is run 75, built with the
+flow of commit 271e9ab on run 74's timing views (record *Clock-path
+transition: the top's fed net and the bank clocks*). The top's sign-off
+run ends in SIGNOFF OPEN with 27 checks passed (the record item does not
+apply to the run that wrote it): setup (+0.2 ps), hold (+10.4 ps at SS,
++3.5 ps at FF), slew, clocks (port skew 36.9 ps against 45.5 ps, clock
+pins at most 33.3 ps at TT), port buffers, crossings, routing, DRC, LVS,
+gate-level runs, rtl and equivalence, mutants and outline pass; open are
+the IR drop (2.81% against 1.5%) and the partition's verdict, in
+`signoff/pending`. The partition's sign-off run (run 74) ends in SIGNOFF
+OPEN with 26 checks passed; open are the mutant bars and its IR drop
+(0.55% against 0.5%). The own checks pass on runs 74 and 75, the
+clock-path transition included, for the first time.
 
-The landed flow builds run 73's top: its top stages are those of commit
-76a3ed8, and the partition's are run 53's. The view stage writes a model
-for hold beside each timing model and exact reset checks. Run 73 differs
-from run 71 (commit 9566470) only in its leaf balance, which now delays
-only the registers of a tree buffer that also drives other tree buffers:
-the port skew fell from 45.21 to 40.22 ps against 45.45 ps. Run 71
-differed from run 66 (commit fdb07d6) only in its clock tree: the net that
-feeds the AHB's split leaves, which read up to 100.8 ps at SS in run 66, is
-cut in two at its driver, and no top pin is over the 90 ps clock-path
-transition any more. Run 70, a trial on a branch, put the partition's
-bank clock buffers in as BUFx24 with drivers of their own on run 53's
-routed database: their inputs fell to 44 ps at most, but their rerouted
-nets read up to 109.0 ps. Run 72 built the same buffers in the
-partition's tree stage for all four banks; its global route read +3.4 ps
-without overflow, but its detailed route stood at 190 markers after 24
-passes (3 h 17 min; run 53 had 11 at that pass) and was stopped.
-Two earlier flow trials were run and not landed, each recorded with its cause:
-run 67 moved the partition's bank clock buffers to the banks' clock pins,
-which took those pins under 90 ps but raised the partition's IR drop from
-0.59% to 0.90%; run 69 had the top's flow read the partition's models for
-hold and its leaf balance delay only the registers of a buffer that also
-drives other buffers, and it passed its clocks but failed the sign-off's
-slew check on six pins (333.7 ps against 320 ps) and flat setup by 3.4 ps.
+The landed flow builds runs 74 and 75. The partition's stages are run
+53's up to the detailed route; a stage of its own after it moves each
+bank's clock buffer beside the bank's clock pins, onto the nearest core
+VDD strap outside the banks' grid, and gives the buffers whose input was
+over the limit a driver of their own. The bank clock pins fell from 93.2
+to 96.0 ps at SS to 60.5 ps at most, and the partition's IR drop from
+0.59% to 0.54% VDD (0.55% VSS unchanged), both now at bank 0 itself. The
+top's stages are run 73's but for its ECO, which repairs paths from the
+inputs to 14 ps instead of 2 ps: flat timing takes the ports'
+mean-arrival reference over both levels' sinks, 10.1 ps later than the
+top's own, and run 75's first ECO left `scan_in[2]` at +2.9 ps in the
+top's timing and -4.0 ps flat. The view stage writes a model for hold
+beside each timing model and exact reset checks. Run 73 (commit 76a3ed8,
+on run 53) took the port skew from 45.21 to 40.22 ps by delaying only the
+registers of a tree buffer that also drives other tree buffers; run 71
+cut the net that fed the AHB's split leaves, so that no top pin is over
+the 90 ps clock-path transition.
+
+Earlier trials for the bank clocks were run and not landed, each recorded
+with its cause: run 67 moved the bank buffers to the banks' clock pins,
+inside a bank's grid halo, where the rails have no vias to M5, and the IR
+drop rose to 0.90%; run 70 gave two of them BUFx24 and drivers of their
+own at their places on run 53's routed database, and their rerouted nets
+read up to 109.0 ps; run 72 built BUFx24 bank buffers in the tree stage
+and its detailed route did not converge (190 markers after 24 passes).
+Run 69 had the top's flow read the partition's models for hold and
+failed the sign-off's slew check on six pins.
 
 ## RTL freeze
 
@@ -88,60 +93,60 @@ freeze's areas (9,987 and 53,360 um2) as ceilings.
 ## Targets and results
 
 Results name the run that made them (runs/runs.rst). Run 53 is the
-partition's rebuild from commit 11aa2a7 (RTL of 1c7d5d6), whose sign-off
-run was repeated on the configuration of commit 16e62f9 (feed points at the
-top's M7 pitch, the same figures), and run 73 is the top built from commit
-76a3ed8 on run 53's routed partition. The own checks and the views name
-the runs they were made on (run 71 is the top of commit 9566470, run 73's
-predecessor; run 66 that of commit fdb07d6). Older runs are named where they differ. The bench, mutant and coverage figures are from the sign-off runs,
+partition's rebuild from commit 11aa2a7 (RTL of 1c7d5d6) through the
+detailed route; run 74 is its routed database through the bank clock stage,
+the ECO and the views of commit 31ba16d, and run 75 is the top built from
+commit 271e9ab on run 74's views. The own checks and the views name the
+runs they were made on (run 73 is the top of commit 76a3ed8 on run 53, run
+75's predecessor; run 71 that of commit 9566470). Older runs are named where they differ. The bench, mutant and coverage figures are from the sign-off runs,
 and `.ci/run` repeats them on every landing.
 
 | Target (specification) | Goal | Result | Source | State |
 |---|---|---|---|---|
-| Partition setup, SS, extracted, every mode | no negative slack | +3.7 ps | sign-off, run 53 | met |
-| Partition hold, SS and FF | no negative slack | +24.1 ps at SS, +6.2 ps at FF | sign-off, run 53 | met |
-| Partition slew | Liberty's 320 ps | 0 pins over (worst 320.0 ps at SS; 146 in run 12, 1 in run 50) | sign-off, run 53 | met |
-| Partition routing, DRC, LVS | no marker, no short | 0 markers after 33 passes, DRC and LVS pass | sign-off, run 53 | met |
-| Partition IR drop | 0.5% per rail | 0.59% VDD, 0.55% VSS | sign-off, run 53 | open |
-| Partition RTL against the final netlist | every register proved | pass, 4 of 11,704 points on random cycles (the combiner's stored field bit) | sign-off, run 53 | met |
-| Partition clock | insertion within 595 ps, port skew 45.5 ps | 304 ps mean at SS, skew 62.9 ps; port skew 32.1 ps (58.0 ps in run 50) | sign-off, run 53 | met |
-| Partition gate-level simulation | every run passes | 25 of 25 items | sign-off, run 53 | met |
-| Partition power, workload | reported | 39.7 mW at SS, 24.5 mW in the banks | sign-off, run 53 | figure |
-| Top setup, SS, extracted, every mode | no negative slack | +3.9 ps after the ECO's swaps (-101.8 ps before) | sign-off, run 73 | met |
-| Top hold, SS and FF | no negative slack | +12.4 ps at SS, +4.0 ps at FF | sign-off, run 73 | met |
-| Top slew | Liberty's 320 ps, 90 ps at the partitions' inputs | 0 pins over (worst partition input 83.0 ps at SS; run 71: worst pin 319.1 ps) | sign-off, run 73 | met |
-| Top routing, DRC, LVS | no marker, no short | 0 markers after 10 passes, DRC and LVS pass | sign-off, run 73 | met |
-| Top IR drop | 1.5% per rail | 2.81% VDD, 1.74% VSS (run 54: 3.10%, 1.77%) | sign-off, run 73 | open |
-| Top port buffers | a buffer at every port | every port, the 1,196 `vrf_wr_*` ports by a BUFx4 in three rows above each partition | sign-off, run 73 | met |
-| Top clock | insertion 595 ps, port skew 45.5 ps, clock-pin slew 60 ps at TT | port skew 40.2 ps at SS (latest `u_rob.in_data[14]`, 5.2 ps inside the limit; run 71: 0.24 ps); clock pins at most 38.3 ps at TT; run 64: 47.3 ps and 62.1 ps | sign-off, run 73 | met |
-| Top clock-domain crossings | every synchroniser as specified | pass; no scan chain ends on a synchroniser's first stage | sign-off, run 73 | met |
-| Top gate-level simulation | every run passes | 24 of 24 items | sign-off, run 73 | met |
-| Top power, workload | reported | 226.8 mW at SS | sign-off, run 73 | figure |
-| Top RTL and equivalence | every register proved | pass | sign-off, run 73 | met |
-| Flat timing across the hierarchy | setup and hold at SS and FF, every mode | pass: func SS setup +0.3 ps, hold +12.4 ps at SS and +4.0 ps at FF; shift and capture pass (run 71: +0.7 ps; run 64: -0.3 ps on `scan_in[14]`) | `check-timing`, runs 53 and 73 | met |
-| Clock through the hierarchy | insertion 595 ps, skew 100 ps over every sink | 420.9 to 491.3 ps over 16,808 sinks, skew 70.4 ps (run 71: 70.5 ps) | `check-timing`, runs 53 and 73 | met |
-| Clock-path transition | 90 ps (specification, section Clock tree) at every tree pin, every mode and corner | 20 pins over at SS and 4 at TT, all in the bank clocks of run 53's partitions (97.7 ps at SS, 90.2 ps at TT); none at the top (run 66: 3 on one input net of the split AHB leaves, 100.8 ps) | `check-timing`, runs 53 and 73 | open |
+| Partition setup, SS, extracted, every mode | no negative slack | +4.1 ps after the ECO (-100.8 ps before) | sign-off, run 74 | met |
+| Partition hold, SS and FF | no negative slack | +9.9 ps at SS, +6.3 ps at FF | sign-off, run 74 | met |
+| Partition slew | Liberty's 320 ps | 0 pins over (worst 319.0 ps at SS; 146 in run 12, 1 in run 50) | sign-off, run 74 | met |
+| Partition routing, DRC, LVS | no marker, no short | 0 markers (run 53's 33 passes, then the bank clock stage's and the ECO's routes), DRC and LVS pass | sign-off, run 74 | met |
+| Partition IR drop | 0.5% per rail | 0.54% VDD, 0.55% VSS, both at bank 0 (run 53: 0.59% at bank 2's clock buffer) | sign-off, run 74 | open |
+| Partition RTL against the final netlist | every register proved | pass, 4 of 11,704 points on random cycles (the combiner's stored field bit) | sign-off, run 74 | met |
+| Partition clock | insertion within 595 ps, port skew 45.5 ps | 302 ps mean at SS, skew 53.8 ps; port skew 17.2 ps (run 53: 62.9 and 32.1 ps) | sign-off, run 74 | met |
+| Partition gate-level simulation | every run passes | 24 of 24 items | sign-off, run 74 | met |
+| Partition power, workload | reported | 39.7 mW at SS, 24.5 mW in the banks | sign-off, run 74 | figure |
+| Top setup, SS, extracted, every mode | no negative slack | +0.2 ps after the ECO's swaps (-84.7 ps before) | sign-off, run 75 | met |
+| Top hold, SS and FF | no negative slack | +10.4 ps at SS, +3.5 ps at FF | sign-off, run 75 | met |
+| Top slew | Liberty's 320 ps, 90 ps at the partitions' inputs | 0 pins over (worst 318.1 ps at SS; run 71: 319.1 ps) | sign-off, run 75 | met |
+| Top routing, DRC, LVS | no marker, no short | 0 markers after 10 passes, DRC and LVS pass | sign-off, run 75 | met |
+| Top IR drop | 1.5% per rail | 2.81% VDD, 1.74% VSS (run 54: 3.10%, 1.77%) | sign-off, run 75 | open |
+| Top port buffers | a buffer at every port | every port, the 1,196 `vrf_wr_*` ports by a BUFx4 in three rows above each partition | sign-off, run 75 | met |
+| Top clock | insertion 595 ps, port skew 45.5 ps, clock-pin slew 60 ps at TT | port skew 36.9 ps at SS (latest `u_rob.in_data[14]`, 8.5 ps inside the limit; run 73: 40.2 ps, run 71: 45.2 ps); clock pins at most 33.3 ps at TT; run 64: 47.3 ps and 62.1 ps | sign-off, run 75 | met |
+| Top clock-domain crossings | every synchroniser as specified | pass; no scan chain ends on a synchroniser's first stage | sign-off, run 75 | met |
+| Top gate-level simulation | every run passes | 24 of 24 items | sign-off, run 75 | met |
+| Top power, workload | reported | 226.8 mW at SS | sign-off, run 75 | figure |
+| Top RTL and equivalence | every register proved | pass | sign-off, run 75 | met |
+| Flat timing across the hierarchy | setup and hold at SS and FF, every mode | pass: func SS setup +0.2 ps, hold +10.4 ps at SS and +3.5 ps at FF; shift and capture pass (run 75's first ECO: -4.0 ps on `scan_in[2]`; run 73: +0.3 ps) | `check-timing`, runs 74 and 75 | met |
+| Clock through the hierarchy | insertion 595 ps, skew 100 ps over every sink | 418.9 to 478.2 ps over 16,808 sinks, skew 59.4 ps (run 73: 70.4 ps) | `check-timing`, runs 74 and 75 | met |
+| Clock-path transition | 90 ps (specification, section Clock tree) at every tree pin, every mode and corner | 0 pins over: worst 75.5 ps at SS, 70.4 ps at TT, 69.7 ps at FF (runs 53 and 73: 20 bank clock pins over at SS, 97.7 ps) | `check-timing`, runs 74 and 75 | met |
 | Scan chains | 4 a partition, 4 core and 1 fabric at the top | 4 x 846; 4 x 805 and 94 | runs 12, 15 | met |
-| Scan shift simulation, final netlists | every chain shifts its length | pass, 4 chains in a partition, 21 at the top | `check-sim`, runs 53 and 73 | met |
-| Four-state reset simulation | no unknown control output | pass at both levels | `check-sim`, runs 53 and 73 | met |
-| Load rate, aligned eight-field loads | at most 128 cycles a load | 128 | sign-off bench, run 53 | met |
-| Fault to vector-length report | at most 5 cycles | 5 | sign-off bench, run 53 | met |
-| Unaligned eight-field loads | one beat a cycle | 129 cycles a load | sign-off bench, run 53 | met |
-| Line pacing, three lanes | specification's pacing table | fill 64, 64, 160 and 192 cycles for 1, 2, 5 and 6 (64-bit) fields | sign-off bench, run 53 | met |
-| Coverage, lines and branches | 90% | partition 98.6 / 96.8%, top 99.4 / 98.9% | sign-off, runs 53 and 73 | met |
-| Mutants, top | 85% of all, 70% of control | 26 of 30, 17 of 20 | sign-off, run 73 | met |
-| Mutants, partition | 85% of all, 70% of control | 24 of 30, 13 of 20 | sign-off, run 53 | open |
-| Partition size | about 22,000 instances (plan) | 28,289 at synthesis, 33,230 final | run 53 | over plan, corrected in the specification |
+| Scan shift simulation, final netlists | every chain shifts its length | pass, 4 chains in a partition, 21 at the top | `check-sim`, runs 74 and 75 | met |
+| Four-state reset simulation | no unknown control output | pass at both levels | `check-sim`, runs 74 and 75 | met |
+| Load rate, aligned eight-field loads | at most 128 cycles a load | 128 | sign-off bench, run 74 | met |
+| Fault to vector-length report | at most 5 cycles | 5 | sign-off bench, run 74 | met |
+| Unaligned eight-field loads | one beat a cycle | 129 cycles a load | sign-off bench, run 74 | met |
+| Line pacing, three lanes | specification's pacing table | fill 64, 64, 160 and 192 cycles for 1, 2, 5 and 6 (64-bit) fields | sign-off bench, run 74 | met |
+| Coverage, lines and branches | 90% | partition 98.6 / 96.8%, top 99.4 / 98.9% | sign-off, runs 74 and 75 | met |
+| Mutants, top | 85% of all, 70% of control | 26 of 30, 17 of 20 | sign-off, run 75 | met |
+| Mutants, partition | 85% of all, 70% of control | 24 of 30, 13 of 20 | sign-off, run 74 | open |
+| Partition size | about 22,000 instances (plan) | 28,289 at synthesis, 33,238 final | run 74 | over plan, corrected in the specification |
 | Top's own size | about 14,000 instances (plan) | 18,471 at synthesis, 21,741 placed with the 1,196 port buffers | run 66 | over plan |
 | Block, placed | about 102,000 (plan) | 144,869 (4 x 30,782 + 21,741, of them 1,196 port buffers) | runs 53 and 66 | over plan, corrected to about 141,000 |
 | SRAM macros | 24 | 24 (8 at the top, 4 in each partition) | netlists | met |
 | Unapproved cells, every stage | none | none in any stage of either level | `check_cells.py`, sign-off | met |
-| SLVT share | at most 25% at each level | partition 11.5%, top 13.8% after the ECO stages | runs 53 and 73 | met |
-| Starting utilization | partition 46%, top 52% | 46.0%, 52.0% | `check-layout`, runs 53 and 73 | met |
-| Plain channels | at most 12 um | partition 0 um; top 5.06 um | `check-layout`, runs 53 and 73 | met |
-| Outline | about 4:1; die areas 9,848 and 52,810 um2 | partition 91.15 x 107.52 um (9,801 um2), top 453.76 x 115.83 um (52,559 um2, 3.92:1) | sign-off goals, runs 53 and 73 | met |
-| Hand-off views | views match their database, models within 5 ps of flat timing | LEF, netlist and SDC pass; each model with its model for hold within -1.0 to +1.1 ps (top) and -1.2 to +1.0 ps (partition) of flat timing at every port and corner (run 64's views: outputs' hold up to 331.0 ps optimistic); manifest of 30 views | `make views RUN=53-73` | met |
-| Sign-off at both levels | SIGNOFF PASS | partition OPEN (run 53: mutants, ir), top OPEN (run 73: ir, levels) | sign-off runs | open |
+| SLVT share | at most 25% at each level | partition 11.5%, top 14.1% after the ECO stages | runs 74 and 75 | met |
+| Starting utilization | partition 46%, top 52% | 46.0%, 52.0% | `check-layout`, runs 74 and 75 | met |
+| Plain channels | at most 12 um | partition 0 um; top 5.06 um | `check-layout`, runs 74 and 75 | met |
+| Outline | about 4:1; die areas 9,848 and 52,810 um2 | partition 91.15 x 107.52 um (9,801 um2), top 453.76 x 115.83 um (52,559 um2, 3.92:1) | sign-off goals, runs 74 and 75 | met |
+| Hand-off views | views match their database, models within 5 ps of flat timing | LEF, netlist and SDC pass; each model with its model for hold within -1.1 to +1.3 ps (top) and -1.2 to +1.0 ps (partition) of flat timing at every port and corner (run 64's views: outputs' hold up to 331.0 ps optimistic); manifest of 30 views | `make views RUN=74-75` | met |
+| Sign-off at both levels | SIGNOFF PASS | partition OPEN (run 74: mutants, ir), top OPEN (run 75: ir, levels) | sign-off runs | open |
 
 The sizes are over the plan because the partition's skew crossbar (byte
 slots that are bank words over 64 line bytes) and the top's 64-byte aligner
@@ -180,32 +185,19 @@ that power-up, and every gate-level item passes at both levels (runs 53 and
 
 ## Open items
 
-- Clock-path transition (own `check-timing`, runs 53 and 73, 90 ps at
-  every tree pin): 20 pins over at SS, all of them the partitions' bank
-  clocks of run 53 (bank 3's buffer input 97.7 ps, the clock pins of banks
-  0 and 3 93.2 to 96.0 ps). Run 67 moved those buffers to the banks' pins,
-  which fixed them and raised the partition's IR drop to 0.90%. Run 70 gave
-  the buffers of banks 0 and 3 BUFx24 and drivers of their own on run 53's
-  routed database: the IR drop stayed at 0.59% and 0.55% and the inputs
-  fell to 44 ps at most, but the rerouted bank nets read 92.6 to 109.0 ps
-  (72.8 to 99.3 ps with twice the width). Run 72 built them in the
-  partition's tree stage before the route, and its detailed route did not
-  converge (190 markers after 24 passes) and was stopped. The top's three
-  pins of run 66 are gone since run 71.
-- Top IR drop: 2.81% VDD at reorder slice 4 and 1.74% VSS (run 73, as
-  runs 66 and 71; 2.81% and 1.73% in run 64), 45 um from the nearest VDD bump, with M8 and M9 at
+- Top IR drop: 2.81% VDD at reorder slice 4 and 1.74% VSS (run 75, as
+  runs 66, 71 and 73; 2.81% and 1.73% in run 64), 45 um from the nearest VDD bump, with M8 and M9 at
   the kit's maximum density, so 1.5% cannot be reached with the
-  specification's bump pattern. With the partition at 0.59% (run 53), the
+  specification's bump pattern. With the partition at 0.55% (run 74), the
   sum is over 2% at the partitions' pins.
-- Partition IR drop 0.59% VDD and 0.55% VSS against 0.5% (run 53). The
-  places over the limit are the bank clock buffers of banks 1 and 2 on one
-  spot of rail, the banks themselves and the corridor's row ends at the
-  east edge. Runs 56 and 60 changed the grid as well and their detailed
-  routes did not converge (run 60: 112 markers after 31 passes). Run 67
-  moved the bank clock buffers alone, on run 53's grid: it routed to 0
-  markers in 19 passes and signed off OPEN as run 53, but its drop rose to
-  0.90% VDD and 0.86% VSS at the new buffers beside banks 2 and 3, so the
-  flow keeps run 53's buffers.
+- Partition IR drop 0.54% VDD and 0.55% VSS against 0.5% (run 74), both
+  at bank 0 itself: what is left over the limit is the banks' own current
+  through their grid. Run 53 read 0.59% at the bank clock buffers of banks
+  1 and 2 side by side on one spot of rail; run 74 moved them onto core
+  VDD straps. Runs 56 and 60 changed the grid as well (the banks' M5 every
+  1.35 um) and their detailed routes did not converge (run 60: 112 markers
+  after 31 passes). Run 67 moved the bank clock buffers into the banks'
+  grid halos and its drop rose to 0.90% VDD and 0.86% VSS.
 - Mutants of the partition: 24 of 30 and 13 of 20; the bank-0 pending case
   that one control survivor needs was shown unreachable from the ports.
 
@@ -256,8 +248,10 @@ checks), `make pin-table` (the integration notes' pin tables), `make
 pictures`, and `make signoff`. A stage runs again only when the content of
 one of its inputs changes. The partition's detailed route took 2 h 9 min
 on eight threads (run 53, 33 passes; 57 minutes in run 50; run 67: 74
-minutes on six, 19 passes), and the top's about 32 minutes on eight (run
-73, 10 passes).
+minutes on six, 19 passes), and the top's about 36 minutes on eight (run
+75, 10 passes). The partition's bank clock stage (`5_2_clock`, between the
+detailed route and the ECO) took 13 minutes on six threads and its ECO 42
+minutes on eight (run 74).
 `make views RUN=name` records the run's name in the views' manifest.
 
 ## Layout of the repository
@@ -282,10 +276,9 @@ minutes on six, 19 passes), and the top's about 32 minutes on eight (run
 No release has been made. Release 1.0 is the commit whose `make signoff`
 from a clean checkout passes at both levels, with `signoff run --release`
 at both levels, and neither has happened. The partition's sign-off run ends
-in SIGNOFF OPEN (run 53; open: mutants, ir) and the top's in SIGNOFF OPEN
-(run 73; open: ir, levels), and the own `check-timing` fails on the
-clock-path transition. No `make signoff`
-from a clean checkout has been run as a release run; runs 53 and 73 ran its
+in SIGNOFF OPEN (run 74; open: mutants, ir) and the top's in SIGNOFF OPEN
+(run 75; open: ir, levels); the own checks pass. No `make signoff`
+from a clean checkout has been run as a release run; runs 74 and 75 ran its
 stages and checks one by one from their checkouts. Every item in *Open
 items* and every row of `signoff/pending` holds the release bars. Of them,
 the top's IR drop (2.81% against 1.5% with the specification's bump
