@@ -29,10 +29,27 @@ ci: bench check-cells check-model-script early check-floorplan
 
 # every level from a clean checkout to GDS, the sign-off command at both
 # levels, then the project's own checks. Every step runs, and the target
-# fails at the end if one of them failed.
-signoff: final-$(PARTITION) views-$(PARTITION) final-$(TOP)
-	status=0; \
-	signoff run signoff/$(PARTITION).toml -j $(THREADS) --out build/signoff/$(PARTITION) || status=1; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP) || status=1; \
-	for check in check-timing check-sim check-layout views; do $(MAKE) $$check || status=1; done; \
+# fails at the end if one of them failed. It runs in three phases so that
+# the sign-off runs and checks overlap the build: the partition to its views
+# with the top's synthesis beside it; the partition's sign-off run beside
+# the top's build; then the top's sign-off run beside the own checks. Every
+# flow stage runs on THREADS threads in each phase (a stage's result depends
+# on its thread count, not on what runs beside it); the sign-off runs take
+# SIGNOFF_JOBS jobs and the checks' timers CHECK_THREADS threads.
+SIGNOFF_JOBS ?= 4
+CHECK_THREADS ?= 2
+.PHONY: signoff-$(PARTITION) signoff-$(TOP)
+signoff-$(PARTITION): final-$(PARTITION)
+	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(PARTITION)
+signoff-$(TOP): final-$(TOP)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)
+
+signoff:
+	status=0; start=$$(date +%s); \
+	$(MAKE) -k -j 2 final-$(PARTITION) views-$(PARTITION) synth-$(TOP) || status=1; \
+	echo "signoff: phase 1 (partition to its views, top synthesis) ended at $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) -k -j 2 signoff-$(PARTITION) final-$(TOP) || status=1; \
+	echo "signoff: phase 2 (partition sign-off, top build) ended at $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) -k -j 6 THREADS=$(CHECK_THREADS) signoff-$(TOP) check-timing check-sim check-layout views || status=1; \
+	echo "signoff: phase 3 (top sign-off, own checks) ended at $$(( $$(date +%s) - start )) s, status $$status"; \
 	exit $$status

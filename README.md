@@ -204,7 +204,11 @@ that power-up, and every gate-level item passes at both levels (runs 53 and
 ## Own checks
 
 `make signoff` builds both levels to GDS, runs the sign-off command at both
-levels and then these checks, each of which is first run on a planted fault
+levels and then these checks, in three phases that overlap the sign-off
+runs and checks with the build (the partition to its views beside the top's
+synthesis, the partition's sign-off run beside the top's build, the top's
+sign-off run beside the checks; `THREADS` for the flow stages,
+`SIGNOFF_JOBS` and `CHECK_THREADS` for the rest), each of which is first run on a planted fault
 and must fail there:
 
 | Target | What it checks |
