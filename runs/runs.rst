@@ -696,6 +696,15 @@ Liberty view and is an estimate. Areas are cell area without taps and macros.
      - 0
      - 0 markers after 10 passes, 36 min
      - 24,935 cells at global route
+   * - 76
+     - both levels, ``make signoff`` from a clean checkout of c9f0a96 (release run, stopped)
+     - partition detailed route, stopped
+     - -3.6 at global route (as run 53)
+     - -3.6
+     - +18.6, FF +7.9
+     - 0
+     - 1 marker from pass 32 to pass 52, stopped in pass 53 after 3 h 54 min (run 53: 0 after 33)
+     - 33,225 cells at global route
 
 Runs 06 and 07 are the placements of the landed RTL and flow, which
 ``make place-transpose_partition place-transpose_buffer`` repeats exactly at a
@@ -729,5 +738,5 @@ Runs 55 to 59 are in *Clock gates, the partition grid and the port
 buffers*, and run 57 also in *Register-file port buffers*. Runs 60 to 64
 are in *Timing models, the partitions' input edges and the top's leaf
 balance*, runs 65 to 69 in *Models for hold, spread-leaf drivers and
-the banks' clock buffers*, and runs 70 to 72 in *Clock-path transition:
-the top's fed net and the bank clocks*.
+the banks' clock buffers*, runs 70 to 75 in *Clock-path transition:
+the top's fed net and the bank clocks*, and run 76 in *Release run*.

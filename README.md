@@ -200,6 +200,10 @@ that power-up, and every gate-level item passes at both levels (runs 53 and
   grid halos and its drop rose to 0.90% VDD and 0.86% VSS.
 - Mutants of the partition: 24 of 30 and 13 of 20; the bank-0 pending case
   that one control survivor needs was shown unreachable from the ports.
+- The release run: run 76 (`make signoff` from a clean checkout of
+  c9f0a96) was stopped in the partition's detailed route, which held one
+  marker from its 32nd pass to its 52nd where run 53, from the same
+  database, reached 0 at its 33rd (*Release run*).
 
 ## Own checks
 
@@ -252,7 +256,8 @@ checks), `make pin-table` (the integration notes' pin tables), `make
 pictures`, and `make signoff`. A stage runs again only when the content of
 one of its inputs changes. The partition's detailed route took 2 h 9 min
 on eight threads (run 53, 33 passes; 57 minutes in run 50; run 67: 74
-minutes on six, 19 passes), and the top's about 36 minutes on eight (run
+minutes on six, 19 passes; run 76, from run 53's database, held one
+marker from its 32nd pass to its 52nd and was stopped after 3 h 54 min), and the top's about 36 minutes on eight (run
 75, 10 passes). The partition's bank clock stage (`5_2_clock`, between the
 detailed route and the ECO) took 13 minutes on six threads and its ECO 42
 minutes on eight (run 74).
@@ -281,13 +286,27 @@ No release has been made. Release 1.0 is the commit whose `make signoff`
 from a clean checkout passes at both levels, with `signoff run --release`
 at both levels, and neither has happened. The partition's sign-off run ends
 in SIGNOFF OPEN (run 74; open: mutants, ir) and the top's in SIGNOFF OPEN
-(run 75; open: ir, levels); the own checks pass. No `make signoff`
-from a clean checkout has been run as a release run; runs 74 and 75 ran its
-stages and checks one by one from their checkouts. Every item in *Open
-items* and every row of `signoff/pending` holds the release bars. Of them,
-the top's IR drop (2.81% against 1.5% with the specification's bump
-pattern) needs a decision outside the block: a bump nearer the column, or a
-different split of the 2% between the levels. The partition's mutant bars
-have been missed by three attempts (new tests in two passes, then probes
-that showed each survivor unreachable from the ports, *Testbench and
-mutants*), and stay open with their best figures, 24 of 30 and 13 of 20.
+(run 75; open: ir, levels); the own checks pass. Runs 74 and 75 ran the
+stages and checks of `make signoff` one by one from their checkouts.
+
+The release run was attempted as run 76 (record *Release run*): `make
+THREADS=8 signoff` from a clean checkout of commit c9f0a96, whose recipe
+runs in three phases so that the sign-off runs and checks overlap the
+build (about 6 h on this machine, against about 7 h 30 min one step after
+another). Its stages up to the partition's global route repeated run 53's
+figures exactly, but the partition's detailed route held one marker from
+its 32nd pass to its 52nd (run 53 reached 0 at its 33rd), and the run was
+stopped in its 53rd pass, 4 h 14 min after its start, so it gives no
+verdict. Until the partition's detailed
+route converges with margin in its south-east quarter, where the line
+hop's repeated nets cross the skew crossbar, a release run does not
+reliably fit a session.
+
+Every item in *Open items* and every row of `signoff/pending` holds the
+release bars. Of them, the top's IR drop (2.81% against 1.5% with the
+specification's bump pattern) needs a decision outside the block: a bump
+nearer the column, or a different split of the 2% between the levels. The
+partition's mutant bars have been missed by three attempts (new tests in
+two passes, then probes that showed each survivor unreachable from the
+ports, *Testbench and mutants*), and stay open with their best figures,
+24 of 30 and 13 of 20.
