@@ -321,7 +321,13 @@ while {[llength $pending] > 0} {
     }
   }
 }
-foreach macro [lsort -unique [lmap iterm $macro_pins {$iterm getInst}]] {
+# Macros in name order (a list of database objects sorts by address, which
+# changes from one session to the next)
+set macros_by_name [dict create]
+foreach iterm $macro_pins {
+  dict set macros_by_name [[$iterm getInst] getName] [$iterm getInst]
+}
+foreach macro [lmap macro_name [lsort [dict keys $macros_by_name]] {dict get $macros_by_name $macro_name}] {
   lassign [[$macro findITerm rclk] getAvgXY] found x y
   set best ""
   foreach net $leaves {

@@ -156,7 +156,12 @@ foreach bank $banks {
     [expr {$best / double($dbu)}] [expr {$px / double($dbu)}] [expr {$py / double($dbu)}] $note]
 }
 if {$bank_changes > 0} {
-  route_changed $widths [lsort -unique $lost_loads]
+  # nets in name order, not by address
+  set lost_by_name [dict create]
+  foreach net $lost_loads {
+    dict set lost_by_name [$net getName] $net
+  }
+  route_changed $widths [lmap net_name [lsort [dict keys $lost_by_name]] {dict get $lost_by_name $net_name}]
 } else {
   global_route -end_incremental -allow_congestion
 }

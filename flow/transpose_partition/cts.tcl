@@ -50,7 +50,14 @@ foreach inst $plain_flops {
   lappend leaves $net
 }
 set bank_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-foreach bank [lsort -unique [lmap iterm $bank_pins {$iterm getInst}]] {
+# Banks in name order: a list of database objects sorts by the objects'
+# addresses, which change from one session to the next, and the order in
+# which the buffers are made changes the database that the router reads.
+set banks_by_name [dict create]
+foreach iterm $bank_pins {
+  dict set banks_by_name [[$iterm getInst] getName] [$iterm getInst]
+}
+foreach bank [lmap bank_name [lsort [dict keys $banks_by_name]] {dict get $banks_by_name $bank_name}] {
   lassign [[$bank findITerm rclk] getAvgXY] found x y
   set best ""
   foreach net $leaves {
