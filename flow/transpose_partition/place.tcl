@@ -38,6 +38,33 @@ puts [format "place: buffer columns at x = %.2f, %.2f and %.2f um, y = %.2f to %
   [expr {$core_left + $column_width / 2}] $middle [expr {$core_right - $column_width / 2}] \
   $corridor_low $corridor_high]
 
+# Crossbar screen
+# The east half of the corridor carries the line hop's repeated nets and
+# most of the crossbar: on run 53's placement 368 of the 512 select-data
+# registers sat there, each driving about 15 mux cells spread over 30 by
+# 40 um. The global route of that placement (4_groute) covered 107, 97 and
+# 83% of the M2, M3 and M4 tracks there with its guides, against 63, 47 and
+# 53% in the west half, with 82 gcells in overflow, and the detailed
+# route's last markers of runs 53 and 76 sat there. A screen of 50% between
+# the repeater column and the east port buffer column moves part of the
+# crossbar west: on the same netlist the two halves read 76, 70, 70% and 78,
+# 64, 60%, with no overflow (a screen of 70% left the east half at 87, 80
+# and 78%). It is for global placement only.
+set screen_left [expr {$middle + $column_width / 2 + 0.5}]
+set screen_right [expr {$core_right - $column_width - 0.5}]
+create_blockage -region [list $screen_left $corridor_low $screen_right $corridor_high] \
+  -max_density 50
+puts [format "place: crossbar screen at x = %.2f to %.2f um, 50%%" $screen_left $screen_right]
+
 global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# The detailed placer takes every blockage as a full one, and the repair
+# stage finds the columns by their screens, so the crossbar screen goes here.
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {abs([$box xMin] / double($dbu) - $screen_left) < 0.01} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 write_db $::env(BUILD_DIR)/3_1_gplace.odb
