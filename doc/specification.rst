@@ -1265,6 +1265,15 @@ hop is planned in the floorplan:
   their pins, four a row at places 1.2 um apart, so that a net can cross
   the corridor near the height of its pins on M4 or M6 and drop to the cells
   inside the columns.
+- The east half of the corridor, between the repeater column and the east
+  port buffer column, holds most of the crossbar besides the repeated line
+  nets. Global placement holds it to 50% density, which moves part of the
+  crossbar west; the screen goes before legalization with the columns'.
+  Without it the global route's guides covered 107, 97 and 83% of the M2,
+  M3 and M4 tracks there against 63, 47 and 53% in the west half, and the
+  detailed route took 33 passes or more (runs 53 and 76); with it both
+  halves stay under 80%, and run 78's detailed route reached 0 markers in
+  17 passes.
 
 Each half of the output side is then about 40 um long.
 
@@ -1456,7 +1465,8 @@ M8 and M9 straps for power alone. The chip's bumps land on M9.
      - rails of the rows
      - rails of the rows
    * - M5 (vertical)
-     - 0.12 um pairs every 5.28 um, and every 2.7 um over the banks
+     - 0.12 um pairs every 5.28 um with one more 0.6 um inside the east
+       edge, and every 1.35 um over the banks
      - 0.12 um pairs every 5.4 um, and every 1.35 um over the reorder slices
    * - M6 (horizontal)
      - 0.288 um pairs every 5.4 um, the partition's supply pins
