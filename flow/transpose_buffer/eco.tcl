@@ -320,12 +320,54 @@ foreach pin_name $hold_pins {
   insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin_name -buffer_name eco_hold
 }
 
-# Slew is left to the threshold swaps above. A driver sized up here in
-# run 52, in place or moved by the legalizer, made the ECO route stop with
-# DRT-1231 on a neighbouring flop's scan enable pin, even after the driver
-# went back to its old size, so the routed top takes no new footprint for
-# slew.
 puts "eco: [llength $hold_pins] hold delay cells"
+
+# Slew that the swaps leave
+# No driver is sized up here: a driver sized up in run 52, in place or
+# moved by the legalizer, made the ECO route stop with DRT-1231 on a
+# neighbouring flop's scan enable pin, even after the driver went back to
+# its old size. A net still over its limit gets a new BUFx4 instead, half
+# way between its driver and the centre of its loads farther than 15 um,
+# which takes those loads. Run 81 left two: a scan flop at the north edge
+# driving an inverter 110 um south (329.2 ps against 320 ps), and the last
+# repeater of partition 3's core_rst_n, 120 um from the pin (95.2 ps
+# against the partition inputs' 90 ps).
+sta::redirect_string_begin
+report_check_types -max_slew -violators -scenes SS
+set slew_report [sta::redirect_string_end]
+set split_nets {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [get_full_name $net] in $split_nets} continue
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq "" || [is_clock_cell [get_cells -of_objects $driver]]} continue
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found dx dy
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found lx ly
+    if {(abs($lx - $dx) + abs($ly - $dy)) / double($dbu) <= 15.0} continue
+    lappend far $load
+    set sum_x [expr {$sum_x + $lx}]
+    set sum_y [expr {$sum_y + $ly}]
+  }
+  if {[llength $far] == 0} {
+    puts "eco: no far loads on [get_full_name $net], over its slew limit at $pin_name"
+    continue
+  }
+  set x [expr {($dx + $sum_x / [llength $far]) / 2.0 / $dbu}]
+  set y [expr {($dy + $sum_y / [llength $far]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $far -location [list $x $y] \
+    -buffer_name eco_slew -net_name eco_slew_net
+  lappend split_nets [get_full_name $net]
+  puts [format "eco: %d far loads of %s on a buffer at (%.1f, %.1f) for %s" [llength $far] \
+    [get_full_name $net] $x $y $pin_name]
+}
+puts "eco: [llength $split_nets] slew buffers"
 
 set moved {}
 foreach inst [$block getInsts] {

@@ -66,28 +66,32 @@ puts [format "eco: SLVT %d of %d logic cells (%.1f%%), %d swaps allowed" \
 # the extraction stays valid. Flops and clock gates have no approved twin.
 set approved [approved_cells]
 set swaps 0
-for {set pass 1} {$pass <= 4 && $swaps < $slvt_budget} {incr pass} {
-  set cells [dict create]
-  foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count 1000 \
-      -endpoint_path_count 1 -slack_max 5 -sort_by_slack] {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
-      set cell [get_cells -of_objects $pin]
-      set ref [get_property $cell ref_name]
-      if {![regsub {_ASAP7_75t_[LR]$} $ref _ASAP7_75t_SL twin] || ![dict exists $approved $twin]} continue
-      dict set cells [get_full_name $cell] [list $cell $twin]
+proc setup_swaps {label} {
+  global approved swaps slvt_budget
+  for {set pass 1} {$pass <= 4 && $swaps < $slvt_budget} {incr pass} {
+    set cells [dict create]
+    foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max 5 -sort_by_slack] {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        set ref [get_property $cell ref_name]
+        if {![regsub {_ASAP7_75t_[LR]$} $ref _ASAP7_75t_SL twin] || ![dict exists $approved $twin]} continue
+        dict set cells [get_full_name $cell] [list $cell $twin]
+      }
     }
+    if {[dict size $cells] == 0} break
+    dict for {name swap} $cells {
+      if {$swaps >= $slvt_budget} break
+      lassign $swap cell twin
+      [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $twin]
+      incr swaps
+    }
+    puts "eco: ${label}pass $pass, [dict size $cells] cells on failing paths, $swaps threshold swaps so far"
   }
-  if {[dict size $cells] == 0} break
-  dict for {name swap} $cells {
-    if {$swaps >= $slvt_budget} break
-    lassign $swap cell twin
-    [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $twin]
-    incr swaps
-  }
-  puts "eco: pass $pass, [dict size $cells] cells on failing paths, $swaps threshold swaps so far"
 }
+setup_swaps ""
 
 # Slew
 # The driver of every net over the limit takes its SLVT twin too. A scan
@@ -273,28 +277,7 @@ puts "eco: $resized cells to a larger drive for slew after the route"
 # 0's write data logic) left skew_valid to bank 0's write data at -27.4 ps.
 # Cells on the worst path of each endpoint under 5 ps take their SLVT twin
 # again, on the extraction of the final routes; the twins keep the wires.
-for {set pass 1} {$pass <= 4 && $swaps < $slvt_budget} {incr pass} {
-  set cells [dict create]
-  foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count 1000 \
-      -endpoint_path_count 1 -slack_max 5 -sort_by_slack] {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
-      set cell [get_cells -of_objects $pin]
-      set ref [get_property $cell ref_name]
-      if {![regsub {_ASAP7_75t_[LR]$} $ref _ASAP7_75t_SL twin] || ![dict exists $approved $twin]} continue
-      dict set cells [get_full_name $cell] [list $cell $twin]
-    }
-  }
-  if {[dict size $cells] == 0} break
-  dict for {name swap} $cells {
-    if {$swaps >= $slvt_budget} break
-    lassign $swap cell twin
-    [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $twin]
-    incr swaps
-  }
-  puts "eco: setup after the slew passes, pass $pass, [dict size $cells] cells on failing paths, $swaps threshold swaps so far"
-}
+setup_swaps "setup after the slew passes, "
 report_cell_figures 5_2_eco
 report_setup_figures 5_2_eco $report_dir
 report_corner_figures 5_2_eco $report_dir
