@@ -6,7 +6,6 @@ source flow/transpose_partition/eco_common.tcl
 read_db $::env(BUILD_DIR)/5_2_clock.odb
 read_kit_corners {SS FF}
 set ::clock_tree_built 1
-read_sdc constraints/transpose_partition/func.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M6 -clock M4-M6
@@ -18,6 +17,12 @@ set dbu [$block getDbUnitsPerMicron]
 set stage_name 5_2_eco
 
 read_extraction 5_2_eco_before
+# The constraints come after the extraction, as at sign-off: the inputs'
+# delays refer to the port register whose clock arrival is nearest the
+# mean, and that register is picked when the constraints are read. Read
+# before the extraction, run 78's ECO timed line_in_mark_valid to a clock
+# gate at +5.7 ps or better, and the sign-off at -7.1 ps.
+read_sdc constraints/transpose_partition/func.sdc
 report_corner_figures 5_2_eco_before $report_dir
 
 proc slew_violators {corner report} {
