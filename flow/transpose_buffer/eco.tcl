@@ -411,6 +411,7 @@ if {[llength $moved]} {
   # the script, so the wires of every signal net on the cells within 2 um of
   # the new ones go, then within 5 um, and the route runs again.
   set_routing_layers -signal M2-M7 -clock M5-M7
+  file delete $report_dir/5_eco_drc.rpt
   foreach attempt {1 2 3} reach {0 2.0 5.0} {
     if {$reach > 0} {
       set released [dict create]
@@ -435,12 +436,24 @@ if {[llength $moved]} {
       }
       puts "eco: wires of [dict size $released] nets within $reach um of the moved cells released"
     }
-    if {![catch {detailed_route -droute_end_iter 2 -verbose 1 -output_drc $report_dir/5_eco_drc.rpt} message]} break
+    if {![catch {detailed_route -droute_end_iter 20 -verbose 1 -output_drc $report_dir/5_eco_drc.rpt} message]} break
     puts "eco: detailed route stopped: $message"
     if {![string match *DRT-1231* $message] || $attempt == 3} {
       error "ECO detailed route failed: $message"
     }
   }
+  # The route of the new cells' nets ends clean or the stage fails: in run
+  # 81 three passes left 7 markers and two shorts at the slew buffers.
+  set markers 0
+  if {[file exists $report_dir/5_eco_drc.rpt]} {
+    set report [open $report_dir/5_eco_drc.rpt]
+    set markers [regexp -all -line {^violation type:} [read $report]]
+    close $report
+  }
+  if {$markers > 0} {
+    error "ECO detailed route left $markers markers, see $report_dir/5_eco_drc.rpt"
+  }
+  puts "eco: detailed route of the new cells' nets without markers"
 
   # timing of the routed ECO, extracted again in a child session
   set eco_db $build_dir/5_eco_routed.odb
