@@ -1,14 +1,14 @@
-=====================
-Release run (run 76)
-=====================
+==============================
+Release run (runs 76 and 77)
+==============================
 
 The release run is ``make signoff`` from a clean checkout of the release
 commit, in a build folder that starts empty, on this machine (15 cores,
-48 GB). Run 76 was the first attempt. It did not finish: the partition's
-detailed route from the clean checkout held one marker from its 32nd pass
-to its 52nd, and the run was stopped in its 53rd, before the partition's
-later stages, so no
-figure of run 76 replaces those of runs 74 and 75.
+48 GB). Runs 76 and 77 were the first attempts. Neither finished: the
+partition's detailed route from the clean checkout held one marker from
+its 32nd pass to its 52nd in run 76 and repeated that route pass for pass
+in run 77, and both runs were stopped before the partition's later
+stages, so no figure of theirs replaces those of runs 74 and 75.
 
 One step after another
 ----------------------
@@ -81,8 +81,9 @@ detailed route:
        marker between ``net4457`` and a VSS shape at (64.79, 23.74) um
 
 Pass numbers here are the router's, which counts from 0. The stages up to
-the global route repeated run 53's figures to the picosecond, and the detailed route began on a database whose hash equals
-run 53's. Run 53's detailed route had 8 markers after 24 passes, 1 after
+the global route repeated run 53's figures to the picosecond, but the
+clock tree's database was not run 53's (below, *Why runs 53 and 76
+differed*). Run 53's detailed route had 8 markers after 24 passes, 1 after
 31 and 0 after 33 (2 h 9 min); run 76's went the same way to its 31st
 pass and then kept its last marker. The later passes ran on one thread or
 two (a pass's processor time about equal to its elapsed time: 5 to 15
@@ -94,17 +95,54 @@ markers after the 10th pass stood in the partition's south-east quarter
 the skew crossbar, the region that the global route's congestion report
 names too.
 
+Run 77
+------
+
+Run 77 started from commit 472bfa8 (the flow of c9f0a96) at 13:25 UTC in
+an empty build folder, ``make THREADS=8 signoff`` as before. Its stages to
+the global route gave run 76's figures again, and its detailed route
+repeated run 76's pass for pass: 25,387 markers after the first pass and
+12,649 after the second, the same counts at every tenth of each pass. A
+route that repeats run 76's ends as run 76's did, with one marker from
+the 32nd pass on, so run 77 was stopped at 14:05 UTC, 40 minutes after
+its start, and the cores went to the trials of *Partition route margin,
+runs 78 to 82*.
+
+Why runs 53 and 76 differed
+---------------------------
+
+The two runs' stage hashes agree from the scan stage to the clock tree,
+so each stage read the same inputs, but the clock tree's database differs
+between them (run 53's ``4_cts.odb`` against runs 76's and 77's), and so
+do the global route's and the detailed route's. The tree stage makes a
+leaf buffer for each bank, and it took the banks in the order of a sorted
+list of database objects: such a list sorts by the objects' addresses,
+which change from one session to the next. Run 53 made the buffers for
+banks 0, 2, 1 and 3, runs 76 and 77 for banks 2, 1, 3 and 0. The buffers
+and their nets then stand at different places in the database, and the
+router, which is repeatable on one database at one thread count, starts
+from a different one. The statement of run 76's record that the route
+began on a database whose hash equals run 53's was wrong: the hashes
+compared were those of the stages' inputs up to the clock tree, not of
+the tree's database. The tree stage of both levels and the bank clock
+stage now take banks, macros and nets in name order (commit b3f402d).
+
 What it leaves open
 -------------------
 
 - The release run has not been made. A release run needs about 6 h on
   this machine with the partition's detailed route converging as in run
-  53; with a route that needs 40 passes or more it no longer fits a
-  session with its record. Run 76 was stopped at 12:35 UTC, 4 h 14 min
-  after its start, so that the session's work could land.
-- The partition's detailed route does not reach 0 markers in every run
-  from one database: run 53 did, at 33 passes; run 76 did not, in 52.
-  The router's result is not repeated exactly at a fixed thread count on
-  this machine. Making the route converge with margin in the south-east
-  quarter (the line hop's repeated nets through the crossbar) is the next
-  step before a release run.
+  53, and about 3 h 40 min on the stage times of runs 78 and 81; with a
+  route that needs 40 passes or more it no longer fits a session with its
+  record. Run 76 was stopped at 12:35 UTC, 4 h 14 min after its start, so
+  that the session's work could land, and run 77 at 14:05 UTC.
+- Runs 53 and 76 started their detailed routes from different databases
+  (the tree stage's bank order), and runs 76 and 77, from one database at
+  one thread count, routed alike. The flow now takes the banks in name
+  order, so that their order no longer changes from one session to the
+  next; whether a release run then repeats its run's route pass for pass
+  is for that run to show.
+- The partition's detailed route had no margin in the corridor's east
+  half. *Partition route margin, runs 78 to 82* traces it and gives the
+  flow's placement screen and grid that followed (run 78: 0 markers after
+  17 passes in 47 minutes).

@@ -705,6 +705,60 @@ Liberty view and is an estimate. Areas are cell area without taps and macros.
      - 0
      - 1 marker from pass 32 to pass 52, stopped in pass 53 after 3 h 54 min (run 53: 0 after 33)
      - 33,225 cells at global route
+   * - 77
+     - both levels, ``make signoff`` from a clean checkout of 472bfa8 (release run, stopped)
+     - partition detailed route, stopped
+     - -3.6 at global route (as run 76)
+     - -3.6
+     - +18.6, FF +7.9
+     - 0
+     - as run 76 pass for pass (25,387 and 12,649 markers after passes 0 and 1); stopped after 40 minutes
+     - 33,225 cells at global route
+   * - 78
+     - partition, run 53's netlist; the crossbar screen, bank M5 every 1.35 um and the east pair, banks in name order (b3f402d to 4a11d44), the ECO's setup pass after the slew passes (963e387)
+     - final, views, sign-off run
+     - +5.7 after the ECO (-59.3 before); sign-off -7.1 on ``line_in_mark_valid``
+     - 0.0; sign-off -7.1
+     - +7.6, FF +6.3
+     - 0
+     - 0 markers after 17 passes, 47 min
+     - 33,357 logic cells; IR 0.42% VDD, 0.47% VSS
+   * - 79
+     - partition, run 78's screen on run 53's grid (branch, not landed)
+     - global route, failed
+     - -17.8 at the clock tree
+     - not run
+     - not run
+     - congestion after the repair's incremental route
+     - not run
+     - placed setup +41.6
+   * - 80
+     - partition, run 53's placement with the banks in name order (branch, not landed)
+     - detailed route, stopped
+     - -3.6 at global route
+     - -3.6
+     - +18.6, FF +7.9
+     - 0
+     - 24,900, 12,378, 13,000 and 4,952 markers after passes 0 to 3 (run 78: 1,757 after 3); stopped
+     - 33,225 cells at global route
+   * - 81
+     - top on run 78's views, run 75's flow with the ECO's slew buffers and clean ECO route (3d53d8d, 1badbe4)
+     - final, sign-off run
+     - +2.6 after the ECO's swaps (-83.2 before)
+     - 0.0
+     - +8.0, FF +1.2
+     - 0
+     - 0 markers after 10 passes, 28 min; ECO route 0 after 4
+     - sign-off: open ir and levels; gatesim, size and equiv pass when run again with the top's netlist in place (see the record); clock-path transition 96.1 ps at SS
+   * - 82
+     - partition, run 78's routed database through the ECO that reads its constraints after the extraction (dc640d9)
+     - final, views, sign-off run
+     - +5.7 after the ECO (-59.3 before), sign-off +5.7
+     - 0.0
+     - +7.6, FF +6.3
+     - 0
+     - 0 markers (run 78's route, then the stage's and the ECO's)
+     - 33,356 logic cells; IR 0.42% VDD, 0.47% VSS; clock pin 60.118 ps at TT
 
 Runs 06 and 07 are the placements of the landed RTL and flow, which
 ``make place-transpose_partition place-transpose_buffer`` repeats exactly at a
@@ -739,4 +793,5 @@ buffers*, and run 57 also in *Register-file port buffers*. Runs 60 to 64
 are in *Timing models, the partitions' input edges and the top's leaf
 balance*, runs 65 to 69 in *Models for hold, spread-leaf drivers and
 the banks' clock buffers*, runs 70 to 75 in *Clock-path transition:
-the top's fed net and the bank clocks*, and run 76 in *Release run*.
+the top's fed net and the bank clocks*, runs 76 and 77 in *Release run*,
+and runs 78 to 82 in *Partition route margin, runs 78 to 82*.

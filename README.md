@@ -41,7 +41,31 @@ OPEN with 26 checks passed; open are the mutant bars and its IR drop
 (0.55% against 0.5%). The own checks pass on runs 74 and 75, the
 clock-path transition included, for the first time.
 
-The landed flow builds runs 74 and 75. The partition's stages are run
+The flow at head is not the one that built runs 74 and 75 (record
+*Partition route margin, runs 78 to 82*). The release attempts of runs 76
+and 77 stopped in the partition's detailed route, which had no margin in
+the corridor's east half, and runs 53 and 76 had routed different
+databases because the partition's tree stage took the banks in an order
+that changed from one session to the next. The flow now takes the banks in
+name order, holds the corridor's east half to 50% density in global
+placement, doubles the banks' M5 straps and adds an M5 pair at the east
+core edge; the partition's ECO repairs setup again after its slew passes
+and reads its constraints after the extraction; the top's ECO buffers the
+nets that its swaps leave over the slew limit and routes them to zero
+markers. Runs 78 and 82 (partition, run 53's netlist) and run 81 (top on
+run 78's views) ran these stages one by one: the partition's detailed route
+reached 0 markers after 17 passes in 47 minutes (run 53: 33 passes, 2 h 9
+min), its IR drop fell to 0.42% VDD and 0.47% VSS, under its 0.5% share,
+and setup, hold, slew, routing and the gate-level runs pass at both levels
+(runs 82 and 81), as does flat timing across runs 78 and 81. Two clock figures miss that runs 74 and 75
+met: one register clock pin of the partition at 60.118 ps against 60 ps
+at TT (run 82), and five pins of the top's own tree at up to 96.1 ps
+against the 90 ps clock-path transition at SS (runs 78 and 81, `check-timing`).
+The table below therefore keeps runs 74 and 75; the next release run,
+`make signoff` from a clean checkout, rebuilds both levels with the flow at
+head once those two are mended.
+
+The flow of runs 74 and 75 was as follows. The partition's stages are run
 53's up to the detailed route; a stage of its own after it moves each
 bank's clock buffer beside the bank's clock pins, onto the nearest core
 VDD strap outside the banks' grid, and gives the buffers whose input was
@@ -197,13 +221,26 @@ that power-up, and every gate-level item passes at both levels (runs 53 and
   VDD straps. Runs 56 and 60 changed the grid as well (the banks' M5 every
   1.35 um) and their detailed routes did not converge (run 60: 112 markers
   after 31 passes). Run 67 moved the bank clock buffers into the banks'
-  grid halos and its drop rose to 0.90% VDD and 0.86% VSS.
+  grid halos and its drop rose to 0.90% VDD and 0.86% VSS. The flow at
+  head doubles the banks' M5 straps and adds an M5 pair at the east core
+  edge, with the crossbar screen that gives its route margin: run 82 reads
+  0.42% VDD and 0.47% VSS, under the share (record *Partition route
+  margin, runs 78 to 82*), and the item closes with a rebuild at head that
+  signs off.
 - Mutants of the partition: 24 of 30 and 13 of 20; the bank-0 pending case
   that one control survivor needs was shown unreachable from the ports.
-- The release run: run 76 (`make signoff` from a clean checkout of
-  c9f0a96) was stopped in the partition's detailed route, which held one
-  marker from its 32nd pass to its 52nd where run 53, from the same
-  database, reached 0 at its 33rd (*Release run*).
+- The release run: runs 76 and 77 (`make signoff` from clean checkouts
+  of c9f0a96 and 472bfa8) were stopped in the partition's detailed route;
+  run 76 held one marker from its 32nd pass to its 52nd, and run 77
+  repeated it pass for pass (*Release run*). Run 53 had reached 0 at its
+  33rd from a clock tree made in another bank order.
+- Clocks of the flow at head: in run 82 one partition register
+  (`skew_current[63]`), which the tree builder hung on a trunk net 32 um
+  from its BUFx12, reads 60.118 ps at TT against the sign-off's 60 ps; in
+  runs 78 and 81 five pins of the top's own tree, on the AHB's spread
+  leaves (`clkbuf_2_1_0__16068__spread1`), read up to 96.1 ps at SS
+  against the 90 ps clock-path transition. Runs 74 and 75 met both. They
+  are to be mended in the tree stages before the release run.
 
 ## Own checks
 
@@ -254,11 +291,11 @@ views-transpose_partition` (abstract, SPEF and one timing model a corner
 for the top), `make views` (every hand-off view of both levels and their
 checks), `make pin-table` (the integration notes' pin tables), `make
 pictures`, and `make signoff`. A stage runs again only when the content of
-one of its inputs changes. The partition's detailed route took 2 h 9 min
-on eight threads (run 53, 33 passes; 57 minutes in run 50; run 67: 74
-minutes on six, 19 passes; run 76, from run 53's database, held one
-marker from its 32nd pass to its 52nd and was stopped after 3 h 54 min), and the top's about 36 minutes on eight (run
-75, 10 passes). The partition's bank clock stage (`5_2_clock`, between the
+one of its inputs changes. The partition's detailed route took 47 minutes
+on eight threads with the flow at head (run 78, 17 passes), and 2 h 9 min
+with run 53's placement and grid (33 passes; run 76 held one marker from
+its 32nd pass to its 52nd and was stopped after 3 h 54 min); the top's
+took about 28 minutes on eight (run 81, 10 passes; run 75: 36 minutes). The partition's bank clock stage (`5_2_clock`, between the
 detailed route and the ECO) took 13 minutes on six threads and its ECO 42
 minutes on eight (run 74).
 `make views RUN=name` records the run's name in the views' manifest.
@@ -289,18 +326,18 @@ in SIGNOFF OPEN (run 74; open: mutants, ir) and the top's in SIGNOFF OPEN
 (run 75; open: ir, levels); the own checks pass. Runs 74 and 75 ran the
 stages and checks of `make signoff` one by one from their checkouts.
 
-The release run was attempted as run 76 (record *Release run*): `make
-THREADS=8 signoff` from a clean checkout of commit c9f0a96, whose recipe
-runs in three phases so that the sign-off runs and checks overlap the
-build (about 6 h on this machine, against about 7 h 30 min one step after
-another). Its stages up to the partition's global route repeated run 53's
-figures exactly, but the partition's detailed route held one marker from
-its 32nd pass to its 52nd (run 53 reached 0 at its 33rd), and the run was
-stopped in its 53rd pass, 4 h 14 min after its start, so it gives no
-verdict. Until the partition's detailed
-route converges with margin in its south-east quarter, where the line
-hop's repeated nets cross the skew crossbar, a release run does not
-reliably fit a session.
+The release run was attempted as runs 76 and 77 (record *Release run*):
+`make THREADS=8 signoff` from clean checkouts of commits c9f0a96 and
+472bfa8, whose recipe runs in three phases so that the sign-off runs and
+checks overlap the build. Both stopped in the partition's detailed route:
+run 76 held one marker from its 32nd pass to its 52nd, and run 77 repeated
+it pass for pass, so it was stopped after 40 minutes. Run 53 had routed a
+different database, since the tree stage took the banks in the order of
+their addresses. With the flow at head (banks in name order, the crossbar
+screen and the new grid) the partition's detailed route took 47 minutes
+(run 78), and a release run would take about 3 h 40 min on the stage
+times of runs 78 and 81; it waits for the two clock misses of the flow at
+head (*Open items*).
 
 Every item in *Open items* and every row of `signoff/pending` holds the
 release bars. Of them, the top's IR drop (2.81% against 1.5% with the
