@@ -264,3 +264,80 @@ proc delay_early_port_registers {clock window min_slack skip_ports} {
     [dict size $registers] $clock $early $window $mean [dict size $leaves] [expr {$early - $held}] $held]
   return [dict size $leaves]
 }
+
+# Registers on trunk nets
+# The tree builder can leave a sink on a net that also drives tree buffers.
+# In run 82 it hung skew_current[63] on clknet_2_3_0_core_clk_regs, 41.5 um
+# from its BUFx12, beside eleven leaf buffers: 50.6 ps at SS on the placed
+# estimate where every other register read 23.6 ps or less, and 60.118 ps
+# at TT at sign-off against the 60 ps limit. Each register on such a net
+# goes onto the leaf below that net (through buffers only, so that it stays
+# in its gating domain; nets below clock gates are searched as roots) whose driver lies nearest to it. Returns the number
+# of registers moved.
+proc rehang_trunk_registers {root_net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set moved 0
+  set pending [list $root_net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set children {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend children [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {![[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      }
+    }
+    set pending [concat $pending $children]
+    if {[llength $children] == 0 || [llength $registers] == 0} continue
+    # leaves below this net
+    set leaves {}
+    set below $children
+    while {[llength $below] > 0} {
+      set child [lindex $below 0]
+      set below [lrange $below 1 end]
+      set deeper {}
+      foreach iterm [$child getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          lappend deeper [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+      if {[llength $deeper] == 0} {
+        lappend leaves $child
+      } else {
+        set below [concat $below $deeper]
+      }
+    }
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found x y
+      set best ""
+      foreach leaf $leaves {
+        foreach driver [$leaf getITerms] {
+          if {![$driver isOutputSignal]} continue
+          lassign [$driver getAvgXY] found dx dy
+          set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+          }
+        }
+      }
+      if {$best eq ""} continue
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+      puts [format "cts: %s taken off trunk net %s onto leaf %s, %.1f um from its driver" \
+        [[$iterm getInst] getName] [$net getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    }
+  }
+  puts "figures cts: $moved registers taken off trunk nets"
+  return $moved
+}

@@ -37,6 +37,7 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+rehang_trunk_registers $clock_net
 
 # Bank clock buffers
 # Each bank gets its own leaf buffer, driven from two levels above the
