@@ -409,53 +409,63 @@ estimate_parasitics -placement
 # 100.8 ps. A fed net whose estimate passes the limit less 25 ps is cut at
 # its driver across the longer side of its loads, and the loads south or
 # west of the driver get a copy of it beside it on its input, so that no
-# sink gets a stage more.
+# sink gets a stage more. Both halves are judged again, up to three rounds:
+# in run 81 the first cut took the two southern loads of clknet_0__16068_
+# off it, and the six left, 45 um north over 55 um, read 78.0 ps on this
+# estimate and 96.1 ps at SS routed; cut again across x they read 50.5 ps.
 set sdc_file [open constraints/transpose_buffer/func.sdc]
 if {![regexp -line {^\s*set_max_transition\s+-clock_path\s+([\d.]+)} [read $sdc_file] -> clock_limit]} {
   error "cts: no set_max_transition -clock_path in the func SDC"
 }
 close $sdc_file
 set fed_split 0
-foreach net $fed_nets {
-  set driver ""
-  set loads {}
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      continue
+set cut_nets $fed_nets
+for {set round 1} {$round <= 3 && [llength $cut_nets] > 0} {incr round} {
+  set next_nets {}
+  foreach net $cut_nets {
+    set driver ""
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      lappend loads $iterm
     }
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    lappend loads $iterm
-  }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || $worst <= $clock_limit - 25.0} continue
-  lassign [$driver getLocation] dx dy
-  set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
-  set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set far {}
-  foreach iterm $loads x $xs y $ys {
-    if {$wide ? $x < $dx : $y < $dy} {
-      lappend far $iterm
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || $worst <= $clock_limit - 25.0} continue
+    lassign [$driver getLocation] dx dy
+    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set far {}
+    foreach iterm $loads x $xs y $ys {
+      if {$wide ? $x < $dx : $y < $dy} {
+        lappend far $iterm
+      }
     }
+    if {[llength $far] == 0 || [llength $far] == [llength $loads]} continue
+    set suffix [expr {$round == 1 ? "_half" : "_half$round"}]
+    set half [add_clock_buffer "[$driver getName]$suffix" [[$driver getMaster] getName] \
+      [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] [[$driver findITerm A] getNet]]
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $half
+    }
+    incr fed_split
+    lappend next_nets $net $half
+    puts [format "cts: %s read %.1f ps at its worst load, %d of its %d loads on %s%s (round %d)" \
+      [$net getName] $worst [llength $far] [llength $loads] [$driver getName] $suffix $round]
   }
-  if {[llength $far] == 0 || [llength $far] == [llength $loads]} continue
-  set half [add_clock_buffer "[$driver getName]_half" [[$driver getMaster] getName] \
-    [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] [[$driver findITerm A] getNet]]
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $half
+  if {[llength $next_nets] > 0} {
+    estimate_parasitics -placement
   }
-  incr fed_split
-  puts [format "cts: %s read %.1f ps at its worst load, %d of its %d loads on %s_half" \
-    [$net getName] $worst [llength $far] [llength $loads] [$driver getName]]
+  set cut_nets $next_nets
 }
-if {$fed_split > 0} {
-  estimate_parasitics -placement
-}
-puts "figures cts: $fed_split nets feeding spread-leaf copies cut in two"
+puts "figures cts: $fed_split cuts of nets feeding spread-leaf copies"
 
 # Leaf balance in the column
 # The builder balances the gated leaves against the free ones only coarsely,
@@ -660,6 +670,21 @@ detailed_placement
 # parasitics, and the column's head delay is set again. The chain's cells
 # are added or taken out by the delay that one of them has on that route.
 # The global-route stage routes everything afresh.
+# The column's range on that route is taken as its range on the placement
+# estimate moved by the median change of its sinks' arrivals, not as the
+# route's own first and last sink: in a trial of the flow on run 81's
+# placement one net of the line register's byte clock (clknet_0__16085_)
+# took a detour on the congested trial route (209 ps at its load, 54 ps on
+# run 81's trial route), its six sinks read 35 ps after every other, and
+# the column head lost a delay cell that the route proper would not have
+# called for.
+estimate_parasitics -placement
+set placed_arrivals [dict create]
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "transpose_partition"} continue
+  dict set placed_arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+}
+lassign [column_range] placed_first placed_last
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.2
 set_global_routing_layer_adjustment M4-M7 0.15
@@ -670,7 +695,18 @@ foreach pin $pins {
   set name "[[[lindex $pin 1] getInst] getName]/core_clk"
   set pin_arrival [expr {max($pin_arrival, [get_property [get_pins $name] arrival_max_rise])}]
 }
-lassign [column_range] column_first column_last
+lassign [column_range] routed_first routed_last
+set shifts {}
+dict for {name arrival} $placed_arrivals {
+  lappend shifts [expr {[get_property [get_pins $name] arrival_max_rise] - $arrival}]
+}
+set shifts [lsort -real $shifts]
+set shift [lindex $shifts [expr {[llength $shifts] / 2}]]
+set outliers [llength [lmap value $shifts {expr {$value > $shift + 15.0 ? 1 : [continue]}}]]
+set column_first [expr {$placed_first + $shift}]
+set column_last [expr {$placed_last + $shift}]
+puts [format "cts: trial route moves the column's sinks by %.1f ps (median), %d of %d by 15 ps more; its own first and last sinks %.1f and %.1f ps" \
+  $shift $outliers [llength $shifts] $routed_first $routed_last]
 set column_middle [expr {($column_first + $column_last) / 2}]
 set target [expr {min($pin_arrival + $partition_insertion, 595.0 - ($column_last - $column_middle))}]
 
