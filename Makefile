@@ -36,13 +36,16 @@ ci: bench check-cells check-model-script early check-floorplan
 # flow stage runs on THREADS threads in each phase (a stage's result depends
 # on its thread count, not on what runs beside it); the sign-off runs take
 # SIGNOFF_JOBS jobs and the checks' timers CHECK_THREADS threads.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the sign-off runs (the
+# release run; see runs/release_run.rst).
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 CHECK_THREADS ?= 2
 .PHONY: signoff-$(PARTITION) signoff-$(TOP)
 signoff-$(PARTITION): final-$(PARTITION)
-	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(PARTITION)
+	signoff run signoff/$(PARTITION).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(PARTITION)
 signoff-$(TOP): final-$(TOP)
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
 
 signoff:
 	status=0; start=$$(date +%s); \
