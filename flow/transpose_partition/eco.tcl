@@ -141,19 +141,50 @@ global_route -start_incremental
 # Flat timing across the hierarchy reads hold inside the partition 4 to 6 ps
 # worse than the partition alone, so every endpoint under 6 ps at FF gets an
 # RVT delay cell at its pin, where setup at SS can pay for it.
+#
+# A hold cell reconnects the endpoint's net, and the route of the changed
+# nets then routes that net afresh. Where the net is long it crosses the
+# corridor, which the incremental global route reads as full: in the
+# release run (run 83) the line hop net of line_out_data[201], 32 um from
+# its buffer to its repeater with the scan input of u_skew.select_data[201]
+# beside the repeater, went from 7.3 fF to 52.5 fF when that scan input got
+# a hold cell for margin, the repeater's input read 677.8 ps and the port
+# path -18.1 ps. An endpoint that meets hold at FF and whose net spans more
+# than 20 um therefore keeps its margin as it is; one that misses hold gets
+# its cell all the same.
 set hold_cells 0
 set endpoints {}
 foreach path_end [find_timing_paths -path_delay min -corner FF -group_path_count 500 \
     -endpoint_path_count 1 -slack_max 6 -sort_by_slack] {
   set endpoint [get_property $path_end endpoint]
   if {![get_property $endpoint is_port]} {
-    lappend endpoints $endpoint
+    lappend endpoints [list $endpoint [get_property $path_end slack]]
   }
 }
-foreach endpoint $endpoints {
+proc net_span {pin} {
+  set xs {}
+  set ys {}
+  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+}
+set long_nets 0
+foreach entry $endpoints {
+  lassign $entry endpoint hold_slack
   set setup_path [find_timing_paths -path_delay max -corner SS -to $endpoint]
   if {$setup_path ne "" && [get_property $setup_path slack] < 60} {
     puts "eco: no hold cell at [get_full_name $endpoint], setup slack [get_property $setup_path slack] ps"
+    continue
+  }
+  set span [net_span $endpoint]
+  if {$hold_slack >= 0.0 && $span > 20.0} {
+    puts [format "eco: no hold cell at %s, hold %.1f ps at FF, its net spans %.1f um" \
+      [get_full_name $endpoint] $hold_slack $span]
+    incr long_nets
     continue
   }
   lassign [pin_location $endpoint] x y
@@ -163,6 +194,7 @@ foreach endpoint $endpoints {
   incr hold_cells
 }
 puts "eco: $swaps threshold swaps ($slew_swaps for slew), $slew_flops flops to SDFHx3 for slew, $hold_cells hold cells"
+puts "figures 5_2_eco: $long_nets hold endpoints on nets over 20 um left without a hold cell"
 
 route_changed $widths
 
