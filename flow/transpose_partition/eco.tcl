@@ -25,20 +25,29 @@ read_extraction 5_2_eco_before
 read_sdc constraints/transpose_partition/func.sdc
 report_corner_figures 5_2_eco_before $report_dir
 
-proc slew_violators {corner report} {
-  report_check_types -max_slew -violators -corner $corner > $report
-  set file [open $report]
+# Pins over the slew limit at any of the given corners. The sign-off checks
+# every corner: in the release run (run 83) the ECO, which judged SS alone,
+# left 36 crossbar pins at 320.7 to 333.1 ps at FF whose drivers it had
+# swapped to SLVT for SS.
+proc slew_violators {corners report} {
   set pins {}
+  set redirect >
+  foreach corner $corners {
+    report_check_types -max_slew -violators -corner $corner $redirect $report
+    set redirect >>
+  }
+  set file [open $report]
   foreach line [split [read $file] "\n"] {
-    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]
+        && $name ni $pins} {
       lappend pins $name
     }
   }
   close $file
   return $pins
 }
-set slow_pins [slew_violators SS $report_dir/5_2_eco_before_slew.rpt]
-puts "figures 5_2_eco_before: [llength $slow_pins] pins over the slew limit at SS"
+set slow_pins [slew_violators {SS FF} $report_dir/5_2_eco_before_slew.rpt]
+puts "figures 5_2_eco_before: [llength $slow_pins] pins over the slew limit at SS or FF"
 
 # every cell as routed, to tell later which ones changed footprint
 set widths [dict create]
@@ -208,7 +217,7 @@ read_extraction 5_2_eco_routed
 # over the limit takes its SLVT twin, which keeps the footprint and the pin
 # shapes, so the wires and this extraction stay valid.
 set late_swaps 0
-foreach name [slew_violators SS $report_dir/5_2_eco_routed_slew.rpt] {
+foreach name [slew_violators {SS FF} $report_dir/5_2_eco_routed_slew.rpt] {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} continue
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
@@ -258,7 +267,7 @@ foreach inst [$block getInsts] {
 set resized 0
 set split_drivers {}
 global_route -start_incremental
-foreach name [slew_violators SS $report_dir/5_2_eco_swapped_slew.rpt] {
+foreach name [slew_violators {SS FF} $report_dir/5_2_eco_swapped_slew.rpt] {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} continue
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
@@ -329,6 +338,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts [format "figures 5_2_eco: SLVT %.1f%% of %d logic cells" [expr {100.0 * $slvt_cells / $logic_cells}] $logic_cells]
-puts "figures 5_2_eco: [llength [slew_violators SS $report_dir/5_2_eco_slew.rpt]] pins over the slew limit at SS"
+puts "figures 5_2_eco: [llength [slew_violators {SS FF} $report_dir/5_2_eco_slew.rpt]] pins over the slew limit at SS or FF"
 
 write_db $::env(BUILD_DIR)/5_2_eco.odb
