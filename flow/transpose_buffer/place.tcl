@@ -92,7 +92,16 @@ foreach inst [$block getInsts] {
 }
 puts "place: $keepouts slice pin edges kept free to 3.5 um"
 
-global_placement -timing_driven -density 0.65 -pad_left 1 -pad_right 1
+# The density penalty grows by at most 3% an iteration (the placer's
+# default is 5%). At 5%, in runs 75, 81, 83 and 86, the overflow rose again
+# at about iteration 340 (from 0.22 to 0.24); runs 75 and 81 came back and
+# finished at iteration 426, but in runs 83 and 86, on the partition's
+# later views, it kept rising, the wire length grew tenfold and the placer
+# stopped on an infinite step (GPL-0305). A target density of 0.74 diverged
+# the same way. At 3%, on run 84's views, the overflow fell without a rise
+# and the placement finished at iteration 668 with 20% less wire than run
+# 81's (2.02e5 um against 2.53e5 um).
+global_placement -timing_driven -density 0.65 -pad_left 1 -pad_right 1 -max_phi_coef 1.03
 
 # The legalizer would keep every later port and repair buffer out of the
 # strip and the channels, so they go once the netlist's cells are placed.
