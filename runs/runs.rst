@@ -759,6 +759,51 @@ Liberty view and is an estimate. Areas are cell area without taps and macros.
      - 0
      - 0 markers (run 78's route, then the stage's and the ECO's)
      - 33,356 logic cells; IR 0.42% VDD, 0.47% VSS; clock pin 60.118 ps at TT
+   * - 83
+     - release run: both levels from a clean checkout of a451b05 (RTL of 1c7d5d6), ``make THREADS=8 SIGNOFF_FLAGS=--record signoff``
+     - partition sign-off run; the top's global placement failed (GPL-0305)
+     - partition -17.8 at sign-off (-60.8 before the ECO)
+     - -17.8
+     - +4.9, FF +6.0
+     - 0
+     - partition 0 markers after 17 passes, 39 min
+     - partition 33,327 logic cells, SIGNOFF FAIL (slack, electrical: the ECO's reroute of a line hop net and FF slew); clocks and ir (0.46%) pass; 2 h 5 min in all
+   * - 84
+     - partition, run 83's bank clock stage through the ECO of 41debda (no margin cell on nets over 20 um, slew at SS or FF)
+     - final, views, sign-off run (``--record``)
+     - +5.2 after the ECO (-60.8 before), sign-off +5.2
+     - 0.0
+     - +4.9, FF +0.02
+     - 0
+     - 0 markers (run 83's route, then the stage's and the ECO's)
+     - 33,308 cells; SIGNOFF OPEN, 27 passed, open mutants only; IR 0.42% VDD, 0.46% VSS; port skew 37.0 ps
+   * - 85
+     - top on run 82's views, the top's tree stage of d6d6ada (fed-net cuts in rounds, trial route by median)
+     - detailed route, stopped
+     - GR -5.7
+     - -10.6
+     - +12.7, FF +0.1
+     - 0
+     - stopped in its detailed route to free the cores
+     - placement as run 81 (426 iterations); two cuts in a second round (clknet_0__16068_ 78.0 ps, clknet_0__16145_ 68.2 ps), column head +0 delay cells
+   * - 86
+     - top on run 84's views, a451b05's placement
+     - global placement failed (GPL-0305)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - diverged as run 83's; trials of the target density 0.74 and of the penalty's growth (``-max_phi_coef 1.03``) on these views, the second kept
+   * - 87
+     - top on run 84's views, flow of c69cee9 (placement penalty growth 3%)
+     - final, sign-off run, own checks, views
+     - +5.7 after the ECO's swaps (-75.2 before)
+     - 0.0
+     - +12.5, FF +4.0
+     - 0
+     - 0 markers after 5 passes, 17 min
+     - 21,664 cells placed; sign-off FAIL on clocks (port skew 47.8 ps), 26 passed, mutants 26/30 and 17/20; check-timing: flat timing and clock-path transition (68.2 ps) pass, skew 127.3 ps fails; check-sim, check-layout, views pass
 
 Runs 06 and 07 are the placements of the landed RTL and flow, which
 ``make place-transpose_partition place-transpose_buffer`` repeats exactly at a
@@ -793,5 +838,5 @@ buffers*, and run 57 also in *Register-file port buffers*. Runs 60 to 64
 are in *Timing models, the partitions' input edges and the top's leaf
 balance*, runs 65 to 69 in *Models for hold, spread-leaf drivers and
 the banks' clock buffers*, runs 70 to 75 in *Clock-path transition:
-the top's fed net and the bank clocks*, runs 76 and 77 in *Release run*,
+the top's fed net and the bank clocks*, runs 76, 77 and 83 to 87 in *Release run*,
 and runs 78 to 82 in *Partition route margin, runs 78 to 82*.

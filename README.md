@@ -25,45 +25,55 @@ aligned eight-field loads keep 128 cycles. This is a stated deviation from
 the requirements, which planned only the drain rate to fall
 (specification, section *Deviation from the planned rate*).
 
-The design is **not signed off**. The partition is run 74: run 53's
-routed database (commit 11aa2a7, RTL of 1c7d5d6) through the bank clock
-stage and the ECO of commit 31ba16d. The top is run 75, built with the
-flow of commit 271e9ab on run 74's timing views (record *Clock-path
-transition: the top's fed net and the bank clocks*). The top's sign-off
-run ends in SIGNOFF OPEN with 27 checks passed (the record item does not
-apply to the run that wrote it): setup (+0.2 ps), hold (+10.4 ps at SS,
-+3.5 ps at FF), slew, clocks (port skew 36.9 ps against 45.5 ps, clock
-pins at most 33.3 ps at TT), port buffers, crossings, routing, DRC, LVS,
-gate-level runs, rtl and equivalence, mutants and outline pass; open are
-the IR drop (2.81% against 1.5%) and the partition's verdict, in
-`signoff/pending`. The partition's sign-off run (run 74) ends in SIGNOFF
-OPEN with 26 checks passed; open are the mutant bars and its IR drop
-(0.55% against 0.5%). The own checks pass on runs 74 and 75, the
-clock-path transition included, for the first time.
+The design is **not signed off**. The partition is run 84: the routed
+database of the release run (run 83, a clean checkout of commit a451b05)
+through the bank clock stage and the ECO of commit 41debda, its final
+database, views and sign-off run. That run ends in SIGNOFF OPEN with 27
+checks passed, the only open check being the mutant bars (24 of 30 and 13
+of 20, in `signoff/pending`): setup +5.2 ps, hold +4.9 ps at SS and +0.02
+ps at FF, no pin over the slew limit at any corner, clocks (port skew 37.0
+ps, clock pins at most 27.4 ps at TT), routing, DRC, LVS, IR drop (0.42%
+VDD, 0.46% VSS against 0.5%), gate-level runs, rtl and equivalence pass.
+The top in the table is still run 75 (commit 271e9ab, on run 74's views):
+SIGNOFF OPEN with 27 checks passed, open the IR drop (2.81% against 1.5%)
+and the partition's verdict; the own checks pass on runs 74 and 75.
 
-The flow at head is not the one that built runs 74 and 75 (record
-*Partition route margin, runs 78 to 82*). The release attempts of runs 76
-and 77 stopped in the partition's detailed route, which had no margin in
-the corridor's east half, and runs 53 and 76 had routed different
-databases because the partition's tree stage took the banks in an order
-that changed from one session to the next. The flow now takes the banks in
-name order, holds the corridor's east half to 50% density in global
-placement, doubles the banks' M5 straps and adds an M5 pair at the east
-core edge; the partition's ECO repairs setup again after its slew passes
-and reads its constraints after the extraction; the top's ECO buffers the
-nets that its swaps leave over the slew limit and routes them to zero
-markers. Runs 78 and 82 (partition, run 53's netlist) and run 81 (top on
-run 78's views) ran these stages one by one: the partition's detailed route
-reached 0 markers after 17 passes in 47 minutes (run 53: 33 passes, 2 h 9
-min), its IR drop fell to 0.42% VDD and 0.47% VSS, under its 0.5% share,
-and setup, hold, slew, routing and the gate-level runs pass at both levels
-(runs 82 and 81), as does flat timing across runs 78 and 81. Two clock figures miss that runs 74 and 75
-met: one register clock pin of the partition at 60.118 ps against 60 ps
-at TT (run 82), and five pins of the top's own tree at up to 96.1 ps
-against the 90 ps clock-path transition at SS (runs 78 and 81, `check-timing`).
-The table below therefore keeps runs 74 and 75; the next release run,
-`make signoff` from a clean checkout, rebuilds both levels with the flow at
-head once those two are mended.
+The top with the flow at head, run 87 (commit c69cee9 on run 84's views),
+routed to 0 markers in 5 passes (17 minutes) and its ECO left setup +5.7
+ps, hold +12.5 and +4.0 ps and no slew pin; its sign-off run fails on
+`clocks` (port skew 47.8 ps against 45.5 ps, `u_fault.f3_carry[9]` late),
+and `check-timing` on runs 84 and 87 passes flat timing in every mode at
+SS and FF (func SS +5.2 ps, hold +9.8 ps at SS and +0.0 ps at FF) and the
+clock-path transition (worst 68.2 ps at SS; runs 78 and 81: 96.1 ps), and
+fails on the skew through the hierarchy (127.3 ps against 100 ps). Run
+87's placement gave its column's leaves 342 to 439 ps before the head
+delay, against 353 to 422 ps in run 81, and the tree stage's leaf balance
+does not bring them together (*Open items*).
+
+The release run, run 83 (`make THREADS=8 signoff` from a clean checkout,
+2 h 5 min), failed (record *Release run*). The partition's ECO rerouted a
+line hop net for a margin cell (the port path at -17.8 ps) and judged slew
+at SS alone (37 pins over at FF), and the top's global placement diverged
+(GPL-0305). The ECO now leaves endpoints on nets over 20 um without a
+margin cell and judges slew at SS and FF, and the top's placement lets
+the density penalty grow by 3% an iteration instead of 5%; runs 84 to 87
+ran the later stages from copies of run 83's build folder. Run 83 also
+showed both clock mends of this flow: the partition's register that the
+tree builder had hung on a trunk net (run 82: 60.118 ps at TT) now goes
+onto a leaf, and the partition's clocks pass; the top's fed nets are cut
+in up to three rounds, and the top's clock-path transition passes in run
+87.
+
+The flow at head differs from runs 74 and 75's in these stages (record
+*Partition route margin, runs 78 to 82*): the partition's tree and bank
+clock stages take banks and nets in name order (runs 53 and 76 had routed
+different trees for that reason), global placement holds the corridor's
+east half to 50% density, the banks' M5 straps are doubled with an M5 pair
+at the east core edge, the partition's ECO repairs setup again after its
+slew passes and reads its constraints after the extraction, and the top's
+ECO buffers the nets that its swaps leave over the slew limit. The
+partition's detailed route now converges in 17 passes (39 minutes in run
+83; run 53: 33 passes, 2 h 9 min).
 
 The flow of runs 74 and 75 was as follows. The partition's stages are run
 53's up to the detailed route; a stage of its own after it moves each
@@ -116,26 +126,29 @@ freeze's areas (9,987 and 53,360 um2) as ceilings.
 
 ## Targets and results
 
-Results name the run that made them (runs/runs.rst). Run 53 is the
-partition's rebuild from commit 11aa2a7 (RTL of 1c7d5d6) through the
-detailed route; run 74 is its routed database through the bank clock stage,
-the ECO and the views of commit 31ba16d, and run 75 is the top built from
-commit 271e9ab on run 74's views. The own checks and the views name the
-runs they were made on (run 73 is the top of commit 76a3ed8 on run 53, run
-75's predecessor; run 71 that of commit 9566470). Older runs are named where they differ. The bench, mutant and coverage figures are from the sign-off runs,
-and `.ci/run` repeats them on every landing.
+Results name the run that made them (runs/runs.rst). The partition's
+rows are run 84: the release run 83's partition (a clean checkout of
+commit a451b05, RTL of 1c7d5d6) to its bank clock stage, then the ECO,
+final database, views and sign-off run of commit 41debda. The top's rows
+are run 75, the top built from commit 271e9ab on the views of run 74 (run
+53's routed partition, commit 11aa2a7, through the bank clock stage and
+ECO of commit 31ba16d), and the own checks and views rows are runs 74 and
+75, a matching pair; the top at head (run 87 on run 84) is given in the
+text above and in *Release run*. Older runs are named where they differ.
+The bench, mutant and coverage figures are from the sign-off runs, and
+`.ci/run` repeats them on every landing.
 
 | Target (specification) | Goal | Result | Source | State |
 |---|---|---|---|---|
-| Partition setup, SS, extracted, every mode | no negative slack | +4.1 ps after the ECO (-100.8 ps before) | sign-off, run 74 | met |
-| Partition hold, SS and FF | no negative slack | +9.9 ps at SS, +6.3 ps at FF | sign-off, run 74 | met |
-| Partition slew | Liberty's 320 ps | 0 pins over (worst 319.0 ps at SS; 146 in run 12, 1 in run 50) | sign-off, run 74 | met |
-| Partition routing, DRC, LVS | no marker, no short | 0 markers (run 53's 33 passes, then the bank clock stage's and the ECO's routes), DRC and LVS pass | sign-off, run 74 | met |
-| Partition IR drop | 0.5% per rail | 0.54% VDD, 0.55% VSS, both at bank 0 (run 53: 0.59% at bank 2's clock buffer) | sign-off, run 74 | open |
-| Partition RTL against the final netlist | every register proved | pass, 4 of 11,704 points on random cycles (the combiner's stored field bit) | sign-off, run 74 | met |
-| Partition clock | insertion within 595 ps, port skew 45.5 ps | 302 ps mean at SS, skew 53.8 ps; port skew 17.2 ps (run 53: 62.9 and 32.1 ps) | sign-off, run 74 | met |
-| Partition gate-level simulation | every run passes | 24 of 24 items | sign-off, run 74 | met |
-| Partition power, workload | reported | 39.7 mW at SS, 24.5 mW in the banks | sign-off, run 74 | figure |
+| Partition setup, SS, extracted, every mode | no negative slack | +5.2 ps after the ECO (-60.8 ps before; run 83: -17.8 ps) | sign-off, run 84 | met |
+| Partition hold, SS and FF | no negative slack | +4.9 ps at SS, +0.02 ps at FF | sign-off, run 84 | met |
+| Partition slew | Liberty's 320 ps | 0 pins over at SS, TT and FF (run 83: 1 at SS, 37 at FF) | sign-off, run 84 | met |
+| Partition routing, DRC, LVS | no marker, no short | 0 markers (run 83's 17 passes in 39 minutes, then the bank clock stage's and the ECO's routes), DRC and LVS pass | sign-off, run 84 | met |
+| Partition IR drop | 0.5% per rail | 0.42% VDD at a leaf clock buffer, 0.46% VSS at the register tree's root buffer (run 74: 0.54% VDD, 0.55% VSS) | sign-off, run 84 | met |
+| Partition RTL against the final netlist | every register proved | pass, 4 of 11,704 points on random cycles (the combiner's stored field bit) | sign-off, run 84 | met |
+| Partition clock | insertion within 595 ps, port skew 45.5 ps, clock-pin slew 60 ps at TT | 319 ps mean at SS, skew 74.4 ps; port skew 37.0 ps; clock pins at most 27.4 ps at TT (run 82: one register at 60.118 ps) | sign-off, run 84 | met |
+| Partition gate-level simulation | every run passes | 24 of 24 items | sign-off, run 84 | met |
+| Partition power, workload | reported | 39.9 mW at SS, 24.5 mW in the banks | sign-off, run 84 | figure |
 | Top setup, SS, extracted, every mode | no negative slack | +0.2 ps after the ECO's swaps (-84.7 ps before) | sign-off, run 75 | met |
 | Top hold, SS and FF | no negative slack | +10.4 ps at SS, +3.5 ps at FF | sign-off, run 75 | met |
 | Top slew | Liberty's 320 ps, 90 ps at the partitions' inputs | 0 pins over (worst 318.1 ps at SS; run 71: 319.1 ps) | sign-off, run 75 | met |
@@ -153,24 +166,24 @@ and `.ci/run` repeats them on every landing.
 | Scan chains | 4 a partition, 4 core and 1 fabric at the top | 4 x 846; 4 x 805 and 94 | runs 12, 15 | met |
 | Scan shift simulation, final netlists | every chain shifts its length | pass, 4 chains in a partition, 21 at the top | `check-sim`, runs 74 and 75 | met |
 | Four-state reset simulation | no unknown control output | pass at both levels | `check-sim`, runs 74 and 75 | met |
-| Load rate, aligned eight-field loads | at most 128 cycles a load | 128 | sign-off bench, run 74 | met |
-| Fault to vector-length report | at most 5 cycles | 5 | sign-off bench, run 74 | met |
-| Unaligned eight-field loads | one beat a cycle | 129 cycles a load | sign-off bench, run 74 | met |
-| Line pacing, three lanes | specification's pacing table | fill 64, 64, 160 and 192 cycles for 1, 2, 5 and 6 (64-bit) fields | sign-off bench, run 74 | met |
-| Coverage, lines and branches | 90% | partition 98.6 / 96.8%, top 99.4 / 98.9% | sign-off, runs 74 and 75 | met |
+| Load rate, aligned eight-field loads | at most 128 cycles a load | 128 | sign-off bench, run 84 | met |
+| Fault to vector-length report | at most 5 cycles | 5 | sign-off bench, run 84 | met |
+| Unaligned eight-field loads | one beat a cycle | 129 cycles a load | sign-off bench, run 84 | met |
+| Line pacing, three lanes | specification's pacing table | fill 64, 64, 160 and 192 cycles for 1, 2, 5 and 6 (64-bit) fields | sign-off bench, run 84 | met |
+| Coverage, lines and branches | 90% | partition 98.6 / 96.8%, top 99.4 / 98.9% | sign-off, runs 84 and 75 | met |
 | Mutants, top | 85% of all, 70% of control | 26 of 30, 17 of 20 | sign-off, run 75 | met |
-| Mutants, partition | 85% of all, 70% of control | 24 of 30, 13 of 20 | sign-off, run 74 | open |
-| Partition size | about 22,000 instances (plan) | 28,289 at synthesis, 33,238 final | run 74 | over plan, corrected in the specification |
+| Mutants, partition | 85% of all, 70% of control | 24 of 30, 13 of 20 | sign-off, run 84 | open |
+| Partition size | about 22,000 instances (plan) | 28,289 at synthesis, 33,308 final | run 84 | over plan, corrected in the specification |
 | Top's own size | about 14,000 instances (plan) | 18,471 at synthesis, 21,741 placed with the 1,196 port buffers | run 66 | over plan |
 | Block, placed | about 102,000 (plan) | 144,869 (4 x 30,782 + 21,741, of them 1,196 port buffers) | runs 53 and 66 | over plan, corrected to about 141,000 |
 | SRAM macros | 24 | 24 (8 at the top, 4 in each partition) | netlists | met |
 | Unapproved cells, every stage | none | none in any stage of either level | `check_cells.py`, sign-off | met |
-| SLVT share | at most 25% at each level | partition 11.5%, top 14.1% after the ECO stages | runs 74 and 75 | met |
+| SLVT share | at most 25% at each level | partition 11.7%, top 14.1% after the ECO stages | runs 84 and 75 | met |
 | Starting utilization | partition 46%, top 52% | 46.0%, 52.0% | `check-layout`, runs 74 and 75 | met |
 | Plain channels | at most 12 um | partition 0 um; top 5.06 um | `check-layout`, runs 74 and 75 | met |
 | Outline | about 4:1; die areas 9,848 and 52,810 um2 | partition 91.15 x 107.52 um (9,801 um2), top 453.76 x 115.83 um (52,559 um2, 3.92:1) | sign-off goals, runs 74 and 75 | met |
 | Hand-off views | views match their database, models within 5 ps of flat timing | LEF, netlist and SDC pass; each model with its model for hold within -1.1 to +1.3 ps (top) and -1.2 to +1.0 ps (partition) of flat timing at every port and corner (run 64's views: outputs' hold up to 331.0 ps optimistic); manifest of 30 views | `make views RUN=74-75` | met |
-| Sign-off at both levels | SIGNOFF PASS | partition OPEN (run 74: mutants, ir), top OPEN (run 75: ir, levels) | sign-off runs | open |
+| Sign-off at both levels | SIGNOFF PASS | partition OPEN (run 84: mutants), top OPEN (run 75: ir, levels); top at head FAIL (run 87: clocks, port skew 47.8 ps) | sign-off runs | open |
 
 The sizes are over the plan because the partition's skew crossbar (byte
 slots that are bank words over 64 line bytes) and the top's 64-byte aligner
@@ -210,37 +223,28 @@ that power-up, and every gate-level item passes at both levels (runs 53 and
 ## Open items
 
 - Top IR drop: 2.81% VDD at reorder slice 4 and 1.74% VSS (run 75, as
-  runs 66, 71 and 73; 2.81% and 1.73% in run 64), 45 um from the nearest VDD bump, with M8 and M9 at
-  the kit's maximum density, so 1.5% cannot be reached with the
-  specification's bump pattern. With the partition at 0.55% (run 74), the
-  sum is over 2% at the partitions' pins.
-- Partition IR drop 0.54% VDD and 0.55% VSS against 0.5% (run 74), both
-  at bank 0 itself: what is left over the limit is the banks' own current
-  through their grid. Run 53 read 0.59% at the bank clock buffers of banks
-  1 and 2 side by side on one spot of rail; run 74 moved them onto core
-  VDD straps. Runs 56 and 60 changed the grid as well (the banks' M5 every
-  1.35 um) and their detailed routes did not converge (run 60: 112 markers
-  after 31 passes). Run 67 moved the bank clock buffers into the banks'
-  grid halos and its drop rose to 0.90% VDD and 0.86% VSS. The flow at
-  head doubles the banks' M5 straps and adds an M5 pair at the east core
-  edge, with the crossbar screen that gives its route margin: run 82 reads
-  0.42% VDD and 0.47% VSS, under the share (record *Partition route
-  margin, runs 78 to 82*), and the item closes with a rebuild at head that
-  signs off.
-- Mutants of the partition: 24 of 30 and 13 of 20; the bank-0 pending case
-  that one control survivor needs was shown unreachable from the ports.
-- The release run: runs 76 and 77 (`make signoff` from clean checkouts
-  of c9f0a96 and 472bfa8) were stopped in the partition's detailed route;
-  run 76 held one marker from its 32nd pass to its 52nd, and run 77
-  repeated it pass for pass (*Release run*). Run 53 had reached 0 at its
-  33rd from a clock tree made in another bank order.
-- Clocks of the flow at head: in run 82 one partition register
-  (`skew_current[63]`), which the tree builder hung on a trunk net 32 um
-  from its BUFx12, reads 60.118 ps at TT against the sign-off's 60 ps; in
-  runs 78 and 81 five pins of the top's own tree, on the AHB's spread
-  leaves (`clkbuf_2_1_0__16068__spread1`), read up to 96.1 ps at SS
-  against the 90 ps clock-path transition. Runs 74 and 75 met both. They
-  are to be mended in the tree stages before the release run.
+  runs 66, 71 and 73; run 87: 2.76% and 1.72%), 45 um from the nearest
+  VDD bump, with M8 and M9 at the kit's maximum density, so 1.5% cannot be
+  reached with the specification's bump pattern. With the partition at
+  0.42% VDD and 0.46% VSS (run 84), the sum is over 2% at the partitions'
+  pins.
+- Mutants of the partition: 24 of 30 and 13 of 20 (run 84, as every run
+  since the lane change); the bank-0 pending case that one control survivor
+  needs was shown unreachable from the ports.
+- Top clock at head: run 87's column leaves sit at 342 to 439 ps before
+  the column head's delay (run 81: 353 to 422 ps). Eight leaves stay early
+  because their paths have no setup to give (one at 342.2 ps by -2.3 ps),
+  and the balance's later passes took the latest leaves 30 ps past their
+  target without taking the delay back. The port skew reads 47.8 ps at
+  sign-off (`u_fault.f3_carry[9]` at 528.4 ps against a mean of 480.6 ps)
+  and the skew over both levels' sinks 127.3 ps (`check-timing`). Runs 75
+  and 81 placed the same netlist with the same tree stage's rules within
+  both limits; the tree stage has to hold them on any placement.
+- The release run: runs 76 and 77 stopped in the partition's detailed
+  route, and run 83 ran to its end in 2 h 5 min and failed (partition
+  ECO, top placement), *Release run*. A release run at head reads the same
+  inputs as run 83's partition up to its bank clock stage, and as run 84's
+  after it; it waits for the top's clock.
 
 ## Own checks
 
@@ -291,13 +295,14 @@ views-transpose_partition` (abstract, SPEF and one timing model a corner
 for the top), `make views` (every hand-off view of both levels and their
 checks), `make pin-table` (the integration notes' pin tables), `make
 pictures`, and `make signoff`. A stage runs again only when the content of
-one of its inputs changes. The partition's detailed route took 47 minutes
-on eight threads with the flow at head (run 78, 17 passes), and 2 h 9 min
-with run 53's placement and grid (33 passes; run 76 held one marker from
-its 32nd pass to its 52nd and was stopped after 3 h 54 min); the top's
-took about 28 minutes on eight (run 81, 10 passes; run 75: 36 minutes). The partition's bank clock stage (`5_2_clock`, between the
-detailed route and the ECO) took 13 minutes on six threads and its ECO 42
-minutes on eight (run 74).
+one of its inputs changes. The partition's detailed route took 39 minutes
+on eight threads with the flow at head (run 83, 17 passes; run 78: 47
+minutes), and 2 h 9 min with run 53's placement and grid (33 passes; run
+76 held one marker from its 32nd pass to its 52nd and was stopped after 3 h
+54 min); its bank clock stage took 7 minutes and its ECO 44 minutes (run
+83; 18 minutes in run 84). The top took 30 minutes from global placement
+to its final database on eight threads (run 87: detailed route 17 minutes,
+5 passes; run 81: 28 minutes of detailed route).
 `make views RUN=name` records the run's name in the views' manifest.
 
 ## Layout of the repository
@@ -322,22 +327,18 @@ minutes on eight (run 74).
 No release has been made. Release 1.0 is the commit whose `make signoff`
 from a clean checkout passes at both levels, with `signoff run --release`
 at both levels, and neither has happened. The partition's sign-off run ends
-in SIGNOFF OPEN (run 74; open: mutants, ir) and the top's in SIGNOFF OPEN
-(run 75; open: ir, levels); the own checks pass. Runs 74 and 75 ran the
-stages and checks of `make signoff` one by one from their checkouts.
+in SIGNOFF OPEN (run 84; open: mutants), the top's in SIGNOFF OPEN (run 75;
+open: ir, levels), and the top at head fails on its clock (run 87).
 
-The release run was attempted as runs 76 and 77 (record *Release run*):
-`make THREADS=8 signoff` from clean checkouts of commits c9f0a96 and
-472bfa8, whose recipe runs in three phases so that the sign-off runs and
-checks overlap the build. Both stopped in the partition's detailed route:
-run 76 held one marker from its 32nd pass to its 52nd, and run 77 repeated
-it pass for pass, so it was stopped after 40 minutes. Run 53 had routed a
-different database, since the tree stage took the banks in the order of
-their addresses. With the flow at head (banks in name order, the crossbar
-screen and the new grid) the partition's detailed route took 47 minutes
-(run 78), and a release run would take about 3 h 40 min on the stage
-times of runs 78 and 81; it waits for the two clock misses of the flow at
-head (*Open items*).
+The release run was attempted as runs 76, 77 and 83 (record *Release
+run*): `make THREADS=8 signoff` from clean checkouts, whose recipe runs in
+three phases so that the sign-off runs and checks overlap the build. Runs
+76 and 77 stopped in the partition's detailed route. Run 83 (commit
+a451b05, `SIGNOFF_FLAGS=--record`) ran to its end in 2 h 5 min: the
+partition's detailed route took 39 minutes (17 passes), its sign-off run
+failed on the ECO's two faults above, and the top's global placement
+diverged, so the top's sign-off and the own checks did not run. On the stage times
+of runs 83, 84 and 87, a release run at head takes about 2 h 30 min.
 
 Every item in *Open items* and every row of `signoff/pending` holds the
 release bars. Of them, the top's IR drop (2.81% against 1.5% with the
