@@ -325,7 +325,15 @@ What it leaves open
 - The top's clock at head: run 87's column spreads over 105 ps before its
   head delay, and the skew over both levels (127.3 ps) and the port skew
   (47.8 ps) fail. The tree stage's leaf balance held eight leaves early
-  for setup and took the latest 30 ps past its target; runs 75 and 81
-  had met both limits with the same rules on other placements.
+  for setup (the earliest, clock gate ``_31239_``, at 342.2 ps by -2.3 ps
+  of setup). A trial of the tree stage on run 87's placement that prints
+  the latest leaves after the balance found the latest, 439.1 ps against
+  the target of 408.7 ps, to be registers that one pass had moved onto a
+  delay buffer of their own below ``clkbuf_leaf_93_core_clk_regs``
+  (``clkdelay_leaf8238``) and that two later delay buffers ahead of
+  ``clkbuf_leaf_93_core_clk_regs``, added for its other sinks, moved
+  again: the take-back rule judges each delay buffer against the leaf it
+  was added for, not every leaf below it. Runs 75 and 81 had met both
+  limits with the same rules on other placements.
 - Runs 84 to 87 ran stage by stage from copies of run 83's build folder,
   so their figures are not a release run's.

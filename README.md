@@ -233,9 +233,14 @@ that power-up, and every gate-level item passes at both levels (runs 53 and
   needs was shown unreachable from the ports.
 - Top clock at head: run 87's column leaves sit at 342 to 439 ps before
   the column head's delay (run 81: 353 to 422 ps). Eight leaves stay early
-  because their paths have no setup to give (one at 342.2 ps by -2.3 ps),
-  and the balance's later passes took the latest leaves 30 ps past their
-  target without taking the delay back. The port skew reads 47.8 ps at
+  because their paths have no setup to give (one at 342.2 ps by -2.3 ps).
+  The latest, 439.1 ps against the balance's target of 408.7 ps, is the
+  registers that one pass moved onto a delay buffer of their own below
+  `clkbuf_leaf_93_core_clk_regs` (`clkdelay_leaf8238`), which two more
+  delay buffers ahead of that leaf buffer then moved again; the take-back
+  rule judges each buffer against the leaf it was added for only (a trial
+  of the tree stage with a printout of the latest leaves, on run 87's
+  placement). The port skew reads 47.8 ps at
   sign-off (`u_fault.f3_carry[9]` at 528.4 ps against a mean of 480.6 ps)
   and the skew over both levels' sinks 127.3 ps (`check-timing`). Runs 75
   and 81 placed the same netlist with the same tree stage's rules within
