@@ -596,12 +596,40 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   }
   estimate_parasitics -placement
   set leaves [column_leaves]
+  # Every leaf more than 10 ps past the target gives back the nearest
+  # buffer of this pass on its way to the root, not only a buffer added
+  # for that leaf itself: in run 87 the registers that one pass had moved
+  # onto a delay buffer of their own below clkbuf_leaf_93_core_clk_regs
+  # were moved again by the two buffers that later passes put ahead of
+  # that leaf buffer for its other sinks, and read 439.1 ps against a
+  # target of 408.7 ps.
   set undone 0
+  set added_cells [dict create]
   dict for {name buffer} $added {
-    if {[dict exists $leaves $name] && [lindex [dict get $leaves $name] 0] > $leaf_target + 10.0} {
-      remove_clock_buffer $buffer
-      lappend leaf_done $name
-      incr undone
+    dict set added_cells [$buffer getName] $name
+  }
+  dict for {name leaf} $leaves {
+    if {[lindex $leaf 0] <= $leaf_target + 10.0} continue
+    set current [$block findInst $name]
+    for {set depth 0} {$depth < 16 && $current ne "NULL"} {incr depth} {
+      set current_name [$current getName]
+      if {[dict exists $added_cells $current_name]} {
+        lappend leaf_done [dict get $added_cells $current_name] $name
+        dict unset added_cells $current_name
+        remove_clock_buffer $current
+        incr undone
+        break
+      }
+      set next "NULL"
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getMTerm] getName] ni {A CLK}} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+          set next [$driver getInst]
+        }
+      }
+      set current $next
     }
   }
   if {$undone > 0} {
