@@ -314,6 +314,23 @@ ps at a partition's bank clock pin to 528.5 ps at ``u_fault.f3_carry[7]``).
 ``check-sim`` and ``check-layout`` pass, and every item of
 ``check-views`` passes (models within -1.4 to +1.5 ps of flat timing).
 
+Run 88 is run 87 from its clock tree on, with the leaf balance's
+take-back judged at every leaf: a leaf more than 10 ps past the target
+gives back the nearest buffer of that pass on its way to the root (commit
+TAKEBACK). One buffer was taken back in the second pass, and the leaves
+ended at 342.2 to 415.9 ps (run 87: 439.1 ps); the column head took five
+delay cells (run 87: four), and the detailed route reached 0 markers after
+8 passes (18 minutes). A sign-off run of ``slack``, ``clocks`` and
+``electrical`` alone (``--only``) passes all three: setup +2.1 ps, hold
++9.9 ps at SS and +4.0 ps at FF, port skew 29.6 ps (run 87: 47.8 ps).
+``check-timing`` on runs 84 and 88: flat timing passes (func SS +2.1 ps;
+FF hold +0.0 ps), the clock-path transition at func SS reads 76.7 ps at
+most, and the skew over both levels fails at 130.5 ps (402.8 ps at a
+partition's bank clock pin to 533.2 ps at ``in_tag[3]``): the column,
+about 80 ps wide and centred by its head delay on the partitions' mean,
+still reaches past the partitions' earliest sinks by more than 100 ps.
+The other sign-off checks were not run on run 88.
+
 What it leaves open
 -------------------
 
@@ -332,8 +349,10 @@ What it leaves open
   delay buffer of their own below ``clkbuf_leaf_93_core_clk_regs``
   (``clkdelay_leaf8238``) and that two later delay buffers ahead of
   ``clkbuf_leaf_93_core_clk_regs``, added for its other sinks, moved
-  again: the take-back rule judges each delay buffer against the leaf it
-  was added for, not every leaf below it. Runs 75 and 81 had met both
-  limits with the same rules on other placements.
+  again: the take-back rule judged each delay buffer against the leaf it
+  was added for, not every leaf below it. With the rule judged at every
+  leaf (run 88) the port skew passes (29.6 ps), and the skew over both
+  levels still fails (130.5 ps). Runs 75 and 81 had met both limits on
+  other placements.
 - Runs 84 to 87 ran stage by stage from copies of run 83's build folder,
   so their figures are not a release run's.

@@ -804,6 +804,15 @@ Liberty view and is an estimate. Areas are cell area without taps and macros.
      - 0
      - 0 markers after 5 passes, 17 min
      - 21,664 cells placed; sign-off FAIL on clocks (port skew 47.8 ps), 26 passed, mutants 26/30 and 17/20; check-timing: flat timing and clock-path transition (68.2 ps) pass, skew 127.3 ps fails; check-sim, check-layout, views pass
+   * - 88
+     - top on run 84's views, run 87's placement, the leaf balance's take-back judged at every leaf below a buffer (flow of commit d93e025)
+     - final, sign-off run of slack, clocks and electrical only, check-timing
+     - +2.1 after the ECO's swaps
+     - 0.0
+     - +9.9, FF +4.0
+     - 0
+     - 0 markers after 8 passes, 18 min
+     - leaves 342.2 to 415.9 ps (run 87: 439.1); port skew 29.6 ps (passes); check-timing: flat timing passes, skew 130.5 ps fails (in_tag[3] at 533.2 ps)
 
 Runs 06 and 07 are the placements of the landed RTL and flow, which
 ``make place-transpose_partition place-transpose_buffer`` repeats exactly at a
@@ -838,5 +847,5 @@ buffers*, and run 57 also in *Register-file port buffers*. Runs 60 to 64
 are in *Timing models, the partitions' input edges and the top's leaf
 balance*, runs 65 to 69 in *Models for hold, spread-leaf drivers and
 the banks' clock buffers*, runs 70 to 75 in *Clock-path transition:
-the top's fed net and the bank clocks*, runs 76, 77 and 83 to 87 in *Release run*,
+the top's fed net and the bank clocks*, runs 76, 77 and 83 to 88 in *Release run*,
 and runs 78 to 82 in *Partition route margin, runs 78 to 82*.

@@ -183,7 +183,7 @@ The bench, mutant and coverage figures are from the sign-off runs, and
 | Plain channels | at most 12 um | partition 0 um; top 5.06 um | `check-layout`, runs 74 and 75 | met |
 | Outline | about 4:1; die areas 9,848 and 52,810 um2 | partition 91.15 x 107.52 um (9,801 um2), top 453.76 x 115.83 um (52,559 um2, 3.92:1) | sign-off goals, runs 74 and 75 | met |
 | Hand-off views | views match their database, models within 5 ps of flat timing | LEF, netlist and SDC pass; each model with its model for hold within -1.1 to +1.3 ps (top) and -1.2 to +1.0 ps (partition) of flat timing at every port and corner (run 64's views: outputs' hold up to 331.0 ps optimistic); manifest of 30 views | `make views RUN=74-75` | met |
-| Sign-off at both levels | SIGNOFF PASS | partition OPEN (run 84: mutants), top OPEN (run 75: ir, levels); top at head FAIL (run 87: clocks, port skew 47.8 ps) | sign-off runs | open |
+| Sign-off at both levels | SIGNOFF PASS | partition OPEN (run 84: mutants), top OPEN (run 75: ir, levels); top at head FAIL (run 87: clocks, port skew 47.8 ps; run 88: clocks pass, the other checks not run) | sign-off runs | open |
 
 The sizes are over the plan because the partition's skew crossbar (byte
 slots that are bank words over 64 line bytes) and the top's 64-byte aligner
@@ -238,9 +238,14 @@ that power-up, and every gate-level item passes at both levels (runs 53 and
   registers that one pass moved onto a delay buffer of their own below
   `clkbuf_leaf_93_core_clk_regs` (`clkdelay_leaf8238`), which two more
   delay buffers ahead of that leaf buffer then moved again; the take-back
-  rule judges each buffer against the leaf it was added for only (a trial
+  rule judged each buffer against the leaf it was added for only (a trial
   of the tree stage with a printout of the latest leaves, on run 87's
-  placement). The port skew reads 47.8 ps at
+  placement). With the take-back judged at every leaf below a buffer, run
+  88 (run 87 from its tree on) passes the sign-off's `clocks` (port skew
+  29.6 ps; `slack`, `clocks` and `electrical` run alone) and flat timing,
+  and the skew over both levels still fails at 130.5 ps: the column is
+  about 80 ps wide (run 81: 70 ps) and the partitions' bank clock pins are
+  their earliest sinks. The port skew reads 47.8 ps at
   sign-off (`u_fault.f3_carry[9]` at 528.4 ps against a mean of 480.6 ps)
   and the skew over both levels' sinks 127.3 ps (`check-timing`). Runs 75
   and 81 placed the same netlist with the same tree stage's rules within
