@@ -317,7 +317,7 @@ ps at a partition's bank clock pin to 528.5 ps at ``u_fault.f3_carry[7]``).
 Run 88 is run 87 from its clock tree on, with the leaf balance's
 take-back judged at every leaf: a leaf more than 10 ps past the target
 gives back the nearest buffer of that pass on its way to the root (commit
-TAKEBACK). One buffer was taken back in the second pass, and the leaves
+d93e025). One buffer was taken back in the second pass, and the leaves
 ended at 342.2 to 415.9 ps (run 87: 439.1 ps); the column head took five
 delay cells (run 87: four), and the detailed route reached 0 markers after
 8 passes (18 minutes). A sign-off run of ``slack``, ``clocks`` and
