@@ -48,7 +48,11 @@ clock-path transition (worst 68.2 ps at SS; runs 78 and 81: 96.1 ps), and
 fails on the skew through the hierarchy (127.3 ps against 100 ps). Run
 87's placement gave its column's leaves 342 to 439 ps before the head
 delay, against 353 to 422 ps in run 81, and the tree stage's leaf balance
-does not bring them together (*Open items*).
+does not bring them together (*Open items*). Run 88 (run 87 from its tree
+on, with the balance's take-back judged at every leaf, commit d93e025)
+passes the sign-off's `clocks` (port skew 29.6 ps; only `slack`, `clocks`
+and `electrical` were run) and flat timing, and still fails the skew
+through the hierarchy (130.5 ps).
 
 The release run, run 83 (`make THREADS=8 signoff` from a clean checkout,
 2 h 5 min), failed (record *Release run*). The partition's ECO rerouted a
@@ -56,7 +60,7 @@ line hop net for a margin cell (the port path at -17.8 ps) and judged slew
 at SS alone (37 pins over at FF), and the top's global placement diverged
 (GPL-0305). The ECO now leaves endpoints on nets over 20 um without a
 margin cell and judges slew at SS and FF, and the top's placement lets
-the density penalty grow by 3% an iteration instead of 5%; runs 84 to 87
+the density penalty grow by 3% an iteration instead of 5%; runs 84 to 88
 ran the later stages from copies of run 83's build folder. Run 83 also
 showed both clock mends of this flow: the partition's register that the
 tree builder had hung on a trunk net (run 82: 60.118 ps at TT) now goes
