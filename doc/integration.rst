@@ -379,11 +379,12 @@ The core reset also resets the response link's flow control. The
 requester must drop every beat that is outstanding, restore its 64 credits
 and send the next beat as tag 0.
 
-A reset must meet both of its cycle counts, so that the handshakes between
-the clocks are idle on both sides when it ends. In the test modes both
-clocks run at 10 ns, and the core reset then lasts 32 cycles and the fabric
-reset 16. What each port does during a reset, and the derivation of the
-lengths, are in the *Transpose buffer interface*, section Resets, and the
+A reset must meet both of its cycle counts, so that when it ends the CTRL
+handshake between the clocks is idle on both sides and the status
+handshake's fabric side is cleared. In the test modes both clocks run at
+10 ns, and the core reset then lasts 32 cycles and the fabric reset 16.
+What each port does during a reset, and the derivation of the lengths, are
+in the *Transpose buffer interface*, section Resets, and the
 *Transpose buffer specification*, section Minimum reset lengths.
 
 Port budgets

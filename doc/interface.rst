@@ -12,7 +12,9 @@ registers of the top, ``transpose_buffer``, and of its hardened partition,
 *Transpose buffer specification*.
 
 All ports are sampled or driven at the rising edge of their clock. A
-handshake completes at an edge where valid and ready are both 1.
+handshake completes at an edge where valid and ready are both 1. Until its
+handshake a command may be withdrawn or changed, and only the values at the
+handshake edge count.
 
 Top-level ports
 ===============
@@ -296,13 +298,13 @@ test clock). Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with
      - out
      - fabric
      - 1,100
-     - IRQ.TRAP AND CTRL.IRQ_EN, registered
+     - IRQ.TRAP AND CTRL.IRQ_EN, one ``fabric_clk`` cycle later
    * - ``status_busy``
      - 1
      - out
      - fabric
      - 1,100
-     - STATUS.BUSY, registered
+     - Always equal to STATUS.BUSY
    * - ``scan_en``
      - 1
      - in
@@ -354,11 +356,15 @@ load, and only if the core domain's copy of CTRL.FF_EN is 1 when the command
 is accepted.
 
 The command queue holds four loads from acceptance until their final
-reports. A command with ``cmd_vl`` = 0 takes no beat, no slot, no write and
-no place in the queue. It gets exactly one report, with ``vl_final`` = 1 and
-every other field 0 except ``vl_id``, a few cycles after its acceptance, and
-it does not wait for older loads. ``cmd_ready`` is 0 while four loads are
-held and while a command with ``cmd_vl`` = 0 waits for its report.
+reports. A load's place is free in the cycle of its final report, so a
+command can be accepted at the edge that samples that report. A command with
+``cmd_vl`` = 0 takes no beat, no slot, no write and no place in the queue.
+It gets exactly one report, with ``vl_final`` = 1 and every other field 0
+except ``vl_id``. The report is sampled at the second ``core_clk`` edge after
+the command's handshake at the earliest, and later when final reports go
+first or in the cycles given under *Reports*. It does not wait for older
+loads to complete. ``cmd_ready`` is 0 while four loads are held and while a
+command with ``cmd_vl`` = 0 waits for its report.
 
 Beats and credits
 =================
@@ -464,6 +470,10 @@ after the edge of the faulting beat's handshake. A report with ``vl_final`` =
 have been made in all four partitions. It carries the final values, and no
 report of that load follows it.
 
+A final report, and the report of a command with ``cmd_vl`` = 0, is never
+sampled at the fifth ``core_clk`` edge after the handshake of a beat with a
+nonzero ``rsp_fault``, whether or not that beat gives a report.
+
 For example, a fault-only-first load of eight 8-bit fields at offset 5 whose
 beat 40 has a page fault reports length max(0, floor((2,560 - 5) / 8)) = 319,
 ``vl_fault`` = 1 and cause 1. If beat 3 of the same load then has an access
@@ -550,11 +560,12 @@ read as 0.
      - STATUS
      - RO
      - 0
-     - [0] BUSY: a load is in flight. [1] CORE_IN_RESET. [2] CTRL_SYNCED:
-       the core copy of FF_EN equals CTRL.FF_EN (IRQ_EN does not cross), 0
-       after a reset of either domain until the first transfer completes.
-       [3] SNAPSHOT: a status
-       snapshot has arrived since the last reset of either domain.
+     - [0] BUSY: a command is held, one with ``cmd_vl`` = 0 included, from
+       its acceptance until its final report. [1] CORE_IN_RESET.
+       [2] CTRL_SYNCED: the core copy of FF_EN equals CTRL.FF_EN (IRQ_EN
+       does not cross), 0 after a reset of either domain until the first
+       transfer completes. [3] SNAPSHOT: a status snapshot has arrived since
+       the last reset of either domain.
    * - 0x00C
      - IRQ
      - W1C
@@ -580,8 +591,9 @@ read as 0.
      - [10:0] length, [13:12] cause, [19:16] id of the last load that
        trapped
 
-``status_irq`` is IRQ.TRAP AND CTRL.IRQ_EN, and ``status_busy`` is
-STATUS.BUSY, both registered. The counters wrap at 16 bits.
+``status_irq`` follows IRQ.TRAP AND CTRL.IRQ_EN one ``fabric_clk`` cycle
+later, and ``status_busy`` always equals STATUS.BUSY. The counters wrap at
+16 bits.
 
 The counters and BUSY live in the core domain. They reach the fabric domain
 together as one snapshot over a handshake that repeats continuously, so a
@@ -596,7 +608,9 @@ new value, and never 1 before. A write that leaves FF_EN alone leaves
 CTRL_SYNCED at 1.
 
 The crossings bound the time until a change is seen on the other side. The
-bounds hold when each synchronizer takes its extra cycle.
+bounds hold when each synchronizer takes its extra cycle, and when no reset
+falls before they are met. A CTRL write whose transfer a fabric reset cuts
+may never reach the core.
 
 .. list-table::
    :header-rows: 1
@@ -640,9 +654,9 @@ more and take it at the third. A report or a credit pulse can therefore
 still be sampled at the second edge, and a register-file write at the second
 and third. They belong to work that the reset cuts off and must be ignored.
 ``vl_valid`` and ``rsp_credit`` are sampled 0 from the third edge on, and
-``vrf_wr_valid`` from the fourth. ``cmd_ready`` and ``rsp_ready`` return to 1
-four rising edges after ``core_rst_n`` rises, or five if the synchronizer
-takes an extra cycle.
+``vrf_wr_valid`` from the fourth. ``cmd_ready`` and ``rsp_ready`` are first
+sampled 1 at the fifth rising edge after ``core_rst_n`` rises, or at the
+sixth if the synchronizer takes an extra cycle.
 
 .. list-table::
    :header-rows: 1
@@ -669,12 +683,13 @@ takes an extra cycle.
      - ``vrf_wr_valid`` is 0 when sampled from the fourth edge
      - unchanged
    * - ``ahb_*``
-     - accesses complete as usual. STATUS.CORE_IN_RESET reads 1, and
-       CTRL_SYNCED and SNAPSHOT read 0. LOADS, TRAPS and LAST_TRAP read 0
-       from one fabric cycle after CORE_IN_RESET reads 1 until a snapshot
-       arrives, at most 16 fabric cycles after CORE_IN_RESET reads 0 again.
-       A final report in the last 16 fabric cycles before the reset may
-       never reach the status registers or IRQ.TRAP.
+     - accesses complete as usual. STATUS.CORE_IN_RESET reads 1. From one
+       fabric cycle after it first reads 1, CTRL_SYNCED, SNAPSHOT, LOADS,
+       TRAPS and LAST_TRAP read 0, and BUSY from two. LOADS, TRAPS and
+       LAST_TRAP read 0 until a snapshot arrives, at most 16 fabric cycles
+       after CORE_IN_RESET reads 0 again. A final report in the last 16
+       fabric cycles before the reset may never reach the status registers
+       or IRQ.TRAP.
      - ``ahb_hreadyout`` is 0. An address phase of this slave that completes
        on the bus (``ahb_hready`` = 1) while the fabric logic is still in
        reset, at the first ``fabric_clk`` edge after ``fabric_rst_n`` rises
@@ -686,17 +701,17 @@ takes an extra cycle.
        phase with OKAY once ``ahb_hreadyout`` returns. A write then has no
        effect, and a read returns 0.
    * - ``status_*``
-     - ``status_busy`` falls a few fabric cycles after ``core_rst_n``
-       falls, when the fabric side sees the reset. IRQ.TRAP is not set by the
-       counters' return to 0.
+     - ``status_busy`` equals STATUS.BUSY (row ``ahb_*``). IRQ.TRAP is not
+       set by the counters' return to 0.
      - both 0
    * - Registers
      - CTRL, IRQ and the fabric copies keep their values. The core copy of
        FF_EN is 1 until CTRL arrives again.
      - every AHB register returns to its reset value, and FF_EN = 1 then
        reaches the core copy. A final report with a trap that the core side
-       sends while the fabric logic is in reset may or may not set IRQ.TRAP
-       once the reset ends: the first snapshot after the reset can carry the
+       sends while the fabric logic is in reset, or in the 16 fabric cycles
+       before ``fabric_rst_n`` falls, may or may not set IRQ.TRAP once the
+       reset ends: the first snapshot after the reset can carry the
        trap count from before that report, and the next one then differs.
    * - ``scan_*``
      - unchanged
@@ -707,6 +722,9 @@ domain's reset. When both have ended, every register holds its reset value,
 the core copy of FF_EN is 1, the counters read 0, and the requester starts
 again from tag 0 with 64 credits. In ``test_mode`` the synchronizers pass
 their inputs through, and the tester controls both resets directly.
+``cmd_ready`` and ``rsp_ready`` are then first sampled 1 at the third
+``core_clk`` edge after ``core_rst_n`` rises, and ``ahb_hreadyout`` at the
+second ``fabric_clk`` edge after ``fabric_rst_n`` rises.
 
 Minimum reset lengths
 ---------------------
@@ -959,8 +977,8 @@ The top sends lines by these rules:
   when the other slot has no marker out, that is, no marker whose
   ``drain_done`` has not yet come back from all four partitions.
 * The slot is freed and the load's final report sent when all four
-  partitions have pulsed ``drain_done`` for it. Fault reports go first, so
-  the final report and the release wait while a fault report is sent.
+  partitions have pulsed ``drain_done`` for it. When the final report waits
+  (section Reports), the release waits with it.
 
 A marker and a line can be on the bus in the same cycle. The line then
 always belongs to the other slot, because a slot's next load starts only
@@ -1025,11 +1043,10 @@ Requests that meet
        been reported before its first register write. A fault of a younger
        load during that drain changes only the younger load.
    * - A final report and a fault report in one cycle
-     - The fault report goes first, and the final report waits for the next
-       free cycle.
+     - Never in one cycle. The final report waits as given under Reports.
    * - A final report and a report of a command with vl = 0 in one cycle
-     - The load's final report goes first and the other waits. Fault
-       reports go ahead of both.
+     - The load's final report goes first and the other waits. Both keep
+       out of the cycles given under Reports.
    * - Two partitions and one register
      - Never in one cycle. The fields of one load go to different registers,
        and a load's writes start only after every write of the previous load
@@ -1037,8 +1054,9 @@ Requests that meet
    * - An AHB write to CTRL while a load runs
      - The load keeps the FF_EN value it sampled at acceptance. Commands
        accepted 36 core cycles after the write's data phase see the new
-       value, and a command accepted earlier may see either. IRQ_EN acts on
-       ``status_irq`` in the cycle after the write's data phase.
+       value, and a command accepted earlier may see either. IRQ_EN reaches
+       ``status_irq`` at the ``fabric_clk`` edge after the one that ends the
+       write's data phase.
    * - Several CTRL writes while one CTRL transfer crosses
      - The core copy of FF_EN ends at the last value written. A value
        written and overwritten before a transfer starts may never reach the
@@ -1053,8 +1071,8 @@ Requests that meet
      - The read returns the old or the new snapshot, never a mix of the two.
    * - An AHB access during a core reset
      - It completes with zero wait states. Reads show CORE_IN_RESET = 1 and
-       the counters at 0, and a write to CTRL reaches the core copy after the
-       reset.
+       the other STATUS bits and the counters as given under Resets, and a
+       write to CTRL reaches the core copy after the reset.
    * - A load command during a fabric reset
      - It is accepted as usual. FF_EN is the core copy's value, which is the
        last CTRL delivered until the reset value 1 arrives after the fabric

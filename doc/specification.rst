@@ -326,9 +326,9 @@ Top
      - Function
    * - Command queue
      - ``u_cmd``
-     - Holds four load descriptors. A command with ``cmd_vl`` = 0 completes on
-       acceptance with one final report of length 0 and takes no beat, slot
-       or write.
+     - Holds four load descriptors. A command with ``cmd_vl`` = 0 takes no
+       beat, slot or write, and its one final report of length 0 does not
+       wait for older loads.
    * - Reorder buffer
      - ``u_rob``
      - Eight 64x64 macros (``u_ram0`` to ``u_ram7``), written at
@@ -811,7 +811,8 @@ Slots and markers
   beat, and only when the other slot has no marker out (a marker sent whose
   ``drain_done`` has not yet come back from all four partitions). The slot is
   freed and the final report is sent when all four partitions have pulsed
-  ``drain_done`` for it.
+  ``drain_done`` for it, or later when the final report is held back as the
+  *Transpose buffer interface* gives in its section Reports.
 
 Combiner flush (S1)
   Each partition flushes its combiner on the line that carries
@@ -973,10 +974,11 @@ driver, the report unit, the status counters, the core side of both
 handshakes and every partition. Loads in flight are dropped without a
 further report, and their writes stop. The fabric domain keeps running.
 It sees the core reset through its own synchronizer (``u_core_reset_sync``)
-and reads it as STATUS.CORE_IN_RESET. While it is set the snapshot fields
-read 0 and CTRL_SYNCED reads 0, and a CTRL write is kept and delivered after
-the reset. The core copy of FF_EN restarts at 1 and takes CTRL.FF_EN again
-from the first transfer after the reset.
+and reads it as STATUS.CORE_IN_RESET. What the other status fields read
+meanwhile is given in the *Transpose buffer interface*, section Resets. A
+CTRL write is kept and delivered after the reset. The core copy of FF_EN
+restarts at 1 and takes CTRL.FF_EN again from the first transfer after the
+reset.
 
 A fabric reset alone returns every AHB register to its reset value, clears
 the slave, the status outputs and the fabric side of both handshakes, and
@@ -1023,7 +1025,8 @@ reset must meet both figures.
      - Periods
    * - The fabric registers and the address-phase capture take the reset
      - 1 fabric
-   * - The CTRL and status handshakes drop to idle on both sides
+   * - The CTRL handshake drops to idle on both sides, and the status
+       handshake's fabric side is cleared
      - 3 fabric and 4 core (11.1 ns)
    * - **Minimum**
      - **8 fabric and 16 core**
@@ -1031,6 +1034,9 @@ reset must meet both figures.
 A handshake must be idle on both sides when the reset ends. Otherwise the
 side that was reset could start a new transfer while the other side still
 holds the old request or acknowledge, and the new transfer would be missed.
+The status handshake in a fabric reset is the exception, because its fabric
+side only receives. Its core side keeps its request and snapshot through a
+fabric reset, and that snapshot is the first to arrive after it.
 
 The pairs hold whatever the ratio of the two clocks. If the fabric clock is
 at least 1.5 times slower, 6 fabric cycles cover 4 fabric and 3 core
