@@ -980,6 +980,16 @@ CTRL write is kept and delivered after the reset. The core copy of FF_EN
 restarts at 1 and takes CTRL.FF_EN again from the first transfer after the
 reset.
 
+The CTRL sender stays idle while the fabric domain sees ``core_rst_n`` low,
+so that the first transfer after a core reset starts from CTRL as it stands
+then. It sees the reset input through a synchronizer of its own
+(``u_core_released_sync``) rather than through the core synchronizer, and
+the core copy takes a transfer at the edge that captures it, to keep the
+interface's bound of 10 core cycles from the end of the reset. With every
+synchronizer taking its extra cycle, the sender requests at most 4 fabric
+cycles (10 ns) after ``core_rst_n`` rises, and the core copy holds the value
+4 core cycles later, at the fifteenth core edge. The reset ends at the sixth.
+
 A fabric reset alone returns every AHB register to its reset value, clears
 the slave, the status outputs and the fabric side of both handshakes, and
 drops or delays AHB transfers as the *Transpose buffer interface* gives in

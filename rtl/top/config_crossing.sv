@@ -4,6 +4,7 @@ module config_crossing (
   input  logic fabric_rst_n,
   input  logic ff_enable,
   input  logic core_in_reset,
+  input  logic core_rst_pin_n,
   output logic config_synced,
   input  logic core_clk,
   input  logic core_rst_n,
@@ -20,6 +21,9 @@ module config_crossing (
   logic received_update;
   logic synced_valid;
   logic synced_ff_enable;
+  logic core_released;
+  logic sender_rst_n;
+  logic received_once;
 
   // fabric side
   sync_cell u_acknowledge_sync (
@@ -28,11 +32,23 @@ module config_crossing (
     .sync_out (acknowledge_sync)
   );
 
+  // The sender stays idle while the core reset input is low, so that the
+  // first transfer after a core reset carries FF_EN as it stands then. It
+  // takes the input directly rather than the core synchronizer's output,
+  // to save that synchronizer's cycles on the way back to the core.
+  sync_cell u_core_released_sync (
+    .clk      (fabric_clk),
+    .async_in (core_rst_pin_n),
+    .sync_out (core_released)
+  );
+
+  assign sender_rst_n = fabric_rst_n && core_released;
+
   handshake_sender #(
     .WIDTH (1)
   ) u_sender (
     .clk         (fabric_clk),
-    .rst_n       (fabric_rst_n),
+    .rst_n       (sender_rst_n),
     .source_data (ff_enable),
     .acknowledge (acknowledge_sync),
     .request     (request),
@@ -57,7 +73,8 @@ module config_crossing (
     end
   end
 
-  assign config_synced = synced_valid && synced_ff_enable == ff_enable;
+  // A transfer in flight lands after the last one, so its value counts too.
+  assign config_synced = synced_valid && synced_ff_enable == ff_enable && (!request || sent_ff_enable == ff_enable);
 
   // core side
   sync_cell u_request_sync (
@@ -78,12 +95,16 @@ module config_crossing (
     .update      (received_update)
   );
 
+  // The core copy is 1 from the reset until the first transfer, and then
+  // the received value, from the edge that captures it.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      core_ff_enable <= 1'b1;
+      received_once <= 1'b0;
     end else if (received_update) begin
-      core_ff_enable <= received_ff_enable;
+      received_once <= 1'b1;
     end
   end
+
+  assign core_ff_enable = received_once || received_update ? received_ff_enable : 1'b1;
 
 endmodule

@@ -456,6 +456,7 @@ module transpose_buffer
     .core_clk          (core_clk),
     .core_rst_n        (core_rst_q),
     .core_rst_async_n  (core_rst_async_n),
+    .core_rst_pin_n    (core_rst_n),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr),
     .ahb_htrans        (ahb_htrans),
