@@ -59,7 +59,8 @@ $(eval $(call backend_stage,transpose_partition,5_2_clock,flow/transpose_partiti
 $(eval $(call backend_stage,transpose_partition,5_2_eco,flow/transpose_partition/eco.tcl,\
 	$(partition_build)/5_2_clock.odb flow/transpose_partition/eco_common.tcl $(call level_sdc,transpose_partition) $(cells)))
 $(eval $(call backend_stage,transpose_buffer,5_eco,flow/transpose_buffer/eco.tcl,\
-	$(BACKEND_BUILD)/transpose_buffer/5_route.odb $(call level_sdc,transpose_buffer) $(cells) \
+	$(BACKEND_BUILD)/transpose_buffer/5_route.odb $(call level_sdc,transpose_buffer) \
+	constraints/transpose_buffer/capture.sdc $(cells) \
 	$(backend_views_transpose_buffer)))
 backend_routed_transpose_partition := $(partition_build)/5_2_eco.odb
 backend_routed_transpose_buffer := $(BACKEND_BUILD)/transpose_buffer/5_eco.odb

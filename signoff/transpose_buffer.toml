@@ -78,7 +78,7 @@ lib = { slow = "build/transpose_partition/transpose_partition_SS.lib", typical =
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset inputs, each released through its own two-flop synchronizer; the test modes hold both resets inactive"
+reason = "asynchronous reset inputs, each released through its own two-flop synchronizer in functional mode; in test_mode the synchronizers pass them through, shift holds them inactive and capture times them as tester inputs"
 
 # AHB-Lite configuration and status handshakes
 [[crossing]]

@@ -15,11 +15,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # specification, section Clock tree).
 set_max_transition -clock_path 90 [all_clocks]
 
-# Capture mode holds the scan enable low and test mode high. The tester
-# holds both resets inactive, since reset behaviour is tested in functional mode.
+# Capture mode holds the scan enable low and test mode high. The
+# synchronizers then pass the resets through, and the tester drives them
+# like any other input, so they are timed here.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports {core_rst_n fabric_rst_n}]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -66,15 +66,23 @@ set_input_delay {*}$core_outside -min 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$fabric_outside -max 4000 -add_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports {scan_en test_mode}]
 
-# resets, held inactive
+# resets, driven by the tester
+# The core reset also enters two fabric registers, the first stages of the
+# synchronizers that show the core reset to the fabric domain, so it is
+# timed against both clocks like the scan enable.
 set_input_delay {*}$core_outside -max 4000 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+set_input_delay {*}$fabric_outside -max 4000 -add_delay [get_ports core_rst_n]
+set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports core_rst_n]
 set_input_delay {*}$fabric_outside -max 4000 [get_ports fabric_rst_n]
 set_input_delay {*}$fabric_outside -min 0 [get_ports fabric_rst_n]
 
 # Every path between the clocks passes a synchronizer or is data held by a
-# handshake, so it keeps the functional bound instead of being timed.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-set_max_delay 900 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+# handshake, so it keeps the functional bound instead of being timed. The
+# bound starts at registers only: the tester's core reset is an input of
+# both clocks, and with its 4,000 ps input delay counted in the bound it
+# would read about -3,200 ps into the fabric and -7,200 ps into the core.
+set_max_delay 900 -ignore_clock_latency -from [all_registers -clock core_clk] -to [get_clocks fabric_clk]
+set_max_delay 900 -ignore_clock_latency -from [all_registers -clock fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]

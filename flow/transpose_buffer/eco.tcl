@@ -322,6 +322,47 @@ foreach pin_name $hold_pins {
 
 puts "eco: [llength $hold_pins] hold delay cells"
 
+# Hold in capture mode
+# The tester drives both resets in capture mode, with test mode passing them
+# through the synchronizers, and this stage and the repairs before it time
+# the functional mode only, where the resets are asynchronous. A child
+# session times the database as it stands against the capture SDC, and every
+# register pin under 0 ps of hold there at FF or SS gets delay cells at its
+# pin, one HB1 for each 12 ps short, at most three.
+set capture_db $build_dir/5_eco_capture.odb
+write_db $capture_db
+set commands [join [list \
+  "source flow/common/platform.tcl" \
+  "read_db $capture_db" \
+  "read_kit_corners {SS FF} {SS $partition_dir/transpose_partition_SS.lib FF $partition_dir/transpose_partition_FF.lib}" \
+  "source \$platform_dir/setRC.tcl" \
+  "set_layer_rc -layer M8 -resistance 8.4e-3" \
+  "set_layer_rc -layer M9 -resistance 8.9e-3" \
+  "foreach corner {SS FF} { read_spef -corner \$corner $spef }" \
+  "set ::clock_tree_built 1" \
+  "read_sdc constraints/transpose_buffer/capture.sdc" \
+  "foreach scene {FF SS} { foreach path_end \[find_timing_paths -path_delay min -scenes \$scene -group_path_count 200 -endpoint_path_count 1 -slack_max 0\] { set pin \[get_property \$path_end endpoint\]; if {!\[get_property \$pin is_port\]} { puts \"capture hold \[get_full_name \$pin\] \[get_property \$path_end slack\]\" } } }"] "\n"]
+exec openroad -no_init -exit -threads [sta::thread_count] << $commands > $build_dir/5_eco_capture.log 2>@1
+file delete $capture_db
+set capture_log [open $build_dir/5_eco_capture.log]
+set capture_short [dict create]
+foreach line [split [read $capture_log] "\n"] {
+  if {[regexp {^capture hold (\S+) (\S+)$} $line -> pin_name slack]} {
+    if {![dict exists $capture_short $pin_name] || $slack < [dict get $capture_short $pin_name]} {
+      dict set capture_short $pin_name $slack
+    }
+  }
+}
+close $capture_log
+dict for {pin_name slack} $capture_short {
+  set cells [expr {min(3, int(ceil(-$slack / 12.0)))}]
+  for {set cell 0} {$cell < $cells} {incr cell} {
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin_name -buffer_name eco_capture_hold
+  }
+  puts [format "eco: capture hold %s %.1f ps, %d delay cells" $pin_name $slack $cells]
+}
+puts "eco: [dict size $capture_short] capture-mode hold pins"
+
 # Slew that the swaps leave
 # No driver is sized up here: a driver sized up in run 52, in place or
 # moved by the legalizer, made the ECO route stop with DRT-1231 on a
