@@ -155,6 +155,54 @@ foreach bank $banks {
     [$bank getName] $output_slew $input_slew [$buffer getName] [expr {$old_x / double($dbu)}] [expr {$old_y / double($dbu)}] \
     [expr {$best / double($dbu)}] [expr {$px / double($dbu)}] [expr {$py / double($dbu)}] $note]
 }
+# Bank clock arrival
+# A bank buffer beside its pins with a driver of its own reaches the bank
+# well before the registers' leaves: the earliest of the 16,808 sinks in
+# flat timing was a bank clock pin in runs 87 and 88 (401.2 and 402.8 ps,
+# against 528.5 and 533.2 ps at the latest), and the skew over both levels
+# failed at 127.3 and 130.5 ps against 100 ps. On the placed tree of run 89 the banks had read 288 to
+# 324 ps and the registers 278 to 351 ps. Each bank buffer therefore gets
+# delay buffers at its input, beside it, until its pins reach the
+# registers' earliest arrival less 5 ps, on the placement estimate, where
+# the moved buffers and the registers are timed alike. Arrivals are taken
+# midway between early and late, as the flat skew check takes them.
+proc sink_arrival {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+estimate_parasitics -placement
+set register_first 1e30
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set register_first [expr {min($register_first, [sink_arrival $pin])}]
+}
+set bank_delays 0
+foreach bank $banks {
+  set buffer ""
+  foreach iterm [[[$bank findITerm rclk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  set first [expr {min([sink_arrival [get_pins [$bank getName]/rclk]], [sink_arrival [get_pins [$bank getName]/wclk]])}]
+  set arrival $first
+  set added 0
+  while {$added < 8 && $arrival < $register_first - 5.0} {
+    lassign [$buffer getLocation] bx by
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$buffer getName]/A] \
+      -location [list [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]] -buffer_name clkdelay_bank
+    incr added
+    estimate_parasitics -placement
+    set arrival [expr {min([sink_arrival [get_pins [$bank getName]/rclk]], [sink_arrival [get_pins [$bank getName]/wclk]])}]
+  }
+  incr bank_delays $added
+  if {$added > 0} {
+    incr bank_changes
+  }
+  puts [format "clock: %s clock pins at %.1f ps, %.1f ps after %d delay buffers, registers from %.1f ps (placement estimate, SS)" \
+    [$bank getName] $first $arrival $added $register_first]
+}
+puts "figures 5_2_clock: $bank_delays bank delay buffers"
+
 if {$bank_changes > 0} {
   # nets in name order, not by address
   set lost_by_name [dict create]
@@ -185,6 +233,15 @@ foreach bank [$block getInsts] {
   }
   puts [format "figures 5_2_clock: %s clock pins %.1f ps, buffer %s input %.1f ps at SS" [$bank getName] \
     $output_slew [[$buffer getMaster] getName] [pin_slew [get_pins [$buffer getName]/A]]]
+}
+set register_first 1e30
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[string match fakeregfile* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set register_first [expr {min($register_first, [sink_arrival $pin])}]
+}
+foreach bank $banks {
+  puts [format "figures 5_2_clock: %s clock pins at %.1f ps, registers from %.1f ps (extracted, SS)" [$bank getName] \
+    [expr {min([sink_arrival [get_pins [$bank getName]/rclk]], [sink_arrival [get_pins [$bank getName]/wclk]])}] $register_first]
 }
 report_corner_figures 5_2_clock $report_dir
 
