@@ -73,6 +73,7 @@ package transpose_reference;
     // set at acceptance
     int serial;
     bit ff_effective;
+    bit ff_either;
     longint accept_cycle;
     bit accepted;
     bit cut;
@@ -107,6 +108,7 @@ package transpose_reference;
       send_index = 0;
       serial = 0;
       ff_effective = 0;
+      ff_either = 0;
       accept_cycle = 0;
       accepted = 0;
       cut = 0;

@@ -231,6 +231,8 @@ module transpose_buffer_tb;
   // fault-only-first enable held by the core domain, as the bench knows it
   bit ff_enable_model;
   bit ff_settled;
+  // loads accepted this many cycles after a core reset ends may see either value
+  int ff_either_cycles;
 
   // counters seen through the status registers
   int loads_completed;
@@ -537,6 +539,21 @@ module transpose_buffer_tb;
       end
   endfunction
 
+  // A load that may see either value of FF_EN is held to the value that its
+  // first fault report shows.
+  function automatic void resolve_ff_either(load_reference load, report_value value, report_value expected);
+    load.ff_either = 0;
+    if (expected.length == 0 || value.fault == expected.fault) return;
+    load.ff_effective = !load.ff_effective;
+    expected.fault = load.ff_effective;
+    expected.trap = !load.ff_effective;
+    foreach (load.pending_reports[i])
+      if (load.pending_reports[i].length > 0) begin
+        load.pending_reports[i].fault = load.ff_effective;
+        load.pending_reports[i].trap = !load.ff_effective;
+      end
+  endfunction
+
   function automatic void monitor_reports();
     report_value value;
     report_value expected;
@@ -564,6 +581,7 @@ module transpose_buffer_tb;
         return;
       end
       expected = load.pending_reports.pop_front();
+      if (load.ff_either) resolve_ff_either(load, value, expected);
       if (load.writes_left < load.write_total)
         fail($sformatf("fault report id %0d after the load's register writes began, for %s", vl_id, load.image()));
       latency = int'(cycle - expected.beat_cycle);
@@ -628,7 +646,8 @@ module transpose_buffer_tb;
     load.accepted = 1;
     load.accept_cycle = cycle;
     load.ff_effective = load.ff && !load.strided && ff_enable_model;
-    if (load.ff && !load.strided && !ff_settled && load.final_fault_beat() >= 0)
+    load.ff_either = load.ff && !load.strided && cycle < ready_return_cycle + ff_either_cycles;
+    if (load.ff && !load.strided && !ff_settled && !load.ff_either && load.final_fault_beat() >= 0)
       fail({"bench sequence error: fault-only-first load with a fault accepted while FF_EN is changing: ", load.image()});
     load.start_writes();
     loads.push_back(load);
@@ -2034,6 +2053,48 @@ module transpose_buffer_tb;
     end
   endtask
 
+  // FF_EN settled, then a core reset alone at its minimum length with CTRL
+  // written to the other value in it. A transfer of the old value that was
+  // crossing when the reset came must not reach the core copy afterwards,
+  // because the copy restarts at 1 and takes CTRL.FF_EN from the first
+  // transfer after the reset. The probes are offered from the release on,
+  // back to back when 1 was written. When 0 was written, the reset value
+  // may still be seen for 10 cycles after cmd_ready returns, so probes 1 to
+  // 3 are taken 8, 9 and 10 cycles after probe 0, and the last of them
+  // must see the 0.
+  task automatic case_ctrl_write_in_core_reset();
+    load_reference probes[$];
+    logic [31:0] written;
+    start_case("core_reset_ctrl_write");
+    set_link(0, 0, 0, 0);
+    for (int i = 0; i < 8; i++) begin
+      written = i % 2 == 0 ? 32'h1 : 32'h0;
+      set_ctrl(written ^ 32'h1);
+      #(FABRIC_PERIOD_NS * random_below(100) / 100.0);
+      fork
+        core_reset_minimum();
+        begin
+          ahb_idle_cycles(random_range(1, 5));
+          ahb_write(ADDRESS_CTRL, written);
+          ff_enable_model = written[0];
+          if (!written[0]) ff_either_cycles = 10;
+        end
+      join
+      queue_ff_probes("core_reset_ctrl_write", probes, written[0] ? 0 : 7);
+      wait_idle();
+      ff_either_cycles = 0;
+      if (probes[0].accept_cycle != ready_return_cycle || probes[3].accept_cycle != ready_return_cycle + (written[0] ? 3 : 10))
+        fail($sformatf("probes 0 and 3 taken at cycles %0d and %0d, cmd_ready returned at cycle %0d",
+                       probes[0].accept_cycle, probes[3].accept_cycle, ready_return_cycle));
+      if (trace)
+        foreach (probes[k])
+          $display("  FF_EN %0b written in reset: probe %0d accepted %0d cycles after cmd_ready returned, FF_EN %0b",
+                   written[0], k, probes[k].accept_cycle - ready_return_cycle, probes[k].ff_effective);
+    end
+    set_ctrl(32'h1);
+    set_link(0, 15, 1, 5);
+  endtask
+
   task automatic run_core_reset();
     case_r4_stale_beats();
     case_reset_partial_words();
@@ -2041,6 +2102,7 @@ module transpose_buffer_tb;
     case_r7_reset_in_handshake();
     case_core_reset_mid_traffic();
     case_first_cycle_after_core_reset();
+    case_ctrl_write_in_core_reset();
   endtask
 
   // ---------------------------------------------------------------------
@@ -2085,6 +2147,23 @@ module transpose_buffer_tb;
     queue_load(load);
     wait_idle();
   endtask
+
+  // Eight fault-only-first loads of one 64-bit field with vl 16, sent in
+  // order. Beat 1 faults, so k = 8 and each load truncates to 8 with FF_EN
+  // at 1 and traps at 8 with FF_EN at 0. The second load is offered gap
+  // cycles after the first is taken.
+  function automatic void queue_ff_probes(string name, ref load_reference probes[$], input int gap = 0);
+    load_reference load;
+    probes.delete();
+    for (int k = 0; k < 8; k++) begin
+      load = new_load(1, 3, 16, 4 * k, 0, 0, 0, 1);
+      load.set_fault(1, random_range(1, 3));
+      load.label = name;
+      if (k == 1) load.gap_before = gap;
+      queue_load(load);
+      probes.push_back(load);
+    end
+  endfunction
 
   task automatic run_fabric_reset();
     load_reference load;
@@ -2533,6 +2612,47 @@ module transpose_buffer_tb;
       check_ff_behaviour("ahb_ctrl_writes_in_one_transfer");
     end
 
+    // FF_EN written 0 and then 1 two fabric cycles after that write, so that
+    // a transfer of the 0 may start before the 1 is written. CTRL_SYNCED may
+    // read 1 only once no such transfer is left to land, and then stays 1.
+    start_case("ahb_ctrl_synced_over_transfer");
+    set_ctrl(32'h1);
+    set_link(0, 0, 0, 0);
+    for (int i = 0; i < 8; i++) begin
+      load_reference probes[$];
+      longint written_cycle;
+      int reads;
+      bit late;
+      ahb_idle_cycles(i);
+      ff_settled = 0;
+      ahb_write(ADDRESS_CTRL, 32'h0);
+      ahb_write(ADDRESS_CTRL, 32'h1);
+      written_cycle = fabric_cycle;
+      reads = 0;
+      late = 0;
+      do begin
+        ahb_read(ADDRESS_STATUS, data, 1'b1);
+        reads++;
+        if (!data[2] && !late && fabric_cycle - written_cycle >= 17) begin
+          late = 1;
+          fail($sformatf("STATUS.CTRL_SYNCED still 0 %0d fabric cycles after the CTRL write", fabric_cycle - written_cycle));
+        end
+      end while (!data[2] && reads < 40);
+      if (trace) $display("  CTRL_SYNCED read 1 %0d fabric cycles after the CTRL write", fabric_cycle - written_cycle);
+      ff_enable_model = 1;
+      ff_settled = 1;
+      queue_ff_probes("ahb_ctrl_synced_over_transfer", probes);
+      while (!bench_idle()) begin
+        ahb_read(ADDRESS_STATUS, data, 1'b1);
+        if (!data[2]) begin
+          fail("STATUS.CTRL_SYNCED read 0 after it had read 1, with no CTRL write since");
+          break;
+        end
+      end
+      wait_idle();
+    end
+    set_link(0, 15, 1, 5);
+
     // Clears of IRQ.TRAP every third fabric cycle while a trap's snapshot
     // arrives. A clear in the arrival cycle loses to the trap, so the trap
     // always shows, on status_irq or in IRQ.TRAP.
@@ -2745,6 +2865,7 @@ module transpose_buffer_tb;
     last_progress_cycle = 0;
     ff_enable_model = 1;
     ff_settled = 1;
+    ff_either_cycles = 0;
     loads_completed = 0;
     traps_completed = 0;
     last_trap_length = 0;
