@@ -88,6 +88,10 @@ set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports {scan_en test_mo
 # reset also clears the ready outputs directly. Bound each path to one core
 # cycle instead of timing it against a clock.
 set_max_delay 900 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
+# The CTRL sender's synchronizer takes the core reset pin on a D input, and
+# the timer counts that endpoint as constrained only with a clock at the
+# pin. The bound above still applies to it.
+set_input_delay 0 -clock fabric_clk [get_ports core_rst_n]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
 # Every path between the clocks passes a synchronizer or is data held by a
