@@ -813,6 +813,24 @@ Liberty view and is an estimate. Areas are cell area without taps and macros.
      - 0
      - 0 markers after 8 passes, 18 min
      - leaves 342.2 to 415.9 ps (run 87: 439.1); port skew 29.6 ps (passes); check-timing: flat timing passes, skew 130.5 ps fails (in_tag[3] at 533.2 ps)
+   * - 89
+     - partition from a clean build folder, flow of commit bfcdc72 (bank clocks brought back to the registers' arrival), 6 threads
+     - views, sign-off run (--record)
+     - +5.2 after the ECO (-60.8 after the bank clock stage)
+     - 0.0
+     - +7.0, FF +0.0
+     - 0
+     - 0 markers, 78 min on 6 threads
+     - bank clock pins 224.7 to 238.2 ps against registers from 224.4 ps (extracted, SS; five delay buffers); SIGNOFF OPEN, 27 passed, only mutants open; power 39.9 mW
+   * - 90
+     - top on run 89's views, RTL of commit 8bf1716 (CTRL crossing), flow of 35ec78e
+     - placement only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stopped at placement: check_setup found u_core_released_sync's D unconstrained in func (the reset pin had no clock); with the input delay of commit 866744e the placement passes check_setup, setup +0.5 ps; not routed
 
 Runs 06 and 07 are the placements of the landed RTL and flow, which
 ``make place-transpose_partition place-transpose_buffer`` repeats exactly at a
@@ -848,4 +866,5 @@ are in *Timing models, the partitions' input edges and the top's leaf
 balance*, runs 65 to 69 in *Models for hold, spread-leaf drivers and
 the banks' clock buffers*, runs 70 to 75 in *Clock-path transition:
 the top's fed net and the bank clocks*, runs 76, 77 and 83 to 88 in *Release run*,
-and runs 78 to 82 in *Partition route margin, runs 78 to 82*.
+runs 78 to 82 in *Partition route margin, runs 78 to 82*, and runs 89 and
+90 in *CTRL crossing repair and bank clock arrival, runs 89 and 90*.

@@ -25,7 +25,22 @@ aligned eight-field loads keep 128 cycles. This is a stated deviation from
 the requirements, which planned only the drain rate to fall
 (specification, section *Deviation from the planned rate*).
 
-The design is **not signed off**. The partition is run 84: the routed
+The design is **not signed off**. The RTL changed after its freeze for the
+CTRL crossing (commit 8bf1716, see RTL freeze), capture mode now times the
+resets that the tester drives, and the partition's bank clock stage
+brings the banks' clock pins back to the registers' arrival (record *CTRL
+crossing repair and bank clock arrival, runs 89 and 90*). Run 89, the
+partition from a clean build folder at commit bfcdc72, ends in SIGNOFF
+OPEN with 27 checks passed and only the mutant bars open (setup +5.2 ps,
+hold +7.0 ps at SS and +0.0 ps at FF, bank clock pins 224.7 to 238.2 ps
+against registers from 224.4 ps); runs/signoff.csv holds its partition
+figures. The top on the new RTL (run 90) reached placement only, so no top
+figure below comes from the RTL at head, and the capture-mode hold step of
+the top's ECO, the top's sign-off run and the own checks on the new RTL
+have not run on a layout. The rest of this section and the table describe
+runs 74 to 88, on the RTL before 8bf1716.
+
+The partition in the table is run 84: the routed
 database of the release run (run 83, a clean checkout of commit a451b05)
 through the bank clock stage and the ECO of commit 41debda, its final
 database, views and sign-off run. That run ends in SIGNOFF OPEN with 27
@@ -123,7 +138,14 @@ gate-level reset runs from some random starts (records *Gate-level fabric
 reset run and check arming* and *Top gate-level fabric reset run and
 IRQ.TRAP*). They now arm after three low samples in a row. Only the
 assertions read them, but any change moves ABC's mapping, so both levels
-were rebuilt. The RTL is frozen again at commit 1c7d5d6.
+were rebuilt. It was frozen again at commit 1c7d5d6, and changed once
+more at commit 8bf1716 for two faults of the CTRL.FF_EN crossing found in
+verification: a transfer that the fabric side started during a core reset
+carried FF_EN from before a CTRL write made in that reset, and the core
+copy took it first once the reset ended; and CTRL_SYNCED read 1 while a
+transfer of an older value was still crossing. Both are in the top, so the
+partition is unchanged; the testbench cases that found them are in the
+core reset and AHB tests. The RTL is frozen again at commit 8bf1716.
 The outline goal of the sign-off configurations follows the three-lane
 outline (specification, section Outline); the locked limits keep the first
 freeze's areas (9,987 and 53,360 um2) as ceilings.
