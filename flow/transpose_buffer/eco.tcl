@@ -341,19 +341,35 @@ set commands [join [list \
   "foreach corner {SS FF} { read_spef -corner \$corner $spef }" \
   "set ::clock_tree_built 1" \
   "read_sdc constraints/transpose_buffer/capture.sdc" \
-  "foreach scene {FF SS} { foreach path_end \[find_timing_paths -path_delay min -scenes \$scene -group_path_count 200 -endpoint_path_count 1 -slack_max 0\] { set pin \[get_property \$path_end endpoint\]; if {!\[get_property \$pin is_port\]} { puts \"capture hold \[get_full_name \$pin\] \[get_property \$path_end slack\]\" } } }"] "\n"]
-exec openroad -no_init -exit -threads [sta::thread_count] << $commands > $build_dir/5_eco_capture.log 2>@1
-file delete $capture_db
+  "foreach scene {FF SS} { foreach path_end \[find_timing_paths -path_delay min -scenes \$scene -group_path_count 200 -endpoint_path_count 1 -slack_max 0\] { set pin \[get_property \$path_end endpoint\]; if {!\[get_property \$pin is_port\]} { puts \"capture hold \[get_full_name \$pin\] \[get_property \$path_end slack\]\" } } }" \
+  "puts {capture hold timed}"] "\n"]
+# The commands go to the child as a script file, not on its standard input:
+# read from standard input, a command that fails is skipped and the session
+# still exits with 0, so a capture SDC that did not load would read as no
+# hold miss. From a file, the first error ends the child with 1 and exec
+# stops this stage; the closing line is required as well.
+set capture_script $build_dir/5_eco_capture.tcl
+set script_file [open $capture_script w]
+puts $script_file $commands
+close $script_file
+exec openroad -no_init -exit -threads [sta::thread_count] $capture_script > $build_dir/5_eco_capture.log 2>@1
+file delete $capture_db $capture_script
 set capture_log [open $build_dir/5_eco_capture.log]
 set capture_short [dict create]
+set capture_timed 0
 foreach line [split [read $capture_log] "\n"] {
   if {[regexp {^capture hold (\S+) (\S+)$} $line -> pin_name slack]} {
     if {![dict exists $capture_short $pin_name] || $slack < [dict get $capture_short $pin_name]} {
       dict set capture_short $pin_name $slack
     }
+  } elseif {$line eq "capture hold timed"} {
+    set capture_timed 1
   }
 }
 close $capture_log
+if {!$capture_timed} {
+  error "the capture-mode timing session did not end, see $build_dir/5_eco_capture.log"
+}
 dict for {pin_name slack} $capture_short {
   set cells [expr {min(3, int(ceil(-$slack / 12.0)))}]
   for {set cell 0} {$cell < $cells} {incr cell} {
