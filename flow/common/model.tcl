@@ -109,7 +109,7 @@ proc input_check_lines {table data_inputs transitions port_clocks port_bounds cl
                 error "model: input $name has paths captured by [dict get $found $name] and $clock"
               }
               dict set found $name $clock
-            } elseif {$clock ne [lindex $own 0]} continue
+            } elseif {$clock ne [lindex $own 0] && ![dict exists $port_bounds $name]} continue
             set slack [get_property $path slack]
             if {$worst eq "none" || $slack < $worst} {
               set worst $slack
@@ -119,6 +119,14 @@ proc input_check_lines {table data_inputs transitions port_clocks port_bounds cl
         }
         set clock [lindex $own 0]
         set reference period
+        # An input with a clock of its own and a bound from the port is timed
+        # by the bound, at every end: the top's core_rst_n has a delay on
+        # fabric_clk only so that the CTRL sender's synchronizer, which takes
+        # it on a D input, counts as constrained. Written against the period,
+        # its check was 1,558 ps pessimistic at SS (run 91).
+        if {[llength $own] == 1 && [dict exists $port_bounds $name] && [lindex $slacks 0] ne "none"} {
+          set reference [dict get $port_bounds $name]
+        }
         if {[llength $own] == 0} {
           set clock [expr {[dict exists $found $name] ? [dict get $found $name] : [lindex $clocks 0]}]
           if {[lindex $slacks 0] ne "none"} {

@@ -159,6 +159,204 @@ proc eco_figures {stage} {
 set changed {}
 set locked {}
 eco_figures 5_eco_before
+
+# Late port registers
+# The sign-off holds every port register within 45.45 ps of the port
+# registers' mean clock arrival at SS. The tree stage balances the column's
+# leaves on placement estimates, and its leaf delay buffers came out later on
+# the route than there: in run 91 the nine response registers below
+# clkbuf_leaf_50_core_clk_regs, behind three delay buffers, read 553.9 ps at
+# sign-off against a mean of 496.0 ps, while the tree stage had put the
+# column's latest leaf at 444.7 ps against its target of 436.9 ps (before
+# the column head's delay). Here, on the extracted route at SS with the
+# derates off, as the tree stage balances, a port register more than 30 ps
+# after the mean makes the nearest leaf or port delay buffer above it give
+# itself back, one buffer at most, while every register below that buffer
+# keeps 10 ps of setup (with the derates) over the buffer's delay. The
+# loads' net is routed again and extracted before the swaps, whose hold
+# passes repair what the earlier clock costs the paths launched there.
+# This reading of run 91 had those registers at 560.7 ps against a mean of
+# 511.0 ps, 8 ps less than the sign-off's 57.9 ps, so the 30 ps leave that
+# much and more below the limit.
+proc port_register_clock_pins {clock skip_ports} {
+  set clocked [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set clocked [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  set pins [dict create]
+  foreach port [concat [all_inputs] [all_outputs]] {
+    if {[lsearch -exact $skip_ports [get_full_name $port]] >= 0} continue
+    if {[get_property $port direction] eq "input"} {
+      set ends [sta::get_fanout -from $port -endpoints_only -flat]
+    } else {
+      set ends [sta::get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach pin $ends {
+      if {[get_property $pin is_port]} continue
+      set cell [get_cells -of_objects $pin]
+      if {[string match SDFH* [get_property $cell ref_name]] && [dict exists $clocked [get_full_name $cell]]} {
+        dict set pins [get_full_name $cell]/CLK 1
+      }
+    }
+  }
+  return [dict keys $pins]
+}
+
+# nearest delay buffer of the tree stage above a clock pin, through buffers
+# and clock gates, or nothing
+proc nearest_delay_buffer {clock_pin} {
+  set net [[sta::sta_to_db_pin [get_pins $clock_pin]] getNet]
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set name [$driver getName]
+    if {[string match clkdelay_leaf* $name] || [string match clkdelay_port* $name]} {
+      return $driver
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# register clock pins below a net of the clock tree
+proc clock_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } else {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+# worst setup slack at the data inputs of the registers of these clock pins
+proc capture_setup_slack {clock_pins} {
+  set worst 1e30
+  foreach clock_pin $clock_pins {
+    set cell [get_cells -of_objects [get_pins $clock_pin]]
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      if {[get_full_name $pin] eq $clock_pin} continue
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack]} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+  }
+  return $worst
+}
+
+set clock_taken {}
+# One pass: a taken-out buffer's net has no parasitics until it is routed.
+foreach pass {1} {
+  set port_pins [port_register_clock_pins core_clk {core_clk fabric_clk}]
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  set arrivals [dict create]
+  foreach pin $port_pins {
+    dict set arrivals $pin [get_property [get_pins $pin] arrival_max_rise]
+  }
+  set port_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set candidates [dict create]
+  dict for {pin arrival} $arrivals {
+    if {$arrival - $port_mean <= 30.0} continue
+    set buffer [nearest_delay_buffer $pin]
+    if {$buffer eq ""} {
+      puts [format "eco: late port register %s at %.1f ps (mean %.1f ps) has no delay buffer above it" \
+        $pin $arrival $port_mean]
+      continue
+    }
+    set buffer_name [$buffer getName]
+    set delay [expr {[get_property [get_pins $buffer_name/Y] arrival_max_rise] - \
+      [get_property [get_pins $buffer_name/A] arrival_max_rise]}]
+    if {![dict exists $candidates $buffer_name] || $arrival > [lindex [dict get $candidates $buffer_name] 1]} {
+      dict set candidates $buffer_name [list $buffer $arrival $delay $pin]
+    }
+  }
+  read_sdc constraints/transpose_buffer/func.sdc
+  set taken 0
+  dict for {buffer_name entry} $candidates {
+    lassign $entry buffer arrival delay pin
+    set sinks [clock_sinks [[$buffer findITerm Y] getNet]]
+    set slack [capture_setup_slack $sinks]
+    if {$slack < $delay + 10.0} {
+      puts [format "eco: late port register %s at %.1f ps (mean %.1f ps) keeps %s (%.1f ps), setup %.1f ps at its %d registers" \
+        $pin $arrival $port_mean $buffer_name $delay $slack [llength $sinks]]
+      continue
+    }
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+    lappend clock_taken [$input_net getName]
+    incr taken
+    puts [format "eco: late port register %s at %.1f ps (mean %.1f ps): %s (%.1f ps) taken out above %d registers, setup %.1f ps" \
+      $pin $arrival $port_mean $buffer_name $delay [llength $sinks] $slack]
+  }
+}
+puts "eco: [llength $clock_taken] delay buffers taken out above late port registers"
+
+if {[llength $clock_taken] > 0} {
+  global_route -start_incremental
+  foreach name [lsort -unique $clock_taken] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_iterations 30
+  set_routing_layers -signal M2-M7 -clock M5-M7
+  file delete $report_dir/5_eco_clock_drc.rpt
+  detailed_route -droute_end_iter 20 -verbose 1 -output_drc $report_dir/5_eco_clock_drc.rpt
+  set markers 0
+  if {[file exists $report_dir/5_eco_clock_drc.rpt]} {
+    set report [open $report_dir/5_eco_clock_drc.rpt]
+    set markers [regexp -all -line {^violation type:} [read $report]]
+    close $report
+  }
+  if {$markers > 0} {
+    error "route of the clock nets left $markers markers, see $report_dir/5_eco_clock_drc.rpt"
+  }
+  set clock_db $build_dir/5_eco_clock.odb
+  write_db $clock_db
+  set spef $build_dir/5_eco_clock.spef
+  file delete $spef
+  extract_routed $clock_db $spef $build_dir/5_eco_extract_clock.log
+  file delete $clock_db
+  read_corner_parasitics $spef
+  eco_figures 5_eco_clock
+}
 set slvt_cap 24.5
 
 # Setup: SLVT twins along the failing paths at SS
