@@ -375,56 +375,63 @@ set slvt_cap 24.5
 # therefore repaired to a target 12 ps higher.
 set setup_target 2.0
 set input_setup_target 14.0
-for {set pass 1} {$pass <= 6} {incr pass} {
-  # each search's paths are read before the next search
-  set ends [find_timing_paths -path_delay max -scenes SS -group_path_count 2000 \
-    -endpoint_path_count 1 -slack_max $setup_target]
-  set path_lists [lmap path_end $ends {path_cells $path_end}]
-  set end_cells [lmap path_end $ends {get_cells -quiet -of_objects [get_property $path_end endpoint]}]
-  set input_ends [find_timing_paths -path_delay max -scenes SS -from [all_inputs -no_clocks] \
-    -group_path_count 2000 -endpoint_path_count 1 -slack_max $input_setup_target]
-  set input_count [llength $input_ends]
-  lappend path_lists {*}[lmap path_end $input_ends {path_cells $path_end}]
-  if {![llength $path_lists]} break
-  set picked [dict create]
+proc setup_swap_passes {label} {
+  global setup_target input_setup_target slvt_cap spef
+  set swapped 0
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    # each search's paths are read before the next search
+    set ends [find_timing_paths -path_delay max -scenes SS -group_path_count 2000 \
+      -endpoint_path_count 1 -slack_max $setup_target]
+    set path_lists [lmap path_end $ends {path_cells $path_end}]
+    set end_cells [lmap path_end $ends {get_cells -quiet -of_objects [get_property $path_end endpoint]}]
+    set input_ends [find_timing_paths -path_delay max -scenes SS -from [all_inputs -no_clocks] \
+      -group_path_count 2000 -endpoint_path_count 1 -slack_max $input_setup_target]
+    set input_count [llength $input_ends]
+    lappend path_lists {*}[lmap path_end $input_ends {path_cells $path_end}]
+    if {![llength $path_lists]} break
+    set picked [dict create]
 
-  # A clock gate whose enable check fails takes its LVT twin, which needs
-  # about 17 ps less setup at SS than the RVT gate. The line register's
-  # enable into the gate _31239_ missed by 32.1 ps in run 55, on a path of
-  # SLVT cells.
-  foreach cell $end_cells {
-    if {$cell eq "" || ![string match ICG* [get_property $cell ref_name]]} continue
-    set twin [vt_twin [get_property $cell ref_name] L]
-    if {$twin ne "" && [flavour [get_property $cell ref_name]] eq "R"} {
-      dict set picked [get_full_name $cell] [list $cell $twin]
-    }
-  }
-  foreach cells $path_lists {
-    foreach cell $cells {
-      set name [get_full_name $cell]
-      if {[dict exists $picked $name]} continue
-      set master [get_property $cell ref_name]
-      if {[string match ICG* $master] || [is_clock_cell $cell]} continue
-      if {[regexp {^(SDF|DFF)} $master]} {
-        set twin [expr {[flavour $master] eq "R" ? [vt_twin $master L] : ""}]
-      } else {
-        set twin [vt_twin $master SL]
+    # A clock gate whose enable check fails takes its LVT twin, which needs
+    # about 17 ps less setup at SS than the RVT gate. The line register's
+    # enable into the gate _31239_ missed by 32.1 ps in run 55, on a path of
+    # SLVT cells.
+    foreach cell $end_cells {
+      if {$cell eq "" || ![string match ICG* [get_property $cell ref_name]]} continue
+      set twin [vt_twin [get_property $cell ref_name] L]
+      if {$twin ne "" && [flavour [get_property $cell ref_name]] eq "R"} {
+        dict set picked [get_full_name $cell] [list $cell $twin]
       }
-      if {$twin eq ""} continue
-      if {[worst_output_slack $cell min] < 10.0} continue
-      dict set picked $name [list $cell $twin]
     }
+    foreach cells $path_lists {
+      foreach cell $cells {
+        set name [get_full_name $cell]
+        if {[dict exists $picked $name]} continue
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master] || [is_clock_cell $cell]} continue
+        if {[regexp {^(SDF|DFF)} $master]} {
+          set twin [expr {[flavour $master] eq "R" ? [vt_twin $master L] : ""}]
+        } else {
+          set twin [vt_twin $master SL]
+        }
+        if {$twin eq ""} continue
+        if {[worst_output_slack $cell min] < 10.0} continue
+        dict set picked $name [list $cell $twin]
+      }
+    }
+    set swaps 0
+    dict for {name entry} $picked {
+      if {[slvt_percent] >= $slvt_cap} break
+      swap_cell {*}$entry
+      incr swaps
+      incr swapped
+    }
+    read_corner_parasitics $spef
+    puts "eco: $label pass $pass, [llength $ends] endpoints under $setup_target ps, $input_count input paths under $input_setup_target ps, $swaps SLVT swaps"
+    if {$swaps == 0} break
   }
-  set swaps 0
-  dict for {name entry} $picked {
-    if {[slvt_percent] >= $slvt_cap} break
-    swap_cell {*}$entry
-    incr swaps
-  }
-  read_corner_parasitics $spef
-  puts "eco: setup pass $pass, [llength $ends] endpoints under $setup_target ps, $input_count input paths under $input_setup_target ps, $swaps SLVT swaps"
-  if {$swaps == 0} break
+  return $swapped
 }
+setup_swap_passes setup
 
 # Hold: slower twins along the failing paths at FF and SS
 # On each path the cell nearest the launching register that keeps 40 ps of
@@ -717,8 +724,13 @@ if {[llength $moved]} {
   file delete $spef
   extract_routed $eco_db $spef $build_dir/5_eco_extract_routed.log
   read_corner_parasitics $spef
-  eco_figures 5_eco
   file delete $eco_db
+  # The routes above can cost the setup that the swaps reached: in run 92
+  # the line register's path from rotation_select[2] went from +3.2 to
+  # -1.2 ps. Twins keep every wire, so the swaps run again on this
+  # extraction.
+  setup_swap_passes "routed setup"
+  eco_figures 5_eco
 } else {
   global_route -end_incremental
 }
