@@ -831,6 +831,24 @@ Liberty view and is an estimate. Areas are cell area without taps and macros.
      - 
      - 
      - stopped at placement: check_setup found u_core_released_sync's D unconstrained in func (the reset pin had no clock); with the input delay of commit 866744e the placement passes check_setup, setup +0.5 ps; not routed
+   * - 91
+     - top on run 89's views, RTL of 8bf1716, flow of 98d8d2e (capture-mode hold step), run 90's placement
+     - final, sign-off run (--record), own checks, views
+     - +3.2 after the ECO (-51.6 before; GR -2.4)
+     - 0.0
+     - +13.2, FF +2.7
+     - 0
+     - 0 markers after 5 passes, 27 min
+     - capture hold: 4 reset pins at -21.0 to -27.4 ps, 11 delay cells; SIGNOFF FAIL on clocks (port skew 57.9 ps, 9 registers behind three leaf delay buffers), 26 passed, open ir (2.756%) and levels; check-timing: flat timing passes every mode (capture hold +11.9/+0.0), skew 131.2 ps fails; views fail (core_rst_n model 1,558 ps pessimistic)
+   * - 92
+     - top, run 91's route through the ECO of 9e60d68 (delay buffer taken back above late port registers, setup swaps again after the routes) and the model fix of 0ff68d5
+     - final, sign-off run (--record), own checks, views
+     - +2.8 after the ECO (-51.6 before)
+     - 0.0
+     - +12.9, FF +3.2
+     - 0
+     - 0 markers (run 91's route, then the ECO's)
+     - 1 delay buffer taken back (the nine late port registers); SIGNOFF OPEN, 27 passed, open ir (2.756% VDD, 1.715% VSS) and levels; port skew 39.3 ps; mutants 26/30, 17/20; check-timing: flat timing passes every mode (capture hold +11.9/+0.0), transition 79.6 ps, skew 112.4 ps fails; check-sim, check-layout, views (models within -1.7..+1.8 ps) pass
 
 Runs 06 and 07 are the placements of the landed RTL and flow, which
 ``make place-transpose_partition place-transpose_buffer`` repeats exactly at a
@@ -866,5 +884,5 @@ are in *Timing models, the partitions' input edges and the top's leaf
 balance*, runs 65 to 69 in *Models for hold, spread-leaf drivers and
 the banks' clock buffers*, runs 70 to 75 in *Clock-path transition:
 the top's fed net and the bank clocks*, runs 76, 77 and 83 to 88 in *Release run*,
-runs 78 to 82 in *Partition route margin, runs 78 to 82*, and runs 89 and
-90 in *CTRL crossing repair and bank clock arrival, runs 89 and 90*.
+runs 78 to 82 in *Partition route margin, runs 78 to 82*, and runs 89 to
+92 in *CTRL crossing repair and bank clock arrival, runs 89 to 92*.

@@ -10,19 +10,19 @@ transpose_buffer,bench_load_cycles_2_fields,64
 transpose_buffer,bench_load_cycles_5_fields,160
 transpose_buffer,bench_load_cycles_6_fields,192
 transpose_buffer,bench_unaligned_load_cycles,129
-transpose_buffer,cell_area_um2,3195.02
+transpose_buffer,cell_area_um2,3093.48
 transpose_buffer,core_area_um2,51333.6
 transpose_buffer,die_area_um2,52559.3
-transpose_buffer,excepted_endpoints,344
-transpose_buffer,exceptions,22
-transpose_buffer,hold_slack_ns,0.003519
+transpose_buffer,excepted_endpoints,366
+transpose_buffer,exceptions,21
+transpose_buffer,hold_slack_ns,0.003204
 transpose_buffer,max_delays_ns,0.9
 transpose_buffer,period_ns,0.909
-transpose_buffer,power_mw,226.777
-transpose_buffer,setup_slack_ns,0.000161
-transpose_buffer,synth_cells,18471
-transpose_buffer,timed_endpoints,32811
-transpose_buffer,wire_length_um,315383
+transpose_buffer,power_mw,225.427
+transpose_buffer,setup_slack_ns,0.002828
+transpose_buffer,synth_cells,18485
+transpose_buffer,timed_endpoints,32829
+transpose_buffer,wire_length_um,263504
 transpose_partition,bench_fault_cycles,5
 transpose_partition,bench_fill_cycles_1_fields,64
 transpose_partition,bench_fill_cycles_2_fields,64

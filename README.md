@@ -14,7 +14,7 @@ It is built on ASAP7 with the approved cell list at 1.1 GHz, as a top level
 (`transpose_buffer`, eight 64x64 reorder macros) with four copies of one
 hardened partition (`transpose_partition`, four 128x64 banks each).
 
-![Top of run 75 after detailed route and fill: the column of top-level logic and reorder macros at the west end, the four partitions along the north edge](runs/top_routed_run75.png)
+![Top of run 92 after detailed route and fill: the column of top-level logic and reorder macros at the west end, the four partitions along the north edge](runs/top_routed_run92.png)
 
 Each partition has three 64-bit lanes (`LANES` = 3 in the package), chosen
 by a trial synthesis of three and four lanes (*Lane trial* record, runs 20
@@ -25,49 +25,37 @@ aligned eight-field loads keep 128 cycles. This is a stated deviation from
 the requirements, which planned only the drain rate to fall
 (specification, section *Deviation from the planned rate*).
 
-The design is **not signed off**. The RTL changed after its freeze for the
-CTRL crossing (commit 8bf1716, see RTL freeze), capture mode now times the
-resets that the tester drives, and the partition's bank clock stage
-brings the banks' clock pins back to the registers' arrival (record *CTRL
-crossing repair and bank clock arrival, runs 89 and 90*). Run 89, the
-partition from a clean build folder at commit bfcdc72, ends in SIGNOFF
-OPEN with 27 checks passed and only the mutant bars open (setup +5.2 ps,
-hold +7.0 ps at SS and +0.0 ps at FF, bank clock pins 224.7 to 238.2 ps
-against registers from 224.4 ps); runs/signoff.csv holds its partition
-figures. The top on the new RTL (run 90) reached placement only, so no top
-figure below comes from the RTL at head, and the capture-mode hold step of
-the top's ECO, the top's sign-off run and the own checks on the new RTL
-have not run on a layout. The rest of this section and the table describe
-runs 74 to 88, on the RTL before 8bf1716.
+The design is **not signed off**. The table's figures come from run 89
+(the partition, a clean build folder at commit bfcdc72) and run 92 (the
+top, on run 89's views: run 91's clock tree and detailed route, built at
+commit 98d8d2e, through the ECO, final database, sign-off run and own
+checks of commit 9e60d68), record *CTRL crossing repair and bank clock
+arrival, runs 89 to 92*. Both are built from the RTL of commit 8bf1716
+(the CTRL crossing, see RTL freeze), with capture mode timing the resets
+that the tester drives. The partition's sign-off run ends in SIGNOFF OPEN
+with 27 checks passed and only the mutant bars open; the top's ends in
+SIGNOFF OPEN with 27 checks passed, open the IR drop (2.76%
+against 1.5%) and the partition's verdict (`levels`). The own checks on
+runs 89 and 92 pass flat timing in every mode at SS and FF (capture
+included, hold +11.9 ps at SS and +0.0 ps at FF), the clock-path
+transition, the simulations, the layout checks and the hand-off views; the skew
+over both levels fails at 112.4 ps against 100 ps (*Open items*). Runs
+89 to 92 ran stage by stage in build folders of their own, not as one
+`make signoff` from a clean checkout; the flow at head is theirs (the
+partition's views stage changed at 0ff68d5 and wrote the same views
+again, byte for byte).
 
-The partition in the table is run 84: the routed
-database of the release run (run 83, a clean checkout of commit a451b05)
-through the bank clock stage and the ECO of commit 41debda, its final
-database, views and sign-off run. That run ends in SIGNOFF OPEN with 27
-checks passed, the only open check being the mutant bars (24 of 30 and 13
-of 20, in `signoff/pending`): setup +5.2 ps, hold +4.9 ps at SS and +0.02
-ps at FF, no pin over the slew limit at any corner, clocks (port skew 37.0
-ps, clock pins at most 27.4 ps at TT), routing, DRC, LVS, IR drop (0.42%
-VDD, 0.46% VSS against 0.5%), gate-level runs, rtl and equivalence pass.
-The top in the table is still run 75 (commit 271e9ab, on run 74's views):
-SIGNOFF OPEN with 27 checks passed, open the IR drop (2.81% against 1.5%)
-and the partition's verdict; the own checks pass on runs 74 and 75.
-
-The top with the flow at head, run 87 (commit c69cee9 on run 84's views),
-routed to 0 markers in 5 passes (17 minutes) and its ECO left setup +5.7
-ps, hold +12.5 and +4.0 ps and no slew pin; its sign-off run fails on
-`clocks` (port skew 47.8 ps against 45.5 ps, `u_fault.f3_carry[9]` late),
-and `check-timing` on runs 84 and 87 passes flat timing in every mode at
-SS and FF (func SS +5.2 ps, hold +9.8 ps at SS and +0.0 ps at FF) and the
-clock-path transition (worst 68.2 ps at SS; runs 78 and 81: 96.1 ps), and
-fails on the skew through the hierarchy (127.3 ps against 100 ps). Run
-87's placement gave its column's leaves 342 to 439 ps before the head
-delay, against 353 to 422 ps in run 81, and the tree stage's leaf balance
-does not bring them together (*Open items*). Run 88 (run 87 from its tree
-on, with the balance's take-back judged at every leaf, commit d93e025)
-passes the sign-off's `clocks` (port skew 29.6 ps; only `slack`, `clocks`
-and `electrical` were run) and flat timing, and still fails the skew
-through the hierarchy (130.5 ps).
+Run 91, the top's first layout on this RTL, failed the sign-off's
+`clocks` on the port skew (57.9 ps against 45.5 ps: nine response
+registers behind three leaf delay buffers at 553.9 ps) and the own check
+of the top's timing models (core_rst_n's check 1,558 ps pessimistic, since
+commit 866744e gave that input a delay on `fabric_clk` beside its 900 ps
+bound). The top's ECO now takes back the nearest delay buffer above a port
+register more than 30 ps after the port registers' mean on the extracted
+route, where setup below it allows, and runs its setup swaps again after
+its routes; the models take a bounded input's bound at every end. The
+capture-mode hold step of the top's ECO gave four reset pins 11 delay
+cells (-21.0 to -27.4 ps before) in both runs.
 
 The release run, run 83 (`make THREADS=8 signoff` from a clean checkout,
 2 h 5 min), failed (record *Release run*). The partition's ECO rerouted a
@@ -83,7 +71,8 @@ onto a leaf, and the partition's clocks pass; the top's fed nets are cut
 in up to three rounds, and the top's clock-path transition passes in run
 87.
 
-The flow at head differs from runs 74 and 75's in these stages (record
+Besides the changes named above, the flow at head differs from runs 74
+and 75's in these stages (record
 *Partition route margin, runs 78 to 82*): the partition's tree and bank
 clock stages take banks and nets in name order (runs 53 and 76 had routed
 different trees for that reason), global placement holds the corridor's
@@ -153,63 +142,62 @@ freeze's areas (9,987 and 53,360 um2) as ceilings.
 ## Targets and results
 
 Results name the run that made them (runs/runs.rst). The partition's
-rows are run 84: the release run 83's partition (a clean checkout of
-commit a451b05, RTL of 1c7d5d6) to its bank clock stage, then the ECO,
-final database, views and sign-off run of commit 41debda. The top's rows
-are run 75, the top built from commit 271e9ab on the views of run 74 (run
-53's routed partition, commit 11aa2a7, through the bank clock stage and
-ECO of commit 31ba16d), and the own checks and views rows are runs 74 and
-75, a matching pair; the top at head (run 87 on run 84) is given in the
-text above and in *Release run*. Older runs are named where they differ.
+rows are run 89: a clean build folder at commit bfcdc72 (RTL of 1c7d5d6
+for the partition, which 8bf1716 left unchanged), 6 threads, with its
+views and sign-off run. The top's rows are run 92: the RTL of 8bf1716 on
+run 89's views, run 90's placement, run 91's clock tree and detailed
+route (commit 98d8d2e), and the ECO, final database, sign-off run and own
+checks of commit 9e60d68. The own checks and views rows are runs 89 and
+92, a matching pair. Older runs are named where they differ.
 The bench, mutant and coverage figures are from the sign-off runs, and
 `.ci/run` repeats them on every landing.
 
 | Target (specification) | Goal | Result | Source | State |
 |---|---|---|---|---|
-| Partition setup, SS, extracted, every mode | no negative slack | +5.2 ps after the ECO (-60.8 ps before; run 83: -17.8 ps) | sign-off, run 84 | met |
-| Partition hold, SS and FF | no negative slack | +4.9 ps at SS, +0.02 ps at FF | sign-off, run 84 | met |
-| Partition slew | Liberty's 320 ps | 0 pins over at SS, TT and FF (run 83: 1 at SS, 37 at FF) | sign-off, run 84 | met |
-| Partition routing, DRC, LVS | no marker, no short | 0 markers (run 83's 17 passes in 39 minutes, then the bank clock stage's and the ECO's routes), DRC and LVS pass | sign-off, run 84 | met |
-| Partition IR drop | 0.5% per rail | 0.42% VDD at a leaf clock buffer, 0.46% VSS at the register tree's root buffer (run 74: 0.54% VDD, 0.55% VSS) | sign-off, run 84 | met |
-| Partition RTL against the final netlist | every register proved | pass, 4 of 11,704 points on random cycles (the combiner's stored field bit) | sign-off, run 84 | met |
-| Partition clock | insertion within 595 ps, port skew 45.5 ps, clock-pin slew 60 ps at TT | 319 ps mean at SS, skew 74.4 ps; port skew 37.0 ps; clock pins at most 27.4 ps at TT (run 82: one register at 60.118 ps) | sign-off, run 84 | met |
-| Partition gate-level simulation | every run passes | 24 of 24 items | sign-off, run 84 | met |
-| Partition power, workload | reported | 39.9 mW at SS, 24.5 mW in the banks | sign-off, run 84 | figure |
-| Top setup, SS, extracted, every mode | no negative slack | +0.2 ps after the ECO's swaps (-84.7 ps before) | sign-off, run 75 | met |
-| Top hold, SS and FF | no negative slack | +10.4 ps at SS, +3.5 ps at FF | sign-off, run 75 | met |
-| Top slew | Liberty's 320 ps, 90 ps at the partitions' inputs | 0 pins over (worst 318.1 ps at SS; run 71: 319.1 ps) | sign-off, run 75 | met |
-| Top routing, DRC, LVS | no marker, no short | 0 markers after 10 passes, DRC and LVS pass | sign-off, run 75 | met |
-| Top IR drop | 1.5% per rail | 2.81% VDD, 1.74% VSS (run 54: 3.10%, 1.77%) | sign-off, run 75 | open |
-| Top port buffers | a buffer at every port | every port, the 1,196 `vrf_wr_*` ports by a BUFx4 in three rows above each partition | sign-off, run 75 | met |
-| Top clock | insertion 595 ps, port skew 45.5 ps, clock-pin slew 60 ps at TT | port skew 36.9 ps at SS (latest `u_rob.in_data[14]`, 8.5 ps inside the limit; run 73: 40.2 ps, run 71: 45.2 ps); clock pins at most 33.3 ps at TT; run 64: 47.3 ps and 62.1 ps | sign-off, run 75 | met |
-| Top clock-domain crossings | every synchroniser as specified | pass; no scan chain ends on a synchroniser's first stage | sign-off, run 75 | met |
-| Top gate-level simulation | every run passes | 24 of 24 items | sign-off, run 75 | met |
-| Top power, workload | reported | 226.8 mW at SS | sign-off, run 75 | figure |
-| Top RTL and equivalence | every register proved | pass | sign-off, run 75 | met |
-| Flat timing across the hierarchy | setup and hold at SS and FF, every mode | pass: func SS setup +0.2 ps, hold +10.4 ps at SS and +3.5 ps at FF; shift and capture pass (run 75's first ECO: -4.0 ps on `scan_in[2]`; run 73: +0.3 ps) | `check-timing`, runs 74 and 75 | met |
-| Clock through the hierarchy | insertion 595 ps, skew 100 ps over every sink | 418.9 to 478.2 ps over 16,808 sinks, skew 59.4 ps (run 73: 70.4 ps) | `check-timing`, runs 74 and 75 | met |
-| Clock-path transition | 90 ps (specification, section Clock tree) at every tree pin, every mode and corner | 0 pins over: worst 75.5 ps at SS, 70.4 ps at TT, 69.7 ps at FF (runs 53 and 73: 20 bank clock pins over at SS, 97.7 ps) | `check-timing`, runs 74 and 75 | met |
+| Partition setup, SS, extracted, every mode | no negative slack | +5.2 ps after the ECO (-60.8 ps before; run 83: -17.8 ps) | sign-off, run 89 | met |
+| Partition hold, SS and FF | no negative slack | +7.0 ps at SS, +0.0 ps at FF (0.022 ps) | sign-off, run 89 | met |
+| Partition slew | Liberty's 320 ps | 0 pins over at SS, TT and FF (worst 318.0 ps at SS; run 83: 1 at SS, 37 at FF) | sign-off, run 89 | met |
+| Partition routing, DRC, LVS | no marker, no short | 0 markers (detailed route 78 minutes on 6 threads, then the bank clock stage's and the ECO's routes), DRC and LVS pass | sign-off, run 89 | met |
+| Partition IR drop | 0.5% per rail | 0.42% VDD at a leaf clock buffer, 0.45% VSS at the register tree's root buffer (run 74: 0.54% VDD, 0.55% VSS) | sign-off, run 89 | met |
+| Partition RTL against the final netlist | every register proved | pass, 4 of 3,434 registers on random cycles (the combiner's stored field bit) | sign-off, run 89 | met |
+| Partition clock | insertion within 595 ps, port skew 45.5 ps, clock-pin slew 60 ps at TT | 318 ps mean at SS, skew 75.4 ps; port skew 37.8 ps; clock pins at most 27.4 ps at TT; bank clock pins 224.7 to 238.2 ps against registers from 224.4 ps | sign-off, run 89 | met |
+| Partition gate-level simulation | every run passes | 24 of 24 items | sign-off, run 89 | met |
+| Partition power, workload | reported | 39.9 mW at SS | sign-off, run 89 | figure |
+| Top setup, SS, extracted, every mode | no negative slack | +2.8 ps after the ECO (-51.6 ps before) | sign-off, run 92 | met |
+| Top hold, SS and FF | no negative slack | +12.9 ps at SS, +3.2 ps at FF | sign-off, run 92 | met |
+| Top slew | Liberty's 320 ps, 90 ps at the partitions' inputs | 0 pins over (worst 317.7 ps at SS) | sign-off, run 92 | met |
+| Top routing, DRC, LVS | no marker, no short | 0 markers after 5 passes (run 91), then the ECO's routes; DRC and LVS pass | sign-off, run 92 | met |
+| Top IR drop | 1.5% per rail | 2.76% VDD, 1.71% VSS (run 75: 2.81%, 1.74%; run 54: 3.10%, 1.77%) | sign-off, run 92 | open |
+| Top port buffers | a buffer at every port | every port, the 1,196 `vrf_wr_*` ports by a BUFx4 in three rows above each partition | sign-off, run 92 | met |
+| Top clock | insertion 595 ps, port skew 45.5 ps, clock-pin slew 60 ps at TT | port skew 39.3 ps at SS (latest `u_rob.in_data[205]`; run 91: 57.9 ps before the ECO's take-back); clock pins at most 39.3 ps at TT | sign-off, run 92 | met |
+| Top clock-domain crossings | every synchroniser as specified | pass; no scan chain ends on a synchroniser's first stage | sign-off, run 92 | met |
+| Top gate-level simulation | every run passes | 24 of 24 items | sign-off, run 92 | met |
+| Top power, workload | reported | 225.4 mW at SS | sign-off, run 92 | figure |
+| Top RTL and equivalence | every register proved | pass | sign-off, run 92 | met |
+| Flat timing across the hierarchy | setup and hold at SS and FF, every mode | pass: func SS setup +2.8 ps, hold +11.9 ps at SS and +0.0 ps at FF; shift and capture pass, capture with the resets timed (hold +11.9 ps at SS, +0.0 ps at FF) | `check-timing`, runs 89 and 92 | met |
+| Clock through the hierarchy | insertion 595 ps, skew 100 ps over every sink | 423.2 to 535.7 ps over 16,808 sinks, skew 112.4 ps (run 91: 131.2 ps; run 75: 59.4 ps) | `check-timing`, runs 89 and 92 | open |
+| Clock-path transition | 90 ps (specification, section Clock tree) at every tree pin, every mode and corner | 0 pins over: worst 79.6 ps at SS | `check-timing`, runs 89 and 92 | met |
 | Scan chains | 4 a partition, 4 core and 1 fabric at the top | 4 x 846; 4 x 805 and 94 | runs 12, 15 | met |
-| Scan shift simulation, final netlists | every chain shifts its length | pass, 4 chains in a partition, 21 at the top | `check-sim`, runs 74 and 75 | met |
-| Four-state reset simulation | no unknown control output | pass at both levels | `check-sim`, runs 74 and 75 | met |
-| Load rate, aligned eight-field loads | at most 128 cycles a load | 128 | sign-off bench, run 84 | met |
-| Fault to vector-length report | at most 5 cycles | 5 | sign-off bench, run 84 | met |
-| Unaligned eight-field loads | one beat a cycle | 129 cycles a load | sign-off bench, run 84 | met |
-| Line pacing, three lanes | specification's pacing table | fill 64, 64, 160 and 192 cycles for 1, 2, 5 and 6 (64-bit) fields | sign-off bench, run 84 | met |
-| Coverage, lines and branches | 90% | partition 98.6 / 96.8%, top 99.4 / 98.9% | sign-off, runs 84 and 75 | met |
-| Mutants, top | 85% of all, 70% of control | 26 of 30, 17 of 20 | sign-off, run 75 | met |
-| Mutants, partition | 85% of all, 70% of control | 24 of 30, 13 of 20 | sign-off, run 84 | open |
-| Partition size | about 22,000 instances (plan) | 28,289 at synthesis, 33,308 final | run 84 | over plan, corrected in the specification |
-| Top's own size | about 14,000 instances (plan) | 18,471 at synthesis, 21,741 placed with the 1,196 port buffers | run 66 | over plan |
+| Scan shift simulation, final netlists | every chain shifts its length | pass, 4 chains in a partition, 21 at the top | `check-sim`, runs 89 and 92 | met |
+| Four-state reset simulation | no unknown control output | pass at both levels | `check-sim`, runs 89 and 92 | met |
+| Load rate, aligned eight-field loads | at most 128 cycles a load | 128 | sign-off bench, run 92 | met |
+| Fault to vector-length report | at most 5 cycles | 5 | sign-off bench, run 92 | met |
+| Unaligned eight-field loads | one beat a cycle | 129 cycles a load | sign-off bench, run 92 | met |
+| Line pacing, three lanes | specification's pacing table | fill 64, 64, 160 and 192 cycles for 1, 2, 5 and 6 (64-bit) fields | sign-off bench, run 92 | met |
+| Coverage, lines and branches | 90% | partition 98.6 / 96.8%, top 99.4 / 98.9% | sign-off, runs 89 and 92 | met |
+| Mutants, top | 85% of all, 70% of control | 26 of 30, 17 of 20 | sign-off, run 92 | met |
+| Mutants, partition | 85% of all, 70% of control | 24 of 30, 13 of 20 | sign-off, run 89 | open |
+| Partition size | about 22,000 instances (plan) | 28,289 at synthesis, 33,322 final | run 89 | over plan, corrected in the specification |
+| Top's own size | about 14,000 instances (plan) | 18,485 at synthesis (run 91; 18,471 before the CTRL crossing repair), 21,741 placed with the 1,196 port buffers (run 66) | runs 66 and 91 | over plan |
 | Block, placed | about 102,000 (plan) | 144,869 (4 x 30,782 + 21,741, of them 1,196 port buffers) | runs 53 and 66 | over plan, corrected to about 141,000 |
 | SRAM macros | 24 | 24 (8 at the top, 4 in each partition) | netlists | met |
 | Unapproved cells, every stage | none | none in any stage of either level | `check_cells.py`, sign-off | met |
-| SLVT share | at most 25% at each level | partition 11.7%, top 14.1% after the ECO stages | runs 84 and 75 | met |
-| Starting utilization | partition 46%, top 52% | 46.0%, 52.0% | `check-layout`, runs 74 and 75 | met |
-| Plain channels | at most 12 um | partition 0 um; top 5.06 um | `check-layout`, runs 74 and 75 | met |
-| Outline | about 4:1; die areas 9,848 and 52,810 um2 | partition 91.15 x 107.52 um (9,801 um2), top 453.76 x 115.83 um (52,559 um2, 3.92:1) | sign-off goals, runs 74 and 75 | met |
-| Hand-off views | views match their database, models within 5 ps of flat timing | LEF, netlist and SDC pass; each model with its model for hold within -1.1 to +1.3 ps (top) and -1.2 to +1.0 ps (partition) of flat timing at every port and corner (run 64's views: outputs' hold up to 331.0 ps optimistic); manifest of 30 views | `make views RUN=74-75` | met |
-| Sign-off at both levels | SIGNOFF PASS | partition OPEN (run 84: mutants), top OPEN (run 75: ir, levels); top at head FAIL (run 87: clocks, port skew 47.8 ps; run 88: clocks pass, the other checks not run) | sign-off runs | open |
+| SLVT share | at most 25% at each level | partition 11.8%, top 9.5% after the ECO stages | runs 89 and 92 | met |
+| Starting utilization | partition 46%, top 52% | 46.0%, 52.0% | `check-layout`, runs 89 and 92 | met |
+| Plain channels | at most 12 um | partition 0 um; top 5.06 um | `check-layout`, runs 89 and 92 | met |
+| Outline | about 4:1; die areas 9,848 and 52,810 um2 | partition 91.15 x 107.52 um (9,801 um2), top 453.76 x 115.83 um (52,559 um2, 3.92:1) | sign-off goals, runs 89 and 92 | met |
+| Hand-off views | views match their database, models within 5 ps of flat timing | LEF, netlist and SDC pass; each model with its model for hold within -1.7 to +1.8 ps (top) and -1.1 to +0.9 ps (partition) of flat timing at every port and corner (run 91: core_rst_n 1,558 ps pessimistic); manifest of 30 views | `make views RUN=89-92` | met |
+| Sign-off at both levels | SIGNOFF PASS | partition OPEN (run 89: mutants), top OPEN (run 92: ir, levels) | sign-off runs | open |
 
 The sizes are over the plan because the partition's skew crossbar (byte
 slots that are bank words over 64 line bytes) and the top's 64-byte aligner
@@ -248,39 +236,36 @@ that power-up, and every gate-level item passes at both levels (runs 53 and
 
 ## Open items
 
-- Top IR drop: 2.81% VDD at reorder slice 4 and 1.74% VSS (run 75, as
-  runs 66, 71 and 73; run 87: 2.76% and 1.72%), 45 um from the nearest
-  VDD bump, with M8 and M9 at the kit's maximum density, so 1.5% cannot be
-  reached with the specification's bump pattern. With the partition at
-  0.42% VDD and 0.46% VSS (run 84), the sum is over 2% at the partitions'
-  pins.
-- Mutants of the partition: 24 of 30 and 13 of 20 (run 84, as every run
+- Top IR drop: 2.76% VDD at reorder slice 4 and 1.71% VSS (run 92; run
+  75: 2.81% and 1.74%), 45 um from the nearest VDD bump, with M8 and M9 at
+  the kit's maximum density, so 1.5% cannot be reached with the
+  specification's bump pattern. With the partition at 0.42% VDD and 0.45%
+  VSS (run 89), the sum is over 2% at the partitions' pins.
+- Mutants of the partition: 24 of 30 and 13 of 20 (run 89, as every run
   since the lane change); the bank-0 pending case that one control survivor
-  needs was shown unreachable from the ports.
-- Top clock at head: run 87's column leaves sit at 342 to 439 ps before
-  the column head's delay (run 81: 353 to 422 ps). Eight leaves stay early
-  because their paths have no setup to give (one at 342.2 ps by -2.3 ps).
-  The latest, 439.1 ps against the balance's target of 408.7 ps, is the
-  registers that one pass moved onto a delay buffer of their own below
-  `clkbuf_leaf_93_core_clk_regs` (`clkdelay_leaf8238`), which two more
-  delay buffers ahead of that leaf buffer then moved again; the take-back
-  rule judged each buffer against the leaf it was added for only (a trial
-  of the tree stage with a printout of the latest leaves, on run 87's
-  placement). With the take-back judged at every leaf below a buffer, run
-  88 (run 87 from its tree on) passes the sign-off's `clocks` (port skew
-  29.6 ps; `slack`, `clocks` and `electrical` run alone) and flat timing,
-  and the skew over both levels still fails at 130.5 ps: the column is
-  about 80 ps wide (run 81: 70 ps) and the partitions' bank clock pins are
-  their earliest sinks. The port skew reads 47.8 ps at
-  sign-off (`u_fault.f3_carry[9]` at 528.4 ps against a mean of 480.6 ps)
-  and the skew over both levels' sinks 127.3 ps (`check-timing`). Runs 75
-  and 81 placed the same netlist with the same tree stage's rules within
-  both limits; the tree stage has to hold them on any placement.
+  needs was shown unreachable from the ports. The top's `levels` stays
+  open with them.
+- Skew over both levels: 112.4 ps against 100 ps (run 92, `check-timing`;
+  run 91: 131.2 ps). With run 89's bank clocks the partitions' sinks lie
+  at 426.4 to 503.6 ps, inside the column's range, so the spread is the
+  column's own: 423.2 ps at `u_align.last_beat` (a leaf held early by
+  setup in the tree stage) to 535.7 ps at `u_rob.in_data[205]`. On run
+  91's extracted route the leaves that the tree stage's balance delayed
+  came out later than the leaves it left alone (those at most 502.7 ps;
+  leaves with one delay buffer 510 to 520 ps, with two or three 511 to
+  561 ps, SS, derates off), while its placement estimate had put them
+  within 10 ps of its target: the estimate gives a leaf delay buffer less
+  delay than the route. The ECO's take-back acts only on port registers
+  (the sign-off's port skew), and the next registers over the limit
+  (`clkbuf_leaf_44_core_clk_regs`, 540.7 ps on that reading) have 14.9 ps
+  of setup at their inputs, less than their buffer's delay. The tree
+  stage's leaf balance has to be judged on routed delays (its trial
+  route read the column's last sink at 517.6 ps, the route 553.9 ps) or
+  its buffers' estimate corrected.
 - The release run: runs 76 and 77 stopped in the partition's detailed
   route, and run 83 ran to its end in 2 h 5 min and failed (partition
-  ECO, top placement), *Release run*. A release run at head reads the same
-  inputs as run 83's partition up to its bank clock stage, and as run 84's
-  after it; it waits for the top's clock.
+  ECO, top placement), *Release run*. No release run has been made at
+  head; runs 89 to 92 ran stage by stage.
 
 ## Own checks
 
@@ -331,14 +316,16 @@ views-transpose_partition` (abstract, SPEF and one timing model a corner
 for the top), `make views` (every hand-off view of both levels and their
 checks), `make pin-table` (the integration notes' pin tables), `make
 pictures`, and `make signoff`. A stage runs again only when the content of
-one of its inputs changes. The partition's detailed route took 39 minutes
-on eight threads with the flow at head (run 83, 17 passes; run 78: 47
-minutes), and 2 h 9 min with run 53's placement and grid (33 passes; run
+one of its inputs changes. The partition's detailed route took 78 minutes
+on six threads with the flow at head (run 89), 39 minutes on eight in run
+83 (17 passes; run 78: 47 minutes), and 2 h 9 min with run 53's placement and grid (33 passes; run
 76 held one marker from its 32nd pass to its 52nd and was stopped after 3 h
 54 min); its bank clock stage took 7 minutes and its ECO 44 minutes (run
-83; 18 minutes in run 84). The top took 30 minutes from global placement
-to its final database on eight threads (run 87: detailed route 17 minutes,
-5 passes; run 81: 28 minutes of detailed route).
+83; 18 minutes in run 84; run 89 on six threads: 13 and 37 minutes). The
+top took 75 minutes from its clock tree to its final database on eight
+threads in runs 91 and 92 (detailed route 27 minutes, 5 passes; ECO 36
+minutes with its clock and capture-mode steps; run 87: 30 minutes from
+global placement, detailed route 17 minutes).
 `make views RUN=name` records the run's name in the views' manifest.
 
 ## Layout of the repository
@@ -363,8 +350,9 @@ to its final database on eight threads (run 87: detailed route 17 minutes,
 No release has been made. Release 1.0 is the commit whose `make signoff`
 from a clean checkout passes at both levels, with `signoff run --release`
 at both levels, and neither has happened. The partition's sign-off run ends
-in SIGNOFF OPEN (run 84; open: mutants), the top's in SIGNOFF OPEN (run 75;
-open: ir, levels), and the top at head fails on its clock (run 87).
+in SIGNOFF OPEN (run 89; open: mutants), the top's in SIGNOFF OPEN (run 92;
+open: ir, levels), and the own check of the skew over both levels fails
+(run 92: 112.4 ps against 100 ps).
 
 The release run was attempted as runs 76, 77 and 83 (record *Release
 run*): `make THREADS=8 signoff` from clean checkouts, whose recipe runs in
@@ -374,10 +362,15 @@ a451b05, `SIGNOFF_FLAGS=--record`) ran to its end in 2 h 5 min: the
 partition's detailed route took 39 minutes (17 passes), its sign-off run
 failed on the ECO's two faults above, and the top's global placement
 diverged, so the top's sign-off and the own checks did not run. On the stage times
-of runs 83, 84 and 87, a release run at head takes about 2 h 30 min.
+of runs 89 (six threads), 91 and 92 (eight), a release run at head takes
+about 5 hours: the partition to its views about 2 h 40 min (its detailed
+route 78 minutes and its ECO 37 minutes of it), the top from placement to
+its final database about 1 h 20 min beside the partition's sign-off run
+(its ECO 36 minutes), and the top's sign-off run 46 minutes (DRC 42
+minutes of it).
 
 Every item in *Open items* and every row of `signoff/pending` holds the
-release bars. Of them, the top's IR drop (2.81% against 1.5% with the
+release bars. Of them, the top's IR drop (2.76% against 1.5% with the
 specification's bump pattern) needs a decision outside the block: a bump
 nearer the column, or a different split of the 2% between the levels. The
 partition's mutant bars have been missed by three attempts (new tests in
