@@ -172,6 +172,8 @@ proc trim_tree_delay_buffers {clock} {
   foreach name $names {
     set cell [$block findInst $name]
     set master [[$cell getMaster] getName]
+    lassign [$cell getLocation] x y
+    set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
     set input_net [[$cell findITerm A] getNet]
     set output_net [[$cell findITerm Y] getNet]
     set loads {}
@@ -187,7 +189,9 @@ proc trim_tree_delay_buffers {clock} {
     estimate_parasitics -placement
     lassign [register_arrival_spread $clock] new_first new_last new_deviation
     if {$new_deviation > $deviation || $new_last - $new_first > $last - $first} {
-      insert_buffer -buffer_cell $master -load_pins $loads -buffer_name $name
+      # put back where the tree builder had placed it (without -location,
+      # insert_buffer chooses the place itself)
+      insert_buffer -buffer_cell $master -load_pins $loads -location $location -buffer_name $name
       estimate_parasitics -placement
       puts [format "cts: %s kept (without it %.1f to %.1f ps, deviation %.1f ps)" $name $new_first $new_last $new_deviation]
       continue

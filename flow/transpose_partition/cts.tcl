@@ -91,6 +91,29 @@ foreach bank [lmap bank_name [lsort [dict keys $banks_by_name]] {dict get $banks
   }
   puts [format "cts: %s clocked by clkbuf_%s beside %s" [$bank getName] $name [$best getName]]
 }
+
+# Clock port buffer
+# The SDC drives core_clk from a BUFx4 with 4 fF on the port, and the tree
+# builder places its root buffer among the sinks, tens of um from the pin
+# on the south edge. On that wire the root buffer's input is over the 90 ps
+# clock path limit at SS (Transpose buffer specification, section Clock
+# tree), so a BUFx12 at the pin drives it.
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set port_loads [lmap iterm [$clock_net getITerms] {
+  expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}}]
+if {[llength $port_loads] == 0} {
+  error "cts: core_clk drives no pin after the tree"
+}
+set dbu [$block getDbUnitsPerMicron]
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $port_loads \
+  -location [list [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}] [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]] \
+  -buffer_name clkbuf_port -net_name clknet_port
+foreach net [$block getNets] {
+  if {[string match clknet_port* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+puts "cts: clock port buffer for [join $port_loads {, }]"
 detailed_placement
 
 # Timing with the built tree

@@ -48,6 +48,7 @@ proc slew_violators {corners report} {
 }
 set slow_pins [slew_violators {SS FF} $report_dir/5_2_eco_before_slew.rpt]
 puts "figures 5_2_eco_before: [llength $slow_pins] pins over the slew limit at SS or FF"
+clock_slew_violators 0 5_2_eco_before
 
 # every cell as routed, to tell later which ones changed footprint
 set widths [dict create]
@@ -241,7 +242,9 @@ puts "eco: $late_swaps threshold swaps for slew after the route"
 # loads a buffer, and its nets are routed again: in run 67 a crossbar
 # select flop already sized to SDFHx3 drove 385.2 ps and an SLVT OR4x1
 # 337.6 ps after the route. These are single nets outside the corridor,
-# whose line nets get their repeaters at placement instead.
+# whose line nets get their repeaters at placement instead. Clock pins
+# within 5 ps of the SDC's clock path limit give their driver the next
+# drive too.
 proc larger_master {ref approved} {
   if {![regexp {^(\w+?)x(p?)(\d+)(f?)_(ASAP7_75t_\w+)$} $ref -> base point digits suffix flavour]} {
     return ""
@@ -267,10 +270,14 @@ foreach inst [$block getInsts] {
 set resized 0
 set split_drivers {}
 global_route -start_incremental
-foreach name [slew_violators {SS FF} $report_dir/5_2_eco_swapped_slew.rpt] {
+foreach name [concat [slew_violators {SS FF} $report_dir/5_2_eco_swapped_slew.rpt] [clock_slew_violators 5 5_2_eco_swapped]] {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} continue
-  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $drivers] == 0} {
+    puts "eco: no driver cell for $name"
+  }
+  foreach driver $drivers {
     set cell [get_cells -of_objects $driver]
     set ref [get_property $cell ref_name]
     set larger [larger_master $ref $approved]
@@ -339,5 +346,6 @@ foreach inst [$block getInsts] {
 }
 puts [format "figures 5_2_eco: SLVT %.1f%% of %d logic cells" [expr {100.0 * $slvt_cells / $logic_cells}] $logic_cells]
 puts "figures 5_2_eco: [llength [slew_violators {SS FF} $report_dir/5_2_eco_slew.rpt]] pins over the slew limit at SS or FF"
+clock_slew_violators 0 5_2_eco
 
 write_db $::env(BUILD_DIR)/5_2_eco.odb

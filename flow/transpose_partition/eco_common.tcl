@@ -117,3 +117,58 @@ proc destroy_wires {nets} {
     }
   }
 }
+
+# Clock path slew
+# The SDC's set_max_transition -clock_path is not applied by the timer's
+# report_check_types (a one-buffer case with a 5 ps clock path limit read
+# no violator), so clock pins are measured here: every pin that the timer
+# counts as clock network, at the worst of the loaded corners, against the
+# func SDC's clock path limit less `margin` ps. Returns the pins over it,
+# and prints the worst pin as a figure of stage `label`.
+proc clock_path_limit {} {
+  set limit ""
+  set sdc_file [open constraints/transpose_partition/func.sdc]
+  foreach line [split [read $sdc_file] "\n"] {
+    if {[regexp {^\s*set_max_transition\s+-clock_path\s+([\d.]+)} $line -> value]} {
+      set limit $value
+    }
+  }
+  close $sdc_file
+  if {$limit eq ""} {
+    error "eco: no set_max_transition -clock_path in the func SDC"
+  }
+  return $limit
+}
+proc clock_slew_violators {margin label} {
+  set limit [expr {[clock_path_limit] - $margin}]
+  set over {}
+  set worst 0.0
+  set worst_pin ""
+  set count 0
+  set instances [sta::leaf_instance_iterator]
+  while {[$instances has_next]} {
+    set pins [[$instances next] pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {![sta::is_clock $pin]} continue
+      incr count
+      set name [get_full_name $pin]
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin $name
+      }
+      if {$slew > $limit} {
+        lappend over $name
+      }
+    }
+    $pins finish
+  }
+  $instances finish
+  if {$count == 0} {
+    error "eco: no clock network pin found"
+  }
+  puts [format "figures %s: worst clock path slew %.1f ps at %s of %d clock pins, %d over %.1f ps" \
+    $label $worst $worst_pin $count [llength $over] $limit]
+  return $over
+}
