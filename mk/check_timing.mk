@@ -16,7 +16,8 @@ build/transpose_buffer/6_final.spef: build/transpose_buffer/6_final.odb ;
 
 # Setup counts at the slow corner and hold at both, in every mode.
 # Insertion and skew come from func at SS, and the clock tree's slew is read
-# in every mode at every corner.
+# in every mode at every corner, flat and on the partition alone with its
+# own SDC (the hardened block as its constraints drive it).
 flat_sessions := func:SS shift:SS capture:SS func:FF shift:FF capture:FF
 clock_sessions := func:SS shift:SS capture:SS func:TT shift:TT capture:TT func:FF shift:FF capture:FF
 
@@ -49,7 +50,8 @@ timing_faults := \
 	flat_timing:func:SS:read:TOP_SPEF=$(TIMING_REPORTS)/faults/missing.spef \
 	flat_timing:func:FF:hold:MIN_SLACK_PS=1000 \
 	clock_tree:func:SS:insertion,skew,slew:INSERTION_LIMIT_PS=300,SKEW_LIMIT_PS=20,CLOCK_SLEW_LIMIT_PS=10 \
-	clock_tree:shift:SS:slew:TOP_NETLIST=$(TIMING_REPORTS)/faults/weak_tap.v
+	clock_tree:shift:SS:slew:TOP_NETLIST=$(TIMING_REPORTS)/faults/weak_tap.v \
+	clock_tree_partition:capture:SS:slew:CLOCK_SLEW_LIMIT_PS=10
 
 check-timing-faults: $(timing_files) $(TIMING_REPORTS)/faults/partition_net_removed.spef \
 	$(TIMING_REPORTS)/faults/weak_tap.v
@@ -71,9 +73,10 @@ check-timing-faults: $(timing_files) $(TIMING_REPORTS)/faults/partition_net_remo
 # A session that leaves no result line has failed.
 check-timing: check-timing-faults $(timing_files)
 	mkdir -p $(TIMING_REPORTS)
-	for script in flat_timing clock_tree; do echo "read: $(strip $(timing_files))" > $(TIMING_REPORTS)/$$script.txt; done
+	for script in flat_timing clock_tree clock_tree_partition; do echo "read: $(strip $(timing_files))" > $(TIMING_REPORTS)/$$script.txt; done
 	status=0; \
-	for run in $(addprefix flat_timing:,$(flat_sessions)) $(addprefix clock_tree:,$(clock_sessions)); do \
+	for run in $(addprefix flat_timing:,$(flat_sessions)) $(addprefix clock_tree:,$(clock_sessions)) \
+		$(addprefix clock_tree_partition:,$(clock_sessions)); do \
 		script=$${run%%:*}; rest=$${run#*:}; mode=$${rest%:*}; corner=$${rest#*:}; \
 		name=$(TIMING_REPORTS)/$${script}_$${mode}_$${corner}; \
 		rm -f $$name.txt; \
@@ -84,5 +87,5 @@ check-timing: check-timing-faults $(timing_files)
 		grep '^FAIL' $$name.log || true; \
 		cat $$name.txt >> $(TIMING_REPORTS)/$$script.txt; \
 	done; \
-	cat $(TIMING_REPORTS)/flat_timing.txt $(TIMING_REPORTS)/clock_tree.txt; \
+	cat $(TIMING_REPORTS)/flat_timing.txt $(TIMING_REPORTS)/clock_tree.txt $(TIMING_REPORTS)/clock_tree_partition.txt; \
 	exit $$status

@@ -1,4 +1,4 @@
-# Clock arrival, skew and slew through both levels, one mode at one corner
+# Clock arrival, skew and slew through both levels (or the partition alone), one mode at one corner
 
 source checks/timing/flat_design.tcl
 
@@ -44,7 +44,7 @@ set figures {}
 # Each sink's arrival is taken midway between its early and late arrival,
 # which removes the derates of the SDC. A limit given in the environment
 # can only tighten the specification's.
-if {$mode eq "func" && $corner eq "SS"} {
+if {$mode eq "func" && $corner eq "SS" && $check_level eq "transpose_buffer"} {
   set insertion_limit 595.0
   if {[info exists ::env(INSERTION_LIMIT_PS)]} {
     set insertion_limit [expr {min($insertion_limit, $::env(INSERTION_LIMIT_PS))}]
@@ -192,7 +192,8 @@ if {[llength $failures]} {
   set verdict "FAIL ([join $kinds ", "])"
 }
 set line [format "%-8s %-3s %d tree pins, %s %s" $mode $corner [llength $tree_pins] [join $figures ", "] $verdict]
-set result [open $::env(CHECK_DIR)/clock_tree_${mode}_${corner}.txt w]
+set result_name [expr {$check_level eq "transpose_buffer" ? "clock_tree" : "clock_tree_partition"}]
+set result [open $::env(CHECK_DIR)/${result_name}_${mode}_${corner}.txt w]
 puts $result $line
 close $result
 puts "clock tree: $line"

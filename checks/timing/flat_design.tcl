@@ -1,8 +1,18 @@
-# Both levels read flat in OpenSTA, at one corner and in one mode
+# Both levels read flat in OpenSTA, at one corner and in one mode; with
+# CHECK_LEVEL=transpose_partition, the partition alone with its own SDC,
+# whose driving cell on core_clk stands for what drives the hardened block.
 
 set corner $::env(CHECK_CORNER)
 set mode $::env(CHECK_MODE)
-set partitions {u_partition_0 u_partition_1 u_partition_2 u_partition_3}
+set check_level transpose_buffer
+if {[info exists ::env(CHECK_LEVEL)]} {
+  set check_level $::env(CHECK_LEVEL)
+}
+if {$check_level ni {transpose_buffer transpose_partition}} {
+  puts "FAIL read: unknown level $check_level"
+  exit 1
+}
+set partitions [expr {$check_level eq "transpose_buffer" ? {u_partition_0 u_partition_1 u_partition_2 u_partition_3} : {}}]
 set failures {}
 set warnings {}
 
@@ -35,8 +45,12 @@ set partition_netlist $::env(PARTITION_NETLIST)
 set partition_spef $::env(PARTITION_SPEF)
 set top_netlist $::env(TOP_NETLIST)
 set top_spef $::env(TOP_SPEF)
-set sdc constraints/transpose_buffer/$mode.sdc
-foreach file [list $partition_netlist $partition_spef $top_netlist $top_spef $sdc] {
+set sdc constraints/$check_level/$mode.sdc
+set inputs [list $partition_netlist $partition_spef $sdc]
+if {$check_level eq "transpose_buffer"} {
+  lappend inputs $top_netlist $top_spef
+}
+foreach file $inputs {
   if {![file readable $file]} {
     fail "read: $file is missing"
   }
@@ -74,16 +88,22 @@ foreach library $libraries {
 
 # Netlists
 read_step $partition_netlist [list read_verilog $partition_netlist]
-read_step $top_netlist [list read_verilog $top_netlist]
-read_step link {link_design transpose_buffer}
+if {$check_level eq "transpose_buffer"} {
+  read_step $top_netlist [list read_verilog $top_netlist]
+}
+read_step link [list link_design $check_level]
 
 # Parasitics
 # The top's SPEF goes first. OpenSTA joins the two halves of a boundary
 # net only in this order, and read the other way round it drops the
 # partition's half of every net that crosses the boundary.
-read_step $top_spef [list read_spef $top_spef]
-foreach instance $partitions {
-  read_step "$partition_spef at $instance" [list read_spef -path $instance $partition_spef]
+if {$check_level eq "transpose_buffer"} {
+  read_step $top_spef [list read_spef $top_spef]
+  foreach instance $partitions {
+    read_step "$partition_spef at $instance" [list read_spef -path $instance $partition_spef]
+  }
+} else {
+  read_step $partition_spef [list read_spef $partition_spef]
 }
 
 # Constraints of the mode
@@ -197,7 +217,7 @@ if {[llength $unannotated] > $unannotated_limit} {
 }
 
 # Clocks of the mode
-foreach name {core_clk fabric_clk} {
+foreach name [expr {$check_level eq "transpose_buffer" ? {core_clk fabric_clk} : {core_clk}}] {
   set clock [get_clocks -quiet $name]
   if {$clock eq ""} {
     fail "section: $mode has no clock $name"
