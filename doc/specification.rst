@@ -1648,7 +1648,8 @@ Clock tree
 The core clock has a budget of 595 ps insertion delay and 100 ps skew at SS
 over every sink of both levels, macro clock pins included, so that it matches
 the register file. It enters at the southwest corner and runs as a trunk
-along the south strip on M6, at double width and spacing. Each partition's
+along the south strip on M6, at the layer's width and double spacing (the
+kit allows no M6 or M7 wire of double width). Each partition's
 clock pin sits at the middle of its south edge. The taps are balanced so that
 all four pins see the same arrival as the longest path, the one to partition
 3 in the northeast. The top's own registers and macros get a delayed branch
@@ -1665,7 +1666,7 @@ into the line register, which sits late behind its byte clock gates, and
 they keep that margin. Then the branch's head is delayed until the middle
 of the column's arrivals meets a partition pin's arrival plus the
 partition's mean insertion, which its views give. The trunk's arrival is
-estimated with M6 at double width, as it is routed, because the M5 estimate
+estimated with M6's resistance, as it is routed, because the M5 estimate
 of the column's tree put the pins about 50 ps late. The head's delay is set
 again on the parasitics of a trial global route, because the column's
 sinks come out later there than the placement estimate has them.

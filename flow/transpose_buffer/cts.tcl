@@ -288,14 +288,19 @@ foreach iterm $column_roots {
   $iterm connect $column_net
 }
 
-# The trunk's own wires are twice the width and spacing on M6 and M7. On M5,
-# where the trunk drops to its buffers in the south strip, it keeps the
-# layer's own width with twice the spacing: at twice the width the router
-# left rect-only markers there (18 in run 36, 60 in run 48), and a copy of
-# run 36 with the layer's width routed clean.
+# The trunk's own wires keep each layer's width at twice its spacing, on
+# M5 to M7. The kit allows no M6 or M7 wire of twice the width (M6.W.3 and
+# M7.W.3: a width across the track may not be an even multiple of the
+# minimum; the technology LEF's width table lists 1, 5, 9, 13 and 17 times
+# it), and three times the width would reach the neighbouring tracks' edges
+# (M6.AUX.4). At twice the width on M5 the router left rect-only markers
+# (18 in run 36, 60 in run 48), and a copy of run 36 with M5's width routed
+# clean.
 create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
-set m5 [[[ord::get_db] getTech] findLayer M5]
-[[$block findNonDefaultRule clock_trunk] getLayerRule $m5] setWidth [$m5 getWidth]
+foreach layer_name {M5 M6 M7} {
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  [[$block findNonDefaultRule clock_trunk] getLayerRule $layer] setWidth [$layer getWidth]
+}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -382,12 +387,12 @@ set insertion_file [open $partition_dir/transpose_partition_SS.insertion]
 set partition_insertion [string trim [read $insertion_file]]
 close $insertion_file
 
-# The trunk is routed on M6 at twice the width, with about a third of the
-# resistance a micron that the tree's M5 estimate gives it. Estimated on M5,
-# the partition pins read 235 ps where the extracted layout of run 16 gave
-# 181 to 189 ps, and the column came out 60 ps late. The pins are therefore
-# timed with the platform's M6 values at half the resistance.
-set_wire_rc -clock -resistance [expr {1.18619e-2 / 2}] -capacitance 1.76146e-01
+# The trunk is routed on M6, at the layer's width with twice the spacing,
+# with less resistance a micron than the tree's M5 estimate gives it.
+# Estimated on M5, the partition pins read 235 ps where the extracted
+# layout of run 16 gave 181 to 189 ps, and the column came out 60 ps late.
+# The pins are therefore timed with the platform's M6 values.
+set_wire_rc -clock -resistance 1.18619e-2 -capacitance 1.76146e-01
 estimate_parasitics -placement
 set pin_arrival 0.0
 foreach pin $pins {
