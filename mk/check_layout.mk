@@ -5,7 +5,8 @@ LAYOUT_REPORTS ?= build/check_layout
 # an ECO built in a folder of its own is added here
 CELL_CHECK_FOLDERS ?= $(foreach level,$(LAYOUT_LEVELS),$(LAYOUT_BUILD)/$(level))
 
-.PHONY: check-layout check-layout-faults check-stage-cells check-stage-cells-faults check-cell-list
+.PHONY: check-layout check-layout-faults check-stage-cells check-stage-cells-faults check-cell-list \
+	check-metal-rules
 
 # Every check must fail on a known fault before its verdict on the real
 # layout counts. The faults are put into the loaded databases in memory.
@@ -76,8 +77,33 @@ check-stage-cells: check-stage-cells-faults check-cell-list
 	python3 scripts/check_cells.py --stages $(CELL_CHECK_FOLDERS) \
 		> $(LAYOUT_REPORTS)/cells.txt 2>&1 || status=1; cat $(LAYOUT_REPORTS)/cells.txt; exit $$status
 
+# Metal widths and line-end gaps over the whole die. The kit's deck measures
+# these only in sampled windows, and some not at all. The script writes its
+# own fault layout into the report folder, and each fault must be reported
+# with its count, so that a correct neighbour that is flagged fails too.
+metal_reports := $(LAYOUT_REPORTS)/metal_rules
+metal_faults := M1.S.3:1 M2.S.2:2 M2.S.5:1 M3.S.4:1 M4.S.3-4:1 M5.S.2:1 M6.W.3:1 M6.WT:1 \
+	M7.W.3:1 M7.WT:1 M8.S.2:1 M8.S.4:1 M9.S.3:1
+
+check-metal-rules:
+	mkdir -p $(metal_reports)
+	if python3 checks/layout/metal_rules.py transpose_buffer --fault --out $(metal_reports) \
+		> $(metal_reports)/fault.txt 2>&1; then \
+		cat $(metal_reports)/fault.txt; echo "metal_rules passed its fault layout"; exit 1; fi
+	for case in $(metal_faults); do \
+		grep "^FAIL metal_rules: $${case%%:*}: $${case#*:} markers," $(metal_reports)/fault.txt || \
+			{ cat $(metal_reports)/fault.txt; echo "metal_rules missed $$case"; exit 1; }; \
+	done
+	grep "^FAIL metal_rules: transpose_buffer: $(words $(metal_faults)) of 34 rules broken, 0 layers missing" \
+		$(metal_reports)/fault.txt || { cat $(metal_reports)/fault.txt; exit 1; }
+	status=0; for level in $(LAYOUT_LEVELS); do \
+		python3 checks/layout/metal_rules.py $$level $(LAYOUT_BUILD)/$$level/6_final.gds --out $(metal_reports) \
+			> $(metal_reports)/$$level.txt 2>&1 || status=1; \
+		cat $(metal_reports)/$$level.txt; \
+	done; exit $$status
+
 # Both levels are checked before the verdict, so that every figure is printed.
-check-layout: check-layout-faults check-stage-cells
+check-layout: check-layout-faults check-stage-cells check-metal-rules
 	mkdir -p $(LAYOUT_REPORTS)
 	status=0; for level in $(LAYOUT_LEVELS); do \
 		python3 checks/layout/check_layout.py $$level $(LAYOUT_BUILD)/$$level \
