@@ -303,6 +303,12 @@ foreach name [concat [slew_violators {SS FF} $report_dir/5_2_eco_swapped_slew.rp
       }
       lappend split_drivers [get_full_name $cell]
       set centre [list [expr {$sum_x / [llength $far] / $dbu}] [expr {$sum_y / [llength $far] / $dbu}]]
+      # A single far load gains nothing from a buffer beside it, because
+      # the driver still drives the whole wire, so that buffer goes beside
+      # the driver.
+      if {[llength $far] == 1} {
+        set centre [list [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]]
+      }
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $far -location $centre \
         -buffer_name eco_slew_$resized -net_name eco_slew_net_$resized
       puts "eco: [llength $far] far loads of [get_full_name $cell] ($ref) on a buffer at $centre for $name"
