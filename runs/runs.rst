@@ -849,6 +849,24 @@ Liberty view and is an estimate. Areas are cell area without taps and macros.
      - 0
      - 0 markers (run 91's route, then the ECO's)
      - 1 delay buffer taken back (the nine late port registers); SIGNOFF OPEN, 27 passed, open ir (2.756% VDD, 1.715% VSS) and levels; port skew 39.3 ps; mutants 26/30, 17/20; check-timing: flat timing passes every mode (capture hold +11.9/+0.0), transition 79.6 ps, skew 112.4 ps fails; check-sim, check-layout, views (models within -1.7..+1.8 ps) pass
+   * - 93
+     - both levels, clean build folder at c0f34d7 (clock port buffer, trunk at layer width, clock path slew in the ECO), 8 threads, make signoff
+     - partition final and sign-off run (--record); top ECO (stopped)
+     - partition -50.8 after the ECO (-53.1 before; GR +5.1); top GR -22.2, ECO swaps +3.1
+     - partition -159.5
+     - partition +14.8, FF +0.2; top swaps +14.0, FF +2.2
+     - 0
+     - partition 0 after 17 passes, 74 min; top 0 after 32 min, then the ECO's route left 1 M1 spacing marker (stage failed)
+     - partition SIGNOFF FAIL, 25 passed: slack (4 skew_data endpoints behind a NOR5xp2) and slew (eco_slew_08693/A 417.5 ps, a lone far load's buffer beside the load); clock path slew 68.0 ps; metal_rules: M1.S.2 2,153, M1.S.4 2,332, M1.S.5 962, M3.S.2 981, M4.S.3-4 18; no top sign-off run or own checks
+   * - 94
+     - partition, run 93's bank clock stage through the ECO of a107a47 (a lone far load's buffer beside its driver), 4 threads
+     - final, sign-off run
+     - +5.1 after the ECO
+     - 0.0
+     - +14.8, FF +0.2
+     - 0
+     - 0 markers
+     - SIGNOFF OPEN, 28 passed, only mutants open; 0 slew pins; port skew 26.0 ps; IR 0.44%; clock_tree_partition passes every mode and corner (worst 68.0 ps at SS); no views, no top
 
 Runs 06 and 07 are the placements of the landed RTL and flow, which
 ``make place-transpose_partition place-transpose_buffer`` repeats exactly at a
@@ -885,4 +903,5 @@ balance*, runs 65 to 69 in *Models for hold, spread-leaf drivers and
 the banks' clock buffers*, runs 70 to 75 in *Clock-path transition:
 the top's fed net and the bank clocks*, runs 76, 77 and 83 to 88 in *Release run*,
 runs 78 to 82 in *Partition route margin, runs 78 to 82*, and runs 89 to
-92 in *CTRL crossing repair and bank clock arrival, runs 89 to 92*.
+92 in *CTRL crossing repair and bank clock arrival, runs 89 to 92*, and runs 93
+and 94 in *Partition clock port, trunk width and metal rules, runs 93 and 94*.

@@ -34,15 +34,15 @@ transpose_partition,bench_load_cycles_2_fields,64
 transpose_partition,bench_load_cycles_5_fields,160
 transpose_partition,bench_load_cycles_6_fields,192
 transpose_partition,bench_unaligned_load_cycles,129
-transpose_partition,cell_area_um2,3807.46
+transpose_partition,cell_area_um2,3796.95
 transpose_partition,core_area_um2,9370.86
 transpose_partition,die_area_um2,9800.66
 transpose_partition,excepted_endpoints,0
 transpose_partition,exceptions,3
-transpose_partition,hold_slack_ns,2.2e-05
+transpose_partition,hold_slack_ns,0.000168
 transpose_partition,period_ns,0.909
-transpose_partition,power_mw,39.9126
-transpose_partition,setup_slack_ns,0.005161
+transpose_partition,power_mw,39.8794
+transpose_partition,setup_slack_ns,-0.050823
 transpose_partition,synth_cells,28289
 transpose_partition,timed_endpoints,24756
-transpose_partition,wire_length_um,335297
+transpose_partition,wire_length_um,335193

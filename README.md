@@ -25,25 +25,37 @@ aligned eight-field loads keep 128 cycles. This is a stated deviation from
 the requirements, which planned only the drain rate to fall
 (specification, section *Deviation from the planned rate*).
 
-The design is **not signed off**. The table's figures come from run 89
-(the partition, a clean build folder at commit bfcdc72) and run 92 (the
-top, on run 89's views: run 91's clock tree and detailed route, built at
-commit 98d8d2e, through the ECO, final database, sign-off run and own
-checks of commit 9e60d68), record *CTRL crossing repair and bank clock
-arrival, runs 89 to 92*. Both are built from the RTL of commit 8bf1716
-(the CTRL crossing, see RTL freeze), with capture mode timing the resets
-that the tester drives. The partition's sign-off run ends in SIGNOFF OPEN
-with 27 checks passed and only the mutant bars open; the top's ends in
-SIGNOFF OPEN with 27 checks passed, open the IR drop (2.76%
-against 1.5%) and the partition's verdict (`levels`). The own checks on
-runs 89 and 92 pass flat timing in every mode at SS and FF (capture
-included, hold +11.9 ps at SS and +0.0 ps at FF), the clock-path
-transition, the simulations, the layout checks and the hand-off views; the skew
-over both levels fails at 112.4 ps against 100 ps (*Open items*). Runs
-89 to 92 ran stage by stage in build folders of their own, not as one
-`make signoff` from a clean checkout; the flow at head is theirs (the
-partition's views stage changed at 0ff68d5 and wrote the same views
-again, byte for byte).
+The design is **not signed off**. Run 93 is a clean build folder of both
+levels at commit c0f34d7 on 8 threads, through `make signoff`, and run 94
+is run 93's partition from its bank clock stage through the ECO of commit
+a107a47, record *Partition clock port, trunk width and metal rules, runs
+93 and 94*. The partition's clock now enters through a BUFx12 at its pin,
+so that no clock pin of the partition is over the SDC's 90 ps clock path
+limit under its own driving cell (worst 68.0 ps at SS in runs 93 and 94;
+a clean build of 87b4d4f had read 93.5 ps at two pins on the port's net).
+The top's clock trunk keeps each layer's width on M5 to M7, since the
+kit allows no M6 or M7 wire of twice the minimum width (M7.W.3, seen at
+(361.936, 3.824) um in a clean build of 87b4d4f). Run 93's partition
+sign-off run failed on slack (-50.8 ps at four `skew_data` endpoints) and
+slew (417.5 ps at the input of an ECO slew buffer placed beside a lone far
+load); with that buffer beside its driver, run 94's sign-off run ends with
+slack and electrical passing (+5.1 ps; 0 pins over) and only the mutant
+bars open. Run 93's top stopped in its ECO: the ECO's route of its new
+cells' nets left one M1 spacing marker between two abutting cells' output
+nets (MAJIxp5 `_29106_` and NAND5xp2 `_29104_` at x = 4.104 um, y = 5.46
+um), so run 93 has no top database past the detailed route, no top
+sign-off run and no own checks. The top's rows of the table therefore stay
+run 92's, on run 89's partition, with the trunk's old rule of twice the
+width on M6 and M7. On run 93's top detailed route (0 markers), the trunk
+rule has M5 to M7 at each layer's width (24, 32 and 32 nm) with twice the
+spacing, and the new own metal rule check finds no M4 to M7 width that is
+an even multiple of the minimum. That check does find line-end gaps under
+the kit's rules at both levels (*Known issues*).
+
+The paragraphs below and the table, but for its row that names run 94,
+describe runs 89 to 92 and earlier, whose flow had the old port net and
+trunk rule. runs/signoff.csv holds run 93's partition figures (its
+`--record` run) and run 92's top figures.
 
 Run 91, the top's first layout on this RTL, failed the sign-off's
 `clocks` on the port skew (57.9 ps against 45.5 ps: nine response
@@ -163,6 +175,7 @@ The bench, mutant and coverage figures are from the sign-off runs, and
 | Partition clock | insertion within 595 ps, port skew 45.5 ps, clock-pin slew 60 ps at TT | 318 ps mean at SS, skew 75.4 ps; port skew 37.8 ps; clock pins at most 27.4 ps at TT; bank clock pins 224.7 to 238.2 ps against registers from 224.4 ps | sign-off, run 89 | met |
 | Partition gate-level simulation | every run passes | 24 of 24 items | sign-off, run 89 | met |
 | Partition power, workload | reported | 39.9 mW at SS | sign-off, run 89 | figure |
+| Partition clock-path transition under its own SDC | 90 ps at every tree pin, every mode and corner | 0 pins over: worst 68.0 ps at SS, 54.0 ps at TT, 51.9 ps at FF (a clean build of 87b4d4f: 93.5 ps at SS) | `check-timing` (`clock_tree_partition`), run 94 | met |
 | Top setup, SS, extracted, every mode | no negative slack | +2.8 ps after the ECO (-51.6 ps before) | sign-off, run 92 | met |
 | Top hold, SS and FF | no negative slack | +12.9 ps at SS, +3.2 ps at FF | sign-off, run 92 | met |
 | Top slew | Liberty's 320 ps, 90 ps at the partitions' inputs | 0 pins over (worst 317.7 ps at SS) | sign-off, run 92 | met |
@@ -267,6 +280,33 @@ that power-up, and every gate-level item passes at both levels (runs 53 and
   ECO, top placement), *Release run*. No release run has been made at
   head; runs 89 to 92 ran stage by stage.
 
+## Known issues
+
+These break the kit's rules or the project's limits, and the sign-off
+command does not report them. Figures are from runs 93 and 94 (record
+*Partition clock port, trunk width and metal rules, runs 93 and 94*).
+
+- Line-end gaps of the ASAP7 Design Rule Manual, measured by
+  `check-layout` over the whole die: M1.S.2 (2,153 in the partition's
+  GDS, 2,378 on the top's route), M1.S.4 (2,332, 2,125), M1.S.5 (962,
+  842), M3.S.2 (981, 1,131), M4.S.3-4 (18, 16), M6.S.3-4 (0, 1). They are
+  VIA12 pads beside cell pins and rails, the grid's M3 via pads beside
+  signal wires and wire ends beside grid via pads, as on the flow's own
+  stock block. `check-layout` fails on them.
+- M7.W.3 at the top (a clean build of 87b4d4f, at (361.936, 3.824) um): the
+  trunk's rule no longer draws even-multiple widths, and run 93's routed
+  top has none, but no top GDS of the flow at head has been through the
+  sign-off's DRC (`--only drc --seed 15` or otherwise).
+- transpose_partition:electrical:slew/func/SS, slew/shift/SS and
+  slew/capture/SS (clkbuf_0_core_clk/A and delaybuf_20_core_clk6819/A over
+  the SDC's 90 ps clock path limit in a clean build of 87b4d4f): now 0
+  pins over, worst 68.0 ps at SS (run 94). Run 93's partition sign-off
+  failed slew/*/SS on another pin (417.5 ps at an ECO slew buffer), which
+  the ECO of a107a47 mends in run 94.
+- The top at head has no layout: run 93's top ECO stopped on an M1
+  spacing marker between abutting cells, so the top's figures in the
+  table are run 92's, made with the old trunk rule.
+
 ## Own checks
 
 `make signoff` builds both levels to GDS, runs the sign-off command at both
@@ -279,9 +319,9 @@ and must fail there:
 
 | Target | What it checks |
 |---|---|
-| `check-timing` | flat setup and hold across the hierarchy in every mode at SS and FF (both final netlists, `read_spef -path` for each partition copy); core clock insertion (595 ps) and skew (100 ps) over every register and macro clock pin of both levels; the 90 ps clock-path transition at every pin of the clock tree in every mode at SS, TT and FF |
+| `check-timing` | flat setup and hold across the hierarchy in every mode at SS and FF (both final netlists, `read_spef -path` for each partition copy); core clock insertion (595 ps) and skew (100 ps) over every register and macro clock pin of both levels; the 90 ps clock-path transition at every pin of the clock tree in every mode at SS, TT and FF, flat and on the partition alone with its own SDC's driving cell |
 | `check-sim` | scan shift through every chain of both final netlists; four-state reset simulation with every control output known after reset |
-| `check-layout` | utilization as the specification defines it, plain channels of 12 um at most, the outline; the approved cell list and SLVT share on every netlist and database of every stage, ECO stages included; the committed cell list against a fresh derivation from the kit |
+| `check-layout` | utilization as the specification defines it, plain channels of 12 um at most, the outline; the approved cell list and SLVT share on every netlist and database of every stage, ECO stages included; the committed cell list against a fresh derivation from the kit; over each level's whole GDS, the kit's M4 to M7 widths across the track (W.3 and the LEF's width table) and its line-end gaps on M1 to M9, which the sign-off's deck does not measure or reads only in sampled windows |
 | `views` | the hand-off views of both levels (merged GDS, LEF, Liberty models and models for hold at SS, TT and FF, netlist, SPEF, each mode's SDC in `build/views`), then `check-views`: LEF against GDS, each Liberty model with its model for hold against flat timing of the same database, netlist against the routed database, each SDC read back |
 
 ## Tools
@@ -347,7 +387,11 @@ global placement, detailed route 17 minutes).
 
 ## Release
 
-No release has been made. Release 1.0 is the commit whose `make signoff`
+No release has been made. Run 93 was a release attempt at c0f34d7 from a
+clean build folder (the partition's first phase started by hand, then
+`make THREADS=8 SIGNOFF_FLAGS=--record signoff`): the partition's sign-off
+run failed on slack and slew, and the top's ECO stopped on an M1 spacing
+marker (*Known issues*). Release 1.0 is the commit whose `make signoff`
 from a clean checkout passes at both levels, with `signoff run --release`
 at both levels, and neither has happened. The partition's sign-off run ends
 in SIGNOFF OPEN (run 89; open: mutants), the top's in SIGNOFF OPEN (run 92;
