@@ -1,9 +1,13 @@
 # Filler cells, final database, netlist, parasitics and the GDS stream of the top
 source flow/common/platform.tcl
+source flow/common/line_ends.tcl
 source flow/common/reports.tcl
 
 set partition_dir $::env(PARTITION_DIR)
 read_db $::env(BUILD_DIR)/5_eco.odb
+
+# the routes' line-end blockages are not part of the layout
+remove_line_end_keepouts
 set report_dir $::env(BUILD_DIR)/reports
 file mkdir $report_dir
 

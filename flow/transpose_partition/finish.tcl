@@ -1,8 +1,12 @@
 # Filler cells, final database and DEF, and the GDS stream
 source flow/common/platform.tcl
+source flow/common/line_ends.tcl
 source flow/common/reports.tcl
 
 read_db $::env(BUILD_DIR)/5_2_eco.odb
+
+# the routes' line-end blockages are not part of the layout
+remove_line_end_keepouts
 set report_dir $::env(BUILD_DIR)/reports
 file mkdir $report_dir
 

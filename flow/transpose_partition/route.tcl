@@ -1,9 +1,14 @@
 # Detailed route and antenna repair
 source flow/common/platform.tcl
+source flow/common/line_ends.tcl
 
 read_db $::env(BUILD_DIR)/5_1_grt.odb
 set report_dir $::env(BUILD_DIR)/reports
 file mkdir $report_dir
+
+# The router keeps line ends 40 nm from the grid's ends on nearby tracks
+# (see the procedure); the blockages stay until the final stage.
+add_line_end_keepouts
 
 # Detailed route
 # The router runs to its own iteration limit. Stopped at 30, run 12 kept
