@@ -5,6 +5,7 @@ source flow/common/clock.tcl
 
 set partition_dir $::env(PARTITION_DIR)
 read_db $::env(BUILD_DIR)/3_place.odb
+pad_close_edge_pins
 read_kit_corners {SS FF} [dict create \
   SS [list $partition_dir/transpose_partition_SS.lib] \
   FF [list $partition_dir/transpose_partition_FF.lib]]

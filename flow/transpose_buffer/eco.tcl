@@ -36,6 +36,7 @@ file delete $spef
 extract_routed $routed $spef $build_dir/5_eco_extract.log
 
 read_db $routed
+pad_close_edge_pins
 read_kit_corners {SS FF} [dict create \
   SS [list $partition_dir/transpose_partition_SS.lib] \
   FF [list $partition_dir/transpose_partition_FF.lib]]

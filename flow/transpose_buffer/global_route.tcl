@@ -4,6 +4,7 @@ source flow/common/reports.tcl
 set_thread_count 4
 
 read_db $::env(BUILD_DIR)/4_cts.odb
+pad_close_edge_pins
 set partition_dir $::env(PARTITION_DIR)
 read_kit_corners {SS FF} [dict create \
   SS [list $partition_dir/transpose_partition_SS.lib] \

@@ -3,6 +3,7 @@ source flow/common/platform.tcl
 source flow/common/reports.tcl
 
 read_db $::env(BUILD_DIR)/3_2_stitch.odb
+pad_close_edge_pins
 read_kit_libs SS [list $::env(PARTITION_DIR)/transpose_partition_SS.lib]
 read_sdc constraints/transpose_buffer/func.sdc
 source $platform_dir/setRC.tcl

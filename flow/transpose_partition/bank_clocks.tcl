@@ -4,6 +4,7 @@ source flow/common/reports.tcl
 source flow/transpose_partition/eco_common.tcl
 
 read_db $::env(BUILD_DIR)/5_route.odb
+pad_close_edge_pins
 read_kit_corners {SS FF}
 set ::clock_tree_built 1
 read_sdc constraints/transpose_partition/func.sdc

@@ -4,6 +4,7 @@ source flow/common/reports.tcl
 source flow/common/clock.tcl
 
 read_db $::env(BUILD_DIR)/3_place.odb
+pad_close_edge_pins
 read_kit_corners {SS FF}
 read_sdc constraints/transpose_partition/func.sdc
 source $platform_dir/setRC.tcl

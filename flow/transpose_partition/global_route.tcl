@@ -3,6 +3,7 @@ source flow/common/platform.tcl
 source flow/common/reports.tcl
 
 read_db $::env(BUILD_DIR)/4_cts.odb
+pad_close_edge_pins
 read_kit_corners {SS FF}
 set ::clock_tree_built 1
 read_sdc constraints/transpose_partition/func.sdc

@@ -3,6 +3,7 @@ source flow/common/platform.tcl
 source flow/common/reports.tcl
 
 read_db $::env(BUILD_DIR)/3_2_stitch.odb
+pad_close_edge_pins
 read_kit_libs SS
 read_sdc constraints/transpose_partition/func.sdc
 source $platform_dir/setRC.tcl
