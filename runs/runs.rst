@@ -867,6 +867,15 @@ Liberty view and is an estimate. Areas are cell area without taps and macros.
      - 0
      - 0 markers
      - SIGNOFF OPEN, 28 passed, only mutants open; 0 slew pins; port skew 26.0 ps; IR 0.44%; clock_tree_partition passes every mode and corner (worst 68.0 ps at SS); no views, no top
+   * - 95
+     - top, run 93's databases: one-pass routes of its routed database; detailed route of a6321ce (line-end blockages) on its global route, 6 threads
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - one-pass routes: 1 M1 spacing marker at NAND5xp2 _29104_ at once; detailed route: 1 marker (the same) from pass 8 to pass 49, 40 min 56 s
+     - metal_rules on its route: M4.S.3-4 0 (run 93: 16), M6.S.3-4 0 (1), M1.S.2 2,370, M1.S.4 2,117, M1.S.5 830, M3.S.2 1,117
 
 Runs 06 and 07 are the placements of the landed RTL and flow, which
 ``make place-transpose_partition place-transpose_buffer`` repeats exactly at a
@@ -904,4 +913,5 @@ the banks' clock buffers*, runs 70 to 75 in *Clock-path transition:
 the top's fed net and the bank clocks*, runs 76, 77 and 83 to 88 in *Release run*,
 runs 78 to 82 in *Partition route margin, runs 78 to 82*, and runs 89 to
 92 in *CTRL crossing repair and bank clock arrival, runs 89 to 92*, and runs 93
-and 94 in *Partition clock port, trunk width and metal rules, runs 93 and 94*.
+and 94 in *Partition clock port, trunk width and metal rules, runs 93 and 94*,
+and runs 95 and 96 in *Grid line ends and abutting pins, runs 95 and 96*.

@@ -25,7 +25,11 @@ aligned eight-field loads keep 128 cycles. This is a stated deviation from
 the requirements, which planned only the drain rate to fall
 (specification, section *Deviation from the planned rate*).
 
-The design is **not signed off**. Run 93 is a clean build folder of both
+The design is **not signed off**. The flow at head (commits a6321ce and
+fa347e1, record *Grid line ends and abutting pins, runs 95 and 96*) keeps
+signal line ends 40 nm from the power grid's ends on M4 to M7 and pads
+NAND5xp2's west side by one site; it has not yet been laid out at both
+levels, and the figures below come from the earlier flow. Run 93 is a clean build folder of both
 levels at commit c0f34d7 on 8 threads, through `make signoff`, and run 94
 is run 93's partition from its bank clock stage through the ECO of commit
 a107a47, record *Partition clock port, trunk width and metal rules, runs
@@ -289,10 +293,13 @@ command does not report them. Figures are from runs 93 and 94 (record
 - Line-end gaps of the ASAP7 Design Rule Manual, measured by
   `check-layout` over the whole die: M1.S.2 (2,153 in the partition's
   GDS, 2,378 on the top's route), M1.S.4 (2,332, 2,125), M1.S.5 (962,
-  842), M3.S.2 (981, 1,131), M4.S.3-4 (18, 16), M6.S.3-4 (0, 1). They are
-  VIA12 pads beside cell pins and rails, the grid's M3 via pads beside
-  signal wires and wire ends beside grid via pads, as on the flow's own
-  stock block. `check-layout` fails on them.
+  842), M3.S.2 (981, 1,131), M4.S.3-4 (18, 16), M6.S.3-4 (0, 1). The M1
+  and M3 markers are VIA12 pads beside cell pins and rails and the grid's
+  M3 via pads beside signal wires, classes that the flow's stock block
+  shows too. M4.S.3-4 and M6.S.3-4, signal wire ends beside the ends of
+  grid via pads and straps, are beyond the stock block's classes; the flow
+  at head keeps them out (run 95: 0 of each on the top's detailed route).
+  `check-layout` fails on all of them.
 - M7.W.3 at the top (a clean build of 87b4d4f, at (361.936, 3.824) um): the
   trunk's rule no longer draws even-multiple widths, and run 93's routed
   top has none, but no top GDS of the flow at head has been through the
