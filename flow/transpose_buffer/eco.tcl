@@ -624,6 +624,13 @@ foreach line [split $slew_report "\n"] {
   }
   set x [expr {($dx + $sum_x / [llength $far]) / 2.0 / $dbu}]
   set y [expr {($dy + $sum_y / [llength $far]) / 2.0 / $dbu}]
+  # A lone far load on a partition's input, whose limit is 90 ps, gets its
+  # buffer beside the pin: half way, run 96 left partition 3's core_rst_n
+  # at 111.5 ps at SS behind the buffer's half of the wire.
+  if {[llength $far] == 1 && [[[sta::sta_to_db_pin [lindex $far 0]] getInst] getMaster] isBlock]} {
+    set x [expr {$sum_x / $dbu}]
+    set y [expr {$sum_y / $dbu}]
+  }
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $far -location [list $x $y] \
     -buffer_name eco_slew -net_name eco_slew_net
   lappend split_nets [get_full_name $net]
