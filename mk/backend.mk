@@ -2,7 +2,7 @@
 # final database with its GDS, and the partition's views for the top
 BACKEND_LEVELS := transpose_partition transpose_buffer
 BACKEND_BUILD ?= build
-backend_common = $(if $(wildcard $(1)),$(sort $(shell grep -o 'flow/common/[a-z_]*\.tcl' $(1))))
+backend_common = $(if $(wildcard $(1)),$(sort $(shell grep -o 'flow/common/[a-z_]*\.[a-z]*' $(1))))
 BACKEND_RUN := openroad -no_init -exit -threads $(THREADS)
 
 .PHONY: $(foreach level,$(BACKEND_LEVELS),cts-$(level) groute-final-$(level) route-$(level) final-$(level)) views-transpose_partition \

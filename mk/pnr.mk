@@ -2,7 +2,7 @@
 PNR_LEVELS := transpose_partition transpose_buffer
 PNR_BUILD ?= build
 # the shared files that a stage script sources
-pnr_common = $(sort $(shell grep -o 'flow/common/[a-z_]*\.tcl' $(1)))
+pnr_common = $(sort $(shell grep -o 'flow/common/[a-z_]*\.[a-z]*' $(1)))
 OPENROAD_RUN := openroad -no_init -exit -threads $(THREADS)
 export QT_QPA_PLATFORM := offscreen
 

@@ -90,4 +90,7 @@ exec klayout -zz -rd design_name=[[ord::get_db_block] getName] -rd in_def=$final
   -rd in_files=[join $gds_files " "] -rd seal_file= -rd out_file=$final.gds \
   -rd tech_file=$::env(BUILD_DIR)/klayout.lyt -rd layer_map= \
   -r $::env(FLOW_HOME)/util/def2stream.py > $::env(BUILD_DIR)/6_final_gds.log 2>@1
+# The stream writes the pins on the pin purpose only; their metal goes on
+# the drawn layer too (flow/common/pin_metal.py).
+puts [exec $::env(PYTHON_EXE) flow/common/pin_metal.py $final.gds]
 puts "figures 6_final: GDS [file size $final.gds] bytes"
