@@ -627,7 +627,7 @@ foreach line [split $slew_report "\n"] {
   # A lone far load on a partition's input, whose limit is 90 ps, gets its
   # buffer beside the pin: half way, run 96 left partition 3's core_rst_n
   # at 111.5 ps at SS behind the buffer's half of the wire.
-  if {[llength $far] == 1 && [[[sta::sta_to_db_pin [lindex $far 0]] getInst] getMaster] isBlock]} {
+  if {[llength $far] == 1 && [[[[sta::sta_to_db_pin [lindex $far 0]] getInst] getMaster] isBlock]} {
     set x [expr {$sum_x / $dbu}]
     set y [expr {$sum_y / $dbu}]
   }
