@@ -32,16 +32,17 @@ $(TIMING_REPORTS)/faults/partition_net_removed.spef: $(TIMING_BUILD)/transpose_p
 			next } \
 		{ print }' $< > $@
 
-# one trunk tap cut down to the smallest buffer at the regular threshold,
-# which slows the edge at its partition's clock pin. Judged at SS: with the
-# LVT buffer at TT the fault read 71.0 ps on runs 74 and 75 (80.1 ps with the
-# RVT one), and the check had failed on it only through the bank clock pins
-# of the partitions, over the limit in every run before; the RVT buffer at SS
-# reads 115.8 ps.
-$(TIMING_REPORTS)/faults/weak_tap.v: $(TIMING_BUILD)/transpose_buffer/6_final.v
+# The partition's clock port buffer cut down to the smallest buffer at the
+# regular threshold, so that it drives the root and the delay buffer 55 um
+# away as the SDC's driving cell once did: 12 tree pins over 90 ps, worst
+# 134.4 ps at u_partition_1/clkbuf_0_core_clk/A in shift at SS (run 96).
+# The earlier fault, a weak trunk tap at the top, no longer fails behind
+# the partition's port buffer: with HB1xp67 or BUFx2 in place of
+# clktrunk_tap0 the worst pin read 67.8 ps (run 96).
+$(TIMING_REPORTS)/faults/weak_port.v: $(TIMING_BUILD)/transpose_partition/6_final.v
 	mkdir -p $(@D)
-	sed -E 's/^( *)BUF[A-Za-z0-9_]+ clktrunk_tap0 \(/\1BUFx2_ASAP7_75t_R clktrunk_tap0 (/' $< > $@
-	test "$$(grep -c 'BUFx2_ASAP7_75t_R clktrunk_tap0 (' $@)" = 1
+	sed -E 's/^( *)BUF[A-Za-z0-9_]+ (clkbuf_port[0-9]*) \(/\1BUFx2_ASAP7_75t_R \2 (/' $< > $@
+	test "$$(grep -c 'BUFx2_ASAP7_75t_R clkbuf_port[0-9]* (' $@)" = 1
 
 # Each check must fail on a known fault before its verdict counts. A case
 # is script:mode:corner:the FAIL lines it must print:the settings of the fault.
@@ -50,11 +51,11 @@ timing_faults := \
 	flat_timing:func:SS:read:TOP_SPEF=$(TIMING_REPORTS)/faults/missing.spef \
 	flat_timing:func:FF:hold:MIN_SLACK_PS=1000 \
 	clock_tree:func:SS:insertion,skew,slew:INSERTION_LIMIT_PS=300,SKEW_LIMIT_PS=20,CLOCK_SLEW_LIMIT_PS=10 \
-	clock_tree:shift:SS:slew:TOP_NETLIST=$(TIMING_REPORTS)/faults/weak_tap.v \
+	clock_tree:shift:SS:slew:PARTITION_NETLIST=$(TIMING_REPORTS)/faults/weak_port.v \
 	clock_tree_partition:capture:SS:slew:CLOCK_SLEW_LIMIT_PS=10
 
 check-timing-faults: $(timing_files) $(TIMING_REPORTS)/faults/partition_net_removed.spef \
-	$(TIMING_REPORTS)/faults/weak_tap.v
+	$(TIMING_REPORTS)/faults/weak_port.v
 	mkdir -p $(TIMING_REPORTS)/faults
 	rm -f $(TIMING_REPORTS)/faults/missing.spef
 	for case in $(timing_faults); do \
