@@ -876,6 +876,15 @@ Liberty view and is an estimate. Areas are cell area without taps and macros.
      - 0
      - one-pass routes: 1 M1 spacing marker at NAND5xp2 _29104_ at once; detailed route: 1 marker (the same) from pass 8 to pass 49, 40 min 56 s
      - metal_rules on its route: M4.S.3-4 0 (run 93: 16), M6.S.3-4 0 (1), M1.S.2 2,370, M1.S.4 2,117, M1.S.5 830, M3.S.2 1,117
+   * - 96
+     - both levels, one clean build folder: partition to its ECO at fa347e1 (8 threads), the rest and both sign-off runs at b92f659, own checks at d6e4a37 (10 threads)
+     - final, sign-off runs (--record), seed-15 DRC, own checks, views
+     - partition +5.7 after the ECO (-56.1 before); top +4.2 (-61.0 before; GR -15.8)
+     - 0.0
+     - partition +19.0, FF +0.0; top +17.1, FF +4.1
+     - 0
+     - partition 0 after 33 passes, 80 min; top 0 after 9 passes, 21 min; ECO routes clean
+     - partition SIGNOFF OPEN (mutants), top SIGNOFF OPEN (ir 2.76%/1.72%, levels); seed-15 DRC passes; metal_rules: only M1.S.2, M1.S.4, M1.S.5, M3.S.2 at both levels; flat timing, transition (67.8 ps), check-sim, views pass; skew over both levels 115.4 ps fails. A first pass failed top electrical (core_rst_n 111.5 ps) and showed 13 M4.S.3-4 at partition pins, mended by d0ef01e/b92f659 and 3c7f335
 
 Runs 06 and 07 are the placements of the landed RTL and flow, which
 ``make place-transpose_partition place-transpose_buffer`` repeats exactly at a
